@@ -1,0 +1,60 @@
+module rgn_sram_1p (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic        write_enable,
+  input  logic [7:0]  addr,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [7:0]  bist_addr,
+  input  logic [31:0] bist_data
+);
+
+  logic [31:0] dout;
+  logic        enable;
+
+  assign enable = read_enable | write_enable;
+
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
+    .A_ADDR      (addr),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        (32'hffff_ffff),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_data),
+    .A_BIST_BM   (32'hffff_ffff)
+  );
+
+  always_ff @(posedge clk) begin
+    read_data <= dout;
+  end
+
+  property one_access;
+    @(posedge clk) !(read_enable && write_enable);
+  endproperty
+  assert property (one_access);
+
+  logic bist_en_last;
+  always_ff @(posedge clk) begin
+    bist_en_last <= bist_en;
+  end
+
+  property quiet_around_bist_change;
+    @(posedge clk) (bist_en != bist_en_last) |-> !(enable || bist_men);
+  endproperty
+  assert property (quiet_around_bist_change);
+
+endmodule

@@ -1,0 +1,84 @@
+module rgn_sram_2p (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [7:0]  read_addr,
+  output logic [31:0] read_data,
+  input  logic        write_enable,
+  input  logic [7:0]  write_addr,
+  input  logic [31:0] write_data,
+  input  logic [31:0] write_mask,
+  input  logic        bist_en,
+  input  logic        bist_a_men,
+  input  logic        bist_a_wen,
+  input  logic        bist_a_ren,
+  input  logic [7:0]  bist_a_addr,
+  input  logic [31:0] bist_a_data,
+  input  logic        bist_b_men,
+  input  logic        bist_b_wen,
+  input  logic [7:0]  bist_b_addr,
+  input  logic [31:0] bist_b_data
+);
+
+  logic [31:0] a_dout;
+  logic [31:0] b_dout;
+
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (read_enable),
+    .A_WEN       (1'b0),
+    .A_REN       (read_enable),
+    .A_ADDR      (read_addr),
+    .A_DIN       (32'd0),
+    .A_DLY       (1'b1),
+    .A_DOUT      (a_dout),
+    .A_BM        (32'd0),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_a_men),
+    .A_BIST_WEN  (bist_a_wen),
+    .A_BIST_REN  (bist_a_ren),
+    .A_BIST_ADDR (bist_a_addr),
+    .A_BIST_DIN  (bist_a_data),
+    .A_BIST_BM   (32'hffff_ffff),
+    .B_CLK       (clk),
+    .B_MEN       (write_enable),
+    .B_WEN       (write_enable),
+    .B_REN       (1'b0),
+    .B_ADDR      (write_addr),
+    .B_DIN       (write_data),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_dout),
+    .B_BM        (write_mask),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (bist_en),
+    .B_BIST_MEN  (bist_b_men),
+    .B_BIST_WEN  (bist_b_wen),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (bist_b_addr),
+    .B_BIST_DIN  (bist_b_data),
+    .B_BIST_BM   (32'hffff_ffff)
+  );
+
+  // read register at the data pins, shared by function and BIST
+  always_ff @(posedge clk) begin
+    read_data <= a_dout;
+  end
+
+  // the macro has no conflict handling between its ports
+  property no_same_address;
+    @(posedge clk) !(read_enable && write_enable && read_addr == write_addr);
+  endproperty
+  assert property (no_same_address);
+
+  // no functional access in the cycle before and after bist_en changes
+  logic bist_en_last;
+  always_ff @(posedge clk) begin
+    bist_en_last <= bist_en;
+  end
+
+  property quiet_around_bist_change;
+    @(posedge clk) (bist_en != bist_en_last) |-> !(read_enable || write_enable || bist_a_men || bist_b_men);
+  endproperty
+  assert property (quiet_around_bist_change);
+
+endmodule
