@@ -1,0 +1,185 @@
+Cabinet-RGN design review record
+================================
+
+The plan was reviewed against the block's requirements before design work,
+by working concrete cases through it and recomputing its budgets. DR-1 to
+DR-13 are the findings of the Cabinet-RGN design review. R2-1 to R2-6 were
+found in a second review of the plan against the requirements, and their
+fixes are written into the Cabinet-RGN interface specification. Every finding
+changed the plan.
+
+The last column names the testbench run (``test=``) or the flow run that
+covers each case. A run marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 34 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - The tracker error ``Im(y * conj(d))`` ignores the context's phase. A
+       fixed residual of 0.2 rad gives the same error on every symbol, and the
+       frequency ramps without bound.
+     - The error is ``Im(y * conj(d) * conj(w))`` with the context's last
+       weight, which every visit stores in word 128 + k of
+       ``u_ctx_est_prev``.
+     - planned: test=tracker
+   * - DR-2
+     - high
+     - The chip read index left out the antenna delay and the regeneration
+       latency. At ``Dly`` = 600 samples the subtracted chips were 34 chips
+       off and raised the user's power by 3 dB.
+     - The timebase counts air time, ``input count - Dly + P``. The
+       specification states P, the chip delivery window and the rule for
+       ``Dly``.
+     - planned: test=workload, test=delays
+   * - DR-3
+     - medium
+     - The 96 estimate updates of a partition take 480 cycles of free slots.
+       A context whose update has not landed interpolates with a pair one slot
+       old, which leaves 3.9 dB of cancellation at 222 Hz Doppler.
+     - Estimates carry a slot parity, which is stored. A context whose parity
+       lags uses its current estimate alone.
+     - planned: test=estimates
+   * - DR-4
+     - medium
+     - A 16-bit I and Q estimate with the delay and the enable needs 41 bits
+       of a 32-bit word.
+     - Each estimate word holds 12-bit I and Q. The delay is in the current
+       word, the enable and parity in the previous one, and the model rounds
+       the same way.
+     - planned: test=estimates, test=workload
+   * - DR-5
+     - medium
+     - Truncating shifts bias the frequency integrator under noise. A 16-bit
+       frequency has a 19.5 Hz step, so at KI = 22 the frequency can only
+       fall.
+     - Rounded shifts, a 20-bit phase and a 12-bit frequency in steps of
+       1.22 Hz.
+     - planned: test=tracker
+   * - DR-6
+     - high
+     - A BIST start during traffic raises ``BIST_EN`` in the cycle after a
+       visit read, which the datasheet forbids, and beats accepted during BIST
+       are lost.
+     - A sequencer in each partition and in the antenna buffer closes the
+       ports, drains the pipeline, holds ``MEN`` and ``BIST_MEN`` low around
+       each change and sweeps before reopening. The wrapper asserts the rule.
+     - planned: test=bist, started in each of the five slot phases with all
+       streams busy
+   * - DR-7
+     - high
+     - At half-chip delay 255 a context reads chips 127 behind a delay-0
+       context of the same user. The 128-chip buffer cannot hold both together
+       with the chips written ahead.
+     - The largest legal delay satisfies ``(delay >> 1) + N + L <= 128``,
+       219 at N = 3. The receiver keeps the lead (R2-2).
+     - planned: test=delays
+   * - DR-8
+     - medium
+     - A chip write that waits one cycle for a read of its word meets the next
+       read of that word, because one user's contexts read it in consecutive
+       cycles. The kit's behavioural model returns old data and hides the
+       fault.
+     - Chip writes go only in free slots, where no visit reads the chip banks.
+       The wrapper asserts that no read and write of one address meet.
+     - planned: test=workload, with the wrapper's assertions live
+   * - DR-9
+     - high
+     - The macros have no reset. From an all-ones start every context is
+       enabled with random state, and four-state simulation never leaves X.
+     - After each core reset and each BIST run a 256-cycle sweep zeroes every
+       word of the five two-port macros, with the readies low until it ends.
+     - planned: four-state reset simulation, test=resets
+   * - DR-10
+     - medium
+     - A core reset just before the fabric captures the BIST fail bits
+       changes them in the capture window. After a core reset alone the core
+       runs on defaults while the registers read back programmed values.
+     - Held data on the sending side has no reset, each reset is synchronized
+       into the other domain, the fabric sends the configuration again after a
+       core reset, and every reset lasts at least 60 ns.
+     - planned: test=resets
+   * - DR-11
+     - high
+     - One mean-cell limit for the whole die is wrong for each level. On the
+       planning outline the partitions would run at 65.7% and the top at 49%.
+     - Each level is sized from its own content at 62%, and the top's band and
+       spine are chosen together to keep the die at 1.4:1.
+     - planned: trial synthesis report in runs/, utilization of the placed
+       database
+   * - DR-12
+     - high
+     - Chip banks on the outer edge face a context macro's back across a
+       40 um channel. Nothing crosses a macro on Metal1 to Metal4, so about
+       284 escape nets meet 190 tracks.
+     - No macro row spans the partition. A channel that a pin edge faces is at
+       least 80 um, opens sideways and keeps its escape nets under 60% of its
+       tracks.
+     - planned: placement congestion of the partition
+   * - DR-13
+     - medium
+     - Testing port B reads needs registers on ``B_DOUT``, which function does
+       not have, adding 640 flops and test logic on a data pin.
+     - Each two-port macro is tested as it is used, with a March pass through
+       port A and one that writes through port B and reads through port A.
+       ``B_DOUT`` stays open.
+     - planned: test=bist, test=bist_fault, gate-level BIST run on the routed
+       netlist
+   * - R2-1
+     - high
+     - After a core reset the timebase counts from the first antenna sample
+       and has no tie to the receiver's slot time, so the interval's slot
+       position and parity are arbitrary.
+     - A slot-start input with the slot's parity. The timebase locks on it,
+       the readies stay low until the lock, and the parity goes to the
+       partitions with each interval.
+     - planned: test=workload, test=resets
+   * - R2-2
+     - high
+     - The ``chip_ready`` lead check compares a 7-bit chip index with air
+       time. A beat that arrives late looks early, is held back, and leaves
+       the stream 128 chips behind for good.
+     - ``chip_ready`` does not depend on the chip index. The receiver keeps
+       every beat within the stated delivery window.
+     - planned: test=delays
+   * - R2-3
+     - medium
+     - An estimate measured over one slot cannot arrive before that slot
+       ends, so under the stored-parity rule it always lags and the weights
+       jump at every slot.
+     - The parity is that of the slot of use, and the update is applied only
+       once that slot has begun in air time. The estimate delivery window is
+       stated.
+     - planned: test=estimates
+   * - R2-4
+     - high
+     - An estimate that switches a context on and a tracker correction in one
+       free slot both write port B of ``u_ctx_phase`` and both read port A of
+       ``u_ctx_est_prev``.
+     - An estimate never shares a free slot with a correction. The symbol
+       goes first and the estimate waits for a later free slot.
+     - planned: test=estimates, with symbols at full rate
+   * - R2-5
+     - medium
+     - A newly enabled context interpolates between its first estimate and a
+       zero or a former user's estimate for the rest of the slot.
+     - An estimate that switches a context on writes both estimate words.
+     - planned: test=estimates
+   * - R2-6
+     - high
+     - The full bypass rule makes a correction use the weight of a visit that
+       has not computed it yet when the correction reads.
+     - A correction uses the weight already written or being written on port
+       B, which is that of the latest visit at least five cycles before its
+       free slot. Phase and estimates keep the full bypass.
+     - planned: test=tracker, with corrections in every free slot near
+       visits to the same context
+
+No run in the last column has been made at this revision, so no case is yet
+shown to be covered.
