@@ -446,7 +446,7 @@ pins are on TopMetal1. The top routes signals on Metal1 to TopMetal1 outside
 the partitions. Its TopMetal2 straps carry power over the whole die except the
 keep-out and join the partitions' TopMetal1 pins.
 
-The static IR drop limit of 3% per rail is shared as 1.5% in each partition
+The static IR drop limit of 3% per rail is split into 1.5% in each partition
 and 1.5% at the top, because a partition's cells draw their current through
 both grids and the two drops add. Both levels meet their share in ``func`` and
 in ``bist`` with all 24 macros running.
