@@ -94,8 +94,8 @@ is 24 samples for every N. The antenna buffer delays each input sample by
 sample of air time t at the subtractor. Chip indices, slot positions and slot
 parities are air time everywhere in the design.
 
-An interval starts at every even air-time sample once the timebase is locked.
-The top sends ``time_start`` with the interval's first chip within its slot
+The first interval starts at the first sample after the lock whose air time
+is even, and each following interval starts 2N samples later. The top sends ``time_start`` with the interval's first chip within its slot
 (``time_chip``, 0 to 2559) and that slot's parity (``time_parity``) to all
 four partitions, which run in lockstep.
 
@@ -156,9 +156,9 @@ A correction runs in a free slot. It reads the phase word and the stored
 weight and writes the corrected phase word. It uses the weight of the latest
 visit to its context at least five cycles before the free slot, which is the
 weight already written, or being written on port B, when the correction
-reads. The visit in the cycle right after the free slot takes its phasor
-without that correction, although its ramp starts from the corrected phase.
-Every other visit sees every earlier correction.
+reads. A visit to the same context in the cycle right after the free slot
+takes its phasor without that correction, although its ramp starts from the
+corrected phase. Every other visit sees every earlier correction.
 
 Estimates
 ~~~~~~~~~
