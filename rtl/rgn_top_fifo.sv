@@ -1,0 +1,56 @@
+module rgn_top_fifo #(
+  parameter int WIDTH = 16,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             clear,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data
+);
+
+  localparam int POINTER = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]   entry [DEPTH];
+  logic [POINTER-1:0] write_pointer;
+  logic [POINTER-1:0] read_pointer;
+  logic [POINTER:0]   count;
+
+  assign head_valid = count != '0;
+  assign head_data = entry[read_pointer];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else if (clear) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop && head_valid) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      count <= count + (POINTER+1)'(push) - (POINTER+1)'(pop && head_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= push_data;
+    end
+  end
+
+  property no_overflow;
+    @(posedge clk) !(push && !pop && count == (POINTER+1)'(DEPTH));
+  endproperty
+  assert property (no_overflow);
+
+endmodule

@@ -1,0 +1,216 @@
+module rgn_top_registers
+  import rgn_pkg::*;
+(
+  input  logic        clk,
+  input  logic        bus_rst_n,
+  input  logic        rst_n,
+
+  // word access whatever the size, decoded from address bits 4:2
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        ahb_hsel,
+  input  logic [15:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic        ahb_hready,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+
+  input  logic        core_rst_n,
+  output logic        config_request,
+  output logic [20:0] config_hold,
+  input  logic        config_ack,
+  output logic        bist_request,
+  input  logic        bist_ack,
+  input  logic        bist_done,
+  input  logic [23:0] bist_fail,
+  input  logic        locked
+);
+
+  localparam logic [2:0] CTRL = 3'd0;
+  localparam logic [2:0] DELAY = 3'd1;
+  localparam logic [2:0] GAIN = 3'd2;
+  localparam logic [2:0] BIST_START = 3'd3;
+  localparam logic [2:0] BIST_STATUS = 3'd4;
+  localparam logic [2:0] BIST_FAIL = 3'd5;
+  localparam logic [2:0] STATUS = 3'd6;
+
+  logic        access_valid;
+  logic        access_write;
+  logic [2:0]  access_index;
+  logic        write_cycle;
+  logic        config_written;
+  logic        bist_written;
+
+  logic        enable;
+  logic [9:0]  delay;
+  logic [4:0]  kp;
+  logic [4:0]  ki;
+
+  logic        core_running;
+  logic        config_ack_sync;
+  logic        bist_ack_sync;
+  logic        bist_done_sync;
+  logic        locked_sync;
+  logic        config_pending;
+  logic        core_ready;
+  logic        bist_busy;
+  logic        bist_finished;
+  logic [23:0] bist_result;
+  logic        done_last;
+  logic [1:0]  settle;
+  logic        bist_taken;
+
+  assign ahb_hreadyout = 1'b1;
+  assign ahb_hresp = 1'b0;
+
+  // The bus side runs on the raw fabric reset so that an access in the first
+  // cycle after its release completes. Nothing here changes before an address
+  // phase has been taken, so the asynchronous release cannot upset a register.
+  always_ff @(posedge clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      access_valid <= 1'b0;
+      access_write <= 1'b0;
+      access_index <= '0;
+    end else begin
+      access_valid <= ahb_hsel && ahb_hready && ahb_htrans[1];
+      access_write <= ahb_hwrite;
+      access_index <= ahb_haddr[4:2];
+    end
+  end
+
+  assign write_cycle = access_valid && access_write;
+  assign config_written = write_cycle && (access_index == CTRL || access_index == DELAY
+                                          || access_index == GAIN);
+  assign bist_written = write_cycle && access_index == BIST_START && ahb_hwdata[0];
+
+  // configuration registers
+  always_ff @(posedge clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
+      enable <= 1'b0;
+      delay <= '0;
+      kp <= 5'(KP_RESET);
+      ki <= 5'(KI_RESET);
+    end else if (write_cycle) begin
+      case (access_index)
+        CTRL: enable <= ahb_hwdata[0];
+        DELAY: delay <= ahb_hwdata[9:0];
+        GAIN: begin
+          kp <= ahb_hwdata[4:0];
+          ki <= ahb_hwdata[12:8];
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // read data
+  always_comb begin
+    ahb_hrdata = '0;
+    if (access_valid && !access_write) begin
+      case (access_index)
+        CTRL: ahb_hrdata[0] = enable;
+        DELAY: ahb_hrdata[9:0] = delay;
+        GAIN: ahb_hrdata = {19'd0, ki, 3'd0, kp};
+        BIST_STATUS: ahb_hrdata[1:0] = {bist_busy, bist_finished};
+        BIST_FAIL: ahb_hrdata[23:0] = bist_result;
+        STATUS: ahb_hrdata[1:0] = {locked_sync, core_ready};
+        default: ;
+      endcase
+    end
+  end
+
+  // signals from the core
+  rgn_sync #(
+    .WIDTH (5)
+  ) u_core_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({core_rst_n, config_ack, bist_ack, bist_done, locked}),
+    .q     ({core_running, config_ack_sync, bist_ack_sync, bist_done_sync, locked_sync})
+  );
+
+  // configuration transfer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_pending <= 1'b1;
+      config_request <= 1'b0;
+      core_ready <= 1'b0;
+    end else if (!core_running) begin
+      config_pending <= 1'b1;
+      config_request <= 1'b0;
+      core_ready <= 1'b0;
+    end else begin
+      if (config_request) begin
+        config_pending <= config_pending || config_written;
+        if (config_ack_sync) begin
+          config_request <= 1'b0;
+        end
+      end else if (config_pending && !config_ack_sync) begin
+        config_pending <= config_written;
+        config_request <= 1'b1;
+      end else begin
+        config_pending <= config_pending || config_written;
+      end
+      if (config_written) begin
+        core_ready <= 1'b0;
+      end else if (config_request && config_ack_sync && !config_pending) begin
+        core_ready <= 1'b1;
+      end
+    end
+  end
+
+  // held data, never reset, loaded only while no transfer is in flight
+  always_ff @(posedge clk) begin
+    if (core_running && !config_request && config_pending && !config_ack_sync) begin
+      config_hold <= {enable, delay, kp, ki};
+    end
+  end
+
+  // BIST start and result
+  assign bist_taken = bist_written && core_ready && !bist_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= '0;
+      done_last <= 1'b0;
+    end else begin
+      if (settle != 2'd3) begin
+        settle <= settle + 2'd1;
+      end
+      done_last <= bist_done_sync;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_request <= 1'b0;
+      bist_busy <= 1'b0;
+      bist_finished <= 1'b0;
+      bist_result <= '0;
+    end else if (!core_running) begin
+      bist_request <= 1'b0;
+      bist_busy <= 1'b0;
+    end else begin
+      if (bist_taken) begin
+        bist_request <= 1'b1;
+        bist_busy <= 1'b1;
+        bist_finished <= 1'b0;
+      end else begin
+        if (bist_request && bist_ack_sync) begin
+          bist_request <= 1'b0;
+        end
+        // a done level that was already high when the fabric left reset is old
+        if (settle == 2'd3 && bist_done_sync && !done_last) begin
+          bist_busy <= 1'b0;
+          bist_finished <= 1'b1;
+          bist_result <= bist_fail;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,112 @@
+module rgn_top_timebase
+  import rgn_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        sample_valid,
+  input  logic        sample_slot_start,
+  input  logic        sample_slot_parity,
+
+  input  logic        cfg_enable,
+  input  logic        cfg_loaded,
+  input  logic [9:0]  cfg_delay,
+  input  logic        bist_active,
+  input  logic [3:0]  run_ready,
+
+  output logic        locked,
+  output logic        locked_next,
+  output logic [9:0]  delay,
+  output logic        interval_start,
+
+  output logic        time_start,
+  output logic [11:0] time_chip,
+  output logic        time_parity
+);
+
+  logic [3:0]  run_ready_q;
+  logic        lock;
+  logic        keep;
+  logic        start;
+  logic signed [11:0] lock_half;
+  logic [11:0] lock_chip;
+  logic        lock_parity;
+  logic [2:0]  countdown;
+  logic [11:0] next_chip;
+  logic        next_parity;
+  logic [11:0] start_chip;
+  logic        start_parity;
+  logic [11:0] advance_chip;
+  logic        advance_wrap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_ready_q <= '0;
+    end else begin
+      run_ready_q <= run_ready;
+    end
+  end
+
+  // lock and unlock
+  assign keep = locked && cfg_enable && !bist_active;
+  assign lock = !locked && sample_valid && sample_slot_start && cfg_enable && cfg_loaded
+             && (&run_ready_q) && !bist_active;
+  assign locked_next = keep || lock;
+
+  // air time of the first even sample after the lock, A = P - Dly rounded up
+  assign lock_half = 12'(REGEN_LATENCY / 2) - 12'(cfg_delay[9:1]);
+  assign lock_chip = lock_half[11] ? 12'(lock_half + 12'(SLOT_CHIPS)) : 12'(lock_half);
+  assign lock_parity = sample_slot_parity ^ lock_half[11];
+
+  // interval starts every 2N samples
+  assign start = sample_valid && ((lock && !cfg_delay[0]) || (keep && countdown == 3'd0));
+  assign start_chip = lock ? lock_chip : next_chip;
+  assign start_parity = lock ? lock_parity : next_parity;
+  assign advance_wrap = (start_chip + 12'(CHIPS_PER_VISIT)) >= 12'(SLOT_CHIPS);
+  assign advance_chip = advance_wrap ? start_chip + 12'(CHIPS_PER_VISIT) - 12'(SLOT_CHIPS)
+                                     : start_chip + 12'(CHIPS_PER_VISIT);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+      delay <= '0;
+      countdown <= '0;
+      next_chip <= '0;
+      next_parity <= 1'b0;
+    end else begin
+      locked <= locked_next;
+      if (lock) begin
+        delay <= cfg_delay;
+      end
+      if (start) begin
+        countdown <= 3'(2 * CHIPS_PER_VISIT - 1);
+        next_chip <= advance_chip;
+        next_parity <= start_parity ^ advance_wrap;
+      end else if (lock) begin
+        countdown <= '0;
+        next_chip <= lock_chip;
+        next_parity <= lock_parity;
+      end else if (sample_valid && countdown != 3'd0) begin
+        countdown <= countdown - 3'd1;
+      end
+    end
+  end
+
+  // partition timing, interval cycle 0 follows one cycle after these
+  assign interval_start = start && (&run_ready_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_start <= 1'b0;
+      time_chip <= '0;
+      time_parity <= 1'b0;
+    end else begin
+      time_start <= interval_start;
+      if (start) begin
+        time_chip <= start_chip;
+        time_parity <= start_parity;
+      end
+    end
+  end
+
+endmodule
