@@ -1,0 +1,329 @@
+import argparse
+import math
+import pathlib
+import sys
+import time
+
+import numpy
+
+if __package__ in (None, ""):
+    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
+    __package__ = "model"
+
+from model.arithmetic import (
+    CHIP_BUFFER, CHIP_LEAD, CONTEXTS, INTERVAL_CYCLES, MAX_DELAY, PARTITIONS, PHASE_TURN,
+    REGEN_LATENCY, SAMPLE_CYCLES, SLOT_SAMPLES, USERS, chip_beat, estimate_beat, pack_sample,
+    rrc_taps, symbol_beat)
+from model.top import (
+    BIST_FAIL, BIST_LIMIT, BIST_START, BIST_STATUS, BOTH, CORE, CROSSING_WINDOW, CTRL,
+    DELAY, FABRIC, GAIN, LOCK_MARGIN, POLL, READ, STATUS, WRITE, Operation, Reset, Stimulus,
+    simulate)
+
+CASES_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+CHIP_RATE = 3.84e6
+SAMPLE_START = 100
+SETUP_WRITES = 20
+
+
+def global_context(partition, local):
+    return (partition << 7) | local
+
+
+def global_user(partition, local):
+    return (partition << 4) | local
+
+
+class User:
+
+    def __init__(self, partition, local, delays, gains, rng):
+        self.partition = partition
+        self.local = local
+        self.delays = delays
+        self.gains = gains
+        self.offsets = rng.uniform(-0.15, 0.15, size=(2, 4))
+        self.doppler = numpy.zeros((2, 4))
+        self.chips = {}
+        self.rng = rng
+
+    def chip(self, index):
+        value = self.chips.get(index)
+        if value is None:
+            part_i, part_q = self.rng.choice([-5, -3, 3, 5], size=2)
+            value = ((int(part_i) & 0xF) << 4) | (int(part_q) & 0xF)
+            self.chips[index] = value
+        return value
+
+    def chip_value(self, index):
+        value = self.chip(index)
+        part_i = (value >> 4) - 16 if value >> 7 else value >> 4
+        part_q = (value & 0xF) - 16 if value & 0x8 else value & 0xF
+        return complex(part_i, part_q)
+
+    def context(self, antenna, path):
+        return global_context(self.partition, self.local * 8 + antenna * 4 + path)
+
+
+class Case:
+
+    def __init__(self, name, samples, delay, seed, gains=(7, 14)):
+        self.name = name
+        self.rng = numpy.random.default_rng(seed)
+        self.delay = delay
+        self.gains = gains
+        self.count = samples
+        self.samples = [[0, 0, 0] for _ in range(samples)]
+        self.beats = {"chip": [], "sym": [], "est": []}
+        self.operations = []
+        self.resets = []
+        self.users = []
+        self.noise = 3.0
+        self.segments = []
+        self.bist_fault = None
+        self.plusargs = []
+
+    def cycle(self, sample):
+        return SAMPLE_START + SAMPLE_CYCLES * sample
+
+    def sample_after(self, cycle):
+        return max(0, -(-(cycle - SAMPLE_START) // SAMPLE_CYCLES))
+
+    def operation(self, cycle, kind, address, data=None, mask=0xFFFFFFFF):
+        self.operations.append(Operation(cycle, kind, address, mask, data))
+
+    def configure(self, cycle, enable=1):
+        self.operation(cycle, WRITE, DELAY, self.delay)
+        self.operation(cycle + SETUP_WRITES, WRITE, GAIN, self.gains[0] | (self.gains[1] << 8))
+        self.operation(cycle + 2 * SETUP_WRITES, WRITE, CTRL, enable)
+        self.operation(cycle + 3 * SETUP_WRITES, POLL, STATUS, 1, 1)
+        self.operation(cycle + 4 * SETUP_WRITES, READ, GAIN, mask=0x1F1F)
+        return cycle + 2 * SETUP_WRITES
+
+    def slot_start(self, sample, parity):
+        self.samples[sample][0] = 1
+        self.samples[sample][1] = parity
+        segment = {"lock": sample, "parity": parity, "delay": self.delay}
+        self.segments.append(segment)
+        return segment
+
+    def schedule(self, segment, end_sample):
+        lock = segment["lock"]
+        air = REGEN_LATENCY - self.delay
+        first = lock if air % 2 == 0 else lock + 1
+        intervals = []
+        for sample in range(first, end_sample, 6):
+            air_time = sample + REGEN_LATENCY - self.delay - lock
+            slot, offset = divmod(air_time, SLOT_SAMPLES)
+            intervals.append({
+                "sample": sample, "cycle": self.cycle(sample) + 3,
+                "chip": air_time // 2, "parity": (segment["parity"] + slot) & 1})
+        segment["intervals"] = intervals
+        return intervals
+
+    def add_user(self, partition, local, paths=4, strength=60.0, delays=None):
+        if delays is None:
+            delays = sorted(int(value) for value in self.rng.choice(MAX_DELAY + 1, size=paths, replace=False))
+            delays[0] = int(self.rng.integers(0, 8))
+        profile = numpy.exp(-numpy.arange(paths) * 0.6)
+        gains = numpy.zeros((2, 4), dtype=complex)
+        for antenna in range(2):
+            for path in range(paths):
+                magnitude = strength * profile[path] * self.rng.uniform(0.7, 1.2)
+                gains[antenna, path] = magnitude * numpy.exp(2j * math.pi * self.rng.uniform())
+        user = User(partition, local, list(delays) + [0] * (4 - paths), gains, self.rng)
+        user.paths = paths
+        self.users.append(user)
+        return user
+
+    def estimate(self, user, antenna, path, cycle, enable=1, parity=0, scale=1.0, rotate=0.0):
+        value = user.gains[antenna, path] * scale * numpy.exp(1j * rotate) * 16
+        data = estimate_beat(user.context(antenna, path), enable, parity, user.delays[path],
+                             int(round(value.real)), int(round(value.imag)))
+        self.beats["est"].append((cycle, data))
+
+    def enable_all(self, cycle, parity, enable=1, users=None, spread=0):
+        contexts = []
+        for user in users or self.users:
+            for antenna in range(2):
+                for path in range(user.paths):
+                    contexts.append((user, antenna, path))
+        order = sorted(contexts, key=lambda item: (item[0].local, item[1], item[2], item[0].partition))
+        for index, (user, antenna, path) in enumerate(order):
+            self.estimate(user, antenna, path, cycle + index * spread, enable, parity)
+
+    def chips_for(self, segment, users=None, lead=CHIP_LEAD, first_interval=0, last_interval=None):
+        intervals = segment["intervals"][first_interval:last_interval]
+        for interval in intervals:
+            block = interval["chip"] + lead
+            cycle = interval["cycle"] - 2
+            order = sorted(users or self.users, key=lambda user: (user.local, user.partition))
+            for user in order:
+                chips = [user.chip(block + offset) for offset in range(3)]
+                data = chip_beat(global_user(user.partition, user.local), block % CHIP_BUFFER, chips)
+                self.beats["chip"].append((cycle, data))
+
+    def prefill(self, segment, users=None, lead=CHIP_LEAD, blocks=8):
+        first = segment["intervals"][0]
+        cycle = first["cycle"] - 2
+        order = sorted(users or self.users, key=lambda user: (user.local, user.partition))
+        for block in range(first["chip"] + lead - 3 * blocks, first["chip"] + lead, 3):
+            for user in order:
+                chips = [user.chip(block + offset) for offset in range(3)]
+                data = chip_beat(global_user(user.partition, user.local), block % CHIP_BUFFER, chips)
+                self.beats["chip"].append((cycle, data))
+
+    def symbol(self, user, antenna, path, cycle, segment, amplitude=100.0, noise=2.0):
+        air = (self.sample_after(cycle) - segment["lock"]) * 0.5 / CHIP_RATE
+        angle = (numpy.angle(user.gains[antenna, path]) + user.offsets[antenna, path]
+                 + 2 * math.pi * user.doppler[antenna, path] * air)
+        decision = complex(self.rng.choice([-90, 90]), self.rng.choice([-90, 90]))
+        value = amplitude * decision * numpy.exp(1j * angle)
+        value += complex(*self.rng.normal(0, noise * amplitude, size=2))
+        data = symbol_beat(user.context(antenna, path), int(round(value.real)), int(round(value.imag)),
+                           int(decision.real), int(decision.imag))
+        self.beats["sym"].append((cycle, data))
+
+    def symbols_for(self, segment, start, end, period=640, users=None):
+        contexts = []
+        for user in users or self.users:
+            for antenna in range(2):
+                for path in range(user.paths):
+                    contexts.append((user, antenna, path))
+        contexts.sort(key=lambda item: (item[0].local, item[1], item[2], item[0].partition))
+        spacing = period / max(1, len(contexts))
+        cycle = start
+        while cycle < end:
+            for index, (user, antenna, path) in enumerate(contexts):
+                when = int(cycle + index * spacing)
+                if when < end:
+                    self.symbol(user, antenna, path, when, segment)
+            cycle += period
+
+    def antenna(self, segments=None):
+        taps = numpy.array(rrc_taps(), dtype=float) / 8192.0
+        signal = numpy.zeros((self.count, 2), dtype=complex)
+        segments = segments or self.segments
+        for segment in segments:
+            lock = segment["lock"]
+            start = segment.get("from", 0)
+            stop = segment.get("until", self.count)
+            span = stop - start
+            for user in self.users:
+                for antenna in range(2):
+                    for path in range(user.paths):
+                        delay = user.delays[path]
+                        impulses = numpy.zeros(span + 32, dtype=complex)
+                        for offset in range(span + 32):
+                            air = start - 12 + offset - lock - delay
+                            if air % 2 == 0:
+                                impulses[offset] = user.chip_value(air // 2)
+                        seconds = (numpy.arange(span + 32) + start - 12 - lock) * 0.5 / CHIP_RATE
+                        rotation = numpy.exp(1j * (user.offsets[antenna, path]
+                                                   + 2 * math.pi * user.doppler[antenna, path] * seconds))
+                        gain = user.gains[antenna, path] * 2047 / 2048 / 8
+                        shaped = numpy.convolve(impulses * rotation * gain, taps, mode="same")
+                        signal[start:stop, antenna] += shaped[12:12 + span]
+        noise = self.rng.normal(0, self.noise, size=(self.count, 4))
+        for index in range(self.count):
+            parts = []
+            for antenna in range(2):
+                value = signal[index, antenna]
+                parts.append(value.real + noise[index, 2 * antenna])
+                parts.append(value.imag + noise[index, 2 * antenna + 1])
+            parts = [max(-128, min(127, int(round(part)))) for part in parts]
+            self.samples[index][2] = pack_sample(parts)
+
+    def delay_of(self, segment):
+        return segment["delay"]
+
+    def stimulus(self, last_cycle):
+        beats = {stream: sorted(values, key=lambda item: item[0]) for stream, values in self.beats.items()}
+        operations = sorted(self.operations, key=lambda operation: operation.cycle)
+        resets = sorted(self.resets, key=lambda reset: reset.cycle)
+        return Stimulus([tuple(sample) for sample in self.samples], SAMPLE_START, last_cycle,
+                        beats, operations, resets, self.bist_fault)
+
+
+def write_case(folder, stimulus, result, plusargs=()):
+    folder.mkdir(parents=True, exist_ok=True)
+    lines = {
+        "meta.hex": [len(stimulus.samples), len(stimulus.beats["chip"]), len(stimulus.beats["sym"]),
+                     len(stimulus.beats["est"]), len(result.operations), len(stimulus.resets),
+                     stimulus.first_sample_cycle, stimulus.last_cycle],
+    }
+    files = {"meta.hex": [f"{value:08x}" for value in lines["meta.hex"]]}
+    files["ant.hex"] = [f"{(start << 33) | (parity << 32) | data:09x}" for start, parity, data in stimulus.samples]
+    for stream in ("chip", "sym", "est"):
+        files[f"{stream}.hex"] = [f"{(cycle << 64) | data:024x}" for cycle, data in stimulus.beats[stream]]
+    files["ahb.hex"] = [
+        f"{(operation.cycle << 96) | (operation.kind << 92) | (operation.address << 64) | (operation.mask << 32) | ((operation.data or 0) & 0xFFFFFFFF):032x}"
+        for operation in result.operations]
+    files["rst.hex"] = [f"{(reset.cycle << 64) | (reset.which << 62) | (reset.offset << 32) | reset.length:024x}"
+                        for reset in stimulus.resets]
+    files["out.hex"] = [f"{(care << 32) | data:09x}" for data, care in zip(result.output, result.care)]
+    for name, content in files.items():
+        (folder / name).write_text("".join(line + "\n" for line in content))
+    plusargs_file = folder / "plusargs"
+    if plusargs:
+        plusargs_file.write_text("".join(argument + "\n" for argument in plusargs))
+    elif plusargs_file.exists():
+        plusargs_file.unlink()
+
+
+def workload():
+    delay = 1000
+    case = Case("workload", 1600, delay, seed=1)
+    case.configure(SETUP_WRITES)
+    lock = case.sample_after(LOCK_MARGIN + 200)
+    case.count = lock + 1320
+    case.samples = case.samples[:case.count]
+    segment = case.slot_start(lock, 0)
+    intervals = case.schedule(segment, case.count)
+    for partition in range(PARTITIONS):
+        for local in range(USERS):
+            case.add_user(partition, local, strength=18.0)
+    for user in case.users:
+        user.doppler[:] = case.rng.uniform(-60, 60, size=(2, 4))
+
+    lock_cycle = case.cycle(lock)
+    current = intervals[0]["parity"]
+    case.enable_all(lock_cycle, current)
+    case.prefill(segment)
+    case.chips_for(segment)
+    boundary = next(interval for interval in intervals if interval["parity"] != current)
+    case.symbols_for(segment, lock_cycle + 1400, case.cycle(case.count) - 200)
+    case.enable_all(boundary["cycle"] - 900, boundary["parity"])
+    case.antenna()
+    return case, case.cycle(case.count) + 40
+
+
+CASES = {
+    "workload": workload,
+}
+
+
+def generate(name, folder=CASES_FOLDER):
+    started = time.perf_counter()
+    case, last_cycle = CASES[name]()
+    stimulus = case.stimulus(last_cycle)
+    result = simulate(stimulus)
+    write_case(folder / name, stimulus, result, case.plusargs)
+    elapsed = time.perf_counter() - started
+    compared = sum(result.care)
+    return {"name": name, "cycles": last_cycle + 1, "samples": len(stimulus.samples),
+            "compared": compared, "seconds": elapsed, "result": result, "stimulus": stimulus,
+            "case": case}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", default=list(CASES))
+    parser.add_argument("--folder", type=pathlib.Path, default=CASES_FOLDER)
+    arguments = parser.parse_args()
+    for name in arguments.names:
+        summary = generate(name, arguments.folder)
+        print(f"{summary['name']:<12} {summary['cycles']:>7} cycles {summary['samples']:>6} samples "
+              f"{summary['compared']:>6} compared {summary['seconds']:6.1f} s")
+
+
+if __name__ == "__main__":
+    main()

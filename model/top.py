@@ -1,0 +1,618 @@
+from collections import deque
+from dataclasses import dataclass, field as dataclass_field
+
+import numpy
+
+from .arithmetic import (
+    KI_RESET, KP_RESET, OUTPUT_LATENCY, PARTITIONS, REGEN_LATENCY, SAMPLE_CYCLES,
+    SLOT_CHIPS, SLOT_SAMPLES, field, pack_sample, rrc_taps, unpack_sample)
+from .partition import ModelError, Partition
+
+CORE_PERIOD_PS = 6510
+PORT_DEPTH = 2
+SPLIT_DEPTH = 2
+PARTITION_DEPTH = 4
+STREAMS = ("chip", "sym", "est")
+
+# cycles that the interface specification leaves open: a case must not depend on
+# what happens inside these windows, and the model raises where it would
+CROSSING_WINDOW = 200
+OPERATION_CYCLES = 8
+RESET_SYNC_WINDOW = 6
+LOCK_MARGIN = 2000
+BIST_LIMIT = 12000
+
+WRITE, READ, POLL = 0, 1, 2
+CTRL, DELAY, GAIN, BIST_START, BIST_STATUS, BIST_FAIL, STATUS = range(0, 28, 4)
+CORE, FABRIC, BOTH = 1, 2, 3
+GAIN_RESET = KP_RESET | (KI_RESET << 8)
+
+
+@dataclass
+class Operation:
+    cycle: int
+    kind: int
+    address: int
+    mask: int = 0xFFFFFFFF
+    data: int | None = None
+
+
+@dataclass
+class Reset:
+    cycle: int
+    which: int
+    offset: int = 1000
+    length: int = 60000
+
+    def first_cycle(self):
+        return self.cycle + 1
+
+    def release_cycle(self):
+        release = self.cycle * CORE_PERIOD_PS + self.offset + self.length
+        return release // CORE_PERIOD_PS + 1
+
+
+@dataclass
+class Stimulus:
+    samples: list
+    first_sample_cycle: int
+    last_cycle: int
+    beats: dict = dataclass_field(default_factory=lambda: {stream: [] for stream in STREAMS})
+    operations: list = dataclass_field(default_factory=list)
+    resets: list = dataclass_field(default_factory=list)
+    bist_fault: int | None = None
+
+    def sample_cycle(self, index):
+        return self.first_sample_cycle + SAMPLE_CYCLES * index
+
+
+@dataclass
+class Window:
+    low: int
+    high: int
+
+    def holds(self, cycle):
+        return self.low <= cycle <= self.high
+
+
+@dataclass
+class Result:
+    output: list
+    care: list
+    operations: list
+    transfers: dict
+    locks: list
+    intervals: list
+    trace: list | None
+
+
+class Registers:
+
+    def __init__(self, stimulus):
+        self.stimulus = stimulus
+        self.values = {CTRL: 0, DELAY: 0, GAIN: GAIN_RESET}
+        self.config = [(Window(-1, -1), None), (Window(0, CROSSING_WINDOW), self.current())]
+        self.core_low = []
+        self.bist_runs = []
+        self.core_resets = []
+        self.fabric_resets = []
+        self.bist_fail = 0
+        self.busy_until = -1
+        self.read_values = {}
+        self.build()
+
+    def current(self):
+        gain = self.values[GAIN]
+        return (self.values[CTRL] & 1, self.values[DELAY] & 0x3FF,
+                (field(gain, 4, 0), field(gain, 12, 8)))
+
+    def build(self):
+        events = []
+        for reset in self.stimulus.resets:
+            events.append((reset.first_cycle(), 0, reset))
+        for index, operation in enumerate(self.stimulus.operations):
+            events.append((operation.cycle, 1, index))
+        events.sort(key=lambda item: (item[0], item[1]))
+
+        last_end = 0
+        for cycle, kind, item in events:
+            if kind == 0:
+                self.reset(item)
+                continue
+            operation = self.stimulus.operations[item]
+            start = max(cycle, last_end)
+            if operation.kind == WRITE and start != cycle:
+                raise ModelError(f"write at {cycle} may wait on an operation ending up to {last_end}")
+            last_end = start + OPERATION_CYCLES
+            if operation.kind == WRITE:
+                self.write(operation, start)
+            elif operation.kind == READ:
+                self.read_values[item] = self.read(operation, start)
+            else:
+                last_end = self.poll(operation, start)
+        self.last_operation_end = last_end
+
+    def in_core_reset(self, cycle):
+        return any(window.low <= cycle < window.high for window in self.core_resets)
+
+    def write(self, operation, cycle):
+        if operation.address in (CTRL, DELAY, GAIN):
+            mask = {CTRL: 1, DELAY: 0x3FF, GAIN: 0x1F1F}[operation.address]
+            self.values[operation.address] = operation.data & mask
+            if not self.in_core_reset(cycle):
+                self.config.append((Window(cycle, cycle + CROSSING_WINDOW), self.current()))
+        elif operation.address == BIST_START and operation.data & 1:
+            ready = self.core_ready(cycle)
+            if ready is None:
+                raise ModelError(f"BIST start at {cycle} while the configuration crosses")
+            if ready and cycle > self.busy_until:
+                run = {"start": Window(cycle, cycle + CROSSING_WINDOW),
+                       "end": cycle + BIST_LIMIT, "abandoned": False}
+                self.bist_runs.append(run)
+                self.busy_until = run["end"]
+
+    def core_ready(self, cycle):
+        for window in self.core_low:
+            if window.holds(cycle):
+                return 0
+        for window, _ in self.config:
+            if window.holds(cycle):
+                return None
+        return int(self.config[-1][1] is not None)
+
+    def reset(self, reset):
+        first = reset.first_cycle()
+        release = reset.release_cycle()
+        self.core_low.append(Window(first, release + RESET_SYNC_WINDOW))
+        if reset.which & FABRIC:
+            self.fabric_resets.append(Window(first, release))
+            self.values = {CTRL: 0, DELAY: 0, GAIN: GAIN_RESET}
+            self.bist_fail = 0
+        if reset.which & CORE:
+            self.core_resets.append(Window(first, release))
+            self.config.append((Window(first, first), None))
+            for run in self.bist_runs:
+                if run["start"].low <= first <= run["end"]:
+                    if first <= run["start"].high:
+                        raise ModelError(f"core reset at {first} while a BIST start crosses")
+                    run["end"] = first
+                    run["abandoned"] = True
+            self.busy_until = -1
+        self.config.append((Window(release, release + CROSSING_WINDOW), self.current()))
+
+    def bist_result(self, run):
+        if run["abandoned"]:
+            return None
+        fault = self.stimulus.bist_fault
+        return 0 if fault is None else 1 << fault
+
+    def read(self, operation, cycle):
+        address = operation.address
+        if address in (CTRL, DELAY, GAIN):
+            return self.values[address]
+        if address == BIST_FAIL:
+            for run in self.bist_runs:
+                if run["start"].low <= cycle <= run["end"] + CROSSING_WINDOW:
+                    raise ModelError(f"BIST_FAIL read at {cycle} while a run may finish")
+            return self.fail_at(cycle)
+        if address == STATUS:
+            ready = self.core_ready(cycle)
+            if ready is None and operation.mask & 1:
+                raise ModelError(f"STATUS read at {cycle} while core_ready may change")
+            if operation.mask & 2:
+                if ready != 0:
+                    raise ModelError(f"STATUS.locked read at {cycle} is not predicted")
+            return ready or 0
+        if address == BIST_STATUS:
+            raise ModelError("BIST_STATUS is only polled")
+        return 0
+
+    def fail_at(self, cycle):
+        events = [(window.low, 0, None) for window in self.fabric_resets]
+        events += [(run["end"] + CROSSING_WINDOW, 1, run) for run in self.bist_runs]
+        value = 0
+        for when, kind, run in sorted(events, key=lambda item: (item[0], item[1])):
+            if when >= cycle:
+                break
+            if kind == 0:
+                value = 0
+            elif not run["abandoned"]:
+                value = self.bist_result(run)
+        return value
+
+    def poll(self, operation, cycle):
+        if operation.address == STATUS and operation.mask == 1 and operation.data == 1:
+            ends = [window.high for window, config in self.config if config is not None]
+            return max(cycle, max(ends)) + OPERATION_CYCLES
+        if operation.address == BIST_STATUS and operation.mask == 1 and operation.data == 1:
+            runs = [run for run in self.bist_runs if run["start"].low <= cycle]
+            if not runs or runs[-1]["abandoned"]:
+                raise ModelError(f"BIST_STATUS poll at {cycle} without a run")
+            return max(cycle, runs[-1]["end"] + CROSSING_WINDOW) + OPERATION_CYCLES
+        raise ModelError(f"poll of {operation.address:#x} is not predicted")
+
+    def config_at(self, cycle):
+        settled = None
+        changing = False
+        for window, config in self.config:
+            if window.high < cycle:
+                settled = config
+            elif window.low <= cycle:
+                changing = True
+        if changing:
+            return "changing", settled
+        return "settled", settled
+
+
+class Top:
+
+    def __init__(self, stimulus, trace=False):
+        self.stimulus = stimulus
+        self.trace = [] if trace else None
+        self.registers = Registers(stimulus)
+        self.partitions = [Partition(index) for index in range(PARTITIONS)]
+        self.port = {stream: deque() for stream in STREAMS}
+        self.split = {stream: [deque() for _ in range(PARTITIONS)] for stream in STREAMS}
+        self.locked = False
+        self.lock = None
+        self.delay = None
+        self.ready_from = 0
+        self.sums = {}
+        self.unknown_sums = set()
+        self.delay_changes = []
+        self.locks = []
+        self.intervals = []
+        self.unlock_windows = self.find_unlocks()
+
+    def find_unlocks(self):
+        windows = {}
+        registers = self.registers
+        previous = None
+        for window, config in registers.config:
+            if config is None:
+                previous = None
+                continue
+            if previous is not None and previous[0] == 1 and config[0] == 0:
+                windows.setdefault(window.low, []).append((window, False))
+            previous = config
+        for run in registers.bist_runs:
+            windows.setdefault(run["start"].low, []).append((run["start"], True))
+        return windows
+
+    def gains_at(self, cycle):
+        state, config = self.registers.config_at(cycle)
+        if config is None:
+            return None
+        if state == "changing":
+            for window, other in self.registers.config:
+                if window.holds(cycle) and other is not None and other[2] != config[2]:
+                    return None
+        return config[2]
+
+    def enable_at(self, cycle):
+        state, config = self.registers.config_at(cycle)
+        if state == "changing":
+            return None
+        if config is None:
+            return 0
+        return config[0]
+
+    def bist_window(self, cycle):
+        for run in self.registers.bist_runs:
+            if run["start"].low <= cycle <= run["end"] + LOCK_MARGIN:
+                return True
+        return False
+
+    def run(self):
+        stimulus = self.stimulus
+        registers = self.registers
+        sample_at = {}
+        for index in range(len(stimulus.samples)):
+            sample_at[stimulus.sample_cycle(index)] = index
+        core_resets = {window.low: window for window in registers.core_resets}
+        streams = stimulus.beats
+        next_beat = {stream: 0 for stream in STREAMS}
+        offered = {stream: None for stream in STREAMS}
+        transfers = {stream: [] for stream in STREAMS}
+        in_reset_until = -1
+        self.starts = {}
+        self.quiet = []
+        self.interval_step = None
+
+        for cycle in range(stimulus.last_cycle + 1):
+            window = core_resets.get(cycle)
+            if window is not None:
+                in_reset_until = max(in_reset_until, window.high - 1)
+                self.core_reset(cycle, window.high)
+            core_reset = cycle <= in_reset_until
+            for window, bist in self.unlock_windows.get(cycle, ()):
+                self.unlock(window, bist, cycle)
+            for window in self.quiet:
+                if window.holds(cycle):
+                    for stream in STREAMS:
+                        if offered[stream] is not None and offered[stream][0] <= cycle:
+                            raise ModelError(f"{stream} beat offered in cycle {cycle} around an unlock")
+
+            open_ = self.locked and not core_reset
+            partition_ready = {
+                stream: [open_ and partition.occupancy(stream) < PARTITION_DEPTH
+                         for partition in self.partitions]
+                for stream in STREAMS}
+            split_ready = {
+                stream: [len(queue) < SPLIT_DEPTH for queue in self.split[stream]]
+                for stream in STREAMS}
+            port_ready = {
+                stream: open_ and cycle >= self.ready_from and len(self.port[stream]) < PORT_DEPTH
+                for stream in STREAMS}
+
+            start = self.starts.pop(cycle, None)
+            if start is not None:
+                for partition in self.partitions:
+                    partition.start_interval(cycle, *start)
+            finished = []
+            gains = None
+            for partition in self.partitions:
+                if partition.interval is not None:
+                    if gains is None:
+                        gains = self.gains_at(cycle) or False
+                    result = partition.step(cycle, gains or None, self.trace)
+                    if result is not None:
+                        finished.append(result)
+            if finished:
+                self.combine(finished)
+
+            for stream in STREAMS:
+                for index, queue in enumerate(self.split[stream]):
+                    if queue and partition_ready[stream][index] and queue[0][1] < cycle:
+                        data, _ = queue.popleft()
+                        self.partitions[index].accept(stream, data, cycle)
+                port = self.port[stream]
+                if port and port[0][1] < cycle:
+                    target = self.route(stream, port[0][0])
+                    if split_ready[stream][target]:
+                        data, _ = port.popleft()
+                        self.split[stream][target].append((data, cycle))
+                if offered[stream] is None and next_beat[stream] < len(streams[stream]):
+                    first, data = streams[stream][next_beat[stream]]
+                    offered[stream] = [max(first, cycle), data]
+                beat = offered[stream]
+                if beat is not None and beat[0] <= cycle and port_ready[stream]:
+                    port.append((beat[1], cycle))
+                    transfers[stream].append(cycle)
+                    offered[stream] = None
+                    next_beat[stream] += 1
+
+            index = sample_at.get(cycle - 1)
+            if index is not None and not registers.in_core_reset(cycle - 1):
+                self.sample_decision(index, cycle)
+
+        self.transfers = transfers
+        self.pending = {stream: len(streams[stream]) - next_beat[stream] for stream in STREAMS}
+        return self.finish()
+
+    def route(self, stream, data):
+        if stream == "chip":
+            return field(data, 39, 38)
+        return field(data, 63, 62)
+
+    def discard_queues(self):
+        for stream in STREAMS:
+            self.port[stream].clear()
+            for queue in self.split[stream]:
+                queue.clear()
+        for partition in self.partitions:
+            partition.discard()
+
+    def queues_empty(self):
+        if any(self.port[stream] for stream in STREAMS):
+            return False
+        if any(queue for stream in STREAMS for queue in self.split[stream]):
+            return False
+        return not any(partition.occupancy(stream) for partition in self.partitions for stream in STREAMS)
+
+    def core_reset(self, cycle, release):
+        self.locked = False
+        self.lock = None
+        self.delay = None
+        self.interval_step = None
+        self.starts = {}
+        for partition in self.partitions:
+            partition.interval = None
+            partition.sweep()
+        self.discard_queues()
+        self.delay_changes.append((cycle, None))
+
+    def unlock(self, window, bist, cycle):
+        if bist:
+            self.quiet.append(Window(window.low, window.high))
+            self.discard_queues()
+            for partition in self.partitions:
+                partition.sweep_pending = True
+        if not self.locked:
+            return
+        if not bist:
+            if not self.queues_empty():
+                raise ModelError(f"beats queued when the timebase may unlock in cycle {cycle}")
+            self.quiet.append(Window(window.low, window.high))
+        self.locked = False
+        self.uncertain_until = window.high
+        self.uncertain_bist = bist
+
+    def sample_decision(self, index, cycle):
+        sample = self.stimulus.samples[index]
+        if self.locked:
+            if self.interval_step is not None and index == self.interval_step:
+                self.begin_interval(index, cycle, True)
+            return
+        step = self.interval_step
+        if step is not None and index == step and cycle <= getattr(self, "uncertain_until", -1):
+            self.mark_uncertain(index, cycle)
+            self.interval_step = index + 2 * 3
+            return
+        self.interval_step = None
+        if not sample[0]:
+            return
+        self.check_lock(index, cycle)
+
+    def check_lock(self, index, cycle):
+        registers = self.registers
+        for window in registers.core_resets:
+            if window.low <= cycle <= window.high + LOCK_MARGIN:
+                raise ModelError(f"slot start of sample {index} within the margin after a core reset")
+        for window, _ in registers.config[1:]:
+            if window.low <= cycle <= window.low + LOCK_MARGIN:
+                raise ModelError(f"slot start of sample {index} within the margin after a configuration write")
+        if self.bist_window(cycle):
+            raise ModelError(f"slot start of sample {index} within a BIST run or its margin")
+        enable = self.enable_at(cycle)
+        if enable is None:
+            raise ModelError(f"slot start of sample {index} while CTRL crosses")
+        if not enable:
+            return
+        _, config = registers.config_at(cycle)
+        self.locked = True
+        self.ready_from = cycle + 1
+        self.lock = (index, self.stimulus.samples[index][1])
+        if config[1] != self.delay:
+            self.delay_changes.append((cycle, config[1]))
+        self.delay = config[1]
+        self.locks.append((index, cycle))
+        for partition in self.partitions:
+            if partition.sweep_pending:
+                partition.sweep()
+                partition.sweep_pending = False
+        air = REGEN_LATENCY - self.delay
+        first = index if air % 2 == 0 else index + 1
+        self.interval_step = first
+        if first == index:
+            self.begin_interval(index, cycle, True)
+
+    def air_time(self, sample):
+        lock_index, lock_parity = self.lock
+        air = sample + REGEN_LATENCY - self.delay - lock_index
+        slot, offset = divmod(air, SLOT_SAMPLES)
+        return (offset // 2) % SLOT_CHIPS, (lock_parity + slot) & 1
+
+    def begin_interval(self, index, cycle, known):
+        first_chip, parity = self.air_time(index)
+        self.starts[cycle + 2] = (first_chip, parity, index, known)
+        self.intervals.append((index, cycle + 2, first_chip, parity))
+        self.interval_step = index + 6
+
+    def mark_uncertain(self, index, cycle):
+        for v in range(index, index + 6):
+            self.unknown_sums.add(v)
+        if not self.uncertain_bist:
+            for partition in self.partitions:
+                for context in range(len(partition.enable)):
+                    if partition.enable[context]:
+                        partition.phase_known[context] = False
+                        partition.weight_now[context] = (cycle + 2 + 120, 0, 0, False)
+                        partition.weight_before[context] = (cycle + 2 + 120, 0, 0, False)
+
+    def combine(self, finished):
+        first = finished[0]
+        sample = first["sample"]
+        known = all(interval["known"] for interval in finished)
+        for chip in range(3):
+            for half in range(2):
+                values = [0, 0, 0, 0]
+                for interval in finished:
+                    for antenna in range(2):
+                        lane = interval["sums"][chip][antenna][half]
+                        values[2 * antenna] += lane[0]
+                        values[2 * antenna + 1] += lane[1]
+                visit = sample + 2 * chip + half
+                self.sums[visit] = values
+                if not known:
+                    self.unknown_sums.add(visit)
+
+    def finish(self):
+        stimulus = self.stimulus
+        registers = self.registers
+        count = len(stimulus.samples)
+        sums = numpy.zeros((count + 64, 4), dtype=numpy.int64)
+        for visit, values in self.sums.items():
+            if 0 <= visit < count:
+                sums[visit] = values
+        unknown = numpy.zeros(count + 64, dtype=bool)
+        for visit in self.unknown_sums:
+            if 0 <= visit < count:
+                unknown[visit] = True
+        taps = numpy.array(rrc_taps(), dtype=numpy.int64)
+        padded = numpy.vstack([numpy.zeros((REGEN_LATENCY + 12, 4), dtype=numpy.int64), sums[:count]])
+        unknown_padded = numpy.concatenate([numpy.zeros(REGEN_LATENCY + 12, dtype=bool), unknown[:count]])
+        shaped = numpy.zeros((count, 4), dtype=numpy.int64)
+        shaped_unknown = numpy.zeros(count, dtype=bool)
+        for tap, k in zip(taps, range(-12, 13)):
+            start = 12 - k
+            shaped += tap * padded[start:start + count]
+            shaped_unknown |= unknown_padded[start:start + count]
+        shaped = (shaped + 4096) >> 13
+
+        fills = [Window(window.low, window.high + RESET_SYNC_WINDOW) for window in registers.core_resets]
+        fills += [Window(run["start"].low - 2, run["end"] + CROSSING_WINDOW) for run in registers.bist_runs]
+        fills.sort(key=lambda window: window.low)
+
+        def epoch(cycle):
+            number = 0
+            for window in fills:
+                if window.holds(cycle):
+                    return None
+                if window.high < cycle:
+                    number += 1
+            return number
+
+        delay_changes = sorted(self.delay_changes)
+
+        def delay_at(cycle):
+            value = None
+            for change, delay in delay_changes:
+                if abs(cycle - change) <= 2 * SAMPLE_CYCLES and delay != value:
+                    return None
+                if change <= cycle:
+                    value = delay
+            return value
+
+        epochs = [epoch(stimulus.sample_cycle(index)) for index in range(count)]
+        output = []
+        care = []
+        for index in range(count):
+            cycle = stimulus.sample_cycle(index)
+            own = epochs[index]
+            delay = delay_at(cycle)
+            valid = (own is not None and delay is not None and not shaped_unknown[index]
+                     and not registers.in_core_reset(cycle)
+                     and not any(window.low <= cycle + OUTPUT_LATENCY and window.high >= cycle
+                                 for window in registers.core_resets))
+            source = index - delay if delay is not None else -1
+            if valid and source >= 0:
+                if epochs[source] is None:
+                    valid = False
+                elif epochs[source] == own:
+                    antenna = unpack_sample(stimulus.samples[source][2])
+                else:
+                    antenna = [0, 0, 0, 0]
+            else:
+                antenna = [0, 0, 0, 0]
+            if not valid:
+                output.append(0)
+                care.append(0)
+                continue
+            parts = [max(-128, min(127, antenna[lane] - int(shaped[index][lane]))) for lane in range(4)]
+            output.append(pack_sample(parts))
+            care.append(1)
+
+        operations = []
+        for index, operation in enumerate(stimulus.operations):
+            if operation.kind == READ:
+                value = registers.read_values[index]
+                operations.append(Operation(operation.cycle, READ, operation.address,
+                                            operation.mask, value & operation.mask))
+            else:
+                operations.append(operation)
+        return Result(output, care, operations, self.transfers, self.locks, self.intervals, self.trace)
+
+
+def simulate(stimulus, trace=False):
+    return Top(stimulus, trace).run()
