@@ -1,0 +1,95 @@
+{
+  "top": "rgn_path",
+  "files": [
+    "rtl/rgn_pkg.sv",
+    "rtl/rgn_clock_gate.sv",
+    "rtl/rgn_path.sv",
+    "rtl/rgn_path_accumulator.sv",
+    "rtl/rgn_path_bist.sv",
+    "rtl/rgn_path_chip.sv",
+    "rtl/rgn_path_context.sv",
+    "rtl/rgn_path_queue.sv",
+    "rtl/rgn_path_sequencer.sv",
+    "rtl/rgn_path_tracker.sv",
+    "rtl/rgn_path_visit.sv",
+    "rtl/rgn_sine_rom.sv",
+    "rtl/rgn_sram_2p.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 6.51,
+      "target_ns": 6.51
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "rgn_tb",
+    "files": [
+      "rtl/rgn_clock_mux.sv",
+      "rtl/rgn_reset_sync.sv",
+      "rtl/rgn_rrc_coefficients.sv",
+      "rtl/rgn_sram_1p.sv",
+      "rtl/rgn_sync.sv",
+      "rtl/rgn_top.sv",
+      "rtl/rgn_top_antenna.sv",
+      "rtl/rgn_top_bist.sv",
+      "rtl/rgn_top_canceller.sv",
+      "rtl/rgn_top_clocks.sv",
+      "rtl/rgn_top_combiner.sv",
+      "rtl/rgn_top_crossing.sv",
+      "rtl/rgn_top_fifo.sv",
+      "rtl/rgn_top_march.sv",
+      "rtl/rgn_top_queue.sv",
+      "rtl/rgn_top_registers.sv",
+      "rtl/rgn_top_shaping.sv",
+      "rtl/rgn_top_shaping_channel.sv",
+      "rtl/rgn_top_splitter.sv",
+      "rtl/rgn_top_timebase.sv",
+      "tb/rgn_tb.sv",
+      "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv",
+      "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_path0",
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=tracker",
+      "+test=delays",
+      "+test=estimates",
+      "+test=bist",
+      "+test=bist_fault +fault=u_path2.u_chip_odd",
+      "+test=resets"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/partition.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/rgn_path/config.mk",
+    "sdc": [
+      "sdc/rgn_path_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
