@@ -235,6 +235,82 @@ class Case:
     def delay_of(self, segment):
         return segment["delay"]
 
+    def first_lock(self):
+        return self.sample_after(2 * SETUP_WRITES + LOCK_MARGIN + 200)
+
+    def resize(self, count):
+        if count > len(self.samples):
+            self.samples += [[0, 0, 0] for _ in range(count - len(self.samples))]
+        self.samples = self.samples[:count]
+        self.count = count
+
+    def reset(self, cycle, which, offset=1000, length=60000):
+        reset = Reset(cycle, which, offset, length)
+        self.resets.append(reset)
+        return reset.release_cycle()
+
+    def next_segment(self, lock, parity):
+        previous = self.segments[-1]
+        previous.setdefault("until", lock)
+        segment = self.slot_start(lock, parity)
+        segment["from"] = previous["until"]
+        self.schedule(segment, self.count)
+        return segment
+
+    def link_segments(self):
+        for index, segment in enumerate(self.segments):
+            if index + 1 < len(self.segments):
+                segment.setdefault("until", self.segments[index + 1]["lock"])
+            else:
+                segment.setdefault("until", self.count)
+            if index:
+                segment.setdefault("from", self.segments[index - 1]["until"])
+
+    def parity_at(self, segment, cycle):
+        for interval in segment["intervals"]:
+            if interval["cycle"] >= cycle:
+                return interval["parity"]
+        return segment["intervals"][-1]["parity"]
+
+    def traffic(self, segment, start, stop, enable=True, estimates_only_at_start=False):
+        if enable:
+            self.enable_all(start, self.parity_at(segment, start))
+        intervals = segment["intervals"]
+        first = next(index for index, interval in enumerate(intervals) if interval["cycle"] - 2 >= start)
+        last = next((index for index, interval in enumerate(intervals) if interval["cycle"] - 2 >= stop),
+                    len(intervals))
+        first_interval = intervals[first]
+        self.prefill({"intervals": [first_interval]})
+        self.chips_for(segment, first_interval=first, last_interval=last)
+        self.symbols_for(segment, start + 1400, stop)
+
+    def reenable(self, segment, cycle):
+        parity = self.parity_at(segment, cycle)
+        self.enable_all(cycle, parity, enable=0)
+        self.enable_all(cycle + 1, parity, enable=1)
+
+    def sweep_corrections(self, segment, users, start):
+        intervals = [interval for interval in segment["intervals"] if interval["cycle"] >= start]
+        targets = []
+        for round_index in range(5):
+            shift = round_index - 2
+            for context_index in range(8):
+                interval = intervals[round_index * 8 + context_index]
+                for user in users:
+                    antenna, path = divmod(context_index, 4)
+                    local = user.local * 8 + antenna * 4 + path
+                    visit = 5 * (local // 4) + local % 4
+                    slot = interval["cycle"] + visit + (4 - path) + 5 * shift
+                    targets.append((slot - 4, user, antenna, path))
+        targets.sort(key=lambda item: item[0])
+        previous = -1
+        for offer, user, antenna, path in targets:
+            if offer <= previous:
+                raise ValueError("correction sweep offers collide")
+            self.symbol(user, antenna, path, offer, self.segments[-1])
+            previous = offer
+        return intervals[40]["cycle"]
+
     def stimulus(self, last_cycle):
         beats = {stream: sorted(values, key=lambda item: item[0]) for stream, values in self.beats.items()}
         operations = sorted(self.operations, key=lambda operation: operation.cycle)
@@ -271,11 +347,10 @@ def write_case(folder, stimulus, result, plusargs=()):
 
 def workload():
     delay = 1000
-    case = Case("workload", 1600, delay, seed=1)
+    case = Case("workload", 0, delay, seed=1)
     case.configure(SETUP_WRITES)
-    lock = case.sample_after(LOCK_MARGIN + 200)
-    case.count = lock + 1320
-    case.samples = case.samples[:case.count]
+    lock = case.first_lock()
+    case.resize(lock + 1320)
     segment = case.slot_start(lock, 0)
     intervals = case.schedule(segment, case.count)
     for partition in range(PARTITIONS):
@@ -296,8 +371,226 @@ def workload():
     return case, case.cycle(case.count) + 40
 
 
+def tracker():
+    case = Case("tracker", 0, 300, seed=2)
+    case.configure(SETUP_WRITES)
+    lock = case.first_lock()
+    case.resize(lock + 1900)
+    segment = case.slot_start(lock, 1)
+    intervals = case.schedule(segment, case.count)
+    tracked = []
+    for partition, local in ((0, 0), (1, 5), (2, 11), (3, 7)):
+        user = case.add_user(partition, local, strength=700.0)
+        user.offsets[:] = case.rng.choice([-0.6, -0.4, 0.4, 0.6], size=(2, 4))
+        user.doppler[:] = case.rng.choice([-300.0, -150.0, 150.0, 300.0], size=(2, 4))
+        tracked.append(user)
+    for partition in range(PARTITIONS):
+        for local in (2, 3):
+            case.add_user(partition, local, strength=25.0)
+
+    lock_cycle = case.cycle(lock)
+    case.enable_all(lock_cycle, intervals[0]["parity"])
+    case.prefill(segment)
+    case.chips_for(segment)
+    sweep_start = lock_cycle + 1400
+    sweep_end = case.sweep_corrections(segment, tracked, sweep_start)
+    case.symbols_for(segment, sweep_end + 200, case.cycle(case.count) - 200, users=tracked)
+    case.antenna()
+    return case, case.cycle(case.count) + 40
+
+
+def delays():
+    case = Case("delays", 0, 400, seed=3)
+    case.configure(SETUP_WRITES)
+    lock = case.first_lock()
+    case.resize(lock + 700)
+    segment = case.slot_start(lock, 0)
+    intervals = case.schedule(segment, case.count)
+    target = case.add_user(1, 5, strength=120.0, delays=[0, 1, MAX_DELAY, MAX_DELAY + 1])
+    target.offsets[:] = 0
+    for partition in (0, 2, 3):
+        for local in range(0, USERS, 3):
+            case.add_user(partition, local, strength=15.0)
+
+    lock_cycle = case.cycle(lock)
+    case.enable_all(lock_cycle, intervals[0]["parity"])
+    case.prefill(segment)
+    case.chips_for(segment)
+    case.symbols_for(segment, lock_cycle + 1400, case.cycle(case.count) - 200,
+                     users=[user for user in case.users if user is not target])
+    case.antenna()
+    return case, case.cycle(case.count) + 40
+
+
+def estimates():
+    case = Case("estimates", 0, 200, seed=4)
+    case.configure(SETUP_WRITES)
+    lock = case.first_lock()
+    case.resize(lock + 1100)
+    segment = case.slot_start(lock, 0)
+    intervals = case.schedule(segment, case.count)
+    for partition in range(PARTITIONS):
+        for local in range(USERS):
+            case.add_user(partition, local, strength=15.0)
+    lock_cycle = case.cycle(lock)
+    current = intervals[0]["parity"]
+    late = case.users[5]
+    switched = case.users[17]
+    toggled = case.users[30]
+    case.enable_all(lock_cycle, current, users=[user for user in case.users if user is not switched])
+    case.prefill(segment)
+    case.chips_for(segment)
+    case.symbols_for(segment, lock_cycle + 1400, case.cycle(case.count) - 200)
+
+    toggle_cycle = lock_cycle + 2000
+    for antenna in range(2):
+        for path in range(toggled.paths):
+            case.estimate(toggled, antenna, path, toggle_cycle, 0, current, scale=0.5, rotate=1.0)
+            case.estimate(toggled, antenna, path, toggle_cycle + 200, 1, current, scale=1.0)
+
+    queued = lock_cycle + 2600
+    for antenna in range(2):
+        for path in range(switched.paths):
+            for repeat in range(3):
+                case.symbol(switched, antenna, path, queued + 8 * path + repeat, segment)
+            case.estimate(switched, antenna, path, queued + 8 * path + 1, 1, current)
+    case.beats["est"].append((queued + 300, estimate_beat(global_context(2, 100), 1, current, 3, 500, 500)))
+
+    boundary = next(interval for interval in intervals if interval["parity"] != current)
+    early = [user for user in case.users if user is not late]
+    case.enable_all(boundary["cycle"] - 600, boundary["parity"], users=early)
+    case.enable_all(boundary["cycle"] + 4000, boundary["parity"], users=[late])
+    ignored = lock + 400
+    case.samples[ignored][0] = 1
+    case.samples[ignored][1] = 1
+    case.antenna()
+    return case, case.cycle(case.count) + 40
+
+
+def bist_case(name, fault, phases, seed):
+    case = Case(name, 0, 120, seed=seed)
+    case.configure(SETUP_WRITES)
+    lock = case.first_lock()
+    partitions = [0, 1, 3] if fault is not None else list(range(PARTITIONS))
+    for partition in partitions:
+        for local in (0, 4, 9):
+            case.add_user(partition, local, strength=25.0)
+    if fault is not None:
+        case.bist_fault = fault[1]
+        case.plusargs.append(f"+fault={fault[0]}")
+    traffic = 2600
+    run_span = BIST_LIMIT + LOCK_MARGIN + 400
+    case.resize(lock + (len(phases) * (traffic + run_span) + traffic) // SAMPLE_CYCLES + 10)
+    parity = 0
+    for run, phase in enumerate(phases):
+        segment = case.slot_start(lock, parity)
+        intervals = case.schedule(segment, case.count)
+        lock_cycle = case.cycle(lock)
+        stop = lock_cycle + traffic
+        case.traffic(segment, lock_cycle, stop)
+        anchor = next(interval for interval in intervals if interval["cycle"] >= stop + 40)
+        write = anchor["cycle"] + phase
+        case.operation(write, WRITE, BIST_START, 1)
+        case.operation(write + 6000, POLL, BIST_STATUS, 1, 1)
+        case.operation(write + 6010, READ, BIST_FAIL, mask=0xFFFFFF)
+        segment["until"] = case.sample_after(write)
+        lock = case.sample_after(write + BIST_LIMIT + LOCK_MARGIN + 100)
+        parity ^= 1
+    segment = case.slot_start(lock, parity)
+    segment["from"] = case.segments[-2]["until"]
+    case.schedule(segment, case.count)
+    lock_cycle = case.cycle(lock)
+    case.traffic(segment, lock_cycle, lock_cycle + traffic)
+    case.link_segments()
+    case.antenna()
+    return case, case.cycle(lock) + traffic + 400
+
+
+def bist():
+    return bist_case("bist", None, range(5), seed=5)
+
+
+def bist_fault():
+    return bist_case("bist_fault", ("u_path2.u_chip_odd", 14), range(5, 10), seed=6)
+
+
+def resets():
+    case = Case("resets", 0, 150, seed=7, gains=(6, 13))
+    case.configure(SETUP_WRITES)
+    for partition in range(PARTITIONS):
+        for local in (1, 6, 10):
+            case.add_user(partition, local, strength=25.0)
+    for user in case.users:
+        user.doppler[:] = case.rng.uniform(-200, 200, size=(2, 4))
+    case.resize(3000)
+    traffic = 3000
+
+    lock = case.first_lock()
+    segment = case.slot_start(lock, 0)
+    case.schedule(segment, case.count)
+    lock_cycle = case.cycle(lock)
+    case.traffic(segment, lock_cycle, lock_cycle + traffic + 400, estimates_only_at_start=True)
+
+    core_cycle = case.cycle(lock + (traffic + 200) // SAMPLE_CYCLES) + 1
+    release = case.reset(core_cycle, CORE)
+    case.operation(release, READ, STATUS, mask=3)
+    case.operation(release + 60, POLL, STATUS, 1, 1)
+    segment["until"] = case.sample_after(core_cycle)
+    lock = case.sample_after(release + LOCK_MARGIN + 100)
+    segment = case.next_segment(lock, 1)
+    lock_cycle = case.cycle(lock)
+    case.traffic(segment, lock_cycle, lock_cycle + traffic)
+
+    fabric_cycle = lock_cycle + traffic + 300
+    release = case.reset(fabric_cycle, FABRIC, offset=2300)
+    case.operation(release, READ, GAIN, mask=0x1F1F)
+    restart = case.configure(release + 400)
+    lock = case.sample_after(restart + LOCK_MARGIN + 100)
+    segment = case.next_segment(lock, 0)
+    lock_cycle = case.cycle(lock)
+    case.reenable(segment, lock_cycle)
+    case.traffic(segment, lock_cycle + 1200, lock_cycle + 1200 + traffic, enable=False)
+
+    both_cycle = case.cycle(case.sample_after(lock_cycle + 1200 + traffic - 400)) + 3
+    release = case.reset(both_cycle, BOTH, offset=4100)
+    case.operation(release, READ, STATUS, mask=3)
+    segment["until"] = case.sample_after(both_cycle)
+    restart = case.configure(release + 300)
+
+    cycle = restart + 600
+    for step in range(41):
+        which = (CORE, FABRIC, BOTH)[step % 3]
+        address = (CTRL, GAIN)[step % 2]
+        value = (step % 2) if address == CTRL else (step % 32) | (((step * 7) % 32) << 8)
+        case.operation(cycle, WRITE, address, value)
+        reset_cycle = cycle + (step * 10000 + 4000) // 6510
+        release = case.reset(reset_cycle, which, offset=500 + (step * 1370) % 5500)
+        case.operation(release, READ, STATUS if which == CORE else GAIN,
+                       mask=3 if which == CORE else 0x1F1F)
+        cycle = release + 150
+    restart = case.configure(cycle + 100)
+    case.operation(restart + 200, READ, CTRL, mask=1)
+    case.operation(restart + 210, READ, DELAY, mask=0x3FF)
+    lock = case.sample_after(restart + LOCK_MARGIN + 100)
+    segment = case.next_segment(lock, 1)
+    lock_cycle = case.cycle(lock)
+    case.traffic(segment, lock_cycle, lock_cycle + traffic)
+    case.resize(case.sample_after(lock_cycle + traffic + 400))
+    for segment in case.segments:
+        case.schedule(segment, case.count)
+    case.link_segments()
+    case.antenna()
+    return case, case.cycle(case.count) + 40
+
+
 CASES = {
     "workload": workload,
+    "tracker": tracker,
+    "delays": delays,
+    "estimates": estimates,
+    "bist": bist,
+    "bist_fault": bist_fault,
+    "resets": resets,
 }
 
 
