@@ -1,0 +1,25 @@
+# core clock
+create_clock -name core_clk -period 6.510 [get_ports core_clk]
+set_clock_uncertainty -setup 0.195 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.050 [get_clocks core_clk]
+
+# bist mode
+# test_mode at 0, as at the top
+set_case_analysis 0 [get_ports test_mode]
+# scan_en at 0 selects the functional data of the scan flops
+set_case_analysis 0 [get_ports scan_en]
+# the bist enables at 1 hand the macros to their march engine, which runs at
+# the full core clock
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_BIST_EN"]
+
+source sdc/rgn_common.sdc
+
+set core_clock core_clk
+source sdc/rgn_path_ports.sdc
+
+# scan ports
+# outside shift the scan ports are timed like the functional ones
+set_input_delay {*}$core_side -max 3.0 [get_ports scan_in*]
+set_input_delay {*}$core_side -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_side -max 3.0 [get_ports scan_out*]
+set_output_delay {*}$core_side -min 0.0 [get_ports scan_out*]
