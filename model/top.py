@@ -257,6 +257,8 @@ class Top:
         self.lock = None
         self.delay = None
         self.ready_from = 0
+        self.uncertain_until = -1
+        self.uncertain_bist = False
         self.sums = {}
         self.unknown_sums = set()
         self.delay_changes = []
@@ -445,9 +447,10 @@ class Top:
                 self.begin_interval(index, cycle, True)
             return
         step = self.interval_step
-        if step is not None and index == step and cycle <= getattr(self, "uncertain_until", -1):
-            self.mark_uncertain(index, cycle)
-            self.interval_step = index + 2 * 3
+        if step is not None and cycle <= self.uncertain_until:
+            if index == step:
+                self.mark_uncertain(index, cycle)
+                self.interval_step = index + 6
             return
         self.interval_step = None
         if not sample[0]:

@@ -1,0 +1,171 @@
+import pathlib
+
+import pytest
+
+from model import gen_cases
+from model.arithmetic import estimate_beat, symbol_beat
+from model.partition import ModelError
+from model.top import (
+    BIST_FAIL, BIST_START, BIST_STATUS, CORE, CTRL, FABRIC, GAIN, POLL, READ, STATUS, WRITE,
+    Operation, Reset, simulate)
+
+
+def quiet_case(samples=600, delay=100):
+    case = gen_cases.Case("quiet", 0, delay, seed=9)
+    case.configure(gen_cases.SETUP_WRITES)
+    lock = case.first_lock()
+    case.resize(lock + samples)
+    segment = case.slot_start(lock, 0)
+    case.schedule(segment, case.count)
+    return case, segment, lock
+
+
+def run(case, extra=0):
+    return simulate(case.stimulus(case.cycle(case.count) + 40 + extra), trace=True)
+
+
+def test_lock_interval_and_ready_timing():
+    case, segment, lock = quiet_case()
+    lock_cycle = case.cycle(lock)
+    case.beats["sym"].append((0, symbol_beat(5, 1000, 0, 90, 0)))
+    result = run(case)
+    assert result.locks == [(lock, lock_cycle + 1)]
+    assert result.intervals[0][:2] == (lock, lock_cycle + 3)
+    assert result.transfers["sym"] == [lock_cycle + 2]
+    correction = [event for event in result.trace if event[0] == "correct"][0]
+    slot = correction[3]
+    assert slot >= lock_cycle + 6 and (slot - (lock_cycle + 3)) % 5 == 4
+    assert slot - 5 < lock_cycle + 6
+
+
+def test_symbol_latency_from_empty_queue():
+    case, segment, lock = quiet_case()
+    start = case.cycle(lock) + 3
+    for offset in range(5):
+        case.beats["sym"].append((start + 600 + 131 * offset, symbol_beat(offset, 1000, 0, 90, 0)))
+    result = run(case)
+    corrections = [event[3] for event in result.trace if event[0] == "correct"]
+    for accepted, slot in zip(result.transfers["sym"], corrections):
+        assert slot >= accepted + 4
+        assert slot - 5 < accepted + 4
+        assert (slot - start) % 5 == 4
+
+
+def test_partition_queue_backpressure():
+    case, segment, lock = quiet_case()
+    start = case.cycle(lock) + 600
+    for index in range(12):
+        case.beats["sym"].append((start, symbol_beat(index, 1000, 0, 90, 0)))
+    result = run(case)
+    transfers = result.transfers["sym"]
+    assert transfers[:8] == list(range(start, start + 8))
+    assert transfers[8] > start + 8
+
+
+def test_estimate_head_blocks_other_partitions():
+    case, segment, lock = quiet_case(samples=300, delay=0)
+    parity = segment["intervals"][0]["parity"]
+    start = case.cycle(lock) + 400
+    case.beats["est"].append((start, estimate_beat(0, 1, parity ^ 1, 0, 100, 0)))
+    for index in range(12):
+        case.beats["est"].append((start, estimate_beat(1 + index, 1, parity, 0, 100, 0)))
+    case.beats["est"].append((start, estimate_beat((1 << 7) | 3, 1, parity, 0, 100, 0)))
+    result = run(case)
+    updates = [event for event in result.trace if event[0] == "update"]
+    assert updates == []
+    assert len(result.transfers["est"]) == 4 + 2 + 2
+
+
+def test_slot_start_too_close_to_configuration_raises():
+    case = gen_cases.Case("close", 0, 100, seed=9)
+    case.configure(gen_cases.SETUP_WRITES)
+    case.resize(300)
+    case.slot_start(50, 0)
+    with pytest.raises(ModelError, match="margin after a configuration write"):
+        run(case)
+
+
+def test_beats_around_an_unlock_raise():
+    case, segment, lock = quiet_case()
+    write = case.cycle(lock) + 2000
+    case.operation(write, WRITE, CTRL, 0)
+    case.beats["chip"].append((write + 50, 0))
+    with pytest.raises(ModelError, match="around an unlock"):
+        run(case)
+
+
+def test_queued_beats_at_an_unlock_raise():
+    case, segment, lock = quiet_case(delay=0)
+    write = case.cycle(lock) + 2000
+    case.operation(write, WRITE, CTRL, 0)
+    parity = segment["intervals"][0]["parity"]
+    case.beats["est"].append((write - 30, estimate_beat(0, 1, parity ^ 1, 0, 100, 0)))
+    with pytest.raises(ModelError, match="queued when the timebase may unlock"):
+        run(case)
+
+
+def test_unlock_hides_uncertain_intervals_only():
+    case, segment, lock = quiet_case()
+    user = case.add_user(0, 1, strength=200.0)
+    case.enable_all(case.cycle(lock), segment["intervals"][0]["parity"])
+    write = case.cycle(lock) + 4000
+    case.prefill(segment)
+    last = next(index for index, interval in enumerate(segment["intervals"]) if interval["cycle"] > write - 300)
+    case.chips_for(segment, last_interval=last)
+    case.operation(write, WRITE, CTRL, 0)
+    case.antenna()
+    result = run(case)
+    write_sample = case.sample_after(write)
+    assert all(result.care[write_sample - 60:write_sample])
+    assert not all(result.care[write_sample:write_sample + 60])
+    assert all(result.care[write_sample + 100:])
+
+
+def test_write_waiting_on_poll_raises():
+    case, segment, lock = quiet_case()
+    case.operation(100, WRITE, GAIN, 5)
+    with pytest.raises(ModelError, match="may wait on an operation"):
+        run(case)
+
+
+def test_register_reads_follow_resets():
+    case, segment, lock = quiet_case(samples=400)
+    write = case.cycle(lock) + 2000
+    case.operation(write, WRITE, CTRL, 0)
+    case.operation(write + 300, WRITE, GAIN, 0x0305)
+    release = case.reset(write + 400, CORE)
+    case.operation(release, READ, STATUS, mask=3)
+    case.operation(release + 20, READ, GAIN, mask=0x1F1F)
+    release = case.reset(release + 400, FABRIC)
+    case.operation(release, READ, GAIN, mask=0x1F1F)
+    case.operation(release + 20, READ, CTRL, mask=1)
+    result = run(case)
+    reads = [operation.data for operation in result.operations if operation.kind == READ]
+    assert reads[-4:] == [0, 0x0305, 0x0E07, 0]
+
+
+def test_bist_result_and_margins():
+    case, segment, lock = quiet_case(samples=900)
+    write = case.cycle(lock) + 1000
+    case.operation(write, WRITE, BIST_START, 1)
+    case.operation(write + 6000, POLL, BIST_STATUS, 1, 1)
+    case.operation(write + 6010, READ, BIST_FAIL, mask=0xFFFFFF)
+    case.bist_fault = 14
+    result = run(case)
+    assert result.operations[-1].data == 1 << 14
+    write_sample = case.sample_after(write)
+    assert not any(result.care[write_sample:write_sample + 12000 // 20])
+
+    case.slot_start(lock + 300, 1)
+    with pytest.raises(ModelError, match="BIST run or its margin"):
+        run(case)
+
+
+def test_committed_cases_are_current(tmp_path):
+    folder = pathlib.Path(gen_cases.CASES_FOLDER)
+    for name in gen_cases.CASES:
+        gen_cases.generate(name, tmp_path)
+        for generated in sorted((tmp_path / name).iterdir()):
+            committed = folder / name / generated.name
+            assert committed.exists(), f"{name}/{generated.name} is not committed"
+            assert committed.read_bytes() == generated.read_bytes(), f"{name}/{generated.name} is stale"
