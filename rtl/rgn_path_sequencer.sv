@@ -79,12 +79,29 @@ module rgn_path_sequencer
     end
   end
 
-  // interval constants
+  // interval constants change one cycle after the start, because the last
+  // visit of the previous interval reads them in the first cycle of the next
+  logic started;
+  logic [11:0] start_chip;
+  logic start_parity;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= start;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
-      interval_chip <= time_chip[6:0];
-      interval_parity <= time_parity;
-      interval_alpha <= 10'((24'(time_chip) * 24'd1639) >> 12);
+      start_chip <= time_chip;
+      start_parity <= time_parity;
+    end
+    if (started) begin
+      interval_chip <= start_chip[6:0];
+      interval_parity <= start_parity;
+      interval_alpha <= 10'((24'(start_chip) * 24'd1639) >> 12);
     end
   end
 
