@@ -6,16 +6,14 @@ import time
 
 import numpy
 
-if __package__ in (None, ""):
-    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
-    __package__ = "model"
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
 
 from model.arithmetic import (
-    CHIP_BUFFER, CHIP_LEAD, CONTEXTS, INTERVAL_CYCLES, MAX_DELAY, PARTITIONS, PHASE_TURN,
+    CHIP_BUFFER, CHIP_LEAD, MAX_DELAY, PARTITIONS,
     REGEN_LATENCY, SAMPLE_CYCLES, SLOT_SAMPLES, USERS, chip_beat, estimate_beat, pack_sample,
     rrc_taps, symbol_beat)
 from model.top import (
-    BIST_FAIL, BIST_LIMIT, BIST_START, BIST_STATUS, BOTH, CORE, CROSSING_WINDOW, CTRL,
+    BIST_FAIL, BIST_LIMIT, BIST_START, BIST_STATUS, BOTH, CORE, CTRL,
     DELAY, FABRIC, GAIN, LOCK_MARGIN, POLL, READ, STATUS, WRITE, Operation, Reset, Stimulus,
     simulate)
 
@@ -101,7 +99,7 @@ class Case:
     def slot_start(self, sample, parity):
         self.samples[sample][0] = 1
         self.samples[sample][1] = parity
-        segment = {"lock": sample, "parity": parity, "delay": self.delay}
+        segment = {"lock": sample, "parity": parity}
         self.segments.append(segment)
         return segment
 
@@ -231,9 +229,6 @@ class Case:
                 parts.append(value.imag + noise[index, 2 * antenna + 1])
             parts = [max(-128, min(127, int(round(part)))) for part in parts]
             self.samples[index][2] = pack_sample(parts)
-
-    def delay_of(self, segment):
-        return segment["delay"]
 
     def first_lock(self):
         return self.sample_after(2 * SETUP_WRITES + LOCK_MARGIN + 200)

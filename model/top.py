@@ -14,8 +14,8 @@ SPLIT_DEPTH = 2
 PARTITION_DEPTH = 4
 STREAMS = ("chip", "sym", "est")
 
-# cycles that the interface specification leaves open: a case must not depend on
-# what happens inside these windows, and the model raises where it would
+# bounds on the cycles that the interface specification leaves open, so the model
+# raises where a case would depend on a cycle inside one
 CROSSING_WINDOW = 200
 OPERATION_CYCLES = 8
 RESET_SYNC_WINDOW = 6
@@ -130,7 +130,6 @@ class Registers:
                 self.read_values[item] = self.read(operation, start)
             else:
                 last_end = self.poll(operation, start)
-        self.last_operation_end = last_end
 
     def in_core_reset(self, cycle):
         return any(window.low <= cycle < window.high for window in self.core_resets)
@@ -256,7 +255,6 @@ class Top:
         self.locked = False
         self.lock = None
         self.delay = None
-        self.ready_from = 0
         self.uncertain_until = -1
         self.uncertain_bist = False
         self.sums = {}
@@ -344,7 +342,7 @@ class Top:
                 stream: [len(queue) < SPLIT_DEPTH for queue in self.split[stream]]
                 for stream in STREAMS}
             port_ready = {
-                stream: open_ and cycle >= self.ready_from and len(self.port[stream]) < PORT_DEPTH
+                stream: open_ and len(self.port[stream]) < PORT_DEPTH
                 for stream in STREAMS}
 
             start = self.starts.pop(cycle, None)
@@ -389,7 +387,6 @@ class Top:
                 self.sample_decision(index, cycle)
 
         self.transfers = transfers
-        self.pending = {stream: len(streams[stream]) - next_beat[stream] for stream in STREAMS}
         return self.finish()
 
     def route(self, stream, data):
@@ -474,7 +471,6 @@ class Top:
             return
         _, config = registers.config_at(cycle)
         self.locked = True
-        self.ready_from = cycle + 1
         self.lock = (index, self.stimulus.samples[index][1])
         if config[1] != self.delay:
             self.delay_changes.append((cycle, config[1]))

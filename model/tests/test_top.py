@@ -7,7 +7,7 @@ from model.arithmetic import estimate_beat, symbol_beat
 from model.partition import ModelError
 from model.top import (
     BIST_FAIL, BIST_START, BIST_STATUS, CORE, CTRL, FABRIC, GAIN, POLL, READ, STATUS, WRITE,
-    Operation, Reset, simulate)
+    simulate)
 
 
 def quiet_case(samples=600, delay=100):
