@@ -102,10 +102,11 @@ module rgn_top_combiner
     end
   end
 
-  // words wait here until the filter takes their two samples
+  // words wait here until the filter takes their two samples, up to four of
+  // them in the workload, so twice that for partitions that send early
   rgn_top_fifo #(
     .WIDTH (TAG + LANES * 18),
-    .DEPTH (4)
+    .DEPTH (8)
   ) u_words (
     .clk        (clk),
     .rst_n      (rst_n),

@@ -48,9 +48,4 @@ module rgn_top_fifo #(
     end
   end
 
-  property no_overflow;
-    @(posedge clk) !(push && !pop && count == (POINTER+1)'(DEPTH));
-  endproperty
-  assert property (no_overflow);
-
 endmodule

@@ -24,10 +24,10 @@ module rgn_top_march (
   } state_t;
 
   // guard cycles keep the banks idle around every change of the BIST enable
-  localparam logic [3:0] QUIET = 4'd8;
+  localparam logic [4:0] QUIET = 5'd8;
 
   state_t     state;
-  logic [3:0] wait_count;
+  logic [4:0] wait_count;
   logic [2:0] element;
   logic [7:0] address;
   logic       second;
@@ -70,7 +70,7 @@ module rgn_top_march (
           end
         end
         ENTER: begin
-          wait_count <= wait_count + 4'd1;
+          wait_count <= wait_count + 5'd1;
           if (wait_count == QUIET) begin
             bist_en <= 1'b1;
           end
@@ -99,7 +99,7 @@ module rgn_top_march (
           end
         end
         LEAVE: begin
-          wait_count <= wait_count + 4'd1;
+          wait_count <= wait_count + 5'd1;
           if (wait_count == QUIET) begin
             bist_en <= 1'b0;
             state <= GUARD;
@@ -107,7 +107,7 @@ module rgn_top_march (
           end
         end
         GUARD: begin
-          wait_count <= wait_count + 4'd1;
+          wait_count <= wait_count + 5'd1;
           if (wait_count == QUIET) begin
             state <= IDLE;
             finished <= 1'b1;
