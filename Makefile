@@ -1,0 +1,132 @@
+LEVELS := rgn_path rgn_top
+THREADS ?= 4
+BUILD := build
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_LEFS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+
+# clock gates come from the rtl wrapper only; probe and low-power cells stay out
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp
+# scan flops come in after the floorplan
+SYNTH_DONT_USE := $(DONT_USE_CELLS) sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_dlygate*
+
+RTL_rgn_path ?= rtl/rgn_pkg.sv $(filter-out rtl/rgn_pkg.sv rtl/rgn_top%,$(wildcard rtl/*.sv))
+RTL_rgn_top ?= rtl/rgn_pkg.sv $(filter-out rtl/rgn_pkg.sv,$(wildcard rtl/*.sv))
+BLACKBOXES_rgn_path :=
+BLACKBOXES_rgn_top := rgn_path
+SDC_rgn_path ?= sdc/rgn_path_func.sdc
+SDC_rgn_top ?= sdc/rgn_top_func.sdc
+SDC_FILES_rgn_path = $(SDC_rgn_path) $(wildcard sdc/rgn_common.sdc sdc/rgn_path_ports.sdc)
+SDC_FILES_rgn_top = $(SDC_rgn_top) $(wildcard sdc/rgn_common.sdc sdc/rgn_top_ports.sdc sdc/rgn_top_async.sdc)
+
+FLOW_COMMON := flow/common/setup.tcl
+PARTITION_VIEWS := $(BUILD)/rgn_path/views/rgn_path.lef \
+  $(foreach c,slow typ fast,$(BUILD)/rgn_path/views/rgn_path_$(c).lib)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place groute views ci ci-flow ci-floorplan early-inputs outline clean FORCE
+all: place
+FORCE:
+
+# a stage reruns only when the content of its inputs changes: each stage
+# depends on a stamp of input hashes that is rewritten only when it differs
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define level
+$(BUILD)/$(1)/synth/inputs.sha: $$(RTL_$(1)) $$(SDC_FILES_$(1)) tools/synth.tcl tools/tools.mk FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
+	rm -rf $(BUILD)/$(1)/synth/stages
+	cp $$(SDC_$(1)) $(BUILD)/$(1)/synth/$(1).sdc
+	$$(call synthesize,$(1),$$@,$$(SDC_$(1)),$(BUILD)/$(1)/synth/stages,$$(RTL_$(1))) \
+	  > $(BUILD)/$(1)/synth/synth.log 2>&1
+
+$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $$(SDC_FILES_$(1)) $(BUILD)/outline.tcl $(FLOW_COMMON) \
+  flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+  flow/$(1)/grid.tcl $(if $(filter rgn_top,$(1)),$(PARTITION_VIEWS)) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/floorplan/$(1).odb: $(BUILD)/$(1)/floorplan/inputs.sha
+	LEVEL=$(1) SDC=$$(SDC_$(1)) $$(call layout,flow/common/floorplan.tcl) \
+	  > $(BUILD)/$(1)/floorplan/floorplan.log 2>&1
+
+$(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).odb $(FLOW_COMMON) \
+  flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/rc.tcl \
+  flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
+	LEVEL=$(1) SDC=$$(SDC_$(1)) $$(call layout,flow/common/place.tcl) \
+	  > $(BUILD)/$(1)/place/place.log 2>&1
+
+$(BUILD)/$(1)/groute/inputs.sha: $(BUILD)/$(1)/place/$(1).def $(FLOW_COMMON) \
+  flow/common/groute.tcl flow/common/rc.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/groute/$(1).rpt: $(BUILD)/$(1)/groute/inputs.sha
+	LEVEL=$(1) SDC=$$(SDC_$(1)) $$(call layout,flow/common/groute.tcl) \
+	  > $(BUILD)/$(1)/groute/groute.log 2>&1
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).odb
+place-$(1): $(BUILD)/$(1)/place/$(1).def
+groute-$(1): $(BUILD)/$(1)/groute/$(1).rpt
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) groute-$(1)
+endef
+$(foreach l,$(LEVELS),$(eval $(call level,$(l))))
+
+# partition views from the placed database, one corner a session
+$(BUILD)/rgn_path/views/inputs.sha: $(BUILD)/rgn_path/place/rgn_path.def $(FLOW_COMMON) \
+  flow/common/views.tcl flow/common/rc.tcl flow/rgn_path/clock.tcl FORCE
+	$(stamp)
+
+$(BUILD)/rgn_path/views/rgn_path.lef: $(BUILD)/rgn_path/views/inputs.sha
+	LEVEL=rgn_path SDC=$(SDC_rgn_path) CORNER=slow $(call layout,flow/common/views.tcl) \
+	  > $(BUILD)/rgn_path/views/slow.log 2>&1
+
+$(BUILD)/rgn_path/views/rgn_path_slow.lib: $(BUILD)/rgn_path/views/rgn_path.lef
+
+$(BUILD)/rgn_path/views/rgn_path_%.lib: $(BUILD)/rgn_path/views/inputs.sha
+	LEVEL=rgn_path SDC=$(SDC_rgn_path) CORNER=$* $(call layout,flow/common/views.tcl) \
+	  > $(BUILD)/rgn_path/views/$*.log 2>&1
+
+synth: $(foreach l,$(LEVELS),synth-$(l))
+floorplan: $(foreach l,$(LEVELS),floorplan-$(l))
+place: $(foreach l,$(LEVELS),place-$(l))
+groute: $(foreach l,$(LEVELS),groute-$(l))
+views: $(PARTITION_VIEWS)
+
+# the outline that 62% utilization in each level gives, from the measured synthesis
+$(BUILD)/outline.tcl: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v) scripts/outline.py
+	python3 scripts/outline.py $@ $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/cells.txt) > $(BUILD)/outline.txt
+	cat $(BUILD)/outline.txt
+
+outline: $(BUILD)/outline.tcl
+
+ci:
+	scripts/ci.sh
+
+ci-flow: place
+
+ci-floorplan:
+	$(call layout_check,scripts/check_floorplan.tcl) > $(BUILD)/check_floorplan.log 2>&1 \
+	  || { cat $(BUILD)/check_floorplan.log; exit 1; }
+	cat $(BUILD)/check_floorplan.log
+
+# placed databases for the early sign-off run
+early-inputs:
+	@$(foreach l,$(LEVELS),echo $(BUILD)/$(l)/place/$(l).def;)
+
+clean:
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))

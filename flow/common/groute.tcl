@@ -1,0 +1,16 @@
+source flow/common/setup.tcl
+read_db $build/place/$design.odb
+read_sdc $::env(SDC)
+source flow/common/rc.tcl
+source flow/$level/clock.tcl
+
+file mkdir $build/groute
+global_route -congestion_report_file $build/groute/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+
+set summary [open $build/groute/$design.rpt w]
+puts $summary "wns [format %.3f [sta::worst_slack -max]]"
+puts $summary "tns [format %.3f [sta::total_negative_slack -max]]"
+close $summary

@@ -1,0 +1,16 @@
+set level $::env(LEVEL)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source flow/$level/setup.tcl
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach sram $srams {
+  read_lef $kit/sg13g2_sram/lef/$sram.lef
+}
+foreach block $blocks {
+  read_lef build/$block/views/$block.lef
+}
+read_def $::env(DEF)
+
+gui::set_display_controls "Instances/Physical/*" visible false
+save_image -resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] / 1200.0}] $::env(PICTURE)

@@ -1,0 +1,70 @@
+source build/outline.tcl
+
+# die
+set core [list $core_margin $core_margin \
+  [expr {$partition_width - $core_margin}] [expr {$partition_height - $core_margin}]]
+initialize_floorplan -site $site -die_area [list 0 0 $partition_width $partition_height] -core_area $core
+source flow/common/tracks.tcl
+
+# macros by wrapper, each with its pin edge facing down into the logic
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $srams} {
+    regsub {\\?/.*} [$inst getName] {} wrapper
+    set macro($wrapper) $inst
+  }
+}
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+proc on_grid {value origin pitch} {
+  return [expr {$origin + floor(($value - $origin) / $pitch + 1e-9) * $pitch}]
+}
+
+# a column on the west edge from the north edge down, channels opening east
+set core_box [$block getCoreArea]
+foreach side {xMin yMin xMax yMax} {
+  lappend core_edges [expr {[$core_box $side] / double($dbu)}]
+}
+lassign $core_edges core_left core_bottom core_right core_top
+lassign [macro_size $macro([lindex $macro_column 0])] macro_width macro_height
+set y [on_grid [expr {$core_top - $macro_height}] $core_bottom $row_height]
+set column_top $y
+foreach name $macro_column {
+  if {$y < $core_bottom + $macro_channel} {
+    error "floorplan: $name leaves no room under the column"
+  }
+  place_macro -macro_name [$macro($name) getName] -location [list $core_left $y] -orientation R0 -exact
+  lappend column_bottoms $y
+  set y [on_grid [expr {$y - $macro_channel - $macro_height}] $core_bottom $row_height]
+}
+
+# the fifth macro on the north edge at the east end, at least a channel from the column
+set x [on_grid [expr {$core_right - $macro_width}] $core_left $site_width]
+if {$x < $core_left + $macro_width + $macro_channel} {
+  error "floorplan: $macro_beside does not fit beside the column"
+}
+place_macro -macro_name [$macro($macro_beside) getName] -location [list $x $column_top] -orientation R0 -exact
+foreach name [array names macro] {
+  $macro($name) setPlacementStatus FIRM
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# channels hold only a strip of registers at the pins, the rest is left to the escape routes
+foreach bottom [lrange $column_bottoms 0 end-1] below [lrange $column_bottoms 1 end] {
+  set channel [list $core_left [expr {$below + $macro_height}] \
+    [expr {$core_left + $macro_width}] [expr {$bottom - $register_rows * $row_height}]]
+  odb::dbBlockage_create $block {*}[lmap value $channel {expr {round($value * $dbu)}}]
+}
+
+# pins on the edges towards the die centre, east below the fifth macro and south past the column
+set east_top [expr {$column_top - $macro_channel}]
+set south_left [expr {$core_left + $macro_width + $macro_channel}]
+set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:0-$east_top
+set_io_pin_constraint -pin_names [get_ports $pins_south] -region bottom:$south_left-$partition_width
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,36 @@
+set design rgn_path
+set srams {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set blocks {}
+
+# floorplan
+set site CoreSite
+set core_margin 3.78
+set macro_channel 80.0
+set macro_column {u_chip_even u_ctx_phase u_ctx_est_prev u_ctx_est_curr}
+set macro_beside u_chip_odd
+set macro_halo 2.0
+set register_rows 4
+
+# pins: the edges that face the die centre in the north-west instance
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pins_east {chip_* sym_* est_* time_* cfg_*}
+set pins_south {sum_* bist_* run_ready scan_* test_mode core_clk core_rst_n}
+
+# layers
+set signal_layers Metal2-Metal5
+set supply_pin_layer TopMetal1
+
+# grid
+set rail_width 0.44
+set metal5_width 2.0
+set metal5_pitch 40.32
+set topmetal1_width 4.0
+set topmetal1_pitch 60.0
+
+# placement
+set place_density 0.65
+set scan_chains 3
+
+# global route
+set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.3 Metal5 0.15}

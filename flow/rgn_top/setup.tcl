@@ -1,0 +1,39 @@
+set design rgn_top
+set srams {RM_IHPSG13_1P_256x32_c2_bm_bist}
+set blocks {rgn_path}
+
+# floorplan
+set site CoreSite
+set partition_orientation {u_path0 R0 u_path1 MY u_path2 MX u_path3 R180}
+set antenna_banks {u_ant_bank0 u_ant_bank1 u_ant_bank2 u_ant_bank3}
+set antenna_gap 20.16
+set keepout_size 150.0
+set keepout_from_west 0.35
+set macro_halo 2.0
+
+# pins
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+set pins_west {ant_*}
+set pins_north {chip_* sym_* est_*}
+set pins_south {ahb_* test_mode scan_* core_clk core_rst_n fabric_clk fabric_rst_n test_clk}
+
+# layers
+set signal_layers Metal2-TopMetal1
+set supply_pin_layer TopMetal2
+
+# grid
+set rail_width 0.44
+set metal5_width 2.0
+set metal5_pitch 40.32
+set topmetal1_width 4.0
+set topmetal1_pitch 60.0
+set topmetal2_width 6.0
+set topmetal2_pitch 60.0
+
+# placement
+set place_density 0.65
+set scan_chains 4
+
+# global route
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.15 TopMetal1 0.1}

@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+"""Derive the die outline from the synthesized cell area of each level."""
+
+import math
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION = 0.62
+ASPECT = 1.4
+ALLOTMENT_UM2 = 7.0e6
+SPINE_UM = 100.0
+BAND_UM = (250.0, 300.0)
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+
+# placed cells grow by the scan flops and by the tree and timing repair
+SCAN_GROWTH_UM2 = {"sg13g2_dfrbpq_1": 63.504 - 48.9888, "sg13g2_dfrbp_1": 68.9472 - 52.6176}
+TREE_AND_REPAIR = 0.18
+
+# the specification's estimates, used for a level that has no synthesis yet
+PLANNED = {"rgn_path": (28000, 15.3), "rgn_top": (24000, 16.0)}
+MACROS_UM2 = {"rgn_path": 5 * 702.83 * 136.97, "rgn_top": 4 * 416.64 * 118.78}
+
+# smallest partition that holds a column of four macros with 80 um channels and
+# room under the last one, and a fifth macro one channel beside the column
+MACRO_WIDTH, MACRO_HEIGHT, CHANNEL = 702.83, 136.97, 80.0
+PARTITION_MIN = (2 * MACRO_WIDTH + CHANNEL + 4 * ROW_HEIGHT, 4 * MACRO_HEIGHT + 4 * CHANNEL + 8 * ROW_HEIGHT)
+
+
+def measure(report, level):
+    """Cells, cell area and flop area growth from the synthesis cell report."""
+    cells = area = growth = 0.0
+    for line in Path(report).read_text().splitlines():
+        match = re.match(r"\s*(\d+)\s+([\d.]+)\s+(\S+)$", line)
+        if not match:
+            continue
+        count, cell_area, name = int(match[1]), float(match[2]), match[3]
+        if name == "cells" or name.startswith("RM_IHPSG13") or name == "rgn_path":
+            continue
+        cells += count
+        area += cell_area
+        growth += count * SCAN_GROWTH_UM2.get(name, 0.0)
+    placed = (area + growth) * (1 + TREE_AND_REPAIR)
+    return {"level": level, "source": "synthesis", "cells": int(cells), "cell_area": area,
+            "placed_area": placed, "macro_area": MACROS_UM2[level]}
+
+
+def planned(level):
+    cells, mean = PLANNED[level]
+    return {"level": level, "source": "planned", "cells": cells, "cell_area": cells * mean,
+            "placed_area": cells * mean, "macro_area": MACROS_UM2[level]}
+
+
+def snap(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def main(destination, reports):
+    found = {Path(r).parts[-3]: r for r in reports if Path(r).is_file()}
+    levels = [measure(found[l], l) if l in found else planned(l) for l in ("rgn_path", "rgn_top")]
+    for entry in levels:
+        entry["area"] = (entry["placed_area"] + entry["macro_area"]) / UTILIZATION
+    partition, top = levels
+    total = 4 * partition["area"] + top["area"]
+
+    width = math.sqrt(ASPECT * total)
+    height = width / ASPECT
+    spine = SPINE_UM
+    partition_width = (width - spine) / 2
+    partition_height = partition["area"] / partition_width
+    band = height - 2 * partition_height
+    if not BAND_UM[0] <= band <= BAND_UM[1]:
+        band = min(max(band, BAND_UM[0]), BAND_UM[1])
+        partition_height = (height - band) / 2
+        partition_width = partition["area"] / partition_height
+        spine = width - 2 * partition_width
+
+    fits = partition_width >= PARTITION_MIN[0] and partition_height >= PARTITION_MIN[1]
+    if partition_width < PARTITION_MIN[0]:
+        partition_width = PARTITION_MIN[0]
+        partition_height = partition["area"] / partition_width
+        spine = width - 2 * partition_width
+        band = height - 2 * partition_height
+    partition_width = snap(partition_width, SITE_WIDTH)
+    partition_height = snap(max(partition_height, PARTITION_MIN[1]), ROW_HEIGHT)
+    spine = snap(spine, SITE_WIDTH)
+    band = snap(band, ROW_HEIGHT)
+    die_width = 2 * partition_width + spine
+    die_height = 2 * partition_height + band
+
+    print("| level | source | cells | mean cell um2 | placed cells um2 | macros um2 | area at 62% um2 |")
+    print("|---|---|---|---|---|---|---|")
+    for entry in levels:
+        print(f"| {entry['level']} | {entry['source']} | {entry['cells']} | "
+              f"{entry['cell_area'] / entry['cells']:.2f} | {entry['placed_area']:.0f} | "
+              f"{entry['macro_area']:.0f} | {entry['area']:.0f} |")
+    print(f"die {die_width:.2f} x {die_height:.2f} um = {die_width * die_height / 1e6:.3f} mm2 "
+          f"(allotment {ALLOTMENT_UM2 / 1e6:.1f}), aspect {die_width / die_height:.3f}")
+    print(f"partition {partition_width:.2f} x {partition_height:.2f} um, band {band:.2f} um, "
+          f"spine {spine:.2f} um, macro arrangement fits at 62%: {'yes' if fits else 'no'}")
+    if die_width * die_height > ALLOTMENT_UM2:
+        print(f"over the allotment by {die_width * die_height / ALLOTMENT_UM2 * 100 - 100:.1f}%")
+
+    outline = Path(destination)
+    text = (f"set partition_width {partition_width:.2f}\nset partition_height {partition_height:.2f}\n"
+            f"set band_height {band:.2f}\nset spine_width {spine:.2f}\n"
+            f"set die_width {die_width:.2f}\nset die_height {die_height:.2f}\n")
+    if not outline.is_file() or outline.read_text() != text:
+        outline.write_text(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1], sys.argv[2:]))
