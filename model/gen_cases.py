@@ -547,7 +547,7 @@ def resets():
     case.traffic(segment, lock_cycle + 1200, lock_cycle + 1200 + traffic, enable=False)
 
     both_cycle = case.cycle(case.sample_after(lock_cycle + 1200 + traffic - 400)) + 3
-    release = case.reset(both_cycle, BOTH, offset=4100)
+    release = case.reset(both_cycle, BOTH, offset=3000)
     case.operation(release, READ, STATUS, mask=3)
     segment["until"] = case.sample_after(both_cycle)
     restart = case.configure(release + 300)
@@ -559,7 +559,7 @@ def resets():
         value = (step % 2) if address == CTRL else (step % 32) | (((step * 7) % 32) << 8)
         case.operation(cycle, WRITE, address, value)
         reset_cycle = cycle + (step * 10000 + 4000) // 6510
-        release = case.reset(reset_cycle, which, offset=500 + (step * 1370) % 5500)
+        release = case.reset(reset_cycle, which, offset=300 + (step * 1370) % 2800)
         case.operation(release, READ, STATUS if which == CORE else GAIN,
                        mask=3 if which == CORE else 0x1F1F)
         cycle = release + 150
