@@ -106,9 +106,15 @@ reason = "the bist result is held on the core side and taken once the synchroniz
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n"]
+from = ["core_rst_n"]
 modes = ["func", "bist"]
-reason = "each reset is asserted at once and released through its own two-stage reset synchronizer"
+reason = "the core reset is asserted at once and released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+modes = ["func", "bist"]
+reason = "the fabric reset is asserted at once and released through its own two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -131,6 +137,11 @@ reason = "no writable register field lies above bit 12"
 what = "constant_output"
 names = ["ahb_hreadyout", "ahb_hresp"]
 reason = "the slave has zero wait states and always answers OKAY"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[31]", "ahb_hrdata[30]", "ahb_hrdata[29]", "ahb_hrdata[28]", "ahb_hrdata[27]", "ahb_hrdata[26]", "ahb_hrdata[25]", "ahb_hrdata[24]"]
+reason = "no register has a field above bit 23"
 
 [[inserted]]
 hold = { scan_en = 0 }
