@@ -1,0 +1,404 @@
+Cabinet-RGN timing plan
+=======================
+
+Cabinet-RGN runs its datapath on ``core_clk`` at 153.6 MHz and its AHB-Lite
+slave on ``fabric_clk`` at 100 MHz. The two clocks are asynchronous. The four
+path partitions (``rgn_path``) are hardened blocks clocked by ``core_clk``
+alone, and every partition port is registered inside the partition. The top
+(``rgn_top``) holds the clock muxes, the reset synchronizers, the crossing
+between the two domains and every register that talks to a partition.
+
+Timing is signed off at the slow corner (1.08 V, 125 C) for setup and at the
+fast corner (1.32 V, -40 C) for hold, with extracted parasitics and 5% on-chip
+variation on cells and nets, early and late. The constraints lie in ``sdc/``,
+one file for each level and mode, with shared parts sourced from the project
+root.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (ns)
+     - setup uncertainty (ns)
+     - hold uncertainty (ns)
+     - modes
+   * - ``core_clk``
+     - port ``core_clk``
+     - 6.510
+     - 0.195
+     - 0.050
+     - ``func``, ``bist``
+   * - ``fabric_clk``
+     - port ``fabric_clk`` (top only)
+     - 10.000
+     - 0.300
+     - 0.050
+     - ``func``, ``bist``
+   * - ``test_clk``
+     - port ``test_clk`` at the top, port ``core_clk`` in the partition
+     - 40.000
+     - 0.300
+     - 0.050
+     - ``shift``
+
+In shift mode ``test_mode`` selects ``test_clk`` in both clock muxes
+(``rgn_clock_mux``), so one clock reaches both trees. The partition sees it on
+its ``core_clk`` port, and its shift SDC names the clock on that port
+``test_clk``. No mode defines two clocks on one tree, so the muxes need no
+generated or exclusive clocks.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - top SDC
+     - partition SDC
+     - held by case analysis
+   * - ``func``
+     - ``sdc/rgn_top_func.sdc``
+     - ``sdc/rgn_path_func.sdc``
+     - ``test_mode`` 0, ``scan_en`` 0, every macro ``A_BIST_EN`` and
+       ``B_BIST_EN`` 0
+   * - ``bist``
+     - ``sdc/rgn_top_bist.sdc``
+     - ``sdc/rgn_path_bist.sdc``
+     - ``test_mode`` 0, ``scan_en`` 0, every macro ``A_BIST_EN`` and
+       ``B_BIST_EN`` 1
+   * - ``shift``
+     - ``sdc/rgn_top_shift.sdc``
+     - ``sdc/rgn_path_shift.sdc``
+     - ``test_mode`` 1, ``scan_en`` 1
+
+The BIST enables are found by the macros' cell names (``RM_IHPSG13_*``), so
+the constraints survive flattening and renaming. At the top they reach the
+four antenna banks, and each partition's SDC holds the ten enables of its
+five macros.
+
+The shared files are ``sdc/rgn_common.sdc`` (derates, electrical limits,
+drivers and loads), ``sdc/rgn_top_ports.sdc`` and ``sdc/rgn_path_ports.sdc``
+(port budgets against the clock that the mode file names), and
+``sdc/rgn_top_async.sdc`` (resets and the crossing in ``func`` and ``bist``).
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the level's registers
+(``at_mean_arrival``), so a budget splits only the interconnect between the
+two registers. Minimum delays are 0 throughout. Every input, clocks included,
+is driven by ``sg13g2_buf_4``, and every output drives 40 fF, which is 200 um
+of Metal3/Metal4 wire (0.175 fF/um) and the input of the first repeater.
+
+Top level
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input (ns)
+     - output (ns)
+   * - antenna in
+     - ``ant_in_valid``, ``ant_in_data``, ``ant_in_slot_start``,
+       ``ant_in_slot_parity``
+     - ``core_clk``
+     - 3.6
+     -
+   * - cancelled out
+     - ``ant_out_valid``, ``ant_out_data``
+     - ``core_clk``
+     -
+     - 2.9
+   * - receiver streams
+     - ``chip_*``, ``sym_*``, ``est_*``
+     - ``core_clk``
+     - 2.9
+     - 2.9
+   * - AHB-Lite
+     - ``ahb_*``
+     - ``fabric_clk``
+     - 4.0
+     - 4.0
+   * - scan, ``shift``
+     - ``scan_in``, ``scan_out``
+     - ``test_clk``
+     - 16.0
+     - 16.0
+   * - scan, ``func`` and ``bist``
+     - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 1.0
+     - 1.0
+
+In shift mode the functional ports keep the budgets above against
+``test_clk``. Outside shift the scan ports carry nothing that the tester
+reads, but they still reach the scan flops' test inputs and leave from a
+functional flop. They are timed against ``core_clk`` with what is left of the
+period once the partition has taken its own 3.3 ns behind a scan budget of
+3.0 ns and the top's wire has taken 1.2 ns (6.315 - 3.3 - 1.2 = 1.8 ns, of
+which 1.0 ns is used).
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - modes
+     - input (ns)
+     - output (ns)
+   * - streams
+     - ``chip_*``, ``sym_*``, ``est_*``
+     - all
+     - 3.0
+     - 3.0
+   * - sums
+     - ``sum_valid``, ``sum_data``
+     - all
+     -
+     - 3.0
+   * - timebase and configuration
+     - ``time_*``, ``cfg_*``, ``bist_start``
+     - all
+     - 3.0
+     -
+   * - status
+     - ``bist_done``, ``bist_fail``, ``run_ready``
+     - all
+     -
+     - 3.0
+   * - reset
+     - ``core_rst_n``
+     - all
+     - 3.0
+     -
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - ``func``, ``bist``
+     - 3.0
+     - 3.0
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - ``shift``
+     - 18.0
+     - 18.0
+
+The budgets are also listed in the partition's sign-off configuration, which
+holds its SDC to them. The partition's reset input is the top's synchronized
+core reset, released by a top register, so its recovery and removal are
+timed like any other port. In shift mode the reset bypasses the top's
+synchronizer and the tester holds it released.
+
+Derivation of the partition budgets
+-----------------------------------
+
+The budgets follow from the top's wire lengths on the planning floorplan of
+the design plan: a die of about 3,087 x 2,205 um, partitions of about
+1,494 x 982 um in the quadrants, a spine of 100 um and a band of 240 um (up to
+300 um, which adds 30 um to every vertical run below). Each partition's 347
+signal pins lie along its edge that faces the band, within 600 um of the
+spine. The top registers that talk to the partitions sit at the crossing of
+band and spine (stream queues, timebase), east of the keep-out (combiner) and
+in the band east of the crossing (configuration and BIST). The longest route
+is the sum bus of an east partition to the combiner, or a configuration
+register that reaches the far corner of a west partition, about 900 um
+Manhattan. With detours the planning bound is 1,200 um of wire between a
+partition pin and the top register behind it.
+
+A buffered wire on Metal3 and Metal4 is modelled with the layers' mean
+resistance and capacitance from the platform's extraction settings
+(1.09 ohm/um, 0.175 fF/um) and the slow-corner Liberty tables of the
+repeater. Each stage is the repeater's delay into its segment plus the
+segment's Elmore delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - repeater
+     - segment (um)
+     - stage (ps)
+     - per mm (ps)
+     - slew (ps)
+   * - ``sg13g2_buf_4``
+     - 400
+     - 259
+     - 648
+     - 130
+   * - ``sg13g2_buf_4``
+     - 600
+     - 340
+     - 566
+     - 190
+   * - ``sg13g2_buf_4``
+     - 800
+     - 423
+     - 528
+     - 262
+   * - ``sg13g2_buf_8``
+     - 800
+     - 307
+     - 384
+     - 195
+
+The plan uses ``sg13g2_buf_4`` every 600 um, which keeps the slew under
+0.2 ns. The wire of 1,200 um then takes two stages, 0.68 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (slow corner)
+     - partition input (ns)
+     - partition output (ns)
+   * - top register clock-to-output into 20 fF (``sg13g2_dfrbpq_1``)
+     - 0.40
+     -
+   * - 1,200 um of buffered wire
+     - 0.68
+     - 0.68
+   * - top register setup
+     -
+     - 0.22
+   * - 5% late derate
+     - 0.05
+     - 0.05
+   * - clock offset between the top register and the partition's mean
+     - 0.60
+     - 0.60
+   * - needed outside the partition
+     - 1.73
+     - 1.55
+   * - budget
+     - 3.0
+     - 3.0
+   * - spare for the top
+     - 1.27
+     - 1.45
+
+The clock offset allows each level's port registers 0.3 ns from their own
+mean, which sign-off's clock rule bounds, with the top's tree matched to the
+partitions' insertion delay. Inside the partition a budget of 3.0 ns leaves
+6.510 - 0.195 - 3.0 = 3.3 ns for the port register and its wire to the pin.
+The register's clock-to-output, 1.5 mm of internal buffered wire and a setup
+take about 1.5 ns of that, which leaves both levels a similar reserve.
+
+For scan in shift mode the top passes its scan ports straight to the
+partitions. The longest run, from the south edge to a north partition's inner
+corner, is under 2,000 um, which costs 1.2 ns with the derate. The partition's
+scan budget is therefore the top's 16 ns plus 1.2 ns, rounded up to 18 ns.
+
+Hold budgets are 0 at both levels, so the partition holds every input and
+output for at least the hold uncertainty after its mean clock edge. Hold
+across the boundary depends on the top's tree and wire and is checked by flat
+timing of both levels.
+
+Memory paths
+------------
+
+Every macro read is captured by a register at the data pins. At equal clock
+arrival the read path has 6.510 - 0.195 - 5.57 x 1.05 - 0.32 = 0.15 ns of
+setup slack, against the 0.325 ns that the specification asks for. The macro
+clock pins therefore lead their read registers by 0.25 to 0.40 ns, aimed at
+0.30 ns, which gives the read path 0.45 ns. Into the macro, ``MEN``, ``WEN``
+and ``REN`` need 0.97 ns of setup, so with the lead of 0.30 ns the launching
+register and its logic have 6.510 - 0.195 - 0.97 - 0.30 - 0.325 = 4.72 ns.
+Address and data have negative setup and about 0.9 ns of hold, which the lead
+makes easier.
+
+Electrical limits
+-----------------
+
+Both levels set a maximum fanout of 8, as in the kit's Liberty, which also
+binds the clock trees, and a maximum transition of 1.0 ns. The macros' own
+pins allow 0.595 ns, which their Liberty enforces.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and modes
+     - constraint
+     - reason
+   * - both, all modes
+     - case analysis on ``test_mode`` and ``scan_en``
+     - the mode's fixed test settings, as in the table of modes
+   * - both, ``func`` and ``bist``
+     - case analysis on the macros' ``*_BIST_EN`` pins
+     - the functional pins are timed in ``func`` and the BIST pins in
+       ``bist``
+   * - top, ``func`` and ``bist``
+     - ``set_max_delay 6.0 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``core_rst_n`` and ``fabric_rst_n``
+     - asynchronous resets that reach their synchronizers, the synchronizers
+       into the other domain and the AHB-Lite bus registers; one core period
+       bounds them
+   * - top, ``shift``
+     - ``set_max_delay 20.0 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``core_rst_n`` and ``fabric_rst_n``
+     - through the synchronizer bypass the resets reach every flop, and the
+       tester holds them released; half a test period bounds them
+   * - top, ``func`` and ``bist``
+     - ``set_max_delay 5.0 -ignore_clock_latency`` and
+       ``set_false_path -hold`` between ``core_clk`` and ``fabric_clk``, both
+       ways
+     - every such path ends on a synchronizer's first stage or on a register
+       that takes held data once its synchronized flag allows it; 5 ns lets
+       the data settle before the flag leaves the synchronizer
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+   * - ``u_registers.config_request``, ``u_registers.bist_request``,
+       ``fabric_rst_n``
+     - ``u_crossing.u_fabric_sync`` (core domain)
+     - two-stage synchronizer
+   * - ``u_crossing.config_ack``, ``u_crossing.bist_ack``, ``u_bist.done``,
+       ``u_timebase.locked``, ``core_rst_n``
+     - ``u_registers.u_core_sync`` (fabric domain)
+     - two-stage synchronizer
+   * - ``u_registers.config_hold``
+     - ``u_crossing`` configuration registers
+     - held data, taken on the synchronized request
+   * - ``u_bist.fail_hold``
+     - ``u_registers.bist_result``
+     - held data, taken on the synchronized done flag
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - ``u_clocks.u_core_reset``, ``u_clocks.u_fabric_reset``
+     - reset synchronizer in ``func`` and ``bist``, bypassed in ``shift``
+
+The AHB-Lite bus registers of ``u_registers`` (the address phase, CTRL, DELAY
+and GAIN) take ``fabric_rst_n`` directly, so that an access in the first cycle
+after the reset completes. Their release is not synchronized to
+``fabric_clk``, so they do not meet the reset scheme, and the item stands on
+the sign-off pending list.
+
+Checks run
+----------
+
+The early sign-off run (constraints, exceptions and constrained paths in
+every mode and corner, with ideal clocks) passes at both levels on netlists
+synthesized from the current RTL, with the partition as a black box at the
+top. The crossing and structure checks were run on the same unplaced
+netlists. Every listed crossing matched, and the only failures were the
+fabric reset above and the scan ports, which drive nothing until the chains
+are stitched. Slack, clock latency and skew, port skew and the electrical
+limits need the placed and routed layout and have not been run. The partition
+budgets rest on the planning floorplan and on a wire model, not on extracted
+parasitics, and are estimates until flat timing of both levels confirms them.
