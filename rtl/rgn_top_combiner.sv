@@ -102,11 +102,12 @@ module rgn_top_combiner
     end
   end
 
-  // words wait here until the filter takes their two samples, up to four of
-  // them in the workload, so twice that for partitions that send early
+  // A word waits at most 117 cycles for the filter, because no partition sends
+  // it before its interval's visits end, so four words is enough at one word
+  // every 40 cycles.
   rgn_top_fifo #(
     .WIDTH (TAG + LANES * 18),
-    .DEPTH (8)
+    .DEPTH (4)
   ) u_words (
     .clk        (clk),
     .rst_n      (rst_n),
