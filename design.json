@@ -92,7 +92,8 @@
   "model": "model/partition.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "rgn_path"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
