@@ -256,7 +256,7 @@ Chip beat (``chip_data``, 40 bits):
 ``chip_index`` is the air-time chip index of chip 0, modulo 128. Chips 1 and 2
 have the next two indices. A chip is 4-bit signed I in bits 7:4 and 4-bit
 signed Q in bits 3:0. A beat whose local user is 4N or more is accepted and
-dropped. Reserved bits are ignored.
+dropped; it still uses a free slot. Reserved bits are ignored.
 
 Symbol beat (``sym_data``, 64 bits):
 
@@ -277,6 +277,9 @@ Symbol beat (``sym_data``, 64 bits):
      - y Q
      - d I (8-bit signed)
      - d Q
+
+A symbol beat whose local context is 32N or more is accepted and dropped; it
+still uses a free slot.
 
 Estimate beat (``est_data``, 64 bits):
 
@@ -315,7 +318,7 @@ Time
 
 Input sample index
   The top counts antenna samples from core reset: sample i is the i-th
-  ``ant_in_valid`` after the reset.
+  ``ant_in_valid`` after the reset. The count runs on through BIST.
 
 Air time
   The receiver labels samples by air time: slot number and sample within the
@@ -325,7 +328,8 @@ Air time
 
 ``Dly``
   The antenna buffer delays the samples by ``Dly`` samples (0 to 1023,
-  register DELAY).
+  register DELAY). From a core reset to the first lock after it, ``Dly`` is
+  0.
 
 ``P``
   The regeneration latency, fixed at P = 24 samples for every N from 1 to 3.
@@ -414,7 +418,8 @@ two exceptions:
 1. The phasor of a visit in the cycle right after a free slot leaves out a
    tracker correction made in that free slot to the same context. The
    correction still lands in the stored phase and frequency, and the visit's
-   own ramp uses the corrected values. All other visits see every earlier
+   stored ramp uses the corrected values. Its phasor is computed from the
+   phase and frequency as they stood before the correction. All other visits see every earlier
    correction.
 2. A tracker correction in free slot cycle s uses the weight of the latest
    visit to its context in a cycle at or before s - 5 (the weight already
@@ -640,8 +645,8 @@ Receiver obligations
 
 Chip delivery window
   With the lead L = 16 chips, a beat whose chip 0 has air-time index c must
-  enter its partition's queue no earlier than the start of the interval whose
-  first chip is c - L, and no later than cycle 20N of the interval before the
+  enter its partition's queue no earlier than the start of the first interval
+  whose first chip is c - L or later, and no later than cycle 20N of the interval before the
   first interval that reads any of its chips. At the top port, add two cycles
   for the move and the queueing ahead of it. The design does not check the
   window: ``chip_ready`` does not depend on the chip index, and the design
@@ -717,7 +722,8 @@ read-only fields are ignored.
      - R
      - 0
      - done: the last run has finished and BIST_FAIL holds its result;
-       busy: a run was started and has not finished
+       busy: a run was started and has not finished. A start that is taken
+       sets busy and clears done and BIST_FAIL.
    * - 0x14
      - BIST_FAIL
      - 23:0
@@ -742,8 +748,9 @@ Configuration crossing
 CTRL, DELAY and GAIN reach the core as held data with a request and an
 acknowledge, each passed through a two-stage synchroniser. A write to any of
 them starts a transfer of all three once no transfer is in flight. The core
-takes the whole set at once. STATUS.core_ready is 1 when the core has
-acknowledged the latest values. The BIST start crosses the same way. The BIST
+takes the whole set at once, no later than 40 core cycles after the data
+phase of the write. STATUS.core_ready is 1 when the core has acknowledged the
+latest values. The BIST start crosses the same way. The BIST
 result returns as held fail bits with a done flag through a two-stage
 synchroniser, and BIST_FAIL is taken when the synchronised done flag rises.
 
@@ -785,6 +792,8 @@ Resets
        starts a new fill.
    * - ``fabric_rst_n`` alone
      - The registers take their reset values and the AHB-Lite slave goes idle.
+       The fabric side stays in reset until its synchroniser releases, two
+       ``fabric_clk`` cycles after ``fabric_rst_n`` rises.
        The core sees the reset through a synchroniser and clears its handshake
        flags. Once the fabric is out of reset it sends its reset values, so
        the core stops (CTRL enable 0) and the timebase unlocks. A BIST run in
@@ -795,8 +804,12 @@ Resets
 
 Held data on the sending side of each crossing has no reset, so a reset can
 never change data under capture. No stream port accepts a beat while the core
-is in reset. An AHB-Lite access in the first cycle after ``fabric_rst_n``
-rises completes normally.
+is in reset. The AHB-Lite slave accepts no transfer while the fabric side is
+in reset: a transfer whose address phase falls in the first two
+``fabric_clk`` cycles after ``fabric_rst_n`` rises is ignored, a write has no
+effect and a read returns zero, with ``ahb_hreadyout`` 1 and an OKAY
+response. From the third cycle on, transfers complete normally. An access in
+the first cycle after ``core_rst_n`` rises completes normally.
 
 Where requests meet
 -------------------
