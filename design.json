@@ -89,7 +89,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/partition.py",
+  "model": "model/top.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
