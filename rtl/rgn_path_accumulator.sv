@@ -20,18 +20,31 @@ module rgn_path_accumulator
 
   localparam int CHIPS = CHIPS_PER_VISIT;
 
-  // chip products
+  // weight and chips of a visit
   logic signed [11:0] weight5_i;
   logic signed [11:0] weight5_q;
+  logic signed [11:0] weight6_i;
+  logic signed [11:0] weight6_q;
+  logic [23:0] chips6;
   logic valid5;
+  logic valid6;
+  logic valid7;
   logic bank5;
+  logic bank6;
+  logic bank7;
   logic [1:0] lane5;
+  logic [1:0] lane6;
+  logic [1:0] lane7;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid5 <= 1'b0;
+      valid6 <= 1'b0;
+      valid7 <= 1'b0;
     end else begin
       valid5 <= weight_valid;
+      valid6 <= valid5;
+      valid7 <= valid6;
     end
   end
 
@@ -40,39 +53,34 @@ module rgn_path_accumulator
     weight5_q <= weight[11:0];
     bank5 <= weight_bank;
     lane5 <= weight_lane;
+    weight6_i <= weight5_i;
+    weight6_q <= weight5_q;
+    chips6 <= chips;
+    bank6 <= bank5;
+    lane6 <= lane5;
+    bank7 <= bank6;
+    lane7 <= lane6;
   end
 
+  // chip products
   logic signed [13:0] term_i [CHIPS];
   logic signed [13:0] term_q [CHIPS];
-  logic signed [13:0] term6_i [CHIPS];
-  logic signed [13:0] term6_q [CHIPS];
-  logic valid6;
-  logic bank6;
-  logic [1:0] lane6;
+  logic signed [13:0] term7_i [CHIPS];
+  logic signed [13:0] term7_q [CHIPS];
 
   for (genvar chip = 0; chip < CHIPS; chip++) begin : g_term
     logic signed [3:0] chip_i;
     logic signed [3:0] chip_q;
 
-    assign chip_i = chips[8*chip+4 +: 4];
-    assign chip_q = chips[8*chip +: 4];
-    assign term_i[chip] = 14'((17'(weight5_i * chip_i) - 17'(weight5_q * chip_q) + 17'sd4) >>> 3);
-    assign term_q[chip] = 14'((17'(weight5_i * chip_q) + 17'(weight5_q * chip_i) + 17'sd4) >>> 3);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid6 <= 1'b0;
-    end else begin
-      valid6 <= valid5;
-    end
+    assign chip_i = chips6[8*chip+4 +: 4];
+    assign chip_q = chips6[8*chip +: 4];
+    assign term_i[chip] = 14'((17'(weight6_i * chip_i) - 17'(weight6_q * chip_q) + 17'sd4) >>> 3);
+    assign term_q[chip] = 14'((17'(weight6_i * chip_q) + 17'(weight6_q * chip_i) + 17'sd4) >>> 3);
   end
 
   always_ff @(posedge clk) begin
-    term6_i <= term_i;
-    term6_q <= term_q;
-    bank6 <= bank5;
-    lane6 <= lane5;
+    term7_i <= term_i;
+    term7_q <= term_q;
   end
 
   // two banks of sums, one clock gate per bank and lane pair
@@ -94,8 +102,8 @@ module rgn_path_accumulator
 
   always_comb begin
     for (int chip = 0; chip < CHIPS; chip++) begin
-      next_i[chip] = saturate_add(sum_i[bank6][lane6][chip], term6_i[chip]);
-      next_q[chip] = saturate_add(sum_q[bank6][lane6][chip], term6_q[chip]);
+      next_i[chip] = saturate_add(sum_i[bank7][lane7][chip], term7_i[chip]);
+      next_q[chip] = saturate_add(sum_q[bank7][lane7][chip], term7_q[chip]);
     end
   end
 
@@ -106,7 +114,7 @@ module rgn_path_accumulator
       logic lane_clk;
 
       assign clear = clear_bank && (clear_bank_index == 1'(bank));
-      assign load = clear || (valid6 && (bank6 == 1'(bank)) && (lane6 == 2'(lane)));
+      assign load = clear || (valid7 && (bank7 == 1'(bank)) && (lane7 == 2'(lane)));
 
       rgn_clock_gate u_gate (
         .clk         (clk),
@@ -135,9 +143,14 @@ module rgn_path_accumulator
   logic [127:0] word;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      word[32*lane +: 16] = sum_i[sum_bank][lane][sum_chip];
-      word[32*lane+16 +: 16] = sum_q[sum_bank][lane][sum_chip];
+    word = '0;
+    for (int chip = 0; chip < CHIPS; chip++) begin
+      if (sum_chip == 2'(chip)) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          word[32*lane +: 16] = sum_i[sum_bank][lane][chip];
+          word[32*lane+16 +: 16] = sum_q[sum_bank][lane][chip];
+        end
+      end
     end
   end
 

@@ -164,14 +164,22 @@ module rgn_path_context (
     stage0_bank <= decide_bank;
   end
 
-  // forwarding of phase words
-  function automatic logic phase_hit(input logic [6:0] context_index);
-    return phase_write_enable && (phase_write_address == {1'b0, context_index});
-  endfunction
+  // matches against the phase write and the estimate result of stage 3
+  logic phase_hit0;
+  logic phase_hit1;
+  logic phase_hit2;
+  // stages 2 and 3 compare one cycle ahead, against the next writes
+  logic phase_hit3;
+  logic estimate3_hit0;
+  logic estimate3_hit1;
+  logic estimate3_hit2;
 
-  function automatic logic estimate3_hit(input logic correction, input logic [6:0] context_index);
-    return estimate3_valid && !correction && (estimate3_context == context_index);
-  endfunction
+  assign phase_hit0 = phase_write_enable && (phase_write_address == {1'b0, stage0_context});
+  assign phase_hit1 = phase_write_enable && (phase_write_address == {1'b0, stage1_context});
+  assign estimate3_hit0 = estimate3_valid && !stage0_correction && (estimate3_context == stage0_context);
+  assign estimate3_hit1 = estimate3_valid && !stage1_correction && (estimate3_context == stage1_context);
+
+  // forwarding of phase words
 
   logic phase_forward1_valid;
   logic [31:0] phase_forward1;
@@ -179,9 +187,9 @@ module rgn_path_context (
   logic [31:0] phase_forward2;
 
   always_ff @(posedge clk) begin
-    phase_forward1_valid <= phase_hit(stage0_context);
+    phase_forward1_valid <= phase_hit0;
     phase_forward1 <= phase_write_data;
-    if (phase_hit(stage1_context)) begin
+    if (phase_hit1) begin
       phase_forward2_valid <= 1'b1;
       phase_forward2 <= phase_write_data;
     end else begin
@@ -204,8 +212,8 @@ module rgn_path_context (
   assign previous_write_hit0 = previous_write_enable && (previous_write_address == {stage0_correction, stage0_context});
 
   always_ff @(posedge clk) begin
-    estimate_forward1_valid <= estimate3_hit(stage0_correction, stage0_context) || estimate4_hit0 || previous_write_hit0;
-    if (estimate3_hit(stage0_correction, stage0_context)) begin
+    estimate_forward1_valid <= estimate3_hit0 || estimate4_hit0 || previous_write_hit0;
+    if (estimate3_hit0) begin
       previous_forward1 <= estimate3_previous[31:6];
       current_forward1 <= estimate3_current;
     end else if (estimate4_hit0) begin
@@ -215,7 +223,7 @@ module rgn_path_context (
       previous_forward1 <= previous_write_data[31:6];
       current_forward1 <= current_write_data;
     end
-    if (estimate3_hit(stage1_correction, stage1_context)) begin
+    if (estimate3_hit1) begin
       estimate_forward2_valid <= 1'b1;
       previous_forward2 <= estimate3_previous[31:6];
       current_forward2 <= estimate3_current;
@@ -232,9 +240,9 @@ module rgn_path_context (
   logic [31:0] current2;
 
   always_comb begin
-    if (estimate3_hit(stage2_correction, stage2_context) && estimate3_zero) begin
+    if (estimate3_hit2 && estimate3_zero) begin
       state2 = '0;
-    end else if (phase_hit(stage2_context)) begin
+    end else if (phase_hit2) begin
       state2 = phase_write_data;
     end else if (phase_forward2_valid) begin
       state2 = phase_forward2;
@@ -244,7 +252,7 @@ module rgn_path_context (
   end
 
   always_comb begin
-    if (estimate3_hit(stage2_correction, stage2_context)) begin
+    if (estimate3_hit2) begin
       previous2 = estimate3_previous[31:6];
       current2 = estimate3_current;
     end else if (estimate_forward2_valid) begin
@@ -293,7 +301,7 @@ module rgn_path_context (
   logic [31:0] state3;
   logic [31:0] corrected3;
 
-  assign state3 = phase_hit(stage3_context) ? phase_write_data : stage3_state;
+  assign state3 = phase_hit3 ? phase_write_data : stage3_state;
 
   rgn_path_tracker u_tracker (
     .clk             (clk),
@@ -332,6 +340,9 @@ module rgn_path_context (
   end
 
   always_ff @(posedge clk) begin
+    phase_hit2 <= phase_write_enable_next && (phase_write_address_next == {1'b0, stage1_context});
+    phase_hit3 <= phase_write_enable_next && (phase_write_address_next == {1'b0, stage2_context});
+    estimate3_hit2 <= stage2_estimate && !stage1_correction && (stage2_context == stage1_context);
     stage1_context <= stage0_context;
     stage1_bank <= stage0_bank;
     stage2_context <= stage1_context;

@@ -82,17 +82,23 @@ module rgn_path_sequencer
   // interval constants change one cycle after the start, because the last
   // visit of the previous interval reads them in the first cycle of the next
   logic started;
+  logic started_twice;
   logic [11:0] start_chip;
   logic start_parity;
+  logic [23:0] alpha_high;
+  logic [23:0] alpha_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
+      started_twice <= 1'b0;
     end else begin
       started <= start;
+      started_twice <= started;
     end
   end
 
+  // 1639 = 2048 - 512 + 128 - 32 + 8 - 1, summed over two cycles
   always_ff @(posedge clk) begin
     if (start) begin
       start_chip <= time_chip;
@@ -101,7 +107,11 @@ module rgn_path_sequencer
     if (started) begin
       interval_chip <= start_chip[6:0];
       interval_parity <= start_parity;
-      interval_alpha <= 10'((24'(start_chip) * 24'd1639) >> 12);
+      alpha_high <= (24'(start_chip) << 11) - (24'(start_chip) << 9) + (24'(start_chip) << 7);
+      alpha_low <= (24'(start_chip) << 3) - (24'(start_chip) << 5) - 24'(start_chip);
+    end
+    if (started_twice) begin
+      interval_alpha <= 10'((alpha_high + alpha_low) >> 12);
     end
   end
 

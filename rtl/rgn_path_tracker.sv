@@ -9,30 +9,29 @@ module rgn_path_tracker (
   output logic [31:0] corrected
 );
 
-  // despread symbol against its decision
+  // despread symbol against its decision, formed while the context is read
+  logic [47:0] symbol_hold;
   logic signed [15:0] symbol_i;
   logic signed [15:0] symbol_q;
   logic signed [7:0] decision_i;
   logic signed [7:0] decision_q;
-  logic signed [15:0] rounded_i;
-  logic signed [15:0] rounded_q;
   logic signed [15:0] hold_i;
   logic signed [15:0] hold_q;
 
-  assign symbol_i = symbol[47:32];
-  assign symbol_q = symbol[31:16];
-  assign decision_i = symbol[15:8];
-  assign decision_q = symbol[7:0];
-  always_ff @(posedge clk) begin
-    rounded_i <= 16'((26'(symbol_i * decision_i) + 26'(symbol_q * decision_q) + 26'sd256) >>> 9);
-    rounded_q <= 16'((26'(symbol_q * decision_i) - 26'(symbol_i * decision_q) + 26'sd256) >>> 9);
-  end
-
   always_ff @(posedge clk) begin
     if (take) begin
-      hold_i <= rounded_i;
-      hold_q <= rounded_q;
+      symbol_hold <= symbol;
     end
+  end
+
+  assign symbol_i = symbol_hold[47:32];
+  assign symbol_q = symbol_hold[31:16];
+  assign decision_i = symbol_hold[15:8];
+  assign decision_q = symbol_hold[7:0];
+
+  always_ff @(posedge clk) begin
+    hold_i <= 16'((26'(symbol_i * decision_i) + 26'(symbol_q * decision_q) + 26'sd256) >>> 9);
+    hold_q <= 16'((26'(symbol_q * decision_i) - 26'(symbol_i * decision_q) + 26'sd256) >>> 9);
   end
 
   // phase error against the stored weight
@@ -51,7 +50,7 @@ module rgn_path_tracker (
   logic signed [29:0] doubled;
   logic [20:0] scaled_phase;
   logic signed [29:0] scaled_frequency;
-  logic signed [12:0] step_frequency;
+  logic step_large;
   logic [19:0] phase;
   logic signed [11:0] frequency;
   logic signed [13:0] frequency_sum;
@@ -66,21 +65,15 @@ module rgn_path_tracker (
 
   assign phase_next = phase + scaled_phase[20:1] + 20'(scaled_phase[0]);
 
-  // a step beyond 13 bits saturates the frequency anyway
-  always_comb begin
-    if (scaled_frequency[29] && !(&scaled_frequency[28:13])) begin
-      step_frequency = -13'sd4096;
-    end else if (!scaled_frequency[29] && (|scaled_frequency[28:13])) begin
-      step_frequency = 13'sd4095;
-    end else begin
-      step_frequency = scaled_frequency[13:1];
-    end
-  end
-
-  assign frequency_sum = 14'(frequency) + 14'(step_frequency) + 14'(scaled_frequency[0]);
+  // a step beyond 13 bits saturates the frequency whatever it was, so it
+  // is detected beside the adder rather than clamped ahead of it
+  assign step_large = (scaled_frequency[29] && !(&scaled_frequency[28:13])) || (!scaled_frequency[29] && (|scaled_frequency[28:13]));
+  assign frequency_sum = 14'(frequency) + 14'($signed(scaled_frequency[13:1])) + 14'(scaled_frequency[0]);
 
   always_comb begin
-    if (frequency_sum > 14'sd2047) begin
+    if (step_large) begin
+      frequency_next = scaled_frequency[29] ? -12'sd2048 : 12'sd2047;
+    end else if (frequency_sum > 14'sd2047) begin
       frequency_next = 12'sd2047;
     end else if (frequency_sum < -14'sd2048) begin
       frequency_next = -12'sd2048;
