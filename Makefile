@@ -30,7 +30,7 @@ PARTITION_VIEWS := $(BUILD)/rgn_path/views/rgn_path.lef \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place groute views ci ci-flow ci-floorplan early-inputs outline clean FORCE
+.PHONY: all synth floorplan place groute views pictures ci ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
 
@@ -114,15 +114,27 @@ $(BUILD)/outline.tcl: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v) scripts/
 
 outline: $(BUILD)/outline.tcl
 
+$(BUILD)/rgn_path/place/rgn_path.png: $(BUILD)/rgn_path/place/rgn_path.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=rgn_path DEF=$< PICTURE=$@ openroad -exit flow/common/picture.tcl > $@.log 2>&1
+
+$(BUILD)/rgn_top/place/rgn_top.png: $(BUILD)/rgn_top/place/rgn_top.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=rgn_top DEF=$< PICTURE=$@ openroad -exit flow/common/picture.tcl > $@.log 2>&1
+
 ci:
 	scripts/ci.sh
 
 ci-flow: place
 
 ci-floorplan:
-	$(call layout_check,scripts/check_floorplan.tcl) > $(BUILD)/check_floorplan.log 2>&1 \
-	  || { cat $(BUILD)/check_floorplan.log; exit 1; }
-	cat $(BUILD)/check_floorplan.log
+	@status=0; for level in $(LEVELS); do \
+	  LEVEL=$$level $(call layout_check,scripts/check_floorplan.tcl) > $(BUILD)/$$level/check_floorplan.log 2>&1 \
+	    || status=1; \
+	  grep -E '^(ok|FAIL|rgn_)' $(BUILD)/$$level/check_floorplan.log || tail -5 $(BUILD)/$$level/check_floorplan.log; \
+	done; exit $$status
+
+# pictures of the placed levels
+pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/place/$(l).png)
+
 
 # placed databases for the early sign-off run
 early-inputs:

@@ -14,6 +14,9 @@ BAND_UM = (250.0, 300.0)
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 
+# one row and eight sites between the die edge and the top's core, so that no rail ends on the edge
+EDGE = (8 * SITE_WIDTH, ROW_HEIGHT)
+
 # placed cells grow by the scan flops and by the tree and timing repair
 SCAN_GROWTH_UM2 = {"sg13g2_dfrbpq_1": 63.504 - 48.9888, "sg13g2_dfrbp_1": 68.9472 - 52.6176}
 TREE_AND_REPAIR = 0.18
@@ -86,8 +89,8 @@ def main(destination, reports):
     partition_height = snap(max(partition_height, PARTITION_MIN[1]), ROW_HEIGHT)
     spine = snap(spine, SITE_WIDTH)
     band = snap(band, ROW_HEIGHT)
-    die_width = 2 * partition_width + spine
-    die_height = 2 * partition_height + band
+    die_width = 2 * partition_width + spine + 2 * EDGE[0]
+    die_height = 2 * partition_height + band + 2 * EDGE[1]
 
     print("| level | source | cells | mean cell um2 | placed cells um2 | macros um2 | area at 62% um2 |")
     print("|---|---|---|---|---|---|---|")
@@ -105,7 +108,8 @@ def main(destination, reports):
     outline = Path(destination)
     text = (f"set partition_width {partition_width:.2f}\nset partition_height {partition_height:.2f}\n"
             f"set band_height {band:.2f}\nset spine_width {spine:.2f}\n"
-            f"set die_width {die_width:.2f}\nset die_height {die_height:.2f}\n")
+            f"set die_width {die_width:.2f}\nset die_height {die_height:.2f}\n"
+            f"set die_edge_x {EDGE[0]:.2f}\nset die_edge_y {EDGE[1]:.2f}\n")
     if not outline.is_file() or outline.read_text() != text:
         outline.write_text(text)
     return 0

@@ -13,4 +13,4 @@ foreach block $blocks {
 read_def $::env(DEF)
 
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] / 1200.0}] $::env(PICTURE)
+save_image -resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] / 500.0}] $::env(PICTURE)

@@ -6,7 +6,7 @@ set stripe [expr {40 * $dbu}]
 
 # flops by clock domain, each domain in stripes that turn at the die edge
 set order {}
-foreach clock [lsort [get_full_name [all_clocks]]] {
+foreach clock [lsort [lmap object [all_clocks] {get_full_name $object}]] {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [$block findInst [get_full_name $cell]]

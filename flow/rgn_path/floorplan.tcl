@@ -62,9 +62,9 @@ foreach bottom [lrange $column_bottoms 0 end-1] below [lrange $column_bottoms 1 
   odb::dbBlockage_create $block {*}[lmap value $channel {expr {round($value * $dbu)}}]
 }
 
-# pins on the edges towards the die centre, east below the fifth macro and south past the column
-set east_top [expr {$column_top - $macro_channel}]
-set south_left [expr {$core_left + $macro_width + $macro_channel}]
-set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:0-$east_top
-set_io_pin_constraint -pin_names [get_ports $pins_south] -region bottom:$south_left-$partition_width
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+# pins at the corner towards the die centre, where the top's splitters and combiner meet
+set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:0-$pins_east_reach
+set_io_pin_constraint -pin_names [get_ports $pins_south] \
+  -region bottom:[expr {$partition_width - $pins_south_reach}]-$partition_width
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 10 \
+  -min_distance $pin_spacing -min_distance_in_tracks

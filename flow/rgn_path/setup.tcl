@@ -11,9 +11,12 @@ set macro_beside u_chip_odd
 set macro_halo 2.0
 set register_rows 4
 
-# pins: the edges that face the die centre in the north-west instance
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal4
+# pins: near the corner that faces the die centre in the north-west instance
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+set pin_spacing 4
+set pins_east_reach 360.0
+set pins_south_reach 600.0
 set pins_east {chip_* sym_* est_* time_* cfg_*}
 set pins_south {sum_* bist_* run_ready scan_* test_mode core_clk core_rst_n}
 

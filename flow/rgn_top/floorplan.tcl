@@ -2,7 +2,7 @@ source build/outline.tcl
 
 # die
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list $die_edge_x $die_edge_y [expr {$die_width - $die_edge_x}] [expr {$die_height - $die_edge_y}]]
 source flow/common/tracks.tcl
 
 set block [ord::get_db_block]
@@ -23,18 +23,21 @@ foreach inst [$block getInsts] {
   }
 }
 lassign [size_of $partition(u_path0)] block_width block_height
-set right [expr {$die_width - $block_width}]
-set upper [expr {$die_height - $block_height}]
-set corner [dict create u_path0 [list 0 $upper] u_path1 [list $right $upper] u_path2 {0 0} u_path3 [list $right 0]]
+set left $die_edge_x
+set lower $die_edge_y
+set right [expr {$die_width - $die_edge_x - $block_width}]
+set upper [expr {$die_height - $die_edge_y - $block_height}]
+set corner [dict create u_path0 [list $left $upper] u_path1 [list $right $upper] u_path2 [list $left $lower] \
+  u_path3 [list $right $lower]]
 dict for {name orientation} $partition_orientation {
   place_macro -macro_name $name -location [dict get $corner $name] -orientation $orientation -exact
   $partition($name) setPlacementStatus FIRM
 }
 
 # band and spine between the partitions
-set band_bottom $block_height
+set band_bottom [expr {$lower + $block_height}]
 set band_top $upper
-set spine_left $block_width
+set spine_left [expr {$left + $block_width}]
 set spine_right $right
 set midline [expr {$die_height / 2.0}]
 
@@ -46,11 +49,12 @@ foreach inst [$block getInsts] {
   }
 }
 lassign [size_of $bank([lindex $antenna_banks 0])] bank_width bank_height
+set second [expr {$left + $bank_width + $antenna_gap}]
 set places [list \
-  [list 0 [expr {$band_top - $bank_height}] R0] \
-  [list [expr {$bank_width + $antenna_gap}] [expr {$band_top - $bank_height}] R0] \
-  [list 0 $band_bottom MX] \
-  [list [expr {$bank_width + $antenna_gap}] $band_bottom MX]]
+  [list $left [expr {$band_top - $bank_height}] R0] \
+  [list $second [expr {$band_top - $bank_height}] R0] \
+  [list $left $band_bottom MX] \
+  [list $second $band_bottom MX]]
 foreach name $antenna_banks place $places {
   lassign $place x y orientation
   place_macro -macro_name [$bank($name) getName] -location [list [on_grid $x 0.48] [on_grid $y 0.005]] \

@@ -1,0 +1,71 @@
+Outline from the first synthesis
+================================
+
+Both levels were synthesized at full size with chips per visit N = 3, the
+value in the RTL, and the outline was derived from the cell reports by
+``make outline``. The same RTL was then synthesized with N = 2 and N = 1 in
+scratch copies of the package, to see which N fits the 7 mm2 allotment.
+
+The placed cell area is estimated from the synthesized area, plus the growth
+of every flop into its scan twin, plus 18% for the clock tree and timing
+repair. Each level's area is its placed cells and macros at 62% utilization.
+The partition's width cannot go below two macro widths, one 80 um channel and
+the core margins (1500.96 um), so the partition takes its area at that width,
+and the spine and band follow from the 1.4:1 die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - partition cells
+     - mean cell um2
+     - top cells
+     - mean cell um2
+     - partition area mm2
+     - top area mm2
+     - die mm2
+     - die um
+   * - 3
+     - 21,011
+     - 15.33
+     - 28,201
+     - 17.40
+     - 1.473
+     - 1.419
+     - 7.371
+     - 3207.36 x 2298.24
+   * - 2
+     - 19,485
+     - 15.19
+     - 28,200
+     - 17.47
+     - 1.415
+     - 1.422
+     - 7.148
+     - 3156.96 x 2264.22
+   * - 1
+     - 17,481
+     - 15.17
+     - 28,219
+     - 17.41
+     - 1.349
+     - 1.420
+     - 6.873
+     - 3097.44 x 2218.86
+
+At N = 3 the die is 5.3% over the allotment, at N = 2 it is 2.1% over, and
+only N = 1 fits. The partition is smaller than planned (21,000 cells against
+28,000), but the top is half again as large as its plan (28,200 cells of
+17.4 um2 against 24,000 of 16 um2, 682,000 um2 of placed cells against
+384,000), and N hardly changes it. The top's 5,990 registers (stream queues,
+the shaping filter's delay lines and the combiner) are where its area goes.
+At N = 3 the top's region at 62% needs a band of 325 um and a spine of
+198 um, against 250 to 300 um and about 100 um in the plan.
+
+The placed partition confirms the estimate from below: 396,000 um2 of cells
+after scan, placement and repair, before the clock tree, against the
+431,000 um2 that the estimate allows with the tree. Its utilization is 59.5%.
+
+The flow keeps N = 3 and the derived outline until the RTL is frozen. The
+choice between shrinking the top's queues and filter storage and going to
+N = 1 is open.

@@ -1,0 +1,11 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
+p01,rgn_path,place,0.157,0.000,-0.711,,,389717,channels.rst
+p02,rgn_path,groute,0.323,0.000,-0.414,3498,,400478,channels.rst
+p03,rgn_path,groute,-1.620,-14.405,-0.401,14653,,396495,channels.rst
+p04,rgn_path,groute,0.426,0.000,-0.413,479,,397203,channels.rst
+t01,rgn_top,groute,0.763,0.000,-0.127,5248,,682125,spine.rst
+p05,rgn_path,groute,0.405,0.000,-0.409,409,,396140,spine.rst
+t02,rgn_top,groute,0.827,0.000,-0.125,4209,,618066,spine.rst
+t03,rgn_top,groute,0.622,0.000,-0.134,6362,,628730,spine.rst
+t04,rgn_top,groute,0.615,0.000,-0.115,5741,,620712,spine.rst
+t05,rgn_top,groute,0.526,0.000,-0.072,4352,,620129,floorplan_check.rst
