@@ -97,7 +97,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/rgn_top/config.mk",
+    "config": "flow/rgn_top/setup.tcl",
     "sdc": [
       "sdc/rgn_top_func.sdc"
     ]

@@ -79,7 +79,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/rgn_path/config.mk",
+    "config": "flow/rgn_path/setup.tcl",
     "sdc": [
       "sdc/rgn_path_func.sdc"
     ]
