@@ -128,7 +128,6 @@ module rgn_top (
   // registers and their crossing
   rgn_top_registers u_registers (
     .clk            (fabric_clock),
-    .bus_rst_n      (fabric_rst_n),
     .rst_n          (fabric_reset_n),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),

@@ -2,7 +2,6 @@ module rgn_top_registers
   import rgn_pkg::*;
 (
   input  logic        clk,
-  input  logic        bus_rst_n,
   input  logic        rst_n,
 
   // word access whatever the size, decoded from address bits 4:2
@@ -67,11 +66,9 @@ module rgn_top_registers
   assign ahb_hreadyout = 1'b1;
   assign ahb_hresp = 1'b0;
 
-  // The bus side runs on the raw fabric reset so that an access in the first
-  // cycle after its release completes. Nothing here changes before an address
-  // phase has been taken, so the asynchronous release cannot upset a register.
-  always_ff @(posedge clk or negedge bus_rst_n) begin
-    if (!bus_rst_n) begin
+  // address phase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       access_valid <= 1'b0;
       access_write <= 1'b0;
       access_index <= '0;
@@ -88,8 +85,8 @@ module rgn_top_registers
   assign bist_written = write_cycle && access_index == BIST_START && ahb_hwdata[0];
 
   // configuration registers
-  always_ff @(posedge clk or negedge bus_rst_n) begin
-    if (!bus_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       enable <= 1'b0;
       delay <= '0;
       kp <= 5'(KP_RESET);
