@@ -168,7 +168,6 @@ module rgn_path_context (
   logic phase_hit0;
   logic phase_hit1;
   logic phase_hit2;
-  // stages 2 and 3 compare one cycle ahead, against the next writes
   logic phase_hit3;
   logic estimate3_hit0;
   logic estimate3_hit1;
@@ -180,7 +179,6 @@ module rgn_path_context (
   assign estimate3_hit1 = estimate3_valid && !stage1_correction && (estimate3_context == stage1_context);
 
   // forwarding of phase words
-
   logic phase_forward1_valid;
   logic [31:0] phase_forward1;
   logic phase_forward2_valid;
@@ -198,7 +196,9 @@ module rgn_path_context (
     end
   end
 
-  // forwarding of estimate and weight words
+  // forwarding of estimate and weight words. A correction reads its weight
+  // with forwarding only from the write on port b in its own cycle, so weights
+  // of the four visits before it are left out on purpose.
   logic estimate4_hit0;
   logic previous_write_hit0;
   logic estimate_forward1_valid;
@@ -234,7 +234,9 @@ module rgn_path_context (
     end
   end
 
-  // stage 2 merge
+  // stage 2 merge. A correction in the cycle before a visit reaches port b
+  // only at the visit's stage 3, so the visit's phasor leaves it out while its
+  // write-back takes it in, as the operation order asks.
   logic [31:0] state2;
   logic [31:6] previous2;
   logic [31:0] current2;
@@ -339,10 +341,14 @@ module rgn_path_context (
     end
   end
 
+  // stages 2 and 3 match one cycle ahead, against the next writes
   always_ff @(posedge clk) begin
     phase_hit2 <= phase_write_enable_next && (phase_write_address_next == {1'b0, stage1_context});
     phase_hit3 <= phase_write_enable_next && (phase_write_address_next == {1'b0, stage2_context});
     estimate3_hit2 <= stage2_estimate && !stage1_correction && (stage2_context == stage1_context);
+  end
+
+  always_ff @(posedge clk) begin
     stage1_context <= stage0_context;
     stage1_bank <= stage0_bank;
     stage2_context <= stage1_context;
