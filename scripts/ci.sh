@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# runs every check of a landing and ends with a tally line
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   ok ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAILED ($((SECONDS - start)) s); last lines of $log:"
+  fi
+  tail -n 15 "$log" | sed 's/^/   | /'
+}
+
+step model python3 -m pytest -q model/tests
+step lock signoff lock
+step function_rgn_path signoff run signoff/rgn_path.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench} --out build/signoff/ci-rgn_path-function
+step function_rgn_top signoff run signoff/rgn_top.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench} --out build/signoff/ci-rgn_top-function
+step flow make ci-flow
+step early_rgn_path signoff run signoff/rgn_path.toml --early build/rgn_path/place/rgn_path.def --out build/signoff/ci-rgn_path-early
+step early_rgn_top signoff run signoff/rgn_top.toml --early build/rgn_top/place/rgn_top.def --out build/signoff/ci-rgn_top-early
+step floorplan make ci-floorplan
+
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
