@@ -1,13 +1,15 @@
 LEVELS := rgn_path rgn_top
 THREADS ?= 4
-BUILD := build
+export BUILD := build
 
+# cells as the platform gives them, which sign-off reads too; macros from the kit
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_LEFS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef)
-SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 
 # clock gates come from the rtl wrapper only; probe and low-power cells stay out
@@ -43,7 +45,8 @@ define stamp
 endef
 
 define level
-$(BUILD)/$(1)/synth/inputs.sha: $$(RTL_$(1)) $$(SDC_FILES_$(1)) tools/synth.tcl tools/tools.mk FORCE
+$(BUILD)/$(1)/synth/inputs.sha: $$(RTL_$(1)) $$(SDC_FILES_$(1)) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+  tools/synth.tcl tools/tools.mk FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha

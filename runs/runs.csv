@@ -9,3 +9,5 @@ t02,rgn_top,groute,0.827,0.000,-0.125,4209,,618066,spine.rst
 t03,rgn_top,groute,0.622,0.000,-0.134,6362,,628730,spine.rst
 t04,rgn_top,groute,0.615,0.000,-0.115,5741,,620712,spine.rst
 t05,rgn_top,groute,0.526,0.000,-0.072,4352,,620129,floorplan_check.rst
+p06,rgn_path,groute,0.532,0.000,-0.406,437,,392366,platform.rst
+t06,rgn_top,groute,0.675,0.000,-0.130,4002,,616553,platform.rst

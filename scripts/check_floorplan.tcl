@@ -1,5 +1,6 @@
 # holds each placed level and the flow's settings to the floorplan and scan targets
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set root [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set failures 0
 
 proc fail {message} {
@@ -203,31 +204,31 @@ proc check_scan {chains first} {
 }
 
 proc read_level {level} {
-  global kit
+  global kit root
   set tech [ord::get_db_tech]
   if {$tech eq "NULL"} {
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+    read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
     foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
       read_lef $kit/sg13g2_sram/lef/$sram.lef
     }
   }
   if {$level eq "rgn_top"} {
-    read_lef build/rgn_path/views/rgn_path.lef
+    read_lef $root/rgn_path/views/rgn_path.lef
   }
   read_def $::env(DEF)
 }
 
 set level $::env(LEVEL)
 if {![info exists ::env(DEF)]} {
-  set ::env(DEF) build/$level/place/$level.def
+  set ::env(DEF) $root/$level/place/$level.def
 }
 if {![file exists $::env(DEF)]} {
   fail "$level: no placed design"
   exit 1
 }
 source flow/$level/setup.tcl
-source build/outline.tcl
+source $root/outline.tcl
 read_level $level
 set block [ord::get_db_block]
 lassign [box_of [$block getDieArea]] die_left die_bottom die_right die_top

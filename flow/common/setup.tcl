@@ -1,7 +1,9 @@
 set level $::env(LEVEL)
-set build build/$level
+set root [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set build $root/$level
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 source flow/$level/setup.tcl
 
@@ -9,15 +11,15 @@ source flow/$level/setup.tcl
 set corner_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
 set sram_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
 
-# libraries and abstracts
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_suffix $corner].lib
+# cells as the platform gives them, macros from the kit
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_liberty $platform/lib/sg13g2_stdcell_[dict get $corner_suffix $corner].lib
 foreach sram $srams {
   read_lef $kit/sg13g2_sram/lef/$sram.lef
   read_liberty $kit/sg13g2_sram/lib/${sram}_[dict get $sram_suffix $corner].lib
 }
 foreach block $blocks {
-  read_lef build/$block/views/$block.lef
-  read_liberty build/$block/views/${block}_$corner.lib
+  read_lef $root/$block/views/$block.lef
+  read_liberty $root/$block/views/${block}_$corner.lib
 }

@@ -1,4 +1,4 @@
-source build/outline.tcl
+source $root/outline.tcl
 
 # die
 set core [list $core_margin $core_margin \

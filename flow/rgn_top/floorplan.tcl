@@ -1,4 +1,4 @@
-source build/outline.tcl
+source $root/outline.tcl
 
 # die
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
