@@ -50,6 +50,10 @@ sdc, constrained and exceptions passed).
      - 4,002
      - 0.888
 
+Without the 0.30 ns lead on the macros' clock pins, p06 reads 0.327 ns at the
+partition (its worst path is then an SRAM read) and 0.588 ns at the top, so
+the SRAM read paths meet 325 ps on their own by 2 ps at placement.
+
 Part of the change between p05 and p06 comes from RTL changes to the
 partition's longest stages that landed in between. The top's early run notes
 that the partition's Liberty is looked for under another name
