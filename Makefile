@@ -132,7 +132,7 @@ ci-floorplan:
 	@status=0; for level in $(LEVELS); do \
 	  LEVEL=$$level $(call layout_check,scripts/check_floorplan.tcl) > $(BUILD)/$$level/check_floorplan.log 2>&1 \
 	    || status=1; \
-	  grep -E '^(ok|FAIL|rgn_)' $(BUILD)/$$level/check_floorplan.log || tail -5 $(BUILD)/$$level/check_floorplan.log; \
+	  grep -E '^(ok|OPEN|FAIL|rgn_)' $(BUILD)/$$level/check_floorplan.log || tail -5 $(BUILD)/$$level/check_floorplan.log; \
 	done; exit $$status
 
 # pictures of the placed levels

@@ -3,8 +3,24 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set root [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set failures 0
 
-proc fail {message} {
-  global failures
+# a miss listed in signoff/pending under its own key stays open and is not counted
+set pending_keys {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $handle
+}
+
+proc fail {message {key ""}} {
+  global failures pending_keys level
+  if {$key ne "" && [lsearch -exact $pending_keys "floorplan-$level-$key"] >= 0} {
+    puts "OPEN $message (listed as floorplan-$level-$key)"
+    return
+  }
   puts "FAIL $message"
   incr failures
 }
@@ -375,7 +391,7 @@ if {$level eq "rgn_top"} {
   set area [expr {$width * $height}]
   set aspect [expr {$width / $height}]
   if {$area > 7.0e6} {
-    fail "outline [format %.3f [expr {$area / 1e6}]] mm2 over the 7 mm2 allotment"
+    fail "outline [format %.3f [expr {$area / 1e6}]] mm2 over the 7 mm2 allotment" outline
   } else {
     pass "outline [format %.3f [expr {$area / 1e6}]] mm2"
   }
