@@ -395,11 +395,12 @@ module rgn_top (
   );
 
   rgn_top_shaping u_shaping (
-    .clk    (core_clock),
-    .rst_n  (core_reset_n),
-    .shift  (sample_valid),
-    .sample (shaping_input),
-    .result (regenerated)
+    .clk     (core_clock),
+    .rst_n   (core_reset_n),
+    .scan_en (scan_en),
+    .shift   (sample_valid),
+    .sample  (shaping_input),
+    .result  (regenerated)
   );
 
   rgn_top_canceller u_canceller (
