@@ -218,6 +218,7 @@ module rgn_top (
   ) u_chip_splitter (
     .clk        (core_clock),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .open_next  (locked_next),
     .port_valid (chip_valid),
     .port_ready (chip_ready),
@@ -233,6 +234,7 @@ module rgn_top (
   ) u_sym_splitter (
     .clk        (core_clock),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .open_next  (locked_next),
     .port_valid (sym_valid),
     .port_ready (sym_ready),
@@ -248,6 +250,7 @@ module rgn_top (
   ) u_est_splitter (
     .clk        (core_clock),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .open_next  (locked_next),
     .port_valid (est_valid),
     .port_ready (est_ready),

@@ -3,6 +3,7 @@ module rgn_top_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             clear,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -18,6 +19,8 @@ module rgn_top_queue #(
   logic             head_load_tail;
   logic             head_load_push;
   logic             tail_load_push;
+  logic             head_clk;
+  logic             tail_clk;
 
   assign has_space = !tail_valid;
 
@@ -40,16 +43,27 @@ module rgn_top_queue #(
     end
   end
 
-  // data
-  always_ff @(posedge clk) begin
-    if (head_load_tail) begin
-      head_data <= tail_data;
-    end else if (head_load_push) begin
-      head_data <= push_data;
-    end
-    if (tail_load_push) begin
-      tail_data <= push_data;
-    end
+  // data, each register on its own clock gate
+  rgn_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load_tail || head_load_push),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  rgn_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load_push),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= head_load_tail ? tail_data : push_data;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tail_data <= push_data;
   end
 
 endmodule

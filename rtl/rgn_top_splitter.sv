@@ -4,6 +4,7 @@ module rgn_top_splitter #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             open_next,
 
   input  logic             port_valid,
@@ -36,6 +37,7 @@ module rgn_top_splitter #(
   ) u_port_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .clear      (!open_next),
     .push       (port_push),
     .push_data  (port_data),
@@ -66,6 +68,7 @@ module rgn_top_splitter #(
     ) u_path_queue (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .clear      (!open_next),
       .push       (path_push[p]),
       .push_data  (port_head_data),
