@@ -388,6 +388,7 @@ module rgn_top (
   rgn_top_combiner u_combiner (
     .clk            (core_clock),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .clear          (bist_finish),
     .sum_valid      (sum_valid),
     .sum_data       (sum_data),

@@ -3,6 +3,7 @@ module rgn_top_combiner
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               clear,
 
   input  logic [3:0]         sum_valid,
@@ -20,8 +21,12 @@ module rgn_top_combiner
   // the filter for sample n + 1 reaches forward to S(n + 1 - P + 12)
   localparam int LOOKBACK = REGEN_LATENCY - 13;
 
-  logic [3:0]         sum_valid_q;
+  logic               capture_clk;
+  logic [3:0]         sum_mask;
   logic [127:0]       sum_data_q [4];
+  logic               adding;
+  logic [1:0]         add_index;
+  logic [127:0]       add_data;
   logic               word_valid;
   logic signed [17:0] word_lane [LANES];
   logic [LANES*18-1:0] word_packed;
@@ -38,36 +43,50 @@ module rgn_top_combiner
   logic [TAG-1:0]     distance;
   logic               stored_pop;
 
-  // partition sum registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_valid_q <= '0;
-    end else begin
-      sum_valid_q <= sum_valid;
-    end
-  end
+  // partition sum registers, held while their lanes are added
+  rgn_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (|sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
+    sum_mask <= sum_valid;
     for (int p = 0; p < 4; p++) begin
       sum_data_q[p] <= sum_data[p];
     end
   end
 
-  // lane sums, exact in 18 bits
+  // Lane sums take one partition a cycle. The partitions run in lockstep and
+  // send a word every 40 cycles, so the four cycles never overlap the next
+  // capture, and the word still reaches the filter some 70 cycles early.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      adding <= 1'b0;
+      add_index <= '0;
       word_valid <= 1'b0;
     end else begin
-      word_valid <= |sum_valid_q;
+      if (|sum_valid) begin
+        adding <= 1'b1;
+      end else if (add_index == 2'd3) begin
+        adding <= 1'b0;
+      end
+      if (adding) begin
+        add_index <= add_index + 2'd1;
+      end
+      word_valid <= adding && add_index == 2'd3;
     end
   end
 
+  assign add_data = sum_mask[add_index] ? sum_data_q[add_index] : 128'd0;
+
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      word_lane[lane] <= (sum_valid_q[0] ? 18'(signed'(sum_data_q[0][16*lane +: 16])) : 18'sd0)
-                       + (sum_valid_q[1] ? 18'(signed'(sum_data_q[1][16*lane +: 16])) : 18'sd0)
-                       + (sum_valid_q[2] ? 18'(signed'(sum_data_q[2][16*lane +: 16])) : 18'sd0)
-                       + (sum_valid_q[3] ? 18'(signed'(sum_data_q[3][16*lane +: 16])) : 18'sd0);
+    if (adding) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        word_lane[lane] <= (add_index == 2'd0 ? 18'sd0 : word_lane[lane])
+                         + 18'(signed'(add_data[16*lane +: 16]));
+      end
     end
   end
 
@@ -82,6 +101,7 @@ module rgn_top_combiner
   ) u_intervals (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .clear      (clear),
     .push       (interval_start),
     .push_data  (sample_index),
@@ -111,6 +131,7 @@ module rgn_top_combiner
   ) u_words (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .clear      (clear),
     .push       (word_valid && interval_valid),
     .push_data  ({interval_tag + TAG'({word_count, 1'b0}), word_packed}),

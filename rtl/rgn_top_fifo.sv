@@ -4,6 +4,7 @@ module rgn_top_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             clear,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -42,10 +43,23 @@ module rgn_top_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_data;
+  // entries load through their own clock gates
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
+
+    rgn_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == POINTER'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
     end
+
+    assign entry[index] = value;
   end
 
 endmodule
