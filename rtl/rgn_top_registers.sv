@@ -196,6 +196,7 @@ module rgn_top_registers
         bist_request <= 1'b1;
         bist_busy <= 1'b1;
         bist_finished <= 1'b0;
+        bist_result <= '0;
       end else begin
         if (bist_request && bist_ack_sync) begin
           bist_request <= 1'b0;
