@@ -14,13 +14,21 @@ from model.arithmetic import (
     rrc_taps, symbol_beat)
 from model.top import (
     BIST_FAIL, BIST_LIMIT, BIST_START, BIST_STATUS, BOTH, CORE, CTRL,
-    DELAY, FABRIC, GAIN, LOCK_MARGIN, POLL, READ, STATUS, WRITE, Operation, Reset, Stimulus,
-    simulate)
+    BIST_LOCK_MARGIN, CORE_PERIOD_PS, CROSSING_WINDOW, DELAY, EDGE_MARGIN_PS, FABRIC, FABRIC_PERIOD_PS,
+    GAIN, LOCK_MARGIN, POLL, READ, STATUS, WRITE, Operation, Reset, Stimulus, cycle_at, fabric_after,
+    fabric_distance, operation_cycle, simulate)
 
 CASES_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 CHIP_RATE = 3.84e6
 SAMPLE_START = 100
 SETUP_WRITES = 20
+
+# BIST start writes put their address phase within 20 ps of this point of the core
+# period, where every later fabric edge up to 40 cycles on stays 115 ps or more from a
+# core edge, so any crossing that waits whole fabric and then whole core cycles turns
+# different write cycles modulo 5 into different slot phases
+BIST_POINT_PS = 3555
+BIST_POINT_TOLERANCE_PS = 20
 
 
 def global_context(partition, local):
@@ -87,6 +95,17 @@ class Case:
 
     def operation(self, cycle, kind, address, data=None, mask=0xFFFFFFFF):
         self.operations.append(Operation(cycle, kind, address, mask, data))
+
+    def access_cycle(self, time, edge=1):
+        return operation_cycle(fabric_after(time) + (edge - 1) * FABRIC_PERIOD_PS)
+
+    def bist_write_cycle(self, earliest, residue):
+        address = fabric_after(earliest * CORE_PERIOD_PS)
+        while True:
+            point = address % CORE_PERIOD_PS
+            if abs(point - BIST_POINT_PS) <= BIST_POINT_TOLERANCE_PS and cycle_at(address) % 5 == residue:
+                return operation_cycle(address)
+            address += FABRIC_PERIOD_PS
 
     def configure(self, cycle, enable=1):
         self.operation(cycle, WRITE, DELAY, self.delay)
@@ -240,6 +259,14 @@ class Case:
         self.count = count
 
     def reset(self, cycle, which, offset=1000, length=60000):
+        if which & FABRIC:
+            start = offset
+            while fabric_distance(cycle * CORE_PERIOD_PS + offset + length) < EDGE_MARGIN_PS:
+                offset += 700
+                if offset > 3100:
+                    offset -= 2800
+                if offset == start:
+                    raise ValueError("no reset offset clears the fabric edges")
         reset = Reset(cycle, which, offset, length)
         self.resets.append(reset)
         return reset.release_cycle()
@@ -350,11 +377,16 @@ def workload():
     intervals = case.schedule(segment, case.count)
     for partition in range(PARTITIONS):
         for local in range(USERS):
-            case.add_user(partition, local, strength=18.0)
+            case.add_user(partition, local, strength=90.0 if local == 2 * partition else 18.0)
     for user in case.users:
         user.doppler[:] = case.rng.uniform(-60, 60, size=(2, 4))
+        if user.local == 2 * user.partition:
+            user.offsets[:] = case.rng.choice([-0.5, 0.5], size=(2, 4))
+            user.doppler[:] = case.rng.choice([-250.0, 250.0], size=(2, 4))
 
     lock_cycle = case.cycle(lock)
+    case.operation(lock_cycle - 300, READ, STATUS, mask=3)
+    case.operation(lock_cycle + 300, READ, STATUS, mask=3)
     current = intervals[0]["parity"]
     case.enable_all(lock_cycle, current)
     case.prefill(segment)
@@ -450,6 +482,8 @@ def estimates():
                 case.symbol(switched, antenna, path, queued + 8 * path + repeat, segment)
             case.estimate(switched, antenna, path, queued + 8 * path + 1, 1, current)
     case.beats["est"].append((queued + 300, estimate_beat(global_context(2, 100), 1, current, 3, 500, 500)))
+    case.beats["sym"].append((queued + 301, symbol_beat(global_context(1, 99), 9000, 3000, 90, 90)))
+    case.beats["chip"].append((queued + 302, chip_beat(global_user(3, 13), 5, [0x77, 0x77, 0x77])))
 
     boundary = next(interval for interval in intervals if interval["parity"] != current)
     early = [user for user in case.users if user is not late]
@@ -462,51 +496,53 @@ def estimates():
     return case, case.cycle(case.count) + 40
 
 
-def bist_case(name, fault, phases, seed):
+def bist_case(name, fault, seed):
     case = Case(name, 0, 120, seed=seed)
     case.configure(SETUP_WRITES)
     lock = case.first_lock()
-    partitions = [0, 1, 3] if fault is not None else list(range(PARTITIONS))
-    for partition in partitions:
+    for partition in range(PARTITIONS):
         for local in (0, 4, 9):
             case.add_user(partition, local, strength=25.0)
     if fault is not None:
         case.bist_fault = fault[1]
         case.plusargs.append(f"+fault={fault[0]}")
-    traffic = 2600
-    run_span = BIST_LIMIT + LOCK_MARGIN + 400
-    case.resize(lock + (len(phases) * (traffic + run_span) + traffic) // SAMPLE_CYCLES + 10)
+    traffic = 4200
+    runs = 5
+    run_span = 1000 + CROSSING_WINDOW + BIST_LIMIT + BIST_LOCK_MARGIN + 200
+    case.resize(lock + (runs * (traffic + run_span) + traffic) // SAMPLE_CYCLES + 10)
     parity = 0
-    for run, phase in enumerate(phases):
+    for run in range(runs):
         segment = case.slot_start(lock, parity)
-        intervals = case.schedule(segment, case.count)
+        case.schedule(segment, case.count)
         lock_cycle = case.cycle(lock)
         stop = lock_cycle + traffic
         case.traffic(segment, lock_cycle, stop)
-        anchor = next(interval for interval in intervals if interval["cycle"] >= stop + 40)
-        write = anchor["cycle"] + phase
+        write = case.bist_write_cycle(stop + 40, run)
         case.operation(write, WRITE, BIST_START, 1)
+        case.operation(write + 100, READ, BIST_FAIL, mask=0xFFFFFF)
         case.operation(write + 6000, POLL, BIST_STATUS, 1, 1)
         case.operation(write + 6010, READ, BIST_FAIL, mask=0xFFFFFF)
         segment["until"] = case.sample_after(write)
-        lock = case.sample_after(write + BIST_LIMIT + LOCK_MARGIN + 100)
+        lock = case.sample_after(write + CROSSING_WINDOW + BIST_LIMIT + BIST_LOCK_MARGIN + 20)
         parity ^= 1
     segment = case.slot_start(lock, parity)
     segment["from"] = case.segments[-2]["until"]
     case.schedule(segment, case.count)
     lock_cycle = case.cycle(lock)
     case.traffic(segment, lock_cycle, lock_cycle + traffic)
+    last_cycle = lock_cycle + traffic + 400
+    case.resize(case.sample_after(last_cycle - 40))
     case.link_segments()
     case.antenna()
-    return case, case.cycle(lock) + traffic + 400
+    return case, last_cycle
 
 
 def bist():
-    return bist_case("bist", None, range(5), seed=5)
+    return bist_case("bist", None, seed=5)
 
 
 def bist_fault():
-    return bist_case("bist_fault", ("u_path2.u_chip_odd", 14), range(5, 10), seed=6)
+    return bist_case("bist_fault", ("u_path2.u_chip_odd", 14), seed=6)
 
 
 def resets():
@@ -525,10 +561,11 @@ def resets():
     case.schedule(segment, case.count)
     lock_cycle = case.cycle(lock)
     case.traffic(segment, lock_cycle, lock_cycle + traffic + 400, estimates_only_at_start=True)
+    case.operation(lock_cycle + 200, READ, STATUS, mask=3)
 
     core_cycle = case.cycle(lock + (traffic + 200) // SAMPLE_CYCLES) + 1
     release = case.reset(core_cycle, CORE)
-    case.operation(release, READ, STATUS, mask=3)
+    case.operation(case.access_cycle(case.resets[-1].high_ps()), READ, STATUS, mask=3)
     case.operation(release + 60, POLL, STATUS, 1, 1)
     segment["until"] = case.sample_after(core_cycle)
     lock = case.sample_after(release + LOCK_MARGIN + 100)
@@ -538,7 +575,10 @@ def resets():
 
     fabric_cycle = lock_cycle + traffic + 300
     release = case.reset(fabric_cycle, FABRIC, offset=2300)
-    case.operation(release, READ, GAIN, mask=0x1F1F)
+    high = case.resets[-1].high_ps()
+    case.operation(case.access_cycle(high), READ, GAIN, mask=0x1F1F)
+    case.operation(case.access_cycle(high, 3), READ, GAIN, mask=0x1F1F)
+    case.operation(release + 300, READ, STATUS, mask=3)
     restart = case.configure(release + 400)
     lock = case.sample_after(restart + LOCK_MARGIN + 100)
     segment = case.next_segment(lock, 0)
@@ -548,7 +588,9 @@ def resets():
 
     both_cycle = case.cycle(case.sample_after(lock_cycle + 1200 + traffic - 400)) + 3
     release = case.reset(both_cycle, BOTH, offset=3000)
-    case.operation(release, READ, STATUS, mask=3)
+    high = case.resets[-1].high_ps()
+    case.operation(case.access_cycle(high), READ, STATUS, mask=3)
+    case.operation(case.access_cycle(high, 3), READ, GAIN, mask=0x1F1F)
     segment["until"] = case.sample_after(both_cycle)
     restart = case.configure(release + 300)
 
@@ -560,8 +602,12 @@ def resets():
         case.operation(cycle, WRITE, address, value)
         reset_cycle = cycle + (step * 10000 + 4000) // 6510
         release = case.reset(reset_cycle, which, offset=300 + (step * 1370) % 2800)
-        case.operation(release, READ, STATUS if which == CORE else GAIN,
-                       mask=3 if which == CORE else 0x1F1F)
+        high = case.resets[-1].high_ps()
+        if which == CORE:
+            case.operation(case.access_cycle(high), READ, STATUS, mask=3)
+        else:
+            case.operation(case.access_cycle(high), READ, GAIN, mask=0x1F1F)
+            case.operation(case.access_cycle(high, 3), READ, GAIN, mask=0x1F1F)
         cycle = release + 150
     restart = case.configure(cycle + 100)
     case.operation(restart + 200, READ, CTRL, mask=1)

@@ -9,23 +9,60 @@ from .arithmetic import (
 from .partition import ModelError, Partition
 
 CORE_PERIOD_PS = 6510
+FABRIC_PERIOD_PS = 10000
 PORT_DEPTH = 2
 SPLIT_DEPTH = 2
 PARTITION_DEPTH = 4
 STREAMS = ("chip", "sym", "est")
 
+# the testbench's fabric clock rises 1.285 ns after the core edge that ends cycle 0,
+# and drives a register operation 1 ns after a fabric edge
+FABRIC_EDGE_PS = 1285
+DRIVE_DELAY_PS = 1000
+EDGE_MARGIN_PS = 500
+IGNORED_EDGES = 2
+INITIAL_FABRIC_RELEASE_PS = -CORE_PERIOD_PS
+
 # bounds on the cycles that the interface specification leaves open, so the model
 # raises where a case would depend on a cycle inside one
-CROSSING_WINDOW = 200
-OPERATION_CYCLES = 8
+CROSSING_WINDOW = 40
+RESEND_WINDOW = 200
+READY_MARGIN = 40
+POLL_SLACK = 8
 RESET_SYNC_WINDOW = 6
-LOCK_MARGIN = 2000
+LOCK_MARGIN = 600
+CONFIG_LOCK_MARGIN = 20
+BIST_LOCK_MARGIN = 100
 BIST_LIMIT = 12000
+BIST_MINIMUM = 2 * 10 * 256
+LOCKED_MARGIN = 8
 
 WRITE, READ, POLL = 0, 1, 2
 CTRL, DELAY, GAIN, BIST_START, BIST_STATUS, BIST_FAIL, STATUS = range(0, 28, 4)
 CORE, FABRIC, BOTH = 1, 2, 3
 GAIN_RESET = KP_RESET | (KI_RESET << 8)
+
+
+def cycle_at(time):
+    return time // CORE_PERIOD_PS + 1
+
+
+def fabric_after(time):
+    return FABRIC_EDGE_PS + ((time - FABRIC_EDGE_PS) // FABRIC_PERIOD_PS + 1) * FABRIC_PERIOD_PS
+
+
+def fabric_distance(time):
+    offset = (time - FABRIC_EDGE_PS) % FABRIC_PERIOD_PS
+    return min(offset, FABRIC_PERIOD_PS - offset)
+
+
+def first_check(cycle):
+    return fabric_after((cycle - 1) * CORE_PERIOD_PS - DRIVE_DELAY_PS)
+
+
+def operation_cycle(address):
+    check = address - FABRIC_PERIOD_PS
+    return (check + DRIVE_DELAY_PS - 1) // CORE_PERIOD_PS + 1
 
 
 @dataclass
@@ -44,12 +81,14 @@ class Reset:
     offset: int = 1000
     length: int = 60000
 
-    def first_cycle(self):
-        return self.cycle + 1
+    def low_ps(self):
+        return self.cycle * CORE_PERIOD_PS + self.offset
+
+    def high_ps(self):
+        return self.low_ps() + self.length
 
     def release_cycle(self):
-        release = self.cycle * CORE_PERIOD_PS + self.offset + self.length
-        return release // CORE_PERIOD_PS + 1
+        return cycle_at(self.high_ps())
 
 
 @dataclass
@@ -64,6 +103,9 @@ class Stimulus:
 
     def sample_cycle(self, index):
         return self.first_sample_cycle + SAMPLE_CYCLES * index
+
+    def sample_after(self, cycle):
+        return max(0, -(-(cycle - self.first_sample_cycle) // SAMPLE_CYCLES))
 
 
 @dataclass
@@ -91,14 +133,15 @@ class Registers:
     def __init__(self, stimulus):
         self.stimulus = stimulus
         self.values = {CTRL: 0, DELAY: 0, GAIN: GAIN_RESET}
-        self.config = [(Window(-1, -1), None), (Window(0, CROSSING_WINDOW), self.current())]
+        self.config = [(Window(-1, -1), None), (Window(0, RESEND_WINDOW), self.current())]
         self.core_low = []
         self.bist_runs = []
         self.core_resets = []
         self.fabric_resets = []
-        self.bist_fail = 0
         self.busy_until = -1
         self.read_values = {}
+        self.address_edges = {}
+        self.locked_reads = {}
         self.build()
 
     def current(self):
@@ -107,46 +150,87 @@ class Registers:
                 (field(gain, 4, 0), field(gain, 12, 8)))
 
     def build(self):
-        events = []
-        for reset in self.stimulus.resets:
-            events.append((reset.first_cycle(), 0, reset))
+        resets = sorted(self.stimulus.resets, key=lambda reset: reset.low_ps())
+        for reset in resets:
+            if reset.which & FABRIC and fabric_distance(reset.high_ps()) < EDGE_MARGIN_PS:
+                raise ModelError(f"fabric reset release at {reset.high_ps()} ps lies on a fabric edge")
+        pending = list(resets)
+        free = FABRIC_EDGE_PS
+        exact = True
         for index, operation in enumerate(self.stimulus.operations):
-            events.append((operation.cycle, 1, index))
-        events.sort(key=lambda item: (item[0], item[1]))
-
-        last_end = 0
-        for cycle, kind, item in events:
-            if kind == 0:
-                self.reset(item)
-                continue
-            operation = self.stimulus.operations[item]
-            start = max(cycle, last_end)
-            if operation.kind == WRITE and start != cycle:
-                raise ModelError(f"write at {cycle} may wait on an operation ending up to {last_end}")
-            last_end = start + OPERATION_CYCLES
-            if operation.kind == WRITE:
-                self.write(operation, start)
-            elif operation.kind == READ:
-                self.read_values[item] = self.read(operation, start)
+            first = first_check(operation.cycle)
+            if exact or first >= free:
+                check = max(first, free)
+                known = True
             else:
-                last_end = self.poll(operation, start)
+                check = free
+                known = False
+            if operation.kind == WRITE and check != first:
+                raise ModelError(f"write at {operation.cycle} may wait on an earlier operation")
+            address = check + FABRIC_PERIOD_PS
+            while pending and pending[0].low_ps() < address:
+                self.reset(pending.pop(0))
+            self.address_edges[index] = address
+            outcome = self.access(address, known)
+            free = address + FABRIC_PERIOD_PS
+            exact = True
+            if outcome == "during":
+                if operation.kind != WRITE:
+                    raise ModelError(f"read at {operation.cycle} while the fabric side is in reset")
+                continue
+            if outcome == "ignored":
+                if operation.kind == READ:
+                    self.read_values[index] = 0
+                elif operation.kind == POLL:
+                    raise ModelError(f"poll at {operation.cycle} in the first fabric cycles after a reset")
+                continue
+            if operation.kind == WRITE:
+                self.write(operation, address)
+            elif operation.kind == READ:
+                self.read_values[index] = self.read(operation, address, index)
+            else:
+                free = fabric_after(self.poll(operation, cycle_at(address)) * CORE_PERIOD_PS)
+                exact = False
+        for reset in pending:
+            self.reset(reset)
+
+    def access(self, address, known):
+        windows = [(INITIAL_FABRIC_RELEASE_PS, INITIAL_FABRIC_RELEASE_PS)]
+        windows += [(reset.low_ps(), reset.high_ps()) for reset in self.stimulus.resets if reset.which & FABRIC]
+        for low, high in windows:
+            last_ignored = fabric_after(high) + (IGNORED_EDGES - 1) * FABRIC_PERIOD_PS
+            if not known and low - 2 * FABRIC_PERIOD_PS < address <= last_ignored + 10 * FABRIC_PERIOD_PS:
+                raise ModelError(f"operation near the fabric reset at {low} ps has no exact cycle")
+            if low + EDGE_MARGIN_PS < address <= high:
+                return "during"
+            if high < address <= last_ignored:
+                return "ignored"
+        return "normal"
 
     def in_core_reset(self, cycle):
         return any(window.low <= cycle < window.high for window in self.core_resets)
 
-    def write(self, operation, cycle):
+    def write(self, operation, address):
+        cycle = cycle_at(address)
+        data_cycle = cycle_at(address + FABRIC_PERIOD_PS)
         if operation.address in (CTRL, DELAY, GAIN):
             mask = {CTRL: 1, DELAY: 0x3FF, GAIN: 0x1F1F}[operation.address]
             self.values[operation.address] = operation.data & mask
-            if not self.in_core_reset(cycle):
-                self.config.append((Window(cycle, cycle + CROSSING_WINDOW), self.current()))
+            for window in self.core_resets:
+                if window.low <= data_cycle < window.high:
+                    self.config.append((Window(window.high, window.high + RESEND_WINDOW), self.current()))
+                    return
+            self.config.append((Window(cycle, data_cycle + CROSSING_WINDOW), self.current()))
         elif operation.address == BIST_START and operation.data & 1:
             ready = self.core_ready(cycle)
             if ready is None:
                 raise ModelError(f"BIST start at {cycle} while the configuration crosses")
-            if ready and cycle > self.busy_until:
-                run = {"start": Window(cycle, cycle + CROSSING_WINDOW),
-                       "end": cycle + BIST_LIMIT, "abandoned": False}
+            busy = self.bist_runs and not self.bist_runs[-1]["abandoned"] and cycle <= self.busy_until
+            if busy and cycle >= self.bist_runs[-1]["start"].low + BIST_MINIMUM:
+                raise ModelError(f"BIST start at {cycle} while the previous run may finish")
+            if ready and not busy:
+                run = {"start": Window(cycle, data_cycle + CROSSING_WINDOW), "taken": data_cycle,
+                       "end": data_cycle + BIST_LIMIT, "abandoned": False}
                 self.bist_runs.append(run)
                 self.busy_until = run["end"]
 
@@ -155,18 +239,17 @@ class Registers:
             if window.holds(cycle):
                 return 0
         for window, _ in self.config:
-            if window.holds(cycle):
+            if window.low <= cycle <= window.high + READY_MARGIN:
                 return None
         return int(self.config[-1][1] is not None)
 
     def reset(self, reset):
-        first = reset.first_cycle()
+        first = cycle_at(reset.low_ps())
         release = reset.release_cycle()
         self.core_low.append(Window(first, release + RESET_SYNC_WINDOW))
         if reset.which & FABRIC:
             self.fabric_resets.append(Window(first, release))
             self.values = {CTRL: 0, DELAY: 0, GAIN: GAIN_RESET}
-            self.bist_fail = 0
         if reset.which & CORE:
             self.core_resets.append(Window(first, release))
             self.config.append((Window(first, first), None))
@@ -177,7 +260,7 @@ class Registers:
                     run["end"] = first
                     run["abandoned"] = True
             self.busy_until = -1
-        self.config.append((Window(release, release + CROSSING_WINDOW), self.current()))
+        self.config.append((Window(release, release + RESEND_WINDOW), self.current()))
 
     def bist_result(self, run):
         if run["abandoned"]:
@@ -185,30 +268,28 @@ class Registers:
         fault = self.stimulus.bist_fault
         return 0 if fault is None else 1 << fault
 
-    def read(self, operation, cycle):
-        address = operation.address
-        if address in (CTRL, DELAY, GAIN):
-            return self.values[address]
-        if address == BIST_FAIL:
-            for run in self.bist_runs:
-                if run["start"].low <= cycle <= run["end"] + CROSSING_WINDOW:
-                    raise ModelError(f"BIST_FAIL read at {cycle} while a run may finish")
+    def read(self, operation, address, index):
+        cycle = cycle_at(address)
+        register = operation.address
+        if register in (CTRL, DELAY, GAIN):
+            return self.values[register]
+        if register == BIST_FAIL:
             return self.fail_at(cycle)
-        if address == STATUS:
+        if register == STATUS:
             ready = self.core_ready(cycle)
             if ready is None and operation.mask & 1:
                 raise ModelError(f"STATUS read at {cycle} while core_ready may change")
             if operation.mask & 2:
-                if ready != 0:
-                    raise ModelError(f"STATUS.locked read at {cycle} is not predicted")
+                self.locked_reads[index] = cycle
             return ready or 0
-        if address == BIST_STATUS:
+        if register == BIST_STATUS:
             raise ModelError("BIST_STATUS is only polled")
         return 0
 
     def fail_at(self, cycle):
         events = [(window.low, 0, None) for window in self.fabric_resets]
-        events += [(run["end"] + CROSSING_WINDOW, 1, run) for run in self.bist_runs]
+        events += [(run["taken"], 0, None) for run in self.bist_runs]
+        events += [(run["end"], 1, run) for run in self.bist_runs]
         value = 0
         for when, kind, run in sorted(events, key=lambda item: (item[0], item[1])):
             if when >= cycle:
@@ -217,17 +298,21 @@ class Registers:
                 value = 0
             elif not run["abandoned"]:
                 value = self.bist_result(run)
+        for run in self.bist_runs:
+            early = run["start"].low + BIST_MINIMUM
+            if not run["abandoned"] and early <= cycle <= run["end"] and self.bist_result(run) != value:
+                raise ModelError(f"BIST_FAIL read at {cycle} while a run may finish")
         return value
 
     def poll(self, operation, cycle):
         if operation.address == STATUS and operation.mask == 1 and operation.data == 1:
-            ends = [window.high for window, config in self.config if config is not None]
-            return max(cycle, max(ends)) + OPERATION_CYCLES
+            ends = [window.high + READY_MARGIN for window, config in self.config if config is not None]
+            return max(cycle, max(ends)) + POLL_SLACK
         if operation.address == BIST_STATUS and operation.mask == 1 and operation.data == 1:
             runs = [run for run in self.bist_runs if run["start"].low <= cycle]
             if not runs or runs[-1]["abandoned"]:
                 raise ModelError(f"BIST_STATUS poll at {cycle} without a run")
-            return max(cycle, runs[-1]["end"] + CROSSING_WINDOW) + OPERATION_CYCLES
+            return max(cycle, runs[-1]["end"]) + POLL_SLACK
         raise ModelError(f"poll of {operation.address:#x} is not predicted")
 
     def config_at(self, cycle):
@@ -254,12 +339,13 @@ class Top:
         self.split = {stream: [deque() for _ in range(PARTITIONS)] for stream in STREAMS}
         self.locked = False
         self.lock = None
-        self.delay = None
+        self.delay = 0
         self.uncertain_until = -1
         self.uncertain_bist = False
         self.sums = {}
         self.unknown_sums = set()
-        self.delay_changes = []
+        self.delay_changes = [(0, 0)]
+        self.lock_events = []
         self.locks = []
         self.intervals = []
         self.unlock_windows = self.find_unlocks()
@@ -299,7 +385,7 @@ class Top:
 
     def bist_window(self, cycle):
         for run in self.registers.bist_runs:
-            if run["start"].low <= cycle <= run["end"] + LOCK_MARGIN:
+            if run["start"].low <= cycle <= run["end"] + BIST_LOCK_MARGIN:
                 return True
         return False
 
@@ -410,16 +496,17 @@ class Top:
         return not any(partition.occupancy(stream) for partition in self.partitions for stream in STREAMS)
 
     def core_reset(self, cycle, release):
+        self.lock_events.append((cycle, cycle, False))
         self.locked = False
         self.lock = None
-        self.delay = None
+        self.delay = 0
         self.interval_step = None
         self.starts = {}
         for partition in self.partitions:
             partition.interval = None
             partition.sweep()
         self.discard_queues()
-        self.delay_changes.append((cycle, None))
+        self.delay_changes.append((cycle, 0))
 
     def unlock(self, window, bist, cycle):
         if bist:
@@ -433,6 +520,7 @@ class Top:
             if not self.queues_empty():
                 raise ModelError(f"beats queued when the timebase may unlock in cycle {cycle}")
             self.quiet.append(Window(window.low, window.high))
+        self.lock_events.append((window.low, window.high, False))
         self.locked = False
         self.uncertain_until = window.high
         self.uncertain_bist = bist
@@ -459,8 +547,10 @@ class Top:
         for window in registers.core_resets:
             if window.low <= cycle <= window.high + LOCK_MARGIN:
                 raise ModelError(f"slot start of sample {index} within the margin after a core reset")
-        for window, _ in registers.config[1:]:
-            if window.low <= cycle <= window.low + LOCK_MARGIN:
+        if cycle <= LOCK_MARGIN:
+            raise ModelError(f"slot start of sample {index} within the margin after the initial reset")
+        for window, _ in registers.config[2:]:
+            if window.low <= cycle <= window.high + CONFIG_LOCK_MARGIN:
                 raise ModelError(f"slot start of sample {index} within the margin after a configuration write")
         if self.bist_window(cycle):
             raise ModelError(f"slot start of sample {index} within a BIST run or its margin")
@@ -471,6 +561,7 @@ class Top:
             return
         _, config = registers.config_at(cycle)
         self.locked = True
+        self.lock_events.append((cycle, cycle, True))
         self.lock = (index, self.stimulus.samples[index][1])
         if config[1] != self.delay:
             self.delay_changes.append((cycle, config[1]))
@@ -509,6 +600,15 @@ class Top:
                         partition.weight_now[context] = (cycle + 2 + 120, 0, 0, False)
                         partition.weight_before[context] = (cycle + 2 + 120, 0, 0, False)
 
+    def locked_at(self, cycle):
+        state = 0
+        for low, high, locked in self.lock_events:
+            if low - LOCKED_MARGIN <= cycle <= high + LOCKED_MARGIN:
+                raise ModelError(f"STATUS.locked read at {cycle} while the lock may change")
+            if high < cycle:
+                state = int(locked)
+        return state
+
     def combine(self, finished):
         first = finished[0]
         sample = first["sample"]
@@ -539,18 +639,26 @@ class Top:
             if 0 <= visit < count:
                 unknown[visit] = True
         taps = numpy.array(rrc_taps(), dtype=numpy.int64)
-        padded = numpy.vstack([numpy.zeros((REGEN_LATENCY + 12, 4), dtype=numpy.int64), sums[:count]])
-        unknown_padded = numpy.concatenate([numpy.zeros(REGEN_LATENCY + 12, dtype=bool), unknown[:count]])
         shaped = numpy.zeros((count, 4), dtype=numpy.int64)
         shaped_unknown = numpy.zeros(count, dtype=bool)
-        for tap, k in zip(taps, range(-12, 13)):
-            start = 12 - k
-            shaped += tap * padded[start:start + count]
-            shaped_unknown |= unknown_padded[start:start + count]
+        bounds = [0]
+        for window in registers.core_resets:
+            bounds.append(max(0, stimulus.sample_after(window.low)))
+        bounds.append(count)
+        for first, last in zip(bounds[:-1], bounds[1:]):
+            if last <= first:
+                continue
+            span = last - first
+            padded = numpy.vstack([numpy.zeros((REGEN_LATENCY + 12, 4), dtype=numpy.int64), sums[first:last]])
+            unknown_padded = numpy.concatenate([numpy.zeros(REGEN_LATENCY + 12, dtype=bool), unknown[first:last]])
+            for tap, k in zip(taps, range(-12, 13)):
+                start = 12 - k
+                shaped[first:last] += tap * padded[start:start + span]
+                shaped_unknown[first:last] |= unknown_padded[start:start + span]
         shaped = (shaped + 4096) >> 13
 
         fills = [Window(window.low, window.high + RESET_SYNC_WINDOW) for window in registers.core_resets]
-        fills += [Window(run["start"].low - 2, run["end"] + CROSSING_WINDOW) for run in registers.bist_runs]
+        fills += [Window(run["start"].low - 2, run["end"]) for run in registers.bist_runs]
         fills.sort(key=lambda window: window.low)
 
         def epoch(cycle):
@@ -606,6 +714,8 @@ class Top:
         for index, operation in enumerate(stimulus.operations):
             if operation.kind == READ:
                 value = registers.read_values[index]
+                if index in registers.locked_reads:
+                    value |= self.locked_at(registers.locked_reads[index]) << 1
                 operations.append(Operation(operation.cycle, READ, operation.address,
                                             operation.mask, value & operation.mask))
             else:

@@ -139,6 +139,33 @@ def test_dropped_estimate_uses_free_slot():
     assert updates[0][3] == 19
 
 
+def test_dropped_symbol_uses_free_slot():
+    path = Partition(0)
+    path.accept("sym", symbol_beat(96, 9000, 3000, 90, 90), 0)
+    path.accept("est", estimate_beat(1, 1, 0, 0, 160, 0), 0)
+    trace = []
+    run_interval(path, 10, trace, parity=0)
+    assert not events(trace, "correct", 96)
+    assert path.phase == [0] * len(path.phase)
+    updates = events(trace, "update", 1)
+    assert updates[0][3] == 19
+
+
+def test_dropped_chip_beat_uses_free_slot():
+    path = Partition(0)
+    path.accept("chip", (12 << 34) | (0 << 27) | 0x707070, 0)
+    path.accept("chip", (2 << 34) | (0 << 27) | 0x717171, 0)
+    trace = []
+    path.start_interval(10, 0, 0, 0, True)
+    for step in range(5):
+        path.step(10 + step, GAINS, trace)
+    assert path.chips[2][:3] == [0, 0, 0]
+    for step in range(5, 10):
+        path.step(10 + step, GAINS, trace)
+    assert path.chips[2][:3] == [0x71, 0x71, 0x71]
+    assert all(chip == 0 for row in path.chips[12:] for chip in row)
+
+
 def test_chip_write_seen_by_later_visits_only():
     context = 16
     path = enabled_partition(context, estimate=(16000, 0))

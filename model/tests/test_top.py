@@ -6,8 +6,8 @@ from model import gen_cases
 from model.arithmetic import estimate_beat, symbol_beat
 from model.partition import ModelError
 from model.top import (
-    BIST_FAIL, BIST_START, BIST_STATUS, CORE, CTRL, FABRIC, GAIN, POLL, READ, STATUS, WRITE,
-    simulate)
+    BIST_FAIL, BIST_START, BIST_STATUS, CORE, CTRL, DELAY, FABRIC, GAIN, POLL, READ, STATUS, WRITE,
+    CORE_PERIOD_PS, FABRIC_PERIOD_PS, Registers, fabric_after, simulate)
 
 
 def quiet_case(samples=600, delay=100):
@@ -80,7 +80,8 @@ def test_slot_start_too_close_to_configuration_raises():
     case = gen_cases.Case("close", 0, 100, seed=9)
     case.configure(gen_cases.SETUP_WRITES)
     case.resize(300)
-    case.slot_start(50, 0)
+    case.operation(2000, WRITE, DELAY, 50)
+    case.slot_start(case.sample_after(2000 + 60), 0)
     with pytest.raises(ModelError, match="margin after a configuration write"):
         run(case)
 
@@ -89,7 +90,7 @@ def test_beats_around_an_unlock_raise():
     case, segment, lock = quiet_case()
     write = case.cycle(lock) + 2000
     case.operation(write, WRITE, CTRL, 0)
-    case.beats["chip"].append((write + 50, 0))
+    case.beats["chip"].append((write + 20, 0))
     with pytest.raises(ModelError, match="around an unlock"):
         run(case)
 
@@ -108,7 +109,8 @@ def test_unlock_hides_uncertain_intervals_only():
     case, segment, lock = quiet_case()
     user = case.add_user(0, 1, strength=200.0)
     case.enable_all(case.cycle(lock), segment["intervals"][0]["parity"])
-    write = case.cycle(lock) + 4000
+    write = next(interval["cycle"] for interval in segment["intervals"]
+                 if interval["cycle"] > case.cycle(lock) + 4000) - 10
     case.prefill(segment)
     last = next(index for index, interval in enumerate(segment["intervals"]) if interval["cycle"] > write - 300)
     case.chips_for(segment, last_interval=last)
@@ -124,7 +126,7 @@ def test_unlock_hides_uncertain_intervals_only():
 def test_write_waiting_on_poll_raises():
     case, segment, lock = quiet_case()
     case.operation(100, WRITE, GAIN, 5)
-    with pytest.raises(ModelError, match="may wait on an operation"):
+    with pytest.raises(ModelError, match="may wait on an earlier operation"):
         run(case)
 
 
@@ -137,11 +139,57 @@ def test_register_reads_follow_resets():
     case.operation(release, READ, STATUS, mask=3)
     case.operation(release + 20, READ, GAIN, mask=0x1F1F)
     release = case.reset(release + 400, FABRIC)
-    case.operation(release, READ, GAIN, mask=0x1F1F)
+    high = case.resets[-1].high_ps()
+    case.operation(case.access_cycle(high, 1), READ, GAIN, mask=0x1F1F)
+    case.operation(case.access_cycle(high, 3), READ, GAIN, mask=0x1F1F)
     case.operation(release + 20, READ, CTRL, mask=1)
     result = run(case)
     reads = [operation.data for operation in result.operations if operation.kind == READ]
-    assert reads[-4:] == [0, 0x0305, 0x0E07, 0]
+    assert reads[-5:] == [0, 0x0305, 0, 0x0E07, 0]
+
+
+def test_fabric_release_ignores_two_cycles():
+    case, segment, lock = quiet_case(samples=300)
+    case.reset(case.cycle(lock) + 2000, FABRIC, offset=1700)
+    high = case.resets[-1].high_ps()
+    first = fabric_after(high)
+    case.operation(case.access_cycle(high, 2), WRITE, GAIN, 0x0101)
+    case.operation(case.access_cycle(high, 4), READ, GAIN, mask=0x1F1F)
+    case.operation(case.access_cycle(high, 6), WRITE, GAIN, 0x0202)
+    case.operation(case.access_cycle(high, 8), READ, GAIN, mask=0x1F1F)
+    stimulus = case.stimulus(case.cycle(case.count) + 40)
+    registers = Registers(stimulus)
+    edges = [registers.address_edges[index] for index in range(len(stimulus.operations) - 4, len(stimulus.operations))]
+    assert edges == [first + step * FABRIC_PERIOD_PS for step in (1, 3, 5, 7)]
+    reads = [operation.data for operation in simulate(stimulus).operations if operation.kind == READ]
+    assert reads[-2:] == [0x0E07, 0x0202]
+
+    case.resets[-1].offset = first - FABRIC_PERIOD_PS - case.resets[-1].length - case.resets[-1].cycle * CORE_PERIOD_PS + 200
+    with pytest.raises(ModelError, match="lies on a fabric edge"):
+        Registers(case.stimulus(case.cycle(case.count) + 40))
+
+
+def test_samples_before_the_first_lock_pass_through():
+    case, segment, lock = quiet_case(samples=200)
+    case.antenna()
+    result = run(case)
+    before = range(lock - 1)
+    assert all(result.care[index] for index in before)
+    assert [result.output[index] for index in before] == [case.samples[index][2] for index in before]
+
+
+def test_status_reads_lock():
+    case, segment, lock = quiet_case(samples=400)
+    lock_cycle = case.cycle(lock)
+    case.operation(lock_cycle - 200, READ, STATUS, mask=3)
+    case.operation(lock_cycle + 200, READ, STATUS, mask=3)
+    result = run(case)
+    reads = [operation.data for operation in result.operations if operation.kind == READ]
+    assert reads[-2:] == [1, 3]
+
+    case.operation(lock_cycle + 3, READ, STATUS, mask=3)
+    with pytest.raises(ModelError, match="lock may change"):
+        run(case)
 
 
 def test_bist_result_and_margins():
@@ -150,9 +198,13 @@ def test_bist_result_and_margins():
     case.operation(write, WRITE, BIST_START, 1)
     case.operation(write + 6000, POLL, BIST_STATUS, 1, 1)
     case.operation(write + 6010, READ, BIST_FAIL, mask=0xFFFFFF)
+    case.operation(write + 12500, READ, BIST_FAIL, mask=0xFFFFFF)
+    case.operation(write + 13000, WRITE, BIST_START, 1)
+    case.operation(write + 13200, READ, BIST_FAIL, mask=0xFFFFFF)
     case.bist_fault = 14
     result = run(case)
-    assert result.operations[-1].data == 1 << 14
+    reads = [operation.data for operation in result.operations if operation.kind == READ]
+    assert reads[-3:] == [1 << 14, 1 << 14, 0]
     write_sample = case.sample_after(write)
     assert not any(result.care[write_sample:write_sample + 12000 // 20])
 
