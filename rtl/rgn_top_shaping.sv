@@ -13,17 +13,20 @@ module rgn_top_shaping (
   logic               mac_valid;
   logic [3:0]         tap;
   logic signed [10:0] coefficient;
-  logic signed [10:0] tap_weight;
+  logic [12:0]        coefficient_bits;
+  logic [2:0]         digit_bits [6];
+  logic [5:0]         digit_one;
+  logic [5:0]         digit_two;
+  logic [5:0]         digit_negative;
   logic               sum_valid;
   logic               sum_first;
   logic               sum_last;
-  logic               product_valid;
-  logic               product_first;
-  logic               product_last;
-  logic               accumulator_done;
+  logic               resolve_low;
+  logic               resolve_high;
 
   logic               near_clk;
   logic               ring_clk;
+  logic               sum_clk;
 
   // one pair per step, the centre tap last
   always_ff @(posedge clk or negedge rst_n) begin
@@ -64,8 +67,19 @@ module rgn_top_shaping (
     .coefficient (coefficient)
   );
 
+  // radix-4 Booth digits of the coefficient
+  assign coefficient_bits = {coefficient[10], coefficient, 1'b0};
+
   always_ff @(posedge clk) begin
-    tap_weight <= coefficient;
+    for (int j = 0; j < 6; j++) begin
+      digit_one[j] <= digit_bits[j][1] ^ digit_bits[j][0];
+      digit_two[j] <= digit_bits[j] == 3'b100 || digit_bits[j] == 3'b011;
+      digit_negative[j] <= digit_bits[j][2] && !(digit_bits[j][1] && digit_bits[j][0]);
+    end
+  end
+
+  for (genvar j = 0; j < 6; j++) begin : g_digit
+    assign digit_bits[j] = coefficient_bits[2*j +: 3];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -73,35 +87,42 @@ module rgn_top_shaping (
       sum_valid <= 1'b0;
       sum_first <= 1'b0;
       sum_last <= 1'b0;
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-      product_last <= 1'b0;
-      accumulator_done <= 1'b0;
+      resolve_low <= 1'b0;
+      resolve_high <= 1'b0;
     end else begin
       sum_valid <= mac_valid;
       sum_first <= step == 4'd1;
       sum_last <= center;
-      product_valid <= sum_valid;
-      product_first <= sum_first;
-      product_last <= sum_last;
-      accumulator_done <= product_valid && product_last;
+      resolve_low <= sum_valid && sum_last;
+      resolve_high <= resolve_low;
     end
   end
 
+  // the carry-save sums hold from the last tap until they are resolved
+  rgn_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
   for (genvar c = 0; c < 4; c++) begin : g_channel
     rgn_top_shaping_channel u_channel (
-      .clk              (clk),
-      .rst_n            (rst_n),
-      .near_clk         (near_clk),
-      .ring_clk         (ring_clk),
-      .shift            (shift),
-      .sample           (sample[c]),
-      .center           (center),
-      .tap_weight       (tap_weight),
-      .product_valid    (product_valid),
-      .product_first    (product_first),
-      .accumulator_done (accumulator_done),
-      .result           (result[c])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .near_clk       (near_clk),
+      .ring_clk       (ring_clk),
+      .sum_clk        (sum_clk),
+      .shift          (shift),
+      .sample         (sample[c]),
+      .center         (center),
+      .digit_one      (digit_one),
+      .digit_two      (digit_two),
+      .digit_negative (digit_negative),
+      .sum_first      (sum_first),
+      .resolve_low    (resolve_low),
+      .resolve_high   (resolve_high),
+      .result         (result[c])
     );
   end
 
