@@ -36,8 +36,11 @@ module rgn_top_timebase
   logic        next_parity;
   logic [11:0] start_chip;
   logic        start_parity;
-  logic [11:0] advance_chip;
-  logic        advance_wrap;
+  logic signed [11:0] lock_advance_half;
+  logic [11:0] lock_advance_chip;
+  logic        lock_advance_parity;
+  logic [11:0] next_advance_chip;
+  logic        next_advance_wrap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,9 +65,17 @@ module rgn_top_timebase
   assign start = sample_valid && ((lock && !cfg_delay[0]) || (keep && countdown == 3'd0));
   assign start_chip = lock ? lock_chip : next_chip;
   assign start_parity = lock ? lock_parity : next_parity;
-  assign advance_wrap = (start_chip + 12'(CHIPS_PER_VISIT)) >= 12'(SLOT_CHIPS);
-  assign advance_chip = advance_wrap ? start_chip + 12'(CHIPS_PER_VISIT) - 12'(SLOT_CHIPS)
-                                     : start_chip + 12'(CHIPS_PER_VISIT);
+
+  // The chip after an interval is formed for both the lock and the running
+  // count, so the lock decision only selects. From the lock chip it wraps
+  // only below zero, because P / 2 + N stays far below a slot.
+  assign lock_advance_half = 12'(REGEN_LATENCY / 2 + CHIPS_PER_VISIT) - 12'(cfg_delay[9:1]);
+  assign lock_advance_chip = lock_advance_half[11] ? 12'(lock_advance_half + 12'(SLOT_CHIPS))
+                                                   : 12'(lock_advance_half);
+  assign lock_advance_parity = sample_slot_parity ^ lock_advance_half[11];
+  assign next_advance_wrap = (next_chip + 12'(CHIPS_PER_VISIT)) >= 12'(SLOT_CHIPS);
+  assign next_advance_chip = next_advance_wrap ? next_chip + 12'(CHIPS_PER_VISIT) - 12'(SLOT_CHIPS)
+                                               : next_chip + 12'(CHIPS_PER_VISIT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,8 +91,8 @@ module rgn_top_timebase
       end
       if (start) begin
         countdown <= 3'(2 * CHIPS_PER_VISIT - 1);
-        next_chip <= advance_chip;
-        next_parity <= start_parity ^ advance_wrap;
+        next_chip <= lock ? lock_advance_chip : next_advance_chip;
+        next_parity <= lock ? lock_advance_parity : next_parity ^ next_advance_wrap;
       end else if (lock) begin
         countdown <= '0;
         next_chip <= lock_chip;
