@@ -13,11 +13,9 @@ module rgn_top_shaping (
   logic               mac_valid;
   logic [3:0]         tap;
   logic signed [10:0] coefficient;
-  logic [12:0]        coefficient_bits;
-  logic [2:0]         digit_bits [6];
-  logic [5:0]         digit_one;
-  logic [5:0]         digit_two;
-  logic [5:0]         digit_negative;
+  logic               top_negative;
+  logic signed [10:0] spill_weight;
+  logic               spill_floor;
   logic               sum_valid;
   logic               sum_first;
   logic               sum_last;
@@ -67,19 +65,12 @@ module rgn_top_shaping (
     .coefficient (coefficient)
   );
 
-  // radix-4 Booth digits of the coefficient
-  assign coefficient_bits = {coefficient[10], coefficient, 1'b0};
+  // weight of the pre-add carry, with the +1 of a negative top Booth row
+  assign top_negative = coefficient[10] && !coefficient[9];
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 6; j++) begin
-      digit_one[j] <= digit_bits[j][1] ^ digit_bits[j][0];
-      digit_two[j] <= digit_bits[j] == 3'b100 || digit_bits[j] == 3'b011;
-      digit_negative[j] <= digit_bits[j][2] && !(digit_bits[j][1] && digit_bits[j][0]);
-    end
-  end
-
-  for (genvar j = 0; j < 6; j++) begin : g_digit
-    assign digit_bits[j] = coefficient_bits[2*j +: 3];
+    spill_weight <= coefficient + 11'(top_negative);
+    spill_floor <= top_negative;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -115,10 +106,10 @@ module rgn_top_shaping (
       .sum_clk        (sum_clk),
       .shift          (shift),
       .sample         (sample[c]),
-      .center         (center),
-      .digit_one      (digit_one),
-      .digit_two      (digit_two),
-      .digit_negative (digit_negative),
+      .first_turn     (step == 4'd1),
+      .coefficient    (coefficient),
+      .spill_weight   (spill_weight),
+      .spill_floor    (spill_floor),
       .sum_first      (sum_first),
       .resolve_low    (resolve_low),
       .resolve_high   (resolve_high),

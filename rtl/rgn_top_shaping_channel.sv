@@ -6,10 +6,10 @@ module rgn_top_shaping_channel (
   input  logic               sum_clk,
   input  logic               shift,
   input  logic signed [17:0] sample,
-  input  logic               center,
-  input  logic [5:0]         digit_one,
-  input  logic [5:0]         digit_two,
-  input  logic [5:0]         digit_negative,
+  input  logic               first_turn,
+  input  logic signed [10:0] coefficient,
+  input  logic signed [10:0] spill_weight,
+  input  logic               spill_floor,
   input  logic               sum_first,
   input  logic               resolve_low,
   input  logic               resolve_high,
@@ -25,10 +25,16 @@ module rgn_top_shaping_channel (
   logic signed [17:0] near [1:12];
   logic signed [17:0] far [12];
 
-  logic signed [18:0] pair_sum;
+  logic [10:0]        pair_low;
+  logic signed [8:0]  pair_high;
+  logic [WIDTH-1:0]   spill;
+  logic [12:0]        coefficient_bits;
+  logic [2:0]         digit_bits [6];
+  logic [5:0]         digit_one;
+  logic [5:0]         digit_two;
+  logic [5:0]         digit_negative;
   logic [WIDTH-1:0]   pair_wide;
   logic [WIDTH-1:0]   row [6];
-  logic [WIDTH-1:0]   correction;
   logic [WIDTH-1:0]   sum_in;
   logic [WIDTH-1:0]   carry_in;
   logic [WIDTH-1:0]   level1 [6];
@@ -76,7 +82,8 @@ module rgn_top_shaping_channel (
     end
   end
 
-  // far ring, the old centre tap replaces the oldest as it leaves the head
+  // The far ring's oldest tap is cleared once it has been read, so it stands
+  // at the head as zero for the centre tap and is replaced at the shift.
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int x = 0; x < 12; x++) begin
@@ -86,21 +93,45 @@ module rgn_top_shaping_channel (
       for (int x = 0; x < 11; x++) begin
         far[x] <= far[x+1];
       end
-      far[11] <= shift ? head : far[0];
+      if (shift) begin
+        far[11] <= head;
+      end else if (first_turn) begin
+        far[11] <= '0;
+      end else begin
+        far[11] <= far[0];
+      end
     end
   end
 
-  // pre-add
+  // pre-add in two halves, the carry between them taken up as its own term
   always_ff @(posedge clk) begin
-    pair_sum <= 19'(head) + (center ? 19'sd0 : 19'(far[0]));
+    pair_low <= 11'(head[9:0]) + 11'(far[0][9:0]);
+    pair_high <= 9'(signed'(head[17:10])) + 9'(signed'(far[0][17:10]));
+  end
+
+  // radix-4 Booth digits of the coefficient, one set a channel to keep the
+  // fanout of each digit to one row
+  assign coefficient_bits = {coefficient[10], coefficient, 1'b0};
+
+  for (genvar j = 0; j < 6; j++) begin : g_digit
+    assign digit_bits[j] = coefficient_bits[2*j +: 3];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 6; j++) begin
+      digit_one[j] <= digit_bits[j][1] ^ digit_bits[j][0];
+      digit_two[j] <= digit_bits[j] == 3'b100 || digit_bits[j] == 3'b011;
+      digit_negative[j] <= digit_bits[j][2] && !(digit_bits[j][1] && digit_bits[j][0]);
+    end
   end
 
   // Booth rows of the pair, kept modulo 2**29 because the result reads
-  // bits 28:13 of the rounded sum only
-  assign pair_wide = WIDTH'(pair_sum);
+  // bits 28:13 of the rounded sum only. A negative row's +1 goes into a free
+  // low bit of the next row, and the top row's into the spill term.
+  assign pair_wide = WIDTH'(signed'({pair_high, pair_low[9:0]}));
+  assign spill = (pair_low[10] ? WIDTH'(spill_weight) : WIDTH'(spill_floor)) << 10;
 
   always_comb begin
-    correction = '0;
     for (int j = 0; j < 6; j++) begin
       if (digit_one[j]) begin
         row[j] = pair_wide;
@@ -113,7 +144,9 @@ module rgn_top_shaping_channel (
         row[j] = ~row[j];
       end
       row[j] = row[j] << (2 * j);
-      correction[2*j] = digit_negative[j];
+    end
+    for (int j = 1; j < 6; j++) begin
+      row[j][2*j-2] = digit_negative[j-1];
     end
   end
 
@@ -125,8 +158,8 @@ module rgn_top_shaping_channel (
   assign level1[1] = carry_bits_of(sum_in, carry_in, row[0]);
   assign level1[2] = add_bits(row[1], row[2], row[3]);
   assign level1[3] = carry_bits_of(row[1], row[2], row[3]);
-  assign level1[4] = add_bits(row[4], row[5], correction);
-  assign level1[5] = carry_bits_of(row[4], row[5], correction);
+  assign level1[4] = add_bits(row[4], row[5], spill);
+  assign level1[5] = carry_bits_of(row[4], row[5], spill);
 
   assign level2[0] = add_bits(level1[0], level1[1], level1[2]);
   assign level2[1] = carry_bits_of(level1[0], level1[1], level1[2]);
