@@ -22,12 +22,16 @@ module rgn_top_combiner
   localparam int LOOKBACK = REGEN_LATENCY - 13;
 
   logic               capture_clk;
-  logic [3:0]         sum_mask;
+  logic [3:1]         sum_mask;
   logic [127:0]       sum_data_q [4];
-  logic               adding;
-  logic [1:0]         add_index;
+  logic [4:0]         turn;
+  logic [3:0]         select;
+  logic               lane_clk;
   logic [127:0]       add_data;
   logic               word_valid;
+  logic [8:0]         lane_low [LANES];
+  logic [8:0]         lane_high [LANES];
+  logic               lane_carry [LANES];
   logic signed [17:0] word_lane [LANES];
   logic [LANES*18-1:0] word_packed;
 
@@ -38,9 +42,11 @@ module rgn_top_combiner
 
   logic               stored_valid;
   logic [TAG+LANES*18-1:0] stored_data;
-  logic [TAG-1:0]     stored_tag;
-  logic [TAG-1:0]     wanted;
+  logic [TAG-1:0]     stored_sample;
+  logic [TAG-1:0]     previous_index;
   logic [TAG-1:0]     distance;
+  logic               hit_even;
+  logic               hit_odd;
   logic               stored_pop;
 
   // partition sum registers, held while their lanes are added
@@ -52,42 +58,57 @@ module rgn_top_combiner
   );
 
   always_ff @(posedge capture_clk) begin
-    sum_mask <= sum_valid;
+    sum_mask <= sum_valid[3:1];
     for (int p = 0; p < 4; p++) begin
       sum_data_q[p] <= sum_data[p];
     end
   end
 
-  // Lane sums take one partition a cycle. The partitions run in lockstep and
-  // send a word every 40 cycles, so the four cycles never overlap the next
-  // capture, and the word still reaches the filter some 70 cycles early.
+  // Lane sums take one partition a cycle and a fifth cycle for the last
+  // carry, because each lane adds in two halves with the carry between them
+  // registered. The partitions run in lockstep and send a word every 40
+  // cycles, so the five cycles never overlap the next capture, and the word
+  // still reaches the filter some 70 cycles early.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      adding <= 1'b0;
-      add_index <= '0;
+      turn <= '0;
       word_valid <= 1'b0;
     end else begin
-      if (|sum_valid) begin
-        adding <= 1'b1;
-      end else if (add_index == 2'd3) begin
-        adding <= 1'b0;
-      end
-      if (adding) begin
-        add_index <= add_index + 2'd1;
-      end
-      word_valid <= adding && add_index == 2'd3;
+      turn <= (|sum_valid) ? 5'b00001 : turn << 1;
+      word_valid <= turn[4];
     end
   end
 
-  assign add_data = sum_mask[add_index] ? sum_data_q[add_index] : 128'd0;
-
+  // one-hot partition select with the valid mask folded in
   always_ff @(posedge clk) begin
-    if (adding) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        word_lane[lane] <= (add_index == 2'd0 ? 18'sd0 : word_lane[lane])
-                         + 18'(signed'(add_data[16*lane +: 16]));
-      end
+    select <= (|sum_valid) ? {3'b000, sum_valid[0]} : {turn[2:0] & sum_mask, 1'b0};
+  end
+
+  always_comb begin
+    add_data = '0;
+    for (int p = 0; p < 4; p++) begin
+      add_data = add_data | (select[p] ? sum_data_q[p] : 128'd0);
     end
+  end
+
+  rgn_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (|turn),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      {lane_carry[lane], lane_low[lane]} <= (turn[0] ? 10'd0 : 10'(lane_low[lane]))
+                                            + 10'(add_data[16*lane +: 9]);
+      lane_high[lane] <= (turn[0] ? 9'd0 : lane_high[lane] + 9'(lane_carry[lane]))
+                       + 9'(signed'(add_data[16*lane+9 +: 7]));
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign word_lane[lane] = {lane_high[lane], lane_low[lane]};
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pack
@@ -134,24 +155,36 @@ module rgn_top_combiner
     .scan_en    (scan_en),
     .clear      (clear),
     .push       (word_valid && interval_valid),
-    .push_data  ({interval_tag + TAG'({word_count, 1'b0}), word_packed}),
+    .push_data  ({interval_tag + TAG'({word_count, 1'b0}) + TAG'(LOOKBACK), word_packed}),
     .pop        (stored_pop),
     .head_valid (stored_valid),
     .head_data  (stored_data)
   );
 
   // newest filter input for the sample that arrives now
-  assign stored_tag = stored_data[LANES*18 +: TAG];
-  assign wanted = sample_index - TAG'(LOOKBACK);
-  assign distance = wanted - stored_tag;
+  // Each word is stored with the sample index that looks it up first, and
+  // the index before the current one is kept as a register, so a lookup
+  // compares indices and subtracts only to drop a passed word.
+  assign stored_sample = stored_data[LANES*18 +: TAG];
+  assign distance = sample_index - stored_sample;
   assign stored_pop = lookup && stored_valid && !distance[TAG-1] && distance != '0;
+  assign hit_even = stored_valid && sample_index == stored_sample;
+  assign hit_odd = stored_valid && previous_index == stored_sample;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_index <= '1;
+    end else if (lookup) begin
+      previous_index <= sample_index;
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       lookup_value[c] = '0;
-      if (stored_valid && distance == '0) begin
+      if (hit_even) begin
         lookup_value[c] = signed'(stored_data[18*(4*(c/2) + (c%2)) +: 18]);
-      end else if (stored_valid && distance == TAG'(1)) begin
+      end else if (hit_odd) begin
         lookup_value[c] = signed'(stored_data[18*(4*(c/2) + 2 + (c%2)) +: 18]);
       end
     end
