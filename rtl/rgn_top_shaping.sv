@@ -7,15 +7,18 @@ module rgn_top_shaping (
   output logic signed [15:0] result [4]
 );
 
-  logic [3:0]         step;
-  logic               rotate;
+  localparam logic [4:0] LAST_STEP = 5'd16;
+
+  logic [4:0]         step;
+  logic               read;
   logic               center;
-  logic               mac_valid;
-  logic [3:0]         tap;
+  logic               rotate;
   logic signed [10:0] coefficient;
-  logic               top_negative;
+  logic [5:0]         term_a;
+  logic [5:0]         term_b;
   logic signed [10:0] spill_weight;
-  logic               spill_floor;
+  logic [5:0]         digit_a;
+  logic [5:0]         digit_b;
   logic               sum_valid;
   logic               sum_first;
   logic               sum_last;
@@ -24,27 +27,35 @@ module rgn_top_shaping (
 
   logic               near_clk;
   logic               ring_clk;
+  logic               pair_clk;
   logic               sum_clk;
 
-  // one pair per step, the centre tap last
+  // one or two signed digits of a tap per step, the centre tap last
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
     end else if (shift) begin
-      step <= 4'd1;
-    end else if (step == 4'd13) begin
+      step <= 5'd1;
+    end else if (step == LAST_STEP) begin
       step <= '0;
-    end else if (step != 4'd0) begin
-      step <= step + 4'd1;
+    end else if (step != 5'd0) begin
+      step <= step + 5'd1;
     end
   end
 
-  assign mac_valid = step != 4'd0;
-  assign center = step == 4'd13;
-  assign rotate = mac_valid && !center;
-  assign tap = center ? 4'd0 : 4'd13 - step;
+  rgn_rrc_coefficients u_coefficients (
+    .step        (step),
+    .read        (read),
+    .coefficient (coefficient),
+    .term_a      (term_a),
+    .term_b      (term_b)
+  );
 
-  // delay line rings, each turned 12 times a sample
+  assign center = step == LAST_STEP;
+  assign rotate = read && !center;
+
+  // delay line rings, each turned 12 times a sample, and the pair registers,
+  // which hold for the second step of a tap
   rgn_clock_gate u_near_gate (
     .clk         (clk),
     .enable      (rotate),
@@ -59,18 +70,18 @@ module rgn_top_shaping (
     .gated_clk   (ring_clk)
   );
 
-  // coefficient and control pipeline, shared by the channels
-  rgn_rrc_coefficients u_coefficients (
-    .tap         (tap),
-    .coefficient (coefficient)
+  rgn_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (read),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
   );
 
-  // weight of the pre-add carry, with the +1 of a negative top Booth row
-  assign top_negative = coefficient[10] && !coefficient[9];
-
+  // digits and control, shared by the channels
   always_ff @(posedge clk) begin
-    spill_weight <= coefficient + 11'(top_negative);
-    spill_floor <= top_negative;
+    spill_weight <= coefficient;
+    digit_a <= term_a;
+    digit_b <= term_b;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -81,15 +92,15 @@ module rgn_top_shaping (
       resolve_low <= 1'b0;
       resolve_high <= 1'b0;
     end else begin
-      sum_valid <= mac_valid;
-      sum_first <= step == 4'd1;
+      sum_valid <= step != 5'd0;
+      sum_first <= step == 5'd1;
       sum_last <= center;
       resolve_low <= sum_valid && sum_last;
       resolve_high <= resolve_low;
     end
   end
 
-  // the carry-save sums hold from the last tap until they are resolved
+  // the carry-save sums hold from the last step until they are resolved
   rgn_clock_gate u_sum_gate (
     .clk         (clk),
     .enable      (sum_valid),
@@ -99,21 +110,22 @@ module rgn_top_shaping (
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
     rgn_top_shaping_channel u_channel (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .near_clk       (near_clk),
-      .ring_clk       (ring_clk),
-      .sum_clk        (sum_clk),
-      .shift          (shift),
-      .sample         (sample[c]),
-      .first_turn     (step == 4'd1),
-      .coefficient    (coefficient),
-      .spill_weight   (spill_weight),
-      .spill_floor    (spill_floor),
-      .sum_first      (sum_first),
-      .resolve_low    (resolve_low),
-      .resolve_high   (resolve_high),
-      .result         (result[c])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .near_clk     (near_clk),
+      .ring_clk     (ring_clk),
+      .pair_clk     (pair_clk),
+      .sum_clk      (sum_clk),
+      .shift        (shift),
+      .sample       (sample[c]),
+      .first_turn   (step == 5'd1),
+      .digit_a      (digit_a),
+      .digit_b      (digit_b),
+      .spill_weight (spill_weight),
+      .sum_first    (sum_first),
+      .resolve_low  (resolve_low),
+      .resolve_high (resolve_high),
+      .result       (result[c])
     );
   end
 
