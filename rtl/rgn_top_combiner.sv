@@ -47,6 +47,7 @@ module rgn_top_combiner
   logic [TAG-1:0]     distance;
   logic               hit_even;
   logic               hit_odd;
+  logic               stored_passed;
   logic               stored_pop;
 
   // partition sum registers, held while their lanes are added
@@ -167,15 +168,21 @@ module rgn_top_combiner
   // compares indices and subtracts only to drop a passed word.
   assign stored_sample = stored_data[LANES*18 +: TAG];
   assign distance = sample_index - stored_sample;
-  assign stored_pop = lookup && stored_valid && !distance[TAG-1] && distance != '0;
+  assign stored_passed = lookup && stored_valid && !distance[TAG-1] && distance != '0;
   assign hit_even = stored_valid && sample_index == stored_sample;
   assign hit_odd = stored_valid && previous_index == stored_sample;
 
+  // A passed word leaves the store one cycle after the lookup, which is
+  // harmless because lookups are 20 cycles apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_index <= '1;
-    end else if (lookup) begin
-      previous_index <= sample_index;
+      stored_pop <= 1'b0;
+    end else begin
+      if (lookup) begin
+        previous_index <= sample_index;
+      end
+      stored_pop <= stored_passed;
     end
   end
 

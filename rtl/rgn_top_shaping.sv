@@ -29,6 +29,7 @@ module rgn_top_shaping (
   logic               ring_clk;
   logic               pair_clk;
   logic               sum_clk;
+  logic               result_clk;
 
   // one or two signed digits of a tap per step, the centre tap last
   always_ff @(posedge clk or negedge rst_n) begin
@@ -108,6 +109,13 @@ module rgn_top_shaping (
     .gated_clk   (sum_clk)
   );
 
+  rgn_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (resolve_high),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   for (genvar c = 0; c < 4; c++) begin : g_channel
     rgn_top_shaping_channel u_channel (
       .clk          (clk),
@@ -116,6 +124,7 @@ module rgn_top_shaping (
       .ring_clk     (ring_clk),
       .pair_clk     (pair_clk),
       .sum_clk      (sum_clk),
+      .result_clk   (result_clk),
       .shift        (shift),
       .sample       (sample[c]),
       .first_turn   (step == 5'd1),
@@ -124,7 +133,6 @@ module rgn_top_shaping (
       .spill_weight (spill_weight),
       .sum_first    (sum_first),
       .resolve_low  (resolve_low),
-      .resolve_high (resolve_high),
       .result       (result[c])
     );
   end

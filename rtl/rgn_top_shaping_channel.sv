@@ -5,6 +5,7 @@ module rgn_top_shaping_channel (
   input  logic               ring_clk,
   input  logic               pair_clk,
   input  logic               sum_clk,
+  input  logic               result_clk,
   input  logic               shift,
   input  logic signed [17:0] sample,
   input  logic               first_turn,
@@ -13,7 +14,6 @@ module rgn_top_shaping_channel (
   input  logic signed [10:0] spill_weight,
   input  logic               sum_first,
   input  logic               resolve_low,
-  input  logic               resolve_high,
   output logic signed [15:0] result
 );
 
@@ -148,10 +148,10 @@ module rgn_top_shaping_channel (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result <= '0;
-    end else if (resolve_high) begin
+    end else begin
       result <= sum_bits[28:13] + carry_bits[28:13] + 16'(low_carry);
     end
   end
