@@ -32,7 +32,6 @@ module rgn_top_combiner
   logic [8:0]         lane_low [LANES];
   logic [8:0]         lane_high [LANES];
   logic               lane_carry [LANES];
-  logic signed [17:0] word_lane [LANES];
   logic [LANES*18-1:0] word_packed;
 
   logic               interval_valid;
@@ -108,12 +107,8 @@ module rgn_top_combiner
     end
   end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign word_lane[lane] = {lane_high[lane], lane_low[lane]};
-  end
-
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pack
-    assign word_packed[18*lane +: 18] = word_lane[lane];
+    assign word_packed[18*lane +: 18] = {lane_high[lane], lane_low[lane]};
   end
 
   // first visit index of each started interval
