@@ -171,6 +171,7 @@ module rgn_top (
   rgn_top_antenna u_antenna (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .ant_in_valid       (ant_in_valid),
     .ant_in_data        (ant_in_data),
     .ant_in_slot_start  (ant_in_slot_start),
@@ -410,6 +411,7 @@ module rgn_top (
   rgn_top_canceller u_canceller (
     .clk           (core_clock),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .delayed_valid (delayed_valid),
     .delayed_data  (delayed_data),
     .regenerated   (regenerated),

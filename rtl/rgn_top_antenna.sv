@@ -1,6 +1,7 @@
 module rgn_top_antenna (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        ant_in_valid,
   input  logic [31:0] ant_in_data,
@@ -38,6 +39,7 @@ module rgn_top_antenna (
   logic [1:0]  bank_select [3];
   logic [2:0]  stage_live;
   logic [2:0]  stage_valid;
+  logic        delayed_clk;
 
   // port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -127,13 +129,26 @@ module rgn_top_antenna (
     bank_select[2] <= bank_select[1];
   end
 
-  // bank mux after the read register
+  // bank mux after the read register, the sample held until the next one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delayed_valid <= 1'b0;
-      delayed_data <= '0;
     end else begin
       delayed_valid <= stage_valid[2];
+    end
+  end
+
+  rgn_clock_gate u_delayed_gate (
+    .clk         (clk),
+    .enable      (stage_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (delayed_clk)
+  );
+
+  always_ff @(posedge delayed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delayed_data <= '0;
+    end else begin
       delayed_data <= stage_live[2] ? bank_read_data[bank_select[2]] : 32'd0;
     end
   end
