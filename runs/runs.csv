@@ -11,3 +11,10 @@ t04,rgn_top,groute,0.615,0.000,-0.115,5741,,620712,spine.rst
 t05,rgn_top,groute,0.526,0.000,-0.072,4352,,620129,floorplan_check.rst
 p06,rgn_path,groute,0.532,0.000,-0.406,437,,392366,platform.rst
 t06,rgn_top,groute,0.675,0.000,-0.130,4002,,616553,platform.rst
+t07,rgn_top,groute,0.883,0.000,-0.141,1039,,538875,streams.rst
+p07,rgn_path,groute,0.571,0.000,-0.398,418,,390579,streams.rst
+t08,rgn_top,groute,0.658,0.000,-0.152,520,,539835,streams.rst
+p08,rgn_path,groute,0.593,0.000,-0.408,266,,389388,streams.rst
+t09,rgn_top,groute,0.885,0.000,-0.131,148,,537534,streams.rst
+p09,rgn_path,groute,0.598,0.000,-0.402,474,,389338,streams.rst
+t10,rgn_top,groute,0.874,0.000,-0.163,533,,536103,streams.rst

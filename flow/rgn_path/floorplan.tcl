@@ -63,7 +63,11 @@ foreach bottom [lrange $column_bottoms 0 end-1] below [lrange $column_bottoms 1 
 }
 
 # pins at the corner towards the die centre, where the top's splitters and combiner meet
-set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:0-$pins_east_reach
+set band_start 0.0
+foreach {patterns band_end} $pins_east {
+  set_io_pin_constraint -pin_names [get_ports $patterns] -region right:$band_start-$band_end
+  set band_start $band_end
+}
 set_io_pin_constraint -pin_names [get_ports $pins_south] \
   -region bottom:[expr {$partition_width - $pins_south_reach}]-$partition_width
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 10 \

@@ -15,10 +15,17 @@ set register_rows 4
 set pin_layers_horizontal {Metal3 Metal5}
 set pin_layers_vertical {Metal2 Metal4}
 set pin_spacing 4
-set pins_east_reach 360.0
-set pins_south_reach 600.0
-set pins_east {chip_* sym_* est_* time_* cfg_*}
+set pins_south_reach 280.0
 set pins_south {sum_* bist_* run_ready scan_* test_mode core_clk core_rst_n}
+
+# streams in bands along the spine, each band ending at its distance from the corner,
+# so that the top's queue for a stream faces that stream's pins
+set pins_east {
+  {time_* cfg_*} 40.0
+  {est_*} 210.0
+  {sym_*} 380.0
+  {chip_*} 490.0
+}
 
 # layers
 set signal_layers Metal2-Metal5
