@@ -17,8 +17,6 @@ module rgn_top_shaping (
   logic [5:0]         term_a;
   logic [5:0]         term_b;
   logic signed [10:0] spill_weight;
-  logic [5:0]         digit_a;
-  logic [5:0]         digit_b;
   logic               sum_valid;
   logic               sum_first;
   logic               sum_last;
@@ -78,11 +76,9 @@ module rgn_top_shaping (
     .gated_clk   (pair_clk)
   );
 
-  // digits and control, shared by the channels
+  // pre-add carry weight and control, shared by the channels
   always_ff @(posedge clk) begin
     spill_weight <= coefficient;
-    digit_a <= term_a;
-    digit_b <= term_b;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -128,8 +124,8 @@ module rgn_top_shaping (
       .shift        (shift),
       .sample       (sample[c]),
       .first_turn   (step == 5'd1),
-      .digit_a      (digit_a),
-      .digit_b      (digit_b),
+      .term_a       (term_a),
+      .term_b       (term_b),
       .spill_weight (spill_weight),
       .sum_first    (sum_first),
       .resolve_low  (resolve_low),

@@ -9,8 +9,8 @@ module rgn_top_shaping_channel (
   input  logic               shift,
   input  logic signed [17:0] sample,
   input  logic               first_turn,
-  input  logic [5:0]         digit_a,
-  input  logic [5:0]         digit_b,
+  input  logic [5:0]         term_a,
+  input  logic [5:0]         term_b,
   input  logic signed [10:0] spill_weight,
   input  logic               sum_first,
   input  logic               resolve_low,
@@ -26,6 +26,8 @@ module rgn_top_shaping_channel (
   logic signed [17:0] near [1:12];
   logic signed [17:0] far [12];
 
+  logic [5:0]         digit_a;
+  logic [5:0]         digit_b;
   logic [10:0]        pair_low;
   logic signed [8:0]  pair_high;
   logic [WIDTH-1:0]   pair_wide;
@@ -110,6 +112,13 @@ module rgn_top_shaping_channel (
         far[11] <= far[0];
       end
     end
+  end
+
+  // Each channel registers its own digits, so a digit drives one channel's
+  // shifter and not four.
+  always_ff @(posedge clk) begin
+    digit_a <= term_a;
+    digit_b <= term_b;
   end
 
   // pre-add in two halves, the carry between them taken up as its own term
