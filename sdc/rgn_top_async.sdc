@@ -1,7 +1,7 @@
 # resets
-# both resets are asynchronous and reach their reset synchronizers, the
-# synchronizers that carry each into the other domain and the bus registers of
-# the ahb-lite slave, so one core period bounds them and they have no hold check
+# both resets are asynchronous and reach only their reset synchronizers and
+# the synchronizers that carry each into the other domain, so one core period
+# bounds them and they have no hold check
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
