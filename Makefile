@@ -32,7 +32,7 @@ PARTITION_VIEWS := $(BUILD)/rgn_path/views/rgn_path.lef \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place groute views pictures ci ci-flow ci-floorplan early-inputs outline clean FORCE
+.PHONY: all synth floorplan place eco groute views pictures ci ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
 
@@ -73,7 +73,15 @@ $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
 	LEVEL=$(1) SDC=$$(SDC_$(1)) $$(call layout,flow/common/place.tcl) \
 	  > $(BUILD)/$(1)/place/place.log 2>&1
 
-$(BUILD)/$(1)/groute/inputs.sha: $(BUILD)/$(1)/place/$(1).def $(FLOW_COMMON) \
+$(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/place/$(1).def $(FLOW_COMMON) \
+  flow/common/eco.tcl flow/common/rc.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/eco/$(1).def: $(BUILD)/$(1)/eco/inputs.sha
+	LEVEL=$(1) SDC=$$(SDC_$(1)) $$(call layout,flow/common/eco.tcl) \
+	  > $(BUILD)/$(1)/eco/eco.log 2>&1
+
+$(BUILD)/$(1)/groute/inputs.sha: $(BUILD)/$(1)/eco/$(1).def $(FLOW_COMMON) \
   flow/common/groute.tcl flow/common/rc.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
 	$$(stamp)
 
@@ -84,8 +92,9 @@ $(BUILD)/$(1)/groute/$(1).rpt: $(BUILD)/$(1)/groute/inputs.sha
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).odb
 place-$(1): $(BUILD)/$(1)/place/$(1).def
+eco-$(1): $(BUILD)/$(1)/eco/$(1).def
 groute-$(1): $(BUILD)/$(1)/groute/$(1).rpt
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) groute-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) eco-$(1) groute-$(1)
 endef
 $(foreach l,$(LEVELS),$(eval $(call level,$(l))))
 
@@ -107,6 +116,7 @@ $(BUILD)/rgn_path/views/rgn_path_%.lib: $(BUILD)/rgn_path/views/inputs.sha
 synth: $(foreach l,$(LEVELS),synth-$(l))
 floorplan: $(foreach l,$(LEVELS),floorplan-$(l))
 place: $(foreach l,$(LEVELS),place-$(l))
+eco: $(foreach l,$(LEVELS),eco-$(l))
 groute: $(foreach l,$(LEVELS),groute-$(l))
 views: $(PARTITION_VIEWS)
 
@@ -126,7 +136,7 @@ $(BUILD)/rgn_top/place/rgn_top.png: $(BUILD)/rgn_top/place/rgn_top.def flow/comm
 ci:
 	scripts/ci.sh
 
-ci-flow: place
+ci-flow: eco
 
 ci-floorplan:
 	@status=0; for level in $(LEVELS); do \

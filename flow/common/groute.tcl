@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-read_db $build/place/$design.odb
+read_db $build/eco/$design.odb
 read_sdc $::env(SDC)
 source flow/common/rc.tcl
 source flow/$level/clock.tcl

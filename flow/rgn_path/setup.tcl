@@ -44,3 +44,8 @@ set scan_chains 3
 
 # global route
 set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.3 Metal5 0.15}
+
+# eco
+set eco_slew_margin 0
+set eco_cap_margin 0
+set eco_setup_margin 0.0
