@@ -15,7 +15,7 @@ from model.arithmetic import (
 from model.top import (
     BIST_FAIL, BIST_LIMIT, BIST_START, BIST_STATUS, BOTH, CORE, CTRL,
     BIST_LOCK_MARGIN, CORE_PERIOD_PS, CROSSING_WINDOW, DELAY, EDGE_MARGIN_PS, FABRIC, FABRIC_PERIOD_PS,
-    GAIN, LOCK_MARGIN, POLL, READ, STATUS, WRITE, Operation, Reset, Stimulus, cycle_at, fabric_after,
+    GAIN, LOCK_MARGIN, POLL, READ, STATUS, WRITE, Fill, Operation, Reset, Stimulus, cycle_at, fabric_after,
     fabric_distance, operation_cycle, simulate)
 
 CASES_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -29,6 +29,9 @@ SETUP_WRITES = 20
 # different write cycles modulo 5 into different slot phases
 BIST_POINT_PS = 3555
 BIST_POINT_TOLERANCE_PS = 20
+
+# filler beats run on past the latest cycle in which a BIST start can close the readies
+FILL_TAIL = CROSSING_WINDOW + 100
 
 
 def global_context(partition, local):
@@ -86,6 +89,7 @@ class Case:
         self.segments = []
         self.bist_fault = None
         self.plusargs = []
+        self.fills = []
 
     def cycle(self, sample):
         return SAMPLE_START + SAMPLE_CYCLES * sample
@@ -306,6 +310,13 @@ class Case:
         self.chips_for(segment, first_interval=first, last_interval=last)
         self.symbols_for(segment, start + 1400, stop)
 
+    def fill(self, first, last, partition, parity):
+        beats = {
+            "chip": chip_beat(global_user(partition, 15), 0, [0, 0, 0]),
+            "sym": symbol_beat(global_context(partition, 127), 0, 0, 0, 0),
+            "est": estimate_beat(global_context(partition, 127), 0, parity, 0, 0, 0)}
+        self.fills.append(Fill(first, last, beats))
+
     def reenable(self, segment, cycle):
         parity = self.parity_at(segment, cycle)
         self.enable_all(cycle, parity, enable=0)
@@ -338,7 +349,7 @@ class Case:
         operations = sorted(self.operations, key=lambda operation: operation.cycle)
         resets = sorted(self.resets, key=lambda reset: reset.cycle)
         return Stimulus([tuple(sample) for sample in self.samples], SAMPLE_START, last_cycle,
-                        beats, operations, resets, self.bist_fault)
+                        beats, operations, resets, self.bist_fault, self.fills)
 
 
 def write_case(folder, stimulus, result, plusargs=()):
@@ -346,7 +357,7 @@ def write_case(folder, stimulus, result, plusargs=()):
     lines = {
         "meta.hex": [len(stimulus.samples), len(stimulus.beats["chip"]), len(stimulus.beats["sym"]),
                      len(stimulus.beats["est"]), len(result.operations), len(stimulus.resets),
-                     stimulus.first_sample_cycle, stimulus.last_cycle],
+                     stimulus.first_sample_cycle, stimulus.last_cycle, len(stimulus.fills)],
     }
     files = {"meta.hex": [f"{value:08x}" for value in lines["meta.hex"]]}
     files["ant.hex"] = [f"{(start << 33) | (parity << 32) | data:09x}" for start, parity, data in stimulus.samples]
@@ -357,6 +368,12 @@ def write_case(folder, stimulus, result, plusargs=()):
         for operation in result.operations]
     files["rst.hex"] = [f"{(reset.cycle << 64) | (reset.which << 62) | (reset.offset << 32) | reset.length:024x}"
                         for reset in stimulus.resets]
+    if stimulus.fills:
+        files["fill.hex"] = [
+            f"{(fill.first << 224) | (fill.last << 192) | (fill.beats['chip'] << 128) | (fill.beats['sym'] << 64) | fill.beats['est']:064x}"
+            for fill in stimulus.fills]
+    elif (folder / "fill.hex").exists():
+        (folder / "fill.hex").unlink()
     files["out.hex"] = [f"{(care << 32) | data:09x}" for data, care in zip(result.output, result.care)]
     for name, content in files.items():
         (folder / name).write_text("".join(line + "\n" for line in content))
@@ -525,6 +542,8 @@ def bist_case(name, fault, seed):
         segment["until"] = case.sample_after(write)
         lock = case.sample_after(write + CROSSING_WINDOW + BIST_LIMIT + BIST_LOCK_MARGIN + 20)
         parity ^= 1
+        relock = case.schedule({"lock": lock, "parity": parity}, lock + 7)[0]
+        case.fill(stop, write + FILL_TAIL, run % PARTITIONS, relock["parity"])
     segment = case.slot_start(lock, parity)
     segment["from"] = case.segments[-2]["until"]
     case.schedule(segment, case.count)

@@ -37,6 +37,10 @@ BIST_LIMIT = 12000
 BIST_MINIMUM = 2 * 10 * 256
 LOCKED_MARGIN = 8
 
+# filler beats: a chip filler follows the previous one's transfer after five cycles, one
+# partition's free slot rate, so chip_ready stays high until the timebase unlocks
+FILL_SPACING = {"chip": 5, "sym": 1, "est": 1}
+
 WRITE, READ, POLL = 0, 1, 2
 CTRL, DELAY, GAIN, BIST_START, BIST_STATUS, BIST_FAIL, STATUS = range(0, 28, 4)
 CORE, FABRIC, BOTH = 1, 2, 3
@@ -91,6 +95,20 @@ class Reset:
         return cycle_at(self.high_ps())
 
 
+class Filler(int):
+    pass
+
+
+@dataclass
+class Fill:
+    first: int
+    last: int
+    beats: dict
+
+    def holds(self, cycle):
+        return self.first <= cycle <= self.last
+
+
 @dataclass
 class Stimulus:
     samples: list
@@ -100,6 +118,7 @@ class Stimulus:
     operations: list = dataclass_field(default_factory=list)
     resets: list = dataclass_field(default_factory=list)
     bist_fault: int | None = None
+    fills: list = dataclass_field(default_factory=list)
 
     def sample_cycle(self, index):
         return self.first_sample_cycle + SAMPLE_CYCLES * index
@@ -400,6 +419,11 @@ class Top:
         next_beat = {stream: 0 for stream in STREAMS}
         offered = {stream: None for stream in STREAMS}
         transfers = {stream: [] for stream in STREAMS}
+        filler_after = {stream: 0 for stream in STREAMS}
+        for stream in STREAMS:
+            for first, _ in streams[stream]:
+                if any(fill.holds(first) for fill in stimulus.fills):
+                    raise ModelError(f"real {stream} beat due in cycle {first} inside a filler window")
         in_reset_until = -1
         self.starts = {}
         self.quiet = []
@@ -412,11 +436,13 @@ class Top:
                 self.core_reset(cycle, window.high)
             core_reset = cycle <= in_reset_until
             for window, bist in self.unlock_windows.get(cycle, ()):
+                if bist:
+                    self.check_no_real_beat(offered, cycle)
                 self.unlock(window, bist, cycle)
             for window in self.quiet:
                 if window.holds(cycle):
                     for stream in STREAMS:
-                        if offered[stream] is not None and offered[stream][0] <= cycle:
+                        if offered[stream] is not None and not isinstance(offered[stream][1], Filler):
                             raise ModelError(f"{stream} beat offered in cycle {cycle} around an unlock")
 
             open_ = self.locked and not core_reset
@@ -458,15 +484,17 @@ class Top:
                     if split_ready[stream][target]:
                         data, _ = port.popleft()
                         self.split[stream][target].append((data, cycle))
-                if offered[stream] is None and next_beat[stream] < len(streams[stream]):
-                    first, data = streams[stream][next_beat[stream]]
-                    offered[stream] = [max(first, cycle), data]
+                if offered[stream] is None:
+                    offered[stream] = self.offer(stream, cycle, next_beat[stream], filler_after)
                 beat = offered[stream]
-                if beat is not None and beat[0] <= cycle and port_ready[stream]:
+                if beat is not None and port_ready[stream]:
                     port.append((beat[1], cycle))
-                    transfers[stream].append(cycle)
                     offered[stream] = None
-                    next_beat[stream] += 1
+                    if isinstance(beat[1], Filler):
+                        filler_after[stream] = cycle + FILL_SPACING[stream]
+                    else:
+                        transfers[stream].append(cycle)
+                        next_beat[stream] += 1
 
             index = sample_at.get(cycle - 1)
             if index is not None and not registers.in_core_reset(cycle - 1):
@@ -474,6 +502,26 @@ class Top:
 
         self.transfers = transfers
         return self.finish()
+
+    def offer(self, stream, cycle, next_beat, filler_after):
+        beats = self.stimulus.beats[stream]
+        if next_beat < len(beats) and beats[next_beat][0] <= cycle:
+            return [cycle, beats[next_beat][1]]
+        if cycle < filler_after[stream]:
+            return None
+        for fill in self.stimulus.fills:
+            if fill.holds(cycle):
+                return [cycle, Filler(fill.beats[stream])]
+        return None
+
+    def check_no_real_beat(self, offered, cycle):
+        for stream in STREAMS:
+            held = [offered[stream][1]] if offered[stream] is not None else []
+            held += [data for data, _ in self.port[stream]]
+            held += [data for queue in self.split[stream] for data, _ in queue]
+            held += [data for partition in self.partitions for data, _ in partition.queues[stream]]
+            if any(not isinstance(data, Filler) for data in held):
+                raise ModelError(f"a real {stream} beat is queued when a BIST start may take effect in cycle {cycle}")
 
     def route(self, stream, data):
         if stream == "chip":

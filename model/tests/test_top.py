@@ -213,6 +213,42 @@ def test_bist_result_and_margins():
         run(case)
 
 
+def bist_case_with_fillers(samples=900):
+    case, segment, lock = quiet_case(samples=samples)
+    write = case.cycle(lock) + 1000
+    case.operation(write, WRITE, BIST_START, 1)
+    case.fill(write - 200, write + gen_cases.FILL_TAIL, 1, 0)
+    return case, segment, lock, write
+
+
+def test_fillers_are_held_across_a_bist_start():
+    case, segment, lock, write = bist_case_with_fillers()
+    relock = lock + 700
+    case.slot_start(relock, 0)
+    parity = case.schedule({"lock": relock, "parity": 0}, relock + 7)[0]["parity"]
+    case.fills[0].beats["est"] = estimate_beat((1 << 7) | 127, 0, parity, 0, 0, 0)
+    relock_cycle = case.cycle(relock)
+    case.beats["sym"].append((relock_cycle, symbol_beat(5, 1000, 0, 90, 0)))
+    result = run(case)
+    assert result.locks[-1] == (relock, relock_cycle + 1)
+    assert result.transfers["sym"] == [relock_cycle + 3]
+
+
+def test_real_beat_queued_at_a_bist_start_raises():
+    case, segment, lock, write = bist_case_with_fillers()
+    parity = segment["intervals"][0]["parity"]
+    case.beats["est"].append((write - 300, estimate_beat(0, 1, parity ^ 1, 0, 100, 0)))
+    with pytest.raises(ModelError, match="real est beat is queued when a BIST start"):
+        run(case)
+
+
+def test_real_beat_in_a_filler_window_raises():
+    case, segment, lock, write = bist_case_with_fillers()
+    case.beats["chip"].append((write + 10, 0))
+    with pytest.raises(ModelError, match="inside a filler window"):
+        run(case)
+
+
 def test_committed_cases_are_current(tmp_path):
     folder = pathlib.Path(gen_cases.CASES_FOLDER)
     for name in gen_cases.CASES:
