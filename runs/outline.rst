@@ -69,3 +69,59 @@ after scan, placement and repair, before the clock tree, against the
 The flow keeps N = 3 and the derived outline until the RTL is frozen. The
 choice between shrinking the top's queues and filter storage and going to
 N = 1 is open.
+
+Outline with the leaner top
+---------------------------
+
+The top's stream queues, shaping filter and combiner were then reworked, and
+``make outline`` followed each version of the RTL. The partition did not
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top RTL
+     - top cells
+     - mean cell um2
+     - placed top cells um2
+     - die um
+     - die mm2
+     - band um
+     - spine um
+   * - first synthesis
+     - 28,400
+     - 17.32
+     - 683,161
+     - 3199.20 x 2290.68
+     - 7.328
+     - 332.64
+     - 189.60
+   * - leaner queues and combiner (t07)
+     - 18,991
+     - 21.96
+     - 595,645
+     - 3168.00 x 2268.00
+     - 7.185
+     - 309.96
+     - 158.40
+   * - registered shaping digits (t11)
+     - 16,852
+     - 23.25
+     - 564,148
+     - 3156.96 x 2260.44
+     - 7.136
+     - 302.40
+     - 146.40
+
+The die is still 1.9% over the allotment. To fit, the top's placed cells must
+come down to about 480,000 um2, 15% under the present estimate. The placed
+top holds 509,890 um2 of cells before the clock tree, 55.3% of its area.
+
+Because the partition stays at its smallest width (two macro widths and a
+channel), every square millimetre that the top gives up comes out of the
+spine: at 7.0 mm2 the spine would be about 120 um wide. The spine carries the
+stream queues of all four partitions and the head data of the port queues
+along its whole length, so it does not shrink with the top's logic. A
+partition with all five macros in one column (at least about 1,115 um tall)
+would no longer be bound to two macro widths. Whether the die can then stay
+1.4:1 with a wider spine has not been worked out.

@@ -18,3 +18,7 @@ p08,rgn_path,groute,0.593,0.000,-0.408,266,,389388,streams.rst
 t09,rgn_top,groute,0.885,0.000,-0.131,148,,537534,streams.rst
 p09,rgn_path,groute,0.598,0.000,-0.402,474,,389338,streams.rst
 t10,rgn_top,groute,0.874,0.000,-0.163,533,,536103,streams.rst
+p10,rgn_path,groute,0.591,0.000,-0.400,471,,391589,streams.rst
+t11,rgn_top,groute,0.888,0.000,-0.108,815,,509890,streams.rst
+p11,rgn_path,groute,0.513,0.000,-0.408,436,,391333,streams.rst
+t12,rgn_top,groute,0.885,0.000,-0.085,847,,508536,streams.rst

@@ -89,3 +89,42 @@ overflow sits along its west edge, where bits 0 and 1 of the macros' BIST and
 write data run between the column's macros in the 3.78 um margin, and beside
 the TopMetal1 straps at the channel mouths, whose via stacks leave 7 of 18
 vertical tracks. Detailed routing was not run.
+
+The next version of the top (t11, 16,852 cells) narrowed the spine again, to
+146.4 um, and the overflow rose to 815, again in the south arm below the band.
+A horizontal line at y = 960 um now crosses 341 nets in a spine of about 370
+tracks' vertical capacity::
+
+  cut 960: 341 nets
+    65  ff:u_sym_splitter/u_port_queue/head_data
+    64  ff:u_est_splitter/u_port_queue/head_data
+    41  ff:u_chip_splitter/u_port_queue/head_data
+    38  comb
+    21  port:scan_en
+    15  port:scan_in
+    13  ff:u_timebase/time_chip
+
+Longer pin bands for the longer queues of the narrower spine (t12: 230, 420
+and 550 um) gave 847 and were reverted. What remains is the width of the
+spine itself (see the outline record). The partition's overflow moved between
+266 and 471 with no change of its own but a 0.48 um wider outline, so figures
+of that size at the partition are within its run-to-run spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - top global route WNS ns
+     - top overflow
+     - partition global route WNS ns
+     - partition overflow
+   * - t11, p10
+     - 0.888
+     - 815
+     - 0.591
+     - 471
+   * - t12, p11
+     - 0.885
+     - 847
+     - 0.513
+     - 436
