@@ -22,3 +22,5 @@ p10,rgn_path,groute,0.591,0.000,-0.400,471,,391589,streams.rst
 t11,rgn_top,groute,0.888,0.000,-0.108,815,,509890,streams.rst
 p11,rgn_path,groute,0.513,0.000,-0.408,436,,391333,streams.rst
 t12,rgn_top,groute,0.885,0.000,-0.085,847,,508536,streams.rst
+p12,rgn_path,groute,0.571,0.000,-0.403,387,,392132,rail_vias.rst
+t13,rgn_top,groute,0.377,0.000,-0.156,114,,510726,rail_vias.rst

@@ -12,7 +12,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
   -offset [expr {$topmetal1_pitch / 2}] -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # macros: Metal5 straps across their Metal4 supply pins, up to TopMetal1
 define_pdn_grid -name sram -macro -cells $srams -halo $macro_halo -voltage_domains CORE

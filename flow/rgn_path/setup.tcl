@@ -33,6 +33,7 @@ set supply_pin_layer TopMetal1
 
 # grid
 set rail_width 0.44
+set rail_via_columns 2
 set metal5_width 2.0
 set metal5_pitch 40.32
 set topmetal1_width 4.0
