@@ -68,3 +68,46 @@ context macros, within the 60% that the design review allows. The SRAM
 figures rest on the 0.30 ns lead, which the clock tree has yet to build.
 Without it the gap to 325 ps is about 0.19 ns. Hold is shown at ideal clocks
 and is not judged before the tree.
+
+West edge of the column
+-----------------------
+
+With the channel mouths relieved (see the record of the rail vias), most of
+the partition's overflow (p12, 387) lay along its west edge, beside the
+column. Bits 0 and 1 of the macros' data and BIST pins sit at the macros' west
+ends, so their nets, and the reset buffers of the read registers next to
+them, run from channel to channel in the 3.78 um between the column and the
+die edge::
+
+  net1747: rebuffer1747/Y@47,385 u_ctx_est_prev/u_macro/A_BIST_DIN[2] u_ctx_est_curr/u_macro/A_BIST_DIN[2]
+  net461: rebuffer461/Y@38,381 ... u_context/previous_write_data[3]/RESET_B@59,154 ... u_ctx_est_prev/read_data[1]/RESET_B@30,378
+  comment: capacity:8 usage:15 congestion:7
+  bbox = (0.0000, 172.8000) - (7.2000, 180.0000)
+
+The outline leaves the opening between the column and the fifth macro 7 um
+wider than the 80 um channel, so the column now stands 6.24 um further east
+(``column_gap``) at no cost in area, and a placement blockage keeps the gap
+free of cells. The opening is 82.0 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - partition overflow
+     - partition global route WNS ns
+     - top overflow
+     - top global route WNS ns
+   * - p12, t13
+     - 387
+     - 0.571
+     - 114
+     - 0.377
+   * - p13, t14
+     - 130
+     - 0.597
+     - 70
+     - 0.872
+
+What is left in the partition lies at the west edge beside the channel
+between the two estimate macros (y 150 to 300 um), where the estimate update
+writes both macros, and at the east mouth of that channel.

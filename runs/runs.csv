@@ -24,3 +24,5 @@ p11,rgn_path,groute,0.513,0.000,-0.408,436,,391333,streams.rst
 t12,rgn_top,groute,0.885,0.000,-0.085,847,,508536,streams.rst
 p12,rgn_path,groute,0.571,0.000,-0.403,387,,392132,rail_vias.rst
 t13,rgn_top,groute,0.377,0.000,-0.156,114,,510726,rail_vias.rst
+p13,rgn_path,groute,0.597,0.000,-0.399,130,,391241,channels.rst
+t14,rgn_top,groute,0.872,0.000,-0.169,70,,510779,channels.rst

@@ -33,20 +33,21 @@ foreach side {xMin yMin xMax yMax} {
 }
 lassign $core_edges core_left core_bottom core_right core_top
 lassign [macro_size $macro([lindex $macro_column 0])] macro_width macro_height
+set column_left [on_grid [expr {$core_left + $column_gap}] $core_left $site_width]
 set y [on_grid [expr {$core_top - $macro_height}] $core_bottom $row_height]
 set column_top $y
 foreach name $macro_column {
   if {$y < $core_bottom + $macro_channel} {
     error "floorplan: $name leaves no room under the column"
   }
-  place_macro -macro_name [$macro($name) getName] -location [list $core_left $y] -orientation R0 -exact
+  place_macro -macro_name [$macro($name) getName] -location [list $column_left $y] -orientation R0 -exact
   lappend column_bottoms $y
   set y [on_grid [expr {$y - $macro_channel - $macro_height}] $core_bottom $row_height]
 }
 
 # the fifth macro on the north edge at the east end, at least a channel from the column
 set x [on_grid [expr {$core_right - $macro_width}] $core_left $site_width]
-if {$x < $core_left + $macro_width + $macro_channel} {
+if {$x < $column_left + $macro_width + $macro_channel} {
   error "floorplan: $macro_beside does not fit beside the column"
 }
 place_macro -macro_name [$macro($macro_beside) getName] -location [list $x $column_top] -orientation R0 -exact
@@ -57,10 +58,14 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # channels hold only a strip of registers at the pins, the rest is left to the escape routes
 foreach bottom [lrange $column_bottoms 0 end-1] below [lrange $column_bottoms 1 end] {
-  set channel [list $core_left [expr {$below + $macro_height}] \
-    [expr {$core_left + $macro_width}] [expr {$bottom - $register_rows * $row_height}]]
+  set channel [list $column_left [expr {$below + $macro_height}] \
+    [expr {$column_left + $macro_width}] [expr {$bottom - $register_rows * $row_height}]]
   odb::dbBlockage_create $block {*}[lmap value $channel {expr {round($value * $dbu)}}]
 }
+
+# no cells west of the column, which keeps the gap for the nets that run between its macros
+set gap [list $core_left [lindex $column_bottoms end] $column_left $core_top]
+odb::dbBlockage_create $block {*}[lmap value $gap {expr {round($value * $dbu)}}]
 
 # pins at the corner towards the die centre, where the top's splitters and combiner meet
 set band_start 0.0
