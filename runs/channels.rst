@@ -85,9 +85,11 @@ die edge::
   bbox = (0.0000, 172.8000) - (7.2000, 180.0000)
 
 The outline leaves the opening between the column and the fifth macro 7 um
-wider than the 80 um channel, so the column now stands 6.24 um further east
+wider than the 80 um channel, so the column now stands further east
 (``column_gap``) at no cost in area, and a placement blockage keeps the gap
-free of cells. The opening is 82.0 um.
+free of cells. At 6.24 um (p13) the opening was 82.0 um. At 7.68 um (p14) it
+is 80.5 um, and 80.05 um at the smallest partition that the outline allows,
+so the floorplan stops if the channel would fall under 80 um.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +109,14 @@ free of cells. The opening is 82.0 um.
      - 0.597
      - 70
      - 0.872
+   * - p14, t15
+     - 87
+     - 0.580
+     - 72
+     - 0.882
 
 What is left in the partition lies at the west edge beside the channel
-between the two estimate macros (y 150 to 300 um), where the estimate update
-writes both macros, and at the east mouth of that channel.
+between the two estimate macros (y 150 to 300 um) and at the east mouth of
+that channel. Most of those nets are the BIST data of the lowest bits, which
+reach the same pin of every macro in the column and so pass the channels'
+ends, and the write data that the estimate update sends to both macros.

@@ -26,3 +26,5 @@ p12,rgn_path,groute,0.571,0.000,-0.403,387,,392132,rail_vias.rst
 t13,rgn_top,groute,0.377,0.000,-0.156,114,,510726,rail_vias.rst
 p13,rgn_path,groute,0.597,0.000,-0.399,130,,391241,channels.rst
 t14,rgn_top,groute,0.872,0.000,-0.169,70,,510779,channels.rst
+p14,rgn_path,groute,0.580,0.000,-0.402,87,,389207,channels.rst
+t15,rgn_top,groute,0.882,0.000,-0.128,72,,509897,channels.rst

@@ -6,7 +6,7 @@ set blocks {}
 set site CoreSite
 set core_margin 3.78
 set macro_channel 80.0
-set column_gap 6.0
+set column_gap 8.0
 set macro_column {u_chip_even u_ctx_phase u_ctx_est_prev u_ctx_est_curr}
 set macro_beside u_chip_odd
 set macro_halo 2.0
