@@ -28,3 +28,5 @@ p13,rgn_path,groute,0.597,0.000,-0.399,130,,391241,channels.rst
 t14,rgn_top,groute,0.872,0.000,-0.169,70,,510779,channels.rst
 p14,rgn_path,groute,0.580,0.000,-0.402,87,,389207,channels.rst
 t15,rgn_top,groute,0.882,0.000,-0.128,72,,509897,channels.rst
+p15,rgn_path,groute,0.524,0.000,-0.410,17,,389644,metal4.rst
+t16,rgn_top,groute,0.878,0.000,-0.118,13,,511167,metal4.rst

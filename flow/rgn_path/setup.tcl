@@ -45,7 +45,7 @@ set place_density 0.65
 set scan_chains 3
 
 # global route
-set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.3 Metal5 0.15}
+set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 
 # eco
 set eco_slew_margin 0

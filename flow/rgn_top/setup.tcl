@@ -37,7 +37,7 @@ set place_density 0.65
 set scan_chains 4
 
 # global route
-set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.15 TopMetal1 0.1}
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0.1}
 
 # eco
 set eco_slew_margin 0
