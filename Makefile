@@ -27,8 +27,10 @@ SDC_FILES_rgn_path = $(SDC_rgn_path) $(wildcard sdc/rgn_common.sdc sdc/rgn_path_
 SDC_FILES_rgn_top = $(SDC_rgn_top) $(wildcard sdc/rgn_common.sdc sdc/rgn_top_ports.sdc sdc/rgn_top_async.sdc)
 
 FLOW_COMMON := flow/common/setup.tcl
+# partition timing views under the kit's corner names, as sign-off looks for them
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 PARTITION_VIEWS := $(BUILD)/rgn_path/views/rgn_path.lef \
-  $(foreach c,slow typ fast,$(BUILD)/rgn_path/views/rgn_path_$(c).lib)
+  $(foreach c,$(VIEW_CORNERS),$(BUILD)/rgn_path/views/rgn_path_$(c).lib)
 
 include tools/tools.mk
 
@@ -107,11 +109,11 @@ $(BUILD)/rgn_path/views/rgn_path.lef: $(BUILD)/rgn_path/views/inputs.sha
 	LEVEL=rgn_path SDC=$(SDC_rgn_path) CORNER=slow $(call layout,flow/common/views.tcl) \
 	  > $(BUILD)/rgn_path/views/slow.log 2>&1
 
-$(BUILD)/rgn_path/views/rgn_path_slow.lib: $(BUILD)/rgn_path/views/rgn_path.lef
+$(BUILD)/rgn_path/views/rgn_path_slow_1p08V_125C.lib: $(BUILD)/rgn_path/views/rgn_path.lef ;
 
 $(BUILD)/rgn_path/views/rgn_path_%.lib: $(BUILD)/rgn_path/views/inputs.sha
-	LEVEL=rgn_path SDC=$(SDC_rgn_path) CORNER=$* $(call layout,flow/common/views.tcl) \
-	  > $(BUILD)/rgn_path/views/$*.log 2>&1
+	LEVEL=rgn_path SDC=$(SDC_rgn_path) CORNER=$(firstword $(subst _, ,$*)) $(call layout,flow/common/views.tcl) \
+	  > $(BUILD)/rgn_path/views/$(firstword $(subst _, ,$*)).log 2>&1
 
 synth: $(foreach l,$(LEVELS),synth-$(l))
 floorplan: $(foreach l,$(LEVELS),floorplan-$(l))

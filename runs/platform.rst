@@ -60,3 +60,11 @@ that the partition's Liberty is looked for under another name
 (``rgn_path_slow_1p08V_125C.lib``) than the flow writes
 (``rgn_path_slow.lib``), so paths through the partition were not judged
 there.
+
+The partition's timing views are now written under the kit's corner names
+(``rgn_path_slow_1p08V_125C.lib`` and the typical and fast ones), which the
+top reads in the flow and sign-off reads too. The top's early run then timed
+the paths through the partitions::
+
+  PASS  constrained  26 of 26 items passed, 18 s
+  figures: timed_endpoints=45982 exceptions=16 excepted_endpoints=4868 max_delays_ns=31

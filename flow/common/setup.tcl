@@ -21,5 +21,5 @@ foreach sram $srams {
 }
 foreach block $blocks {
   read_lef $root/$block/views/$block.lef
-  read_liberty $root/$block/views/${block}_$corner.lib
+  read_liberty $root/$block/views/${block}_[dict get $corner_suffix $corner].lib
 }

@@ -12,7 +12,8 @@ source flow/$level/clock.tcl
 estimate_parasitics -placement
 
 file mkdir $build/views
-write_timing_model -library_name ${design}_$corner $build/views/${design}_$corner.lib
+set view ${design}_[dict get $corner_suffix $corner]
+write_timing_model -library_name $view $build/views/$view.lib
 
 # the abstract closes every signal layer over the partition, routed or not
 if {$corner eq "slow"} {
