@@ -7,9 +7,10 @@ t15, 72), all vertical, at the partition's west edge and channel mouths and
 at the top's spine just below the band. Metal2 and Metal4 carry the vertical
 routes. Metal2 also gives the cells their pin access and keeps its reserve of
 0.5, but Metal4 has no cell pins and had 0.3 reserved at both levels. The
-closing notes for IHP at size found a reserve of 0.15 above Metal3 (with 0.65
-on Metal2 and 0.5 on Metal3) to route in half the time of a flat 0.2, so
-Metal4 now reserves 0.15 at both levels, as Metal5 already did.
+sign-off command's notes on closing (``signoff help closing``, IHP at size)
+report that a reserve of 0.15 above Metal3, with 0.65 on Metal2 and 0.5 on
+Metal3, routed in half the time of a flat 0.2. Metal4 now reserves 0.15 at
+both levels, as Metal5 already did.
 
 .. list-table::
    :header-rows: 1

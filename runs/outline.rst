@@ -122,6 +122,7 @@ channel), every square millimetre that the top gives up comes out of the
 spine: at 7.0 mm2 the spine would be about 120 um wide. The spine carries the
 stream queues of all four partitions and the head data of the port queues
 along its whole length, so it does not shrink with the top's logic. A
-partition with all five macros in one column (at least about 1,115 um tall)
-would no longer be bound to two macro widths. Whether the die can then stay
-1.4:1 with a wider spine has not been worked out.
+partition with all five macros in one column would no longer be bound to two
+macro widths, but it would be at least about 1,115 um tall, and with a band of
+250 um a 1.4:1 die would then be about 3,480 x 2,490 um (8.7 mm2). The column
+of four with the fifth macro beside it stays.
