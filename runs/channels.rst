@@ -87,9 +87,13 @@ die edge::
 The outline leaves the opening between the column and the fifth macro 7 um
 wider than the 80 um channel, so the column now stands further east
 (``column_gap``) at no cost in area, and a placement blockage keeps the gap
-free of cells. At 6.24 um (p13) the opening was 82.0 um. At 7.68 um (p14) it
-is 80.5 um, and 80.05 um at the smallest partition that the outline allows,
-so the floorplan stops if the channel would fall under 80 um.
+free of cells. At 6.24 um (p13) the opening was 82.0 um, and at 7.68 um (p14)
+80.5 um. The outline of the earlier top RTL (t07) gives the smallest partition
+that the outline allows, 0.48 um narrower, where a fixed gap of 7.68 um left
+no room for the fifth macro and the floorplan stopped. The gap is therefore
+now taken from what the channel can spare, up to ``column_gap``: 7.26 um at
+the present outline and 6.78 um at the smallest, both with an opening of
+80.5 um.
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +118,16 @@ so the floorplan stops if the channel would fall under 80 um.
      - 0.580
      - 72
      - 0.882
+   * - p16, t17 (gap from the channel, Metal4 at 0.15)
+     - 7
+     - 0.489
+     - 37
+     - 0.626
+   * - p17, t18 (the same on the RTL of t07)
+     - 5
+     - 0.559
+     - 6
+     - 0.885
 
 What is left in the partition lies at the west edge beside the channel
 between the two estimate macros (y 150 to 300 um) and at the east mouth of

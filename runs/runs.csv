@@ -30,3 +30,7 @@ p14,rgn_path,groute,0.580,0.000,-0.402,87,,389207,channels.rst
 t15,rgn_top,groute,0.882,0.000,-0.128,72,,509897,channels.rst
 p15,rgn_path,groute,0.524,0.000,-0.410,17,,389644,metal4.rst
 t16,rgn_top,groute,0.878,0.000,-0.118,13,,511167,metal4.rst
+p16,rgn_path,groute,0.489,0.000,-0.403,7,,389808,channels.rst
+t17,rgn_top,groute,0.626,0.000,-0.175,37,,510971,channels.rst
+p17,rgn_path,groute,0.559,0.000,-0.403,5,,391468,channels.rst
+t18,rgn_top,groute,0.885,0.000,-0.101,6,,537790,channels.rst

@@ -33,7 +33,11 @@ foreach side {xMin yMin xMax yMax} {
 }
 lassign $core_edges core_left core_bottom core_right core_top
 lassign [macro_size $macro([lindex $macro_column 0])] macro_width macro_height
-set column_left [on_grid [expr {$core_left + $column_gap}] $core_left $site_width]
+set x [on_grid [expr {$core_right - $macro_width}] $core_left $site_width]
+
+# the column stands off the west edge by what the channel beside it can spare, up to the gap
+set column_left [on_grid [expr {min($core_left + $column_gap, \
+  $x - $macro_channel - $macro_width - $site_width)}] $core_left $site_width]
 set y [on_grid [expr {$core_top - $macro_height}] $core_bottom $row_height]
 set column_top $y
 foreach name $macro_column {
@@ -44,9 +48,9 @@ foreach name $macro_column {
   lappend column_bottoms $y
   set y [on_grid [expr {$y - $macro_channel - $macro_height}] $core_bottom $row_height]
 }
+set column_left [expr {[lindex [$macro([lindex $macro_column 0]) getLocation] 0] / double($dbu)}]
 
 # the fifth macro on the north edge at the east end, at least a channel from the column
-set x [on_grid [expr {$core_right - $macro_width}] $core_left $site_width]
 if {$x < $column_left + $macro_width + $macro_channel} {
   error "floorplan: $macro_beside does not fit beside the column"
 }
