@@ -394,6 +394,15 @@ The measured cell counts, the outline, the band height and the spine width are
 set at RTL freeze from the trial synthesis. The arithmetic with the planning
 figures follows under Sizes and margins.
 
+The first synthesis of both levels at full size gave about 20,300 cells for a
+partition and 16,900 for the top's own logic at N = 3, the largest value
+allowed, which comes nearest the planned 28,000 and 24,000 (run record
+"Outline from the first synthesis"). N stays at 3. The outline that 62%
+utilization in each level gives from those counts is 3,157 x 2,260 um
+(7.14 mm2), about 2% over the allotment, with a band of 302 um and a spine of
+146 um. The partition's width is set by its macro arrangement at 1,501 um. The
+excess is an open item until RTL freeze.
+
 Top level
 ~~~~~~~~~
 
