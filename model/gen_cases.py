@@ -33,6 +33,8 @@ BIST_POINT_TOLERANCE_PS = 20
 # filler beats run on past the latest cycle in which a BIST start can close the readies
 FILL_TAIL = CROSSING_WINDOW + 100
 
+MACROS = ("u_ctx_phase", "u_ctx_est_prev", "u_ctx_est_curr", "u_chip_even", "u_chip_odd")
+
 
 def global_context(partition, local):
     return (partition << 7) | local
@@ -520,9 +522,13 @@ def bist_case(name, fault, seed):
     for partition in range(PARTITIONS):
         for local in (0, 4, 9):
             case.add_user(partition, local, strength=25.0)
-    if fault is not None:
-        case.bist_fault = fault[1]
-        case.plusargs.append(f"+fault={fault[0]}")
+    if fault:
+        case.bist_fault = 0
+        for entry in fault:
+            instance = entry.split(":")[0]
+            partition, macro = instance.split(".")
+            case.bist_fault |= 1 << (5 * int(partition[len("u_path"):]) + MACROS.index(macro))
+        case.plusargs.append("+fault=" + ",".join(fault))
     traffic = 4200
     runs = 5
     run_span = 1000 + CROSSING_WINDOW + BIST_LIMIT + BIST_LOCK_MARGIN + 200
@@ -560,8 +566,23 @@ def bist():
     return bist_case("bist", None, seed=5)
 
 
+# Every fault lies in words that no visit reads at N = 3, so traffic is unchanged. The coupled
+# words differ in address bit 6 only, and a write of 0 to the higher one clears the lower, which
+# only the second descending element of March C- sees.
+PLANTED_FAULTS = (
+    "u_path2.u_ctx_phase:write_a:230:5:1",
+    "u_path2.u_ctx_est_prev:write_b:250:12:1",
+    "u_path2.u_ctx_est_curr:couple:230:9:0:166",
+    "u_path2.u_chip_even:stuck:200:3:0",
+    "u_path2.u_chip_odd",
+    "u_path0.u_ctx_phase:couple:231:20:0:167",
+    "u_path0.u_chip_even:write_a:220:30:1",
+    "u_path0.u_chip_odd:write_b:210:0:1",
+)
+
+
 def bist_fault():
-    return bist_case("bist_fault", ("u_path2.u_chip_odd", 14), seed=6)
+    return bist_case("bist_fault", PLANTED_FAULTS, seed=6)
 
 
 def resets():

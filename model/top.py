@@ -284,8 +284,7 @@ class Registers:
     def bist_result(self, run):
         if run["abandoned"]:
             return None
-        fault = self.stimulus.bist_fault
-        return 0 if fault is None else 1 << fault
+        return self.stimulus.bist_fault or 0
 
     def read(self, operation, address, index):
         cycle = cycle_at(address)

@@ -201,7 +201,7 @@ def test_bist_result_and_margins():
     case.operation(write + 12500, READ, BIST_FAIL, mask=0xFFFFFF)
     case.operation(write + 13000, WRITE, BIST_START, 1)
     case.operation(write + 13200, READ, BIST_FAIL, mask=0xFFFFFF)
-    case.bist_fault = 14
+    case.bist_fault = 1 << 14
     result = run(case)
     reads = [operation.data for operation in result.operations if operation.kind == READ]
     assert reads[-3:] == [1 << 14, 1 << 14, 0]
