@@ -515,6 +515,45 @@ def estimates():
     return case, case.cycle(case.count) + 40
 
 
+def updates():
+    case = Case("updates", 0, 1000, seed=8)
+    case.configure(SETUP_WRITES)
+    case.operation(SETUP_WRITES + 30, READ, CTRL, mask=1)
+    lock = case.first_lock()
+    case.resize(lock + 1400)
+    segment = case.slot_start(lock, 1)
+    intervals = case.schedule(segment, case.count)
+    for partition in range(PARTITIONS):
+        for local in (0, 5, 10):
+            user = case.add_user(partition, local, strength=400.0)
+            user.offsets[:] = case.rng.choice([-0.5, 0.5], size=(2, 4))
+            user.doppler[:] = case.rng.choice([-200.0, 200.0], size=(2, 4))
+    lock_cycle = case.cycle(lock)
+    current = intervals[0]["parity"]
+    case.enable_all(lock_cycle, current)
+    case.prefill(segment)
+    case.chips_for(segment)
+    case.symbols_for(segment, lock_cycle + 1400, case.cycle(case.count) - 200)
+
+    # switch-on after the tracker has moved phase and frequency
+    toggled = case.users[4]
+    toggle_cycle = lock_cycle + 9000
+    for antenna in range(2):
+        for path in range(toggled.paths):
+            case.estimate(toggled, antenna, path, toggle_cycle, 0, current)
+            case.estimate(toggled, antenna, path, toggle_cycle + 1, 1, current)
+
+    # new estimates for the next slot that differ from the stored ones, so the weights move
+    # across the slot, and one for the slot after right behind them
+    boundary = next(interval for interval in intervals if interval["parity"] != current)
+    for user in case.users:
+        user.gains *= 1.25 * numpy.exp(0.9j)
+    case.enable_all(boundary["cycle"] - 600, boundary["parity"])
+    case.estimate(case.users[0], 0, 0, boundary["cycle"] + 20, 1, current)
+    case.antenna()
+    return case, case.cycle(case.count) + 40
+
+
 def bist_case(name, fault, seed):
     case = Case(name, 0, 120, seed=seed)
     case.configure(SETUP_WRITES)
@@ -567,15 +606,16 @@ def bist():
 
 
 # Every fault lies in words that no visit reads at N = 3, so traffic is unchanged. The coupled
-# words differ in address bit 6 only, and a write of 0 to the higher one clears the lower, which
-# only the second descending element of March C- sees.
+# words differ in address bit 6 only. A write of 0 to the higher word clears the lower, which
+# only the second descending element of March C- sees, and a write of 1 to the lower sets the
+# higher, which only the first ascending element sees.
 PLANTED_FAULTS = (
     "u_path2.u_ctx_phase:write_a:230:5:1",
     "u_path2.u_ctx_est_prev:write_b:250:12:1",
     "u_path2.u_ctx_est_curr:couple:230:9:0:166",
     "u_path2.u_chip_even:stuck:200:3:0",
     "u_path2.u_chip_odd",
-    "u_path0.u_ctx_phase:couple:231:20:0:167",
+    "u_path0.u_ctx_phase:couple:167:20:1:231",
     "u_path0.u_chip_even:write_a:220:30:1",
     "u_path0.u_chip_odd:write_b:210:0:1",
 )
@@ -669,6 +709,7 @@ CASES = {
     "tracker": tracker,
     "delays": delays,
     "estimates": estimates,
+    "updates": updates,
     "bist": bist,
     "bist_fault": bist_fault,
     "resets": resets,
