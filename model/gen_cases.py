@@ -521,7 +521,7 @@ def updates():
     case.operation(SETUP_WRITES + 30, READ, CTRL, mask=1)
     lock = case.first_lock()
     case.resize(lock + 1400)
-    segment = case.slot_start(lock, 1)
+    segment = case.slot_start(lock, 0)
     intervals = case.schedule(segment, case.count)
     for partition in range(PARTITIONS):
         for local in (0, 5, 10):
@@ -544,12 +544,16 @@ def updates():
             case.estimate(toggled, antenna, path, toggle_cycle + 1, 1, current)
 
     # new estimates for the next slot that differ from the stored ones, so the weights move
-    # across the slot, and one for the slot after right behind them
+    # across the slot
     boundary = next(interval for interval in intervals if interval["parity"] != current)
     for user in case.users:
         user.gains *= 1.25 * numpy.exp(0.9j)
     case.enable_all(boundary["cycle"] - 600, boundary["parity"])
-    case.estimate(case.users[0], 0, 0, boundary["cycle"] + 20, 1, current)
+
+    # a late update with one for the slot after right behind it, which waits at the head
+    late = boundary["cycle"] + 2000
+    case.estimate(case.users[0], 0, 0, late, 1, boundary["parity"], scale=0.6, rotate=-0.7)
+    case.estimate(case.users[0], 1, 0, late + 1, 1, current)
     case.antenna()
     return case, case.cycle(case.count) + 40
 
