@@ -652,6 +652,9 @@ def resets():
     case.operation(case.access_cycle(case.resets[-1].high_ps()), READ, STATUS, mask=3)
     case.operation(release + 60, POLL, STATUS, 1, 1)
     segment["until"] = case.sample_after(core_cycle)
+    early = case.sample_after(release + 200)
+    case.samples[early][0] = 1
+    case.samples[early][1] = 0
     lock = case.sample_after(release + LOCK_MARGIN + 100)
     segment = case.next_segment(lock, 1)
     lock_cycle = case.cycle(lock)

@@ -31,6 +31,7 @@ READY_MARGIN = 40
 POLL_SLACK = 8
 RESET_SYNC_WINDOW = 6
 LOCK_MARGIN = 600
+SWEEP_CYCLES = 256
 CONFIG_LOCK_MARGIN = 20
 BIST_LOCK_MARGIN = 100
 BIST_LIMIT = 12000
@@ -591,6 +592,11 @@ class Top:
 
     def check_lock(self, index, cycle):
         registers = self.registers
+
+        # the partitions sweep for 256 cycles after a core reset is released, so none shows run_ready
+        for window in registers.core_resets:
+            if window.low <= cycle < window.high + SWEEP_CYCLES:
+                return
         for window in registers.core_resets:
             if window.low <= cycle <= window.high + LOCK_MARGIN:
                 raise ModelError(f"slot start of sample {index} within the margin after a core reset")
