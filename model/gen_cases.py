@@ -711,6 +711,49 @@ def resets():
     return case, case.cycle(case.count) + 40
 
 
+def restart():
+    case = Case("restart", 0, 150, seed=9)
+    case.configure(SETUP_WRITES)
+    for partition in range(PARTITIONS):
+        for local in (2, 7):
+            case.add_user(partition, local, strength=25.0)
+    case.resize(2600)
+    traffic = 3000
+
+    lock = case.first_lock()
+    segment = case.slot_start(lock, 0)
+    case.schedule(segment, case.count)
+    lock_cycle = case.cycle(lock)
+    case.traffic(segment, lock_cycle, lock_cycle + traffic)
+
+    # core resets released one and two cycles before a sample's cycle, so the sample falls on the
+    # second and the third edge after the release
+    sample = lock + (traffic + 400) // SAMPLE_CYCLES
+    for edges in (1, 2):
+        reset_cycle = case.cycle(sample) - 11 - edges
+        release = case.reset(reset_cycle, CORE, offset=1000, length=67000)
+        if edges == 1:
+            segment["until"] = case.sample_after(reset_cycle)
+        sample = case.sample_after(release + LOCK_MARGIN)
+    lock = case.sample_after(release + LOCK_MARGIN + 100)
+    segment = case.next_segment(lock, 1)
+    lock_cycle = case.cycle(lock)
+    case.traffic(segment, lock_cycle, lock_cycle + traffic)
+    case.resize(case.sample_after(lock_cycle + traffic + 400))
+    for segment in case.segments:
+        case.schedule(segment, case.count)
+    case.link_segments()
+    case.antenna()
+
+    # register access in test mode after the last sample, with test_clk clocking both domains
+    test_from = case.cycle(case.count) + 60
+    case.plusargs.append(f"+test_mode_from={test_from}")
+    case.operation(test_from + 40, WRITE, GAIN, 0x0B05)
+    case.operation(test_from + 100, READ, GAIN, mask=0x1F1F)
+    case.operation(test_from + 160, READ, CTRL, mask=1)
+    return case, test_from + 400
+
+
 CASES = {
     "workload": workload,
     "tracker": tracker,
@@ -720,6 +763,7 @@ CASES = {
     "bist": bist,
     "bist_fault": bist_fault,
     "resets": resets,
+    "restart": restart,
 }
 
 
