@@ -47,6 +47,15 @@ cycles or ten ``core_clk`` cycles. This covers three fabric cycles plus the
 two-stage synchroniser that carries the core reset into the fabric domain, and
 the reverse.
 
+The core leaves reset at the second rising edge of ``core_clk`` after
+``core_rst_n`` rises. An ``ant_in_valid`` sampled at that edge is dropped, and
+the first one sampled after it is input sample 0.
+
+While ``test_mode`` is 1, ``test_clk`` clocks both domains and each reset acts
+on its domain directly, without its synchroniser. With ``scan_en`` 0 the logic
+works as in functional mode, so AHB-Lite transfers are then timed on
+``test_clk``.
+
 Top-level ports
 ---------------
 
