@@ -739,7 +739,11 @@ def restart():
     segment = case.next_segment(lock, 1)
     lock_cycle = case.cycle(lock)
     case.traffic(segment, lock_cycle, lock_cycle + traffic)
-    case.resize(case.sample_after(lock_cycle + traffic + 400))
+
+    # STATUS in the first transfer after a fabric reset, while the core is still locked
+    release = case.reset(lock_cycle + traffic + 300, FABRIC, offset=2300)
+    case.operation(case.access_cycle(case.resets[-1].high_ps(), 3), READ, STATUS, 0, mask=3)
+    case.resize(case.sample_after(release + 600))
     for segment in case.segments:
         case.schedule(segment, case.count)
     case.link_segments()

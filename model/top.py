@@ -295,6 +295,8 @@ class Registers:
         if register == BIST_FAIL:
             return self.fail_at(cycle)
         if register == STATUS:
+            if self.first_after_fabric_reset(address):
+                return 0
             ready = self.core_ready(cycle)
             if ready is None and operation.mask & 1:
                 raise ModelError(f"STATUS read at {cycle} while core_ready may change")
@@ -304,6 +306,13 @@ class Registers:
         if register == BIST_STATUS:
             raise ModelError("BIST_STATUS is only polled")
         return 0
+
+    # the first transfer after a fabric reset reads STATUS from synchroniser stages that are still in reset
+    def first_after_fabric_reset(self, address):
+        for reset in self.stimulus.resets:
+            if reset.which & FABRIC and address == fabric_after(reset.high_ps()) + IGNORED_EDGES * FABRIC_PERIOD_PS:
+                return True
+        return False
 
     def fail_at(self, cycle):
         events = [(window.low, 0, None) for window in self.fabric_resets]
