@@ -817,7 +817,9 @@ is in reset. The AHB-Lite slave accepts no transfer while the fabric side is
 in reset: a transfer whose address phase falls in the first two
 ``fabric_clk`` cycles after ``fabric_rst_n`` rises is ignored, a write has no
 effect and a read returns zero, with ``ahb_hreadyout`` 1 and an OKAY
-response. From the third cycle on, transfers complete normally. An access in
+response. From the third cycle on, transfers complete normally. STATUS shows
+the core through synchronisers that leave reset with the fabric side, so a
+STATUS read whose address phase falls in the third cycle reads 0. An access in
 the first cycle after ``core_rst_n`` rises completes normally.
 
 Where requests meet
