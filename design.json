@@ -49,7 +49,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
