@@ -8,8 +8,8 @@ found in a second review of the plan against the requirements, and their
 fixes are written into the Cabinet-RGN interface specification. Every finding
 changed the plan.
 
-The last column names the testbench run (``test=``) or the flow run that
-covers each case. A run marked planned does not exist yet.
+The last column names the testbench run (``test=``), the model test or the
+layout run that covers each case. A run marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ covers each case. A run marked planned does not exist yet.
      - The error is ``Im(y * conj(d) * conj(w))`` with the context's last
        weight, which every visit stores in word 128 + k of
        ``u_ctx_est_prev``.
-     - planned: test=tracker
+     - test=tracker
    * - DR-2
      - high
      - The chip read index left out the antenna delay and the regeneration
@@ -37,7 +37,7 @@ covers each case. A run marked planned does not exist yet.
      - The timebase counts air time, ``input count - Dly + P``. The
        specification states P, the chip delivery window and the rule for
        ``Dly``.
-     - planned: test=workload, test=delays
+     - test=workload, test=delays; model test of cancellation
    * - DR-3
      - medium
      - The 96 estimate updates of a partition take 480 cycles of free slots.
@@ -45,7 +45,7 @@ covers each case. A run marked planned does not exist yet.
        old, which leaves 3.9 dB of cancellation at 222 Hz Doppler.
      - Estimates carry a slot parity, which is stored. A context whose parity
        lags uses its current estimate alone.
-     - planned: test=estimates
+     - test=workload, test=estimates, test=updates
    * - DR-4
      - medium
      - A 16-bit I and Q estimate with the delay and the enable needs 41 bits
@@ -53,7 +53,7 @@ covers each case. A run marked planned does not exist yet.
      - Each estimate word holds 12-bit I and Q. The delay is in the current
        word, the enable and parity in the previous one, and the model rounds
        the same way.
-     - planned: test=estimates, test=workload
+     - model test of the stored words; test=estimates, test=workload
    * - DR-5
      - medium
      - Truncating shifts bias the frequency integrator under noise. A 16-bit
@@ -61,7 +61,7 @@ covers each case. A run marked planned does not exist yet.
        fall.
      - Rounded shifts, a 20-bit phase and a 12-bit frequency in steps of
        1.22 Hz.
-     - planned: test=tracker
+     - model test of the loop with noise; test=tracker
    * - DR-6
      - high
      - A BIST start during traffic raises ``BIST_EN`` in the cycle after a
@@ -70,8 +70,7 @@ covers each case. A run marked planned does not exist yet.
      - A sequencer in each partition and in the antenna buffer closes the
        ports, drains the pipeline, holds ``MEN`` and ``BIST_MEN`` low around
        each change and sweeps before reopening. The wrapper asserts the rule.
-     - planned: test=bist, started in each of the five slot phases with all
-       streams busy
+     - test=bist, started in each of the five slot phases with all streams busy, then traffic again
    * - DR-7
      - high
      - At half-chip delay 255 a context reads chips 127 behind a delay-0
@@ -79,7 +78,7 @@ covers each case. A run marked planned does not exist yet.
        with the chips written ahead.
      - The largest legal delay satisfies ``(delay >> 1) + N + L <= 128``,
        219 at N = 3. The receiver keeps the lead (R2-2).
-     - planned: test=delays
+     - test=delays
    * - DR-8
      - medium
      - A chip write that waits one cycle for a read of its word meets the next
@@ -88,14 +87,14 @@ covers each case. A run marked planned does not exist yet.
        fault.
      - Chip writes go only in free slots, where no visit reads the chip banks.
        The wrapper asserts that no read and write of one address meet.
-     - planned: test=workload, with the wrapper's assertions live
+     - test=workload, test=delays, with the wrapper's and the SRAM model's same-word assertions live
    * - DR-9
      - high
      - The macros have no reset. From an all-ones start every context is
        enabled with random state, and four-state simulation never leaves X.
      - After each core reset and each BIST run a 256-cycle sweep zeroes every
        word of the five two-port macros, with the readies low until it ends.
-     - planned: four-state reset simulation, test=resets
+     - test=resets and test=restart in four-state simulation; planned: gate-level runs from random and all-ones starts
    * - DR-10
      - medium
      - A core reset just before the fabric captures the BIST fail bits
@@ -104,15 +103,14 @@ covers each case. A run marked planned does not exist yet.
      - Held data on the sending side has no reset, each reset is synchronized
        into the other domain, the fabric sends the configuration again after a
        core reset, and every reset lasts at least 60 ns.
-     - planned: test=resets
+     - test=resets, test=restart
    * - DR-11
      - high
      - One mean-cell limit for the whole die is wrong for each level. On the
        planning outline the partitions would run at 65.7% and the top at 49%.
      - Each level is sized from its own content at 62%, and the top's band and
        spine are chosen together to keep the die at 1.4:1.
-     - planned: trial synthesis report in runs/, utilization of the placed
-       database
+     - trial synthesis record "Outline from the first synthesis"; utilization of the placed levels by the floorplan check
    * - DR-12
      - high
      - Chip banks on the outer edge face a context macro's back across a
@@ -121,7 +119,7 @@ covers each case. A run marked planned does not exist yet.
      - No macro row spans the partition. A channel that a pin edge faces is at
        least 80 um, opens sideways and keeps its escape nets under 60% of its
        tracks.
-     - planned: placement congestion of the partition
+     - placement and global route of the partition, record "Partition channels and the SRAM read path"
    * - DR-13
      - medium
      - Testing port B reads needs registers on ``B_DOUT``, which function does
@@ -129,8 +127,7 @@ covers each case. A run marked planned does not exist yet.
      - Each two-port macro is tested as it is used, with a March pass through
        port A and one that writes through port B and reads through port A.
        ``B_DOUT`` stays open.
-     - planned: test=bist, test=bist_fault, gate-level BIST run on the routed
-       netlist
+     - test=bist, test=bist_fault; planned: gate-level BIST run on the routed netlist
    * - R2-1
      - high
      - After a core reset the timebase counts from the first antenna sample
@@ -139,7 +136,7 @@ covers each case. A run marked planned does not exist yet.
      - A slot-start input with the slot's parity. The timebase locks on it,
        the readies stay low until the lock, and the parity goes to the
        partitions with each interval.
-     - planned: test=workload, test=resets
+     - test=resets (core reset in mid-slot, relock on the next slot start), test=workload
    * - R2-2
      - high
      - The ``chip_ready`` lead check compares a 7-bit chip index with air
@@ -147,7 +144,7 @@ covers each case. A run marked planned does not exist yet.
        the stream 128 chips behind for good.
      - ``chip_ready`` does not depend on the chip index. The receiver keeps
        every beat within the stated delivery window.
-     - planned: test=delays
+     - test=delays (chips at the full lead), test=bist (backlog after BIST)
    * - R2-3
      - medium
      - An estimate measured over one slot cannot arrive before that slot
@@ -156,7 +153,7 @@ covers each case. A run marked planned does not exist yet.
      - The parity is that of the slot of use, and the update is applied only
        once that slot has begun in air time. The estimate delivery window is
        stated.
-     - planned: test=estimates
+     - test=estimates, test=updates
    * - R2-4
      - high
      - An estimate that switches a context on and a tracker correction in one
@@ -164,13 +161,13 @@ covers each case. A run marked planned does not exist yet.
        ``u_ctx_est_prev``.
      - An estimate never shares a free slot with a correction. The symbol
        goes first and the estimate waits for a later free slot.
-     - planned: test=estimates, with symbols at full rate
+     - test=estimates, test=updates
    * - R2-5
      - medium
      - A newly enabled context interpolates between its first estimate and a
        zero or a former user's estimate for the rest of the slot.
      - An estimate that switches a context on writes both estimate words.
-     - planned: test=estimates
+     - test=estimates, test=updates
    * - R2-6
      - high
      - The full bypass rule makes a correction use the weight of a visit that
@@ -178,8 +175,7 @@ covers each case. A run marked planned does not exist yet.
      - A correction uses the weight already written or being written on port
        B, which is that of the latest visit at least five cycles before its
        free slot. Phase and estimates keep the full bypass.
-     - planned: test=tracker, with corrections in every free slot near
-       visits to the same context
+     - test=tracker, corrections in every relative cycle to the same context's visit
 
-No run in the last column has been made at this revision, so no case is yet
-shown to be covered.
+Every run named in the last column passes at the revision of this document,
+except those marked planned, which need the routed layout.
