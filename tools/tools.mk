@@ -14,3 +14,6 @@ layout = $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1)
 
 # a layout session that only reads and reports
 layout_check = $(LAYOUT) -threads 1 -no_splash -exit $(1)
+
+# every testbench run of a design description in the four-state simulator
+four_state_bench = python3 tools/bench_runs.py $(1) $(2) "$(SIMULATOR) sim -nospecify"
