@@ -34,7 +34,7 @@ PARTITION_VIEWS := $(BUILD)/rgn_path/views/rgn_path.lef \
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place eco groute views pictures ci ci-flow ci-floorplan early-inputs outline clean FORCE
+.PHONY: all synth floorplan place eco groute views pictures ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
 
@@ -137,6 +137,10 @@ $(BUILD)/rgn_top/place/rgn_top.png: $(BUILD)/rgn_top/place/rgn_top.def flow/comm
 
 ci:
 	scripts/ci.sh
+
+# every testbench run in four-state simulation, where no control output may be unknown after reset
+sim:
+	$(call four_state_bench,design.json,$(BUILD)/sim)
 
 ci-flow: eco
 
