@@ -17,3 +17,6 @@ layout_check = $(LAYOUT) -threads 1 -no_splash -exit $(1)
 
 # every testbench run of a design description in the four-state simulator
 four_state_bench = python3 tools/bench_runs.py $(1) $(2) "$(SIMULATOR) sim -nospecify"
+
+# command lines of the layout checks, one file each
+include $(sort $(wildcard tools/mk/*.mk))
