@@ -34,6 +34,9 @@ PARTITION_VIEWS := $(BUILD)/rgn_path/views/rgn_path.lef \
 
 include tools/tools.mk
 
+# checks of the finished layout, one file each
+include $(sort $(wildcard mk/*.mk))
+
 .PHONY: all synth floorplan place eco groute views pictures ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
