@@ -244,7 +244,7 @@ if {![file exists $::env(DEF)]} {
   exit 1
 }
 source flow/$level/setup.tcl
-source $root/outline.tcl
+source flow/outline.tcl
 read_level $level
 set block [ord::get_db_block]
 lassign [box_of [$block getDieArea]] die_left die_bottom die_right die_top

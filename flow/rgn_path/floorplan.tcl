@@ -1,4 +1,4 @@
-source $root/outline.tcl
+source flow/outline.tcl
 
 # die
 set core [list $core_margin $core_margin \

@@ -1,4 +1,4 @@
-source $root/outline.tcl
+source flow/outline.tcl
 
 # die
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
