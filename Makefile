@@ -27,6 +27,17 @@ SDC_FILES_rgn_path = $(SDC_rgn_path) $(wildcard sdc/rgn_common.sdc sdc/rgn_path_
 SDC_FILES_rgn_top = $(SDC_rgn_top) $(wildcard sdc/rgn_common.sdc sdc/rgn_top_ports.sdc sdc/rgn_top_async.sdc)
 
 FLOW_COMMON := flow/common/setup.tcl
+
+# stages after the tree see the slow and the fast corner
+TREE_CORNERS := slow fast
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+# layouts and abstracts of what each level places
+GDS_rgn_path := $(PLATFORM)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+GDS_rgn_top := $(PLATFORM)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+  $(BUILD)/rgn_path/final/rgn_path.gds
+LEFS_rgn_path := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+LEFS_rgn_top := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(BUILD)/rgn_path/views/rgn_path.lef
 # partition timing views under the kit's corner names, as sign-off looks for them
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 PARTITION_VIEWS := $(BUILD)/rgn_path/views/rgn_path.lef \
@@ -37,7 +48,7 @@ include tools/tools.mk
 # checks of the finished layout, one file each
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: all synth floorplan place eco groute views pictures ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
+.PHONY: all synth floorplan place eco groute cts route final views pictures ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
 
@@ -60,7 +71,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	$$(call synthesize,$(1),$$@,$$(SDC_$(1)),$(BUILD)/$(1)/synth/stages,$$(RTL_$(1))) \
 	  > $(BUILD)/$(1)/synth/synth.log 2>&1
 
-$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $$(SDC_FILES_$(1)) $(BUILD)/outline.tcl $(FLOW_COMMON) \
+$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $$(SDC_FILES_$(1)) flow/outline.tcl $(FLOW_COMMON) \
   flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
   flow/$(1)/grid.tcl $(if $(filter rgn_top,$(1)),$(PARTITION_VIEWS)) FORCE
 	$$(stamp)
@@ -94,18 +105,50 @@ $(BUILD)/$(1)/groute/$(1).rpt: $(BUILD)/$(1)/groute/inputs.sha
 	LEVEL=$(1) SDC=$$(SDC_$(1)) $$(call layout,flow/common/groute.tcl) \
 	  > $(BUILD)/$(1)/groute/groute.log 2>&1
 
+$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/eco/$(1).def $$(SDC_FILES_$(1)) $(FLOW_COMMON) \
+  flow/common/cts.tcl flow/common/report.tcl flow/common/rc.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/cts/$(1).def: $(BUILD)/$(1)/cts/inputs.sha
+	LEVEL=$(1) SDC=$$(SDC_$(1)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/cts.tcl) \
+	  > $(BUILD)/$(1)/cts/cts.log 2>&1
+
+$(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/cts/$(1).def $$(SDC_FILES_$(1)) $(FLOW_COMMON) \
+  flow/common/route.tcl flow/common/rc.tcl flow/$(1)/setup.tcl FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/route/$(1).def: $(BUILD)/$(1)/route/inputs.sha
+	LEVEL=$(1) SDC=$$(SDC_$(1)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/route.tcl) \
+	  > $(BUILD)/$(1)/route/route.log 2>&1
+
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(1).def $$(SDC_FILES_$(1)) $(FLOW_COMMON) \
+  flow/common/finish.tcl flow/common/report.tcl flow/common/rc.tcl flow/$(1)/setup.tcl FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/inputs.sha
+	LEVEL=$(1) SDC=$$(SDC_$(1)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/finish.tcl) \
+	  > $(BUILD)/$(1)/final/finish.log 2>&1
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/gds_merge.py $$(GDS_$(1))
+	$(PYTHON) scripts/gds_merge.py --def $$< --top $(1) --map $(PLATFORM)/sg13g2.map --out $$@ \
+	  $$(foreach f,$(TECH_LEF) $(CELL_LEF) $$(LEFS_$(1)),--lef $$(f)) $$(foreach f,$$(GDS_$(1)),--gds $$(f)) \
+	  > $(BUILD)/$(1)/final/gds.log 2>&1
+
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).odb
 place-$(1): $(BUILD)/$(1)/place/$(1).def
 eco-$(1): $(BUILD)/$(1)/eco/$(1).def
 groute-$(1): $(BUILD)/$(1)/groute/$(1).rpt
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) eco-$(1) groute-$(1)
+cts-$(1): $(BUILD)/$(1)/cts/$(1).def
+route-$(1): $(BUILD)/$(1)/route/$(1).def
+final-$(1): $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) eco-$(1) groute-$(1) cts-$(1) route-$(1) final-$(1)
 endef
 $(foreach l,$(LEVELS),$(eval $(call level,$(l))))
 
-# partition views from the placed database, one corner a session
-$(BUILD)/rgn_path/views/inputs.sha: $(BUILD)/rgn_path/place/rgn_path.def $(FLOW_COMMON) \
-  flow/common/views.tcl flow/common/rc.tcl flow/rgn_path/clock.tcl FORCE
+# partition views from the routed database, one corner a session
+$(BUILD)/rgn_path/views/inputs.sha: $(BUILD)/rgn_path/final/rgn_path.def $(FLOW_COMMON) \
+  flow/common/views.tcl flow/common/rc.tcl FORCE
 	$(stamp)
 
 $(BUILD)/rgn_path/views/rgn_path.lef: $(BUILD)/rgn_path/views/inputs.sha
@@ -123,14 +166,15 @@ floorplan: $(foreach l,$(LEVELS),floorplan-$(l))
 place: $(foreach l,$(LEVELS),place-$(l))
 eco: $(foreach l,$(LEVELS),eco-$(l))
 groute: $(foreach l,$(LEVELS),groute-$(l))
+cts: $(foreach l,$(LEVELS),cts-$(l))
+route: $(foreach l,$(LEVELS),route-$(l))
+final: $(foreach l,$(LEVELS),final-$(l))
 views: $(PARTITION_VIEWS)
 
-# the outline that 62% utilization in each level gives, from the measured synthesis
-$(BUILD)/outline.tcl: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v) scripts/outline.py
-	python3 scripts/outline.py $@ $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/cells.txt) > $(BUILD)/outline.txt
+# the frozen outline is committed; this rewrites it from the placed cell area of each level
+outline:
+	python3 scripts/outline.py flow/outline.tcl $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/cells.txt) > $(BUILD)/outline.txt
 	cat $(BUILD)/outline.txt
-
-outline: $(BUILD)/outline.tcl
 
 $(BUILD)/rgn_path/place/rgn_path.png: $(BUILD)/rgn_path/place/rgn_path.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=rgn_path DEF=$< PICTURE=$@ openroad -exit flow/common/picture.tcl > $@.log 2>&1

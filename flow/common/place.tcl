@@ -25,4 +25,5 @@ write_db $build/place/$design.odb
 write_def $build/place/$design.def
 write_verilog $build/place/$design.v
 
+set stage place
 source flow/common/report.tcl

@@ -1,8 +1,8 @@
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
-  > $build/place/setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $build/place/hold.rpt
-report_failing_paths -format tsv -max_count 200 -file $build/place/failing.tsv
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place/limits.rpt
+  > $build/$stage/setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $build/$stage/hold.rpt
+report_failing_paths -format tsv -max_count 200 -file $build/$stage/failing.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/$stage/limits.rpt
 
 # paths into and out of every macro
 proc worst_of {pins} {
@@ -15,7 +15,7 @@ proc worst_of {pins} {
   }
   return $worst
 }
-set sram_report [open $build/place/sram.rpt w]
+set sram_report [open $build/$stage/sram.rpt w]
 set sram_worst 1e9
 foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
   set read [worst_of [get_pins -of_objects $cell -filter "direction == output"]]
@@ -44,14 +44,15 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 
-set figures [open $build/place/figures.txt w]
+set figures [open $build/$stage/figures.txt w]
 puts $figures "wns [format %.3f [sta::worst_slack -max]]"
 puts $figures "tns [format %.3f [sta::total_negative_slack -max]]"
 puts $figures "hold [format %.3f [sta::worst_slack -min]]"
+puts $figures "hold_tns [format %.3f [sta::total_negative_slack -min]]"
 puts $figures "sram [format %.3f $sram_worst]"
 puts $figures "cells $cells"
 puts $figures "cell_area [format %.0f $cell_area]"
 puts $figures "macro_area [format %.0f $macro_area]"
 puts $figures "utilization [format %.4f [expr {($cell_area + $macro_area) / $core_area}]]"
 close $figures
-puts [read [open $build/place/figures.txt]]
+puts [read [open $build/$stage/figures.txt]]

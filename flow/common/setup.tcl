@@ -14,12 +14,25 @@ set sram_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p
 # cells as the platform gives them, macros from the kit
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_liberty $platform/lib/sg13g2_stdcell_[dict get $corner_suffix $corner].lib
 foreach sram $srams {
   read_lef $kit/sg13g2_sram/lef/$sram.lef
-  read_liberty $kit/sg13g2_sram/lib/${sram}_[dict get $sram_suffix $corner].lib
 }
 foreach block $blocks {
   read_lef $root/$block/views/$block.lef
-  read_liberty $root/$block/views/${block}_[dict get $corner_suffix $corner].lib
+}
+
+# one corner, or several for the stages after the tree, where hold is repaired at the fast one
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach name $corners {
+  set by_corner [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+  read_liberty {*}$by_corner $platform/lib/sg13g2_stdcell_[dict get $corner_suffix $name].lib
+  foreach sram $srams {
+    read_liberty {*}$by_corner $kit/sg13g2_sram/lib/${sram}_[dict get $sram_suffix $name].lib
+  }
+  foreach block $blocks {
+    read_liberty {*}$by_corner $root/$block/views/${block}_[dict get $corner_suffix $name].lib
+  }
 }

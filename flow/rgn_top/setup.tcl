@@ -43,3 +43,15 @@ set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0
 set eco_slew_margin 0
 set eco_cap_margin 0
 set eco_setup_margin 0.0
+
+# clock trees
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.15
+set cts_setup_margin 0.05
+set cts_hold_margin 0.1
+
+# routing
+set antenna_margin 10
+set route_iterations 64
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

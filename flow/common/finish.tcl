@@ -1,0 +1,25 @@
+source flow/common/setup.tcl
+read_db $build/route/$design.odb
+read_sdc $::env(SDC)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source flow/common/rc.tcl
+file mkdir $build/final
+
+# fill cells only, since the decap cells break the Metal1 rules
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# the database and DEF before extraction, which drops the router's patches
+write_db $build/final/$design.odb
+write_def $build/final/$design.def
+write_verilog -remove_cells $fill_cells $build/final/$design.v
+
+# parasitics and timing of the routed layout
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final/$design.spef
+read_spef $build/final/$design.spef
+set stage final
+source flow/common/report.tcl
