@@ -1,0 +1,55 @@
+# scan chain check and shift simulation of both levels, on the placed or final netlists
+SCAN_STAGE ?= final
+SCAN := $(BUILD)/scan
+SCAN_PATH_NETLIST = $(BUILD)/rgn_path/$(SCAN_STAGE)/rgn_path.v
+SCAN_TOP_NETLIST = $(BUILD)/rgn_top/$(SCAN_STAGE)/rgn_top.v
+SCAN_PATH_MODELS := --library tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+SCAN_TOP_MODELS := $(SCAN_PATH_MODELS) --library tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv
+SCAN_CHECK_PATH = python3 scripts/check_scan.py $(1) --top rgn_path --chains 3
+SCAN_CHECK_TOP = python3 scripts/check_scan.py $(1) --top rgn_top --chains 16 \
+  --partition rgn_path=$(2) --partition-chains rgn_path=3
+
+.PHONY: scan-check scan-sim scan-chains
+
+# chain lengths for the testbench; a failing check still writes them
+scan-chains:
+	@mkdir -p $(SCAN)/rgn_path $(SCAN)/rgn_top
+	@$(call SCAN_CHECK_PATH,$(SCAN_PATH_NETLIST)) --header $(SCAN)/rgn_path/scan_chains.svh \
+	  > $(SCAN)/rgn_path/check.log; test -s $(SCAN)/rgn_path/scan_chains.svh
+	@$(call SCAN_CHECK_TOP,$(SCAN_TOP_NETLIST),$(SCAN_PATH_NETLIST)) --header $(SCAN)/rgn_top/scan_chains.svh \
+	  > $(SCAN)/rgn_top/check.log; test -s $(SCAN)/rgn_top/scan_chains.svh
+
+# each level's chains, then a partition netlist cut after its 1500th scan flop, which must fail
+scan-check:
+	@mkdir -p $(SCAN)/rgn_path $(SCAN)/rgn_top $(SCAN)/cut
+	@start=$$(date +%s.%N); status=0; \
+	$(call SCAN_CHECK_PATH,$(SCAN_PATH_NETLIST)) --header $(SCAN)/rgn_path/scan_chains.svh \
+	  > $(SCAN)/rgn_path/check.log || status=1; \
+	$(call SCAN_CHECK_TOP,$(SCAN_TOP_NETLIST),$(SCAN_PATH_NETLIST)) --header $(SCAN)/rgn_top/scan_chains.svh \
+	  > $(SCAN)/rgn_top/check.log || status=1; \
+	grep -hv 'is on no chain' $(SCAN)/rgn_path/check.log $(SCAN)/rgn_top/check.log | grep -v '^PASS$$\|^FAIL$$'; \
+	perl -pe 's/\.SCD\([^)]*\)/.SCD(1\x27b0)/ if /\.SCD\(/ && ++$$n == 1500' $(SCAN_PATH_NETLIST) > $(SCAN)/cut/rgn_path.v; \
+	if $(call SCAN_CHECK_PATH,$(SCAN)/cut/rgn_path.v) > $(SCAN)/cut/check.log \
+	  || ! grep -q '^FAIL rgn_path: chain [0-9]* stops at net' $(SCAN)/cut/check.log; then \
+	  echo "FAIL the check passed a cut chain ($(SCAN)/cut/check.log)"; status=1; \
+	else echo "cut chain found: $$(grep -m1 'stops at net' $(SCAN)/cut/check.log)"; fi; \
+	python3 -m pytest -q -p no:cacheprovider scripts/tests/test_check_scan.py > $(SCAN)/pytest.log 2>&1 || status=1; \
+	tail -1 $(SCAN)/pytest.log; \
+	echo "scan-check $(SCAN_STAGE): $$(echo "$$(date +%s.%N) - $$start" | bc) s" | tee -a $(SCAN)/times.txt; \
+	if [ $$status = 0 ]; then echo "scan-check PASS"; else echo "scan-check FAIL"; fi; exit $$status
+
+# shift through every chain of each level, then once with every length one too long, which must fail
+scan-sim: scan-chains
+	@start=$$(date +%s.%N); status=0; \
+	echo "partition ($(SCAN_PATH_NETLIST))"; \
+	$(call scan_simulate,$(SCAN)/rgn_path/sim,$(SCAN)/rgn_path,$(SCAN_PATH_MODELS) \
+	  $(SCAN_PATH_NETLIST) tb/scan/scan_path_dut.sv tb/scan/scan_tb.sv) || status=1; \
+	echo "top with the partition linked in ($(SCAN_TOP_NETLIST))"; \
+	$(call scan_simulate,$(SCAN)/rgn_top/sim,$(SCAN)/rgn_top,$(SCAN_TOP_MODELS) \
+	  $(SCAN_PATH_NETLIST) $(SCAN_TOP_NETLIST) tb/scan/scan_top_dut.sv tb/scan/scan_tb.sv) || status=1; \
+	if $(call scan_simulate,$(SCAN)/rgn_path/sim_long,$(SCAN)/rgn_path,$(SCAN_PATH_MODELS) --plusarg length_offset=1 \
+	  $(SCAN_PATH_NETLIST) tb/scan/scan_path_dut.sv tb/scan/scan_tb.sv) > $(SCAN)/rgn_path/sim_long.txt; then \
+	  echo "FAIL the testbench passed lengths one too long ($(SCAN)/rgn_path/sim_long.txt)"; status=1; \
+	else echo "lengths one too long found: $$(grep -m1 'expected after' $(SCAN)/rgn_path/sim_long.txt)"; fi; \
+	echo "scan-sim $(SCAN_STAGE): $$(echo "$$(date +%s.%N) - $$start" | bc) s" | tee -a $(SCAN)/times.txt; \
+	if [ $$status = 0 ]; then echo "scan-sim PASS"; else echo "scan-sim FAIL"; fi; exit $$status
