@@ -66,8 +66,9 @@ set strip_top [expr {$band_top - $bank_height}]
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # process-monitor keep-out on all layers
-set keepout_x [expr {$die_width * $keepout_from_west - $keepout_size / 2}]
-set keepout_y [expr {$midline - $keepout_size / 2}]
+# its edges on the cell grid, so that the rails and straps it cuts end on the manufacturing grid
+set keepout_x [expr {$die_edge_x + round(($die_width * $keepout_from_west - $keepout_size / 2 - $die_edge_x) / 0.48) * 0.48}]
+set keepout_y [expr {$die_edge_y + round(($midline - $keepout_size / 2 - $die_edge_y) / 3.78) * 3.78}]
 set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
 set box [lmap value $keepout {expr {round($value * $dbu)}}]
 odb::dbBlockage_create $block {*}$box
