@@ -14,6 +14,7 @@ SCAN_CHECK_TOP = python3 scripts/check_scan.py $(1) --top rgn_top --chains 16 \
 # chain lengths for the testbench; a failing check still writes them
 scan-chains:
 	@mkdir -p $(SCAN)/rgn_path $(SCAN)/rgn_top
+	@rm -f $(SCAN)/rgn_path/scan_chains.svh $(SCAN)/rgn_top/scan_chains.svh
 	@$(call SCAN_CHECK_PATH,$(SCAN_PATH_NETLIST)) --header $(SCAN)/rgn_path/scan_chains.svh \
 	  > $(SCAN)/rgn_path/check.log; test -s $(SCAN)/rgn_path/scan_chains.svh
 	@$(call SCAN_CHECK_TOP,$(SCAN_TOP_NETLIST),$(SCAN_PATH_NETLIST)) --header $(SCAN)/rgn_top/scan_chains.svh \
