@@ -1,5 +1,6 @@
 include = "signoff/rgn_top.limits.toml"
 design = "design.json"
+name = "rgn_top-$variant"
 
 [files]
 synth = "build/rgn_top/synth/rgn_top.v"
@@ -149,5 +150,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched during layout; the RTL ties scan_out low"
 
-[power]
+# power in the mode of the variant, on its testbench run: -D variant=bist -D workload=test=bist
+[vars]
+variant = "func"
 workload = "test=workload"
+
+# one window serves both runs: in test=bist all 24 macros are in their first march
+# throughout, and in test=workload all streams run at their full rate
+[power]
+mode = "$variant"
+workload = "$workload"
+from_ns = 38000
+to_ns = 53500
