@@ -1,0 +1,93 @@
+FLAT := $(BUILD)/flat
+FLAT_STAGE ?= final
+FLAT_MODES ?= func bist shift
+FLAT_CORNERS ?= slow fast
+FLAT_PARASITICS ?= spef
+FLAT_CLOCKS ?= propagated
+SRAM_MARGIN ?= 0.325
+TIMING_MARGIN ?= 0.0
+FLAT_TABLE_HEAD := mode   corner setup_wns  setup_tns failing  hold_wns   hold_tns failing
+
+# one timing session: scope (flat, rgn_top or rgn_path), mode, corner, checks
+flat_session = mkdir -p $(FLAT)/$(1)/$(2)_$(3) && rm -f $(FLAT)/$(1)/$(2)_$(3)/summary.txt && \
+  SCOPE=$(1) MODE=$(2) CORNER=$(3) CHECKS="$(4)" STAGE=$(FLAT_STAGE) OUT=$(FLAT)/$(1)/$(2)_$(3) \
+  PARASITICS=$(FLAT_PARASITICS) CLOCKS=$(FLAT_CLOCKS) SRAM_MARGIN=$(SRAM_MARGIN) TIMING_MARGIN=$(TIMING_MARGIN) \
+  $(call layout_check,scripts/flat_timing.tcl) > $(FLAT)/$(1)/$(2)_$(3).log 2>&1
+
+.PHONY: flat-timing sram-slack flat-timing-fails sram-slack-fails
+
+# both levels flat in every mode at both corners, failing on any negative slack
+flat-timing:
+	@mkdir -p $(FLAT); status=0; rows=$(FLAT)/flat_timing.txt; \
+	echo "$(FLAT_TABLE_HEAD)" > $$rows.new; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  start=$$(date +%s); \
+	  $(call flat_session,flat,$${mode},$${corner},timing) || status=1; \
+	  echo "flat $$mode $$corner: $$(( $$(date +%s) - start )) s, log $(FLAT)/flat/$${mode}_$$corner.log" \
+	    | tee -a $(FLAT)/times.txt; \
+	  cat $(FLAT)/flat/$${mode}_$$corner/summary.txt >> $$rows.new 2>/dev/null \
+	    || echo "$$mode $$corner no result, see its log" >> $$rows.new; \
+	done; done; \
+	mv $$rows.new $$rows; cat $$rows; exit $$status
+
+# setup slack at every macro in func at the slow corner, flat and at each level on its own
+sram-slack:
+	@mkdir -p $(FLAT); status=0; rows=$(FLAT)/sram_slack.txt; : > $$rows.new; \
+	for scope in flat rgn_path rgn_top; do \
+	  start=$$(date +%s); \
+	  $(call flat_session,$${scope},func,slow,sram) || status=1; \
+	  echo "$$scope func slow: $$(( $$(date +%s) - start )) s, log $(FLAT)/$$scope/func_slow.log" \
+	    | tee -a $(FLAT)/times.txt; \
+	  { echo "$$scope"; cat $(FLAT)/$$scope/func_slow/sram.txt 2>/dev/null || echo "no result, see its log"; echo; } \
+	    >> $$rows.new; \
+	done; \
+	mv $$rows.new $$rows; cat $$rows; \
+	if [ $$status -ne 0 ]; then grep -h "macros have less" $(FLAT)/*/func_slow.log; fi; exit $$status
+
+# each bad input must fail its run with the message that names the fault
+flat_expect_failure = rm -rf $(FLAT)/bad/$(1); mkdir -p $(FLAT)/bad/$(1); \
+	if $(2) FLAT=$(FLAT)/bad/$(1) > $(FLAT)/bad/$(1)/make.log 2>&1; then \
+	  echo "FAIL $(1): the run passed"; status=1; \
+	elif ! grep -q "$(3)" $(FLAT)/bad/$(1)/*/*.log; then \
+	  echo "FAIL $(1): the run failed without the message '$(3)'"; status=1; \
+	else echo "ok   $(1): $$(grep -h -m1 -o 'flat timing: .*' $(FLAT)/bad/$(1)/*/*.log | head -1)"; fi
+
+FLAT_PARTITION_SPEF = $(or $(FLAT_SPEF_rgn_path),$(BUILD)/rgn_path/$(FLAT_STAGE)/rgn_path_slow.spef)
+FLAT_TOP_SPEF = $(or $(FLAT_SPEF_rgn_top),$(BUILD)/rgn_top/$(FLAT_STAGE)/rgn_top_slow.spef)
+FLAT_PARTITION_NETLIST = $(or $(FLAT_NETLIST_rgn_path),$(BUILD)/rgn_path/$(FLAT_STAGE)/rgn_path.v)
+
+flat-timing-fails:
+	@mkdir -p $(FLAT)/bad; status=0; \
+	head -c 1000000 $(FLAT_PARTITION_SPEF) > $(FLAT)/bad/cut.spef; \
+	awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
+	  $(FLAT_PARTITION_SPEF) > $(FLAT)/bad/dropped_net.spef; \
+	sed '0,/sg13g2_buf_1 /s//sg13g2_absent_1 /' $(FLAT_PARTITION_NETLIST) > $(FLAT)/bad/absent_cell.v; \
+	{ cat sdc/rgn_top_func.sdc; echo "set_false_path -to [get_ports absent_port]"; } > $(FLAT)/bad/stray.sdc; \
+	$(call flat_expect_failure,missing_spef,\
+	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_SPEF_rgn_path=$(FLAT)/bad/none.spef,is missing); \
+	$(call flat_expect_failure,top_spef_for_partition,\
+	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_SPEF_rgn_path=$(FLAT_TOP_SPEF),does not read\|lack parasitics); \
+	$(call flat_expect_failure,cut_spef,\
+	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_SPEF_rgn_path=$(FLAT)/bad/cut.spef,does not read); \
+	$(call flat_expect_failure,dropped_net,\
+	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_SPEF_rgn_path=$(FLAT)/bad/dropped_net.spef,lack parasitics); \
+	$(call flat_expect_failure,stray_constraint,\
+	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_SDC_rgn_top=$(FLAT)/bad/stray.sdc,do not read cleanly); \
+	$(call flat_expect_failure,absent_cell,\
+	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_NETLIST_rgn_path=$(FLAT)/bad/absent_cell.v,does not link); \
+	$(call flat_expect_failure,timing_margin,\
+	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+	  TIMING_MARGIN=10,misses a slack); \
+	exit $$status
+
+sram-slack-fails:
+	@mkdir -p $(FLAT)/bad; status=0; \
+	$(call flat_expect_failure,sram_margin,\
+	  $(MAKE) --no-print-directory sram-slack SRAM_MARGIN=10,macros have less); \
+	exit $$status
