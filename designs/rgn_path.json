@@ -69,7 +69,7 @@
       "+test=estimates",
       "+test=updates",
       "+test=bist",
-      "+test=bist_fault +fault=u_path2.u_ctx_phase:write_a:230:5:1,u_path2.u_ctx_est_prev:write_b:250:12:1,u_path2.u_ctx_est_curr:couple:230:9:0:166,u_path2.u_chip_even:stuck:200:3:0,u_path2.u_chip_odd,u_path0.u_ctx_phase:couple:167:20:1:231,u_path0.u_chip_even:write_a:220:30:1,u_path0.u_chip_odd:write_b:210:0:1",
+      "+test=bist_fault +fault=u_path2.u_ctx_phase:write_a:230:5:1,u_path2.u_ctx_est_prev:write_b:250:12:1,u_path2.u_ctx_est_curr:couple:230:9:0:166,u_path2.u_chip_even:stuck:200:3:0,u_path2.u_chip_odd,u_path0.u_ctx_phase:couple:167:20:1:231,u_path0.u_chip_even:write_a:220:30:1,u_path0.u_chip_odd:write_b:210:0:1,u_path0.u_ctx_est_curr:disturb_b:142:14:0",
       "+test=resets",
       "+test=restart +test_mode_from=9520"
     ]

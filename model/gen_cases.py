@@ -612,7 +612,10 @@ def bist():
 # Every fault lies in words that no visit reads at N = 3, so traffic is unchanged. The coupled
 # words differ in address bit 6 only. A write of 0 to the higher word clears the lower, which
 # only the second descending element of March C- sees, and a write of 1 to the lower sets the
-# higher, which only the first ascending element sees.
+# higher, which only the first ascending element sees. The disturbed bit flips on a write of 0
+# through port B over a 0, which only the first element of the port B pass makes, since the pass
+# through port A leaves every word 0. The sweep after each run flips it again, so the next run
+# starts with a 1 there, and a port B write before the port B pass clears it unseen.
 PLANTED_FAULTS = (
     "u_path2.u_ctx_phase:write_a:230:5:1",
     "u_path2.u_ctx_est_prev:write_b:250:12:1",
@@ -622,6 +625,7 @@ PLANTED_FAULTS = (
     "u_path0.u_ctx_phase:couple:167:20:1:231",
     "u_path0.u_chip_even:write_a:220:30:1",
     "u_path0.u_chip_odd:write_b:210:0:1",
+    "u_path0.u_ctx_est_curr:disturb_b:142:14:0",
 )
 
 
