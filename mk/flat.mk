@@ -61,6 +61,7 @@ flat-timing-fails:
 	head -c 1000000 $(FLAT_PARTITION_SPEF) > $(FLAT)/bad/cut.spef; \
 	awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
 	  $(FLAT_PARTITION_SPEF) > $(FLAT)/bad/dropped_net.spef; \
+	sed '0,/^\*I \([^ ]*\):[A-Z0-9]* I /s//*I \1:ABSENT I /' $(FLAT_PARTITION_SPEF) > $(FLAT)/bad/absent_pin.spef; \
 	sed '0,/sg13g2_buf_1 /s//sg13g2_absent_1 /' $(FLAT_PARTITION_NETLIST) > $(FLAT)/bad/absent_cell.v; \
 	{ cat sdc/rgn_top_func.sdc; echo "set_false_path -to [get_ports absent_port]"; } > $(FLAT)/bad/stray.sdc; \
 	$(call flat_expect_failure,missing_spef,\
@@ -75,6 +76,9 @@ flat-timing-fails:
 	$(call flat_expect_failure,dropped_net,\
 	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
 	  FLAT_SPEF_rgn_path=$(FLAT)/bad/dropped_net.spef,lack parasitics); \
+	$(call flat_expect_failure,absent_pin,\
+	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_SPEF_rgn_path=$(FLAT)/bad/absent_pin.spef,does not fit); \
 	$(call flat_expect_failure,stray_constraint,\
 	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
 	  FLAT_SDC_rgn_top=$(FLAT)/bad/stray.sdc,do not read cleanly); \

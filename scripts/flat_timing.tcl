@@ -57,8 +57,12 @@ if {$scope eq "flat"} {
 
 # parasitics of each level, the partition's once for every copy
 proc read_parasitics {file args} {
-  if {[catch {read_spef {*}$args $file} message]} {
+  if {[catch {with_output_to_variable messages { read_spef {*}$args $file }} message]} {
     error "flat timing: $file does not read: $message"
+  }
+  puts $messages
+  if {[regexp -line {^.*(WARNING|ERROR).*$} $messages complaint]} {
+    error "flat timing: $file does not fit the netlist: $complaint"
   }
 }
 if {$parasitics eq "spef"} {
