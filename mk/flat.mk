@@ -19,7 +19,8 @@ flat_session = mkdir -p $(FLAT)/$(1)/$(2)_$(3) && rm -f $(FLAT)/$(1)/$(2)_$(3)/s
 # both levels flat in every mode at both corners, failing on any negative slack
 flat-timing:
 	@mkdir -p $(FLAT); status=0; rows=$(FLAT)/flat_timing.txt; \
-	echo "$(FLAT_TABLE_HEAD)" > $$rows.new; \
+	echo "stage $(FLAT_STAGE), parasitics $(FLAT_PARASITICS), $(FLAT_CLOCKS) clocks" > $$rows.new; \
+	echo "$(FLAT_TABLE_HEAD)" >> $$rows.new; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  start=$$(date +%s); \
 	  $(call flat_session,flat,$${mode},$${corner},timing) || status=1; \

@@ -8,12 +8,16 @@ set checks $::env(CHECKS)
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "spef"}]
 set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "propagated"}]
 file mkdir $out
+close [open $out/inputs.txt w]
 
 proc input_file {kind level default} {
   set name [expr {[info exists ::env(FLAT_${kind}_$level)] ? $::env(FLAT_${kind}_$level) : $default}]
   if {![file exists $name]} {
     error "flat timing: $name is missing"
   }
+  set handle [open $::out/inputs.txt a]
+  puts $handle "[string tolower $kind] $level $name"
+  close $handle
   return $name
 }
 
