@@ -1,5 +1,5 @@
 LEVELS := rgn_path rgn_top
-THREADS ?= 4
+THREADS ?= 6
 export BUILD := build
 
 # cells as the platform gives them, which sign-off reads too; macros from the kit
@@ -176,11 +176,8 @@ outline:
 	python3 scripts/outline.py flow/outline.tcl $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/cells.txt) > $(BUILD)/outline.txt
 	cat $(BUILD)/outline.txt
 
-$(BUILD)/rgn_path/place/rgn_path.png: $(BUILD)/rgn_path/place/rgn_path.def flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=rgn_path DEF=$< PICTURE=$@ openroad -exit flow/common/picture.tcl > $@.log 2>&1
-
-$(BUILD)/rgn_top/place/rgn_top.png: $(BUILD)/rgn_top/place/rgn_top.def flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=rgn_top DEF=$< PICTURE=$@ openroad -exit flow/common/picture.tcl > $@.log 2>&1
+$(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$(notdir $*) DEF=$< PICTURE=$@ openroad -exit flow/common/picture.tcl > $@.log 2>&1
 
 ci:
 	scripts/ci.sh
@@ -198,8 +195,8 @@ ci-floorplan:
 	  grep -E '^(ok|OPEN|FAIL|rgn_)' $(BUILD)/$$level/check_floorplan.log || tail -5 $(BUILD)/$$level/check_floorplan.log; \
 	done; exit $$status
 
-# pictures of the placed levels
-pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/place/$(l).png)
+# pictures of the placed and the routed levels
+pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/place/$(l).png $(BUILD)/$(l)/final/$(l).png)
 
 
 # placed databases for the early sign-off run

@@ -380,7 +380,7 @@ if {$level eq "rgn_path"} {
     }
   }
 
-  check_pin_sides [list right [concat {*}[dict keys $pins_east]] bottom $pins_south]
+  check_pin_sides [list right [concat {*}[dict keys $pins_east]] bottom [concat {*}[dict keys $pins_south]]]
   check_layers $signal_layers Metal5 TopMetal1
   check_scan $scan_chains 0
 }

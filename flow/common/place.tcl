@@ -5,13 +5,21 @@ source flow/common/rc.tcl
 source flow/$level/clock.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# a tie cell for each load before the placer buffers the tie nets; repair then merges close ones
+repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
+repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
+
 # global placement, then scan chains by location
 global_placement -timing_driven -routability_driven -density $place_density
 source flow/common/scan_stitch.tcl
 
+# a buffer at each port that switches
+buffer_ports -inputs -outputs
+
 # electrical repair and legal rows
+# the held test ports get buffer trees too
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 detailed_placement
 
 # setup repair on placed wires

@@ -8,14 +8,24 @@ source flow/common/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 file mkdir $build/route
 
-# global route, with diodes where a net breaks the antenna rules
-global_route -congestion_report_file $build/route/congestion.rpt -verbose
-repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
-global_connect
+# global route, then setup and hold on its wires; the few gcells that overflow lie
+# where the partitions' pin rows cut a gcell row, which detailed routing resolves
+global_route -congestion_report_file $build/route/congestion.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
-set stage route
 report_worst_slack -max
 report_worst_slack -min
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin -sequence size,buffer -skip_size_down
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route/congestion_repaired.rpt -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# diodes where a net breaks the antenna rules
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+global_connect
 
 # detailed route
 detailed_route -output_drc $build/route/drc.rpt -droute_end_iter $route_iterations -or_seed 1 -verbose 1

@@ -74,9 +74,12 @@ set length [expr {($total + $scan_chains - 1) / $scan_chains}]
 set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set flops [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  if {[string match *first_stage* [[lindex $flops end] getName]]} {
-    set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+  for {set last [expr {[llength $flops] - 1}]} {$last > 0} {incr last -1} {
+    if {![string match *first_stage* [[lindex $flops $last] getName]]} {
+      break
+    }
   }
+  set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
   set net [port_net "scan_in\[$chain\]"]
   set previous {}
   foreach inst $flops {

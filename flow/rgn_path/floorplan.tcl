@@ -77,7 +77,11 @@ foreach {patterns band_end} $pins_east {
   set_io_pin_constraint -pin_names [get_ports $patterns] -region right:$band_start-$band_end
   set band_start $band_end
 }
-set_io_pin_constraint -pin_names [get_ports $pins_south] \
-  -region bottom:[expr {$partition_width - $pins_south_reach}]-$partition_width
+set band_start 0.0
+foreach {patterns band_end} $pins_south {
+  set_io_pin_constraint -pin_names [get_ports $patterns] \
+    -region bottom:[expr {$partition_width - $band_end}]-[expr {$partition_width - $band_start}]
+  set band_start $band_end
+}
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 10 \
   -min_distance $pin_spacing -min_distance_in_tracks

@@ -16,16 +16,20 @@ set register_rows 4
 set pin_layers_horizontal {Metal3 Metal5}
 set pin_layers_vertical {Metal2 Metal4}
 set pin_spacing 4
-set pins_south_reach 280.0
-set pins_south {sum_* bist_* run_ready scan_* test_mode core_clk core_rst_n}
 
-# streams in bands along the spine, each band ending at its distance from the corner,
-# so that the top's queue for a stream faces that stream's pins
+# streams in bands along the spine and the band, each band ending at its distance
+# from the corner, so that the top's queue for a stream faces that stream's pins;
+# the symbol and estimate buses face the band, whose height has the tracks that
+# the spine lacks, and end short of the top's antenna banks, which abut the edge
+# from 870 um out
 set pins_east {
   {time_* cfg_*} 40.0
-  {est_*} 210.0
-  {sym_*} 380.0
-  {chip_*} 490.0
+  {chip_*} 160.0
+}
+set pins_south {
+  {sum_* bist_* run_ready scan_* test_mode core_clk core_rst_n} 280.0
+  {sym_*} 450.0
+  {est_*} 620.0
 }
 
 # layers
@@ -42,6 +46,9 @@ set topmetal1_pitch 60.0
 
 # placement
 set place_density 0.65
+set tie_separation 0
+set place_slew_margin 20
+set place_cap_margin 20
 set scan_chains 3
 
 # global route
@@ -60,6 +67,8 @@ set cts_setup_margin 0.05
 set cts_hold_margin 0.1
 
 # routing
+set route_setup_margin 0.05
+set route_hold_margin 0.1
 set antenna_margin 10
 set route_iterations 64
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -34,10 +34,13 @@ set topmetal2_pitch 60.0
 
 # placement
 set place_density 0.65
+set tie_separation 0
+set place_slew_margin 20
+set place_cap_margin 20
 set scan_chains 4
 
 # global route
-set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0.1}
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.1}
 
 # eco
 set eco_slew_margin 0
@@ -52,6 +55,8 @@ set cts_setup_margin 0.05
 set cts_hold_margin 0.1
 
 # routing
+set route_setup_margin 0.05
+set route_hold_margin 0.1
 set antenna_margin 10
 set route_iterations 64
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
