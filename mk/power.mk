@@ -52,24 +52,32 @@ ir-sum:
 	@python3 scripts/sum_ir.py --reports $(IR_REPORTS) $(foreach pair,$(POWER_VARIANTS),--variant $(pair)) \
 	  > $(POWER_BUILD)/ir_sum.txt; status=$$?; cat $(POWER_BUILD)/ir_sum.txt; exit $$status
 
-# the sum must fail without reports, on a run of another testbench case, where the top counts the
-# partitions with another run's power, and over the limit where neither level is (2.5% in the
-# partition and 10 mV at u_path0's pins)
+# the sum must fail without reports, on a run of another testbench case, on a layout changed since
+# the run, where the top counts the partitions with another run's power, and over the limit where
+# neither level is (2.5% in the partition and 10 mV at u_path0's pins)
+define sum_fails
+	@if python3 scripts/sum_ir.py --reports $(1) --variant $(2) > $(POWER_BUILD)/ir_bad/last.txt 2>&1; then \
+	  echo "FAIL the sum passed $(3)"; exit 1; \
+	elif grep -q -F '$(4)' $(POWER_BUILD)/ir_bad/last.txt; then \
+	  echo "ok   the sum fails $(3)"; \
+	else \
+	  echo "FAIL the sum fails $(3), but not with '$(4)'"; cat $(POWER_BUILD)/ir_bad/last.txt; exit 1; \
+	fi
+endef
+
+IR_BAD := $(POWER_BUILD)/ir_bad
+
 ir-sum-fails:
-	@mkdir -p $(POWER_BUILD)/ir_bad/empty
-	@rm -rf $(POWER_BUILD)/ir_bad/over $(POWER_BUILD)/ir_bad/other_power
-	@mkdir -p $(POWER_BUILD)/ir_bad/over $(POWER_BUILD)/ir_bad/other_power
-	@cp -r $(IR_REPORTS)/rgn_path-func $(IR_REPORTS)/rgn_top-func $(POWER_BUILD)/ir_bad/over/
-	@cp -r $(IR_REPORTS)/rgn_path-func $(IR_REPORTS)/rgn_top-func $(POWER_BUILD)/ir_bad/other_power/
-	@sed -i -E 's/counts with the [0-9.]+ mW/counts with the 1.5 mW/' $(POWER_BUILD)/ir_bad/other_power/rgn_top-func/report.json
-	@sed -i -E 's/"text": "[0-9.eE+-]+ % \(at most/"text": "2.5 % (at most/' $(POWER_BUILD)/ir_bad/over/rgn_path-func/report.json
-	@sed -i -E 's/^(u_path0,VDD,.*),[0-9.]+$$/\1,1.19/' $(POWER_BUILD)/ir_bad/over/rgn_top-func/ir/VDD.voltage.csv
-	@status=0; \
-	for case in "empty --variant func:test=workload" "$(IR_REPORTS) --variant func:test=bist" \
-	  "other_power --variant func:test=workload" "over --variant func:test=workload"; do \
-	  set -- $$case; folder=$$1; shift; \
-	  case $$folder in empty|over|other_power) folder=$(POWER_BUILD)/ir_bad/$$folder;; esac; \
-	  if python3 scripts/sum_ir.py --reports $$folder "$$@" > $(POWER_BUILD)/ir_bad/last.txt 2>&1; then \
-	    echo "FAIL the sum passed on $$case"; status=1; \
-	  else echo "ok   the sum fails on $$case: $$(grep -m1 -E 'FAIL' $(POWER_BUILD)/ir_bad/last.txt)"; fi; \
-	done; exit $$status
+	@rm -rf $(IR_BAD) && mkdir -p $(IR_BAD)/empty
+	@for case in stale other_power over; do \
+	  mkdir -p $(IR_BAD)/$$case && cp -r $(IR_REPORTS)/rgn_path-func $(IR_REPORTS)/rgn_top-func $(IR_BAD)/$$case/; \
+	done
+	@sed -i -E '0,/\.def": "[0-9a-f]+"/s//.def": "0000"/' $(IR_BAD)/stale/rgn_top-func/report.json
+	@sed -i -E 's/counts with the [0-9.]+ mW/counts with the 1.5 mW/' $(IR_BAD)/other_power/rgn_top-func/report.json
+	@sed -i -E 's/"text": "[0-9.eE+-]+ % \(at most/"text": "2.5 % (at most/' $(IR_BAD)/over/rgn_path-func/report.json
+	@sed -i -E 's/^(u_path0,VDD,.*),[0-9.]+$$/\1,1.19/' $(IR_BAD)/over/rgn_top-func/ir/VDD.voltage.csv
+	$(call sum_fails,$(IR_BAD)/empty,func:test=workload,without reports,no report at)
+	$(call sum_fails,$(IR_REPORTS),func:test=bist,on another testbench run,power comes from another run)
+	$(call sum_fails,$(IR_BAD)/stale,func:test=workload,on a changed layout,has changed since the run)
+	$(call sum_fails,$(IR_BAD)/other_power,func:test=workload,with another run's partition power,counts with 1.5 mW)
+	$(call sum_fails,$(IR_BAD)/over,func:test=workload,over the limit,| 3.3333 | FAIL |)

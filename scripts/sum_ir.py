@@ -68,17 +68,22 @@ def check_run(run, variant, workload):
         raise Missing(f"{run['name']}: the ir check did not run ({run['checks']['ir'].get('status')})")
 
 
+def check_inputs(run):
+    """Every file that the run read, the layout first of all, is still as it was."""
+    for name, digest in run.get("inputs", {}).items():
+        path = Path(name)
+        if not path.is_file() or hashlib.sha256(path.read_bytes()).hexdigest() != digest:
+            raise Missing(f"{run['name']}: {name} has changed since the run")
+
+
 def partition_instances(run):
-    """The partition's instances in the top's layout, which must be the one that the run read."""
+    """The partition's instances in the top's layout."""
     layouts = [path for path in run.get("inputs", {}) if path.endswith(".def")]
     if len(layouts) != 1:
         raise Missing(f"{run['name']}: the report names no single layout among its inputs")
-    path = Path(layouts[0])
-    if not path.is_file() or hashlib.sha256(path.read_bytes()).hexdigest() != run["inputs"][layouts[0]]:
-        raise Missing(f"{run['name']}: {path} has changed since the run")
-    names = re.findall(rf"^\s*-\s+(\S+)\s+{PARTITION}\s", path.read_text(), re.M)
+    names = re.findall(rf"^\s*-\s+(\S+)\s+{PARTITION}\s", Path(layouts[0]).read_text(), re.M)
     if not names:
-        raise Missing(f"{run['name']}: {path} places no {PARTITION}")
+        raise Missing(f"{run['name']}: {layouts[0]} places no {PARTITION}")
     return names
 
 
@@ -134,6 +139,7 @@ def main():
             top = report(arguments.reports / f"{TOP}-{variant}")
             for run in (partition, top):
                 check_run(run, variant, workload)
+                check_inputs(run)
             watts = partition_power_in_top(top, partition)
             volts = supply_volts(top)
             names = partition_instances(top)
