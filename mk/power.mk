@@ -10,6 +10,7 @@ UTILIZATION_TOLERANCE ?= 3
 # the partition runs first in each variant, because the top counts every partition copy with the
 # power of the latest run that read the partition's GDS, and only lvs reads it among these checks
 POWER_VARIANTS := func:test=workload bist:test=bist
+POWER_THREADS := 4
 IR_REPORTS ?= $(POWER_BUILD)
 
 .PHONY: utilization utilization-fails power-runs ir-sum ir-sum-fails
@@ -41,7 +42,7 @@ power-runs:
 	  variant=$${pair%%:*}; run=$${pair#*:}; \
 	  for level in rgn_path rgn_top; do \
 	    checks=power,ir; [ $$level = rgn_path ] && checks=power,ir,lvs; \
-	    signoff run signoff/$$level.toml --only $$checks -D variant=$$variant -D workload=$$run -j $(THREADS) \
+	    signoff run signoff/$$level.toml --only $$checks -D variant=$$variant -D workload=$$run -j $(POWER_THREADS) \
 	      --out $(POWER_BUILD)/$$level-$$variant > $(POWER_BUILD)/$$level-$$variant.log 2>&1 || status=1; \
 	    tail -n 1 $(POWER_BUILD)/$$level-$$variant.log; \
 	  done; \
