@@ -68,13 +68,17 @@ def special_wiring(text):
     return wiring
 
 
-def placement(text, instance):
+def placements(text, master):
+    """{instance: (x, y, orientation)} of every instance of the partition in the top."""
+    found = {}
     for statement in statements(text, "COMPONENTS"):
         words = statement.split()
-        if words[1] == instance:
+        if words[2] == master:
             match = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", statement)
-            return int(match[1]), int(match[2]), match[3]
-    raise SystemExit(f"no instance {instance} in the top's DEF")
+            found[words[1]] = (int(match[1]), int(match[2]), match[3])
+    if not found:
+        raise SystemExit(f"the top's DEF places no {master}")
+    return found
 
 
 def to_partition(point, origin, orientation, width, height):
@@ -90,7 +94,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("top_def")
     parser.add_argument("partition_def")
-    parser.add_argument("--instance", default="u_path0")
+    parser.add_argument("--master", default="rgn_path")
     arguments = parser.parse_args()
 
     top = Path(arguments.top_def).read_text()
@@ -100,8 +104,8 @@ def main():
         raise SystemExit("the two DEFs have different units")
     left, bottom, right, high = die(partition)
     width, height = right - left, high - bottom
-    *origin, orientation = placement(top, arguments.instance)
     vias = top_vias(top)
+    wiring = special_wiring(top)
 
     # partition straps on TopMetal1, as boxes
     straps = {net: [] for net in NETS}
@@ -112,20 +116,26 @@ def main():
                 half = strap_width // 2
                 straps[net].append((min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
 
+    # each net takes the copy with the fewest feed points, where its drop is likely the largest
     status = 0
     for net in NETS:
-        feeds = set()
-        for layer, _, points, via in special_wiring(top).get(net, []):
-            if via not in vias:
-                continue
-            for point in points:
-                local = to_partition(point, origin, orientation, width, height)
-                if not (0 <= local[0] <= width and 0 <= local[1] <= height):
+        copies = {}
+        for instance, (*origin, orientation) in placements(top, arguments.master).items():
+            feeds = copies[instance] = set()
+            for _, _, points, via in wiring.get(net, []):
+                if via not in vias:
                     continue
-                if any(x0 <= local[0] <= x1 and y0 <= local[1] <= y1 for x0, y0, x1, y1 in straps[net]):
-                    feeds.add(local)
+                for point in points:
+                    local = to_partition(point, origin, orientation, width, height)
+                    if not (0 <= local[0] <= width and 0 <= local[1] <= height):
+                        continue
+                    if any(x0 <= local[0] <= x1 and y0 <= local[1] <= y1 for x0, y0, x1, y1 in straps[net]):
+                        feeds.add(local)
+        instance = min(copies, key=lambda name: (len(copies[name]), name))
+        feeds = copies[instance]
+        counts = ", ".join(f"{name} {len(points)}" for name, points in sorted(copies.items()))
         if not feeds:
-            print(f"# no TopMetal2 via of {net} lands on a partition strap", file=sys.stderr)
+            print(f"# no TopMetal2 via of {net} lands on a strap of {instance}", file=sys.stderr)
             status = 1
             continue
         rows = {}
@@ -133,7 +143,7 @@ def main():
             rows.setdefault(y, []).append(f'["TopMetal1", {x / scale:g}, {y / scale:g}]')
         lines = [f"sources.{net} = ["] + [f"  {', '.join(row)}," for row in rows.values()] + ["]"]
         print("\n".join(lines))
-        print(f"# {net}: {len(feeds)} feed points on {len(rows)} TopMetal2 straps", file=sys.stderr)
+        print(f"# {net}: {instance}, {len(feeds)} feed points on {len(rows)} TopMetal2 straps (copies: {counts})", file=sys.stderr)
     return status
 
 
