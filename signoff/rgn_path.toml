@@ -132,26 +132,24 @@ workload = "$workload"
 from_ns = 38000
 to_ns = 70600
 
-# fed only where the top's TopMetal2 straps land on the TopMetal1 pins of u_path0,
-# as scripts/power_sources.py finds them in both final layouts
+# fed only where the top's TopMetal2 straps land on the TopMetal1 pins, for each net in the copy
+# with the fewest such vias, as scripts/power_sources.py finds them in both final layouts
 sources.VDD = [
-  ["TopMetal1", 63.84, 49.92], ["TopMetal1", 123.84, 49.92], ["TopMetal1", 183.84, 49.92], ["TopMetal1", 243.84, 49.92], ["TopMetal1", 303.84, 49.92], ["TopMetal1", 363.84, 49.92], ["TopMetal1", 423.84, 49.92], ["TopMetal1", 483.84, 49.92], ["TopMetal1", 543.84, 49.92], ["TopMetal1", 603.84, 49.92], ["TopMetal1", 663.84, 49.92], ["TopMetal1", 723.84, 49.92], ["TopMetal1", 783.84, 49.92], ["TopMetal1", 843.84, 49.92], ["TopMetal1", 903.84, 49.92], ["TopMetal1", 963.84, 49.92], ["TopMetal1", 1023.84, 49.92], ["TopMetal1", 1083.84, 49.92], ["TopMetal1", 1143.84, 49.92], ["TopMetal1", 1203.84, 49.92], ["TopMetal1", 1263.84, 49.92], ["TopMetal1", 1323.84, 49.92], ["TopMetal1", 1383.84, 49.92], ["TopMetal1", 1443.84, 49.92],
-  ["TopMetal1", 63.84, 109.92], ["TopMetal1", 123.84, 109.92], ["TopMetal1", 183.84, 109.92], ["TopMetal1", 243.84, 109.92], ["TopMetal1", 303.84, 109.92], ["TopMetal1", 363.84, 109.92], ["TopMetal1", 423.84, 109.92], ["TopMetal1", 483.84, 109.92], ["TopMetal1", 543.84, 109.92], ["TopMetal1", 603.84, 109.92], ["TopMetal1", 663.84, 109.92], ["TopMetal1", 723.84, 109.92], ["TopMetal1", 783.84, 109.92], ["TopMetal1", 843.84, 109.92], ["TopMetal1", 903.84, 109.92], ["TopMetal1", 963.84, 109.92], ["TopMetal1", 1023.84, 109.92], ["TopMetal1", 1083.84, 109.92], ["TopMetal1", 1143.84, 109.92], ["TopMetal1", 1203.84, 109.92], ["TopMetal1", 1263.84, 109.92], ["TopMetal1", 1323.84, 109.92], ["TopMetal1", 1383.84, 109.92], ["TopMetal1", 1443.84, 109.92],
-  ["TopMetal1", 63.84, 169.92], ["TopMetal1", 123.84, 169.92], ["TopMetal1", 183.84, 169.92], ["TopMetal1", 243.84, 169.92], ["TopMetal1", 303.84, 169.92], ["TopMetal1", 363.84, 169.92], ["TopMetal1", 423.84, 169.92], ["TopMetal1", 483.84, 169.92], ["TopMetal1", 543.84, 169.92], ["TopMetal1", 603.84, 169.92], ["TopMetal1", 663.84, 169.92], ["TopMetal1", 723.84, 169.92], ["TopMetal1", 783.84, 169.92], ["TopMetal1", 843.84, 169.92], ["TopMetal1", 903.84, 169.92], ["TopMetal1", 963.84, 169.92], ["TopMetal1", 1023.84, 169.92], ["TopMetal1", 1083.84, 169.92], ["TopMetal1", 1143.84, 169.92], ["TopMetal1", 1203.84, 169.92], ["TopMetal1", 1263.84, 169.92], ["TopMetal1", 1323.84, 169.92], ["TopMetal1", 1383.84, 169.92], ["TopMetal1", 1443.84, 169.92],
-  ["TopMetal1", 63.84, 229.92], ["TopMetal1", 123.84, 229.92], ["TopMetal1", 183.84, 229.92], ["TopMetal1", 243.84, 229.92], ["TopMetal1", 303.84, 229.92], ["TopMetal1", 363.84, 229.92], ["TopMetal1", 423.84, 229.92], ["TopMetal1", 483.84, 229.92], ["TopMetal1", 543.84, 229.92], ["TopMetal1", 603.84, 229.92], ["TopMetal1", 663.84, 229.92], ["TopMetal1", 723.84, 229.92], ["TopMetal1", 783.84, 229.92], ["TopMetal1", 843.84, 229.92], ["TopMetal1", 903.84, 229.92], ["TopMetal1", 963.84, 229.92], ["TopMetal1", 1023.84, 229.92], ["TopMetal1", 1083.84, 229.92], ["TopMetal1", 1143.84, 229.92], ["TopMetal1", 1203.84, 229.92], ["TopMetal1", 1263.84, 229.92], ["TopMetal1", 1323.84, 229.92], ["TopMetal1", 1383.84, 229.92], ["TopMetal1", 1443.84, 229.92],
-  ["TopMetal1", 63.84, 289.92], ["TopMetal1", 123.84, 289.92], ["TopMetal1", 183.84, 289.92], ["TopMetal1", 243.84, 289.92], ["TopMetal1", 303.84, 289.92], ["TopMetal1", 363.84, 289.92], ["TopMetal1", 423.84, 289.92], ["TopMetal1", 483.84, 289.92], ["TopMetal1", 543.84, 289.92], ["TopMetal1", 603.84, 289.92], ["TopMetal1", 663.84, 289.92], ["TopMetal1", 723.84, 289.92], ["TopMetal1", 783.84, 289.92], ["TopMetal1", 843.84, 289.92], ["TopMetal1", 903.84, 289.92], ["TopMetal1", 963.84, 289.92], ["TopMetal1", 1023.84, 289.92], ["TopMetal1", 1083.84, 289.92], ["TopMetal1", 1143.84, 289.92], ["TopMetal1", 1203.84, 289.92], ["TopMetal1", 1263.84, 289.92], ["TopMetal1", 1323.84, 289.92], ["TopMetal1", 1383.84, 289.92], ["TopMetal1", 1443.84, 289.92],
-  ["TopMetal1", 63.84, 349.92], ["TopMetal1", 123.84, 349.92], ["TopMetal1", 183.84, 349.92], ["TopMetal1", 243.84, 349.92], ["TopMetal1", 303.84, 349.92], ["TopMetal1", 363.84, 349.92], ["TopMetal1", 423.84, 349.92], ["TopMetal1", 483.84, 349.92], ["TopMetal1", 543.84, 349.92], ["TopMetal1", 603.84, 349.92], ["TopMetal1", 663.84, 349.92], ["TopMetal1", 723.84, 349.92], ["TopMetal1", 783.84, 349.92], ["TopMetal1", 843.84, 349.92], ["TopMetal1", 903.84, 349.92], ["TopMetal1", 963.84, 349.92], ["TopMetal1", 1023.84, 349.92], ["TopMetal1", 1083.84, 349.92], ["TopMetal1", 1143.84, 349.92], ["TopMetal1", 1203.84, 349.92], ["TopMetal1", 1263.84, 349.92], ["TopMetal1", 1323.84, 349.92], ["TopMetal1", 1383.84, 349.92], ["TopMetal1", 1443.84, 349.92],
-  ["TopMetal1", 63.84, 409.92], ["TopMetal1", 123.84, 409.92], ["TopMetal1", 183.84, 409.92], ["TopMetal1", 243.84, 409.92], ["TopMetal1", 303.84, 409.92], ["TopMetal1", 363.84, 409.92], ["TopMetal1", 423.84, 409.92], ["TopMetal1", 483.84, 409.92], ["TopMetal1", 543.84, 409.92], ["TopMetal1", 603.84, 409.92], ["TopMetal1", 663.84, 409.92], ["TopMetal1", 723.84, 409.92], ["TopMetal1", 783.84, 409.92], ["TopMetal1", 843.84, 409.92], ["TopMetal1", 903.84, 409.92], ["TopMetal1", 963.84, 409.92], ["TopMetal1", 1023.84, 409.92], ["TopMetal1", 1083.84, 409.92], ["TopMetal1", 1143.84, 409.92], ["TopMetal1", 1203.84, 409.92], ["TopMetal1", 1263.84, 409.92], ["TopMetal1", 1323.84, 409.92], ["TopMetal1", 1383.84, 409.92], ["TopMetal1", 1443.84, 409.92],
-  ["TopMetal1", 63.84, 469.92], ["TopMetal1", 123.84, 469.92], ["TopMetal1", 183.84, 469.92], ["TopMetal1", 243.84, 469.92], ["TopMetal1", 303.84, 469.92], ["TopMetal1", 363.84, 469.92], ["TopMetal1", 423.84, 469.92], ["TopMetal1", 483.84, 469.92], ["TopMetal1", 543.84, 469.92], ["TopMetal1", 603.84, 469.92], ["TopMetal1", 663.84, 469.92], ["TopMetal1", 723.84, 469.92], ["TopMetal1", 783.84, 469.92], ["TopMetal1", 843.84, 469.92], ["TopMetal1", 903.84, 469.92], ["TopMetal1", 963.84, 469.92], ["TopMetal1", 1023.84, 469.92], ["TopMetal1", 1083.84, 469.92], ["TopMetal1", 1143.84, 469.92], ["TopMetal1", 1203.84, 469.92], ["TopMetal1", 1263.84, 469.92], ["TopMetal1", 1323.84, 469.92], ["TopMetal1", 1383.84, 469.92], ["TopMetal1", 1443.84, 469.92],
-  ["TopMetal1", 63.84, 529.92], ["TopMetal1", 123.84, 529.92], ["TopMetal1", 183.84, 529.92], ["TopMetal1", 243.84, 529.92], ["TopMetal1", 303.84, 529.92], ["TopMetal1", 363.84, 529.92], ["TopMetal1", 423.84, 529.92], ["TopMetal1", 483.84, 529.92], ["TopMetal1", 543.84, 529.92], ["TopMetal1", 603.84, 529.92], ["TopMetal1", 663.84, 529.92], ["TopMetal1", 723.84, 529.92], ["TopMetal1", 783.84, 529.92], ["TopMetal1", 843.84, 529.92], ["TopMetal1", 903.84, 529.92], ["TopMetal1", 963.84, 529.92], ["TopMetal1", 1023.84, 529.92], ["TopMetal1", 1083.84, 529.92], ["TopMetal1", 1143.84, 529.92], ["TopMetal1", 1203.84, 529.92], ["TopMetal1", 1263.84, 529.92], ["TopMetal1", 1323.84, 529.92], ["TopMetal1", 1383.84, 529.92], ["TopMetal1", 1443.84, 529.92],
-  ["TopMetal1", 63.84, 589.92], ["TopMetal1", 123.84, 589.92], ["TopMetal1", 183.84, 589.92], ["TopMetal1", 243.84, 589.92], ["TopMetal1", 303.84, 589.92], ["TopMetal1", 363.84, 589.92], ["TopMetal1", 423.84, 589.92], ["TopMetal1", 483.84, 589.92], ["TopMetal1", 543.84, 589.92], ["TopMetal1", 603.84, 589.92], ["TopMetal1", 663.84, 589.92], ["TopMetal1", 723.84, 589.92], ["TopMetal1", 783.84, 589.92], ["TopMetal1", 843.84, 589.92], ["TopMetal1", 903.84, 589.92], ["TopMetal1", 963.84, 589.92], ["TopMetal1", 1023.84, 589.92], ["TopMetal1", 1083.84, 589.92], ["TopMetal1", 1143.84, 589.92], ["TopMetal1", 1203.84, 589.92], ["TopMetal1", 1263.84, 589.92], ["TopMetal1", 1323.84, 589.92], ["TopMetal1", 1383.84, 589.92], ["TopMetal1", 1443.84, 589.92],
-  ["TopMetal1", 63.84, 649.92], ["TopMetal1", 123.84, 649.92], ["TopMetal1", 183.84, 649.92], ["TopMetal1", 243.84, 649.92], ["TopMetal1", 303.84, 649.92], ["TopMetal1", 363.84, 649.92], ["TopMetal1", 423.84, 649.92], ["TopMetal1", 483.84, 649.92], ["TopMetal1", 543.84, 649.92], ["TopMetal1", 603.84, 649.92], ["TopMetal1", 663.84, 649.92], ["TopMetal1", 723.84, 649.92], ["TopMetal1", 783.84, 649.92], ["TopMetal1", 843.84, 649.92], ["TopMetal1", 903.84, 649.92], ["TopMetal1", 963.84, 649.92], ["TopMetal1", 1023.84, 649.92], ["TopMetal1", 1083.84, 649.92], ["TopMetal1", 1143.84, 649.92], ["TopMetal1", 1203.84, 649.92], ["TopMetal1", 1263.84, 649.92], ["TopMetal1", 1323.84, 649.92], ["TopMetal1", 1383.84, 649.92], ["TopMetal1", 1443.84, 649.92],
-  ["TopMetal1", 63.84, 709.92], ["TopMetal1", 123.84, 709.92], ["TopMetal1", 183.84, 709.92], ["TopMetal1", 243.84, 709.92], ["TopMetal1", 303.84, 709.92], ["TopMetal1", 363.84, 709.92], ["TopMetal1", 423.84, 709.92], ["TopMetal1", 483.84, 709.92], ["TopMetal1", 543.84, 709.92], ["TopMetal1", 603.84, 709.92], ["TopMetal1", 663.84, 709.92], ["TopMetal1", 723.84, 709.92], ["TopMetal1", 783.84, 709.92], ["TopMetal1", 843.84, 709.92], ["TopMetal1", 903.84, 709.92], ["TopMetal1", 963.84, 709.92], ["TopMetal1", 1023.84, 709.92], ["TopMetal1", 1083.84, 709.92], ["TopMetal1", 1143.84, 709.92], ["TopMetal1", 1203.84, 709.92], ["TopMetal1", 1263.84, 709.92], ["TopMetal1", 1323.84, 709.92], ["TopMetal1", 1383.84, 709.92], ["TopMetal1", 1443.84, 709.92],
-  ["TopMetal1", 63.84, 769.92], ["TopMetal1", 123.84, 769.92], ["TopMetal1", 183.84, 769.92], ["TopMetal1", 243.84, 769.92], ["TopMetal1", 303.84, 769.92], ["TopMetal1", 363.84, 769.92], ["TopMetal1", 423.84, 769.92], ["TopMetal1", 483.84, 769.92], ["TopMetal1", 543.84, 769.92], ["TopMetal1", 603.84, 769.92], ["TopMetal1", 663.84, 769.92], ["TopMetal1", 723.84, 769.92], ["TopMetal1", 783.84, 769.92], ["TopMetal1", 843.84, 769.92], ["TopMetal1", 903.84, 769.92], ["TopMetal1", 963.84, 769.92], ["TopMetal1", 1023.84, 769.92], ["TopMetal1", 1083.84, 769.92], ["TopMetal1", 1143.84, 769.92], ["TopMetal1", 1203.84, 769.92], ["TopMetal1", 1263.84, 769.92], ["TopMetal1", 1323.84, 769.92], ["TopMetal1", 1383.84, 769.92], ["TopMetal1", 1443.84, 769.92],
-  ["TopMetal1", 63.84, 829.92], ["TopMetal1", 123.84, 829.92], ["TopMetal1", 183.84, 829.92], ["TopMetal1", 243.84, 829.92], ["TopMetal1", 303.84, 829.92], ["TopMetal1", 363.84, 829.92], ["TopMetal1", 423.84, 829.92], ["TopMetal1", 483.84, 829.92], ["TopMetal1", 543.84, 829.92], ["TopMetal1", 603.84, 829.92], ["TopMetal1", 663.84, 829.92], ["TopMetal1", 723.84, 829.92], ["TopMetal1", 783.84, 829.92], ["TopMetal1", 843.84, 829.92], ["TopMetal1", 903.84, 829.92], ["TopMetal1", 963.84, 829.92], ["TopMetal1", 1023.84, 829.92], ["TopMetal1", 1083.84, 829.92], ["TopMetal1", 1143.84, 829.92], ["TopMetal1", 1203.84, 829.92], ["TopMetal1", 1263.84, 829.92], ["TopMetal1", 1323.84, 829.92], ["TopMetal1", 1383.84, 829.92], ["TopMetal1", 1443.84, 829.92],
-  ["TopMetal1", 63.84, 889.92], ["TopMetal1", 123.84, 889.92], ["TopMetal1", 183.84, 889.92], ["TopMetal1", 243.84, 889.92], ["TopMetal1", 303.84, 889.92], ["TopMetal1", 363.84, 889.92], ["TopMetal1", 423.84, 889.92], ["TopMetal1", 483.84, 889.92], ["TopMetal1", 543.84, 889.92], ["TopMetal1", 603.84, 889.92], ["TopMetal1", 663.84, 889.92], ["TopMetal1", 723.84, 889.92], ["TopMetal1", 783.84, 889.92], ["TopMetal1", 843.84, 889.92], ["TopMetal1", 903.84, 889.92], ["TopMetal1", 963.84, 889.92], ["TopMetal1", 1023.84, 889.92], ["TopMetal1", 1083.84, 889.92], ["TopMetal1", 1143.84, 889.92], ["TopMetal1", 1203.84, 889.92], ["TopMetal1", 1263.84, 889.92], ["TopMetal1", 1323.84, 889.92], ["TopMetal1", 1383.84, 889.92], ["TopMetal1", 1443.84, 889.92],
-  ["TopMetal1", 63.84, 949.85], ["TopMetal1", 123.84, 949.85], ["TopMetal1", 183.84, 949.85], ["TopMetal1", 243.84, 949.85], ["TopMetal1", 303.84, 949.85], ["TopMetal1", 363.84, 949.85], ["TopMetal1", 423.84, 949.85], ["TopMetal1", 483.84, 949.85], ["TopMetal1", 543.84, 949.85], ["TopMetal1", 603.84, 949.85], ["TopMetal1", 663.84, 949.85], ["TopMetal1", 843.84, 949.85], ["TopMetal1", 903.84, 949.85], ["TopMetal1", 963.84, 949.85], ["TopMetal1", 1023.84, 949.85], ["TopMetal1", 1083.84, 949.85], ["TopMetal1", 1143.84, 949.85], ["TopMetal1", 1203.84, 949.85], ["TopMetal1", 1263.84, 949.85], ["TopMetal1", 1323.84, 949.85], ["TopMetal1", 1383.84, 949.85], ["TopMetal1", 1443.84, 949.85],
-  ["TopMetal1", 723.84, 949.92], ["TopMetal1", 783.84, 949.92],
+  ["TopMetal1", 63.84, 56.34], ["TopMetal1", 123.84, 56.34], ["TopMetal1", 183.84, 56.34], ["TopMetal1", 243.84, 56.34], ["TopMetal1", 303.84, 56.34], ["TopMetal1", 363.84, 56.34], ["TopMetal1", 423.84, 56.34], ["TopMetal1", 483.84, 56.34], ["TopMetal1", 543.84, 56.34], ["TopMetal1", 603.84, 56.34], ["TopMetal1", 663.84, 56.34], ["TopMetal1", 723.84, 56.34], ["TopMetal1", 783.84, 56.34], ["TopMetal1", 843.84, 56.34], ["TopMetal1", 903.84, 56.34], ["TopMetal1", 963.84, 56.34], ["TopMetal1", 1023.84, 56.34], ["TopMetal1", 1083.84, 56.34], ["TopMetal1", 1143.84, 56.34], ["TopMetal1", 1203.84, 56.34], ["TopMetal1", 1263.84, 56.34], ["TopMetal1", 1323.84, 56.34], ["TopMetal1", 1383.84, 56.34], ["TopMetal1", 1443.84, 56.34],
+  ["TopMetal1", 63.84, 116.34], ["TopMetal1", 123.84, 116.34], ["TopMetal1", 183.84, 116.34], ["TopMetal1", 243.84, 116.34], ["TopMetal1", 303.84, 116.34], ["TopMetal1", 363.84, 116.34], ["TopMetal1", 423.84, 116.34], ["TopMetal1", 483.84, 116.34], ["TopMetal1", 543.84, 116.34], ["TopMetal1", 603.84, 116.34], ["TopMetal1", 663.84, 116.34], ["TopMetal1", 723.84, 116.34], ["TopMetal1", 783.84, 116.34], ["TopMetal1", 843.84, 116.34], ["TopMetal1", 903.84, 116.34], ["TopMetal1", 963.84, 116.34], ["TopMetal1", 1023.84, 116.34], ["TopMetal1", 1083.84, 116.34], ["TopMetal1", 1143.84, 116.34], ["TopMetal1", 1203.84, 116.34], ["TopMetal1", 1263.84, 116.34], ["TopMetal1", 1323.84, 116.34], ["TopMetal1", 1383.84, 116.34], ["TopMetal1", 1443.84, 116.34],
+  ["TopMetal1", 63.84, 176.34], ["TopMetal1", 123.84, 176.34], ["TopMetal1", 183.84, 176.34], ["TopMetal1", 243.84, 176.34], ["TopMetal1", 303.84, 176.34], ["TopMetal1", 363.84, 176.34], ["TopMetal1", 423.84, 176.34], ["TopMetal1", 483.84, 176.34], ["TopMetal1", 543.84, 176.34], ["TopMetal1", 603.84, 176.34], ["TopMetal1", 663.84, 176.34], ["TopMetal1", 723.84, 176.34], ["TopMetal1", 783.84, 176.34], ["TopMetal1", 843.84, 176.34], ["TopMetal1", 903.84, 176.34], ["TopMetal1", 963.84, 176.34], ["TopMetal1", 1023.84, 176.34], ["TopMetal1", 1083.84, 176.34], ["TopMetal1", 1143.84, 176.34], ["TopMetal1", 1203.84, 176.34], ["TopMetal1", 1263.84, 176.34], ["TopMetal1", 1323.84, 176.34], ["TopMetal1", 1383.84, 176.34], ["TopMetal1", 1443.84, 176.34],
+  ["TopMetal1", 63.84, 236.34], ["TopMetal1", 123.84, 236.34], ["TopMetal1", 183.84, 236.34], ["TopMetal1", 243.84, 236.34], ["TopMetal1", 303.84, 236.34], ["TopMetal1", 363.84, 236.34], ["TopMetal1", 423.84, 236.34], ["TopMetal1", 483.84, 236.34], ["TopMetal1", 543.84, 236.34], ["TopMetal1", 603.84, 236.34], ["TopMetal1", 663.84, 236.34], ["TopMetal1", 723.84, 236.34], ["TopMetal1", 783.84, 236.34], ["TopMetal1", 843.84, 236.34], ["TopMetal1", 903.84, 236.34], ["TopMetal1", 963.84, 236.34], ["TopMetal1", 1023.84, 236.34], ["TopMetal1", 1083.84, 236.34], ["TopMetal1", 1143.84, 236.34], ["TopMetal1", 1203.84, 236.34], ["TopMetal1", 1263.84, 236.34], ["TopMetal1", 1323.84, 236.34], ["TopMetal1", 1383.84, 236.34], ["TopMetal1", 1443.84, 236.34],
+  ["TopMetal1", 63.84, 296.34], ["TopMetal1", 123.84, 296.34], ["TopMetal1", 183.84, 296.34], ["TopMetal1", 243.84, 296.34], ["TopMetal1", 303.84, 296.34], ["TopMetal1", 363.84, 296.34], ["TopMetal1", 423.84, 296.34], ["TopMetal1", 483.84, 296.34], ["TopMetal1", 543.84, 296.34], ["TopMetal1", 603.84, 296.34], ["TopMetal1", 663.84, 296.34], ["TopMetal1", 723.84, 296.34], ["TopMetal1", 783.84, 296.34], ["TopMetal1", 843.84, 296.34], ["TopMetal1", 903.84, 296.34], ["TopMetal1", 963.84, 296.34], ["TopMetal1", 1023.84, 296.34], ["TopMetal1", 1083.84, 296.34], ["TopMetal1", 1143.84, 296.34], ["TopMetal1", 1203.84, 296.34], ["TopMetal1", 1263.84, 296.34], ["TopMetal1", 1323.84, 296.34], ["TopMetal1", 1383.84, 296.34], ["TopMetal1", 1443.84, 296.34],
+  ["TopMetal1", 63.84, 356.34], ["TopMetal1", 123.84, 356.34], ["TopMetal1", 183.84, 356.34], ["TopMetal1", 243.84, 356.34], ["TopMetal1", 303.84, 356.34], ["TopMetal1", 363.84, 356.34], ["TopMetal1", 423.84, 356.34], ["TopMetal1", 483.84, 356.34], ["TopMetal1", 543.84, 356.34], ["TopMetal1", 603.84, 356.34], ["TopMetal1", 663.84, 356.34], ["TopMetal1", 723.84, 356.34], ["TopMetal1", 783.84, 356.34], ["TopMetal1", 843.84, 356.34], ["TopMetal1", 903.84, 356.34], ["TopMetal1", 963.84, 356.34], ["TopMetal1", 1023.84, 356.34], ["TopMetal1", 1083.84, 356.34], ["TopMetal1", 1143.84, 356.34], ["TopMetal1", 1203.84, 356.34], ["TopMetal1", 1263.84, 356.34], ["TopMetal1", 1323.84, 356.34], ["TopMetal1", 1383.84, 356.34], ["TopMetal1", 1443.84, 356.34],
+  ["TopMetal1", 63.84, 416.34], ["TopMetal1", 123.84, 416.34], ["TopMetal1", 183.84, 416.34], ["TopMetal1", 243.84, 416.34], ["TopMetal1", 303.84, 416.34], ["TopMetal1", 363.84, 416.34], ["TopMetal1", 423.84, 416.34], ["TopMetal1", 483.84, 416.34], ["TopMetal1", 543.84, 416.34], ["TopMetal1", 603.84, 416.34], ["TopMetal1", 663.84, 416.34], ["TopMetal1", 723.84, 416.34], ["TopMetal1", 783.84, 416.34], ["TopMetal1", 843.84, 416.34], ["TopMetal1", 903.84, 416.34], ["TopMetal1", 963.84, 416.34], ["TopMetal1", 1023.84, 416.34], ["TopMetal1", 1083.84, 416.34], ["TopMetal1", 1143.84, 416.34], ["TopMetal1", 1203.84, 416.34], ["TopMetal1", 1263.84, 416.34], ["TopMetal1", 1323.84, 416.34], ["TopMetal1", 1383.84, 416.34], ["TopMetal1", 1443.84, 416.34],
+  ["TopMetal1", 63.84, 476.34], ["TopMetal1", 123.84, 476.34], ["TopMetal1", 183.84, 476.34], ["TopMetal1", 243.84, 476.34], ["TopMetal1", 303.84, 476.34], ["TopMetal1", 363.84, 476.34], ["TopMetal1", 423.84, 476.34], ["TopMetal1", 483.84, 476.34], ["TopMetal1", 543.84, 476.34], ["TopMetal1", 603.84, 476.34], ["TopMetal1", 663.84, 476.34], ["TopMetal1", 723.84, 476.34], ["TopMetal1", 783.84, 476.34], ["TopMetal1", 843.84, 476.34], ["TopMetal1", 903.84, 476.34], ["TopMetal1", 963.84, 476.34], ["TopMetal1", 1023.84, 476.34], ["TopMetal1", 1083.84, 476.34], ["TopMetal1", 1143.84, 476.34], ["TopMetal1", 1203.84, 476.34], ["TopMetal1", 1263.84, 476.34], ["TopMetal1", 1323.84, 476.34], ["TopMetal1", 1383.84, 476.34], ["TopMetal1", 1443.84, 476.34],
+  ["TopMetal1", 63.84, 536.34], ["TopMetal1", 123.84, 536.34], ["TopMetal1", 183.84, 536.34], ["TopMetal1", 243.84, 536.34], ["TopMetal1", 303.84, 536.34], ["TopMetal1", 363.84, 536.34], ["TopMetal1", 423.84, 536.34], ["TopMetal1", 483.84, 536.34], ["TopMetal1", 543.84, 536.34], ["TopMetal1", 603.84, 536.34], ["TopMetal1", 663.84, 536.34], ["TopMetal1", 723.84, 536.34], ["TopMetal1", 783.84, 536.34], ["TopMetal1", 843.84, 536.34], ["TopMetal1", 903.84, 536.34], ["TopMetal1", 963.84, 536.34], ["TopMetal1", 1023.84, 536.34], ["TopMetal1", 1083.84, 536.34], ["TopMetal1", 1143.84, 536.34], ["TopMetal1", 1203.84, 536.34], ["TopMetal1", 1263.84, 536.34], ["TopMetal1", 1323.84, 536.34], ["TopMetal1", 1383.84, 536.34], ["TopMetal1", 1443.84, 536.34],
+  ["TopMetal1", 63.84, 596.34], ["TopMetal1", 123.84, 596.34], ["TopMetal1", 183.84, 596.34], ["TopMetal1", 243.84, 596.34], ["TopMetal1", 303.84, 596.34], ["TopMetal1", 363.84, 596.34], ["TopMetal1", 423.84, 596.34], ["TopMetal1", 483.84, 596.34], ["TopMetal1", 543.84, 596.34], ["TopMetal1", 603.84, 596.34], ["TopMetal1", 663.84, 596.34], ["TopMetal1", 723.84, 596.34], ["TopMetal1", 783.84, 596.34], ["TopMetal1", 843.84, 596.34], ["TopMetal1", 903.84, 596.34], ["TopMetal1", 963.84, 596.34], ["TopMetal1", 1023.84, 596.34], ["TopMetal1", 1083.84, 596.34], ["TopMetal1", 1143.84, 596.34], ["TopMetal1", 1203.84, 596.34], ["TopMetal1", 1263.84, 596.34], ["TopMetal1", 1323.84, 596.34], ["TopMetal1", 1383.84, 596.34], ["TopMetal1", 1443.84, 596.34],
+  ["TopMetal1", 63.84, 656.34], ["TopMetal1", 123.84, 656.34], ["TopMetal1", 183.84, 656.34], ["TopMetal1", 243.84, 656.34], ["TopMetal1", 303.84, 656.34], ["TopMetal1", 363.84, 656.34], ["TopMetal1", 423.84, 656.34], ["TopMetal1", 483.84, 656.34], ["TopMetal1", 543.84, 656.34], ["TopMetal1", 603.84, 656.34], ["TopMetal1", 663.84, 656.34], ["TopMetal1", 723.84, 656.34], ["TopMetal1", 783.84, 656.34], ["TopMetal1", 843.84, 656.34], ["TopMetal1", 903.84, 656.34], ["TopMetal1", 963.84, 656.34], ["TopMetal1", 1023.84, 656.34], ["TopMetal1", 1083.84, 656.34], ["TopMetal1", 1143.84, 656.34], ["TopMetal1", 1203.84, 656.34], ["TopMetal1", 1263.84, 656.34], ["TopMetal1", 1323.84, 656.34], ["TopMetal1", 1383.84, 656.34], ["TopMetal1", 1443.84, 656.34],
+  ["TopMetal1", 63.84, 716.34], ["TopMetal1", 123.84, 716.34], ["TopMetal1", 183.84, 716.34], ["TopMetal1", 243.84, 716.34], ["TopMetal1", 303.84, 716.34], ["TopMetal1", 363.84, 716.34], ["TopMetal1", 423.84, 716.34], ["TopMetal1", 483.84, 716.34], ["TopMetal1", 543.84, 716.34], ["TopMetal1", 603.84, 716.34], ["TopMetal1", 663.84, 716.34], ["TopMetal1", 723.84, 716.34], ["TopMetal1", 783.84, 716.34], ["TopMetal1", 843.84, 716.34], ["TopMetal1", 903.84, 716.34], ["TopMetal1", 963.84, 716.34], ["TopMetal1", 1023.84, 716.34], ["TopMetal1", 1083.84, 716.34], ["TopMetal1", 1143.84, 716.34], ["TopMetal1", 1203.84, 716.34], ["TopMetal1", 1263.84, 716.34], ["TopMetal1", 1323.84, 716.34], ["TopMetal1", 1383.84, 716.34], ["TopMetal1", 1443.84, 716.34],
+  ["TopMetal1", 63.84, 776.34], ["TopMetal1", 123.84, 776.34], ["TopMetal1", 183.84, 776.34], ["TopMetal1", 243.84, 776.34], ["TopMetal1", 303.84, 776.34], ["TopMetal1", 363.84, 776.34], ["TopMetal1", 423.84, 776.34], ["TopMetal1", 483.84, 776.34], ["TopMetal1", 543.84, 776.34], ["TopMetal1", 603.84, 776.34], ["TopMetal1", 663.84, 776.34], ["TopMetal1", 723.84, 776.34], ["TopMetal1", 783.84, 776.34], ["TopMetal1", 843.84, 776.34], ["TopMetal1", 903.84, 776.34], ["TopMetal1", 963.84, 776.34], ["TopMetal1", 1023.84, 776.34], ["TopMetal1", 1083.84, 776.34], ["TopMetal1", 1143.84, 776.34], ["TopMetal1", 1203.84, 776.34], ["TopMetal1", 1263.84, 776.34], ["TopMetal1", 1323.84, 776.34], ["TopMetal1", 1383.84, 776.34], ["TopMetal1", 1443.84, 776.34],
+  ["TopMetal1", 63.84, 836.34], ["TopMetal1", 123.84, 836.34], ["TopMetal1", 183.84, 836.34], ["TopMetal1", 243.84, 836.34], ["TopMetal1", 303.84, 836.34], ["TopMetal1", 363.84, 836.34], ["TopMetal1", 423.84, 836.34], ["TopMetal1", 483.84, 836.34], ["TopMetal1", 543.84, 836.34], ["TopMetal1", 603.84, 836.34], ["TopMetal1", 663.84, 836.34], ["TopMetal1", 723.84, 836.34], ["TopMetal1", 783.84, 836.34], ["TopMetal1", 843.84, 836.34], ["TopMetal1", 903.84, 836.34], ["TopMetal1", 963.84, 836.34], ["TopMetal1", 1023.84, 836.34], ["TopMetal1", 1083.84, 836.34], ["TopMetal1", 1143.84, 836.34], ["TopMetal1", 1203.84, 836.34], ["TopMetal1", 1263.84, 836.34], ["TopMetal1", 1323.84, 836.34], ["TopMetal1", 1383.84, 836.34], ["TopMetal1", 1443.84, 836.34],
+  ["TopMetal1", 63.84, 896.34], ["TopMetal1", 123.84, 896.34], ["TopMetal1", 183.84, 896.34], ["TopMetal1", 243.84, 896.34], ["TopMetal1", 303.84, 896.34], ["TopMetal1", 363.84, 896.34], ["TopMetal1", 423.84, 896.34], ["TopMetal1", 483.84, 896.34], ["TopMetal1", 543.84, 896.34], ["TopMetal1", 603.84, 896.34], ["TopMetal1", 663.84, 896.34], ["TopMetal1", 723.84, 896.34], ["TopMetal1", 783.84, 896.34], ["TopMetal1", 843.84, 896.34], ["TopMetal1", 903.84, 896.34], ["TopMetal1", 963.84, 896.34], ["TopMetal1", 1023.84, 896.34], ["TopMetal1", 1083.84, 896.34], ["TopMetal1", 1143.84, 896.34], ["TopMetal1", 1203.84, 896.34], ["TopMetal1", 1263.84, 896.34], ["TopMetal1", 1323.84, 896.34], ["TopMetal1", 1383.84, 896.34], ["TopMetal1", 1443.84, 896.34],
 ]
 sources.VSS = [
   ["TopMetal1", 33.84, 19.92], ["TopMetal1", 93.84, 19.92], ["TopMetal1", 153.84, 19.92], ["TopMetal1", 213.84, 19.92], ["TopMetal1", 273.84, 19.92], ["TopMetal1", 333.84, 19.92], ["TopMetal1", 393.84, 19.92], ["TopMetal1", 453.84, 19.92], ["TopMetal1", 513.84, 19.92], ["TopMetal1", 573.84, 19.92], ["TopMetal1", 633.84, 19.92], ["TopMetal1", 693.84, 19.92], ["TopMetal1", 753.84, 19.92], ["TopMetal1", 813.84, 19.92], ["TopMetal1", 873.84, 19.92], ["TopMetal1", 933.84, 19.92], ["TopMetal1", 993.84, 19.92], ["TopMetal1", 1053.84, 19.92], ["TopMetal1", 1113.84, 19.92], ["TopMetal1", 1173.84, 19.92], ["TopMetal1", 1233.84, 19.92], ["TopMetal1", 1293.84, 19.92], ["TopMetal1", 1353.84, 19.92], ["TopMetal1", 1413.84, 19.92], ["TopMetal1", 1473.84, 19.92],
