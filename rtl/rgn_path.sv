@@ -385,6 +385,7 @@ module rgn_path
   // context and chip macros
   rgn_sram_2p u_ctx_phase (
     .clk          (core_clk),
+    .rst_n        (core_rst_n),
     .read_enable  (phase_read_enable),
     .read_addr    (phase_read_address),
     .read_data    (phase_read_data),
@@ -406,6 +407,7 @@ module rgn_path
 
   rgn_sram_2p u_ctx_est_prev (
     .clk          (core_clk),
+    .rst_n        (core_rst_n),
     .read_enable  (previous_read_enable),
     .read_addr    (previous_read_address),
     .read_data    (previous_read_data),
@@ -427,6 +429,7 @@ module rgn_path
 
   rgn_sram_2p u_ctx_est_curr (
     .clk          (core_clk),
+    .rst_n        (core_rst_n),
     .read_enable  (current_read_enable),
     .read_addr    (current_read_address),
     .read_data    (current_read_data),
@@ -448,6 +451,7 @@ module rgn_path
 
   rgn_sram_2p u_chip_even (
     .clk          (core_clk),
+    .rst_n        (core_rst_n),
     .read_enable  (even_read_enable),
     .read_addr    (even_read_address),
     .read_data    (even_read_data),
@@ -469,6 +473,7 @@ module rgn_path
 
   rgn_sram_2p u_chip_odd (
     .clk          (core_clk),
+    .rst_n        (core_rst_n),
     .read_enable  (odd_read_enable),
     .read_addr    (odd_read_address),
     .read_data    (odd_read_data),

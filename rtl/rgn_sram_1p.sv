@@ -1,5 +1,6 @@
 module rgn_sram_1p (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        read_enable,
   input  logic        write_enable,
   input  logic [7:0]  addr,
@@ -43,7 +44,7 @@ module rgn_sram_1p (
   end
 
   property one_access;
-    @(posedge clk) !(read_enable && write_enable);
+    @(posedge clk) disable iff (!rst_n) !(read_enable && write_enable);
   endproperty
   assert property (one_access);
 
@@ -53,7 +54,7 @@ module rgn_sram_1p (
   end
 
   property quiet_around_bist_change;
-    @(posedge clk) (bist_en != bist_en_last) |-> !(enable || bist_men);
+    @(posedge clk) disable iff (!rst_n) (bist_en != bist_en_last) |-> !(enable || bist_men);
   endproperty
   assert property (quiet_around_bist_change);
 

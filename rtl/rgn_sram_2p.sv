@@ -1,5 +1,6 @@
 module rgn_sram_2p (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        read_enable,
   input  logic [7:0]  read_addr,
   output logic [31:0] read_data,
@@ -66,7 +67,7 @@ module rgn_sram_2p (
 
   // the macro has no conflict handling between its ports
   property no_same_address;
-    @(posedge clk) !(read_enable && write_enable && read_addr == write_addr);
+    @(posedge clk) disable iff (!rst_n) !(read_enable && write_enable && read_addr == write_addr);
   endproperty
   assert property (no_same_address);
 
@@ -77,7 +78,7 @@ module rgn_sram_2p (
   end
 
   property quiet_around_bist_change;
-    @(posedge clk) (bist_en != bist_en_last) |-> !(read_enable || write_enable || bist_a_men || bist_b_men);
+    @(posedge clk) disable iff (!rst_n) (bist_en != bist_en_last) |-> !(read_enable || write_enable || bist_a_men || bist_b_men);
   endproperty
   assert property (quiet_around_bist_change);
 

@@ -54,17 +54,19 @@ module rgn_top_shaping (
   assign rotate = read && !center;
 
   // delay line rings, each turned 12 times a sample, and the pair registers,
-  // which hold for the second step of a tap
+  // which hold for the second step of a tap; the ring and result gates also
+  // open during reset, so that a reset held low from power-up, which has no
+  // falling edge, still clears the delay line in simulation
   rgn_clock_gate u_near_gate (
     .clk         (clk),
-    .enable      (rotate),
+    .enable      (rotate || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (near_clk)
   );
 
   rgn_clock_gate u_ring_gate (
     .clk         (clk),
-    .enable      (rotate || shift),
+    .enable      (rotate || shift || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (ring_clk)
   );
@@ -107,7 +109,7 @@ module rgn_top_shaping (
 
   rgn_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (resolve_high),
+    .enable      (resolve_high || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
