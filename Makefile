@@ -23,6 +23,9 @@ BLACKBOXES_rgn_path :=
 BLACKBOXES_rgn_top := rgn_path
 SDC_rgn_path ?= sdc/rgn_path_func.sdc
 SDC_rgn_top ?= sdc/rgn_top_func.sdc
+# the top's trees are built in shift, where test_clk drives both, so that they are balanced to each other
+TREE_SDC_rgn_path = $(SDC_rgn_path)
+TREE_SDC_rgn_top = sdc/rgn_top_shift.sdc
 SDC_FILES_rgn_path = $(SDC_rgn_path) $(wildcard sdc/rgn_common.sdc sdc/rgn_path_ports.sdc)
 SDC_FILES_rgn_top = $(SDC_rgn_top) $(wildcard sdc/rgn_common.sdc sdc/rgn_top_ports.sdc sdc/rgn_top_async.sdc)
 
@@ -106,10 +109,12 @@ $(BUILD)/$(1)/groute/$(1).rpt: $(BUILD)/$(1)/groute/inputs.sha
 	  > $(BUILD)/$(1)/groute/groute.log 2>&1
 
 $(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/eco/$(1).def $$(SDC_FILES_$(1)) $(FLOW_COMMON) \
-  flow/common/cts.tcl flow/common/report.tcl flow/common/rc.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
+  $$(TREE_SDC_$(1)) flow/common/tree.tcl flow/common/cts.tcl flow/common/report.tcl flow/common/rc.tcl \
+  flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/cts/$(1).def: $(BUILD)/$(1)/cts/inputs.sha
+	LEVEL=$(1) TREE_SDC=$$(TREE_SDC_$(1)) $$(call layout,flow/common/tree.tcl) > $(BUILD)/$(1)/cts/tree.log 2>&1
 	LEVEL=$(1) SDC=$$(SDC_$(1)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/cts.tcl) \
 	  > $(BUILD)/$(1)/cts/cts.log 2>&1
 
@@ -121,7 +126,15 @@ $(BUILD)/$(1)/route/$(1).def: $(BUILD)/$(1)/route/inputs.sha
 	LEVEL=$(1) SDC=$$(SDC_$(1)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/route.tcl) \
 	  > $(BUILD)/$(1)/route/route.log 2>&1
 
-$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(1).def $$(SDC_FILES_$(1)) $(FLOW_COMMON) \
+$(BUILD)/$(1)/post/inputs.sha: $(BUILD)/$(1)/route/$(1).def $$(SDC_FILES_$(1)) $(FLOW_COMMON) \
+  flow/common/post.tcl flow/common/rc.tcl flow/$(1)/setup.tcl FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/post/$(1).odb: $(BUILD)/$(1)/post/inputs.sha
+	LEVEL=$(1) SDC=$$(SDC_$(1)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/post.tcl) \
+	  > $(BUILD)/$(1)/post/post.log 2>&1
+
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/post/$(1).odb $$(SDC_FILES_$(1)) $(FLOW_COMMON) \
   flow/common/finish.tcl flow/common/report.tcl flow/common/rc.tcl flow/$(1)/setup.tcl FORCE
 	$$(stamp)
 

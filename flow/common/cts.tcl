@@ -1,18 +1,9 @@
 source flow/common/setup.tcl
-read_db $build/eco/$design.odb
-read_sdc $::env(SDC)
-source flow/common/rc.tcl
-source flow/$level/clock.tcl
+read_db $build/cts/tree.odb
 set_dont_use $::env(DONT_USE_CELLS)
-file mkdir $build/cts
+source flow/common/rc.tcl
 
-# clock trees
-estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_max_skew -latency_as_skew
-set_propagated_clock [all_clocks]
-
-# port budgets now count from the tree's mean arrival, so the constraints are read again
+# port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-read_db $build/route/$design.odb
+read_db $build/post/$design.odb
 read_sdc $::env(SDC)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

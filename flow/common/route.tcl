@@ -15,6 +15,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+repair_design -case_ports -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -sequence size,buffer -skip_size_down
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

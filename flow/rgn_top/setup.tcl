@@ -55,8 +55,15 @@ set cts_setup_margin 0.05
 set cts_hold_margin 0.1
 
 # routing
+set route_slew_margin 40
+set route_cap_margin 20
 set route_setup_margin 0.05
 set route_hold_margin 0.1
 set antenna_margin 10
 set route_iterations 64
+
+# repairs on the routed layout
+set post_slew_margin 40
+set post_cap_margin 20
+set post_hold_margin 0.05
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
