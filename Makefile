@@ -51,7 +51,7 @@ include tools/tools.mk
 # checks of the finished layout, one file each
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: all synth floorplan place eco groute cts route final views pictures ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
+.PHONY: all synth floorplan place eco groute cts route final views signoff-spef pictures ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
 
@@ -192,6 +192,16 @@ outline:
 $(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$(notdir $*) DEF=$< PICTURE=$@ openroad -exit flow/common/picture.tcl > $@.log 2>&1
 
+# each level's parasitics at the slow and fast corners, as its sign-off run extracted them
+# (maximum and minimum RC), for flat timing across the levels
+define signoff_spef
+$(BUILD)/$(1)/final/$(1)_$(2).spef: $(BUILD)/signoff/$(1)-func/parasitics/$(3).spef
+	cp $$< $$@
+endef
+$(foreach l,$(LEVELS),$(eval $(call signoff_spef,$(l),slow,slow_1p08V_125C)))
+$(foreach l,$(LEVELS),$(eval $(call signoff_spef,$(l),fast,fast_1p32V_m40C)))
+signoff-spef: $(foreach l,$(LEVELS),$(foreach c,slow fast,$(BUILD)/$(l)/final/$(l)_$(c).spef))
+
 ci:
 	scripts/ci.sh
 
@@ -199,7 +209,7 @@ ci:
 sim:
 	$(call four_state_bench,design.json,$(BUILD)/sim)
 
-ci-flow: eco
+ci-flow: final views
 
 ci-floorplan:
 	@status=0; for level in $(LEVELS); do \

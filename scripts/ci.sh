@@ -25,6 +25,10 @@ step() {
   tail -n 15 "$log" | sed 's/^/   | /'
 }
 
+# checks of the routed layout that the sign-off command makes in minutes; the
+# full run of both levels, with the decks, power and gate-level simulation, is make signoff
+layout_checks=placement,macros,grid,routing,antenna,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv,rtl
+
 step model python3 -m pytest -q model/tests
 step lock signoff lock
 step function_rgn_path signoff run signoff/rgn_path.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_path-function
@@ -34,6 +38,11 @@ step flow make ci-flow
 step early_rgn_path signoff run signoff/rgn_path.toml --early build/rgn_path/place/rgn_path.def --out build/signoff/ci-rgn_path-early
 step early_rgn_top signoff run signoff/rgn_top.toml --early build/rgn_top/place/rgn_top.def --out build/signoff/ci-rgn_top-early
 step floorplan make ci-floorplan
+step utilization make utilization utilization-fails
+step scan make scan-check scan-sim
+step gate make gate
+step layout_rgn_path signoff run signoff/rgn_path.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_path-layout
+step layout_rgn_top signoff run signoff/rgn_top.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_top-layout
 
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
