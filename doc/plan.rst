@@ -391,17 +391,47 @@ made of a band along the horizontal midline and a spine from the north edge
 to the south edge. Neither is a plain channel, because both hold logic.
 
 The measured cell counts, the outline, the band height and the spine width are
-set at RTL freeze from the trial synthesis. The arithmetic with the planning
+set at RTL freeze from the placed layouts. The arithmetic with the planning
 figures follows under Sizes and margins.
 
 The first synthesis of both levels at full size gave about 20,300 cells for a
 partition and 16,900 for the top's own logic at N = 3, the largest value
 allowed, which comes nearest the planned 28,000 and 24,000 (run record
-"Outline from the first synthesis"). N stays at 3. The outline that 62%
-utilization in each level gives from those counts is 3,157 x 2,260 um
-(7.14 mm2), about 2% over the allotment, with a band of 302 um and a spine of
-146 um. The partition's width is set by its macro arrangement at 1,501 um. The
-excess is an open item until RTL freeze.
+"Outline from the first synthesis"). N stays at 3.
+
+The outline was fixed at RTL freeze from the placed cell area of each level
+(scan flops, port buffers and setup repair included), grown by 4% for the
+clock trees and hold repair, at 62% utilization (run record "Outline at RTL
+freeze"). It is committed as a generated file, and no build derives it again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width
+     - height
+     - area
+   * - die
+     - 3,115.68 um
+     - 2,233.98 um
+     - 6.960 mm2 (1.395:1)
+   * - partition
+     - 1,500.96 um
+     - 956.34 um
+     - 1.435 mm2
+   * - band
+     - full width
+     - 313.74 um
+     -
+   * - spine
+     - 106.08 um
+     - full height
+     -
+
+The partition's width is set by its macro arrangement. The routed layouts use
+63.1% of the partition and 63.5% of the top's own area, which is the core less
+the four partitions and the keep-out (62.3% with the keep-out counted), by the
+utilization check on the routed databases.
 
 Top level
 ~~~~~~~~~
@@ -445,6 +475,15 @@ because a visit reads both in one cycle. The read registers stand in the rows
 at each macro's pins. At the planning size (about 1,494 x 982 um) the column
 is 4 x 136.97 + 3 x 80 = 788 um tall, and the outer edge carries two macro
 widths, 1,406 um, of 1,494 um.
+
+The partition's ports lie near the corner that faces the die's centre. The
+configuration, timebase and chip ports are on the edge along the spine, up to
+160 um from the corner. The sums, BIST, scan, clock and reset ports take the
+first 280 um of the edge along the band, and the symbol and estimate ports the
+next 340 um, short of the antenna banks, which abut the band's edges from
+870 um out. Along the spine the first routes could cross the band's edge on
+only 326 tracks for over 400 nets, so the wide buses face the band, whose
+height has the tracks (run record "Partition pins and the spine").
 
 Power
 ~~~~~
