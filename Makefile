@@ -51,7 +51,7 @@ include tools/tools.mk
 # checks of the finished layout, one file each
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: all synth floorplan place eco groute cts route final views signoff-spef pictures ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
+.PHONY: all synth floorplan place eco groute cts route final views signoff signoff-spef pictures ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
 
@@ -201,6 +201,14 @@ endef
 $(foreach l,$(LEVELS),$(eval $(call signoff_spef,$(l),slow,slow_1p08V_125C)))
 $(foreach l,$(LEVELS),$(eval $(call signoff_spef,$(l),fast,fast_1p32V_m40C)))
 signoff-spef: $(foreach l,$(LEVELS),$(foreach c,slow fast,$(BUILD)/$(l)/final/$(l)_$(c).spef))
+
+# the sign-off command on the partition, then on the top, each whole, then the project's own
+# checks of what it measured: flat timing, the SRAM margin, power and IR in bist, and the IR sum
+signoff:
+	@status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; done; \
+	$(MAKE) --no-print-directory signoff-spef flat-timing sram-slack power-runs ir-sum || status=1; \
+	exit $$status
 
 ci:
 	scripts/ci.sh

@@ -454,8 +454,9 @@ if {$level eq "rgn_top"} {
   }
 
   # process-monitor keep-out: no cell, no wire, every layer obstructed
-  set keepout_x [expr {$die_left + $width * $keepout_from_west - $keepout_size / 2}]
-  set keepout_y [expr {$centre_y - $keepout_size / 2}]
+  # on the cell grid from the core's corner, as the floorplan snaps it
+  set keepout_x [expr {$die_left + $die_edge_x + round(($width * $keepout_from_west - $keepout_size / 2 - $die_edge_x) / 0.48) * 0.48}]
+  set keepout_y [expr {$die_edge_y + round(($centre_y - $keepout_size / 2 - $die_edge_y) / 3.78) * 3.78}]
   set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
   set inner [list [expr {$keepout_x + 0.5}] [expr {$keepout_y + 0.5}] \
     [expr {$keepout_x + $keepout_size - 0.5}] [expr {$keepout_y + $keepout_size - 0.5}]]

@@ -32,6 +32,8 @@ name = "rgn_path"
 lef = "build/rgn_path/views/rgn_path.lef"
 gds = "build/rgn_path/final/rgn_path.gds"
 lib = { slow = "build/rgn_path/views/rgn_path_slow_1p08V_125C.lib", typical = "build/rgn_path/views/rgn_path_typ_1p20V_25C.lib", fast = "build/rgn_path/views/rgn_path_fast_1p32V_m40C.lib" }
+# the partition's run of the same variant, whose power each copy counts
+report = "$partition_report"
 
 # drivers and loads: a repeater of the surrounding wire on every input, clocks
 # included, and 200 um of wire with its repeater on every output
@@ -154,6 +156,7 @@ reason = "scan flops are swapped in and stitched during layout; the RTL ties sca
 [vars]
 variant = "func"
 workload = "test=workload"
+partition_report = "build/signoff/rgn_path-func/report.json"
 
 # one window serves both runs: in test=bist all 24 macros are in their first march
 # throughout, and in test=workload all streams run at their full rate
