@@ -9,7 +9,7 @@ fixes are written into the Cabinet-RGN interface specification. Every finding
 changed the plan.
 
 The last column names the testbench run (``test=``), the model test or the
-layout run that covers each case. A run marked planned does not exist yet.
+layout run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +94,7 @@ layout run that covers each case. A run marked planned does not exist yet.
        enabled with random state, and four-state simulation never leaves X.
      - After each core reset and each BIST run a 256-cycle sweep zeroes every
        word of the five two-port macros, with the readies low until it ends.
-     - test=resets and test=restart in four-state simulation; planned: gate-level runs from random and all-ones starts
+     - test=resets and test=restart in four-state simulation; every testbench run on the synthesized and routed netlists from three random starts and from all ones (sign-off command, gatesim, both levels); make gate-reset on the routed top
    * - DR-10
      - medium
      - A core reset just before the fabric captures the BIST fail bits
@@ -110,7 +110,7 @@ layout run that covers each case. A run marked planned does not exist yet.
        planning outline the partitions would run at 65.7% and the top at 49%.
      - Each level is sized from its own content at 62%, and the top's band and
        spine are chosen together to keep the die at 1.4:1.
-     - trial synthesis record "Outline from the first synthesis"; utilization of the placed levels by the floorplan check
+     - records "Outline from the first synthesis" and "Outline at RTL freeze"; make utilization on the routed databases (63.1% partition, 63.5% top)
    * - DR-12
      - high
      - Chip banks on the outer edge face a context macro's back across a
@@ -119,7 +119,7 @@ layout run that covers each case. A run marked planned does not exist yet.
      - No macro row spans the partition. A channel that a pin edge faces is at
        least 80 um, opens sideways and keeps its escape nets under 60% of its
        tracks.
-     - placement and global route of the partition, record "Partition channels and the SRAM read path"
+     - record "Partition channels and the SRAM read path"; the partition's detailed route with no router violation and its sign-off run (routing, drc)
    * - DR-13
      - medium
      - Testing port B reads needs registers on ``B_DOUT``, which function does
@@ -127,7 +127,7 @@ layout run that covers each case. A run marked planned does not exist yet.
      - Each two-port macro is tested as it is used, with a March pass through
        port A and one that writes through port B and reads through port A.
        ``B_DOUT`` stays open.
-     - test=bist, test=bist_fault; planned: gate-level BIST run on the routed netlist
+     - test=bist, test=bist_fault; make gate-bist on the routed partition and the routed top; the sign-off command's gatesim of both runs on the routed netlists
    * - R2-1
      - high
      - After a core reset the timebase counts from the first antenna sample
@@ -177,5 +177,6 @@ layout run that covers each case. A run marked planned does not exist yet.
        free slot. Phase and estimates keep the full bypass.
      - test=tracker, corrections in every relative cycle to the same context's visit
 
-Every run named in the last column passes at the revision of this document,
-except those marked planned, which need the routed layout.
+Every run named in the last column passes at the revision of this document.
+The layout and gate-level runs are those of the first full pass, whose
+records and sign-off excerpts are in ``runs/``.
