@@ -52,7 +52,10 @@ def main():
     if missing:
         sys.exit(f"gds_merge: no layout for {len(missing)} cells, such as {missing[:5]}")
 
-    layout.write(args.out)
+    # no time stamps, so that the same layout streams to the same bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds_merge: {args.out} with {len(placed)} cells and macros drawn")
 
 

@@ -137,6 +137,11 @@ names = ["ahb_hwdata[31]", "ahb_hwdata[30]", "ahb_hwdata[29]", "ahb_hwdata[28]",
 reason = "no writable register field lies above bit 12"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains where a chain passes between the core and the fabric trees; open on the launching clock's low phase, used only in shift"
+
+[[allow]]
 what = "constant_output"
 names = ["ahb_hreadyout", "ahb_hresp"]
 reason = "the slave has zero wait states and always answers OKAY"

@@ -68,14 +68,22 @@ proc lockup {previous next index} {
   return [output_net $latch Q]
 }
 
-# equal lengths; no chain ends on the first stage of a synchronizer
+# every chain ends on a flop of the clock with the most flops, which times the
+# scan ports, and never on the first stage of a synchronizer
+foreach inst $order {
+  incr domain_size($domain($inst))
+}
+set port_domain [lindex [lsort -stride 2 -index 1 -integer -decreasing [array get domain_size]] 0]
+
+# equal lengths
 set total [llength $order]
 set length [expr {($total + $scan_chains - 1) / $scan_chains}]
 set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set flops [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
   for {set last [expr {[llength $flops] - 1}]} {$last > 0} {incr last -1} {
-    if {![string match *first_stage* [[lindex $flops $last] getName]]} {
+    set inst [lindex $flops $last]
+    if {$domain($inst) eq $port_domain && ![string match *first_stage* [$inst getName]]} {
       break
     }
   }

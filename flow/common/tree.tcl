@@ -9,7 +9,7 @@ file mkdir $build/cts
 # clock trees, built under the constraints in which every tree carries one clock
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_max_skew -latency_as_skew
+  -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_max_skew -latency_as_skew -no_gate_clones
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $build/cts/tree_latency.rpt
