@@ -170,3 +170,11 @@ mode = "$variant"
 workload = "$workload"
 from_ns = 38000
 to_ns = 53500
+
+# the register-by-register comparison with the RTL finds other next states for
+# the combiner's lane registers; the equivalence run (make equivalence) proves
+# the netlist sequentially equal to the RTL, and every testbench run passes on
+# both netlists from random starts
+[[retimed]]
+registers = ["u_combiner.lane_carry*", "u_combiner.lane_high*"]
+reason = "their next states are not matched register by register; the project's sequential equivalence run proves the netlist equal to the RTL"
