@@ -19,3 +19,25 @@ rgn_path-func,setup_slack_ns,0.483501
 rgn_path-func,synth_cells,20328
 rgn_path-func,timed_endpoints,21537
 rgn_path-func,wire_length_um,1.61774e+06
+rgn_top-func,bench_bist_cycles,5513
+rgn_top-func,bench_bist_phase_1,2
+rgn_top-func,bench_bist_phase_2,3
+rgn_top-func,bench_bist_phase_3,4
+rgn_top-func,bench_bist_phase_4,0
+rgn_top-func,bench_bist_phase_5,1
+rgn_top-func,bench_cycles,27281
+rgn_top-func,bench_sample_cycles,20
+rgn_top-func,cell_area_um2,536074
+rgn_top-func,core_area_um2,6.91971e+06
+rgn_top-func,die_area_um2,6.96037e+06
+rgn_top-func,die_aspect,1.39468
+rgn_top-func,excepted_endpoints,4874
+rgn_top-func,exceptions,16
+rgn_top-func,hold_slack_ns,0.055375
+rgn_top-func,max_delays_ns,31
+rgn_top-func,period_ns,6.51
+rgn_top-func,power_mw,244.793
+rgn_top-func,setup_slack_ns,0.652267
+rgn_top-func,synth_cells,16476
+rgn_top-func,timed_endpoints,45982
+rgn_top-func,wire_length_um,2.04638e+06

@@ -9,7 +9,7 @@ set antenna_banks {u_ant_bank0 u_ant_bank1 u_ant_bank2 u_ant_bank3}
 set antenna_gap 20.16
 set keepout_size 150.0
 set keepout_from_west 0.35
-set macro_halo 2.0
+set macro_halo 4.0
 
 # pins
 set pin_layers_horizontal {Metal3 Metal5}
