@@ -34,6 +34,7 @@ step lock signoff lock
 step function_rgn_path signoff run signoff/rgn_path.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_path-function
 step function_rgn_top signoff run signoff/rgn_top.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_top-function
 step four_state make sim
+step mutant_proofs make mutant-proofs
 step flow make ci-flow
 step early_rgn_path signoff run signoff/rgn_path.toml --early build/rgn_path/place/rgn_path.def --out build/signoff/ci-rgn_path-early
 step early_rgn_top signoff run signoff/rgn_top.toml --early build/rgn_top/place/rgn_top.def --out build/signoff/ci-rgn_top-early
