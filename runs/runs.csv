@@ -34,3 +34,14 @@ p16,rgn_path,groute,0.489,0.000,-0.403,7,,389808,channels.rst
 t17,rgn_top,groute,0.626,0.000,-0.175,37,,510971,channels.rst
 p17,rgn_path,groute,0.559,0.000,-0.403,5,,391468,channels.rst
 t18,rgn_top,groute,0.885,0.000,-0.101,6,,537790,channels.rst
+p18,rgn_path,final,0.512,0.000,0.039,37,0,410691,routed_electrical.rst
+t19,rgn_top,final,0.778,0.000,0.043,2276,0,531137,partition_pins.rst
+t20,rgn_top,groute,,,,4244,,,partition_pins.rst
+t21,rgn_top,groute,,,,228,,,partition_pins.rst
+p19,rgn_path,final,0.513,0.000,0.025,,0,410109,partition_pins.rst
+t22,rgn_top,final,0.813,0.000,0.064,129,0,534188,partition_pins.rst
+t23,rgn_top,final,0.806,0.000,0.067,,0,534705,shift_tree.rst
+p20,rgn_path,final,0.516,0.000,0.064,,0,412645,routed_electrical.rst
+t24,rgn_top,final,0.663,0.000,0.082,193,0,536074,routed_electrical.rst
+p21,rgn_path,final,0.516,0.000,0.064,37,0,412645,signoff_rgn_path.rst
+t25,rgn_top,final,0.432,0.000,0.094,1549,0,543008,signoff_rgn_top.rst

@@ -27,17 +27,17 @@ rgn_top-func,bench_bist_phase_4,0
 rgn_top-func,bench_bist_phase_5,1
 rgn_top-func,bench_cycles,27281
 rgn_top-func,bench_sample_cycles,20
-rgn_top-func,cell_area_um2,536074
+rgn_top-func,cell_area_um2,543008
 rgn_top-func,core_area_um2,6.91971e+06
 rgn_top-func,die_area_um2,6.96037e+06
 rgn_top-func,die_aspect,1.39468
 rgn_top-func,excepted_endpoints,4874
 rgn_top-func,exceptions,16
-rgn_top-func,hold_slack_ns,0.055375
+rgn_top-func,hold_slack_ns,0.077937
 rgn_top-func,max_delays_ns,31
 rgn_top-func,period_ns,6.51
-rgn_top-func,power_mw,244.793
-rgn_top-func,setup_slack_ns,0.652267
+rgn_top-func,power_mw,245.284
+rgn_top-func,setup_slack_ns,0.317429
 rgn_top-func,synth_cells,16476
-rgn_top-func,timed_endpoints,45982
-rgn_top-func,wire_length_um,2.04638e+06
+rgn_top-func,timed_endpoints,45985
+rgn_top-func,wire_length_um,2.07732e+06
