@@ -2,10 +2,9 @@ Partition pins and the spine
 ============================
 
 At the frozen outline the spine is 106 um wide, 40 um less than before. The
-first global route of the top stopped with overflow 4,244 and this report::
-
-  [WARNING GRT-1285] 454 nets must cross the edge of the area from (0.0, 0.0) to
-  (3115.7, 1274.4) um, but at these settings the router counts 326 tracks across it
+first global route of the top stopped with 4,244 tracks of overflow. The
+router counted 454 nets that had to cross the band's upper edge at
+y = 1,274 um against 326 tracks there (log excerpt in ``tools/logs``).
 
 The line at y = 1,274 um is the band's upper edge. Above the band the
 partitions close Metal1 to Metal5, so every net from the band to the upper
@@ -15,8 +14,8 @@ where the splitters' queues drive the symbol and estimate buses up the spine.
 
 The symbol and estimate ports of the partition moved to its band edge, next to
 the sum ports. A first try placed them up to 800 um from the corner. The
-router then found no access to 26 estimate pins of each upper and lower copy
-(DRT-0073), because the top's antenna banks abut the band's edges from 870 um
+router then found no access point for 26 estimate pins of each upper and
+lower copy, because the top's antenna banks abut the band's edges from 870 um
 out. The final order keeps all band-edge ports within 620 um of the corner.
 
 .. list-table::
