@@ -51,7 +51,7 @@ include tools/tools.mk
 # checks of the finished layout, one file each
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: all synth floorplan place eco groute cts route final views signoff signoff-spef pictures ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
+.PHONY: all synth floorplan place eco groute cts route final views handoff signoff signoff-spef pictures ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
 
@@ -174,6 +174,23 @@ $(BUILD)/rgn_path/views/rgn_path_%.lib: $(BUILD)/rgn_path/views/inputs.sha
 	LEVEL=rgn_path SDC=$(SDC_rgn_path) CORNER=$(firstword $(subst _, ,$*)) $(call layout,flow/common/views.tcl) \
 	  > $(BUILD)/rgn_path/views/$(firstword $(subst _, ,$*)).log 2>&1
 
+# the top's views for the chip, one corner a session, as the partition's
+$(BUILD)/rgn_top/views/inputs.sha: $(BUILD)/rgn_top/final/rgn_top.def $(FLOW_COMMON) \
+  flow/common/views.tcl flow/common/rc.tcl FORCE
+	$(stamp)
+
+$(BUILD)/rgn_top/views/rgn_top.lef: $(BUILD)/rgn_top/views/inputs.sha
+	LEVEL=rgn_top SDC=$(SDC_rgn_top) CORNER=slow $(call layout,flow/common/views.tcl) \
+	  > $(BUILD)/rgn_top/views/slow.log 2>&1
+
+$(BUILD)/rgn_top/views/rgn_top_slow_1p08V_125C.lib: $(BUILD)/rgn_top/views/rgn_top.lef ;
+
+$(BUILD)/rgn_top/views/rgn_top_%.lib: $(BUILD)/rgn_top/views/inputs.sha
+	LEVEL=rgn_top SDC=$(SDC_rgn_top) CORNER=$(firstword $(subst _, ,$*)) $(call layout,flow/common/views.tcl) \
+	  > $(BUILD)/rgn_top/views/$(firstword $(subst _, ,$*)).log 2>&1
+
+TOP_VIEWS := $(BUILD)/rgn_top/views/rgn_top.lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/rgn_top/views/rgn_top_$(c).lib)
+
 synth: $(foreach l,$(LEVELS),synth-$(l))
 floorplan: $(foreach l,$(LEVELS),floorplan-$(l))
 place: $(foreach l,$(LEVELS),place-$(l))
@@ -209,6 +226,20 @@ signoff:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; done; \
 	$(MAKE) --no-print-directory signoff-spef flat-timing sram-slack power-runs ir-sum || status=1; \
 	exit $$status
+
+# the views that the chip takes, gathered in one folder; the parasitics at the slow and
+# fast corners come from the sign-off runs, so make signoff goes first
+HANDOFF := $(BUILD)/handoff
+handoff: final views $(TOP_VIEWS) signoff-spef scan-check
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	$(foreach l,$(LEVELS), \
+	  cp $(BUILD)/$(l)/final/$(l).gds $(BUILD)/$(l)/final/$(l).v $(BUILD)/$(l)/final/$(l).def \
+	    $(BUILD)/$(l)/final/$(l)_slow.spef $(BUILD)/$(l)/final/$(l)_fast.spef $(BUILD)/$(l)/views/$(l).lef \
+	    $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(l)/views/$(l)_$(c).lib) $(HANDOFF)/ && \
+	  python3 scripts/pin_order.py $(BUILD)/$(l)/final/$(l).def $(HANDOFF)/$(l)_pins.csv && \
+	  grep -E '^$(l): (chain|balance)' $(BUILD)/scan/$(l)/check.log > $(HANDOFF)/$(l)_scan.txt && ) true
+	cp sdc/*.sdc $(HANDOFF)/
+	ls $(HANDOFF)
 
 ci:
 	scripts/ci.sh

@@ -13,60 +13,56 @@ block.
 Hand-off views
 --------------
 
+``make handoff`` gathers the views in ``build/handoff`` after ``make
+signoff``, whose runs give the parasitics at the slow and fast corners.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - level
+     - files
      - corners or modes
      - made from
-     - state
    * - GDS
-     - ``rgn_top`` with the partitions merged, and ``rgn_path``
+     - ``rgn_top.gds`` with the partitions merged, ``rgn_path.gds``
      -
-     - routed layout
-     - not built
+     - routed layout, fill cells included, no metal fill
    * - LEF abstract
-     - ``rgn_path``, ``rgn_top``
+     - ``rgn_top.lef``, ``rgn_path.lef``
      -
-     - routed layout
-     - not built
+     - routed layout, every signal layer closed over the block
    * - Liberty timing model
-     - ``rgn_path``, ``rgn_top``
-     - slow and fast corners
-     - routed layout and its parasitics
-     - not built
+     - ``<level>_<corner>.lib``
+     - slow, typical and fast, each from a session of its own
+     - routed layout and its parasitics, constraints without port drivers
    * - Verilog netlist
-     - ``rgn_path``, ``rgn_top``
+     - ``rgn_top.v``, ``rgn_path.v``
+     -
+     - routed layout, without fill cells
+   * - DEF
+     - ``rgn_top.def``, ``rgn_path.def``
      -
      - routed layout
-     - not built
    * - SPEF
-     - ``rgn_path``, ``rgn_top``
-     - slow and fast corners
-     - extraction of the routed layout
-     - not built
+     - ``<level>_slow.spef``, ``<level>_fast.spef``
+     - maximum and minimum RC
+     - the sign-off runs' extraction
    * - SDC
-     - ``rgn_path``, ``rgn_top``
+     - ``rgn_top_<mode>.sdc``, ``rgn_path_<mode>.sdc`` and the files they source
      - ``func``, ``bist``, ``shift``
      - the constraints by mode
-     - not built
    * - pin order
-     - ``rgn_top``, ``rgn_path``
+     - ``<level>_pins.csv``
      -
-     - pin placement of the floorplan
-     - not built
-   * - scan and BIST description
-     - ``rgn_top``
+     - the placed pins along each edge of the routed layout
+   * - scan description
+     - ``<level>_scan.txt``
      -
-     - scan stitching and the BIST map below
-     - not built
+     - the scan check of the routed netlists: each chain's ports, length,
+       lockup latches and last flop
 
-The Makefile builds every view from a clean checkout. At this revision the
-layout has not been synthesized, placed or routed, so none of the views
-exists and the Makefile has no target for them yet. The partition's Liberty
-model carries the budgets of its ports, and the pin order is the order of the
-placed pins along each edge, written from the routed layout.
+The partition's Liberty model carries the budgets of its ports. The top's
+views treat the four partitions through the partition's views.
 
 Ports and edges
 ---------------
