@@ -44,9 +44,11 @@ seconds = time.monotonic() - start
 with open(log) as handle:
     lines = [line.rstrip() for line in handle if line.strip()]
 
-# the macros' enables follow the shifted data, so the SRAM models' rule on
-# accesses next to a BIST_EN change fires in shift; it is counted, not failed
-access_rule = re.compile(r"^ERROR: .*access next to a change of [AB]_BIST_EN$")
+# the macros' enables and addresses follow the shifted data, so the SRAM models'
+# access rules (next to a BIST_EN change, both ports on one word) fire in shift;
+# they are counted, not failed, since no macro output is captured in shift
+access_rule = re.compile(r"^ERROR: .*(access next to a change of [AB]_BIST_EN"
+                         r"|ports A and B access word \d+ in the same cycle, one of them writing)$")
 errors = [line for line in lines if line.startswith(("ERROR", "FATAL", "%Error"))]
 rule_errors = [line for line in errors if access_rule.match(line)]
 other_errors = [line for line in errors if not access_rule.match(line) and "SCAN FAIL" not in line]
@@ -55,7 +57,7 @@ verdicts = [line for line in lines if line in ("SCAN PASS",) or "SCAN FAIL" in l
 
 for line in chains:
     print(line)
-print(f"{len(rule_errors)} SRAM model messages on accesses next to a BIST_EN change")
+print(f"{len(rule_errors)} SRAM model messages on the access rules, from shifted enables")
 for line in other_errors[:10]:
     print(f"error: {line}")
 print(f"{seconds:.1f} s in the simulator ({log})")
