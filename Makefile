@@ -220,11 +220,12 @@ $(foreach l,$(LEVELS),$(eval $(call signoff_spef,$(l),fast,fast_1p32V_m40C)))
 signoff-spef: $(foreach l,$(LEVELS),$(foreach c,slow fast,$(BUILD)/$(l)/final/$(l)_$(c).spef))
 
 # the sign-off command on the partition, then on the top, each whole, then the project's own
-# checks of what it measured: flat timing, the SRAM margin, power and IR in bist, and the IR sum
+# checks of what it measured: flat timing, the SRAM margin, power and IR in bist, the IR sum,
+# and the stricter antenna deck
 signoff:
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; done; \
-	$(MAKE) --no-print-directory signoff-spef flat-timing sram-slack power-runs ir-sum || status=1; \
+	$(MAKE) --no-print-directory signoff-spef flat-timing sram-slack power-runs ir-sum antenna-strict || status=1; \
 	exit $$status
 
 # the views that the chip takes, gathered in one folder; the parasitics at the slow and
