@@ -497,7 +497,9 @@ keep-out and join the partitions' TopMetal1 pins.
 The static IR drop limit of 3% per rail is split into 1.5% in each partition
 and 1.5% at the top, because a partition's cells draw their current through
 both grids and the two drops add. Both levels meet their share in ``func`` and
-in ``bist`` with all 24 macros running.
+in ``bist`` with all 24 macros running: the partition drops 0.18% and the top
+0.93% at its worst (``func``), and the partition's drop added to the top's at
+the partition's pins is 0.21% (``make ir-sum`` after ``make signoff``).
 
 Sizes and margins
 -----------------
