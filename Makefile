@@ -51,7 +51,7 @@ include tools/tools.mk
 # checks of the finished layout, one file each
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: all synth floorplan place eco groute cts route final views handoff signoff signoff-spef pictures ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
+.PHONY: all synth floorplan place eco groute cts route final views signoff signoff-spef pictures ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
 
@@ -227,20 +227,6 @@ signoff:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; done; \
 	$(MAKE) --no-print-directory signoff-spef flat-timing sram-slack power-runs ir-sum antenna-strict || status=1; \
 	exit $$status
-
-# the views that the chip takes, gathered in one folder; the parasitics at the slow and
-# fast corners come from the sign-off runs, so make signoff goes first
-HANDOFF := $(BUILD)/handoff
-handoff: final views $(TOP_VIEWS) signoff-spef scan-check
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	$(foreach l,$(LEVELS), \
-	  cp $(BUILD)/$(l)/final/$(l).gds $(BUILD)/$(l)/final/$(l).v $(BUILD)/$(l)/final/$(l).def \
-	    $(BUILD)/$(l)/final/$(l)_slow.spef $(BUILD)/$(l)/final/$(l)_fast.spef $(BUILD)/$(l)/views/$(l).lef \
-	    $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(l)/views/$(l)_$(c).lib) $(HANDOFF)/ && \
-	  python3 scripts/pin_order.py $(BUILD)/$(l)/final/$(l).def $(HANDOFF)/$(l)_pins.csv && \
-	  grep -E '^$(l): (chain|balance)' $(BUILD)/scan/$(l)/check.log > $(HANDOFF)/$(l)_scan.txt && ) true
-	cp sdc/*.sdc $(HANDOFF)/
-	ls $(HANDOFF)
 
 ci:
 	scripts/ci.sh
