@@ -386,6 +386,7 @@ module rgn_path
   rgn_sram_2p u_ctx_phase (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .read_enable  (phase_read_enable),
     .read_addr    (phase_read_address),
     .read_data    (phase_read_data),
@@ -408,6 +409,7 @@ module rgn_path
   rgn_sram_2p u_ctx_est_prev (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .read_enable  (previous_read_enable),
     .read_addr    (previous_read_address),
     .read_data    (previous_read_data),
@@ -430,6 +432,7 @@ module rgn_path
   rgn_sram_2p u_ctx_est_curr (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .read_enable  (current_read_enable),
     .read_addr    (current_read_address),
     .read_data    (current_read_data),
@@ -452,6 +455,7 @@ module rgn_path
   rgn_sram_2p u_chip_even (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .read_enable  (even_read_enable),
     .read_addr    (even_read_address),
     .read_data    (even_read_data),
@@ -474,6 +478,7 @@ module rgn_path
   rgn_sram_2p u_chip_odd (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .read_enable  (odd_read_enable),
     .read_addr    (odd_read_address),
     .read_data    (odd_read_data),

@@ -1,6 +1,7 @@
 module rgn_sram_1p (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        read_enable,
   input  logic        write_enable,
   input  logic [7:0]  addr,
@@ -19,6 +20,18 @@ module rgn_sram_1p (
 
   assign enable = read_enable | write_enable;
 
+  // in test mode the macro is held idle from its bist side, so that shifted data never
+  // reaches its enables and the functional pins stay free of test logic
+  logic        macro_bist_en;
+  logic        macro_men;
+  logic        macro_wen;
+  logic        macro_ren;
+
+  assign macro_bist_en = bist_en | test_mode;
+  assign macro_men = bist_men & !test_mode;
+  assign macro_wen = bist_wen & !test_mode;
+  assign macro_ren = bist_ren & !test_mode;
+
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
@@ -30,10 +43,10 @@ module rgn_sram_1p (
     .A_DOUT      (dout),
     .A_BM        (32'hffff_ffff),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_men),
-    .A_BIST_WEN  (bist_wen),
-    .A_BIST_REN  (bist_ren),
+    .A_BIST_EN   (macro_bist_en),
+    .A_BIST_MEN  (macro_men),
+    .A_BIST_WEN  (macro_wen),
+    .A_BIST_REN  (macro_ren),
     .A_BIST_ADDR (bist_addr),
     .A_BIST_DIN  (bist_data),
     .A_BIST_BM   (32'hffff_ffff)
@@ -50,11 +63,11 @@ module rgn_sram_1p (
 
   logic bist_en_last;
   always_ff @(posedge clk) begin
-    bist_en_last <= bist_en;
+    bist_en_last <= macro_bist_en;
   end
 
   property quiet_around_bist_change;
-    @(posedge clk) disable iff (!rst_n) (bist_en != bist_en_last) |-> !(enable || bist_men);
+    @(posedge clk) disable iff (!rst_n) (macro_bist_en != bist_en_last) |-> !(enable || macro_men);
   endproperty
   assert property (quiet_around_bist_change);
 

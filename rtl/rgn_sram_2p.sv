@@ -1,6 +1,7 @@
 module rgn_sram_2p (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        read_enable,
   input  logic [7:0]  read_addr,
   output logic [31:0] read_data,
@@ -23,6 +24,22 @@ module rgn_sram_2p (
   logic [31:0] a_dout;
   logic [31:0] b_dout;
 
+  // in test mode the macro is held idle from its bist side, so that shifted data never
+  // reaches its enables and the functional pins stay free of test logic
+  logic        macro_bist_en;
+  logic        macro_a_men;
+  logic        macro_a_wen;
+  logic        macro_a_ren;
+  logic        macro_b_men;
+  logic        macro_b_wen;
+
+  assign macro_bist_en = bist_en | test_mode;
+  assign macro_a_men = bist_a_men & !test_mode;
+  assign macro_a_wen = bist_a_wen & !test_mode;
+  assign macro_a_ren = bist_a_ren & !test_mode;
+  assign macro_b_men = bist_b_men & !test_mode;
+  assign macro_b_wen = bist_b_wen & !test_mode;
+
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (read_enable),
@@ -34,10 +51,10 @@ module rgn_sram_2p (
     .A_DOUT      (a_dout),
     .A_BM        (32'd0),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_a_men),
-    .A_BIST_WEN  (bist_a_wen),
-    .A_BIST_REN  (bist_a_ren),
+    .A_BIST_EN   (macro_bist_en),
+    .A_BIST_MEN  (macro_a_men),
+    .A_BIST_WEN  (macro_a_wen),
+    .A_BIST_REN  (macro_a_ren),
     .A_BIST_ADDR (bist_a_addr),
     .A_BIST_DIN  (bist_a_data),
     .A_BIST_BM   (32'hffff_ffff),
@@ -51,9 +68,9 @@ module rgn_sram_2p (
     .B_DOUT      (b_dout),
     .B_BM        (write_mask),
     .B_BIST_CLK  (clk),
-    .B_BIST_EN   (bist_en),
-    .B_BIST_MEN  (bist_b_men),
-    .B_BIST_WEN  (bist_b_wen),
+    .B_BIST_EN   (macro_bist_en),
+    .B_BIST_MEN  (macro_b_men),
+    .B_BIST_WEN  (macro_b_wen),
     .B_BIST_REN  (1'b0),
     .B_BIST_ADDR (bist_b_addr),
     .B_BIST_DIN  (bist_b_data),
@@ -74,11 +91,11 @@ module rgn_sram_2p (
   // no functional access in the cycle before and after bist_en changes
   logic bist_en_last;
   always_ff @(posedge clk) begin
-    bist_en_last <= bist_en;
+    bist_en_last <= macro_bist_en;
   end
 
   property quiet_around_bist_change;
-    @(posedge clk) disable iff (!rst_n) (bist_en != bist_en_last) |-> !(read_enable || write_enable || bist_a_men || bist_b_men);
+    @(posedge clk) disable iff (!rst_n) (macro_bist_en != bist_en_last) |-> !(read_enable || write_enable || macro_a_men || macro_b_men);
   endproperty
   assert property (quiet_around_bist_change);
 

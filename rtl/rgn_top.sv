@@ -455,6 +455,7 @@ module rgn_top (
   rgn_sram_1p u_ant_bank0 (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .read_enable  (bank_read_enable[0]),
     .write_enable (bank_write_enable[0]),
     .addr         (bank_addr),
@@ -471,6 +472,7 @@ module rgn_top (
   rgn_sram_1p u_ant_bank1 (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .read_enable  (bank_read_enable[1]),
     .write_enable (bank_write_enable[1]),
     .addr         (bank_addr),
@@ -487,6 +489,7 @@ module rgn_top (
   rgn_sram_1p u_ant_bank2 (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .read_enable  (bank_read_enable[2]),
     .write_enable (bank_write_enable[2]),
     .addr         (bank_addr),
@@ -503,6 +506,7 @@ module rgn_top (
   rgn_sram_1p u_ant_bank3 (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .test_mode    (test_mode),
     .read_enable  (bank_read_enable[3]),
     .write_enable (bank_write_enable[3]),
     .addr         (bank_addr),
