@@ -44,26 +44,24 @@ seconds = time.monotonic() - start
 with open(log) as handle:
     lines = [line.rstrip() for line in handle if line.strip()]
 
-# the macros' enables and addresses follow the shifted data, so the SRAM models'
-# access rules (next to a BIST_EN change, both ports on one word) fire in shift;
-# they are counted, not failed, since no macro output is captured in shift
-access_rule = re.compile(r"^ERROR: .*(access next to a change of [AB]_BIST_EN"
-                         r"|ports A and B access word \d+ in the same cycle, one of them writing)$")
+# test mode holds every macro idle, so any message of an SRAM model fails the run
+model_names = [os.path.basename(library) for library in arguments.library]
 errors = [line for line in lines if line.startswith(("ERROR", "FATAL", "%Error"))]
-rule_errors = [line for line in errors if access_rule.match(line)]
-other_errors = [line for line in errors if not access_rule.match(line) and "SCAN FAIL" not in line]
+model_errors = [line for line in errors if any(name in line for name in model_names)]
+other_errors = [line for line in errors if line not in model_errors and "SCAN FAIL" not in line]
 chains = [line for line in lines if re.match(r"chain \d+: ", line)]
 verdicts = [line for line in lines if line in ("SCAN PASS",) or "SCAN FAIL" in line]
 
 for line in chains:
     print(line)
-print(f"{len(rule_errors)} SRAM model messages on the access rules, from shifted enables")
+print(f"{len(model_errors)} SRAM model messages")
+for line in model_errors[:10]:
+    print(f"model: {line}")
 for line in other_errors[:10]:
     print(f"error: {line}")
 print(f"{seconds:.1f} s in the simulator ({log})")
 
-passed = (code is not None and verdicts == ["SCAN PASS"] and not other_errors and bool(chains)
-          and (code == 0 or len(errors) == len(rule_errors)))
+passed = code == 0 and verdicts == ["SCAN PASS"] and not errors and bool(chains)
 if code is None:
     print(f"timed out after {arguments.timeout} s")
 print("PASS" if passed else "FAIL")
