@@ -39,7 +39,9 @@ scan-check:
 	echo "scan-check $(SCAN_STAGE): $$(echo "$$(date +%s.%N) - $$start" | bc) s" | tee -a $(SCAN)/times.txt; \
 	if [ $$status = 0 ]; then echo "scan-check PASS"; else echo "scan-check FAIL"; fi; exit $$status
 
-# shift through every chain of each level, then once with every length one too long, which must fail
+# shift through every chain of each level, then two partition runs that must fail: every length
+# one too long, and u_ctx_est_curr with its BIST_EN pins on the scan flop that drove them before
+# test mode held the macros idle
 scan-sim: scan-chains
 	@start=$$(date +%s.%N); status=0; \
 	echo "partition ($(SCAN_PATH_NETLIST))"; \
@@ -52,5 +54,16 @@ scan-sim: scan-chains
 	  $(SCAN_PATH_NETLIST) tb/scan/scan_path_dut.sv tb/scan/scan_tb.sv) > $(SCAN)/rgn_path/sim_long.txt; then \
 	  echo "FAIL the testbench passed lengths one too long ($(SCAN)/rgn_path/sim_long.txt)"; status=1; \
 	else echo "lengths one too long found: $$(grep -m1 'expected after' $(SCAN)/rgn_path/sim_long.txt)"; fi; \
+	mkdir -p $(SCAN)/ungated; \
+	perl -0777 -pe 's{\\u_ctx_est_curr/u_macro\s+\(.*?\);}{$$& =~ s#\.([AB])_BIST_EN\([^()]*\)#.$$1_BIST_EN(\\u_bist/bist_en )#gr}se' \
+	  $(SCAN_PATH_NETLIST) > $(SCAN)/ungated/rgn_path.v; \
+	if [ "$$(grep -c '_BIST_EN(\\u_bist/bist_en )' $(SCAN)/ungated/rgn_path.v)" != 2 ]; then \
+	  echo "FAIL u_ctx_est_curr's BIST_EN pins were not found in $(SCAN_PATH_NETLIST)"; status=1; \
+	elif $(call scan_simulate,$(SCAN)/ungated/sim,$(SCAN)/rgn_path,$(SCAN_PATH_MODELS) \
+	  $(SCAN)/ungated/rgn_path.v tb/scan/scan_path_dut.sv tb/scan/scan_tb.sv) > $(SCAN)/ungated/sim.txt \
+	  || ! grep -q '^model: .*u_ctx_est_curr/u_macro' $(SCAN)/ungated/sim.txt; then \
+	  echo "FAIL the testbench passed a macro whose BIST_EN follows a scan flop ($(SCAN)/ungated/sim.txt)"; status=1; \
+	else echo "ungated macro found: $$(grep 'SRAM model messages' $(SCAN)/ungated/sim.txt), such as"; \
+	  grep -m1 '^model: ' $(SCAN)/ungated/sim.txt; fi; \
 	echo "scan-sim $(SCAN_STAGE): $$(echo "$$(date +%s.%N) - $$start" | bc) s" | tee -a $(SCAN)/times.txt; \
 	if [ $$status = 0 ]; then echo "scan-sim PASS"; else echo "scan-sim FAIL"; fi; exit $$status
