@@ -12,6 +12,12 @@ synthesize = LIB_FILES="$(SLOW_LIBS)" LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_
 # one layout session on a stage script; the log goes beside its results
 layout = $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1)
 
+# extraction for the repairs on routed wires and the final timing runs in OpenROAD's own
+# extractor, whose parasitics equal sign-off's; the layout tool's extractor read about 6%
+# more capacitance per net on the same DEF
+EXTRACTOR := openroad
+extract = $(EXTRACTOR) -threads $(THREADS) -no_splash -exit $(1)
+
 # a layout session that only reads and reports
 layout_check = $(LAYOUT) -threads 1 -no_splash -exit $(1)
 
