@@ -51,7 +51,7 @@ include tools/tools.mk
 # checks of the finished layout, one file each
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: all synth floorplan place eco groute cts route final views signoff signoff-spef pictures ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
+.PHONY: all synth floorplan place eco groute cts route final views spef signoff signoff-spef pictures ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
 
@@ -127,20 +127,30 @@ $(BUILD)/$(1)/route/$(1).def: $(BUILD)/$(1)/route/inputs.sha
 	  > $(BUILD)/$(1)/route/route.log 2>&1
 
 $(BUILD)/$(1)/post/inputs.sha: $(BUILD)/$(1)/route/$(1).def $$(SDC_FILES_$(1)) $(FLOW_COMMON) \
-  flow/common/post.tcl flow/common/rc.tcl flow/$(1)/setup.tcl FORCE
+  flow/common/extract.tcl flow/common/post.tcl flow/common/rc.tcl flow/$(1)/setup.tcl FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/post/$(1).odb: $(BUILD)/$(1)/post/inputs.sha
+	LEVEL=$(1) STAGE=route OUT=$(BUILD)/$(1)/post $$(call extract,flow/common/extract.tcl) \
+	  > $(BUILD)/$(1)/post/extract.log 2>&1
 	LEVEL=$(1) SDC=$$(SDC_$(1)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/post.tcl) \
 	  > $(BUILD)/$(1)/post/post.log 2>&1
 
 $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/post/$(1).odb $$(SDC_FILES_$(1)) $(FLOW_COMMON) \
-  flow/common/finish.tcl flow/common/report.tcl flow/common/rc.tcl flow/$(1)/setup.tcl FORCE
+  flow/common/finish.tcl flow/common/extract.tcl flow/common/final_timing.tcl flow/common/report.tcl \
+  flow/common/rc.tcl flow/$(1)/setup.tcl FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/inputs.sha
 	LEVEL=$(1) SDC=$$(SDC_$(1)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/finish.tcl) \
 	  > $(BUILD)/$(1)/final/finish.log 2>&1
+	LEVEL=$(1) STAGE=final OUT=$(BUILD)/$(1)/final $$(call extract,flow/common/extract.tcl) \
+	  > $(BUILD)/$(1)/final/extract.log 2>&1
+	LEVEL=$(1) SDC=$$(SDC_$(1)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/final_timing.tcl) \
+	  > $(BUILD)/$(1)/final/timing.log 2>&1
+
+$(BUILD)/$(1)/final/$(1)_slow.spef $(BUILD)/$(1)/final/$(1)_typ.spef $(BUILD)/$(1)/final/$(1)_fast.spef: \
+  $(BUILD)/$(1)/final/$(1).def ;
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/gds_merge.py $$(GDS_$(1))
 	$(PYTHON) scripts/gds_merge.py --def $$< --top $(1) --map $(PLATFORM)/sg13g2.map --out $$@ \
@@ -209,15 +219,9 @@ outline:
 $(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$(notdir $*) DEF=$< PICTURE=$@ openroad -exit flow/common/picture.tcl > $@.log 2>&1
 
-# each level's parasitics at the slow and fast corners, as its sign-off run extracted them
-# (maximum and minimum RC), for flat timing across the levels
-define signoff_spef
-$(BUILD)/$(1)/final/$(1)_$(2).spef: $(BUILD)/signoff/$(1)-func/parasitics/$(3).spef
-	cp $$< $$@
-endef
-$(foreach l,$(LEVELS),$(eval $(call signoff_spef,$(l),slow,slow_1p08V_125C)))
-$(foreach l,$(LEVELS),$(eval $(call signoff_spef,$(l),fast,fast_1p32V_m40C)))
-signoff-spef: $(foreach l,$(LEVELS),$(foreach c,slow fast,$(BUILD)/$(l)/final/$(l)_$(c).spef))
+# each level's parasitics at the slow, typical and fast corners, extracted as sign-off extracts them
+spef: $(foreach l,$(LEVELS),$(foreach c,slow typ fast,$(BUILD)/$(l)/final/$(l)_$(c).spef))
+signoff-spef: spef
 
 # the sign-off command on the partition, then on the top, each whole, then the project's own
 # checks of what it measured: flat timing, the SRAM margin, power and IR in bist, the IR sum,
@@ -225,7 +229,7 @@ signoff-spef: $(foreach l,$(LEVELS),$(foreach c,slow fast,$(BUILD)/$(l)/final/$(
 signoff:
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; done; \
-	$(MAKE) --no-print-directory signoff-spef flat-timing sram-slack power-runs ir-sum antenna-strict || status=1; \
+	$(MAKE) --no-print-directory flat-timing sram-slack power-runs ir-sum antenna-strict || status=1; \
 	exit $$status
 
 ci:

@@ -12,14 +12,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# the database and DEF before extraction, which drops the router's patches
+# the database and DEF that extraction and sign-off read
 write_db $build/final/$design.odb
 write_def $build/final/$design.def
 write_verilog -remove_cells $fill_cells $build/final/$design.v
-
-# parasitics and timing of the routed layout
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final/$design.spef
-read_spef $build/final/$design.spef
-set stage final
-source flow/common/report.tcl

@@ -8,10 +8,10 @@ source flow/common/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 file mkdir $build/post
 
-# the routed wires, extracted
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/post/before.spef
-read_spef $build/post/before.spef
+# the routed wires, as sign-off extracts them at its slow and fast corners
+foreach name $corners {
+  read_spef -corner $name $build/post/${design}_$name.spef
+}
 set stage post
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/post/before_limits.rpt
 report_worst_slack -max

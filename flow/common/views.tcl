@@ -11,7 +11,7 @@ rename set_driving_cell {}
 rename set_driving_cell_of_level set_driving_cell
 set_propagated_clock [all_clocks]
 source flow/common/rc.tcl
-read_spef $build/final/$design.spef
+read_spef $build/final/${design}_$corner.spef
 
 file mkdir $build/views
 set view ${design}_[dict get $corner_suffix $corner]
