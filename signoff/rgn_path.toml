@@ -108,11 +108,6 @@ what = "unread_input"
 names = ["est_data[18]", "est_data[17]", "est_data[16]", "est_data[2]", "est_data[1]", "est_data[0]"]
 reason = "an estimate is stored rounded to 12 bits, and its three lowest bits cannot change the rounded value"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition has no reset synchronizer or clock mux for test_mode to select"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
