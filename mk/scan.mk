@@ -67,3 +67,43 @@ scan-sim: scan-chains
 	  grep -m1 '^model: ' $(SCAN)/ungated/sim.txt; fi; \
 	echo "scan-sim $(SCAN_STAGE): $$(echo "$$(date +%s.%N) - $$start" | bc) s" | tee -a $(SCAN)/times.txt; \
 	if [ $$status = 0 ]; then echo "scan-sim PASS"; else echo "scan-sim FAIL"; fi; exit $$status
+
+SCAN_PATH_DEF = $(BUILD)/rgn_path/$(SCAN_STAGE)/rgn_path.def
+SCAN_TOP_DEF = $(BUILD)/rgn_top/$(SCAN_STAGE)/rgn_top.def
+SCAN_PATH_LEF = $(BUILD)/rgn_path/views/rgn_path.lef
+SCAN_DESCRIBE_PATH = python3 scripts/scan_description.py $(1) --top rgn_path --chains 3 --out $(2)
+SCAN_DESCRIBE_TOP = python3 scripts/scan_description.py $(1) --top rgn_top --chains 16 \
+  --partition rgn_path=$(2) --partition-chains rgn_path=3 --out $(3)
+
+# the layout tool reads a routed def with the chains added: def, lefs, log
+scan_read_back = SCAN_DEF=$(1) SCAN_LEFS="$(2)" $(call layout_check,tb/scan/read_scan_def.tcl) > $(3) 2>&1
+
+.PHONY: scan-description
+
+# the hand-off's scan description of both levels, each read back by the layout tool inside its
+# routed def; then a partition cut after its 1500th scan flop, whose description must fail, and a
+# description with one scan pin misnamed, which the read-back must refuse
+scan-description:
+	@status=0; check=$(SCAN)/description_check; rm -rf $(SCAN)/description $$check; \
+	mkdir -p $(SCAN)/description $$check; \
+	$(call SCAN_DESCRIBE_PATH,$(SCAN_PATH_NETLIST),$(SCAN)/description) \
+	  --def $(SCAN_PATH_DEF) --readback $$check/rgn_path.def || status=1; \
+	$(call SCAN_DESCRIBE_TOP,$(SCAN_TOP_NETLIST),$(SCAN_PATH_NETLIST),$(SCAN)/description) \
+	  --def $(SCAN_TOP_DEF) --readback $$check/rgn_top.def || status=1; \
+	if $(call scan_read_back,$$check/rgn_path.def,$(TECH_LEF) $(CELL_LEF) $(LEFS_rgn_path),$$check/rgn_path.log) \
+	  && grep -qx 'scan chains read back: 3' $$check/rgn_path.log; then echo "rgn_path: 3 chains read back"; \
+	else echo "FAIL rgn_path: the chains were not read back ($$check/rgn_path.log)"; status=1; fi; \
+	if $(call scan_read_back,$$check/rgn_top.def,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(SCAN_PATH_LEF),$$check/rgn_top.log) \
+	  && grep -qx 'scan chains read back: 16' $$check/rgn_top.log; then echo "rgn_top: 16 chains read back"; \
+	else echo "FAIL rgn_top: the chains were not read back ($$check/rgn_top.log)"; status=1; fi; \
+	perl -pe 's/\.SCD\([^)]*\)/.SCD(1\x27b0)/ if /\.SCD\(/ && ++$$n == 1500' $(SCAN_PATH_NETLIST) > $$check/cut.v; \
+	if $(call SCAN_DESCRIBE_PATH,$$check/cut.v,$$check/cut) > $$check/cut.log \
+	  || ! grep -q '^FAIL rgn_path: chain [0-9]* stops at net' $$check/cut.log || [ -e $$check/cut/rgn_path_scan.def ]; then \
+	  echo "FAIL a cut chain was described ($$check/cut.log)"; status=1; \
+	else echo "cut chain refused: $$(grep -m1 'stops at net' $$check/cut.log)"; fi; \
+	perl -pe 's/\( IN SCD \)/( IN SCX )/ if /^ +\S+ \( IN SCD \)/ && !$$n++' $$check/rgn_path.def > $$check/misnamed.def; \
+	if $(call scan_read_back,$$check/misnamed.def,$(TECH_LEF) $(CELL_LEF) $(LEFS_rgn_path),$$check/misnamed.log) \
+	  || grep -q 'scan chains read back' $$check/misnamed.log; then \
+	  echo "FAIL the layout tool read a misnamed scan pin ($$check/misnamed.log)"; status=1; \
+	else echo "misnamed scan pin refused by the read-back"; fi; \
+	if [ $$status = 0 ]; then echo "scan-description PASS"; else echo "scan-description FAIL"; fi; exit $$status

@@ -395,7 +395,7 @@ def describe(root):
 # chains
 
 class Element:
-    def __init__(self, kind, name, clock, flops=1, lockups=0, last=None, first=None):
+    def __init__(self, kind, name, clock, flops=1, lockups=0, last=None, first=None, pins=None):
         self.kind = kind
         self.name = name
         self.clock = clock
@@ -403,6 +403,9 @@ class Element:
         self.lockups = lockups
         self.last = last or name
         self.first = first or name
+        self.pins = pins
+        self.instance = name
+        self.inner = None
 
 
 class Chain:
@@ -495,16 +498,18 @@ def follow_chains(netlist, partitions, report):
             visited.add(name)
             if kind == "flop":
                 clock = clock_root(netlist, netlist.net(name, "CLK"), clocks)
-                chain.elements.append(Element("flop", name, clock))
                 owner[name].append(index)
                 net = netlist.output(name, ["Q"])
+                out_pin = "Q"
                 if net is None:
                     net = netlist.output(name, ["Q_N"])
+                    out_pin = "Q_N"
                     chain.inversions += 1
+                chain.elements.append(Element("flop", name, clock, pins=(pin, out_pin)))
             elif kind == "latch":
                 gate_pin = "GATE_N" if netlist.net(name, "GATE_N") is not None else "GATE"
                 clock = clock_root(netlist, netlist.net(name, gate_pin), clocks)
-                chain.elements.append(Element("latch", name, clock, flops=0))
+                chain.elements.append(Element("latch", name, clock, flops=0, pins=(pin, "Q")))
                 net = netlist.output(name, ["Q"])
             else:
                 inner = partitions[netlist.master(name)]
@@ -525,8 +530,11 @@ def follow_chains(netlist, partitions, report):
                 element = Element("partition", f"{name} {pin} to {inner_chain.end}", outer(last_clock),
                                   flops=inner_chain.length, lockups=inner_chain.lockups,
                                   last=f"{name}/{inner_chain.registers()[-1].last}" if inner_chain.registers() else name,
-                                  first=f"{name}/{inner_chain.registers()[0].first}" if inner_chain.registers() else name)
+                                  first=f"{name}/{inner_chain.registers()[0].first}" if inner_chain.registers() else name,
+                                  pins=(pin, inner_chain.end))
                 element.first_clock = outer(first_clock)
+                element.instance = name
+                element.inner = inner_chain
                 chain.inversions += inner_chain.inversions
                 chain.elements.append(element)
                 current = name

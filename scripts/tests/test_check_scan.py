@@ -160,3 +160,39 @@ def test_missing_netlist_fails(tmp_path):
     result = subprocess.run([sys.executable, SCRIPT, str(tmp_path / "none.v"), "--top", "block", "--chains", "2"],
                             capture_output=True, text=True)
     assert result.returncode != 0 and result.stdout.strip().splitlines()[-1] == "FAIL"
+
+
+DESCRIPTION = os.path.join(os.path.dirname(__file__), "..", "scan_description.py")
+
+
+def describe(tmp_path, text):
+    path = tmp_path / "block.v"
+    path.write_text(text)
+    out = tmp_path / "description"
+    result = subprocess.run([sys.executable, DESCRIPTION, str(path), "--top", "block", "--chains", "2",
+                             "--out", str(out)], capture_output=True, text=True)
+    return result.returncode, result.stdout.strip().splitlines(), out
+
+
+def test_description_of_good_block(tmp_path):
+    code, lines, out = describe(tmp_path, verilog("block", *block()))
+    assert code == 0 and lines[-1] == "PASS", lines
+    scan_def = (out / "block_scan.def").read_text()
+    assert "SCANCHAINS 2 ;" in scan_def and scan_def.rstrip().endswith("END DESIGN")
+    chain = scan_def[scan_def.index("- chain_1"):scan_def.index("END SCANCHAINS")]
+    entries = [line.split()[0] for line in chain.splitlines() if "( IN " in line]
+    assert entries == ["u_a\\/second\\[0\\]", "u_a\\/second\\[1\\]", "u_a\\/second\\[2\\]", "scan_lockup_1",
+                       "u_b\\/third\\[0\\]", "u_b\\/third\\[1\\]", "u_sync\\/q_reg"], entries
+    assert "+ START PIN scan_in[1]" in chain and "+ STOP PIN scan_out[1] ;" in chain
+    assert "scan_lockup_1 ( IN D ) ( OUT Q ) ( BITS 0 )" in chain
+    text = (out / "block_scan.txt").read_text()
+    assert "1      scan_in[1]     scan_out[1]     6       0           1" in text, text
+    assert "chain 1: scan_lockup_1 (sg13g2_dllrq_1), clocked by the tree of u_mux_a" in text, text
+    assert "  6 u_sync/q_reg sg13g2_sdfrbpq_1 SCD Q" in text
+
+
+@pytest.mark.parametrize("arguments", [{"cut": True}, {"lockup": False}, {"long_chain": 9}])
+def test_description_of_bad_block_fails(tmp_path, arguments):
+    code, lines, out = describe(tmp_path, verilog("block", *block(**arguments)))
+    assert code != 0 and lines[-1] == "FAIL no scan description written for block", lines
+    assert not (out / "block_scan.def").exists() and not (out / "block_scan.txt").exists()
