@@ -194,8 +194,56 @@ are discarded, and the contexts keep their state.
 Memory BIST
 -----------
 
-One BIST run tests all 24 macros at the full core clock. It stops the
-cancelled output, discards every queued beat and clears every context.
+One BIST run tests all 24 macros at the full core clock and reports a pass
+or fail bit for each over AHB-Lite. Each partition holds a March engine
+(``u_bist``) for its five two-port macros, and the top holds one
+(``u_march``) for the four antenna banks. BIST drives only the macros' own
+BIST pins and compares the read data at the functional read register behind
+each macro, so no test logic sits on the macros' functional pins and those
+pins are not tested by BIST.
+
+The registers that start a run and return its result are given below, as
+the interface specification gives them in section Registers. Every access is
+a 32-bit word access decoded from ``ahb_haddr[4:2]``, and bits not listed
+read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - register
+     - bits
+     - access
+     - reset
+     - meaning
+   * - 0x0C
+     - BIST_START
+     - 0
+     - W
+     -
+     - writing 1 starts a run, writing 0 has no effect; reads 0
+   * - 0x10
+     - BIST_STATUS
+     - 0 done, 1 busy
+     - R
+     - 0
+     - busy: a run was taken and has not finished; done: the last run has
+       finished and BIST_FAIL holds its result
+   * - 0x14
+     - BIST_FAIL
+     - 23:0
+     - R
+     - 0
+     - one bit per macro, 1 for a macro that failed
+   * - 0x18
+     - STATUS
+     - 0 core_ready, 1 locked
+     - R
+     - 0
+     - core_ready: the core is out of reset and holds the latest
+       configuration; locked: the timebase is locked
+
+A run is started and read as follows.
 
 .. list-table::
    :header-rows: 1
@@ -204,55 +252,131 @@ cancelled output, discards every queued beat and clears every context.
      - access
      - notes
    * - 1
-     - read STATUS and BIST_STATUS
-     - a start is taken only while core_ready is 1 and busy is 0
+     - read STATUS until core_ready is 1, and BIST_STATUS until busy is 0
+     - a start is taken only then, and is ignored otherwise. A write to
+       CTRL, DELAY or GAIN clears core_ready until the new values have
+       crossed into the core.
    * - 2
-     - write 1 to BIST_START
-     -
+     - write 0x1 to BIST_START
+     - the run unlocks the timebase, drops the antenna samples, stops the
+       cancelled output and lowers the stream readies
    * - 3
      - read BIST_STATUS
-     - busy is 1 once the start has been taken
+     - busy is 1 and done is 0 once the start has been taken, and BIST_FAIL
+       reads 0. Busy at 0 with done unchanged means the start was ignored.
    * - 4
      - read BIST_STATUS until done is 1
-     - done rises within 12,000 core cycles (78 us) of the write
+     - busy falls as done rises, no more than 12,000 core cycles (78.1 us)
+       after the write
    * - 5
      - read BIST_FAIL
-     - a set bit marks a failing macro, 0 is a pass
+     - 0 when every macro passed. BIST_FAIL holds the result until the next
+       run is taken, also through a reset of ``core_rst_n`` alone.
    * - 6
+     - read STATUS until locked is 1
+     - the timebase locks on the first slot start after the run if CTRL
+       enable is 1, and the stream readies rise with it
+   * - 7
      - send an estimate with enable 1 for every context in use, then chips
        and symbols
-     - the timebase locks again on the next slot start if CTRL enable is 1
+     - as in the start sequence. DELAY, GAIN and CTRL keep their values and
+       need no write.
+
+The run leaves every context disabled with zero state, every chip zero and
+the antenna buffer empty. The cancelled output resumes with the next antenna
+sample. Until the buffer again holds ``Dly`` samples, the delayed antenna
+samples in the output are zero, as the interface specification gives in
+section Canceller.
+
+Each bit of BIST_FAIL belongs to one macro.
+
+.. csv-table::
+   :header: bit, macro instance, macro
+
+   0, ``u_path0/u_ctx_phase/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   1, ``u_path0/u_ctx_est_prev/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   2, ``u_path0/u_ctx_est_curr/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   3, ``u_path0/u_chip_even/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   4, ``u_path0/u_chip_odd/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   5, ``u_path1/u_ctx_phase/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   6, ``u_path1/u_ctx_est_prev/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   7, ``u_path1/u_ctx_est_curr/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   8, ``u_path1/u_chip_even/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   9, ``u_path1/u_chip_odd/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   10, ``u_path2/u_ctx_phase/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   11, ``u_path2/u_ctx_est_prev/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   12, ``u_path2/u_ctx_est_curr/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   13, ``u_path2/u_chip_even/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   14, ``u_path2/u_chip_odd/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   15, ``u_path3/u_ctx_phase/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   16, ``u_path3/u_ctx_est_prev/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   17, ``u_path3/u_ctx_est_curr/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   18, ``u_path3/u_chip_even/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   19, ``u_path3/u_chip_odd/u_macro``, RM_IHPSG13_2P_256x32_c2_bm_bist
+   20, ``u_ant_bank0/u_macro``, RM_IHPSG13_1P_256x32_c2_bm_bist
+   21, ``u_ant_bank1/u_macro``, RM_IHPSG13_1P_256x32_c2_bm_bist
+   22, ``u_ant_bank2/u_macro``, RM_IHPSG13_1P_256x32_c2_bm_bist
+   23, ``u_ant_bank3/u_macro``, RM_IHPSG13_1P_256x32_c2_bm_bist
+
+Every pass is a March C- over the 256 words: write 0 upwards, then read 0
+and write 1 upwards, read 1 and write 0 upwards, read 0 and write 1
+downwards, read 1 and write 0 downwards, and read 0. Each word is written
+with all 32 bits equal, and a read fails its macro when any bit differs from
+the value expected.
 
 .. list-table::
    :header-rows: 1
 
-   * - BIST_FAIL bits
-     - macro
-   * - 5p + 0
-     - ``u_path<p>/u_ctx_phase``
-   * - 5p + 1
-     - ``u_path<p>/u_ctx_est_prev``
-   * - 5p + 2
-     - ``u_path<p>/u_ctx_est_curr``
-   * - 5p + 3
-     - ``u_path<p>/u_chip_even``
-   * - 5p + 4
-     - ``u_path<p>/u_chip_odd``
-   * - 20 to 23
-     - ``u_ant_bank0`` to ``u_ant_bank3``
+   * - macros
+     - pass
+     - writes through
+     - reads through
+   * - two-port, in each partition
+     - 1
+     - port A
+     - port A
+   * - two-port, in each partition
+     - 2
+     - port B
+     - port A
+   * - single-port banks, at the top
+     - 1
+     - port A
+     - port A
 
-Each partition and the antenna buffer has its own March engine, and all five
-start together. A two-port macro gets a March C- pass through port A and one
-that writes through port B and reads through port A. A single-port bank gets
-one March C- pass. BIST drives only the macros' own BIST pins and compares at
-the functional read registers.
+The first pass tests the cells, the address decoder and the read path of
+port A. The second tests the write path of port B, which carries every
+functional write. Port B's read path is not used by the design and is not
+tested. The five macros of a partition are tested together, and so are the
+four banks.
+
+A pass takes 2,560 cycles (ten operations on each word). The partitions set
+the length of a run: each first lets the interval in progress end and its
+pipeline drain, then runs its two passes, and after them sweeps its macros
+to zero (256 cycles) before it reports done. The banks take one pass and
+wait. From the write of BIST_START to the read of BIST_STATUS that shows
+done, the testbench's BIST run (test=bist) measured 5,402 to 5,513 core
+cycles over five starts at different points of the interval. The sign-off
+command reports the longest as bench_bist_cycles = 5,513 at both levels,
+against the specification's limit of 12,000.
+
+The register map, the start condition, the bit of each macro and the passes
+were checked against the RTL of the register block, of the top's BIST control
+and bank engine and of the partition's engine, and against the interface
+specification, sections Registers and BIST. The testbench runs test=bist and
+test=bist_fault pass on the RTL of commit fd86956 in four-state simulation.
+The second plants nine faults of different kinds in ``u_path0`` and
+``u_path2`` and expects exactly their bits in BIST_FAIL. Both runs also pass
+at gate level on the top's and the partition's routed netlists built from
+that commit, with the same cycle counts.
 
 Scan
 ----
 
-The block has 16 mux-D scan chains, shifted at 25 MHz with ``test_mode`` and
-``scan_en`` at 1. A chain that passes from one clock tree to the other holds a
-lockup latch.
+The block has 16 mux-D scan chains, stitched by placement. Each partition
+holds three, which the top passes from its own scan ports through
+``u_path0`` to ``u_path3``, and the top holds four of its own logic. The
+lengths below are those of the routed netlists of commit fd86956.
 
 .. list-table::
    :header-rows: 1
@@ -260,16 +384,111 @@ lockup latch.
    * - chains
      - level
      - ports
+     - length (flops)
    * - 0 to 3
      - ``rgn_top``
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-   * - 4 + 3p to 6 + 3p
-     - ``u_path<p>``
-     - ``scan_in[6 + 3p:4 + 3p]``, ``scan_out[6 + 3p:4 + 3p]``
+     - 1,488, 1,488, 1,488, 1,485
+   * - 4 + 3p + k, for k = 0 to 2
+     - ``u_path<p>``, entered at its ``scan_in[k]`` and left at its
+       ``scan_out[k]``
+     - ``scan_in[4 + 3p + k]``, ``scan_out[4 + 3p + k]``
+     - 1,025, 1,025, 1,023 for k = 0, 1, 2
 
-The chains at one level are within 15% of one another in length. The lengths
-and the cell order of every chain are written into the scan description when
-the chains are stitched.
+Every flop of both levels is a scan flop on exactly one chain. No chain
+inverts its data, so ``scan_out`` shows the bit shifted into
+``scan_in`` exactly one chain length earlier. Chain 3 holds the 92 scan flops
+of the fabric tree between two lockup latches (``scan_lockup_1`` and
+``scan_lockup_2``, each a latch transparent while its clock is low). The
+first sits where the chain passes from the core tree to the fabric tree, and
+is clocked by the core tree. The second sits where it returns, and is clocked
+by the fabric tree. No other chain has a lockup latch.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - shift
+     - capture
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``test_clk``
+     - 25 MHz, rising edge
+     - pulses at 25 MHz
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - 1
+     - 1
+   * - ``core_clk``, ``fabric_clk``
+     - not used
+     - not used
+
+``test_mode`` stays at 1 from before the first shift until after the last
+unload. It selects ``test_clk`` in the two clock muxes
+(``u_clocks/u_core_mux`` and ``u_clocks/u_fabric_mux``), which root the core
+and fabric trees, so every scan flop, the ``core_clk`` ports of the four
+partitions, the clock pins of all 24 macros and the lockup latches run on
+``test_clk``. It also bypasses the two reset synchronizers
+(``u_clocks/u_core_reset`` and ``u_clocks/u_fabric_reset``), so each reset
+port reaches its flops directly and asynchronously. Both resets are held at 1
+while the chains shift and capture. A low pulse of both, with ``test_clk``
+running, clears the flops that have a reset and can be used as a known start.
+``scan_en`` at 1 selects the scan input of every scan flop and opens every
+clock gate through its test enable.
+
+The tester drives ``scan_in`` and strobes ``scan_out`` against the rising
+edge of ``test_clk``, with 16 ns of the 40 ns period left outside the block
+on each port. ``test_mode`` and ``scan_en`` are held constant in every timing
+mode, so they are changed only while ``test_clk`` is low and then left to
+settle before the next edge.
+
+While ``test_mode`` is 1, every SRAM macro is held idle from its BIST side
+(BIST_EN at 1, the BIST enables at 0), so no macro is read or written in
+shift or capture and the macros' functional pins stay free of test logic.
+The macros' outputs are therefore not controlled. ATPG must treat the data
+captured by the read register behind each macro as unknown.
+
+Shift is timed at 25 MHz in the sign-off mode ``shift``. Capture has no
+timing mode of its own. The functional paths are timed at 153.6 MHz in
+``func``, with the core and fabric clocks asynchronous. In capture both trees
+run on ``test_clk``, and paths between them, which pass synchronizers in
+function, are not timed. ATPG must not capture on such a path.
+
+Scan description
+~~~~~~~~~~~~~~~~
+
+The hand-off holds the chains of each level in two files, made from the
+routed netlist by ``make scan-description``, which writes nothing for a level
+whose chain check fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``rgn_top_scan.def``, ``rgn_path_scan.def``
+     - the SCANCHAINS section of a DEF 5.8 file. Each chain (``chain_<n>``)
+       runs from ``START PIN scan_in[n]`` to ``STOP PIN scan_out[n]`` as one
+       ORDERED list, in which each element has its scan input and output
+       pins and its bits (1 for a flop, 0 for a lockup latch). At the top, a
+       partition instance is one element whose bits are its chain's length.
+   * - ``rgn_top_scan.txt``, ``rgn_path_scan.txt``
+     - each chain's ports, length, inversions and lockup latches, with the
+       flops on either side of each latch and their trees, then every cell of
+       every chain in shift order, one a line. At the top, the partitions'
+       cells are listed under their instance names.
+
+Both DEF sections are read back by the layout tool inside the routed DEF of
+their level, which fails on any instance or pin that the layout does not
+hold. ``make scan-sim`` shifts a pattern through every chain of both levels
+on the routed netlists and checks it at exactly the chain's length. It fails
+on any message of the SRAM models, and passes with none.
 
 Resets
 ------
