@@ -29,7 +29,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $post_slew_margin -cap_margin $post_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $post_hold_margin
+# only the ends under the margin get hold cells, since padding the others for crosstalk,
+# which sign-off does not time, put hundreds of cells into full rows, some far from their nets
+repair_timing -hold -hold_margin $post_hold_margin -hold_missed_only
+
+# a hold buffer can land at the far end of a long wire, so slew is repaired once more
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $post_slew_margin -cap_margin $post_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
