@@ -154,6 +154,7 @@ $(BUILD)/$(1)/final/$(1)_slow.spef $(BUILD)/$(1)/final/$(1)_typ.spef $(BUILD)/$(
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/gds_merge.py $$(GDS_$(1))
 	$(PYTHON) scripts/gds_merge.py --def $$< --top $(1) --map $(PLATFORM)/sg13g2.map --out $$@ \
+	  $(if $(filter rgn_top,$(1)),--nofill-keepout) \
 	  $$(foreach f,$(TECH_LEF) $(CELL_LEF) $$(LEFS_$(1)),--lef $$(f)) $$(foreach f,$$(GDS_$(1)),--gds $$(f)) \
 	  > $(BUILD)/$(1)/final/gds.log 2>&1
 

@@ -111,9 +111,40 @@ Ports and edges
      - south
      -
 
+Keep-out and metal fill
+-----------------------
+
 The process monitor of the chip goes into a keep-out of 150 x 150 um on all
 layers, centred on the block's horizontal midline at 35% of its width from the
-west edge. The block puts no cell, wire or power strap there.
+west edge. Its edges lie on the block's cell grid, which places it at (1015.68,
+1043.28) to (1165.68, 1193.28) um in block coordinates. The block puts no
+cell, wire, via or power strap there.
+
+The LEF abstract of ``rgn_top`` holds the keep-out as an obstruction on every
+routing and cut layer (Cont, Metal1 to TopMetal2 and Via1 to TopVia2), besides
+the closed signal layers. The GDS holds it as the kit's fill-blocking marks,
+with which the sign-off command's DRC and LVS of the top still pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - fill-blocking mark (GDS layer/datatype)
+   * - Activ, GatPoly
+     - 1/23, 5/23
+   * - Metal1, Metal2, Metal3, Metal4, Metal5
+     - 8/23, 10/23, 30/23, 50/23, 67/23
+   * - TopMetal1, TopMetal2
+     - 126/23, 134/23
+
+The chip fills the block. The block's GDS holds filler cells but no metal,
+active or poly fill, and the density rules are not checked at block level.
+The chip's fill must bring the block's area to the kit's density rules on
+every layer, together with the chip's own shapes, and must keep out of the
+fill-blocking marks. These marks cover the keep-out alone, so the chip may
+fill between the block's shapes everywhere else. Fill must be placed on the
+merged GDS of the chip, since the LEF abstract closes every signal layer over
+the block.
 
 Clocks and power
 ----------------

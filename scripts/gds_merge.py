@@ -8,6 +8,32 @@ from pathlib import Path
 
 import klayout.db as db
 
+# fill-blocking marks of IHP SG13G2 (layer.nofill), on datatype 23
+NOFILL_DATATYPE = 23
+NOFILL_LAYERS = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50,
+                 "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+
+def keepouts(def_file):
+    """Rectangles in microns that the DEF blocks on every metal layer."""
+    text = Path(def_file).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    if not section:
+        return []
+    by_layer = {}
+    for line in section[1].strip().splitlines():
+        if not line.strip().startswith("- LAYER"):
+            continue
+        found = re.match(r"\s*- LAYER (\S+) .*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
+        if not found:
+            sys.exit(f"gds_merge: unread blockage in {def_file}: {line.strip()}")
+        box = tuple(int(value) / units for value in found.groups()[1:])
+        by_layer.setdefault(found[1], set()).add(box)
+    common = set.intersection(*(by_layer.get(layer, set()) for layer in METALS))
+    return sorted(common)
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -17,6 +43,8 @@ def main():
     parser.add_argument("--map", required=True, help="layer map of the kit's platform")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--nofill-keepout", action="store_true",
+                        help="mark the fill-blocking layers over every blockage on all metal layers")
     args = parser.parse_args()
 
     # LEF paths are given whole, so the result does not depend on the DEF's folder
@@ -51,6 +79,19 @@ def main():
     missing = sorted(name for name in placed if name not in drawn)
     if missing:
         sys.exit(f"gds_merge: no layout for {len(missing)} cells, such as {missing[:5]}")
+
+    # the chip's fill must stay out of the keep-out on every layer it fills
+    if args.nofill_keepout:
+        boxes = keepouts(args.def_file)
+        if not boxes:
+            sys.exit(f"gds_merge: no blockage on all metal layers in {args.def_file}")
+        for name, number in NOFILL_LAYERS.items():
+            shapes = top.shapes(layout.layer(number, NOFILL_DATATYPE))
+            for box in boxes:
+                shapes.insert(db.DBox(*box))
+        for box in boxes:
+            print(f"gds_merge: nofill over ({box[0]:.3f} {box[1]:.3f}) ({box[2]:.3f} {box[3]:.3f}) "
+                  f"on {' '.join(NOFILL_LAYERS)}")
 
     # no time stamps, so that the same layout streams to the same bytes
     save = db.SaveLayoutOptions()
