@@ -13,8 +13,9 @@ block.
 Hand-off views
 --------------
 
-``make handoff`` gathers the views in ``build/handoff`` after ``make
-signoff``, whose runs give the parasitics at the slow and fast corners.
+``make handoff`` gathers the views in ``build/handoff`` after ``make final
+views`` and ``make signoff``, whose runs give the parasitics at the slow and
+fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -26,11 +27,13 @@ signoff``, whose runs give the parasitics at the slow and fast corners.
    * - GDS
      - ``rgn_top.gds`` with the partitions merged, ``rgn_path.gds``
      -
-     - routed layout, fill cells included, no metal fill
+     - routed layout, fill cells included, no metal fill; the top's carries
+       the fill-blocking marks of the keep-out
    * - LEF abstract
      - ``rgn_top.lef``, ``rgn_path.lef``
      -
-     - routed layout, every signal layer closed over the block
+     - routed layout, every signal layer closed over the block; the top's
+       also holds the keep-out on every routing and cut layer
    * - Liberty timing model
      - ``<level>_<corner>.lib``
      - slow, typical and fast, each from a session of its own
@@ -48,21 +51,78 @@ signoff``, whose runs give the parasitics at the slow and fast corners.
      - maximum and minimum RC
      - the sign-off runs' extraction
    * - SDC
-     - ``rgn_top_<mode>.sdc``, ``rgn_path_<mode>.sdc`` and the files they source
+     - ``sdc/<level>_<mode>.sdc`` and the files that they source
      - ``func``, ``bist``, ``shift``
      - the constraints by mode
+   * - resolved SDC
+     - ``sdc/<level>_func_resolved.sdc``
+     - ``func``
+     - the functional constraints as the timer held them when the Liberty
+       models were made, one port a line
    * - pin order
      - ``<level>_pins.csv``
      -
-     - the placed pins along each edge of the routed layout
+     - the placed pins of the routed layout and the delays of the resolved SDC
    * - scan description
-     - ``<level>_scan.txt``
+     - ``<level>_scan.def``, ``<level>_scan.txt``
      -
-     - the scan check of the routed netlists: each chain's ports, length,
-       lockup latches and last flop
+     - the scan chains of the routed netlists
+   * - views check
+     - ``views_check.txt``
+     -
+     - the read-back check of both levels' LEF, Liberty and GDS
 
 The partition's Liberty model carries the budgets of its ports. The top's
 views treat the four partitions through the partition's views.
+
+The SDC files keep their paths, so they are read from the hand-off folder
+(``source sdc/rgn_common.sdc``). ``rgn_common.sdc`` sources the sign-off
+command's SDC helper, whose ``at_mean_arrival`` times every port budget
+against the mean clock arrival at the block's registers. A chip flow without
+that helper can read the resolved SDC, in which each delay names its
+reference clock pin.
+
+The pin order lists every signal pin along the north, east, south and west
+edges in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``edge``, ``position_um``
+     - the die edge and the position along it
+   * - ``pin``, ``layer``, ``x_um``, ``y_um``
+     - the pin, its layer and its placed location
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``clock``
+     - the clock of the port's input or output delay in ``func``
+   * - ``delay_max_ns``, ``delay_min_ns``
+     - the input or output delay that the port is timed to, which is the
+       time left outside the block
+
+A pin with no delay (the clocks, ``test_mode``, ``scan_en`` and, at the top,
+the two resets) has empty timing columns.
+
+Before the views are gathered, ``make views-check`` reads each level's views
+back in a session of its own and compares them with the level's routed
+netlist. It fails on any difference in the following.
+
+* The LEF's signal pins against the netlist's ports, bit by bit, with their
+  directions, and its supply pins against the Liberty's ``pg_pin`` groups.
+* Each corner's Liberty pins and directions against the ports, and the
+  related pin of every timing and power arc against the ports.
+* The LEF's SIZE against the bounds of the level's cell in the GDS, and every
+  LEF pin rectangle against an equal GDS pin shape (datatype 2) that carries
+  the pin's label (datatype 25), and back.
+* At the top, the keep-out against the LEF, where every fill-blocking mark of
+  the GDS must stand as an obstruction on every routing and cut layer.
+
+``make views-check-fails`` runs the check on copies with one pin taken out of
+a LEF and out of a Liberty model at each level, and with the top's keep-out
+taken off its cut layers, and passes only when each copy fails with its own
+message.
 
 Ports and edges
 ---------------

@@ -19,6 +19,9 @@ write_timing_model -library_name $view $build/views/$view.lib
 
 # the abstract closes every signal layer over the block
 if {$corner eq "slow"} {
+  # port budgets as the timer holds them, one port a line, for the pin order
+  write_sdc -no_timestamp $build/views/${design}_resolved.sdc
+
   set lef $build/views/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef
 
