@@ -4,32 +4,50 @@ FLAT_MODES ?= func bist shift
 FLAT_CORNERS ?= slow fast
 FLAT_PARASITICS ?= spef
 FLAT_CLOCKS ?= propagated
+FLAT_CHECKS ?= timing clocks
 SRAM_MARGIN ?= 0.325
 TIMING_MARGIN ?= 0.0
+READ_REGISTERS ?= read_data*
 FLAT_TABLE_HEAD := mode   corner setup_wns  setup_tns failing  hold_wns   hold_tns failing
 
 # one timing session: scope (flat, rgn_top or rgn_path), mode, corner, checks
-flat_session = mkdir -p $(FLAT)/$(1)/$(2)_$(3) && rm -f $(FLAT)/$(1)/$(2)_$(3)/summary.txt && \
+flat_session = mkdir -p $(FLAT)/$(1)/$(2)_$(3) && rm -f $(FLAT)/$(1)/$(2)_$(3)/summary.txt $(FLAT)/$(1)/$(2)_$(3)/clock*.txt && \
   SCOPE=$(1) MODE=$(2) CORNER=$(3) CHECKS="$(4)" STAGE=$(FLAT_STAGE) OUT=$(FLAT)/$(1)/$(2)_$(3) \
   PARASITICS=$(FLAT_PARASITICS) CLOCKS=$(FLAT_CLOCKS) SRAM_MARGIN=$(SRAM_MARGIN) TIMING_MARGIN=$(TIMING_MARGIN) \
-  $(call layout_check,scripts/flat_timing.tcl) > $(FLAT)/$(1)/$(2)_$(3).log 2>&1
+  READ_REGISTERS='$(READ_REGISTERS)' $(call layout_check,scripts/flat_timing.tcl) > $(FLAT)/$(1)/$(2)_$(3).log 2>&1
 
 .PHONY: flat-timing sram-slack flat-timing-fails sram-slack-fails
 
-# both levels flat in every mode at both corners, failing on any negative slack
+# both levels flat in every mode at both corners, failing on any negative slack, and the
+# clock arrival at every sink of both levels with the lead of each macro over its read registers
 flat-timing:
 	@mkdir -p $(FLAT); status=0; rows=$(FLAT)/flat_timing.txt; \
 	echo "stage $(FLAT_STAGE), parasitics $(FLAT_PARASITICS), $(FLAT_CLOCKS) clocks" > $$rows.new; \
 	echo "$(FLAT_TABLE_HEAD)" >> $$rows.new; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  start=$$(date +%s); \
-	  $(call flat_session,flat,$${mode},$${corner},timing) || status=1; \
+	  $(call flat_session,flat,$${mode},$${corner},$(FLAT_CHECKS)) || status=1; \
 	  echo "flat $$mode $$corner: $$(( $$(date +%s) - start )) s, log $(FLAT)/flat/$${mode}_$$corner.log" \
 	    | tee -a $(FLAT)/times.txt; \
 	  cat $(FLAT)/flat/$${mode}_$$corner/summary.txt >> $$rows.new 2>/dev/null \
 	    || echo "$$mode $$corner no result, see its log" >> $$rows.new; \
 	done; done; \
-	mv $$rows.new $$rows; cat $$rows; exit $$status
+	mv $$rows.new $$rows; cat $$rows; \
+	if echo "$(FLAT_CHECKS)" | grep -qw clocks; then \
+	  clocks=$(FLAT)/flat_clocks.txt; \
+	  echo "late arrival of each clock's rising edge in ns, stage $(FLAT_STAGE), parasitics $(FLAT_PARASITICS)" > $$clocks.new; \
+	  for table in clock_groups clock_leads; do \
+	    echo >> $$clocks.new; first=1; \
+	    for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	      file=$(FLAT)/flat/$${mode}_$$corner/$$table.txt; \
+	      if [ ! -s $$file ]; then echo "$$mode $$corner no result, see its log" >> $$clocks.new; status=1; continue; fi; \
+	      if [ $$first = 1 ]; then head -1 $$file >> $$clocks.new; first=0; fi; \
+	      tail -n +2 $$file >> $$clocks.new; \
+	    done; done; \
+	  done; \
+	  mv $$clocks.new $$clocks; cat $$clocks; \
+	fi; \
+	exit $$status
 
 # setup slack at every macro in func at the slow corner, flat and at each level on its own
 sram-slack:
@@ -65,6 +83,8 @@ flat-timing-fails:
 	sed '0,/^\*I \([^ ]*\):[A-Z0-9]* I /s//*I \1:ABSENT I /' $(FLAT_PARTITION_SPEF) > $(FLAT)/bad/absent_pin.spef; \
 	sed '0,/sg13g2_buf_1 /s//sg13g2_absent_1 /' $(FLAT_PARTITION_NETLIST) > $(FLAT)/bad/absent_cell.v; \
 	{ cat sdc/rgn_top_func.sdc; echo "set_false_path -to [get_ports absent_port]"; } > $(FLAT)/bad/stray.sdc; \
+	{ cat sdc/rgn_top_func.sdc; echo "create_clock -name test_clk -period 40.000 [get_ports test_clk]"; } \
+	  > $(FLAT)/bad/test_clock.sdc; \
 	$(call flat_expect_failure,missing_spef,\
 	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
 	  FLAT_SPEF_rgn_path=$(FLAT)/bad/none.spef,is missing); \
@@ -89,6 +109,15 @@ flat-timing-fails:
 	$(call flat_expect_failure,timing_margin,\
 	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
 	  TIMING_MARGIN=10,misses a slack); \
+	$(call flat_expect_failure,clock_without_sinks,\
+	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_SDC_rgn_top=$(FLAT)/bad/test_clock.sdc,reaches no sink); \
+	$(call flat_expect_failure,read_registers,\
+	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+	  READ_REGISTERS='absent_data*',has no read registers); \
+	$(call flat_expect_failure,read_register_names,\
+	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+	  READ_REGISTERS='read_data?0?*',by name (1) differ); \
 	exit $$status
 
 sram-slack-fails:

@@ -235,6 +235,255 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
 }
 close $handle
 
+# clock arrival at every sink, by group, and the lead of each macro over its read registers
+set clock_failures {}
+if {"clocks" in $checks} {
+  if {$scope ne "flat"} {
+    error "flat timing: the clock figures need both levels, not $scope alone"
+  }
+
+  # late arrival of a clock's rising source edge at a pin, by clock name
+  proc rise_arrivals {pin} {
+    with_output_to_variable text { report_arrival -digits 6 $pin }
+    set found {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^\((\S+) \^\) r \S+:(\S+) f \S+:(\S+)$} [string trim $line] -> clock rise fall]} {
+        if {[string is double -strict $rise]} {
+          dict set found $clock $rise
+        } elseif {[string is double -strict $fall]} {
+          dict set found $clock $fall
+        }
+      }
+    }
+    return $found
+  }
+
+  proc level_of {name} {
+    foreach copy $::copy_names {
+      if {[string match $copy/* $name]} {
+        return $copy
+      }
+    }
+    return top
+  }
+
+  proc spread {values} {
+    if {![llength $values]} {
+      return {0 {} {} {} {}}
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    list [llength $values] $low $high [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [expr {$high - $low}]
+  }
+
+  # sink groups
+  set copy_names [lmap copy $copies { get_full_name $copy }]
+  set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+  set macro_names [lmap macro $macros { get_full_name $macro }]
+  set groups [list top_registers {*}$copy_names all_registers top_macros path_macros all_sinks]
+  set registers {}
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {$name ni $macro_names} {
+      set level [level_of $name]
+      dict set registers $name [expr {$level eq "top" ? "top_registers" : $level}]
+    }
+  }
+
+  # every clock must reach every group but fabric_clk, which clocks the top's registers alone
+  set reach {fabric_clk {top_registers all_registers all_sinks}}
+
+  # sinks of each clock: register clock pins, latch enables and every macro clock pin
+  set sinks {}
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    dict set sinks $clock_name {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set cell [get_full_name [get_property $pin instance]]
+      if {[dict exists $registers $cell]} {
+        dict lappend sinks $clock_name [list $pin $cell [dict get $registers $cell]]
+      }
+    }
+  }
+  foreach macro $macros {
+    set name [get_full_name $macro]
+    set group [expr {[level_of $name] eq "top" ? "top_macros" : "path_macros"}]
+    foreach pin [get_pins -of_objects $macro -filter "name =~ *_CLK"] {
+      foreach clock [get_property $pin clocks] {
+        dict lappend sinks [get_name $clock] [list $pin $name $group]
+      }
+    }
+  }
+
+  # late rise arrival at every sink; a macro stands in paths by its A_CLK
+  set arrivals {}
+  set sink_arrival {}
+  set sink_group {}
+  set unread {}
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
+    foreach sink [dict get $sinks $clock_name] {
+      lassign $sink pin cell group
+      set found [rise_arrivals $pin]
+      if {![dict exists $found $clock_name]} {
+        dict lappend unread $clock_name [get_full_name $pin]
+        continue
+      }
+      set time [expr {[dict get $found $clock_name] - $edge}]
+      dict lappend arrivals [list $clock_name $group] $time
+      if {$group ni {top_macros path_macros}} {
+        dict lappend arrivals [list $clock_name all_registers] $time
+      }
+      dict lappend arrivals [list $clock_name all_sinks] $time
+      if {$group ni {top_macros path_macros} || [get_property $pin name] eq "A_CLK"} {
+        dict set sink_arrival $clock_name $cell $time
+        dict set sink_group $cell $group
+      }
+    }
+  }
+
+  # skew on real paths, launch minus capture, over the worst setup path into each endpoint;
+  # the read paths from the macros are built with a lead, so they count in all_sinks alone
+  set path_skews {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[catch { list [get_name [$end source_clk]] [get_name [$end target_clk]] } path_clocks]} {
+      continue
+    }
+    lassign $path_clocks launch_clock capture_clock
+    if {[catch { list [get_full_name [get_property [get_property $end startpoint] instance]] \
+          [get_full_name [get_property [get_property $end endpoint] instance]] } path_cells]} {
+      continue
+    }
+    lassign $path_cells launch capture
+    if {$launch_clock ne $capture_clock || ![dict exists $sink_arrival $launch_clock $launch]
+        || ![dict exists $sink_arrival $capture_clock $capture]} {
+      continue
+    }
+    set skew [expr {[dict get $sink_arrival $launch_clock $launch] - [dict get $sink_arrival $capture_clock $capture]}]
+    set capture_group [dict get $sink_group $capture]
+    set keys {all_sinks}
+    if {[dict get $sink_group $launch] ni {top_macros path_macros}} {
+      lappend keys $capture_group
+      if {$capture_group ni {top_macros path_macros}} {
+        lappend keys all_registers
+      }
+      if {[level_of $launch] ne [level_of $capture]} {
+        lappend keys boundary
+      }
+    }
+    foreach key $keys {
+      dict lappend path_skews [list $capture_clock $key] $skew
+    }
+  }
+
+  # insertion delay and skew of each group
+  set handle [open $out/clock_groups.txt w]
+  set columns "%-5s %-6s %-10s %-13s %6s %6s %6s %6s %6s %6s %6s %6s"
+  puts $handle [format $columns mode corner clock group sinks min max mean skew paths setup hold]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set needed [expr {[dict exists $reach $clock_name] ? [dict get $reach $clock_name] : $groups}]
+    if {![dict exists $arrivals [list $clock_name all_sinks]]} {
+      lappend clock_failures "flat timing: clock $clock_name of $mode reaches no sink"
+      set needed {}
+    } elseif {[dict exists $unread $clock_name]} {
+      set pins [dict get $unread $clock_name]
+      lappend clock_failures "flat timing: [llength $pins] sinks of $clock_name show no arrival of it, first [lindex $pins 0]"
+    }
+    foreach group [list {*}$groups boundary] {
+      set key [list $clock_name $group]
+      set times [expr {[dict exists $arrivals $key] ? [dict get $arrivals $key] : {}}]
+      set skews [expr {[dict exists $path_skews $key] ? [dict get $path_skews $key] : {}}]
+      lassign [spread $times] count low high mean range
+      set setup [expr {[llength $skews] ? [tcl::mathfunc::max {*}$skews] : ""}]
+      set hold [expr {[llength $skews] ? -[tcl::mathfunc::min {*}$skews] : ""}]
+      if {$group in $needed && !$count} {
+        lappend clock_failures "flat timing: clock $clock_name reaches no sink in $group"
+      }
+      if {$group eq "boundary"} {
+        set count -
+      } elseif {!$count && ![llength $skews]} {
+        continue
+      }
+      puts $handle [format $columns $mode $corner $clock_name $group $count [figure $low] [figure $high] \
+        [figure $mean] [figure $range] [llength $skews] [figure $setup] [figure $hold]]
+    }
+  }
+  close $handle
+
+  # lead of each macro clock over the registers that capture its read data, found both
+  # from A_DOUT and by their names in the wrapper; repair buffers on the way count as wire
+  set read_registers [expr {[info exists ::env(READ_REGISTERS)] ? $::env(READ_REGISTERS) : "read_data*"}]
+  set handle [open $out/clock_leads.txt w]
+  set columns "%-5s %-6s %-10s %-30s %6s %7s %6s %6s %6s"
+  puts $handle [format $columns mode corner clock macro arrival readers mean earliest latest]
+  foreach macro $macros {
+    set name [get_full_name $macro]
+    set traced {}
+    set pins [get_pins -of_objects $macro -filter "name =~ A_DOUT*"]
+    while {[llength $pins]} {
+      set next {}
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction == input"] {
+        set cell [get_property $load instance]
+        if {[dict exists $registers [get_full_name $cell]]} {
+          lappend traced [get_full_name $cell]
+        } elseif {[get_property $cell is_buffer]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+        }
+      }
+      set pins $next
+    }
+    set traced [lsort -unique $traced]
+    set named {}
+    foreach cell [get_cells -quiet [file dirname $name]/$read_registers] {
+      if {[dict exists $registers [get_full_name $cell]]} {
+        lappend named [get_full_name $cell]
+      }
+    }
+    set named [lsort $named]
+    if {![llength $traced] || ![llength $named]} {
+      lappend clock_failures "flat timing: $name has no read registers found, [llength $traced] from A_DOUT and [llength $named] named [file dirname $name]/$read_registers"
+      continue
+    }
+    if {$traced ne $named} {
+      lappend clock_failures "flat timing: the read registers of $name found from A_DOUT ([llength $traced]) and by name ([llength $named]) differ"
+      continue
+    }
+    set clocked 0
+    dict for {clock_name clock_arrivals} $sink_arrival {
+      if {![dict exists $clock_arrivals $name]} {
+        continue
+      }
+      incr clocked
+      set times {}
+      foreach cell $traced {
+        if {[dict exists $clock_arrivals $cell]} {
+          lappend times [dict get $clock_arrivals $cell]
+        }
+      }
+      if {[llength $times] < [llength $traced]} {
+        lappend clock_failures "flat timing: [expr {[llength $traced] - [llength $times]}] read registers of $name show no arrival of $clock_name"
+        continue
+      }
+      set macro_time [dict get $clock_arrivals $name]
+      lassign [spread $times] count low high mean
+      puts $handle [format $columns $mode $corner $clock_name $name [figure $macro_time] $count \
+        [figure [expr {$mean - $macro_time}]] [figure [expr {$low - $macro_time}]] [figure [expr {$high - $macro_time}]]]
+    }
+    if {!$clocked} {
+      lappend clock_failures "flat timing: no clock of $mode reaches $name/A_CLK"
+    }
+  }
+  close $handle
+  set handle [open $out/clocks.txt w]
+  puts $handle [exec cat $out/clock_groups.txt]
+  puts $handle ""
+  puts $handle [exec cat $out/clock_leads.txt]
+  close $handle
+  puts [exec cat $out/clocks.txt]
+}
+
 # one row of the table
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
@@ -248,9 +497,15 @@ puts [exec cat $out/groups.txt $out/summary.txt]
 
 # the checks asked for
 set timing_margin $::env(TIMING_MARGIN)
+set failures {}
 if {"timing" in $checks && ($setup_wns < $timing_margin || $hold_wns < $timing_margin)} {
-  error "flat timing: $mode at $corner misses a slack of $timing_margin ns (setup $setup_wns, hold $hold_wns)"
+  lappend failures "flat timing: $mode at $corner misses a slack of $timing_margin ns (setup $setup_wns, hold $hold_wns)"
 }
 if {"sram" in $checks && [llength $short_macros]} {
-  error "flat timing: [llength $short_macros] macros have less than $sram_margin ns of setup slack: $short_macros"
+  lappend failures "flat timing: [llength $short_macros] macros have less than $sram_margin ns of setup slack: $short_macros"
+}
+lappend failures {*}$clock_failures
+if {[llength $failures]} {
+  puts [join $failures "\n"]
+  error [lindex $failures 0]
 }
