@@ -206,6 +206,45 @@ fill between the block's shapes everywhere else. Fill must be placed on the
 merged GDS of the chip, since the LEF abstract closes every signal layer over
 the block.
 
+The kit's density deck was run once on the top's GDS with the marks (its DRC
+runner with ``--density_only``). It fails, as an unfilled block is expected
+to, with the global densities below. No layer is over its maximum. Metal2 to
+Metal5 also fall below 25% in 25 to 35 of the 800 x 800 um windows each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density
+     - minimum
+   * - Activ
+     - 33.14%
+     - 35%
+   * - GatPoly
+     - 19.64%
+     - 15%
+   * - Metal1
+     - 28.72%
+     - 35%
+   * - Metal2
+     - 17.67%
+     - 35%
+   * - Metal3
+     - 21.61%
+     - 35%
+   * - Metal4
+     - 19.69%
+     - 35%
+   * - Metal5
+     - 9.41%
+     - 35%
+   * - TopMetal1
+     - 13.35%
+     - 25%
+   * - TopMetal2
+     - 19.76%
+     - 25%
+
 Clocks and power
 ----------------
 
