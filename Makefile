@@ -51,7 +51,7 @@ include tools/tools.mk
 # checks of the finished layout, one file each
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: all synth floorplan place eco groute cts route final views spef signoff signoff-spef pictures ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
+.PHONY: all synth floorplan place eco groute cts route final views spef signoff pictures ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
 
@@ -222,7 +222,6 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
 
 # each level's parasitics at the slow, typical and fast corners, extracted as sign-off extracts them
 spef: $(foreach l,$(LEVELS),$(foreach c,slow typ fast,$(BUILD)/$(l)/final/$(l)_$(c).spef))
-signoff-spef: spef
 
 # the sign-off command on the partition, then on the top, each whole, then the project's own
 # checks of what it measured: flat timing, the SRAM margin, power and IR in bist, the IR sum,
@@ -240,7 +239,7 @@ ci:
 sim:
 	$(call four_state_bench,design.json,$(BUILD)/sim)
 
-ci-flow: final views
+ci-flow: final views $(TOP_VIEWS)
 
 ci-floorplan:
 	@status=0; for level in $(LEVELS); do \

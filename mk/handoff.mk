@@ -5,7 +5,7 @@ HANDOFF_VIEWS := $(foreach l,$(LEVELS),$(BUILD)/$(l)/views/$(l).lef \
   $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(l)/views/$(l)_$(c).lib))
 HANDOFF_MODES := func bist shift
 
-handoff: final $(HANDOFF_VIEWS) signoff-spef views-check scan-description
+handoff: final $(HANDOFF_VIEWS) spef views-check scan-description
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc
 	$(foreach l,$(LEVELS), \
 	  cp $(BUILD)/$(l)/final/$(l).gds $(BUILD)/$(l)/final/$(l).v $(BUILD)/$(l)/final/$(l).def \

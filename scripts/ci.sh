@@ -40,7 +40,8 @@ step early_rgn_path signoff run signoff/rgn_path.toml --early build/rgn_path/pla
 step early_rgn_top signoff run signoff/rgn_top.toml --early build/rgn_top/place/rgn_top.def --out build/signoff/ci-rgn_top-early
 step floorplan make ci-floorplan
 step utilization make utilization utilization-fails
-step scan make scan-check scan-sim
+step scan make scan-check scan-sim scan-description
+step views make views-check views-check-fails
 step gate make gate
 step layout_rgn_path signoff run signoff/rgn_path.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_path-layout
 step layout_rgn_top signoff run signoff/rgn_top.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_top-layout
