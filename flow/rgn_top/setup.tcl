@@ -33,7 +33,10 @@ set topmetal2_width 6.0
 set topmetal2_pitch 60.0
 
 # placement
-set place_density 0.65
+# above the level's utilization, so that the logic around the crossing stays in the band: at 0.65
+# the combiner's sum registers spread into the spine's arms, whose vertical tracks the streams
+# and the partitions' spine-edge ports already fill
+set place_density 0.75
 set tie_separation 0
 set place_slew_margin 20
 set place_cap_margin 20
