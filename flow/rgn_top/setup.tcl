@@ -43,7 +43,9 @@ set place_cap_margin 20
 set scan_chains 4
 
 # global route
-set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.1}
+# the reserves on the vertical layers follow the routed top: in the spine's mouths the detailed
+# router filled up to 15 of a gcell's 15 Metal2 tracks and put up to 18 wires on Metal4, which has no pins
+set layer_adjustments {Metal2 0.2 Metal3 0.3 Metal4 0.0 Metal5 0.15 TopMetal1 0.1}
 
 # eco
 set eco_slew_margin 0
