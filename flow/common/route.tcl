@@ -8,8 +8,9 @@ source flow/common/rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 file mkdir $build/route
 
-# global route, then setup and hold on its wires; the few gcells that overflow lie
-# where the partitions' pin rows cut a gcell row, which detailed routing resolves
+# global route, then setup and hold on its wires
+# congestion stays allowed because single tracks still overflow at the top, in the first gcell row
+# of the spine's arms and where the keep-out's and the partitions' edges cut a gcell
 global_route -congestion_report_file $build/route/congestion.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
