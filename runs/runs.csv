@@ -45,3 +45,6 @@ p20,rgn_path,final,0.516,0.000,0.064,,0,412645,routed_electrical.rst
 t24,rgn_top,final,0.663,0.000,0.082,193,0,536074,routed_electrical.rst
 p21,rgn_path,final,0.516,0.000,0.064,37,0,412645,signoff_rgn_path.rst
 t25,rgn_top,final,0.432,0.000,0.094,1549,0,543008,signoff_rgn_top.rst
+t26,rgn_top,groute,0.886,0.000,,449,,506248,top_groute_overflow.rst
+t27,rgn_top,groute,0.671,0.000,,79,,,top_groute_overflow.rst
+t28,rgn_top,groute,0.885,0.000,,6,,506793,top_groute_overflow.rst
