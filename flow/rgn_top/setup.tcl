@@ -70,5 +70,7 @@ set route_iterations 64
 # repairs on the routed layout
 set post_slew_margin 40
 set post_cap_margin 20
-set post_hold_margin 0.05
+# the top's port budgets count from the mean clock arrival at its own registers, which at the
+# fast corner lies about 75 ps later than the mean over both levels that flat timing reads
+set post_hold_margin 0.1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
