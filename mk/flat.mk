@@ -75,13 +75,24 @@ FLAT_PARTITION_SPEF = $(or $(FLAT_SPEF_rgn_path),$(BUILD)/rgn_path/$(FLAT_STAGE)
 FLAT_TOP_SPEF = $(or $(FLAT_SPEF_rgn_top),$(BUILD)/rgn_top/$(FLAT_STAGE)/rgn_top_slow.spef)
 FLAT_PARTITION_NETLIST = $(or $(FLAT_NETLIST_rgn_path),$(BUILD)/rgn_path/$(FLAT_STAGE)/rgn_path.v)
 
+# odd_inverter makes one inverter before a read register a buffer, and runs without parasitics
+# because the SPEF still names that output Y
 flat-timing-fails:
 	@mkdir -p $(FLAT)/bad; status=0; \
 	head -c 1000000 $(FLAT_PARTITION_SPEF) > $(FLAT)/bad/cut.spef; \
 	awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
 	  $(FLAT_PARTITION_SPEF) > $(FLAT)/bad/dropped_net.spef; \
+	awk 'FNR == NR { if (/^\*D_NET/) last = FNR; next } FNR == last { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
+	  $(FLAT_PARTITION_SPEF) $(FLAT_PARTITION_SPEF) > $(FLAT)/bad/dropped_internal_net.spef; \
 	sed '0,/^\*I \([^ ]*\):[A-Z0-9]* I /s//*I \1:ABSENT I /' $(FLAT_PARTITION_SPEF) > $(FLAT)/bad/absent_pin.spef; \
 	sed '0,/sg13g2_buf_1 /s//sg13g2_absent_1 /' $(FLAT_PARTITION_NETLIST) > $(FLAT)/bad/absent_cell.v; \
+	awk 'BEGIN { RS = ";" } \
+	  FNR == NR { if ($$0 ~ /sg13g2_sdf[a-z0-9_]* [^ ]*read_data\[/ && match($$0, /\.D\([^)]*\)/)) \
+	    reads[substr($$0, RSTART + 3, RLENGTH - 4)] = 1; next } \
+	  !done && $$0 ~ /sg13g2_inv_1 / && match($$0, /\.Y\([^)]*\)/) && substr($$0, RSTART + 3, RLENGTH - 4) in reads { \
+	    sub(/sg13g2_inv_1/, "sg13g2_buf_1"); sub(/\.Y\(/, ".X("); done = 1 } \
+	  { printf "%s%s", (FNR > 1 ? ";" : ""), $$0 }' \
+	  $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_NETLIST) > $(FLAT)/bad/odd_inverter.v; \
 	{ cat sdc/rgn_top_func.sdc; echo "set_false_path -to [get_ports absent_port]"; } > $(FLAT)/bad/stray.sdc; \
 	{ cat sdc/rgn_top_func.sdc; echo "create_clock -name test_clk -period 40.000 [get_ports test_clk]"; } \
 	  > $(FLAT)/bad/test_clock.sdc; \
@@ -97,6 +108,9 @@ flat-timing-fails:
 	$(call flat_expect_failure,dropped_net,\
 	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
 	  FLAT_SPEF_rgn_path=$(FLAT)/bad/dropped_net.spef,lack parasitics); \
+	$(call flat_expect_failure,dropped_internal_net,\
+	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_SPEF_rgn_path=$(FLAT)/bad/dropped_internal_net.spef,lack parasitics); \
 	$(call flat_expect_failure,absent_pin,\
 	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
 	  FLAT_SPEF_rgn_path=$(FLAT)/bad/absent_pin.spef,does not fit); \
@@ -118,6 +132,10 @@ flat-timing-fails:
 	$(call flat_expect_failure,read_register_names,\
 	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
 	  READ_REGISTERS='read_data?0?*',by name (1) differ); \
+	$(call flat_expect_failure,odd_inverter,\
+	  $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_NETLIST_rgn_path=$(FLAT)/bad/odd_inverter.v FLAT_PARASITICS=none FLAT_CHECKS=clocks,\
+	  behind an odd number of inverters); \
 	exit $$status
 
 sram-slack-fails:

@@ -22,10 +22,11 @@ group that the clock must reach has none (``fabric_clk`` must reach only the
 top's registers), or when a sink shows no arrival of its clock.
 
 The read registers of each macro are found twice: by following ``A_DOUT``
-through repair buffers to the registers it reaches, and by name
-(``read_data*`` in the macro's wrapper). The two sets must agree. The lead is
-the readers' arrival less the arrival at ``A_CLK``, positive when the macro
-is clocked first.
+through repair buffers and inverters to the registers it reaches, and by name
+(``read_data*`` in the macro's wrapper). The two sets must agree. A register
+reached through an odd number of inverters is not a reader, and logic stops
+the search. The lead is the readers' arrival less the arrival at ``A_CLK``,
+positive when the macro is clocked first.
 
 The path columns take the worst setup path into each endpoint and give the
 largest launch-minus-capture difference (setup) and capture-minus-launch
@@ -143,6 +144,104 @@ each arrival 5% longer than the tree's nominal delay, and the lead with it.
 At fast the lead shrinks with the cell delays, which only helps hold into
 the macros.
 
+Current layouts
+---------------
+
+On the current layouts (final setup slack +0.410 ns in the partition and
++0.451 ns at the top) the flat session failed on the read registers of
+``u_chip_even``::
+
+  flat timing: the read registers of u_path0/u_chip_even/u_macro found from A_DOUT (28) and by name (32) differ
+
+The repair step had put a pair of ``sg13g2_inv_1`` cells between ``A_DOUT``
+and ``read_data`` on bits 0, 1, 2 and 4 of ``u_chip_even`` (for example
+``_00071_``, ``rebuffer4357``, ``net4354``, ``rebuffer4358``, ``net4355``,
+``read_data[0]``). The tracer followed only cells that the timer marks as
+buffers and stopped at the first inverter. It now also follows inverters,
+counts the inversions on the way, and takes a register as a reader only at an
+even count, to any depth. The message names the registers that lie behind an
+odd count.
+
+.. list-table:: ``make flat-timing FLAT=build/flat_fix`` on the current layouts
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - readers of ``u_chip_even`` found from ``A_DOUT``
+     - 28 of 32
+     - 32 of 32
+   * - clock checks
+     - fail (``func`` at slow, the one session run)
+     - pass in all 6 sessions
+   * - lead of ``u_chip_even`` at slow (mean, earliest, latest)
+     - not measured
+     - 0.296, 0.275, 0.310 ns
+   * - lead of ``u_chip_even`` at fast
+     - not measured
+     - 0.080, 0.061, 0.118 ns
+   * - time of a session (``func`` at slow, ``shift`` at fast)
+     - 10.0 s, 11.6 s
+     - 11.6 s, 12.4 s
+
+The other leads on these layouts are given below. At slow the readers of
+``u_ctx_est_prev`` span 0.249 to 0.435 ns behind the macro and those of
+``u_ctx_est_curr`` 0.286 to 0.411 ns, so both reach outside the planned band
+of 0.25 to 0.40 ns. No check holds the leads to that band.
+
+.. list-table:: Lead of the macro clocks on the current layouts, ``func`` (ns)
+   :header-rows: 1
+
+   * - corner
+     - macros
+     - mean lead
+     - earliest reader
+     - latest reader
+   * - slow
+     - top banks
+     - 0.366 to 0.373
+     - 0.340
+     - 0.386
+   * - slow
+     - partition macros
+     - 0.296 to 0.347
+     - 0.249 (``u_ctx_est_prev``)
+     - 0.435 (``u_ctx_est_prev``)
+   * - fast
+     - top banks
+     - 0.141 to 0.154
+     - 0.129
+     - 0.159
+   * - fast
+     - partition macros
+     - 0.080 to 0.154
+     - 0.061 (``u_chip_even``)
+     - 0.238 (``u_ctx_est_prev``)
+
+The registers of both levels now span 0.570 ns at slow. The mean arrival of
+``u_path3`` lies 0.16 to 0.21 ns before those of the other copies, and the
+top's registers 0.20 to 0.41 ns after the copies. Across the boundary the registers differ by at most 0.509 ns against
+setup and 0.547 ns against hold at slow, inside the 0.60 ns allowance.
+
+The run still fails on hold at fast, on the input port ``est_data`` into
+``u_est_splitter/u_port_queue/tail_data``: -0.003 ns on 2 endpoints in
+``func`` and ``bist``, and -0.011 ns on 6 endpoints in ``shift``. Setup and
+every other hold figure are met.
+
+Parasitics of each level
+------------------------
+
+The timer reports a net as annotated when one part of it carries parasitics.
+A partition port net such as ``bist_done`` is one net with the top's net
+above it, so it passed even when the partition's SPEF lacked it. Every
+session now also reads the ``D_NET`` names of each SPEF and fails unless they
+cover every net of that SPEF's own level that drives a cell input or an
+output port, for the top and for each partition copy by its names inside the
+copy. On the current layouts the top has 24,605 such nets and each copy
+26,857, and both SPEF hold exactly that many ``D_NET`` entries. With the
+tracer change it adds 1 to 2 s to a session, measured on the old and new
+scripts side by side.
+
 Failing cases
 -------------
 
@@ -155,15 +254,30 @@ Failing cases
 The first adds ``test_clk`` to the ``func`` constraints, where the clock muxes
 hold it off. The other two give the read registers a wrong name pattern.
 
+On the current layouts ``make flat-timing-fails`` passes all 13 cases. The
+``dropped_net`` case, which removes the partition's ``bist_done`` from its
+SPEF, now fails as intended, and two cases were added::
+
+  ok   dropped_net: flat timing: 1 nets of u_path0 with loads lack parasitics in build/flat_fix/bad/dropped_net.spef (first bist_done), ...
+  ok   dropped_internal_net: flat timing: 4 drivers with loads lack parasitics, listed in build/flat_fix/bad/dropped_internal_net/flat/func_slow/annotation.txt
+  ok   odd_inverter: flat timing: the read registers of u_path0/u_chip_even/u_macro found from A_DOUT (31) and by name (32) differ, 1 more behind an odd number of inverters
+
+``dropped_internal_net`` removes the last ``D_NET`` of the partition's SPEF
+(``u_visit/slope3_q[9]``). ``odd_inverter`` turns the second inverter before
+``read_data[0]`` of ``u_chip_even`` into a buffer. Its netlist no longer fits
+the SPEF, so that case runs without parasitics and with the clock checks
+alone.
+
 Not covered
 -----------
 
-* The figures are those of the layouts at commit 3509dbd. The current
-  layouts have not been measured.
-* The older ``dropped_net`` case passed on these inputs. The sign-off SPEF
-  lists the partition's port nets first, and with the partition's part of
-  ``bist_done`` removed the net still counts as annotated through the top's
-  SPEF, so the annotation check misses a port net of the partition.
+* The first tables are those of the layouts at commit 3509dbd. Of the
+  current layouts only the leads, the register span and the boundary are
+  given above.
+* The tracer follows a read net inside one level. A reader in another level
+  than its macro would make the two sets differ and fail the session.
+* The nets without a load are not held to the SPEF, since the netlist alone
+  does not tell whether they carry a wire.
 * The path columns scan one setup path per endpoint and no hold paths of
   their own.
 * The figures come from the layout tool's timer, not the sign-off

@@ -70,12 +70,15 @@ proc read_parasitics {file args} {
   }
 }
 if {$parasitics eq "spef"} {
-  read_parasitics [input_file SPEF $top $root/$top/$stage/${top}_$corner.spef]
+  set top_spef [input_file SPEF $top $root/$top/$stage/${top}_$corner.spef]
+  read_parasitics $top_spef
+  set spef_scopes [list $top_spef {{}}]
   if {$scope eq "flat"} {
     set partition_spef [input_file SPEF rgn_path $root/rgn_path/$stage/rgn_path_$corner.spef]
     foreach copy $copies {
       read_parasitics $partition_spef -path [get_full_name $copy]
     }
+    lappend spef_scopes $partition_spef [lmap copy $copies { get_full_name $copy }]
   }
 
   # a driver without loads has no wire to extract, and every other driver must be annotated
@@ -114,6 +117,85 @@ if {$parasitics eq "spef"} {
   close $handle
   if {[llength $missing]} {
     error "flat timing: [llength $missing] drivers with loads lack parasitics, listed in $out/annotation.txt"
+  }
+
+  # The timer counts a net that crosses into a partition copy as annotated when either
+  # level's SPEF holds its part, so each SPEF is also held to the nets of its own level.
+  proc spef_nets {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set map_start [string first "\n*NAME_MAP" $text]
+    set map_end [string first "\n*PORTS" $text]
+    if {$map_end < 0} {
+      set map_end [string first "\n*D_NET" $text]
+    }
+    set map {}
+    if {$map_start >= 0} {
+      foreach {line index name} [regexp -all -inline -line {^\*(\d+)\s+(\S+)\s*$} \
+          [string range $text $map_start $map_end]] {
+        dict set map *$index $name
+      }
+    }
+    set nets {}
+    foreach {line name} [regexp -all -inline -line {^\*D_NET\s+(\S+)} $text] {
+      if {[dict exists $map $name]} {
+        set name [dict get $map $name]
+      }
+      dict set nets [string map {\\ {}} $name] 1
+    }
+    return $nets
+  }
+
+  # nets of one level that drive a cell input or an output port, named inside the level
+  proc loaded_nets {copy} {
+    if {$copy eq ""} {
+      set cells [get_cells -quiet *]
+      set nets [get_nets -quiet -of_objects [get_ports -quiet -filter "direction == output"]]
+      set prefix ""
+    } else {
+      set cells [get_cells -quiet $copy/*]
+      set nets {}
+      foreach port [get_pins -quiet -of_objects [get_cells $copy] -filter "direction == output"] {
+        set net [get_nets -quiet [get_full_name $port]]
+        if {![llength $net]} {
+          error "flat timing: output [get_full_name $port] has no net of its name inside $copy"
+        }
+        lappend nets $net
+      }
+      set prefix $copy/
+    }
+    lappend nets {*}[get_nets -quiet -of_objects [get_pins -quiet -of_objects $cells -filter "direction == input"]]
+    set names {}
+    foreach net $nets {
+      dict set names [string range [get_full_name $net] [string length $prefix] end] 1
+    }
+    return [dict keys $names]
+  }
+
+  set handle [open $out/annotation.txt a]
+  set level_gaps {}
+  foreach {file level_copies} $spef_scopes {
+    set annotated [spef_nets $file]
+    foreach copy $level_copies {
+      set loaded [loaded_nets $copy]
+      set absent {}
+      foreach net [lsort $loaded] {
+        if {![dict exists $annotated $net]} {
+          lappend absent $net
+        }
+      }
+      set level [expr {$copy eq "" ? $top : $copy}]
+      puts $handle "nets of $level with loads: [llength $loaded], of them absent from $file: [llength $absent]"
+      if {[llength $absent]} {
+        puts $handle [join $absent "\n"]
+        lappend level_gaps "[llength $absent] nets of $level with loads lack parasitics in $file (first [lindex $absent 0])"
+      }
+    }
+  }
+  close $handle
+  if {[llength $level_gaps]} {
+    error "flat timing: [join $level_gaps {, }], listed in $out/annotation.txt"
   }
 }
 
@@ -413,7 +495,8 @@ if {"clocks" in $checks} {
   close $handle
 
   # lead of each macro clock over the registers that capture its read data, found both
-  # from A_DOUT and by their names in the wrapper; repair buffers on the way count as wire
+  # from A_DOUT and by their names in the wrapper; repair buffers and inverters on the
+  # way count as wire, but a register behind an odd number of inverters is not a reader
   set read_registers [expr {[info exists ::env(READ_REGISTERS)] ? $::env(READ_REGISTERS) : "read_data*"}]
   set handle [open $out/clock_leads.txt w]
   set columns "%-5s %-6s %-10s %-30s %6s %7s %6s %6s %6s"
@@ -421,20 +504,44 @@ if {"clocks" in $checks} {
   foreach macro $macros {
     set name [get_full_name $macro]
     set traced {}
-    set pins [get_pins -of_objects $macro -filter "name =~ A_DOUT*"]
-    while {[llength $pins]} {
+    set inverted {}
+    set visited {}
+    set front [lmap pin [get_pins -of_objects $macro -filter "name =~ A_DOUT*"] { list $pin 0 }]
+    while {[llength $front]} {
       set next {}
-      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction == input"] {
-        set cell [get_property $load instance]
-        if {[dict exists $registers [get_full_name $cell]]} {
-          lappend traced [get_full_name $cell]
-        } elseif {[get_property $cell is_buffer]} {
-          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+      foreach item $front {
+        lassign $item pin parity
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+          set cell [get_property $load instance]
+          set cell_name [get_full_name $cell]
+          if {[dict exists $registers $cell_name]} {
+            if {$parity} {
+              lappend inverted $cell_name
+            } else {
+              lappend traced $cell_name
+            }
+            continue
+          }
+          if {[get_property $cell is_buffer]} {
+            set output_parity $parity
+          } elseif {[get_property $cell is_inverter]} {
+            set output_parity [expr {!$parity}]
+          } else {
+            continue
+          }
+          if {[dict exists $visited $cell_name $output_parity]} {
+            continue
+          }
+          dict set visited $cell_name $output_parity 1
+          foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            lappend next [list $output $output_parity]
+          }
         }
       }
-      set pins $next
+      set front $next
     }
     set traced [lsort -unique $traced]
+    set inverted [lsort -unique $inverted]
     set named {}
     foreach cell [get_cells -quiet [file dirname $name]/$read_registers] {
       if {[dict exists $registers [get_full_name $cell]]} {
@@ -447,7 +554,8 @@ if {"clocks" in $checks} {
       continue
     }
     if {$traced ne $named} {
-      lappend clock_failures "flat timing: the read registers of $name found from A_DOUT ([llength $traced]) and by name ([llength $named]) differ"
+      set detail [expr {[llength $inverted] ? ", [llength $inverted] more behind an odd number of inverters" : ""}]
+      lappend clock_failures "flat timing: the read registers of $name found from A_DOUT ([llength $traced]) and by name ([llength $named]) differ$detail"
       continue
     }
     set clocked 0
