@@ -224,12 +224,12 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
 spef: $(foreach l,$(LEVELS),$(foreach c,slow typ fast,$(BUILD)/$(l)/final/$(l)_$(c).spef))
 
 # the sign-off command on the partition, then on the top, each whole, then the project's own
-# checks of what it measured: flat timing, the SRAM margin, power and IR in bist, the IR sum,
-# and the stricter antenna deck
+# checks of what it measured: flat timing, the partition views against flat timing, the SRAM
+# margin, power and IR in bist, the IR sum, and the stricter antenna deck
 signoff:
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; done; \
-	$(MAKE) --no-print-directory flat-timing sram-slack power-runs ir-sum antenna-strict || status=1; \
+	$(MAKE) --no-print-directory flat-timing boundary-timing sram-slack power-runs ir-sum antenna-strict || status=1; \
 	exit $$status
 
 ci:
