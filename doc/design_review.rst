@@ -177,6 +177,111 @@ layout run that covers each case.
        free slot. Phase and estimates keep the full bypass.
      - test=tracker, corrections in every relative cycle to the same context's visit
 
+Review of the first full pass
+-----------------------------
+
+The routed layouts and sign-off figures of the first full pass were reviewed
+in the same way. R3-1 to R3-5 are its findings on closure, and R4-1 to R4-3
+its findings on the views that the chip receives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 34 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R3-1
+     - medium
+     - The top's global route ended with 1,549 tracks of overflow (run t25)
+       and ran with congestion allowed, so the placer's and the repairs' wire
+       estimates were wrong at the spine.
+     - The overflow lay at the spine's two mouths, where the receiver
+       streams and the combiner's sum registers crossed the band's edges, not
+       in the gcell rows that the band's edges cut. The top places at a
+       density of 0.75, so that the combiner stays in the band, and its
+       global route reserves 0.2 of Metal2 and none of Metal4, as the
+       detailed router uses them. Nine single tracks remain after the route
+       stage's repairs, each named with its cause, and congestion stays
+       allowed for them.
+     - record "Top global route overflow at the spine's mouths"; the top's route stage and its sign-off run (routing, drc)
+   * - R3-2
+     - medium
+     - In scan shift, scan flops drove the macros' enables, addresses and
+       ``BIST_EN``, against the datasheet's rule of no access next to a
+       ``BIST_EN`` change (5 model messages in the partition, 34 at the
+       top), and the scan simulation counted them without failing.
+     - In test mode every macro is held idle from its BIST side, with
+       ``BIST_EN`` high and the BIST enables low, so the functional pins stay
+       free of test logic. The scan simulation fails on any SRAM model
+       message, and fails with one macro left ungated.
+     - make scan-sim on the routed netlists of both levels; the sign-off runs (bench, equiv, coverage, mutants, gatesim, slack in all three modes)
+   * - R3-3
+     - medium
+     - The sign-off figures of clock latency and skew count one level's own
+       registers. Nothing reported insertion delay and skew over the sinks of
+       both levels, across the partition boundary, or the lead of each macro
+       clock over its read registers.
+     - Every flat timing session reports, for each clock, the arrival at the
+       top's registers, at each partition copy's, at all registers, at the
+       macros and at all sinks, the skew on real paths and across the
+       boundary, and the lead of all 24 macro clocks over their read
+       registers, found from ``A_DOUT`` and by name. A clock or group with no
+       figure fails the session.
+     - make flat-timing (flat_clocks.txt); record "Clock arrival across both levels"
+   * - R3-4
+     - low
+     - The flow's final setup slack at the top was +0.432 ns and the sign-off
+       run's +0.317 ns (run t25), so the routed-layout repairs stood on
+       figures that sign-off did not share.
+     - The difference was in the parasitics alone: nominal capacitance at the
+       slow corner, 2 ohm via cuts left in the database by the estimates'
+       wire values, and the layout tool's own extractor. The ECO stage and
+       the final timing now read parasitics extracted as sign-off extracts
+       them, which equal sign-off's SPEF line for line.
+     - record "Flow timing against sign-off"; the flow's final figures against the sign-off runs
+   * - R3-5
+     - low
+     - The README set 94,690 logic cells against the planned 136,000, which
+       the specification counts as placed.
+     - The plan and the README give the placed counts of the closure run:
+       26,531 per partition and 23,630 at the top, 129,754 in all, 4.6%
+       under 136,000. The design is neither padded nor cut.
+     - the plan, section Outline; make utilization on the routed databases
+   * - R4-1
+     - medium
+     - The top is timed with the partition's Liberty views, and nothing
+       compared them with the flat layout. The views of the first full pass,
+       written from the layout tool's own extraction, were up to 0.135 ns
+       optimistic at ``u_path3/sym_ready`` against flat timing on sign-off's
+       parasitics, with 590 hold misses at the slow corner.
+     - The views read their own corner's parasitics, extracted as sign-off
+       extracts them (R3-4). Every partition pin is compared in every mode at
+       the slow and fast corners, and a view more than 20 ps optimistic
+       fails. The closure run's views agree within +0.005 and -0.006 ns.
+     - make boundary-timing; record "Partition timing views against flat timing"
+   * - R4-2
+     - medium
+     - The process monitor's keep-out holds on all layers, fill included,
+       but the top's LEF did not carry it on every layer and the GDS had no
+       fill-blocking marks.
+     - The top's LEF obstructs the keep-out on every routing and cut layer,
+       and its GDS carries the kit's nofill marks over it on Activ, GatPoly
+       and Metal1 to TopMetal2. The chip fills the block, and density is not
+       checked at block level (integration notes, section Keep-out and metal
+       fill).
+     - make views-check; the top's sign-off run (drc, lvs) on the marked GDS
+   * - R4-3
+     - low
+     - The top's LEF and Liberty were never read back.
+     - A fresh read compares each level's LEF and every corner's Liberty with
+       the routed netlist's ports and directions, every arc's pins, and the
+       LEF's size and pin shapes with the GDS. A view with a pin removed
+       fails.
+     - make views-check, make views-check-fails
+
 Every run named in the last column passes at the revision of this document.
-The layout and gate-level runs are those of the first full pass, whose
-records and sign-off excerpts are in ``runs/``.
+The layout and gate-level runs are those of the closure run, whose records
+and sign-off excerpts are in ``runs/``.

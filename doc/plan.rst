@@ -429,9 +429,17 @@ freeze"). It is committed as a generated file, and no build derives it again.
      -
 
 The partition's width is set by its macro arrangement. The routed layouts use
-63.1% of the partition and 63.5% of the top's own area, which is the core less
-the four partitions and the keep-out (62.3% with the keep-out counted), by the
-utilization check on the routed databases.
+63.5% of the partition and 64.0% of the top's own area, which is the core less
+the four partitions and the keep-out (62.7% with the keep-out counted), by the
+utilization check on the routed databases of the closure run.
+
+Counted as placed (standard cells of the routed layout, fill excluded; scan
+flops, ties, port buffers, clock trees and repair buffers included), the
+closure run has 26,531 cells in a partition and 23,630 at the top, 129,754 in
+all. That is 5.2% under the planned 28,000 per partition, 1.5% under the
+planned 24,000 at the top and 4.6% under the planned 136,000 for the design.
+Synthesis gives 20,370 and 16,562 cells. N stays at 3, the largest value
+allowed, and nothing was added to reach the planned size.
 
 Top level
 ~~~~~~~~~
@@ -497,9 +505,10 @@ keep-out and join the partitions' TopMetal1 pins.
 The static IR drop limit of 3% per rail is split into 1.5% in each partition
 and 1.5% at the top, because a partition's cells draw their current through
 both grids and the two drops add. Both levels meet their share in ``func`` and
-in ``bist`` with all 24 macros running: the partition drops 0.18% and the top
-0.93% at its worst (``func``), and the partition's drop added to the top's at
-the partition's pins is 0.21% (``make ir-sum`` after ``make signoff``).
+in ``bist`` with all 24 macros running: in the closure run the partition
+drops 0.20% and the top 1.00% at its worst (``func``), and the partition's
+drop added to the top's at the partition's pins is 0.22% (``make ir-sum``
+after ``make signoff``).
 
 Sizes and margins
 -----------------
@@ -719,24 +728,32 @@ bank 416.64 x 118.78 um (49,489 um2), both from the kit's abstracts.
      - cells (estimate)
      - mean placed cell (estimate)
      - level area at 62%
+     - cells placed (closure run)
+     - mean placed cell (closure run)
    * - partition
      - 5 x 96,267 um2
      - 481,000 um2
      - 28,000
      - 15.3 um2
      - 1.467 mm2
+     - 26,531
+     - 15.8 um2
    * - top
      - 4 x 49,489 um2
      - 198,000 um2
      - 24,000
      - 16 um2
      - 0.939 mm2
+     - 23,630
+     - 22.9 um2
    * - die
      -
      -
      -
      -
      - 6.81 mm2
+     - 129,754
+     -
 
 The die is ``4 * 1.467 + 0.939 = 6.81 mm2``, and at 1.4:1 it measures
 ``sqrt(1.4 * 6.81 mm2) = 3,087 um`` by 2,205 um. The allotment of 7 mm2 is
@@ -755,7 +772,8 @@ with the band's lower bound set by the antenna buffer and the spine's by the
 174 pins of the north streams.
 
 The keep-out is centred 0.35 x 3,087 = 1,081 um from the west edge and spans
-1,006 to 1,156 um. The two antenna banks of a row span 833 um from the west
+1,006 to 1,156 um. At the frozen outline it spans 1,015.68 to 1,165.68 um,
+and 1,043.28 to 1,193.28 um from the south edge. The two antenna banks of a row span 833 um from the west
 edge, which leaves about 170 um of band for the canceller and the shaping
 filter west of the keep-out.
 

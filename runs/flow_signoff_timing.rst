@@ -88,3 +88,42 @@ sign-off run.
 Not checked: the repairs of the ECO stage change a few nets after extraction,
 and those nets are timed on the layout tool's estimates until the final
 extraction.
+
+Closure run
+-----------
+
+On the layouts of the closure run (commit c633271) the flow's final reports
+and the sign-off runs agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition, flow
+     - partition, sign-off
+     - top, flow
+     - top, sign-off
+   * - setup, func, slow corner
+     - +0.410 ns
+     - +0.411 ns
+     - +0.745 ns
+     - +0.745 ns
+   * - hold, func, fast corner
+     - +0.065 ns
+     - +0.065 ns
+     - +0.099 ns (+0.101 ns with the fast corner alone)
+     - +0.101 ns
+   * - hold, all modes
+     - not timed
+     - +0.065 ns
+     - not timed
+     - +0.069 ns, in shift
+
+The flow's final report times ``func`` only, with the slow and fast corners
+loaded together, while sign-off times each mode and corner in a session of
+its own. The top's hold figure of sign-off is set in ``shift``, on the path
+from the BIST request register to the first stage of the fabric
+synchronizer, which lies on one clock there because ``test_clk`` drives both
+domains; the flow does not report that mode. With both
+corners loaded, the flow reads the top's hold 2 ps below the fast corner
+alone.

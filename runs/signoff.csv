@@ -7,18 +7,18 @@ rgn_path-func,bench_bist_phase_4,0
 rgn_path-func,bench_bist_phase_5,1
 rgn_path-func,bench_cycles,27281
 rgn_path-func,bench_sample_cycles,20
-rgn_path-func,cell_area_um2,412645
+rgn_path-func,cell_area_um2,418829
 rgn_path-func,core_area_um2,1.41679e+06
 rgn_path-func,die_area_um2,1.43543e+06
 rgn_path-func,excepted_endpoints,0
 rgn_path-func,exceptions,8
-rgn_path-func,hold_slack_ns,0.05395
+rgn_path-func,hold_slack_ns,0.06489
 rgn_path-func,period_ns,6.51
-rgn_path-func,power_mw,52.1499
-rgn_path-func,setup_slack_ns,0.483501
-rgn_path-func,synth_cells,20328
-rgn_path-func,timed_endpoints,21537
-rgn_path-func,wire_length_um,1.61774e+06
+rgn_path-func,power_mw,52.423
+rgn_path-func,setup_slack_ns,0.410613
+rgn_path-func,synth_cells,20365
+rgn_path-func,timed_endpoints,21112
+rgn_path-func,wire_length_um,1.60898e+06
 rgn_top-func,bench_bist_cycles,5513
 rgn_top-func,bench_bist_phase_1,2
 rgn_top-func,bench_bist_phase_2,3
@@ -27,17 +27,17 @@ rgn_top-func,bench_bist_phase_4,0
 rgn_top-func,bench_bist_phase_5,1
 rgn_top-func,bench_cycles,27281
 rgn_top-func,bench_sample_cycles,20
-rgn_top-func,cell_area_um2,543008
+rgn_top-func,cell_area_um2,541089
 rgn_top-func,core_area_um2,6.91971e+06
 rgn_top-func,die_area_um2,6.96037e+06
 rgn_top-func,die_aspect,1.39468
 rgn_top-func,excepted_endpoints,4874
 rgn_top-func,exceptions,16
-rgn_top-func,hold_slack_ns,0.077937
+rgn_top-func,hold_slack_ns,0.069331
 rgn_top-func,max_delays_ns,31
 rgn_top-func,period_ns,6.51
-rgn_top-func,power_mw,245.284
-rgn_top-func,setup_slack_ns,0.317429
-rgn_top-func,synth_cells,16476
-rgn_top-func,timed_endpoints,45985
-rgn_top-func,wire_length_um,2.07732e+06
+rgn_top-func,power_mw,245.64
+rgn_top-func,setup_slack_ns,0.74535
+rgn_top-func,synth_cells,16554
+rgn_top-func,timed_endpoints,45813
+rgn_top-func,wire_length_um,1.96898e+06

@@ -145,3 +145,33 @@ reserve (the sign-off command's notes on closing, IHP at size, report that a
 crowded Metal2 slows it), timing and hold after detailed routing, and the
 sign-off run. The partition, the outline, the floorplan (``make
 ci-floorplan`` passed) and the power grid are unchanged.
+
+Closure run
+-----------
+
+The closure run (layouts of commit c633271) routed the top with these
+settings. Its groute stage ended with 37 tracks on 34 gcell edges, and its
+route stage with 10 before and 9 after the repairs, each one track over:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gcells (route stage, after repairs)
+     - capacity
+     - cause
+   * - five in column 140, y 1,044 to 1,094 um
+     - 0
+     - the keep-out's west edge, as above
+   * - (475.2, 1,087.2) and (475.2, 1,123.2) um
+     - 22
+     - the band's west part, in the strip between the antenna banks; not
+       analysed further
+   * - (1,648.8, 1,245.6) and (1,605.6, 1,267.2) um
+     - 22 and 18
+     - the band's north edge beside the spine, as the first row of the north
+       arm above
+
+Detailed routing ended with no violation, the route stage's global route was
+within the allowance on these nine tracks only, and the top's sign-off run
+passed (routing, drc). The detailed router's run time did not grow: the whole
+top flow from the floorplan took about a minute.
