@@ -9,7 +9,7 @@ handoff: final $(HANDOFF_VIEWS) spef views-check scan-description
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc
 	$(foreach l,$(LEVELS), \
 	  cp $(BUILD)/$(l)/final/$(l).gds $(BUILD)/$(l)/final/$(l).v $(BUILD)/$(l)/final/$(l).def \
-	    $(BUILD)/$(l)/final/$(l)_slow.spef $(BUILD)/$(l)/final/$(l)_fast.spef $(BUILD)/$(l)/views/$(l).lef \
+	    $(foreach c,slow typ fast,$(BUILD)/$(l)/final/$(l)_$(c).spef) $(BUILD)/$(l)/views/$(l).lef \
 	    $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(l)/views/$(l)_$(c).lib) \
 	    $(SCAN)/description/$(l)_scan.def $(SCAN)/description/$(l)_scan.txt $(HANDOFF)/ && \
 	  cp $(BUILD)/$(l)/views/$(l)_resolved.sdc $(HANDOFF)/sdc/$(l)_func_resolved.sdc && \
