@@ -1,5 +1,4 @@
-# the views that the chip takes, gathered in one folder; the parasitics at the slow and
-# fast corners come from the sign-off runs, so make signoff goes first
+# the views that the chip takes, gathered in one folder
 HANDOFF := $(BUILD)/handoff
 HANDOFF_VIEWS := $(foreach l,$(LEVELS),$(BUILD)/$(l)/views/$(l).lef \
   $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(l)/views/$(l)_$(c).lib))
