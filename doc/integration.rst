@@ -7,15 +7,15 @@ clocks and two resets, takes the antenna samples and the receiver's streams,
 returns the cancelled samples, and is set up and tested over an AHB-Lite
 slave. The ports and registers are specified in the Cabinet-RGN interface
 specification, and the clock and port budgets in the Cabinet-RGN timing plan.
-These notes cover what the chip needs to place, connect, start and test the
-block.
 
 Hand-off views
 --------------
 
-``make handoff`` gathers the views in ``build/handoff`` after ``make final
-views`` and ``make signoff``, whose runs give the parasitics at the slow and
-fast corners.
+``make handoff`` gathers the views in ``build/handoff``. It builds any that
+it lacks from the routed layouts of both levels (``make final``, the views
+and the parasitics), and it runs the views check and the scan description
+first. The figures that qualify the views come from ``make signoff`` on the
+same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,8 @@ fast corners.
    * - Liberty timing model
      - ``<level>_<corner>.lib``
      - slow, typical and fast, each from a session of its own
-     - routed layout and its parasitics, constraints without port drivers
+     - routed layout and its parasitics, ``func`` constraints without port
+       drivers
    * - Verilog netlist
      - ``rgn_top.v``, ``rgn_path.v``
      -
@@ -47,9 +48,11 @@ fast corners.
      -
      - routed layout
    * - SPEF
-     - ``<level>_slow.spef``, ``<level>_fast.spef``
-     - maximum and minimum RC
-     - the sign-off runs' extraction
+     - ``<level>_slow.spef``, ``<level>_typ.spef``, ``<level>_fast.spef``
+     - maximum, nominal and minimum RC
+     - the flow's extraction of the routed layout, made as the sign-off
+       command extracts (the kit's rules at nominal, capacitance times 1.12
+       for slow and 0.88 for fast)
    * - SDC
      - ``sdc/<level>_<mode>.sdc`` and the files that they source
      - ``func``, ``bist``, ``shift``
@@ -74,6 +77,9 @@ fast corners.
 
 The partition's Liberty model carries the budgets of its ports. The top's
 views treat the four partitions through the partition's views.
+``make boundary-timing``, run on the layouts of commit c633271, found the
+partition's views within +0.005 ns (optimistic) and -0.006 ns of flat timing
+at every partition pin, in every mode at the slow and fast corners.
 
 The SDC files keep their paths, so they are read from the hand-off folder
 (``source sdc/rgn_common.sdc``). ``rgn_common.sdc`` sources the sign-off
@@ -103,7 +109,8 @@ edges in turn.
        time left outside the block
 
 A pin with no delay (the clocks, ``test_mode``, ``scan_en`` and, at the top,
-the two resets) has empty timing columns.
+the two resets) has empty timing columns. The delays are those of ``func``
+(Port budgets).
 
 Before the views are gathered, ``make views-check`` reads each level's views
 back in a session of its own and compares them with the level's routed
@@ -127,49 +134,536 @@ message.
 Ports and edges
 ---------------
 
+Every signal pin lies near the middle of its edge. The positions and layers
+below are those of the routed layout of commit c633271, and the pin order
+gives each pin.
+
 .. list-table::
    :header-rows: 1
 
    * - interface
      - ports
      - edge
+     - pins along the edge
      - clock
    * - antenna in
      - ``ant_in_valid``, ``ant_in_data[31:0]``, ``ant_in_slot_start``,
        ``ant_in_slot_parity``
      - west
+     - y = 1,079.4 to 1,129.0 um, Metal3 and Metal5
      - ``core_clk``
    * - cancelled out
      - ``ant_out_valid``, ``ant_out_data[31:0]``
      - west
+     - y = 1,095.4 to 1,146.6 um, Metal3 and Metal5
      - ``core_clk``
    * - chips
      - ``chip_valid``, ``chip_ready``, ``chip_data[39:0]``
      - north
+     - x = 1,510.1 to 1,600.3 um for the three streams, Metal2 and Metal4
      - ``core_clk``
    * - symbols
      - ``sym_valid``, ``sym_ready``, ``sym_data[63:0]``
      - north
+     - among the chip pins
      - ``core_clk``
    * - estimates
      - ``est_valid``, ``est_ready``, ``est_data[63:0]``
      - north
+     - among the chip pins
      - ``core_clk``
    * - AHB-Lite
      - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
        ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
        ``ahb_hready``, ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
      - south
+     - x = 1,505.3 to 1,609.9 um for the whole south group, Metal2 and
+       Metal4
      - ``fabric_clk``
    * - test
      - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - south
+     - among the AHB-Lite pins
      - ``test_clk``
    * - clocks and resets
      - ``core_clk``, ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``,
        ``test_clk``
      - south
+     - ``core_clk`` and ``test_clk`` at x = 1,561.9 um (Metal4 and Metal2),
+       ``fabric_clk`` at 1,561.0 um
      -
+
+Port budgets
+------------
+
+The port budgets are the specification's input and output delays. Each is
+the time that the chip may take outside the block, counted from the mean
+clock arrival at the block's own registers of the port's clock. The SDC sets
+every delay with ``at_mean_arrival``, which takes as its reference the
+register clock pin whose arrival lies nearest that mean, and the resolved SDC
+names that pin on every line. A chip register clocked at that moment must
+bring an input to its pin within the input delay, and an output gives the
+chip its output delay from the pin to the setup of the capturing register. A
+chip register whose clock arrives earlier or later than the block's mean
+moves its share by the difference. The mean arrivals are given under Clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - modes
+     - input (ns)
+     - output (ns)
+   * - antenna in
+     - ``ant_in_*``
+     - ``core_clk``
+     - ``func``, ``bist``
+     - 3.6
+     -
+   * - cancelled out
+     - ``ant_out_*``
+     - ``core_clk``
+     - ``func``, ``bist``
+     -
+     - 2.9
+   * - receiver streams
+     - ``chip_*``, ``sym_*``, ``est_*`` (valid and data in, ready out)
+     - ``core_clk``
+     - ``func``, ``bist``
+     - 2.9
+     - 2.9
+   * - AHB-Lite
+     - ``ahb_*``
+     - ``fabric_clk``
+     - ``func``, ``bist``
+     - 4.0
+     - 4.0
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - ``test_clk``
+     - ``shift``
+     - 16.0
+     - 16.0
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - ``func``, ``bist``
+     - 1.0
+     - 1.0
+
+In ``shift`` the functional ports keep their budgets against ``test_clk``.
+Outside shift the scan ports carry nothing that the tester reads, and their
+1.0 ns is what the partitions' scan budgets and the top's wire leave of the
+core period (Cabinet-RGN timing plan, section Port budgets). The clocks, the
+resets, ``test_mode`` and ``scan_en`` have no delay, because ``test_mode`` and
+``scan_en`` are constant in every mode and the resets are asynchronous.
+
+Every minimum delay is 0. An input must therefore not change before the
+clock edge has reached the block's registers at their mean, and an output
+may change as soon as that edge has passed, so the chip's capturing register
+can have no hold requirement beyond that moment. The block was timed with
+every input driven by ``sg13g2_buf_4`` and every output loaded with 40 fF,
+which is about 200 um of Metal3 and Metal4 wire and the input of a repeater.
+The chip must drive each input at least as strongly and place a repeater
+within about 200 um of each output pin.
+
+The pin order from ``make handoff`` (``<level>_pins.csv``, under Hand-off
+views) lists every pin with its edge, layer, position, clock and delays. Its
+delays are those of ``func``, so the scan ports show 1.0 ns against
+``core_clk`` there. To time the chip against the block, the top's Liberty
+model holds the arcs from each pin with the block's own clock tree, and the
+budgets above are what the block was built to meet.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - setup and hold uncertainty
+     - modes
+     - reaches
+   * - ``core_clk``
+     - 153.6 MHz (6.510 ns), forty times the chip rate
+     - 195 ps, 50 ps
+     - ``func``, ``bist``
+     - the four partitions and every register and macro of the top
+       outside the fabric side
+   * - ``fabric_clk``
+     - 100 MHz (10.000 ns)
+     - 300 ps, 50 ps
+     - ``func``, ``bist``
+     - the AHB-Lite slave, its registers and the fabric side of the crossing
+   * - ``test_clk``
+     - 25 MHz (40.000 ns)
+     - 300 ps, 50 ps
+     - ``shift``
+     - both trees while ``test_mode`` is 1
+
+``core_clk`` is the clock of every stream port, so the chip's antenna and
+receiver interfaces run on it, and one antenna sample arrives every 20 of its
+cycles. ``fabric_clk`` clocks the AHB-Lite slave alone, and the bus master
+must run on it. The block assumes no phase or frequency relation between the
+two, and every transfer between them passes the block's own synchronizers
+(Clock domain crossings). The uncertainties are those the block was signed
+off with, so the jitter of the chip's clocks must stay within them.
+
+All three clock pins are on the south edge. Each functional clock passes a
+clock mux (``u_clocks/u_core_mux``, ``u_clocks/u_fabric_mux``) that drives
+its tree from ``test_clk`` while ``test_mode`` is 1, so in shift one clock
+runs both trees, the four partitions' ``core_clk`` ports and the 24 macros.
+Each mux is a plain ``sg13g2_mux2_2`` cell, which is glitch free only while
+its select is static. ``test_mode`` must therefore change only while
+``core_clk``, ``fabric_clk`` and ``test_clk`` are held low. While
+``test_mode`` is 0, ``test_clk`` reaches nothing and may be held low.
+
+The insertion delay that the chip sees at each clock pin is given below from
+the flat clock figures (``build/flat/flat_clocks.txt``) that ``make
+flat-timing`` wrote within ``make signoff`` on the layouts of commit c633271.
+They are the late arrival of the rising edge through the routed trees, with
+both levels' netlists and SPEF and the 5% late derate. The registers of the
+top and of the four partitions are counted together, and the macros' clock
+pins apart, because each macro is clocked ahead of its read registers by
+design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - corner
+     - registers, min to max (ns)
+     - registers, mean (ns)
+     - macros, min to max (ns)
+   * - ``core_clk``
+     - ``func``, ``bist``
+     - slow
+     - 2.156 to 2.542
+     - 2.306 (top 2.437, partitions 2.230 to 2.254)
+     - 1.921 to 2.150
+   * - ``core_clk``
+     - ``func``, ``bist``
+     - fast
+     - 0.912 to 1.063
+     - 0.966 (top 1.006, partitions 0.943 to 0.949)
+     - 0.802 to 0.895
+   * - ``fabric_clk``
+     - ``func``, ``bist``
+     - slow
+     - 0.590 to 0.604
+     - 0.598
+     -
+   * - ``fabric_clk``
+     - ``func``, ``bist``
+     - fast
+     - 0.237 to 0.247
+     - 0.243
+     -
+   * - ``test_clk``
+     - ``shift``
+     - slow
+     - 2.174 to 2.560
+     - 2.324 (top 2.453, partitions 2.248 to 2.272)
+     - 1.939 to 2.168
+   * - ``test_clk``
+     - ``shift``
+     - fast
+     - 0.937 to 1.088
+     - 0.990 (top 1.030, partitions 0.968 to 0.974)
+     - 0.827 to 0.920
+
+The budgets count from the mean over the registers of the level that is
+timed. With the partitions' views, as the top is signed off and as the
+resolved SDC fixes it, that is the mean over the top's own registers, which
+the sign-off run of the top gives at the midpoint of early and late arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``core_clk``
+     - 2.318
+     - 1.454
+     - 0.957
+   * - ``fabric_clk``
+     - 0.569
+     - 0.353
+     - 0.231
+   * - ``test_clk`` (``shift``)
+     - 2.337
+     - 1.468
+     - 0.981
+
+Timed flat, with both netlists, the mean moves to that of all registers of
+both levels, about 0.13 ns earlier for ``core_clk`` at the slow corner. The
+top's Liberty model holds the same trees as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``core_clk`` and ``fabric_clk``, from the
+``func`` constraints. It has no arc for ``test_clk``, whose trees are those
+of ``core_clk`` and ``fabric_clk`` behind the muxes.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - domain
+     - asserted
+     - released
+   * - ``core_rst_n``
+     - ``core_clk``, the four partitions included
+     - at once, asynchronously
+     - at the second rising edge of ``core_clk`` after the port rises,
+       through ``u_clocks/u_core_reset``
+   * - ``fabric_rst_n``
+     - ``fabric_clk``
+     - at once, asynchronously
+     - two ``fabric_clk`` cycles after the port rises, through
+       ``u_clocks/u_fabric_reset``
+
+Both resets are active low, and each must be held low for at least 60 ns,
+which is six ``fabric_clk`` cycles and a little over nine ``core_clk``
+cycles. Both clocks must run while either reset is low, because the other
+domain sees each reset only through a two-stage synchronizer on its own clock
+(``u_registers.u_core_sync`` for the core reset, ``u_crossing.u_fabric_sync``
+for the fabric reset). The 60 ns cover three fabric cycles and that
+synchronizer, either way. A reset may rise at any point of either clock,
+since the block synchronizes its release. The partitions take the top's
+synchronized core reset, never the port.
+
+No stream port accepts a beat while the core is in reset, and the stream
+readies stay 0 until the timebase locks again. An ``ant_in_valid`` sampled at
+the edge that releases the core is dropped, and the next one is input sample
+0. An AHB-Lite access in the first cycle after ``core_rst_n`` rises completes
+normally. The slave ignores a transfer whose address phase falls in the
+first two ``fabric_clk`` cycles after ``fabric_rst_n`` rises. A write there
+has no effect and a read returns 0, with ``ahb_hreadyout`` at 1 and an OKAY
+response. From the third cycle on, transfers complete normally, and a STATUS
+read in that third cycle still reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what the block does
+     - what software does afterwards
+   * - ``core_rst_n`` alone
+     - All core logic resets at once. A BIST run in progress is abandoned
+       and BIST busy clears, while BIST_FAIL keeps its value. Every queued
+       beat is lost, the partitions sweep their macros and the antenna
+       buffer starts a new fill. The fabric side sends the whole
+       configuration again once the core is out of reset.
+     - Nothing on the registers. Once STATUS shows core_ready and then
+       locked, the receiver sends an estimate with enable 1 for every
+       context in use, because the contexts were cleared.
+   * - ``fabric_rst_n`` alone
+     - The registers take their reset values, and once the fabric side is
+       out of reset the core receives them, so it stops (CTRL enable 0) and
+       the timebase unlocks. The contexts keep their state. A BIST run in
+       progress completes, and its result is taken into BIST_FAIL.
+     - From the third ``fabric_clk`` cycle after the release, DELAY, GAIN
+       and CTRL are programmed again as in the start sequence.
+   * - both together
+     - Both domains start from reset, and the core waits for its
+       configuration.
+     - the whole start sequence
+
+While ``test_mode`` is 1 each reset bypasses its synchronizer and acts on its
+domain directly (Shift and capture).
+
+Clock domain crossings
+----------------------
+
+Configuration crosses from the fabric side to the core as held data with a
+request and an acknowledge, each through a two-stage synchronizer
+(``rgn_sync``). The BIST start crosses the same way, and the BIST result
+returns as held fail bits behind a synchronized done flag. The held data on
+the sending side has no reset, so a reset never changes data while it is
+captured. The core takes the whole configuration at once, no later than 40
+core cycles after the data phase of the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+   * - ``u_registers.config_request``, ``u_registers.bist_request``,
+       ``fabric_rst_n``
+     - ``u_crossing.u_fabric_sync`` (core domain)
+     - two-stage synchronizer
+   * - ``u_crossing.config_ack``, ``u_crossing.bist_ack``, ``u_bist.done``,
+       ``u_timebase.locked``, ``core_rst_n``
+     - ``u_registers.u_core_sync`` (fabric domain)
+     - two-stage synchronizer
+   * - ``u_registers.config_hold``
+     - the configuration registers of ``u_crossing``
+     - held data, taken on the synchronized request
+   * - ``u_bist.fail_hold``
+     - ``u_registers.bist_result``
+     - held data, taken on the synchronized done flag
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - ``u_clocks.u_core_reset``, ``u_clocks.u_fabric_reset``
+     - two-stage reset synchronizer in ``func`` and ``bist``, bypassed in
+       ``shift``
+
+The top's constraints bound the crossings and the reset ports as follows.
+The first two rows are the asynchronous constraints that ``func`` and
+``bist`` source, and the last is part of ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - constraint
+     - reason
+   * - ``core_clk`` to ``fabric_clk`` and back
+     - ``set_max_delay 5.0 -ignore_clock_latency``, no hold check
+     - every such path ends on a synchronizer's first stage or on a
+       register that takes held data once its synchronized flag allows it.
+       5 ns, under one core period, lets the held data settle before its
+       flag leaves the synchronizer.
+   * - from ``core_rst_n`` and ``fabric_rst_n``
+     - ``set_max_delay 6.0 -ignore_clock_latency``, no hold check
+     - the ports reach only their reset synchronizers and the synchronizers
+       that carry each into the other domain
+   * - from ``core_rst_n`` and ``fabric_rst_n``, ``shift``
+     - ``set_max_delay 20.0 -ignore_clock_latency``, no hold check
+     - through the bypass the resets reach every flop, and the tester holds
+       them released while it shifts
+
+These bounds lie inside the block, and the chip keeps them by reading the
+block's SDC. At the chip the two clocks are declared asynchronous, and no
+path between them is timed. The sign-off command's crossing check passed 11
+of 11 items in the sign-off run of the top on the layouts of commit c633271.
+It checks the structure only, so the stability of the held data and the
+pulse widths rest on the testbench. No synchronizer MTBF has been computed.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 1.2 V nominal, and ground ``VSS``. The
+SRAMs' array supply is joined to ``VDD`` inside the block. Both rails enter
+on horizontal TopMetal2 straps across the whole block, which are the supply
+pins of the top's LEF. Signals use Metal1 to TopMetal1, and TopMetal2 carries
+power alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - straps
+     - centre lines
+     - pin shapes
+   * - ``VDD``
+     - 37, 6.0 um wide, 60 um apart
+     - y = 63.78 + 60k um, k = 0 to 36
+     - 39
+   * - ``VSS``
+     - 37, 6.0 um wide, 60 um apart
+     - y = 33.78 + 60k um, k = 0 to 36
+     - 40
+
+The two rails alternate every 30 um. Each strap runs from x = 3.84 um to
+3,111.84 um, 3.84 um inside the west and east edges. The two ``VDD`` and
+three ``VSS`` straps that meet the keep-out stop 2 um short of it on either
+side (x = 1,013.68 and 1,167.68 um), and each of their pieces is a pin shape
+of its own. Below TopMetal2 the top's grid has vertical TopMetal1 straps
+(4.0 um wide, 60 um pitch) over the Metal1 rails, and TopVia2 joins the
+TopMetal2 straps to the TopMetal1 supply pins of the four partitions.
+
+TopMetal2 is the kit's top metal, and the abstract obstructs it over the
+whole block apart from the pins. The chip therefore connects on TopMetal2
+over the straps' own shapes, which in practice means at their ends on the
+west and east edges, reached by every strap and every strap piece. No chip
+wire may cross the block on TopMetal2, since it would join straps of both
+rails.
+
+The current per rail is the power at the typical corner (1.2 V, 25 C)
+divided by 1.2 V, and the same current returns on ``VSS``. The figures come
+from ``make signoff`` on the layouts of commit c633271. The top's figure
+holds its own logic and banks and the four partition copies, each counted
+with its own run's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - testbench run
+     - block power
+     - current per rail
+     - each partition copy
+     - run
+   * - ``func``
+     - ``test=workload``
+     - 245.6 mW
+     - 205 mA
+     - 52.42 mW, 43.7 mA
+     - the sign-off runs of both levels
+   * - ``bist``
+     - ``test=bist``, all 24 macros in their first march
+     - 160.4 mW
+     - 134 mA
+     - 29.65 mW, 24.7 mA
+     - ``make power-runs``, within the same ``make signoff``
+
+These are averages over 38,000 to 53,500 ns of the top's run and 38,000 to
+70,600 ns of the partition's. The activity comes from a simulation
+without cell delays, so glitch power is left out. No peak current and no
+power at the slow or fast corner has been computed.
+
+The specification limits the static IR drop to 3% per rail, in ``func`` and
+in ``bist``, shared as 1.5% in each partition and 1.5% in the top's grid,
+since the two drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - mode
+     - partition
+     - top's grid, worst
+     - partition and top added at the partition's pins
+   * - ``VDD``
+     - ``func``
+     - 0.196%
+     - 1.000%
+     - 0.222%
+   * - ``VSS``
+     - ``func``
+     - 0.194%
+     - 0.534%
+     - 0.221%
+   * - ``VDD``
+     - ``bist``
+     - 0.149%
+     - 0.259%
+     - 0.164%
+   * - ``VSS``
+     - ``bist``
+     - 0.181%
+     - 0.205%
+     - 0.196%
+
+The ``func`` drops of each level come from its sign-off run, the ``bist``
+drops from ``make power-runs`` and the sums from ``make ir-sum``.
+
+The sign-off command feeds each rail ideally over its whole pin shapes, so
+these figures leave out the drop along the straps from where the chip feeds
+them, and the chip's grid must hold the supply at the straps. Fed at both
+ends only, a strap (about 7.5 ohm end to end at the kit's 0.0145 ohm per
+square) carrying an even share of the ``func`` current, about 5.5 mA, would
+drop some 5 mV (0.4%) at its middle, which would bring the top's 1.00% near
+its share of 1.5%. The pieces beside the keep-out reach one edge only. This
+is an estimate, and no run has checked a feed at the straps' ends.
 
 Keep-out and metal fill
 -----------------------
@@ -206,8 +700,9 @@ fill between the block's shapes everywhere else. Fill must be placed on the
 merged GDS of the chip, since the LEF abstract closes every signal layer over
 the block.
 
-The kit's density deck was run once on the top's GDS with the marks (its DRC
-runner with ``--density_only``). It fails, as an unfilled block is expected
+The kit's density deck was run once on the GDS of an earlier layout of the
+top with the marks (its DRC runner with ``--density_only``), not on the
+layout that is handed off. It fails, as an unfilled block is expected
 to, with the global densities below. No layer is over its maximum. Metal2 to
 Metal5 also fall below 25% in 25 to 35 of the 800 x 800 um windows each.
 
@@ -244,37 +739,6 @@ Metal5 also fall below 25% in 25 to 35 of the 800 x 800 um windows each.
    * - TopMetal2
      - 19.76%
      - 25%
-
-Clocks and power
-----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - frequency
-     - notes
-   * - ``core_clk``
-     - 153.6 MHz
-     - forty times the chip rate
-   * - ``fabric_clk``
-     - 100 MHz
-     - asynchronous to ``core_clk``
-   * - ``test_clk``
-     - 25 MHz
-     - scan shift only, selected by ``test_mode``
-
-The two functional clocks are asynchronous, and every transfer between them
-passes the block's own synchronizers. While ``test_mode`` is 1 a clock mux in
-each domain drives both trees from ``test_clk``. The insertion delay of each
-tree is given in the Liberty model of ``rgn_top``.
-
-The block draws one supply (VDD) and ground (VSS), which include the array
-supply of the SRAMs. They enter on the block's TopMetal2 straps, which cover
-the whole block except the keep-out. Signals use Metal1 to TopMetal1. The
-block's static IR drop of at most 3% per rail is measured from those straps,
-in functional mode and in BIST with all 24 macros running, so the chip's grid
-must hold the supply at the straps.
 
 Starting the block
 ------------------
@@ -506,7 +970,8 @@ Scan
 The block has 16 mux-D scan chains, stitched by placement. Each partition
 holds three, which the top passes from its own scan ports through
 ``u_path0`` to ``u_path3``, and the top holds four of its own logic. The
-lengths below are those of the routed netlists of commit fd86956.
+lengths below are those of the routed netlists of commit fd86956, and the
+scan description of the layouts of commit c633271 gives the same.
 
 .. list-table::
    :header-rows: 1
@@ -620,26 +1085,51 @@ hold. ``make scan-sim`` shifts a pattern through every chain of both levels
 on the routed netlists and checks it at exactly the chain's length. It fails
 on any message of the SRAM models, and passes with none.
 
-Resets
-------
+Open items
+----------
 
-``core_rst_n`` and ``fabric_rst_n`` are active low, asserted asynchronously
-and released through synchronizers. Each must be held low for at least 60 ns.
-No stream port accepts a beat while the core is in reset.
+The following items stay open at hand-off. Unless named otherwise, their
+figures come from ``make signoff`` on the layouts of commit c633271.
 
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - what software does afterwards
-   * - ``core_rst_n`` alone
-     - Nothing on the registers, because the fabric side sends the whole
-       configuration again. The contexts are cleared, so the receiver sends an
-       estimate with enable 1 for every context once STATUS.locked is 1.
-       BIST_FAIL keeps its value.
-   * - ``fabric_rst_n`` alone
-     - The registers return to their reset values, which stops the core and
-       unlocks the timebase. Software programs DELAY, GAIN and CTRL again as in
-       the start sequence. The contexts keep their state.
-   * - both together
-     - the whole start sequence
+* Three mutants survive in the mutant check of the top's sign-off run:
+  the antenna buffer's ``delayed_valid`` and the combiner's ``stored_pop``
+  without reset, and the timebase's ``run_ready`` term stuck at 1. Each is
+  proved to change no output under the inputs that the interface
+  specification allows, so the proofs hold only while the chip keeps to the
+  specification's stream rules and receiver obligations.
+* The sign-off command's register-by-register comparison with the RTL does
+  not match the next states of the combiner's lane registers
+  (``u_combiner.lane_carry*``, ``u_combiner.lane_high*``). They are listed as
+  retimed, and a sequential equivalence run proves the routed netlist equal
+  to the RTL. A chip flow that compares register by register will meet the
+  same mismatch.
+* The top's global route ends with 9 single tracks of overflow after the
+  route stage's repairs (5 beside the keep-out's west edge, 2 in the band's
+  west part and 2 near the band's north edge beside the spine), as the run
+  record "Top global route overflow at the spine's mouths" gives them, so
+  global routing runs with congestion allowed. Detailed routing closes with
+  no violation.
+* The block carries no metal fill, and density is not checked at block
+  level. The chip fills the block and keeps out of the fill-blocking marks.
+  The kit's density check on an earlier unfilled top fails as expected, with
+  Metal1 to Metal5 at 9.4% to 28.7% against 35% (Keep-out and metal fill).
+* Not run: gate-level simulation with delays, and the BIST and reset runs on
+  the routed netlists from random starts. Those runs start from X, and the
+  sign-off command's gate-level runs, which start from random states, pass.
+* In capture, paths between the core and fabric trees are not timed, and no
+  timing mode covers capture on its own. ATPG must not capture on such a path
+  (Shift and capture).
+* Flat timing and the comparison of the partition's views with it run in the
+  layout tool's timer, not the sign-off command's, and the comparison leaves
+  out paths to and from the top's ports. The partition's IR drop is computed
+  with the feed points of its worst-fed copy.
+* In ``make flat-timing`` the macro clock of ``u_ctx_est_prev`` leads its
+  read registers by 0.249 to 0.435 ns, and that of ``u_ctx_est_curr`` by up
+  to 0.411 ns, at single registers just outside the timing plan's band of
+  0.25 to 0.40 ns. No check holds the leads to that band. The SRAM pin paths
+  keep a setup slack of +0.468 ns or more (``make sram-slack``).
+* The design has 129,754 cells as placed (the flow's final reports) against
+  the planned 136,000, at N = 3, the largest value allowed.
+* Not computed for these notes: the drop along the TopMetal2 straps from
+  their ends (estimated under Power), peak current, power at the slow and
+  fast corners, and the MTBF of the synchronizers.
