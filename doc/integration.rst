@@ -77,9 +77,10 @@ same layouts.
 
 The partition's Liberty model carries the budgets of its ports. The top's
 views treat the four partitions through the partition's views.
-``make boundary-timing``, run on the layouts of commit c633271, found the
-partition's views within +0.005 ns (optimistic) and -0.006 ns of flat timing
-at every partition pin, in every mode at the slow and fast corners.
+``make boundary-timing``, run at commit 97a4d85 on the layouts of commit
+c633271, found the partition's views within +0.005 ns (optimistic) and
+-0.006 ns of flat timing at every partition pin, in every mode at the slow
+and fast corners.
 
 The SDC files keep their paths, so they are read from the hand-off folder
 (``source sdc/rgn_common.sdc``). ``rgn_common.sdc`` sources the sign-off
