@@ -144,11 +144,11 @@ each arrival 5% longer than the tree's nominal delay, and the lead with it.
 At fast the lead shrinks with the cell delays, which only helps hold into
 the macros.
 
-Current layouts
----------------
+Intermediate layouts
+--------------------
 
-On the current layouts (final setup slack +0.410 ns in the partition and
-+0.451 ns at the top) the flat session failed on the read registers of
+On the layouts built before the top's place density was raised (final setup
+slack +0.410 ns in the partition and +0.451 ns at the top) the flat session failed on the read registers of
 ``u_chip_even``::
 
   flat timing: the read registers of u_path0/u_chip_even/u_macro found from A_DOUT (28) and by name (32) differ
@@ -223,10 +223,107 @@ The registers of both levels now span 0.570 ns at slow. The mean arrival of
 top's registers 0.20 to 0.41 ns after the copies. Across the boundary the registers differ by at most 0.509 ns against
 setup and 0.547 ns against hold at slow, inside the 0.60 ns allowance.
 
-The run still fails on hold at fast, on the input port ``est_data`` into
+The run still failed on hold at fast, on the input port ``est_data`` into
 ``u_est_splitter/u_port_queue/tail_data``: -0.003 ns on 2 endpoints in
-``func`` and ``bist``, and -0.011 ns on 6 endpoints in ``shift``. Setup and
-every other hold figure are met.
+``func`` and ``bist``, and -0.011 ns on 6 endpoints in ``shift``. The top's
+port budgets count from the mean arrival at its own registers, which flat
+timing takes over both levels, and the top's routed-layout hold repair now
+aims at 0.1 ns so that both readings are met.
+
+Closure run
+-----------
+
+On the layouts of the closure run (commit c633271), in the flat timing run of
+its ``make signoff``, every session passed, with flat hold at +0.065 ns at
+the fast corner in every mode.
+
+.. list-table:: ``core_clk`` in ``func``, closure run (ns)
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - slow mean
+     - slow skew
+     - fast mean
+     - fast skew
+   * - top registers
+     - 5,858
+     - 2.437
+     - 0.182
+     - 1.006
+     - 0.105
+   * - ``u_path0`` to ``u_path3``
+     - 3,073 each
+     - 2.230 to 2.254
+     - 0.223
+     - 0.943 to 0.949
+     - 0.145
+   * - all registers
+     - 18,150
+     - 2.306
+     - 0.386
+     - 0.966
+     - 0.151
+   * - top banks (pins)
+     - 8
+     - 2.113
+     - 0.079
+     - 0.874
+     - 0.044
+   * - partition macros (pins)
+     - 80
+     - 1.958
+     - 0.066
+     - 0.836
+     - 0.070
+   * - all sinks
+     - 18,238
+     - 2.304
+     - 0.621
+     - 0.965
+     - 0.261
+
+The top's registers arrive about 0.19 ns after the partition copies' at
+slow. On the 3,824 paths across the boundary the two registers differ by at
+most 0.327 ns against setup and 0.304 ns against hold at slow (0.091 and
+0.094 ns at fast), inside the 0.60 ns offset that the partition budgets
+allow. ``fabric_clk`` reaches its 93 registers in 0.590 to 0.604 ns at slow,
+and in ``shift`` ``test_clk`` reaches 18,243 registers in 2.174 to 2.560 ns.
+
+.. list-table:: Lead of the macro clocks over their read registers, closure run, ``func`` (ns)
+   :header-rows: 1
+
+   * - corner
+     - macros
+     - mean lead
+     - earliest reader
+     - latest reader
+   * - slow
+     - top banks
+     - 0.296 to 0.341
+     - 0.257
+     - 0.372
+   * - slow
+     - partition macros
+     - 0.296 to 0.347
+     - 0.249 (``u_ctx_est_prev``)
+     - 0.435 (``u_ctx_est_prev``)
+   * - fast
+     - top banks
+     - 0.128 to 0.146
+     - 0.098
+     - 0.152
+   * - fast
+     - partition macros
+     - 0.080 to 0.154
+     - 0.061 (``u_chip_even``)
+     - 0.238 (``u_ctx_est_prev``)
+
+The partition's trees are those of the intermediate layouts, so its leads are
+unchanged. Single readers of ``u_ctx_est_prev`` lie 1 ps below and 35 ps above
+the planned band of 0.25 to 0.40 ns at slow, and no check holds the
+leads to that band. The macros' read paths keep +0.468 ns or more (make
+sram-slack).
 
 Parasitics of each level
 ------------------------
@@ -271,9 +368,9 @@ alone.
 Not covered
 -----------
 
-* The first tables are those of the layouts at commit 3509dbd. Of the
-  current layouts only the leads, the register span and the boundary are
-  given above.
+* The first tables are those of the layouts at commit 3509dbd, the
+  intermediate section gives only the leads, the register span and the
+  boundary, and the closure run's tables close the record.
 * The tracer follows a read net inside one level. A reader in another level
   than its macro would make the two sets differ and fail the session.
 * The nets without a load are not held to the SPEF, since the netlist alone
