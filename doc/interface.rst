@@ -43,7 +43,7 @@ Clocks and resets
      - asynchronous assertion, synchronised release, active low
 
 Each reset must be held low for at least 60 ns, that is six ``fabric_clk``
-cycles or ten ``core_clk`` cycles. This covers three fabric cycles plus the
+cycles or a little over nine ``core_clk`` cycles. This covers three fabric cycles plus the
 two-stage synchroniser that carries the core reset into the fabric domain, and
 the reverse.
 

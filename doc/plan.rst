@@ -312,8 +312,8 @@ reset can never change data while it is captured.
 Each domain has its own reset (``core_rst_n``, ``fabric_rst_n``), asserted
 asynchronously and released through ``rgn_reset_sync``. Each reset is also
 synchronized into the other domain, where it clears that side's handshake
-flags. A reset must last at least 60 ns, which is six fabric or ten core
-cycles and covers three fabric cycles plus the two-stage synchronizer. After
+flags. A reset must last at least 60 ns, which is six fabric or a little over
+nine core cycles and covers three fabric cycles plus the two-stage synchronizer. After
 a core reset the fabric side sends the whole configuration again, and the
 stream readies stay low until the timebase locks. The outcome of each reset
 alone and of both together is given in the interface specification, section
