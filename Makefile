@@ -225,11 +225,12 @@ spef: $(foreach l,$(LEVELS),$(foreach c,slow typ fast,$(BUILD)/$(l)/final/$(l)_$
 
 # the sign-off command on the partition, then on the top, each whole, then the project's own
 # checks of what it measured: flat timing, the partition views against flat timing, the SRAM
-# margin, power and IR in bist, the IR sum, and the stricter antenna deck
+# margin, power and IR in bist, the IR sum, IR with the straps fed at their ends, and the
+# stricter antenna deck
 signoff:
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; done; \
-	$(MAKE) --no-print-directory flat-timing boundary-timing sram-slack power-runs ir-sum antenna-strict || status=1; \
+	$(MAKE) --no-print-directory flat-timing boundary-timing sram-slack power-runs ir-sum ir-ends antenna-strict || status=1; \
 	exit $$status
 
 ci:

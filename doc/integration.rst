@@ -657,14 +657,43 @@ since the two drops add.
 The ``func`` drops of each level come from its sign-off run, the ``bist``
 drops from ``make power-runs`` and the sums from ``make ir-sum``.
 
-The sign-off command feeds each rail ideally over its whole pin shapes, so
-these figures leave out the drop along the straps from where the chip feeds
-them, and the chip's grid must hold the supply at the straps. Fed at both
-ends only, a strap (about 7.5 ohm end to end at the kit's 0.0145 ohm per
-square) carrying an even share of the ``func`` current, about 5.5 mA, would
-drop some 5 mV (0.4%) at its middle, which would bring the top's 1.00% near
-its share of 1.5%. The pieces beside the keep-out reach one edge only. This
-is an estimate, and no run has checked a feed at the straps' ends.
+The sign-off command feeds each rail ideally over its whole pin shapes. Fed
+instead only where its straps meet the west and east edges (``make
+ir-ends``, the top's sign-off configuration with 74 feed points on each
+rail, half a strap width inside the edge; the pieces beside the keep-out
+reach one edge only), the top drops as follows on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - mode
+     - top worst
+     - top at the partition pins
+     - sum at the partition pins
+   * - ``VDD``
+     - ``func``
+     - 1.206%
+     - 0.210% (``u_path1``)
+     - 0.406%
+   * - ``VSS``
+     - ``func``
+     - 0.720%
+     - 0.184% (``u_path0``)
+     - 0.379%
+   * - ``VDD``
+     - ``bist``
+     - 0.416%
+     - 0.121% (``u_path3``)
+     - 0.270%
+   * - ``VSS``
+     - ``bist``
+     - 0.365%
+     - 0.104% (``u_path0``)
+     - 0.285%
+
+Every figure stays within the top's share of 1.5% and the rail's 3%. The
+chip's grid must hold the supply at the straps' ends.
 
 Keep-out and metal fill
 -----------------------
@@ -1131,6 +1160,5 @@ figures come from ``make signoff`` on the layouts of commit c633271.
   keep a setup slack of +0.468 ns or more (``make sram-slack``).
 * The design has 129,754 cells as placed (the flow's final reports) against
   the planned 136,000, at N = 3, the largest value allowed.
-* Not computed for these notes: the drop along the TopMetal2 straps from
-  their ends (estimated under Power), peak current, power at the slow and
-  fast corners, and the MTBF of the synchronizers.
+* Not computed for these notes: peak current, power at the slow and fast
+  corners, and the MTBF of the synchronizers.

@@ -13,7 +13,7 @@ POWER_VARIANTS := func:test=workload bist:test=bist
 POWER_THREADS := 4
 IR_REPORTS ?= $(POWER_BUILD)
 
-.PHONY: utilization utilization-fails power-runs ir-sum ir-sum-fails
+.PHONY: utilization utilization-fails power-runs ir-sum ir-sum-fails ir-ends ir-ends-fails
 
 utilization:
 	@mkdir -p $(POWER_BUILD)
@@ -84,3 +84,32 @@ ir-sum-fails:
 	$(call sum_fails,$(IR_BAD)/stale,func:test=workload,on a changed layout,has changed since the run)
 	$(call sum_fails,$(IR_BAD)/other_power,func:test=workload,with another run's partition power,counts with 1.5 mW)
 	$(call sum_fails,$(IR_BAD)/over,func:test=workload,over the limit,| 3.3333 | FAIL |)
+
+# the top's drop with each rail fed only where its TopMetal2 straps meet the die's west and
+# east edges, since the chip has no metal above them; after power-runs, whose partition
+# reports it reads
+IR_ENDS := $(POWER_BUILD)/ends
+ir-ends:
+	@mkdir -p $(IR_ENDS)
+	@python3 scripts/strap_sources.py --def $(BUILD)/rgn_top/$(LAYOUT_STAGE)/rgn_top.def \
+	  --config signoff/rgn_top.toml --out $(IR_ENDS)/rgn_top_ends.toml
+	@status=0; for pair in $(POWER_VARIANTS); do \
+	  variant=$${pair%%:*}; run=$${pair#*:}; \
+	  signoff run $(IR_ENDS)/rgn_top_ends.toml --only power,ir -D variant=$$variant -D workload=$$run \
+	    -D partition_report=$(POWER_BUILD)/rgn_path-$$variant/report.json -j $(POWER_THREADS) \
+	    --out $(IR_ENDS)/rgn_top-$$variant > $(IR_ENDS)/rgn_top-$$variant.log 2>&1 || status=1; \
+	  tail -n 1 $(IR_ENDS)/rgn_top-$$variant.log; \
+	  ln -sfn $(abspath $(POWER_BUILD))/rgn_path-$$variant $(IR_ENDS)/rgn_path-$$variant; \
+	done; \
+	python3 scripts/sum_ir.py --reports $(IR_ENDS) $(foreach pair,$(POWER_VARIANTS),--variant $(pair)) \
+	  > $(IR_ENDS)/ir_sum.txt || status=1; cat $(IR_ENDS)/ir_sum.txt; exit $$status
+
+# a top without straps on the die's edges must stop the configuration
+ir-ends-fails:
+	@mkdir -p $(IR_ENDS)/bad
+	@sed '/TopMetal2 [0-9]* + SHAPE STRIPE/s/TopMetal2/TopMetal1/' $(BUILD)/rgn_top/$(LAYOUT_STAGE)/rgn_top.def \
+	  > $(IR_ENDS)/bad/no_straps.def
+	@if python3 scripts/strap_sources.py --def $(IR_ENDS)/bad/no_straps.def --config signoff/rgn_top.toml \
+	  --out $(IR_ENDS)/bad/none.toml > $(IR_ENDS)/bad/no_straps.log 2>&1; then \
+	  echo "FAIL strap sources passed a top without TopMetal2 straps"; exit 1; \
+	else echo "ok   $$(tail -n 1 $(IR_ENDS)/bad/no_straps.log)"; fi
