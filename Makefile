@@ -43,6 +43,8 @@ LEFS_rgn_path := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 LEFS_rgn_top := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(BUILD)/rgn_path/views/rgn_path.lef
 # partition timing views under the kit's corner names, as sign-off looks for them
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# the top's timing models in scan shift, for the chip's scan timing
+TOP_SHIFT_VIEWS := $(foreach c,$(VIEW_CORNERS),$(BUILD)/rgn_top/views/rgn_top_shift_$(c).lib)
 PARTITION_VIEWS := $(BUILD)/rgn_path/views/rgn_path.lef \
   $(foreach c,$(VIEW_CORNERS),$(BUILD)/rgn_path/views/rgn_path_$(c).lib)
 
@@ -172,7 +174,7 @@ $(foreach l,$(LEVELS),$(eval $(call level,$(l))))
 
 # partition views from the routed database, one corner a session
 $(BUILD)/rgn_path/views/inputs.sha: $(BUILD)/rgn_path/final/rgn_path.def $(FLOW_COMMON) \
-  flow/common/views.tcl flow/common/rc.tcl FORCE
+  flow/common/views.tcl flow/common/rc.tcl $(SDC_rgn_path) sdc/rgn_common.sdc sdc/rgn_path_ports.sdc FORCE
 	$(stamp)
 
 $(BUILD)/rgn_path/views/rgn_path.lef: $(BUILD)/rgn_path/views/inputs.sha
@@ -187,7 +189,8 @@ $(BUILD)/rgn_path/views/rgn_path_%.lib: $(BUILD)/rgn_path/views/inputs.sha
 
 # the top's views for the chip, one corner a session, as the partition's
 $(BUILD)/rgn_top/views/inputs.sha: $(BUILD)/rgn_top/final/rgn_top.def $(FLOW_COMMON) \
-  flow/common/views.tcl flow/common/rc.tcl FORCE
+  flow/common/views.tcl flow/common/rc.tcl $(SDC_rgn_top) sdc/rgn_common.sdc sdc/rgn_top_ports.sdc \
+  sdc/rgn_top_async.sdc sdc/rgn_top_shift.sdc FORCE
 	$(stamp)
 
 $(BUILD)/rgn_top/views/rgn_top.lef: $(BUILD)/rgn_top/views/inputs.sha
@@ -200,7 +203,13 @@ $(BUILD)/rgn_top/views/rgn_top_%.lib: $(BUILD)/rgn_top/views/inputs.sha
 	LEVEL=rgn_top SDC=$(SDC_rgn_top) CORNER=$(firstword $(subst _, ,$*)) $(call layout,flow/common/views.tcl) \
 	  > $(BUILD)/rgn_top/views/$(firstword $(subst _, ,$*)).log 2>&1
 
-TOP_VIEWS := $(BUILD)/rgn_top/views/rgn_top.lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/rgn_top/views/rgn_top_$(c).lib)
+# and in shift, where test_clk clocks the chains from scan_in to scan_out, for the chip's scan timing
+$(BUILD)/rgn_top/views/rgn_top_shift_%.lib: $(BUILD)/rgn_top/views/inputs.sha
+	LEVEL=rgn_top SDC=sdc/rgn_top_shift.sdc MODE=shift CORNER=$(firstword $(subst _, ,$*)) \
+	  $(call layout,flow/common/views.tcl) > $(BUILD)/rgn_top/views/shift_$(firstword $(subst _, ,$*)).log 2>&1
+
+TOP_VIEWS := $(BUILD)/rgn_top/views/rgn_top.lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/rgn_top/views/rgn_top_$(c).lib) \
+  $(TOP_SHIFT_VIEWS)
 
 synth: $(foreach l,$(LEVELS),synth-$(l))
 floorplan: $(foreach l,$(LEVELS),floorplan-$(l))

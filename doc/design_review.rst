@@ -279,7 +279,9 @@ its findings on the views that the chip receives.
      - A fresh read compares each level's LEF and every corner's Liberty with
        the routed netlist's ports and directions, every arc's pins, and the
        LEF's size and pin shapes with the GDS. A view with a pin removed
-       fails.
+       fails. The top's timing models in scan shift, added for the chip's
+       scan timing, are checked for the chains' arcs on ``test_clk``; the
+       ``func`` model in their place fails.
      - make views-check, make views-check-fails
 
 Every run named in the last column passes at the revision of this document.

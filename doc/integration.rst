@@ -39,6 +39,11 @@ same layouts.
      - slow, typical and fast, each from a session of its own
      - routed layout and its parasitics, ``func`` constraints without port
        drivers
+   * - Liberty timing model in scan shift (top only)
+     - ``rgn_top_shift_<corner>.lib``
+     - slow, typical and fast, each from a session of its own
+     - routed layout and its parasitics, ``shift`` constraints without port
+       drivers, so that every arc is on ``test_clk``
    * - Verilog netlist
      - ``rgn_top.v``, ``rgn_path.v``
      -
@@ -121,6 +126,9 @@ netlist. It fails on any difference in the following.
   directions, and its supply pins against the Liberty's ``pg_pin`` groups.
 * Each corner's Liberty pins and directions against the ports, and the
   related pin of every timing and power arc against the ports.
+* In each of the top's shift models, a setup and a hold check on
+  ``test_clk`` at every ``scan_in`` bit and a clock-to-output arc from
+  ``test_clk`` at every ``scan_out`` bit.
 * The LEF's SIZE against the bounds of the level's cell in the GDS, and every
   LEF pin rectangle against an equal GDS pin shape (datatype 2) that carries
   the pin's label (datatype 25), and back.
@@ -128,9 +136,9 @@ netlist. It fails on any difference in the following.
   the GDS must stand as an obstruction on every routing and cut layer.
 
 ``make views-check-fails`` runs the check on copies with one pin taken out of
-a LEF and out of a Liberty model at each level, and with the top's keep-out
-taken off its cut layers, and passes only when each copy fails with its own
-message.
+a LEF and out of a Liberty model at each level, with the top's keep-out
+taken off its cut layers, and with the top's ``func`` model given as its
+shift model, and passes only when each copy fails with its own message.
 
 Ports and edges
 ---------------
@@ -275,7 +283,10 @@ views) lists every pin with its edge, layer, position, clock and delays. Its
 delays are those of ``func``, so the scan ports show 1.0 ns against
 ``core_clk`` there. To time the chip against the block, the top's Liberty
 model holds the arcs from each pin with the block's own clock tree, and the
-budgets above are what the block was built to meet.
+budgets above are what the block was built to meet. For scan shift the
+chip reads the top's shift models (``rgn_top_shift_<corner>.lib``), in which
+the chains' ports and every other pin are timed on ``test_clk`` through the
+same trees.
 
 Clocks
 ------
@@ -406,8 +417,8 @@ Timed flat, with both netlists, the mean moves to that of all registers of
 both levels, about 0.13 ns earlier for ``core_clk`` at the slow corner. The
 top's Liberty model holds the same trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``core_clk`` and ``fabric_clk``, from the
-``func`` constraints. It has no arc for ``test_clk``, whose trees are those
-of ``core_clk`` and ``fabric_clk`` behind the muxes.
+``func`` constraints, and its shift models hold them on ``test_clk``, whose
+trees are those of ``core_clk`` and ``fabric_clk`` behind the muxes.
 
 Resets
 ------

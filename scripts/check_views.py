@@ -224,7 +224,7 @@ def liberty_cell(path, level):
         for kind in ("related_pin", "related_bus_pins"):
             for value in group["attributes"].get(kind, []):
                 for name in value.split():
-                    arcs.append((owner, group["kind"], name))
+                    arcs.append((owner, group["kind"], name, group["attributes"].get("timing_type", [None])[0]))
         for child in group["groups"]:
             related(child, owner)
 
@@ -312,6 +312,10 @@ def main():
     parser.add_argument("--netlist", required=True, help="routed Verilog")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--lib", action="append", required=True, help="one Liberty model a corner")
+    parser.add_argument("--shift-lib", action="append", default=[],
+                        help="one Liberty model a corner in scan shift, whose scan ports are timed to the test clock")
+    parser.add_argument("--test-clock", default="test_clk")
+    parser.add_argument("--scan-ports", default="scan_in,scan_out", help="the chains' input and output buses")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--map", required=True, help="layer map that streamed the GDS")
@@ -337,7 +341,8 @@ def main():
 
     # Liberty pins and arcs against the netlist's ports, every corner
     arcs_counted = []
-    for path in args.lib:
+    scan_in, scan_out = args.scan_ports.split(",")
+    for path in args.lib + args.shift_lib:
         corner = Path(path).name
         pins, arcs, supplies = liberty_cell(path, args.level)
         views.differ(f"{corner}: ports without a Liberty pin", set(ports) - set(pins))
@@ -346,12 +351,26 @@ def main():
                      {f"{name} ({direction}, port {ports[name]})" for name, direction in pins.items()
                       if name in ports and direction != ports[name]})
         views.differ(f"{corner}: arcs whose related pin is no port",
-                     {f"{owner} {kind} from {name}" for owner, kind, name in arcs
+                     {f"{owner} {kind} from {name}" for owner, kind, name, _ in arcs
                       if name not in ports and name not in buses})
         views.differ(f"{corner}: supply pins that differ from the LEF's", set(supplies) ^ supply)
-        timing = sum(1 for _, kind, _ in arcs if kind == "timing")
+        timing = sum(1 for _, kind, _, _ in arcs if kind == "timing")
         if not timing:
             views.fault(f"{corner}: no timing arc")
+        if path in args.shift_lib:
+            # each chain's input has a setup and a hold check on the test clock, each output a
+            # clock-to-output arc from it
+            test = {(owner, timing_type) for owner, kind, name, timing_type in arcs
+                    if kind == "timing" and name == args.test_clock}
+            chain_ins = [bit for bit in ports if bit.split("[")[0] == scan_in]
+            chain_outs = [bit for bit in ports if bit.split("[")[0] == scan_out]
+            if not chain_ins or not chain_outs:
+                views.fault(f"{corner}: the netlist has no ports {scan_in} and {scan_out}")
+            for kind in ("setup_rising", "hold_rising"):
+                views.differ(f"{corner}: scan inputs without a {kind} check on {args.test_clock}",
+                             {bit for bit in chain_ins if (bit, kind) not in test})
+            views.differ(f"{corner}: scan outputs without a clock-to-output arc from {args.test_clock}",
+                         {bit for bit in chain_outs if (bit, "rising_edge") not in test})
         arcs_counted.append(f"{corner} {len(pins)} pins {timing} arcs")
 
     # LEF size and pin shapes against the GDS

@@ -13,12 +13,14 @@ set_propagated_clock [all_clocks]
 source flow/common/rc.tcl
 read_spef $build/final/${design}_$corner.spef
 
+# the timing model of a mode other than func carries the mode in its name
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 file mkdir $build/views
-set view ${design}_[dict get $corner_suffix $corner]
+set view ${design}_[expr {$mode eq "func" ? "" : "${mode}_"}][dict get $corner_suffix $corner]
 write_timing_model -library_name $view $build/views/$view.lib
 
 # the abstract closes every signal layer over the block
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
   # port budgets as the timer holds them, one port a line, for the pin order
   write_sdc -no_timestamp $build/views/${design}_resolved.sdc
 
