@@ -236,7 +236,8 @@ spef: $(foreach l,$(LEVELS),$(foreach c,slow typ fast,$(BUILD)/$(l)/final/$(l)_$
 # checks of what it measured: flat timing, the partition views against flat timing, the SRAM
 # margin, power and IR in bist, the IR sum, IR with the straps fed at their ends, and the
 # stricter antenna deck
-signoff:
+# builds what the sign-off command reads first, so that it runs on a clean checkout
+signoff: final views
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; done; \
 	$(MAKE) --no-print-directory flat-timing boundary-timing sram-slack power-runs ir-sum ir-ends antenna-strict || status=1; \
