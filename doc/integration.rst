@@ -8,6 +8,12 @@ returns the cancelled samples, and is set up and tested over an AHB-Lite
 slave. The ports and registers are specified in the Cabinet-RGN interface
 specification, and the clock and port budgets in the Cabinet-RGN timing plan.
 
+These notes go with release 1.0 of the block, commit 8d37b1b. Its views are
+built by ``make handoff`` from the layouts of commit c633271, which a clean
+checkout of the release commit rebuilt with DEF and GDS byte for byte equal
+to them. Where a figure below names the layouts of commit c633271, the
+release run (``make signoff`` on that clean checkout) gave it again unchanged.
+
 Hand-off views
 --------------
 
@@ -81,11 +87,11 @@ same layouts.
      - the read-back check of both levels' LEF, Liberty and GDS
 
 The partition's Liberty model carries the budgets of its ports. The top's
-views treat the four partitions through the partition's views.
-``make boundary-timing``, run at commit 97a4d85 on the layouts of commit
-c633271, found the partition's views within +0.005 ns (optimistic) and
--0.006 ns of flat timing at every partition pin, in every mode at the slow
-and fast corners.
+views treat the four partitions through the partition's views. ``make
+boundary-timing``, run within ``make signoff`` of release 1.0 on the layouts
+of commit c633271, found the partition's views within +0.005 ns (optimistic)
+and -0.006 ns of flat timing at every partition pin, in every mode at the
+slow and fast corners.
 
 The SDC files keep their paths, so they are read from the hand-off folder
 (``source sdc/rgn_common.sdc``). ``rgn_common.sdc`` sources the sign-off

@@ -50,3 +50,5 @@ t27,rgn_top,groute,0.671,0.000,,79,,,top_groute_overflow.rst
 t28,rgn_top,groute,0.885,0.000,,6,,506793,top_groute_overflow.rst
 p22,rgn_path,final,0.410,0.000,0.065,5,0,418829,signoff_rgn_path.rst
 t29,rgn_top,final,0.745,0.000,0.099,9,0,541089,signoff_rgn_top.rst
+p23,rgn_path,final,0.410,0.000,0.065,5,0,418829,signoff_rgn_path.rst
+t30,rgn_top,final,0.745,0.000,0.099,9,0,541089,signoff_rgn_top.rst

@@ -1,55 +1,58 @@
 Sign-off of the partition
 =========================
 
-The whole sign-off run of ``rgn_path`` from ``make signoff`` on the layouts of
-the closure run (commit c633271), in ``func``, ``bist`` and ``shift`` at the
-slow, typical and fast corners. The verdict lines of each check::
+The whole sign-off run of ``rgn_path`` from ``make signoff`` on a clean
+checkout of commit 8d37b1b (release 1.0), which rebuilt the layouts of the
+closure run (commit c633271) with DEF and GDS byte for byte equal to them, in
+``func``, ``bist`` and ``shift`` at the slow, typical and fast corners. The
+verdict lines of each check::
 
   signoff 1.6d: rgn_path-func (block, ihp-sg13g2); logs in build/signoff/rgn_path-func
+  N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  lock         2 of 2 items passed, 0 s
-  N/A   frozen       the configuration freezes nothing
   PASS  design       14 of 14 items passed, 1 s
   PASS  size         2 of 2 items passed, 5 s
-  PASS  structure    7 of 7 items passed, 17 s
-  PASS  placement    3 of 3 items passed, 36 s
-  PASS  antenna      1 of 1 items passed, 38 s
-  PASS  bench        12 of 12 items passed, 43 s
-  PASS  equiv        6 of 6 items passed, 43 s
-  PASS  grid         7 of 7 items passed, 44 s
-  PASS  crossings    4 of 4 items passed, 51 s
-  PASS  coverage     3 of 3 items passed, 78 s
-  PASS  macros       7 of 7 items passed, 84 s
-  PASS  parasitics   3 of 3 items passed, 97 s
-  PASS  corners      15 of 15 items passed, 98 s
-  PASS  electrical   28 of 28 items passed, 98 s
-  PASS  slack        63 of 63 items passed, 112 s
-  PASS  constrained  26 of 26 items passed, 168 s
-  PASS  exceptions   3 of 3 items passed, 169 s
-  PASS  clocks       15 of 15 items passed, 169 s
-  PASS  routing      6 of 6 items passed, 169 s
-  PASS  sdc          29 of 29 items passed, 169 s
-  PASS  power        3 of 3 items passed, 283 s
-  PASS  lvs          10 of 10 items passed, 299 s
-  PASS  gatesim      18 of 18 items passed, 319 s
-  PASS  rtl          7 of 7 items passed, 350 s
-  PASS  ir           2 of 2 items passed, 373 s
-  PASS  mutants      2 of 2 items passed, 477 s
-  PASS  drc          3 of 3 items passed, 750 s
+  PASS  structure    7 of 7 items passed, 12 s
+  PASS  equiv        6 of 6 items passed, 29 s
+  PASS  crossings    4 of 4 items passed, 59 s
+  PASS  placement    3 of 3 items passed, 78 s
+  PASS  antenna      1 of 1 items passed, 99 s
+  PASS  bench        12 of 12 items passed, 102 s
+  PASS  parasitics   3 of 3 items passed, 112 s
+  PASS  corners      15 of 15 items passed, 116 s
+  PASS  electrical   28 of 28 items passed, 117 s
+  PASS  grid         7 of 7 items passed, 120 s
+  PASS  slack        63 of 63 items passed, 124 s
+  PASS  coverage     3 of 3 items passed, 131 s
+  PASS  routing      6 of 6 items passed, 198 s
+  PASS  lvs          10 of 10 items passed, 241 s
+  PASS  macros       7 of 7 items passed, 256 s
+  PASS  power        3 of 3 items passed, 256 s
+  PASS  ir           2 of 2 items passed, 358 s
+  PASS  constrained  26 of 26 items passed, 379 s
+  PASS  clocks       15 of 15 items passed, 379 s
+  PASS  exceptions   3 of 3 items passed, 379 s
+  PASS  sdc          29 of 29 items passed, 380 s
+  PASS  rtl          7 of 7 items passed, 396 s
+  PASS  gatesim      18 of 18 items passed, 564 s
+  PASS  mutants      2 of 2 items passed, 660 s
+  PASS  drc          3 of 3 items passed, 708 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        1 of 1 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       20 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS rgn_path-func: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Figures from its report (``runs/signoff.csv`` holds those it records), with
-the first full pass (layouts of commit 3509dbd) beside them:
+Figures from its report (``runs/signoff.csv`` holds those it records; each
+equals the closure run's), with the first full pass (layouts of commit
+3509dbd) beside them:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - closure run
+     - release 1.0, as in the closure run
      - first full pass
    * - setup slack, func, slow corner
      - +0.411 ns

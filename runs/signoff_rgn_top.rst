@@ -1,56 +1,59 @@
 Sign-off of the top
 ===================
 
-The whole sign-off run of ``rgn_top`` from ``make signoff`` on the layouts of
-the closure run (commit c633271), after the partition's run had passed on the
-same GDS, in ``func``, ``bist`` and ``shift`` at the slow, typical and fast
-corners. The verdict lines of each check::
+The whole sign-off run of ``rgn_top`` from ``make signoff`` on a clean
+checkout of commit 8d37b1b (release 1.0), which rebuilt the layouts of the
+closure run (commit c633271) with DEF and GDS byte for byte equal to them,
+after the partition's run had passed on the same GDS, in ``func``, ``bist``
+and ``shift`` at the slow, typical and fast corners. The verdict lines of each
+check::
 
   signoff 1.6d: rgn_top-func (block, ihp-sg13g2); logs in build/signoff/rgn_top-func
-  N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  lock         2 of 2 items passed, 0 s
-  PASS  design       14 of 14 items passed, 2 s
-  PASS  size         2 of 2 items passed, 4 s
-  PASS  placement    3 of 3 items passed, 16 s
-  PASS  structure    7 of 7 items passed, 16 s
-  PASS  grid         7 of 7 items passed, 39 s
-  PASS  bench        14 of 14 items passed, 45 s
-  PASS  antenna      1 of 1 items passed, 45 s
-  PASS  crossings    11 of 11 items passed, 67 s
-  PASS  equiv        6 of 6 items passed, 81 s
-  PASS  parasitics   3 of 3 items passed, 102 s
-  PASS  electrical   28 of 28 items passed, 110 s
-  PASS  macros       11 of 11 items passed, 131 s
-  PASS  corners      15 of 15 items passed, 135 s
-  PASS  slack        69 of 69 items passed, 137 s
-  PASS  coverage     3 of 3 items passed, 138 s
-  PASS  gatesim      18 of 18 items passed, 222 s
-  PASS  exceptions   3 of 3 items passed, 222 s
-  PASS  clocks       21 of 21 items passed, 222 s
-  PASS  constrained  26 of 26 items passed, 223 s
-  PASS  sdc          31 of 31 items passed, 257 s
-  PASS  rtl          6 of 6 items passed, 275 s
-  PASS  power        4 of 4 items passed, 279 s
-  PASS  routing      6 of 6 items passed, 310 s
-  PASS  ir           2 of 2 items passed, 343 s
-  PASS  lvs          11 of 11 items passed, 422 s
-  PASS  mutants      2 of 2 items passed, 600 s
-  PASS  drc          3 of 3 items passed, 949 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 2 s
+  PASS  placement    3 of 3 items passed, 12 s
+  PASS  structure    7 of 7 items passed, 14 s
+  PASS  grid         7 of 7 items passed, 56 s
+  PASS  antenna      1 of 1 items passed, 64 s
+  PASS  crossings    11 of 11 items passed, 73 s
+  PASS  equiv        6 of 6 items passed, 93 s
+  PASS  bench        14 of 14 items passed, 191 s
+  PASS  parasitics   3 of 3 items passed, 198 s
+  PASS  electrical   28 of 28 items passed, 206 s
+  PASS  corners      15 of 15 items passed, 206 s
+  PASS  slack        69 of 69 items passed, 248 s
+  PASS  coverage     3 of 3 items passed, 254 s
+  PASS  power        4 of 4 items passed, 257 s
+  PASS  macros       11 of 11 items passed, 257 s
+  PASS  routing      6 of 6 items passed, 283 s
+  PASS  rtl          6 of 6 items passed, 284 s
+  PASS  lvs          11 of 11 items passed, 409 s
+  PASS  ir           2 of 2 items passed, 419 s
+  PASS  gatesim      18 of 18 items passed, 490 s
+  PASS  clocks       21 of 21 items passed, 508 s
+  PASS  constrained  26 of 26 items passed, 509 s
+  PASS  exceptions   3 of 3 items passed, 509 s
+  PASS  sdc          31 of 31 items passed, 509 s
+  PASS  mutants      2 of 2 items passed, 950 s
+  PASS  drc          3 of 3 items passed, 966 s
   PASS  levels       1 of 1 items passed, 0 s
   PASS  goals        4 of 4 items passed, 0 s
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       22 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS rgn_top-func: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Figures from its report (``runs/signoff.csv`` holds those it records), with
-the first full pass (layouts of commit 3509dbd) beside them:
+Figures from its report (``runs/signoff.csv`` holds those it records; each
+equals the closure run's), with the first full pass (layouts of commit
+3509dbd) beside them:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - closure run
+     - release 1.0, as in the closure run
      - first full pass
    * - setup slack, func, slow corner
      - +0.745 ns
