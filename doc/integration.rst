@@ -13,6 +13,8 @@ built by ``make handoff`` from the layouts of commit c633271, which a clean
 checkout of the release commit rebuilt with DEF and GDS byte for byte equal
 to them. Where a figure below names the layouts of commit c633271, the
 release run (``make signoff`` on that clean checkout) gave it again unchanged.
+The run record "Release 1.0" gives the SHA-256 checksum of every file that
+``make handoff`` gathered in that run.
 
 Hand-off views
 --------------
