@@ -53,7 +53,7 @@ include tools/tools.mk
 # checks of the finished layout, one file each
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: all synth floorplan place eco groute cts route final views spef signoff pictures ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
+.PHONY: all synth floorplan place eco groute cts route final views spef signoff ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
 
@@ -226,9 +226,6 @@ outline:
 	python3 scripts/outline.py flow/outline.tcl $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/cells.txt) > $(BUILD)/outline.txt
 	cat $(BUILD)/outline.txt
 
-$(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=$(notdir $*) DEF=$< PICTURE=$@ openroad -exit flow/common/picture.tcl > $@.log 2>&1
-
 # each level's parasitics at the slow, typical and fast corners, extracted as sign-off extracts them
 spef: $(foreach l,$(LEVELS),$(foreach c,slow typ fast,$(BUILD)/$(l)/final/$(l)_$(c).spef))
 
@@ -258,9 +255,6 @@ ci-floorplan:
 	    || status=1; \
 	  grep -E '^(ok|OPEN|FAIL|rgn_)' $(BUILD)/$$level/check_floorplan.log || tail -5 $(BUILD)/$$level/check_floorplan.log; \
 	done; exit $$status
-
-# pictures of the placed and the routed levels
-pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/place/$(l).png $(BUILD)/$(l)/final/$(l).png)
 
 
 # placed databases for the early sign-off run

@@ -1,6 +1,9 @@
 set level $::env(LEVEL)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set root [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "units"}]
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 4000}]
+set title [expr {[info exists ::env(TITLE)] ? $::env(TITLE) : "$level $::env(DEF)"}]
 source flow/$level/setup.tcl
 
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -12,6 +15,230 @@ foreach block $blocks {
   read_lef $root/$block/views/$block.lef
 }
 read_def $::env(DEF)
+set block [ord::get_db_block]
+
+# units by instance name, first match wins; the viewer's eight highlight groups have fixed
+# colours, so the two dark ones (5, 6) go to blocks or to units placed away from the units
+# in their bright twins (0, 3)
+set group_colors {#00ff00 #ffff00 #00ffff #ff00ff #ff0000 #008000 #800080 #0000ff}
+if {$level eq "rgn_path"} {
+  set units {
+    3 "tracker (u_context/u_tracker)" {u_context/u_tracker/*}
+    1 "visit pipeline (u_visit)" {u_visit/*}
+    0 "accumulator (u_accumulator)" {u_accumulator/*}
+    7 "context (u_context)" {u_context/*}
+    4 "chip wrappers (u_chip)" {u_chip/*}
+    6 "BIST (u_bist)" {u_bist/*}
+    2 "sequencer (u_sequencer)" {u_sequencer/*}
+    5 "SRAM macros (*/u_macro)" {u_ctx_*/u_macro u_chip_even/u_macro u_chip_odd/u_macro}
+  }
+  set others "other cells: stream queues, clock tree, buffers and ties"
+} else {
+  set units {
+    5 "partitions (u_path0 to u_path3)" {u_path?}
+    0 "stream split (u_*_splitter)" {u_chip_splitter/* u_sym_splitter/* u_est_splitter/*}
+    1 "combiner (u_combiner)" {u_combiner/*}
+    4 "shaping, canceller (u_shaping, u_canceller)" {u_shaping/* u_canceller/*}
+    6 "antenna buffer (u_antenna, u_ant_bank0 to 3)" {u_antenna/* u_ant_bank?/*}
+    3 "registers (u_registers)" {u_registers/*}
+    2 "crossings (u_crossing)" {u_crossing/*}
+    7 "BIST (u_bist, u_march)" {u_bist/* u_march/*}
+  }
+  set others "other cells: timebase, clocks, clock tree, buffers and ties"
+}
+
+# legend column right of the die
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set column [expr {0.5 * $die_width}]
+set scale [expr {($die_width + $column) / $width}]
+set legend_x [expr {$die_width + $width / 120.0 * $scale}]
+set legend_y [expr {$die_height - $width / 60.0 * $scale}]
+
+# text sizes are in pixels, so they grow with the picture
+proc legend {text {swatch ""} {size 20} {color white}} {
+  global legend_x legend_y scale width
+  set pixels [expr {round($size * $width / 3200.0)}]
+  set indent 0
+  if {$swatch ne ""} {
+    add_label -position [list $legend_x $legend_y] -anchor "left center" -color $swatch -size [expr {$pixels + 4}] \
+      "\u2588\u2588"
+    set indent [expr {3.5 * $pixels}]
+  }
+  add_label -position [list [expr {$legend_x + $indent * $scale}] $legend_y] -anchor "left center" \
+    -color $color -size $pixels $text
+  set legend_y [expr {$legend_y - 2.2 * $pixels * $scale}]
+}
 
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] / 500.0}] $::env(PICTURE)
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible false
+gui::set_display_controls "Misc/Instances/Blockages" visible false
+
+# routing in grey, a shade per layer, so that colour means a unit only
+set shade 0x38
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    gui::set_display_controls "Layers/[$layer getName]" color [format "#%02x%02x%02x" $shade $shade $shade]
+    set shade [expr {min($shade + 0x0c, 0xa0)}]
+  }
+}
+
+legend $title "" 26
+
+if {$view eq "units"} {
+  # name matches seed the units, and so do other hierarchical names, as the rest; cells
+  # named by synthesis (_1234_) then take the unit that most of their neighbours on nets
+  # of up to ten pins carry, and layout's own buffers pass a unit on without its colour
+  set max_pins 10
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set plain [string map {\\ {}} $name]
+    set type [[$inst getMaster] getType]
+    set group ""
+    foreach {id label patterns} $units {
+      foreach pattern $patterns {
+        if {[string match $pattern $plain]} {
+          set group $id
+          break
+        }
+      }
+      if {$group ne ""} {
+        break
+      }
+    }
+    if {$group ne ""} {
+      set unit($name) $group
+      set named($name) $group
+    } elseif {$type ne "CORE"} {
+      continue
+    } elseif {[regexp {^_[0-9]+_$} $name]} {
+      set synthesized($name) 1
+    } elseif {[string first / $plain] >= 0} {
+      set unit($name) rest
+    }
+    if {$type eq "CORE"} {
+      set neighbours($name) {}
+    }
+  }
+
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] > $max_pins} {
+      continue
+    }
+    set members {}
+    foreach iterm $iterms {
+      set name [[$iterm getInst] getName]
+      if {[info exists neighbours($name)]} {
+        lappend members $name
+      }
+    }
+    foreach member $members {
+      foreach other $members {
+        if {$other ne $member} {
+          lappend neighbours($member) $other
+        }
+      }
+    }
+  }
+
+  # ties go to the unit listed first
+  set order [concat [lmap {id label patterns} $units {set id}] rest]
+  set open [lmap name [lsort [array names neighbours]] {expr {[info exists unit($name)] ? [continue] : $name}}]
+  set rounds 0
+  while {[llength $open] > 0} {
+    set found {}
+    foreach name $open {
+      array unset tally
+      foreach other $neighbours($name) {
+        if {[info exists unit($other)]} {
+          incr tally($unit($other))
+        }
+      }
+      set best ""
+      foreach candidate $order {
+        if {[info exists tally($candidate)] && ($best eq "" || $tally($candidate) > $tally($best))} {
+          set best $candidate
+        }
+      }
+      if {$best ne ""} {
+        lappend found $name $best
+      }
+    }
+    if {[llength $found] == 0} {
+      break
+    }
+    foreach {name best} $found {
+      set unit($name) $best
+    }
+    set open [lmap name $open {expr {[info exists unit($name)] ? [continue] : $name}}]
+    incr rounds
+  }
+  puts "units: $rounds rounds of assignment, [llength $open] cells left without a unit"
+
+  foreach {id label patterns} $units {
+    set by_name($id) 0
+    set by_connection($id) 0
+  }
+  foreach name [array names named] {
+    gui::highlight_inst $name $named($name)
+    incr by_name($named($name))
+  }
+  foreach name [array names synthesized] {
+    if {[info exists unit($name)] && $unit($name) ne "rest"} {
+      gui::highlight_inst $name $unit($name)
+      incr by_connection($unit($name))
+    }
+  }
+
+  # a unit that finds no instance fails, so that a renamed unit is never drawn as absent
+  foreach {id label patterns} $units {
+    if {$by_name($id) == 0} {
+      error "no instance of $label in $::env(DEF)"
+    }
+    puts [format "unit %-52s %6d by name %6d by connection" $label $by_name($id) $by_connection($id)]
+    legend "$label, [expr {$by_name($id) + $by_connection($id)}] instances" [lindex $group_colors $id]
+  }
+  legend $others "#a0a0a0"
+  legend "Logic named by synthesis is coloured with the unit" "" 18 "#c0c0c0"
+  legend "that most of its neighbours belong to." "" 18 "#c0c0c0"
+  legend "Buffers and hold cells added in layout stay grey." "" 18 "#c0c0c0"
+} elseif {$view eq "density"} {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement GridX 20
+  gui::set_heatmap Placement GridY 20
+  gui::set_heatmap Placement ShowLegend 1
+  legend "Share of each 20 um tile that cells cover, macros" "" 20
+  legend "included, on the scale at the top right. Empty tiles" "" 20
+  legend "stay black, sparse ones are blue and full ones dark red." "" 20
+} else {
+  # a pattern that finds nothing fails, so that a renamed cell is never drawn as absent
+  set pattern [expr {[info exists ::env(PATTERN)] ? $::env(PATTERN) : "spare_*"}]
+  gui::set_display_controls "Layers/*" visible false
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      gui::highlight_inst [$inst getName] 4
+      set box [$inst getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      add_label -position [list $x $y] -color "#ff4040" -size 18 "o"
+      puts [format "match %-40s %-20s %10.2f %10.2f" [$inst getName] [[$inst getMaster] getName] $x $y]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no instance matches $pattern in $::env(DEF)"
+  }
+  puts "match: $count instances match $pattern"
+  legend "$count instances matching $pattern" "#ff4040"
+}
+
+save_image -area [list 0 0 [expr {$die_width + $column}] $die_height] -width $width $::env(PICTURE)
