@@ -1,0 +1,56 @@
+# the chip's view of each level in two hand-off folders: LEF abstract, outline and pins,
+# pin order and the Liberty models arc by arc
+CHIP_VIEW := $(BUILD)/chip_view
+CHIP_VIEW_BASE ?= $(BUILD)/handoff
+CHIP_VIEW_ECO ?= $(BUILD)/release_1_1/handoff
+CHIP_VIEW_BASE_LABEL ?= release 1.0
+CHIP_VIEW_ECO_LABEL ?= release 1.1
+CHIP_VIEW_MAX_SHIFT ?=
+compare_views = python3 scripts/compare_views.py $(1) $(2) --levels $(LEVELS) --corners $(VIEW_CORNERS) \
+  --mode rgn_top:shift --out $(3)
+
+chip-view-compare:
+	@mkdir -p $(CHIP_VIEW)
+	@$(call compare_views,$(CHIP_VIEW_BASE),$(CHIP_VIEW_ECO),$(CHIP_VIEW)) \
+	  --base-label "$(CHIP_VIEW_BASE_LABEL)" --eco-label "$(CHIP_VIEW_ECO_LABEL)" \
+	  $(if $(CHIP_VIEW_MAX_SHIFT),--max-shift $(CHIP_VIEW_MAX_SHIFT))
+
+# doctored copies of the base folder, each with one file changed or taken out
+CHIP_VIEW_CASES := $(CHIP_VIEW)/cases
+chip_view_copy = rm -rf $(CHIP_VIEW_CASES)/$(1) && mkdir -p $(CHIP_VIEW_CASES)/$(1) && \
+  ln -s $(abspath $(CHIP_VIEW_BASE))/* $(CHIP_VIEW_CASES)/$(1)/ && rm $(CHIP_VIEW_CASES)/$(1)/$(2)
+chip_view_doctor = $(call chip_view_copy,$(1),$(2)) && $(3) $(CHIP_VIEW_BASE)/$(2) > $(CHIP_VIEW_CASES)/$(1)/$(2)
+# the first value of ahb_hrdata[0]'s late clock-to-output rise, up by 10 ps
+chip_view_value = sed 's/^ values("2\.13185,/ values("2.14185,/'
+
+# case, folder, options, expected outcome, pattern the log must hold
+chip_view_expect = if $(call compare_views,$(CHIP_VIEW_BASE),$(2),$(CHIP_VIEW_CASES)/$(1).out) $(3) \
+    > $(CHIP_VIEW_CASES)/$(1).log 2>&1; then outcome=passed; else outcome=failed; fi; \
+  if [ $$outcome = $(4) ] && grep -q -e '$(5)' $(CHIP_VIEW_CASES)/$(1).log; then \
+    echo "ok   $(1): $$outcome, $$(grep -m1 -o -e '$(5).*' $(CHIP_VIEW_CASES)/$(1).log)"; \
+  else echo "FAIL $(1): $$outcome, expected $(4) with '$(5)' ($(CHIP_VIEW_CASES)/$(1).log)"; status=1; fi;
+
+chip-view-compare-fails:
+	@start=$$(date +%s.%N); rm -rf $(CHIP_VIEW_CASES) && mkdir -p $(CHIP_VIEW_CASES) && \
+	$(call chip_view_doctor,lef_shape,rgn_path.lef,awk '$$0 == "  PIN bist_done" {pin = 1} \
+	  pin && $$1 == "RECT" && !done {$$2 += 0.48; $$4 += 0.48; done = 1} {print}') && \
+	$(call chip_view_doctor,def_pin,rgn_top.def,awk '/^PINS / {pins = 1} /^END PINS/ {pins = 0} \
+	  pins && $$1 == "-" && $$2 == "chip_valid" {pin = 1} pin && $$1 == "+" && $$2 == "PLACED" {$$4 += 1920; pin = 0} {print}') && \
+	$(call chip_view_doctor,pin_swap,rgn_top_pins.csv,awk 'NR == 2 {held = $$0; next} {print} NR == 3 {print held}') && \
+	$(call chip_view_doctor,arc_removed,rgn_path_typ_1p20V_25C.lib,awk '$$0 == "    pin(\"bist_start\") {" {pin = 1} \
+	  pin && $$0 == "      timing() {" {skip = 1; pin = 0} !skip {print} skip && $$0 == "      }" {skip = 0}') && \
+	$(call chip_view_copy,missing,rgn_top_shift_fast_1p32V_m40C.lib) && \
+	$(call chip_view_doctor,value_moved,rgn_top_slow_1p08V_125C.lib,$(chip_view_value)) \
+	  || { echo "FAIL the doctored copies could not be made in $(CHIP_VIEW_CASES)"; exit 1; }; \
+	status=0; \
+	$(call chip_view_expect,lef_shape,$(CHIP_VIEW_CASES)/lef_shape,,failed,pin bist_done port shapes differ) \
+	$(call chip_view_expect,def_pin,$(CHIP_VIEW_CASES)/def_pin,,failed,pin chip_valid moved or reshaped) \
+	$(call chip_view_expect,pin_swap,$(CHIP_VIEW_CASES)/pin_swap,,failed,same rows in another order) \
+	$(call chip_view_expect,arc_removed,$(CHIP_VIEW_CASES)/arc_removed,,failed,1 arc missing: bist_start from core_clk) \
+	$(call chip_view_expect,missing,$(CHIP_VIEW_CASES)/missing,,failed,missing: .*rgn_top_shift_fast_1p32V_m40C.lib) \
+	$(call chip_view_expect,itself,$(CHIP_VIEW_BASE),,passed,chip view PASS: no arc moved) \
+	$(call chip_view_expect,value_moved,$(CHIP_VIEW_CASES)/value_moved,,passed,largest 0.0100 ns at ahb_hrdata\[0\] from fabric_clk rising_edge in rgn_top_slow_1p08V_125C.lib) \
+	$(call chip_view_expect,value_bound,$(CHIP_VIEW_CASES)/value_moved,--max-shift 0.005,failed,moved by more than 0.005 ns) \
+	echo "chip-view-compare-fails: $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	if [ $$status = 0 ]; then echo "chip-view-compare-fails PASS"; else echo "chip-view-compare-fails FAIL"; fi; exit $$status
+.PHONY: chip-view-compare chip-view-compare-fails
