@@ -53,7 +53,7 @@ include tools/tools.mk
 # checks of the finished layout, one file each
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: all synth floorplan place eco groute cts route final views spef signoff ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
+.PHONY: signoff-1.0 all synth floorplan place eco groute cts route final views spef signoff ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
 
@@ -170,6 +170,8 @@ route-$(1): $(BUILD)/$(1)/route/$(1).def
 final-$(1): $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) eco-$(1) groute-$(1) cts-$(1) route-$(1) final-$(1)
 endef
+# with LAYOUTS_GIVEN, the checks read layouts that another build made, and make rebuilds none
+ifndef LAYOUTS_GIVEN
 $(foreach l,$(LEVELS),$(eval $(call level,$(l))))
 
 # partition views from the routed database, one corner a session
@@ -208,6 +210,10 @@ $(BUILD)/rgn_top/views/rgn_top_shift_%.lib: $(BUILD)/rgn_top/views/inputs.sha
 	LEVEL=rgn_top SDC=sdc/rgn_top_shift.sdc MODE=shift CORNER=$(firstword $(subst _, ,$*)) \
 	  $(call layout,flow/common/views.tcl) > $(BUILD)/rgn_top/views/shift_$(firstword $(subst _, ,$*)).log 2>&1
 
+else
+$(foreach l,$(LEVELS),$(eval final-$(l): ;))
+endif
+
 TOP_VIEWS := $(BUILD)/rgn_top/views/rgn_top.lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/rgn_top/views/rgn_top_$(c).lib) \
   $(TOP_SHIFT_VIEWS)
 
@@ -229,15 +235,23 @@ outline:
 # each level's parasitics at the slow, typical and fast corners, extracted as sign-off extracts them
 spef: $(foreach l,$(LEVELS),$(foreach c,slow typ fast,$(BUILD)/$(l)/final/$(l)_$(c).spef))
 
-# the sign-off command on the partition, then on the top, each whole, then the project's own
-# checks of what it measured: flat timing, the partition views against flat timing, the SRAM
-# margin, power and IR in bist, the IR sum, IR with the straps fed at their ends, and the
-# stricter antenna deck
-# builds what the sign-off command reads first, so that it runs on a clean checkout
-signoff: final views
+# release 1.1: the sign-off command on the partition, then on the top, each whole, then the
+# project's own checks of what it measured on the changed layouts: flat timing, the partition
+# views against flat timing, the SRAM margin, power and IR in bist, the IR sum, IR with the
+# straps fed at their ends, and the stricter antenna deck; it builds release 1.0 and the ECO
+# stages first, so that it runs on a clean checkout
+RELEASE_CHECKS := flat-timing boundary-timing sram-slack power-runs ir-sum ir-ends antenna-strict
+signoff: release-1.1
+	@status=0; \
+	for level in $(LEVELS); do signoff run signoff/$${level}_1_1.toml -j $(THREADS) --record || status=1; done; \
+	$(MAKE) --no-print-directory BUILD=$(R11) LAYOUTS_GIVEN=1 SIGNOFF_SUFFIX=_1_1 $(RELEASE_CHECKS) || status=1; \
+	exit $$status
+
+# the same for release 1.0
+signoff-1.0: final views
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; done; \
-	$(MAKE) --no-print-directory flat-timing boundary-timing sram-slack power-runs ir-sum ir-ends antenna-strict || status=1; \
+	$(MAKE) --no-print-directory $(RELEASE_CHECKS) || status=1; \
 	exit $$status
 
 ci:

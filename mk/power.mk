@@ -12,6 +12,8 @@ UTILIZATION_TOLERANCE ?= 3
 POWER_VARIANTS := func:test=workload bist:test=bist
 POWER_THREADS := 4
 IR_REPORTS ?= $(POWER_BUILD)
+# the sign-off configuration of a release other than 1.0, such as _1_1
+SIGNOFF_SUFFIX ?=
 
 .PHONY: utilization utilization-fails power-runs ir-sum ir-sum-fails ir-ends ir-ends-fails
 
@@ -43,7 +45,7 @@ power-runs:
 	  for level in rgn_path rgn_top; do \
 	    checks=power,ir; [ $$level = rgn_path ] && checks=power,ir,lvs; \
 	    partition=; [ $$level = rgn_top ] && partition="-D partition_report=$(POWER_BUILD)/rgn_path-$$variant/report.json"; \
-	    signoff run signoff/$$level.toml --only $$checks -D variant=$$variant -D workload=$$run $$partition \
+	    signoff run signoff/$$level$(SIGNOFF_SUFFIX).toml --only $$checks -D variant=$$variant -D workload=$$run $$partition \
 	      -j $(POWER_THREADS) \
 	      --out $(POWER_BUILD)/$$level-$$variant > $(POWER_BUILD)/$$level-$$variant.log 2>&1 || status=1; \
 	    tail -n 1 $(POWER_BUILD)/$$level-$$variant.log; \
@@ -92,7 +94,7 @@ IR_ENDS := $(POWER_BUILD)/ends
 ir-ends:
 	@mkdir -p $(IR_ENDS)
 	@python3 scripts/strap_sources.py --def $(BUILD)/rgn_top/$(LAYOUT_STAGE)/rgn_top.def \
-	  --config signoff/rgn_top.toml --out $(IR_ENDS)/rgn_top_ends.toml
+	  --config signoff/rgn_top$(SIGNOFF_SUFFIX).toml --out $(IR_ENDS)/rgn_top_ends.toml
 	@status=0; for pair in $(POWER_VARIANTS); do \
 	  variant=$${pair%%:*}; run=$${pair#*:}; \
 	  signoff run $(IR_ENDS)/rgn_top_ends.toml --only power,ir -D variant=$$variant -D workload=$$run \

@@ -1,0 +1,108 @@
+# release 1.1: the release-1.0 layouts, built as above, changed by scripted stages on the
+# routed databases; the RTL and test changes are patches applied to a copy of the sources
+ECO := eco/release_1_1
+R11 := $(BUILD)/release_1_1
+R11_SRC := $(R11)/src
+ECO_PATCHES := $(sort $(wildcard $(ECO)/*.patch))
+ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*.py model/*.py tests/cases/*/*) design.json
+
+.PHONY: release-1.1-src release-1.1-synth release-1.1
+ifndef LAYOUTS_GIVEN
+
+$(R11_SRC)/inputs.sha: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
+	$(stamp)
+
+$(R11_SRC)/applied: $(R11_SRC)/inputs.sha
+	rm -rf $(R11_SRC)/rtl $(R11_SRC)/tb $(R11_SRC)/model $(R11_SRC)/tests
+	cp -r rtl tb model tests $(R11_SRC)/
+	$(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $(R11_SRC) < $(patch) &&) true
+	cd $(R11_SRC) && python3 model/gen_cases.py > gen_cases.log
+	touch $@
+
+release-1.1-src: $(R11_SRC)/applied
+
+# the top's RTL of release 1.1, synthesized as release 1.0's was, for the comparison of the
+# changed layout with it; the partition's RTL did not change
+RTL_rgn_top_r11 := $(patsubst rtl/%,$(R11_SRC)/rtl/%,$(RTL_rgn_top)) $(R11_SRC)/rtl/rgn_tie_option.sv
+
+$(R11)/rgn_top/synth/inputs.sha: $(R11_SRC)/applied $(SDC_FILES_rgn_top) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) \
+  $(SRAM_LEFS) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(R11)/rgn_top/synth/rgn_top.v: $(R11)/rgn_top/synth/inputs.sha
+	rm -rf $(R11)/rgn_top/synth/stages
+	$(call synthesize,rgn_top,$@,$(SDC_rgn_top),$(R11)/rgn_top/synth/stages,$(RTL_rgn_top_r11)) \
+	  > $(R11)/rgn_top/synth/synth.log 2>&1
+
+release-1.1-synth: $(R11)/rgn_top/synth/rgn_top.v
+
+# the ECO stages of each level, on the routed database of release 1.0; each writes its own
+# database, and the last gives the final layout, parasitics, timing, GDS and views as the flow does
+ECO_STAGE_INPUTS := $(FLOW_COMMON) flow/common/rc.tcl $(ECO)/finish.tcl flow/common/extract.tcl \
+  flow/common/final_timing.tcl flow/common/report.tcl
+eco_layout = LEVEL=$(1) BUILD=$(R11) SDC=$(SDC_$(1)) $(call layout,$(2))
+
+$(R11)/rgn_top/ident/inputs.sha: $(BUILD)/rgn_top/final/rgn_top.def $(ECO)/ident.tcl $(ECO_STAGE_INPUTS) \
+  flow/rgn_top/setup.tcl $(SDC_FILES_rgn_top) $(R11)/rgn_path/views/rgn_path.lef \
+  $(foreach c,$(VIEW_CORNERS),$(R11)/rgn_path/views/rgn_path_$(c).lib) FORCE
+	$(stamp)
+
+$(R11)/rgn_top/ident/rgn_top.odb: $(R11)/rgn_top/ident/inputs.sha
+	BASE=$(BUILD)/rgn_top/final/rgn_top.odb $(call eco_layout,rgn_top,$(ECO)/ident.tcl) \
+	  > $(R11)/rgn_top/ident/ident.log 2>&1
+
+ECO_BASE_rgn_path := $(BUILD)/rgn_path/final/rgn_path.odb
+ECO_BASE_rgn_top := $(R11)/rgn_top/ident/rgn_top.odb
+
+define eco_level
+$(R11)/$(1)/spares/inputs.sha: $(ECO_BASE_$(1)) $(ECO)/spares.tcl $(ECO_STAGE_INPUTS) flow/$(1)/setup.tcl \
+  $$(SDC_FILES_$(1)) FORCE
+	$$(stamp)
+
+$(R11)/$(1)/spares/$(1).odb: $(R11)/$(1)/spares/inputs.sha
+	BASE=$(ECO_BASE_$(1)) $$(call eco_layout,$(1),$(ECO)/spares.tcl) > $(R11)/$(1)/spares/spares.log 2>&1
+
+$(R11)/$(1)/final/$(1).def: $(R11)/$(1)/spares/$(1).odb $(ECO)/finish.tcl
+	mkdir -p $(R11)/$(1)/final
+	$$(call eco_layout,$(1),$(ECO)/finish.tcl) > $(R11)/$(1)/final/finish.log 2>&1
+	LEVEL=$(1) BUILD=$(R11) STAGE=final OUT=$(R11)/$(1)/final $$(call extract,flow/common/extract.tcl) \
+	  > $(R11)/$(1)/final/extract.log 2>&1
+	LEVEL=$(1) BUILD=$(R11) SDC=$$(SDC_$(1)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/final_timing.tcl) \
+	  > $(R11)/$(1)/final/timing.log 2>&1
+
+$(R11)/$(1)/final/$(1).gds: $(R11)/$(1)/final/$(1).def scripts/gds_merge.py $$(GDS_R11_$(1))
+	$(PYTHON) scripts/gds_merge.py --def $$< --top $(1) --map $(PLATFORM)/sg13g2.map --out $$@ \
+	  $(if $(filter rgn_top,$(1)),--nofill-keepout) \
+	  $$(foreach f,$(TECH_LEF) $(CELL_LEF) $$(LEFS_R11_$(1)),--lef $$(f)) $$(foreach f,$$(GDS_R11_$(1)),--gds $$(f)) \
+	  > $(R11)/$(1)/final/gds.log 2>&1
+
+$(R11)/$(1)/views/$(1).lef: $(R11)/$(1)/final/$(1).def flow/common/views.tcl
+	mkdir -p $(R11)/$(1)/views
+	LEVEL=$(1) BUILD=$(R11) SDC=$$(SDC_$(1)) CORNER=slow $$(call layout,flow/common/views.tcl) \
+	  > $(R11)/$(1)/views/slow.log 2>&1
+
+$(R11)/$(1)/views/$(1)_slow_1p08V_125C.lib: $(R11)/$(1)/views/$(1).lef ;
+
+$(R11)/$(1)/views/$(1)_%.lib: $(R11)/$(1)/final/$(1).def flow/common/views.tcl
+	mkdir -p $(R11)/$(1)/views
+	LEVEL=$(1) BUILD=$(R11) SDC=$$(SDC_$(1)) CORNER=$$(firstword $$(subst _, ,$$*)) \
+	  $$(call layout,flow/common/views.tcl) > $(R11)/$(1)/views/$$(firstword $$(subst _, ,$$*)).log 2>&1
+endef
+
+GDS_R11_rgn_path := $(GDS_rgn_path)
+GDS_R11_rgn_top := $(filter-out $(BUILD)/rgn_path/final/rgn_path.gds,$(GDS_rgn_top)) $(R11)/rgn_path/final/rgn_path.gds
+LEFS_R11_rgn_path := $(LEFS_rgn_path)
+LEFS_R11_rgn_top := $(filter-out $(BUILD)/rgn_path/views/rgn_path.lef,$(LEFS_rgn_top)) $(R11)/rgn_path/views/rgn_path.lef
+$(foreach l,$(LEVELS),$(eval $(call eco_level,$(l))))
+
+$(R11)/rgn_top/views/rgn_top_shift_%.lib: $(R11)/rgn_top/final/rgn_top.def flow/common/views.tcl
+	mkdir -p $(R11)/rgn_top/views
+	LEVEL=rgn_top BUILD=$(R11) SDC=sdc/rgn_top_shift.sdc MODE=shift CORNER=$(firstword $(subst _, ,$*)) \
+	  $(call layout,flow/common/views.tcl) > $(R11)/rgn_top/views/shift_$(firstword $(subst _, ,$*)).log 2>&1
+
+R11_VIEWS := $(foreach l,$(LEVELS),$(R11)/$(l)/views/$(l).lef \
+  $(foreach c,$(VIEW_CORNERS),$(R11)/$(l)/views/$(l)_$(c).lib)) \
+  $(foreach c,$(VIEW_CORNERS),$(R11)/rgn_top/views/rgn_top_shift_$(c).lib)
+
+release-1.1: $(foreach l,$(LEVELS),$(R11)/$(l)/final/$(l).gds) $(R11_VIEWS) $(R11)/rgn_top/synth/rgn_top.v
+endif
