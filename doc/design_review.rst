@@ -284,6 +284,64 @@ its findings on the views that the chip receives.
        ``func`` model in their place fails.
      - make views-check, make views-check-fails
 
+Review of release 1.0
+---------------------
+
+Release 1.0 was reviewed as the chip holds it. R5-1 to R5-3 are its findings.
+Release 1.1 carries their fixes, made as an ECO on the routed release 1.0
+databases (integration notes, section Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 34 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R5-1
+     - medium
+     - Neither level carries spare cells. A fix found after the base layers
+       are made (a wrong IDENT revision, an inverted enable) cannot be made in
+       metal and vias alone.
+     - Each level gets groups of spare cells in the free space of its routed
+       layout, about 1.75% of its placed cells: 31 groups (465 cells) in the
+       partition's core and 28 groups (420 cells) in the top's band and spine.
+       A group holds two inverters, two buffers, a NAND, a NOR, an AND-OR, an
+       XOR, a mux, a reset flop, a clock gate, three low tie cells that feed
+       every input and a spare high tie cell. Spares are named ``spare_*``,
+       kept by every tool and outside the scan chains. IDENT's revision bits
+       each have a tie cell of the other value beside them.
+     - record "Release 1.1 ECO"; ``runs/pictures/rgn_*_spare.png``; the
+       release 1.1 sign-off runs
+   * - R5-2
+     - low
+     - The committed layout pictures are about 530 pixels wide, so cells,
+       their density and the data flow cannot be read from them.
+     - Pictures 4,000 pixels wide of each level, placed and routed, colour
+       each unit (the partition's visit pipeline, tracker, accumulator,
+       context, chip wrappers, sequencer and BIST; the top's stream split,
+       combiner, shaping and canceller, antenna buffer, registers, crossings
+       and BIST), with a legend, a placement-density map, and the spare cells
+       of release 1.1. Synthesis names most cells by number, so those take the
+       unit of most of their neighbours.
+     - make pictures, make pictures-spare, make picture-fails;
+       ``runs/pictures/``
+   * - R5-3
+     - low
+     - The run records give slacks but no paths, so what limits the clock,
+       and what a shorter period would need, is not recorded.
+     - The three worst setup paths into distinct buses at the slow corner and
+       the worst hold path at the fast corner of each level are recorded with
+       start, end, slack, depth, clock arrivals and what limits each. The
+       partition's logic paths (weight rotation into the context, +0.410 ns)
+       and SRAM reads (+0.468 ns) limit first, then the top's bank reads
+       (+0.745 ns) and its reset tree (+0.747 ns). The SRAM reads run out
+       first as the period shrinks, at 6.367 ns.
+     - make worst-paths, make worst-paths-fails; record "Worst paths of the
+       release 1.0 layouts"
+
 Every run named in the last column passes at the revision of this document.
 The layout and gate-level runs are those of the closure run, whose records
 and sign-off excerpts are in ``runs/``.

@@ -6,6 +6,8 @@ CHIP_VIEW_ECO ?= $(BUILD)/release_1_1/handoff
 CHIP_VIEW_BASE_LABEL ?= release 1.0
 CHIP_VIEW_ECO_LABEL ?= release 1.1
 CHIP_VIEW_MAX_SHIFT ?=
+# the ports that release 1.1's change reaches, where arcs may appear and change shape
+CHIP_VIEW_REACH ?= ahb_hrdata*
 compare_views = python3 scripts/compare_views.py $(1) $(2) --levels $(LEVELS) --corners $(VIEW_CORNERS) \
   --mode rgn_top:shift --out $(3)
 
@@ -13,7 +15,7 @@ chip-view-compare:
 	@mkdir -p $(CHIP_VIEW)
 	@$(call compare_views,$(CHIP_VIEW_BASE),$(CHIP_VIEW_ECO),$(CHIP_VIEW)) \
 	  --base-label "$(CHIP_VIEW_BASE_LABEL)" --eco-label "$(CHIP_VIEW_ECO_LABEL)" \
-	  $(if $(CHIP_VIEW_MAX_SHIFT),--max-shift $(CHIP_VIEW_MAX_SHIFT))
+	  $(if $(CHIP_VIEW_MAX_SHIFT),--max-shift $(CHIP_VIEW_MAX_SHIFT)) $(foreach pin,$(CHIP_VIEW_REACH),--reach '$(pin)')
 
 # doctored copies of the base folder, each with one file changed or taken out
 CHIP_VIEW_CASES := $(CHIP_VIEW)/cases

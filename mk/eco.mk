@@ -104,5 +104,36 @@ R11_VIEWS := $(foreach l,$(LEVELS),$(R11)/$(l)/views/$(l).lef \
   $(foreach c,$(VIEW_CORNERS),$(R11)/$(l)/views/$(l)_$(c).lib)) \
   $(foreach c,$(VIEW_CORNERS),$(R11)/rgn_top/views/rgn_top_shift_$(c).lib)
 
-release-1.1: $(foreach l,$(LEVELS),$(R11)/$(l)/final/$(l).gds) $(R11_VIEWS) $(R11)/rgn_top/synth/rgn_top.v
+# the partition's RTL and synthesis are release 1.0's
+$(R11)/rgn_path/synth/rgn_path.v: $(BUILD)/rgn_path/synth/rgn_path.v
+	mkdir -p $(R11)/rgn_path
+	ln -sfn $(abspath $(BUILD)/rgn_path/synth) $(R11)/rgn_path/synth
+
+# checks of the changed layouts in their own build tree, against the RTL and testbench of 1.1
+R11_GIVEN := BUILD=$(R11) LAYOUTS_GIVEN=1 SIGNOFF_SUFFIX=_1_1 RTL_rgn_top="$(RTL_rgn_top_r11)" \
+  GATE_BENCH=$(R11_SRC)/tb/rgn_tb.sv EQUIVALENCE_DROP='spare_*'
+
+# what the ECO changed in each level, and the report's failure on a cut layout
+.PHONY: eco-report eco-report-fails
+eco-report: $(foreach l,$(LEVELS),$(R11)/$(l)/final/$(l).def)
+	@$(foreach l,$(LEVELS),python3 scripts/eco_report.py --level $(l) --base $(BUILD)/$(l)/final/$(l).def \
+	  --eco $(R11)/$(l)/final/$(l).def --list 1000 > $(R11)/eco_report_$(l).txt &&) true
+	@$(foreach l,$(LEVELS),head -n 16 $(R11)/eco_report_$(l).txt;)
+
+eco-report-fails: $(R11)/rgn_path/final/rgn_path.def
+	@sed '/^NETS /,$$d' $< > $(R11)/eco_report_cut.def
+	@if python3 scripts/eco_report.py --level rgn_path --base $(BUILD)/rgn_path/final/rgn_path.def \
+	  --eco $(R11)/eco_report_cut.def > $(R11)/eco_report_cut.txt 2>&1; then \
+	  echo "FAIL the ECO report passed a layout without nets"; exit 1; \
+	else echo "ok   the ECO report fails on a layout without nets: $$(tail -n 1 $(R11)/eco_report_cut.txt)"; fi
+
+.PHONY: release-1.1-gate release-1.1-scan
+release-1.1-gate: release-1.1
+	$(MAKE) --no-print-directory $(R11_GIVEN) gate
+
+release-1.1-scan: release-1.1
+	$(MAKE) --no-print-directory $(R11_GIVEN) scan-check scan-sim
+
+release-1.1: $(foreach l,$(LEVELS),$(R11)/$(l)/final/$(l).gds) $(R11_VIEWS) $(R11)/rgn_top/synth/rgn_top.v \
+  $(R11)/rgn_path/synth/rgn_path.v
 endif

@@ -5,6 +5,9 @@ GATE_MODELS := tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv tb/models/RM_IHPSG13
   tb/gate/rgn_gate_sram_1p.sv tb/gate/rgn_gate_sram_2p.sv
 GATE_TOP_RTL := $(filter-out rtl/rgn_path%,$(RTL_rgn_top))
 EQUIVALENCE_BUDGET ?= 240
+GATE_BENCH ?= tb/rgn_tb.sv
+# cells that the comparison leaves out of the routed netlists, such as spare cells
+EQUIVALENCE_DROP ?=
 
 gate_empty :=
 gate_comma := ,
@@ -42,8 +45,8 @@ gate_run = python3 tb/gate/gate_run.py $(1) $(2) -- $(call gate_simulation,$(3),
 # BIST on the routed netlists: the partition's in the top RTL, then the whole top
 gate-bist: $(GATE)/net/rgn_path.v $(GATE)/net/rgn_top.v
 	@mkdir -p $(GATE)/bist
-	@$(call gate_files,$(GATE)/bist/partition.f,$(GATE_TOP_RTL) $(GATE)/net/rgn_path.v tb/rgn_tb.sv)
-	@$(call gate_files,$(GATE)/bist/top.f,$(GATE)/net/rgn_top.v $(GATE)/net/rgn_path.v tb/rgn_tb.sv)
+	@$(call gate_files,$(GATE)/bist/partition.f,$(GATE_TOP_RTL) $(GATE)/net/rgn_path.v $(GATE_BENCH))
+	@$(call gate_files,$(GATE)/bist/top.f,$(GATE)/net/rgn_top.v $(GATE)/net/rgn_path.v $(GATE_BENCH))
 	@status=0; \
 	  $(call gate_run,$(GATE)/bist/partition_bist.log,pass,$(GATE)/bist/partition.f,rgn_tb,+test=bist) || status=1; \
 	  $(call gate_run,$(GATE)/bist/partition_bist_fault.log,pass,$(GATE)/bist/partition.f,rgn_tb,$(GATE_FAULT_RUN)) || status=1; \
@@ -54,7 +57,7 @@ gate-bist: $(GATE)/net/rgn_path.v $(GATE)/net/rgn_top.v
 # the BIST must report the broken compare as failing macros
 gate-bist-bad: $(GATE)/net/rgn_path_bad_compare.v
 	@mkdir -p $(GATE)/bist
-	@$(call gate_files,$(GATE)/bist/partition_bad.f,$(GATE_TOP_RTL) $< tb/rgn_tb.sv)
+	@$(call gate_files,$(GATE)/bist/partition_bad.f,$(GATE_TOP_RTL) $< $(GATE_BENCH))
 	@$(call gate_run,$(GATE)/bist/partition_bad_compare.log,'BIST_FAIL reads [0-9a-f]+ after a run$(gate_comma) expected 000000',$(GATE)/bist/partition_bad.f,rgn_tb,+test=bist)
 
 # control outputs known after every reset, on the whole top
@@ -80,6 +83,8 @@ define equivalence_job
 	@$(if $(filter rtl,$(2)),cp -r $(BUILD)/$(1)/synth/stages $(3)/in/stages)
 	@$(if $(filter layout,$(2)),python3 tb/gate/drop_output.py $(BUILD)/$(1)/synth/$(1).v $(3)/in/golden.v $(1) scan_out)
 	@python3 tb/gate/drop_output.py $(4) $(3)/in/net.v $(1) scan_out
+	@$(if $(and $(EQUIVALENCE_DROP),$(filter layout,$(2))),python3 tb/gate/drop_instances.py $(3)/in/net.v \
+	  $(3)/in/net.v '$(EQUIVALENCE_DROP)' > $(3)/drop.log)
 	@sed -e "s#@LIBERTY@#$(GATE_LIBERTY)#" -e "s#@BUDGET@#$(EQUIVALENCE_BUDGET)#" \
 	  tools/equivalence/$(1)_$(2).yaml > $(3)/job.yaml
 endef

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import hashlib
 import re
 import sys
@@ -650,6 +651,15 @@ def index_point(axes, position):
     return ", ".join(reversed(point)) or "scalar"
 
 
+REACH = []
+
+
+def in_reach(label):
+    """Whether a pin, or the pin of an arc, is one that the change reaches."""
+    pin = label.split(" ", 1)[0]
+    return any(fnmatch.fnmatchcase(pin, pattern) for pattern in REACH)
+
+
 def compare_liberty(base_path, eco_path, result, max_shift):
     base, eco = read_liberty(base_path), read_liberty(eco_path)
 
@@ -693,6 +703,9 @@ def compare_liberty(base_path, eco_path, result, max_shift):
             if first and second and len(first) == len(second) and attribute != "direction":
                 change = max((b - a for a, b in zip(first, second)), key=abs)
                 pin_moves.append((abs(change), f"{name} {attribute} {old[attribute]} to {new[attribute]}"))
+            elif in_reach(name):
+                result.note(f"pin {name} {attribute}: {old.get(attribute)} against {new.get(attribute)}, "
+                            "where the change reaches")
             else:
                 result.fail(f"pin {name} {attribute}: {old.get(attribute)} against {new.get(attribute)}")
     if pin_moves:
@@ -704,10 +717,13 @@ def compare_liberty(base_path, eco_path, result, max_shift):
     # arcs
     missing = sorted(set(base["arcs"]) - set(eco["arcs"]))
     added = sorted(set(eco["arcs"]) - set(base["arcs"]))
-    if missing:
-        result.fail(f"{counted(len(missing), 'arc')} missing: {listing(missing, 4)}")
-    if added:
-        result.fail(f"{counted(len(added), 'arc')} added: {listing(added, 4)}")
+    for kind, arcs in (("missing", missing), ("added", added)):
+        reached = [label for label in arcs if in_reach(label)]
+        others = [label for label in arcs if not in_reach(label)]
+        if others:
+            result.fail(f"{counted(len(others), 'arc')} {kind}: {listing(others, 4)}")
+        if reached:
+            result.note(f"{counted(len(reached), 'arc')} {kind} where the change reaches: {listing(reached, 4)}")
     common = sorted(set(base["arcs"]) & set(eco["arcs"]))
     moved = []
     for label in common:
@@ -724,7 +740,10 @@ def compare_liberty(base_path, eco_path, result, max_shift):
                 continue
             change = compare_tables(old["tables"][kind], new["tables"][kind])
             if change is None:
-                result.fail(f"arc {label}: {kind} has another template shape")
+                if in_reach(label):
+                    result.note(f"arc {label}: {kind} has another template shape, where the change reaches")
+                else:
+                    result.fail(f"arc {label}: {kind} has another template shape")
                 continue
             changes.append((kind, change, old["tables"][kind][0]))
         if changes:
@@ -756,6 +775,10 @@ def compare_liberty(base_path, eco_path, result, max_shift):
     result.pins = len(base["pins"])
     result.moved = moved
     top = f", largest {moved[0][0]:.4f} ns at {moved[0][1]}" if moved else ""
+    if REACH:
+        outside = [item for item in moved if not in_reach(item[1])]
+        top += (f"; outside the change's reach {len(outside)} moved, largest "
+                f"{outside[0][0]:.4f} ns at {outside[0][1]}" if outside else "; none moved outside the change's reach")
     result.summary = (f"{len(base['pins'])} pins, {counted(len(common), 'arc')} compared, "
                       f"{counted(len(moved), 'arc') if moved else 'no arc'} moved{top}")
 
@@ -827,10 +850,13 @@ def main():
     parser.add_argument("--mode", action="append", default=[], metavar="LEVEL:MODE",
                         help="a level that also hands off <level>_<mode>_<corner>.lib")
     parser.add_argument("--max-shift", type=float, metavar="NS", help="fail where a table value moves more than NS")
+    parser.add_argument("--reach", action="append", default=[], metavar="PIN",
+                        help="pins, as patterns, that the change reaches: arcs may appear or change shape there")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--base-label", default=None)
     parser.add_argument("--eco-label", default=None)
     args = parser.parse_args()
+    REACH.extend(args.reach)
     args.base_label = args.base_label or str(args.base)
     args.eco_label = args.eco_label or str(args.eco)
     start = time.monotonic()

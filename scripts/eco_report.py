@@ -79,8 +79,10 @@ def main():
     added = sorted(set(eco) - set(base))
     removed = sorted(set(base) - set(eco))
     common = set(base) & set(eco)
-    moved = sorted(name for name in common if base[name][1:] != eco[name][1:])
-    resized = sorted(name for name in common if base[name][0] != eco[name][0])
+    moved = sorted(name for name in common if base[name][1:] != eco[name][1:] and not FILL.match(base[name][0]))
+    resized_all = [name for name in common if base[name][0] != eco[name][0]]
+    resized_fill = [name for name in resized_all if FILL.match(base[name][0]) and FILL.match(eco[name][0])]
+    resized = sorted(set(resized_all) - set(resized_fill))
     added_fill, removed_fill = fill(eco, added), fill(base, removed)
     added_logic = [name for name in added if name not in added_fill]
     removed_logic = [name for name in removed if name not in removed_fill]
@@ -105,6 +107,7 @@ def main():
         ("fill cells removed", len(removed_fill)),
         ("cells moved", len(moved)),
         ("cells resized", len(resized)),
+        ("fill cells resized", len(resized_fill)),
         ("nets added", len(new_nets)),
         ("nets removed", len(gone_nets)),
         ("nets with changed pins", len(repinned)),

@@ -79,14 +79,14 @@ foreach net [list $valid $write {*}$index] {
 }
 lassign [centre $sources] x y
 set decode [add_cell sg13g2_and4_1 u_registers/ident_decode $x $y]
-set decoded [add_net u_registers/ident_decode]
+set decoded [add_net u_registers/ident_decoded]
 [$decode findITerm A] connect $valid
 [$decode findITerm B] connect [lindex $index 0]
 [$decode findITerm C] connect [lindex $index 1]
 [$decode findITerm D] connect [lindex $index 2]
 [$decode findITerm X] connect $decoded
 set select [add_cell sg13g2_nor2b_2 u_registers/ident_select $x $y]
-set selected [add_net u_registers/ident_select]
+set selected [add_net u_registers/ident_selected]
 [$select findITerm A] connect $write
 [$select findITerm B_N] connect $decoded
 [$select findITerm Y] connect $selected
@@ -142,7 +142,7 @@ foreach bit $bits {
   # otherwise the new gate goes ahead of the port's output buffer
   set buffer_input [$driver_inst findITerm A]
   set old_net [$buffer_input getNet]
-  set new_net [add_net $name]
+  set new_net [add_net "u_registers/ident_data\[$bit\]"]
   $buffer_input disconnect
   $buffer_input connect $new_net
   lappend touched $old_net

@@ -186,7 +186,7 @@ foreach point $points {
   set prefix [format spare_%02d $number]
   foreach tie $ties {
     set inst [odb::dbInst_create $block [$tech_db findMaster sg13g2_tielo] ${prefix}_$tie]
-    set net [odb::dbNet_create $block ${prefix}_$tie]
+    set net [odb::dbNet_create $block ${prefix}_${tie}_low]
     [$inst findITerm L_LO] connect $net
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -200,7 +200,7 @@ foreach point $points {
   foreach {name master pins tie} $group {
     set inst [odb::dbInst_create $block [$tech_db findMaster $master] ${prefix}_$name]
     foreach pin $pins {
-      [$inst findITerm $pin] connect [$block findNet ${prefix}_$tie]
+      [$inst findITerm $pin] connect [$block findNet ${prefix}_${tie}_low]
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
