@@ -726,6 +726,7 @@ def compare_liberty(base_path, eco_path, result, max_shift):
             result.note(f"{counted(len(reached), 'arc')} {kind} where the change reaches: {listing(reached, 4)}")
     common = sorted(set(base["arcs"]) & set(eco["arcs"]))
     moved = []
+    reshaped = set()
     for label in common:
         old, new = base["arcs"][label], eco["arcs"][label]
         if old["attributes"] != new["attributes"]:
@@ -740,10 +741,11 @@ def compare_liberty(base_path, eco_path, result, max_shift):
                 continue
             change = compare_tables(old["tables"][kind], new["tables"][kind])
             if change is None:
-                if in_reach(label):
-                    result.note(f"arc {label}: {kind} has another template shape, where the change reaches")
-                else:
-                    result.fail(f"arc {label}: {kind} has another template shape")
+                # the writer picks a table's grid by the slews and loads it meets, so a table that
+                # changed grid is listed as moved, with no figure, and its arc as reshaped
+                where = "where the change reaches" if in_reach(label) else "outside the change's reach"
+                result.note(f"arc {label}: {kind} has another template shape, {where}")
+                reshaped.add(label)
                 continue
             changes.append((kind, change, old["tables"][kind][0]))
         if changes:
@@ -775,6 +777,10 @@ def compare_liberty(base_path, eco_path, result, max_shift):
     result.pins = len(base["pins"])
     result.moved = moved
     top = f", largest {moved[0][0]:.4f} ns at {moved[0][1]}" if moved else ""
+    if reshaped:
+        outside_reach = sorted(label for label in reshaped if not in_reach(label))
+        top += (f"; {counted(len(reshaped), 'arc')} reshaped, {len(outside_reach)} outside the change's reach"
+                + (f" ({listing(outside_reach, 4)})" if outside_reach else ""))
     if REACH:
         outside = [item for item in moved if not in_reach(item[1])]
         top += (f"; outside the change's reach {len(outside)} moved, largest "

@@ -8,12 +8,12 @@ def = "build/release_1_1/rgn_path/final/rgn_path.def"
 gds = "build/release_1_1/rgn_path/final/rgn_path.gds"
 
 # release 1.1 adds spare cells to the routed layout of release 1.0; the fill cells that
-# gave way to them are the only cells removed
+# gave way to them are not counted
 [frozen]
 start = "build/rgn_path/final/rgn_path.def"
 keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_*", "FILLER_*"]
-reason = "spare cells with tied inputs and open outputs are added in free space, where fill cells stood"
+except = ["spare_*"]
+reason = "spare cells with tied inputs and open outputs are added in free space, where fill cells stood; the spare flops and clock gates are on no clock"
 
 [[mode]]
 name = "func"

@@ -8,12 +8,12 @@ def = "build/release_1_1/rgn_top/final/rgn_top.def"
 gds = "build/release_1_1/rgn_top/final/rgn_top.gds"
 
 # release 1.1 adds the IDENT register and spare cells to the routed layout of release 1.0;
-# the fill cells that gave way to them are the only cells removed
+# no cell is removed or moved
 [frozen]
 start = "build/rgn_top/final/rgn_top.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "IDENT's read logic and the spare cells are added in free space, where fill cells stood"
+except = ["spare_*"]
+reason = "IDENT's read logic and the spare cells are added in free space, where fill cells stood; the spare flops and clock gates are on no clock"
 
 [[mode]]
 name = "func"

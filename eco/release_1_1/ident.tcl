@@ -19,9 +19,14 @@ proc output_net {name} {
   return [[$inst findITerm Q] getNet]
 }
 
+# new names take the database's escapes, as the netlist's hierarchical names have them
+proc escaped {name} {
+  return [string map {/ \\/ [ \\[ ] \\]} $name]
+}
+
 proc add_cell {master name x y} {
   upvar block block tech_db tech_db added added
-  set inst [odb::dbInst_create $block [$tech_db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$tech_db findMaster $master] [escaped $name]]
   if {$inst eq "NULL"} {
     error "ident: cannot add $name"
   }
@@ -33,7 +38,7 @@ proc add_cell {master name x y} {
 
 proc add_net {name} {
   upvar block block touched touched
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block [escaped $name]]
   lappend touched $net
   return $net
 }
