@@ -689,8 +689,9 @@ The AHB-Lite slave has zero wait states: ``ahb_hreadyout`` is always 1 and
 ``ahb_hresp`` always OKAY. Every access is a 32-bit word access whatever
 ``ahb_hsize`` says, addressed by ``ahb_haddr[4:2]``, and a transfer takes
 place when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1 in its
-address phase. Unmapped addresses read zero, and writes to them and to
-read-only fields are ignored.
+address phase. Each of the eight word offsets holds a register, and higher
+addresses repeat them. Writes to read-only registers and fields are ignored.
+``ahb_hrdata`` is zero outside the data phase of a read transfer.
 
 .. list-table::
    :header-rows: 1
@@ -747,6 +748,17 @@ read-only fields are ignored.
      - 0
      - core_ready: the core is out of reset and holds the latest
        configuration; locked: the timebase is locked
+   * - 0x1C
+     - IDENT
+     - 31:16 block code, 15:8 major revision, 7:0 minor revision
+     - R
+     - 0x5247_0101
+     - block code 0x5247 and the revision, 0x0101 in release 1.1
+
+IDENT is constant from power-up and has no reset. A read that the slave
+ignores around a fabric reset returns zero, as for every register (see
+Resets), and the first transfer that completes returns the value again.
+Release 1.0 has no IDENT register and reads zero at offset 0x1C.
 
 Macro numbers m within a partition: 0 ``u_ctx_phase``, 1 ``u_ctx_est_prev``,
 2 ``u_ctx_est_curr``, 3 ``u_chip_even``, 4 ``u_chip_odd``.

@@ -1,7 +1,7 @@
 diff -ruN a/model/README.rst b/model/README.rst
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -163,7 +163,11 @@
+@@ -163,7 +163,12 @@
       - 868 of 4,473
       - five BIST runs, one per slot phase, each started with all three
         streams busy and followed by a relock, with BIST_FAIL read during and
@@ -9,12 +9,13 @@ diff -ruN a/model/README.rst b/model/README.rst
 +       after each run, and IDENT written with all ones, all zeros, its
 +       complement and a checkerboard and read after each write, once in
 +       traffic before the second run and once during it. The writes in
-+       traffic are followed by a read of every other register, and those
-+       during the run by the BIST_STATUS poll.
++       traffic are followed by a read of every other register, STATUS among
++       them three fabric cycles after a write, and those during the run by
++       the BIST_STATUS poll.
     * - ``bist_fault``
       - 89,601
       - 868 of 4,473
-@@ -183,8 +187,9 @@
+@@ -183,8 +188,9 @@
       - core resets released one and two cycles before a sample's cycle, so
         that the sample falls on the second and the third edge after the
         release, STATUS read in the first transfer after a fabric reset while
@@ -66,15 +67,21 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      def configure(self, cycle, enable=1):
          self.operation(cycle, WRITE, DELAY, self.delay)
          self.operation(cycle + SETUP_WRITES, WRITE, GAIN, self.gains[0] | (self.gains[1] << 8))
-@@ -583,9 +595,20 @@
+@@ -583,9 +595,26 @@
          lock_cycle = case.cycle(lock)
          stop = lock_cycle + traffic
          case.traffic(segment, lock_cycle, stop)
 +        # IDENT written in traffic after the first run's result, with every other register read behind it
 +        if run == 1:
 +            cycle = case.ident_writes(lock_cycle + 1000)
++
++            # STATUS three fabric cycles after a write to IDENT, while a configuration transfer, had the
++            # write started one, would still hold core_ready at 0
++            case.operation(cycle, WRITE, IDENT, 0xFFFFFFFF)
++            case.operation(cycle + 4, READ, STATUS, mask=3)
++            cycle += 14
 +            for address, mask in ((CTRL, 1), (DELAY, 0x3FF), (GAIN, 0x1F1F), (BIST_START, 0xFFFFFFFF),
-+                                  (STATUS, 3), (BIST_FAIL, 0xFFFFFF)):
++                                  (BIST_FAIL, 0xFFFFFF)):
 +                case.operation(cycle, READ, address, mask=mask)
 +                cycle += 10
          write = case.bist_write_cycle(stop + 40, run)
@@ -87,7 +94,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          case.operation(write + 6000, POLL, BIST_STATUS, 1, 1)
          case.operation(write + 6010, READ, BIST_FAIL, mask=0xFFFFFF)
          segment["until"] = case.sample_after(write)
-@@ -744,9 +767,13 @@
+@@ -744,9 +773,13 @@
      lock_cycle = case.cycle(lock)
      case.traffic(segment, lock_cycle, lock_cycle + traffic)
  
@@ -103,7 +110,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      case.resize(case.sample_after(release + 600))
      for segment in case.segments:
          case.schedule(segment, case.count)
-@@ -759,6 +786,9 @@
+@@ -759,6 +792,9 @@
      case.operation(test_from + 40, WRITE, GAIN, 0x0B05)
      case.operation(test_from + 100, READ, GAIN, mask=0x1F1F)
      case.operation(test_from + 160, READ, CTRL, mask=1)
@@ -127,7 +134,7 @@ diff -ruN a/model/tests/test_top.py b/model/tests/test_top.py
  
  
  def quiet_case(samples=600, delay=100):
-@@ -169,6 +169,35 @@
+@@ -169,6 +169,36 @@
          Registers(case.stimulus(case.cycle(case.count) + 40))
  
  
@@ -137,7 +144,8 @@ diff -ruN a/model/tests/test_top.py b/model/tests/test_top.py
 +    write = case.cycle(lock) + 2000
 +    case.operation(write, WRITE, GAIN, 0x0305)
 +    cycle = case.ident_writes(write + 100)
-+    others = ((CTRL, 1), (DELAY, 0x3FF), (GAIN, 0x1F1F), (BIST_START, 0xFFFFFFFF), (BIST_FAIL, 0xFFFFFF))
++    others = ((STATUS, 1), (CTRL, 1), (DELAY, 0x3FF), (GAIN, 0x1F1F), (BIST_START, 0xFFFFFFFF),
++              (BIST_FAIL, 0xFFFFFF))
 +    for address, mask in others:
 +        case.operation(cycle, READ, address, mask=mask)
 +        cycle += 10
@@ -146,8 +154,8 @@ diff -ruN a/model/tests/test_top.py b/model/tests/test_top.py
 +              if operation.kind == WRITE and operation.address == IDENT]
 +    assert writes == list(gen_cases.IDENT_WRITES) and 0xFFFFFFFF in writes
 +    reads = [(operation.address, operation.data) for operation in result.operations if operation.kind == READ]
-+    assert reads[-10:] == [(IDENT, IDENT_VALUE)] * 5 + [
-+        (CTRL, 1), (DELAY, 100), (GAIN, 0x0305), (BIST_START, 0), (BIST_FAIL, 0)]
++    assert reads[-11:] == [(IDENT, IDENT_VALUE)] * 5 + [
++        (STATUS, 1), (CTRL, 1), (DELAY, 100), (GAIN, 0x0305), (BIST_START, 0), (BIST_FAIL, 0)]
 +
 +
 +def test_ident_reads_zero_only_in_ignored_transfers():
@@ -204,7 +212,47 @@ diff -ruN a/tb/rgn_tb.sv b/tb/rgn_tb.sv
  
    // margins in core cycles around the crossings, which take a few cycles of either clock
    localparam int BIST_START_MARGIN = 16;
-@@ -819,8 +820,8 @@
+@@ -167,7 +168,9 @@
+       $display("BENCH FAIL");
+       $finish;
+     end
+-    folder = {"tests/cases/", test_name};
++    // the cases of this release are generated in its copy of the sources, and every run starts in
++    // the project's root, where tests/cases holds those of release 1.0
++    folder = {"build/release_1_1/src/tests/cases/", test_name};
+     if (!readable({folder, "/meta.hex"})) begin
+       $display("ERROR case %s has no meta.hex", folder);
+       $display("BENCH FAIL");
+@@ -724,6 +727,12 @@
+     if (running && fabric_rst_n === 1'b1 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+       fail($sformatf("hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+ 
++  bit read_data_phase = 0;
++
++  always @(negedge bus_clk)
++    if (running && fabric_rst_n === 1'b1 && !read_data_phase && ahb_hrdata !== 32'h0)
++      fail($sformatf("hrdata %h outside the data phase of a read", ahb_hrdata));
++
+   // transfer outcomes
+   localparam int TAKEN = 0;
+   localparam int IGNORED = 1;
+@@ -741,6 +750,7 @@
+     ahb_haddr = address;
+     ahb_hsize = $urandom;
+     @(posedge bus_clk);
++    read_data_phase = !write;
+     resets_before = fabric_reset_count;
+     if (fabric_rst_n !== 1'b1 || $realtime - fabric_rise_time < 2 * fabric_period)
+       outcome = IGNORED;
+@@ -752,6 +762,7 @@
+     @(negedge bus_clk);
+     read_data = ahb_hrdata;
+     @(posedge bus_clk);
++    read_data_phase = 0;
+     if (fabric_reset_count != resets_before)
+       outcome = CUT;
+ 
+@@ -819,8 +830,8 @@
        end
        3'd5: if (status_done && data[23:0] !== fault_mask[23:0])
          fail($sformatf("BIST_FAIL reads %h after a run, expected %h", data[23:0], fault_mask[23:0]));
