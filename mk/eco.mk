@@ -113,6 +113,26 @@ $(R11)/rgn_path/synth/rgn_path.v: $(BUILD)/rgn_path/synth/rgn_path.v
 R11_GIVEN := BUILD=$(R11) LAYOUTS_GIVEN=1 SIGNOFF_SUFFIX=_1_1 RTL_rgn_top="$(RTL_rgn_top_r11)" \
   GATE_BENCH=$(R11_SRC)/tb/rgn_tb.sv EQUIVALENCE_DROP='spare_*'
 
+# the 1.1 testbench must fail, naming IDENT, on RTL whose block code is wrong
+R11_BAD := $(R11)/ident_fails
+
+.PHONY: release-1.1-ident-fails release-1.1-sim
+release-1.1-ident-fails: $(R11_SRC)/applied
+	rm -rf $(R11_BAD) && mkdir -p $(R11_BAD)/src
+	cp -r $(R11_SRC)/rtl $(R11_SRC)/tb $(R11_SRC)/tests $(R11_BAD)/src/
+	sed -i "s/BLOCK_CODE = 16'h5247/BLOCK_CODE = 16'h5248/" $(R11_BAD)/src/rtl/rgn_top_registers.sv
+	sed -i "s#$(R11_SRC)/tests/cases/#$(R11_BAD)/src/tests/cases/#" $(R11_BAD)/src/tb/rgn_tb.sv
+	sed "s#$(R11_SRC)/#$(R11_BAD)/src/#g" $(ECO)/design.json > $(R11_BAD)/design.json
+	@if $(call four_state_bench,$(R11_BAD)/design.json,$(R11_BAD)/sim) > $(R11_BAD)/sim.log 2>&1; then \
+	  echo "FAIL the bench passed a block code of 0x5248"; exit 1; fi
+	@grep -h -m1 "IDENT reads 52480101" $(R11_BAD)/sim/run*.log | head -1 | grep . \
+	  || { echo "FAIL the bench failed without naming IDENT"; exit 1; }
+	@echo "ok   the bench fails on a block code of 0x5248: $$(grep -c '^FAIL' $(R11_BAD)/sim.log) runs"
+
+# every testbench run of release 1.1 in four-state simulation
+release-1.1-sim: $(R11_SRC)/applied
+	$(call four_state_bench,$(ECO)/design.json,$(R11)/sim)
+
 # what the ECO changed in each level, and the report's failure on a cut layout
 .PHONY: eco-report eco-report-fails
 eco-report: $(foreach l,$(LEVELS),$(R11)/$(l)/final/$(l).def)
@@ -126,6 +146,10 @@ eco-report-fails: $(R11)/rgn_path/final/rgn_path.def
 	  --eco $(R11)/eco_report_cut.def > $(R11)/eco_report_cut.txt 2>&1; then \
 	  echo "FAIL the ECO report passed a layout without nets"; exit 1; \
 	else echo "ok   the ECO report fails on a layout without nets: $$(tail -n 1 $(R11)/eco_report_cut.txt)"; fi
+
+# the views of release 1.1 for the chip, in build/release_1_1/handoff
+handoff: release-1.1
+	$(MAKE) --no-print-directory $(R11_GIVEN) handoff
 
 .PHONY: release-1.1-gate release-1.1-scan
 release-1.1-gate: release-1.1

@@ -3,8 +3,10 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_VIEWS := $(foreach l,$(LEVELS),$(BUILD)/$(l)/views/$(l).lef \
   $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(l)/views/$(l)_$(c).lib)) $(TOP_SHIFT_VIEWS)
 HANDOFF_MODES := func bist shift
+# make handoff gathers the release 1.1 views, from their own build tree; handoff-1.0 those of 1.0
+HANDOFF_TARGET := $(if $(LAYOUTS_GIVEN),handoff,handoff-1.0)
 
-handoff: final $(HANDOFF_VIEWS) spef views-check scan-description
+$(HANDOFF_TARGET): final $(HANDOFF_VIEWS) spef views-check scan-description
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc
 	$(foreach l,$(LEVELS), \
 	  cp $(BUILD)/$(l)/final/$(l).gds $(BUILD)/$(l)/final/$(l).v $(BUILD)/$(l)/final/$(l).def \
@@ -18,7 +20,7 @@ handoff: final $(HANDOFF_VIEWS) spef views-check scan-description
 	  cp $$mode $$(sed -n 's|^source \(sdc/[^ ]*\)$$|\1|p' $$mode) $(HANDOFF)/sdc/ || exit 1; done
 	cat $(VIEWS_CHECK)/rgn_*.log > $(HANDOFF)/views_check.txt
 	ls $(HANDOFF) $(HANDOFF)/sdc
-.PHONY: handoff
+.PHONY: handoff handoff-1.0
 
 # each level's LEF, Liberty and GDS read back against its routed netlist
 VIEWS_CHECK := $(BUILD)/views_check

@@ -28,7 +28,6 @@ step() {
 # checks of the routed layout that the sign-off command makes in minutes; the
 # full run of both levels, with the decks, power and gate-level simulation, is make signoff
 layout_checks=placement,macros,grid,routing,antenna,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv,rtl,frozen
-release_1_1="BUILD=build/release_1_1 LAYOUTS_GIVEN=1"
 
 step model python3 -m pytest -q model/tests
 step lock signoff lock
@@ -36,6 +35,7 @@ step function_rgn_path signoff run signoff/rgn_path.toml --only ${CI_FUNCTION_CH
 step function_rgn_top signoff run signoff/rgn_top.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_top-function
 step function_rgn_top_1_1 bash -c "make release-1.1-src && signoff run signoff/rgn_top_1_1.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_top_1_1-function"
 step four_state make sim
+step four_state_1_1 make release-1.1-sim release-1.1-ident-fails
 step mutant_proofs make mutant-proofs
 step flow make ci-flow
 step early_rgn_path signoff run signoff/rgn_path.toml --early build/rgn_path/place/rgn_path.def --out build/signoff/ci-rgn_path-early
@@ -45,7 +45,7 @@ step utilization make utilization utilization-fails
 step scan make scan-check scan-sim scan-description
 step views make views-check views-check-fails
 step release_1_1 make release-1.1 eco-report eco-report-fails
-step views_1_1 bash -c "make $release_1_1 handoff && make chip-view-compare chip-view-compare-fails"
+step views_1_1 make handoff-1.0 handoff chip-view-compare chip-view-compare-fails
 step layers make layer-compare layer-compare-fails
 step gate make release-1.1-gate
 step scan_1_1 make release-1.1-scan
