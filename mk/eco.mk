@@ -51,6 +51,7 @@ $(R11)/rgn_top/ident/rgn_top.odb: $(R11)/rgn_top/ident/inputs.sha
 	BASE=$(BUILD)/rgn_top/final/rgn_top.odb $(call eco_layout,rgn_top,$(ECO)/ident.tcl) \
 	  > $(R11)/rgn_top/ident/ident.log 2>&1
 
+$(foreach l,$(LEVELS),$(eval $(BUILD)/$(l)/final/$(l).odb: $(BUILD)/$(l)/final/$(l).def ;))
 ECO_BASE_rgn_path := $(BUILD)/rgn_path/final/rgn_path.odb
 ECO_BASE_rgn_top := $(R11)/rgn_top/ident/rgn_top.odb
 
