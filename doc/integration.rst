@@ -8,13 +8,17 @@ returns the cancelled samples, and is set up and tested over an AHB-Lite
 slave. The ports and registers are specified in the Cabinet-RGN interface
 specification, and the clock and port budgets in the Cabinet-RGN timing plan.
 
-These notes go with release 1.0 of the block, commit 8d37b1b. Its views are
-built by ``make handoff`` from the layouts of commit c633271, which a clean
-checkout of the release commit rebuilt with DEF and GDS byte for byte equal
-to them. Where a figure below names the layouts of commit c633271, the
-release run (``make signoff`` on that clean checkout) gave it again unchanged.
-The run record "Release 1.0" gives the SHA-256 checksum of every file that
-``make handoff`` gathered in that run.
+These notes go with release 1.1 of the block, commit c4a9cf2. Release 1.1 is
+release 1.0 (commit 8d37b1b) with the IDENT register and spare cells added as
+an ECO on its routed layouts (Release 1.1, below). ``make signoff`` on a clean
+checkout of the release commit rebuilds the release 1.0 layouts, byte for byte
+equal to those that the chip holds, runs the ECO stages and signs off the
+result. ``make handoff`` gathers the views of release 1.1 in
+``build/release_1_1/handoff``, and ``make handoff-1.0`` those of release 1.0
+in ``build/handoff``. The run records "Release 1.0" and "Release 1.1" give the
+SHA-256 checksum of every hand-off file of each release. Figures below that
+name release 1.0 or the layouts of commit c633271 are release 1.0's; the
+record "Release 1.1" gives release 1.1's beside them.
 
 Hand-off views
 --------------
@@ -1134,11 +1138,47 @@ hold. ``make scan-sim`` shifts a pattern through every chain of both levels
 on the routed netlists and checks it at exactly the chain's length. It fails
 on any message of the SRAM models, and passes with none.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the block for the chip in two ways, both made on the
+routed layouts of release 1.0. No cell of release 1.0 moved or was removed.
+
+* The top has the IDENT register at offset 0x1C, read-only, 0x5247_0101 (the
+  Cabinet-RGN interface specification, section Registers). The read data bits
+  that IDENT sets pass one more gate, so their clock-to-output arcs grew by up
+  to 0.305 ns at the slow corner (0.445 ns in the shift models), within the
+  ports' budgets. ``ahb_hrdata[25]``, ``[28]`` and ``[30]``, constant in
+  release 1.0, now have clock-to-output arcs, and a buffer drives them, which
+  changes their LEF antenna figures. Bits 15:0 of IDENT come from tie cells,
+  each with one of the other value beside it, so the revision can be changed
+  in metal and vias.
+* Both levels carry spare cells, named ``spare_*`` (465 in each partition, 420
+  at the top), with their inputs tied low and their outputs open. They are on
+  no clock and in no scan chain, and the chip's flow must keep them.
+
+The outline, the pins and their order, and the LEF abstracts of both levels
+are those of release 1.0. The Liberty models keep every pin and arc. Arcs
+beyond the change moved too, because the router moved neighbouring wires,
+clock leaves among them, to make room for the new ones: every partition arc by
+up to 10 ps, and at the top up to 0.168 ns (``ahb_haddr[4]`` setup at the slow
+corner), with the tables of ``scan_out[2]`` and ``scan_out[4]`` on another
+grid. The chip must time with the release 1.1 models. The run record
+"Release 1.1 ECO" lists every change and the layer comparison of both
+releases' GDS.
+
 Open items
 ----------
 
 The following items stay open at hand-off. Unless named otherwise, their
-figures come from ``make signoff`` on the layouts of commit c633271.
+figures come from ``make signoff`` on the layouts of commit c633271, and
+release 1.1 leaves them as they were.
+
+* Release 1.1's Liberty models differ from release 1.0's beyond the pins
+  that IDENT reaches, by up to 0.168 ns (Release 1.1). The ECO routed 99
+  untouched nets of the top and 106 of the partition again, and holding their
+  wires was not tried. The cause of the ``ahb_haddr[4]`` setup move was not
+  found.
 
 * Three mutants survive in the mutant check of the top's sign-off run:
   the antenna buffer's ``delayed_valid`` and the combiner's ``stored_pop``

@@ -542,3 +542,32 @@ are left to ``make flat-timing``. The endpoint counts of the bus tables cover
 only the 2,000 worst paths of each path group, and the limit labels are a
 first sort by the largest item, which the paragraphs above correct where they
 differ.
+
+Release 1.1
+-----------
+
+``make worst-paths PATHS_BUILD=build/release_1_1`` times the release 1.1
+layouts (development build at commit 3af7719, equal to the release run's) in
+the same way. The paths are the same, and no slack moved by more than 4 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - release 1.0 (ns)
+     - release 1.1 (ns)
+   * - partition, setup 2, ``estimate3_hit2`` to ``phase_error[24]``
+     - +0.419
+     - +0.418
+   * - partition, tenth-worst setup buses
+     - +0.555, +0.561
+     - +0.553, +0.557
+   * - partition, hold, capture clock
+     - 0.513 ns
+     - 0.514 ns
+   * - top, bist mode, worst setup line
+     - +0.986
+     - +0.984
+
+Every other figure in the tables above is the same for release 1.1, and no
+``ahb_hrdata`` bit, IDENT's read path, is among the ten worst buses of the top.
