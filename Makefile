@@ -244,14 +244,14 @@ RELEASE_CHECKS := flat-timing boundary-timing sram-slack power-runs ir-sum ir-en
 signoff: release-1.1
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$${level}_1_1.toml -j $(THREADS) --record || status=1; done; \
-	$(MAKE) --no-print-directory BUILD=$(R11) LAYOUTS_GIVEN=1 SIGNOFF_SUFFIX=_1_1 $(RELEASE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k BUILD=$(R11) LAYOUTS_GIVEN=1 SIGNOFF_SUFFIX=_1_1 $(RELEASE_CHECKS) || status=1; \
 	exit $$status
 
 # the same for release 1.0
 signoff-1.0: final views
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) --record || status=1; done; \
-	$(MAKE) --no-print-directory $(RELEASE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(RELEASE_CHECKS) || status=1; \
 	exit $$status
 
 ci:

@@ -45,7 +45,7 @@ power-runs:
 	  for level in rgn_path rgn_top; do \
 	    checks=power,ir; [ $$level = rgn_path ] && checks=power,ir,lvs; \
 	    partition=; [ $$level = rgn_top ] && partition="-D partition_report=$(POWER_BUILD)/rgn_path-$$variant/report.json"; \
-	    signoff run signoff/$$level$(SIGNOFF_SUFFIX).toml --only $$checks -D variant=$$variant -D workload=$$run $$partition \
+	    signoff run signoff/$${level}$(SIGNOFF_SUFFIX).toml --only $$checks -D variant=$$variant -D workload=$$run $$partition \
 	      -j $(POWER_THREADS) \
 	      --out $(POWER_BUILD)/$$level-$$variant > $(POWER_BUILD)/$$level-$$variant.log 2>&1 || status=1; \
 	    tail -n 1 $(POWER_BUILD)/$$level-$$variant.log; \
