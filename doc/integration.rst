@@ -8,7 +8,7 @@ returns the cancelled samples, and is set up and tested over an AHB-Lite
 slave. The ports and registers are specified in the Cabinet-RGN interface
 specification, and the clock and port budgets in the Cabinet-RGN timing plan.
 
-These notes go with release 1.1 of the block, commit c4a9cf2. Release 1.1 is
+These notes go with release 1.1 of the block, commit c558012. Release 1.1 is
 release 1.0 (commit 8d37b1b) with the IDENT register and spare cells added as
 an ECO on its routed layouts (Release 1.1, below). ``make signoff`` on a clean
 checkout of the release commit rebuilds the release 1.0 layouts, byte for byte

@@ -31,8 +31,8 @@ The RTL change is ``eco/release_1_1/rtl.patch`` and the model, case generator
 and testbench change is ``eco/release_1_1/bench.patch``, which make applies
 to a copy of the sources in ``build/release_1_1/src``. The figures below are
 from the development build at commit 3af7719 (layouts) and e81c34e (bench).
-The release run at commit c4a9cf2 rebuilt the same layouts (record "Release
-1.1").
+The release run on a clean checkout of commit c4a9cf2 rebuilt the same
+layouts byte for byte (record "Release 1.1").
 
 IDENT's read logic
 ------------------
