@@ -17,8 +17,22 @@ export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ante
 # scan flops come in after the floorplan
 SYNTH_DONT_USE := $(DONT_USE_CELLS) sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_dlygate*
 
-RTL_rgn_path ?= rtl/rgn_pkg.sv $(filter-out rtl/rgn_pkg.sv rtl/rgn_top%,$(wildcard rtl/*.sv))
-RTL_rgn_top ?= rtl/rgn_pkg.sv $(filter-out rtl/rgn_pkg.sv,$(wildcard rtl/*.sv))
+# main holds the sources of the latest release. The flow below builds the layouts of
+# release 1.0, which later releases change on the routed databases, from release 1.0's own
+# sources: the build recovers them, and release 1.1's, by reversing the later releases' patches
+# on a copy (mk/sources.mk). The copies stay where the first make put them, also in the
+# sub-makes that check a later release's layouts in its own build tree.
+export SOURCES_BUILD ?= $(BUILD)
+R10_SRC := $(SOURCES_BUILD)/release_1_0/src
+R11_SRC := $(SOURCES_BUILD)/release_1_1/src
+MAIN_RTL := rtl/rgn_pkg.sv $(filter-out rtl/rgn_pkg.sv,$(wildcard rtl/*.sv))
+# files that release 1.1 added; release 1.1 synthesized them last
+ADDED_IN_1_1 := rtl/rgn_tie_option.sv
+RTL_1_0 := $(patsubst rtl/%,$(R10_SRC)/rtl/%,$(filter-out $(ADDED_IN_1_1),$(MAIN_RTL)))
+RTL_1_1 := $(patsubst $(R10_SRC)/%,$(R11_SRC)/%,$(RTL_1_0)) $(patsubst rtl/%,$(R11_SRC)/rtl/%,$(ADDED_IN_1_1))
+top_files = $(foreach f,$(1),$(if $(findstring /rgn_top,$(f)),$(f)))
+RTL_rgn_path ?= $(filter-out $(call top_files,$(RTL_1_0)),$(RTL_1_0))
+RTL_rgn_top ?= $(RTL_1_0)
 BLACKBOXES_rgn_path :=
 BLACKBOXES_rgn_top := rgn_path
 SDC_rgn_path ?= sdc/rgn_path_func.sdc

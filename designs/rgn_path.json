@@ -46,6 +46,7 @@
       "rtl/rgn_top_fifo.sv",
       "rtl/rgn_top_march.sv",
       "rtl/rgn_top_queue.sv",
+      "rtl/rgn_tie_option.sv",
       "rtl/rgn_top_registers.sv",
       "rtl/rgn_top_shaping.sv",
       "rtl/rgn_top_shaping_channel.sv",

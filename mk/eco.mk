@@ -1,31 +1,17 @@
 # release 1.1: the release-1.0 layouts, built as above, changed by scripted stages on the
-# routed databases; the RTL and test changes are patches applied to a copy of the sources
+# routed databases; its sources are rebuilt in build/release_1_1/src (mk/sources.mk)
 ECO := eco/release_1_1
 R11 := $(BUILD)/release_1_1
-R11_SRC := $(R11)/src
-ECO_PATCHES := $(sort $(wildcard $(ECO)/*.patch))
-ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*.py model/*.py tests/cases/*/*) design.json
 
-.PHONY: release-1.1-src release-1.1-synth release-1.1
+.PHONY: release-1.1-synth release-1.1
 ifndef LAYOUTS_GIVEN
 
-$(R11_SRC)/inputs.sha: $(ECO_PATCHES) $(ECO_SOURCES) FORCE
-	$(stamp)
-
-$(R11_SRC)/applied: $(R11_SRC)/inputs.sha
-	rm -rf $(R11_SRC)/rtl $(R11_SRC)/tb $(R11_SRC)/model $(R11_SRC)/tests
-	cp -r rtl tb model tests $(R11_SRC)/
-	$(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $(R11_SRC) < $(patch) &&) true
-	cd $(R11_SRC) && python3 model/gen_cases.py > gen_cases.log
-	touch $@
-
-release-1.1-src: $(R11_SRC)/applied
 
 # the top's RTL of release 1.1, synthesized as release 1.0's was, for the comparison of the
 # changed layout with it; the partition's RTL did not change
-RTL_rgn_top_r11 := $(patsubst rtl/%,$(R11_SRC)/rtl/%,$(RTL_rgn_top)) $(R11_SRC)/rtl/rgn_tie_option.sv
+RTL_rgn_top_r11 := $(RTL_1_1)
 
-$(R11)/rgn_top/synth/inputs.sha: $(R11_SRC)/applied $(SDC_FILES_rgn_top) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) \
+$(R11)/rgn_top/synth/inputs.sha: $(RTL_rgn_top_r11) $(SDC_FILES_rgn_top) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) \
   $(SRAM_LEFS) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 

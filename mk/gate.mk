@@ -3,9 +3,9 @@ GATE_STAGE ?= final
 GATE_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog
 GATE_MODELS := tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
   tb/gate/rgn_gate_sram_1p.sv tb/gate/rgn_gate_sram_2p.sv
-GATE_TOP_RTL := $(filter-out rtl/rgn_path%,$(RTL_rgn_top))
+GATE_TOP_RTL := $(foreach f,$(RTL_rgn_top),$(if $(findstring /rgn_path,$(f)),,$(f)))
 EQUIVALENCE_BUDGET ?= 240
-GATE_BENCH ?= tb/rgn_tb.sv
+GATE_BENCH ?= $(R10_SRC)/tb/rgn_tb.sv
 # cells that the comparison leaves out of the routed netlists, such as spare cells
 EQUIVALENCE_DROP ?=
 

@@ -15,8 +15,8 @@ from model.arithmetic import (
 from model.top import (
     BIST_FAIL, BIST_LIMIT, BIST_START, BIST_STATUS, BOTH, CORE, CTRL,
     BIST_LOCK_MARGIN, CORE_PERIOD_PS, CROSSING_WINDOW, DELAY, EDGE_MARGIN_PS, FABRIC, FABRIC_PERIOD_PS,
-    GAIN, LOCK_MARGIN, POLL, READ, STATUS, WRITE, Fill, Operation, Reset, Stimulus, cycle_at, fabric_after,
-    fabric_distance, operation_cycle, simulate)
+    GAIN, IDENT, IDENT_VALUE, LOCK_MARGIN, POLL, READ, STATUS, WRITE, Fill, Operation, Reset, Stimulus, cycle_at,
+    fabric_after, fabric_distance, operation_cycle, simulate)
 
 CASES_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 CHIP_RATE = 3.84e6
@@ -34,6 +34,9 @@ BIST_POINT_TOLERANCE_PS = 20
 FILL_TAIL = CROSSING_WINDOW + 100
 
 MACROS = ("u_ctx_phase", "u_ctx_est_prev", "u_ctx_est_curr", "u_chip_even", "u_chip_odd")
+
+# writes to IDENT: all ones, all zeros, the complement of its value and a checkerboard
+IDENT_WRITES = (0xFFFFFFFF, 0x00000000, ~IDENT_VALUE & 0xFFFFFFFF, 0xA5A55A5A)
 
 
 def global_context(partition, local):
@@ -112,6 +115,15 @@ class Case:
             if abs(point - BIST_POINT_PS) <= BIST_POINT_TOLERANCE_PS and cycle_at(address) % 5 == residue:
                 return operation_cycle(address)
             address += FABRIC_PERIOD_PS
+
+    def ident_writes(self, cycle, spacing=10):
+        self.operation(cycle, READ, IDENT)
+        for value in IDENT_WRITES:
+            cycle += spacing
+            self.operation(cycle, WRITE, IDENT, value)
+            cycle += spacing
+            self.operation(cycle, READ, IDENT)
+        return cycle + spacing
 
     def configure(self, cycle, enable=1):
         self.operation(cycle, WRITE, DELAY, self.delay)
@@ -583,9 +595,26 @@ def bist_case(name, fault, seed):
         lock_cycle = case.cycle(lock)
         stop = lock_cycle + traffic
         case.traffic(segment, lock_cycle, stop)
+        # IDENT written in traffic after the first run's result, with every other register read behind it
+        if run == 1:
+            cycle = case.ident_writes(lock_cycle + 1000)
+
+            # STATUS three fabric cycles after a write to IDENT, while a configuration transfer, had the
+            # write started one, would still hold core_ready at 0
+            case.operation(cycle, WRITE, IDENT, 0xFFFFFFFF)
+            case.operation(cycle + 4, READ, STATUS, mask=3)
+            cycle += 14
+            for address, mask in ((CTRL, 1), (DELAY, 0x3FF), (GAIN, 0x1F1F), (BIST_START, 0xFFFFFFFF),
+                                  (BIST_FAIL, 0xFFFFFF)):
+                case.operation(cycle, READ, address, mask=mask)
+                cycle += 10
         write = case.bist_write_cycle(stop + 40, run)
         case.operation(write, WRITE, BIST_START, 1)
         case.operation(write + 100, READ, BIST_FAIL, mask=0xFFFFFF)
+
+        # and during the run, ahead of the BIST_STATUS poll
+        if run == 1:
+            case.ident_writes(write + 200)
         case.operation(write + 6000, POLL, BIST_STATUS, 1, 1)
         case.operation(write + 6010, READ, BIST_FAIL, mask=0xFFFFFF)
         segment["until"] = case.sample_after(write)
@@ -744,9 +773,13 @@ def restart():
     lock_cycle = case.cycle(lock)
     case.traffic(segment, lock_cycle, lock_cycle + traffic)
 
-    # STATUS in the first transfer after a fabric reset, while the core is still locked
+    # STATUS in the first transfer after a fabric reset, while the core is still locked, and IDENT
+    # in the ignored transfer before it and in the one after it
     release = case.reset(lock_cycle + traffic + 300, FABRIC, offset=2300)
-    case.operation(case.access_cycle(case.resets[-1].high_ps(), 3), READ, STATUS, 0, mask=3)
+    high = case.resets[-1].high_ps()
+    case.operation(case.access_cycle(high, 1), READ, IDENT)
+    case.operation(case.access_cycle(high, 3), READ, STATUS, 0, mask=3)
+    case.operation(case.access_cycle(high, 5), READ, IDENT)
     case.resize(case.sample_after(release + 600))
     for segment in case.segments:
         case.schedule(segment, case.count)
@@ -759,6 +792,9 @@ def restart():
     case.operation(test_from + 40, WRITE, GAIN, 0x0B05)
     case.operation(test_from + 100, READ, GAIN, mask=0x1F1F)
     case.operation(test_from + 160, READ, CTRL, mask=1)
+    case.operation(test_from + 220, WRITE, IDENT, 0xFFFFFFFF)
+    case.operation(test_from + 280, READ, IDENT)
+    case.operation(test_from + 340, READ, GAIN, mask=0x1F1F)
     return case, test_from + 400
 
 

@@ -43,9 +43,15 @@ LOCKED_MARGIN = 8
 FILL_SPACING = {"chip": 5, "sym": 1, "est": 1}
 
 WRITE, READ, POLL = 0, 1, 2
-CTRL, DELAY, GAIN, BIST_START, BIST_STATUS, BIST_FAIL, STATUS = range(0, 28, 4)
+CTRL, DELAY, GAIN, BIST_START, BIST_STATUS, BIST_FAIL, STATUS, IDENT = range(0, 32, 4)
 CORE, FABRIC, BOTH = 1, 2, 3
 GAIN_RESET = KP_RESET | (KI_RESET << 8)
+
+# block code, major and minor revision of release 1.1
+BLOCK_CODE = 0x5247
+MAJOR_REVISION = 1
+MINOR_REVISION = 1
+IDENT_VALUE = (BLOCK_CODE << 16) | (MAJOR_REVISION << 8) | MINOR_REVISION
 
 
 def cycle_at(time):
@@ -305,6 +311,8 @@ class Registers:
             return ready or 0
         if register == BIST_STATUS:
             raise ModelError("BIST_STATUS is only polled")
+        if register == IDENT:
+            return IDENT_VALUE
         return 0
 
     # the first transfer after a fabric reset reads STATUS from synchroniser stages that are still in reset

@@ -36,6 +36,11 @@ module rgn_top_registers
   localparam logic [2:0] BIST_STATUS = 3'd4;
   localparam logic [2:0] BIST_FAIL = 3'd5;
   localparam logic [2:0] STATUS = 3'd6;
+  localparam logic [2:0] IDENT = 3'd7;
+
+  // block code, major and minor revision
+  localparam logic [15:0] BLOCK_CODE = 16'h5247;
+  localparam logic [15:0] REVISION = 16'h0101;
 
   logic        access_valid;
   logic        access_write;
@@ -62,6 +67,7 @@ module rgn_top_registers
   logic        done_last;
   logic [1:0]  settle;
   logic        bist_taken;
+  logic [15:0] revision_bits;
 
   assign ahb_hreadyout = 1'b1;
   assign ahb_hresp = 1'b0;
@@ -115,9 +121,20 @@ module rgn_top_registers
         BIST_STATUS: ahb_hrdata[1:0] = {bist_busy, bist_finished};
         BIST_FAIL: ahb_hrdata[23:0] = bist_result;
         STATUS: ahb_hrdata[1:0] = {locked_sync, core_ready};
+        IDENT: ahb_hrdata = {BLOCK_CODE, revision_bits};
         default: ;
       endcase
     end
+  end
+
+  // each revision bit comes from a tie cell with one of the other value beside it, so that a
+  // later revision can be set by a change to metal and vias alone
+  for (genvar index = 0; index < 16; index++) begin : g_revision
+    rgn_tie_option #(
+      .VALUE (REVISION[index])
+    ) u_bit (
+      .value (revision_bits[index])
+    );
   end
 
   // signals from the core

@@ -31,8 +31,8 @@ layout_checks=placement,macros,grid,routing,antenna,parasitics,corners,slack,ele
 
 step model python3 -m pytest -q model/tests
 step lock signoff lock
-step function_rgn_path signoff run signoff/rgn_path.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_path-function
-step function_rgn_top signoff run signoff/rgn_top.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_top-function
+step function_rgn_path bash -c "make release-1.0-src && signoff run signoff/rgn_path.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_path-function"
+step function_rgn_top bash -c "make release-1.0-src && signoff run signoff/rgn_top.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_top-function"
 step function_rgn_top_1_1 bash -c "make release-1.1-src && signoff run signoff/rgn_top_1_1.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_top_1_1-function"
 step four_state make sim
 step four_state_1_1 make release-1.1-sim release-1.1-ident-fails

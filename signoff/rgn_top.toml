@@ -1,5 +1,5 @@
 include = "signoff/rgn_top.limits.toml"
-design = "design.json"
+design = "eco/release_1_0/design.json"
 name = "rgn_top-$variant"
 
 [files]

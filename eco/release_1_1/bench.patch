@@ -1,4 +1,4 @@
-diff -ruN a/model/README.rst b/model/README.rst
+diff -ruN -x __pycache__ a/model/README.rst b/model/README.rst
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -163,7 +163,12 @@
@@ -27,7 +27,7 @@ diff -ruN a/model/README.rst b/model/README.rst
  
  The SRAM models of the testbench plant the faults that ``+fault`` lists, each
  entry naming an instance and, optionally, a kind, word, bit, value and second
-diff -ruN a/model/gen_cases.py b/model/gen_cases.py
+diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -15,8 +15,8 @@
@@ -120,7 +120,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      return case, test_from + 400
  
  
-diff -ruN a/model/tests/test_top.py b/model/tests/test_top.py
+diff -ruN -x __pycache__ a/model/tests/test_top.py b/model/tests/test_top.py
 --- a/model/tests/test_top.py
 +++ b/model/tests/test_top.py
 @@ -6,8 +6,8 @@
@@ -171,7 +171,7 @@ diff -ruN a/model/tests/test_top.py b/model/tests/test_top.py
  def test_samples_before_the_first_lock_pass_through():
      case, segment, lock = quiet_case(samples=200)
      case.antenna()
-diff -ruN a/model/top.py b/model/top.py
+diff -ruN -x __pycache__ a/model/top.py b/model/top.py
 --- a/model/top.py
 +++ b/model/top.py
 @@ -43,10 +43,16 @@
@@ -201,7 +201,7 @@ diff -ruN a/model/top.py b/model/top.py
          return 0
  
      # the first transfer after a fabric reset reads STATUS from synchroniser stages that are still in reset
-diff -ruN a/tb/rgn_tb.sv b/tb/rgn_tb.sv
+diff -ruN -x __pycache__ a/tb/rgn_tb.sv b/tb/rgn_tb.sv
 --- a/tb/rgn_tb.sv
 +++ b/tb/rgn_tb.sv
 @@ -14,6 +14,7 @@
@@ -212,18 +212,15 @@ diff -ruN a/tb/rgn_tb.sv b/tb/rgn_tb.sv
  
    // margins in core cycles around the crossings, which take a few cycles of either clock
    localparam int BIST_START_MARGIN = 16;
-@@ -167,7 +168,9 @@
+@@ -167,6 +168,7 @@
        $display("BENCH FAIL");
        $finish;
      end
--    folder = {"tests/cases/", test_name};
-+    // the cases of this release are generated in its copy of the sources, and every run starts in
-+    // the project's root, where tests/cases holds those of release 1.0
-+    folder = {"build/release_1_1/src/tests/cases/", test_name};
++    // an earlier release's copy of the sources names its own cases here (mk/sources.mk)
+     folder = {"tests/cases/", test_name};
      if (!readable({folder, "/meta.hex"})) begin
        $display("ERROR case %s has no meta.hex", folder);
-       $display("BENCH FAIL");
-@@ -724,6 +727,12 @@
+@@ -724,6 +726,12 @@
      if (running && fabric_rst_n === 1'b1 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
        fail($sformatf("hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
  
@@ -236,7 +233,7 @@ diff -ruN a/tb/rgn_tb.sv b/tb/rgn_tb.sv
    // transfer outcomes
    localparam int TAKEN = 0;
    localparam int IGNORED = 1;
-@@ -741,6 +750,7 @@
+@@ -741,6 +749,7 @@
      ahb_haddr = address;
      ahb_hsize = $urandom;
      @(posedge bus_clk);
@@ -244,7 +241,7 @@ diff -ruN a/tb/rgn_tb.sv b/tb/rgn_tb.sv
      resets_before = fabric_reset_count;
      if (fabric_rst_n !== 1'b1 || $realtime - fabric_rise_time < 2 * fabric_period)
        outcome = IGNORED;
-@@ -752,6 +762,7 @@
+@@ -752,6 +761,7 @@
      @(negedge bus_clk);
      read_data = ahb_hrdata;
      @(posedge bus_clk);
@@ -252,7 +249,7 @@ diff -ruN a/tb/rgn_tb.sv b/tb/rgn_tb.sv
      if (fabric_reset_count != resets_before)
        outcome = CUT;
  
-@@ -819,8 +830,8 @@
+@@ -819,8 +829,8 @@
        end
        3'd5: if (status_done && data[23:0] !== fault_mask[23:0])
          fail($sformatf("BIST_FAIL reads %h after a run, expected %h", data[23:0], fault_mask[23:0]));

@@ -6,8 +6,8 @@ from model import gen_cases
 from model.arithmetic import estimate_beat, symbol_beat
 from model.partition import ModelError
 from model.top import (
-    BIST_FAIL, BIST_START, BIST_STATUS, CORE, CTRL, DELAY, FABRIC, GAIN, POLL, READ, STATUS, WRITE,
-    CORE_PERIOD_PS, FABRIC_PERIOD_PS, Registers, fabric_after, simulate)
+    BIST_FAIL, BIST_START, BIST_STATUS, CORE, CTRL, DELAY, FABRIC, GAIN, IDENT, IDENT_VALUE, POLL, READ, STATUS,
+    WRITE, CORE_PERIOD_PS, FABRIC_PERIOD_PS, Registers, fabric_after, simulate)
 
 
 def quiet_case(samples=600, delay=100):
@@ -167,6 +167,36 @@ def test_fabric_release_ignores_two_cycles():
     case.resets[-1].offset = first - FABRIC_PERIOD_PS - case.resets[-1].length - case.resets[-1].cycle * CORE_PERIOD_PS + 200
     with pytest.raises(ModelError, match="lies on a fabric edge"):
         Registers(case.stimulus(case.cycle(case.count) + 40))
+
+
+def test_ident_is_constant_and_ignores_writes():
+    assert (IDENT, IDENT_VALUE) == (0x1C, 0x5247_0101)
+    case, segment, lock = quiet_case(samples=400)
+    write = case.cycle(lock) + 2000
+    case.operation(write, WRITE, GAIN, 0x0305)
+    cycle = case.ident_writes(write + 100)
+    others = ((STATUS, 1), (CTRL, 1), (DELAY, 0x3FF), (GAIN, 0x1F1F), (BIST_START, 0xFFFFFFFF),
+              (BIST_FAIL, 0xFFFFFF))
+    for address, mask in others:
+        case.operation(cycle, READ, address, mask=mask)
+        cycle += 10
+    result = run(case)
+    writes = [operation.data for operation in result.operations
+              if operation.kind == WRITE and operation.address == IDENT]
+    assert writes == list(gen_cases.IDENT_WRITES) and 0xFFFFFFFF in writes
+    reads = [(operation.address, operation.data) for operation in result.operations if operation.kind == READ]
+    assert reads[-11:] == [(IDENT, IDENT_VALUE)] * 5 + [
+        (STATUS, 1), (CTRL, 1), (DELAY, 100), (GAIN, 0x0305), (BIST_START, 0), (BIST_FAIL, 0)]
+
+
+def test_ident_reads_zero_only_in_ignored_transfers():
+    case, segment, lock = quiet_case(samples=300)
+    case.reset(case.cycle(lock) + 2000, FABRIC, offset=1700)
+    high = case.resets[-1].high_ps()
+    case.operation(case.access_cycle(high, 1), READ, IDENT)
+    case.operation(case.access_cycle(high, 3), READ, IDENT)
+    reads = [operation.data for operation in run(case).operations if operation.kind == READ]
+    assert reads[-2:] == [0, IDENT_VALUE]
 
 
 def test_samples_before_the_first_lock_pass_through():

@@ -1,0 +1,39 @@
+# Sources of the earlier releases, rebuilt from main's (see the note in the Makefile): a copy
+# of main's rtl, tb and model with release 1.2's patches reversed gives release 1.1's, and a
+# copy of that with release 1.1's patches reversed gives release 1.0's. Each copy's cases are
+# generated there by its own generator, and its bench reads them from there.
+R12_PATCHES := $(sort $(wildcard eco/release_1_2/*.patch))
+R11_PATCHES := $(sort $(wildcard eco/release_1_1/*.patch))
+MAIN_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*.py model/*.py model/tests/*.py)
+
+# folder of the copy, folder that it is copied from, patches to reverse
+define release_sources
+	rm -rf $(1)/rtl $(1)/tb $(1)/model $(1)/tests $(1)/applied
+	mkdir -p $(1)
+	cp -r $(2)/rtl $(2)/tb $(2)/model $(1)/
+	sed -i 's#{"[^"]*tests/cases/", test_name}#{"tests/cases/", test_name}#' $(1)/tb/rgn_tb.sv
+	$(foreach p,$(3),patch -f -R -E -s -p1 --no-backup-if-mismatch -d $(1) < $(p) &&) true
+	sed -i 's#{"[^"]*tests/cases/", test_name}#{"$(1)/tests/cases/", test_name}#' $(1)/tb/rgn_tb.sv
+	grep -q '{"$(1)/tests/cases/", test_name}' $(1)/tb/rgn_tb.sv
+	cd $(1) && python3 model/gen_cases.py > gen_cases.log
+	touch $(1)/applied
+endef
+
+$(R11_SRC)/inputs.sha: $(R12_PATCHES) $(MAIN_SOURCES) FORCE
+	$(stamp)
+
+$(R11_SRC)/applied: $(R11_SRC)/inputs.sha
+	$(call release_sources,$(R11_SRC),.,$(R12_PATCHES))
+
+$(R10_SRC)/inputs.sha: $(R11_SRC)/inputs.sha $(R11_PATCHES) FORCE
+	$(stamp)
+
+$(R10_SRC)/applied: $(R10_SRC)/inputs.sha $(R11_SRC)/applied
+	$(call release_sources,$(R10_SRC),$(R11_SRC),$(R11_PATCHES))
+
+$(R11_SRC)/rtl/%.sv $(R11_SRC)/tb/%.sv: $(R11_SRC)/applied ;
+$(R10_SRC)/rtl/%.sv $(R10_SRC)/tb/%.sv: $(R10_SRC)/applied ;
+
+.PHONY: release-1.0-src release-1.1-src
+release-1.0-src: $(R10_SRC)/applied
+release-1.1-src: $(R11_SRC)/applied
