@@ -679,8 +679,9 @@ Symbols
 Antenna delay
   ``Dly`` must cover the receiver's latency from air time to the delivery of a
   chip plus the chip lead: ``Dly >= P + receiver latency + 2L`` in samples.
-  DELAY must only be changed while CTRL enable is 0, since ``Dly`` is taken at
-  the lock.
+  ``Dly`` is taken at the lock, so DELAY changes only while CTRL enable is 0:
+  the design ignores a DELAY write while enable is 1 (see DELAY write
+  hold-off).
 
 Registers
 ---------
@@ -713,7 +714,7 @@ addresses repeat them. Writes to read-only registers and fields are ignored.
      - 9:0
      - RW
      - 0
-     - ``Dly`` in samples
+     - ``Dly`` in samples; written only while CTRL enable is 0
    * - 0x08
      - GAIN
      - 4:0 KP, 12:8 KI
@@ -752,13 +753,32 @@ addresses repeat them. Writes to read-only registers and fields are ignored.
      - IDENT
      - 31:16 block code, 15:8 major revision, 7:0 minor revision
      - R
-     - 0x5247_0101
-     - block code 0x5247 and the revision, 0x0101 in release 1.1
+     - 0x5247_0102
+     - block code 0x5247 and the revision, 0x0102 in release 1.2
 
 IDENT is constant from power-up and has no reset. A read that the slave
 ignores around a fabric reset returns zero, as for every register (see
 Resets), and the first transfer that completes returns the value again.
-Release 1.0 has no IDENT register and reads zero at offset 0x1C.
+Release 1.0 has no IDENT register and reads zero at offset 0x1C; release 1.1
+reads 0x5247_0101.
+
+DELAY write hold-off
+~~~~~~~~~~~~~~~~~~~~
+
+A write to DELAY is taken only when CTRL enable, as the register holds it in
+the write's data phase, is 0. A write while enable is 1 is ignored: DELAY
+keeps its value and reads it back, and no configuration transfer starts, so
+STATUS.core_ready stays as it was. Writes to CTRL take effect at the end of
+their data phase, so for two writes back to back, with the second's address
+phase in the first's data phase:
+
+- CTRL then DELAY: the DELAY write sees the enable that the CTRL write wrote.
+  Writing CTRL enable 0 and then DELAY takes the new DELAY; writing CTRL
+  enable 1 and then DELAY ignores it.
+- DELAY then CTRL: the DELAY write sees the enable from before the CTRL write,
+  and the CTRL write then takes effect as usual.
+
+Release 1.0 and release 1.1 take every DELAY write.
 
 Macro numbers m within a partition: 0 ``u_ctx_phase``, 1 ``u_ctx_est_prev``,
 2 ``u_ctx_est_curr``, 3 ``u_chip_even``, 4 ``u_chip_odd``.
@@ -852,7 +872,8 @@ Where requests meet
    * - two beats on one context
      - in the order of the stream
    * - AHB-Lite write to CTRL, DELAY or GAIN during a transfer
-     - the register changes at once; a new transfer of all three follows
+     - the register changes at once; a new transfer of all three follows (a
+       DELAY write while CTRL enable is 1 is ignored and starts none)
    * - AHB-Lite access while the core is in reset
      - completes normally; writes reach the core after the reset, BIST_START
        is ignored
