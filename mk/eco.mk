@@ -134,10 +134,6 @@ eco-report-fails: $(R11)/rgn_path/final/rgn_path.def
 	  echo "FAIL the ECO report passed a layout without nets"; exit 1; \
 	else echo "ok   the ECO report fails on a layout without nets: $$(tail -n 1 $(R11)/eco_report_cut.txt)"; fi
 
-# the views of release 1.1 for the chip, in build/release_1_1/handoff
-handoff: release-1.1
-	$(MAKE) --no-print-directory $(R11_GIVEN) handoff
-
 .PHONY: release-1.1-gate release-1.1-scan
 release-1.1-gate: release-1.1
 	$(MAKE) --no-print-directory $(R11_GIVEN) gate

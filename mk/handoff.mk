@@ -3,7 +3,8 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_VIEWS := $(foreach l,$(LEVELS),$(BUILD)/$(l)/views/$(l).lef \
   $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(l)/views/$(l)_$(c).lib)) $(TOP_SHIFT_VIEWS)
 HANDOFF_MODES := func bist shift
-# make handoff gathers the release 1.1 views, from their own build tree; handoff-1.0 those of 1.0
+# make handoff gathers the latest release's views from its own build tree, handoff-1.1 and
+# handoff-1.0 those of the earlier releases
 HANDOFF_TARGET := $(if $(LAYOUTS_GIVEN),handoff,handoff-1.0)
 
 $(HANDOFF_TARGET): final $(HANDOFF_VIEWS) spef views-check scan-description

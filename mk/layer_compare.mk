@@ -3,6 +3,8 @@
 LAYER_COMPARE := $(BUILD)/layer_compare
 LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 compare_gds = $(PYTHON) scripts/compare_gds.py --layers $(LAYER_PROPERTIES) --threads 2
+# --metal-only for a change that may touch metal and vias alone
+LAYER_OPTIONS ?=
 $(foreach l,$(LEVELS),$(eval LAYER_BASE_$(l) ?= $(BUILD)/$(l)/final/$(l).gds))
 $(foreach l,$(LEVELS),$(eval LAYER_ECO_$(l) ?= $(BUILD)/release_1_1/$(l)/final/$(l).gds))
 
@@ -12,7 +14,7 @@ $(foreach l,$(LEVELS),$(eval LAYER_ECO_$(l) ?= $(BUILD)/release_1_1/$(l)/final/$
 layer-compare:
 	@mkdir -p $(LAYER_COMPARE)
 	@status=0; $(foreach l,$(LEVELS), \
-	  $(compare_gds) --base $(LAYER_BASE_$(l)) --eco $(LAYER_ECO_$(l)) --top $(l) \
+	  $(compare_gds) --base $(LAYER_BASE_$(l)) --eco $(LAYER_ECO_$(l)) --top $(l) $(LAYER_OPTIONS) \
 	    --report $(LAYER_COMPARE)/$(l).txt --csv $(LAYER_COMPARE)/$(l).csv || status=1;) \
 	exit $$status
 

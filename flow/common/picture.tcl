@@ -223,22 +223,43 @@ if {$view eq "units"} {
   set pattern [expr {[info exists ::env(PATTERN)] ? $::env(PATTERN) : "spare_*"}]
   gui::set_display_controls "Layers/*" visible false
   set count 0
+  set used 0
   foreach inst [$block getInsts] {
-    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
-      gui::highlight_inst [$inst getName] 4
-      set box [$inst getBBox]
-      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      add_label -position [list $x $y] -color "#ff4040" -size 18 "o"
-      puts [format "match %-40s %-20s %10.2f %10.2f" [$inst getName] [[$inst getMaster] getName] $x $y]
-      incr count
+    if {![string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      continue
     }
+    # in use when a cell outside the pattern reads its output
+    set reader 0
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        foreach load [[$term getNet] getITerms] {
+          if {![string match $pattern [string map {\\ {}} [[$load getInst] getName]]]} {
+            set reader 1
+          }
+        }
+      }
+    }
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$reader} {
+      gui::highlight_inst [$inst getName] 1
+      add_label -position [list $x $y] -color "#ffff00" -size 40 "X"
+      incr used
+    } else {
+      gui::highlight_inst [$inst getName] 4
+      add_label -position [list $x $y] -color "#ff4040" -size 18 "o"
+    }
+    puts [format "match %-40s %-20s %10.2f %10.2f %s" [$inst getName] [[$inst getMaster] getName] $x $y \
+      [expr {$reader ? "used" : "free"}]]
+    incr count
   }
   if {$count == 0} {
     error "no instance matches $pattern in $::env(DEF)"
   }
-  puts "match: $count instances match $pattern"
-  legend "$count instances matching $pattern" "#ff4040"
+  puts "match: $count instances match $pattern, $used of them in use"
+  legend "[expr {$count - $used}] instances matching $pattern, free" "#ff4040"
+  legend "$used of them in use (X)" "#ffff00"
 }
 
 save_image -area [list 0 0 [expr {$die_width + $column}] $die_height] -width $width $::env(PICTURE)
