@@ -788,10 +788,13 @@ Configuration crossing
 
 CTRL, DELAY and GAIN reach the core as held data with a request and an
 acknowledge, each passed through a two-stage synchroniser. A write to any of
-them starts a transfer of all three once no transfer is in flight. The core
-takes the whole set at once, no later than 40 core cycles after the data
-phase of the write. STATUS.core_ready is 1 when the core has acknowledged the
-latest values. The BIST start crosses the same way. The BIST
+them starts a transfer of all three once no transfer is in flight, except a
+DELAY write that the hold-off ignores. The core takes the whole set at once,
+no later than 40 core cycles after the data phase of the write.
+STATUS.core_ready is 1 when the core has acknowledged the latest values. It
+falls at the end of the data phase of every write that starts a transfer,
+whether or not the value changed, so a STATUS read in the next transfer reads
+0. The BIST start crosses the same way. The BIST
 result returns as held fail bits with a done flag through a two-stage
 synchroniser, and BIST_FAIL is taken when the synchronised done flag rises.
 

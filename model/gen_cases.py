@@ -13,7 +13,7 @@ from model.arithmetic import (
     REGEN_LATENCY, SAMPLE_CYCLES, SLOT_SAMPLES, USERS, chip_beat, estimate_beat, pack_sample,
     rrc_taps, symbol_beat)
 from model.top import (
-    BIST_FAIL, BIST_LIMIT, BIST_START, BIST_STATUS, BOTH, CORE, CTRL,
+    BACK_TO_BACK, BIST_FAIL, BIST_LIMIT, BIST_START, BIST_STATUS, BOTH, CORE, CTRL,
     BIST_LOCK_MARGIN, CORE_PERIOD_PS, CROSSING_WINDOW, DELAY, EDGE_MARGIN_PS, FABRIC, FABRIC_PERIOD_PS,
     GAIN, IDENT, IDENT_VALUE, LOCK_MARGIN, POLL, READ, STATUS, WRITE, Fill, Operation, Reset, Stimulus, cycle_at,
     fabric_after, fabric_distance, operation_cycle, simulate)
@@ -116,6 +116,18 @@ class Case:
                 return operation_cycle(address)
             address += FABRIC_PERIOD_PS
 
+    def back_to_back(self, cycle, first, second):
+        self.operation(cycle, BACK_TO_BACK, first[0], first[1])
+        self.operation(cycle, WRITE, second[0], second[1])
+
+    # a DELAY write while CTRL enable is 1, with STATUS read in the next transfer, where a
+    # transfer that the write started would hold core_ready at 0, and DELAY read behind it
+    def held_delay(self, cycle, value):
+        self.operation(cycle, WRITE, DELAY, value)
+        self.operation(cycle + 1, READ, STATUS, mask=1)
+        self.operation(cycle + 10, READ, DELAY, mask=0x3FF)
+        return cycle + 20
+
     def ident_writes(self, cycle, spacing=10):
         self.operation(cycle, READ, IDENT)
         for value in IDENT_WRITES:
@@ -142,11 +154,12 @@ class Case:
 
     def schedule(self, segment, end_sample):
         lock = segment["lock"]
-        air = REGEN_LATENCY - self.delay
+        delay = segment.get("delay", self.delay)
+        air = REGEN_LATENCY - delay
         first = lock if air % 2 == 0 else lock + 1
         intervals = []
         for sample in range(first, end_sample, 6):
-            air_time = sample + REGEN_LATENCY - self.delay - lock
+            air_time = sample + REGEN_LATENCY - delay - lock
             slot, offset = divmod(air_time, SLOT_SAMPLES)
             intervals.append({
                 "sample": sample, "cycle": self.cycle(sample) + 3,
@@ -289,11 +302,13 @@ class Case:
         self.resets.append(reset)
         return reset.release_cycle()
 
-    def next_segment(self, lock, parity):
+    def next_segment(self, lock, parity, delay=None):
         previous = self.segments[-1]
         previous.setdefault("until", lock)
         segment = self.slot_start(lock, parity)
         segment["from"] = previous["until"]
+        if delay is not None:
+            segment["delay"] = delay
         self.schedule(segment, self.count)
         return segment
 
@@ -461,7 +476,7 @@ def delays():
     case = Case("delays", 0, 400, seed=3)
     case.configure(SETUP_WRITES)
     lock = case.first_lock()
-    case.resize(lock + 700)
+    case.resize(lock + 1130)
     segment = case.slot_start(lock, 0)
     intervals = case.schedule(segment, case.count)
     target = case.add_user(1, 5, strength=120.0, delays=[0, 1, MAX_DELAY, MAX_DELAY + 1])
@@ -469,13 +484,61 @@ def delays():
     for partition in (0, 2, 3):
         for local in range(0, USERS, 3):
             case.add_user(partition, local, strength=15.0)
+    others = [user for user in case.users if user is not target]
 
     lock_cycle = case.cycle(lock)
+    stop = lock_cycle + 14000
+    last = next(index for index, interval in enumerate(intervals) if interval["cycle"] - 2 >= stop)
     case.enable_all(lock_cycle, intervals[0]["parity"])
     case.prefill(segment)
-    case.chips_for(segment)
-    case.symbols_for(segment, lock_cycle + 1400, case.cycle(case.count) - 200,
-                     users=[user for user in case.users if user is not target])
+    case.chips_for(segment, last_interval=last)
+    case.symbols_for(segment, lock_cycle + 1400, stop - 200, users=others)
+
+    # DELAY written in traffic is held
+    case.operation(lock_cycle + 3000, READ, DELAY, mask=0x3FF)
+    case.held_delay(lock_cycle + 3010, 0x2AA)
+
+    # CTRL and DELAY back to back in both orders, after the traffic
+    cycle = stop + 300
+    case.back_to_back(cycle, (DELAY, 0x155), (CTRL, 0))
+    case.operation(cycle + 10, READ, DELAY, mask=0x3FF)
+    case.operation(cycle + 20, READ, CTRL, mask=1)
+    cycle += 100
+    case.back_to_back(cycle, (CTRL, 1), (DELAY, 0x0F0))
+    case.operation(cycle + 10, READ, DELAY, mask=0x3FF)
+    cycle += 100
+    case.back_to_back(cycle, (CTRL, 0), (DELAY, 0x3FF))
+    case.operation(cycle + 10, READ, DELAY, mask=0x3FF)
+
+    # a DELAY write alone starts a transfer while CTRL enable is 0
+    cycle += 100
+    case.operation(cycle, WRITE, DELAY, 0x1C3)
+    case.operation(cycle + 1, READ, STATUS, mask=1)
+    case.operation(cycle + 10, POLL, STATUS, 1, 1)
+    case.operation(cycle + 100, READ, DELAY, mask=0x3FF)
+
+    # the delay that the next lock takes
+    delay = 521
+    cycle += 200
+    case.back_to_back(cycle, (DELAY, delay), (CTRL, 1))
+    case.operation(cycle + 10, READ, DELAY, mask=0x3FF)
+    case.operation(cycle + 20, POLL, STATUS, 1, 1)
+
+    lock = case.sample_after(cycle + LOCK_MARGIN + 100)
+    segment = case.next_segment(lock, 1, delay)
+    lock_cycle = case.cycle(lock)
+    case.reenable(segment, lock_cycle)
+    start = lock_cycle + 1200
+    stop = start + 4400
+    intervals = segment["intervals"]
+    first = next(index for index, interval in enumerate(intervals) if interval["cycle"] - 2 >= start)
+    last = next(index for index, interval in enumerate(intervals) if interval["cycle"] - 2 >= stop)
+    case.prefill({"intervals": [intervals[first]]})
+    case.chips_for(segment, first_interval=first, last_interval=last)
+    case.symbols_for(segment, start + 1400, stop - 200, users=others)
+    case.held_delay(start + 2000, 0)
+    case.resize(case.sample_after(stop + 400))
+    case.link_segments()
     case.antenna()
     return case, case.cycle(case.count) + 40
 
@@ -608,13 +671,17 @@ def bist_case(name, fault, seed):
                                   (BIST_FAIL, 0xFFFFFF)):
                 case.operation(cycle, READ, address, mask=mask)
                 cycle += 10
+
+            # DELAY written while enabled is held, so the relock after the run keeps the delay
+            case.held_delay(cycle, ~case.delay & 0x3FF)
         write = case.bist_write_cycle(stop + 40, run)
         case.operation(write, WRITE, BIST_START, 1)
         case.operation(write + 100, READ, BIST_FAIL, mask=0xFFFFFF)
 
         # and during the run, ahead of the BIST_STATUS poll
         if run == 1:
-            case.ident_writes(write + 200)
+            cycle = case.ident_writes(write + 200)
+            case.held_delay(cycle, 0x2AA)
         case.operation(write + 6000, POLL, BIST_STATUS, 1, 1)
         case.operation(write + 6010, READ, BIST_FAIL, mask=0xFFFFFF)
         segment["until"] = case.sample_after(write)

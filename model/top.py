@@ -42,15 +42,16 @@ LOCKED_MARGIN = 8
 # partition's free slot rate, so chip_ready stays high until the timebase unlocks
 FILL_SPACING = {"chip": 5, "sym": 1, "est": 1}
 
-WRITE, READ, POLL = 0, 1, 2
+# a back-to-back write holds the next operation's address phase in its own data phase
+WRITE, READ, POLL, BACK_TO_BACK = 0, 1, 2, 3
 CTRL, DELAY, GAIN, BIST_START, BIST_STATUS, BIST_FAIL, STATUS, IDENT = range(0, 32, 4)
 CORE, FABRIC, BOTH = 1, 2, 3
 GAIN_RESET = KP_RESET | (KI_RESET << 8)
 
-# block code, major and minor revision of release 1.1
+# block code, major and minor revision of release 1.2
 BLOCK_CODE = 0x5247
 MAJOR_REVISION = 1
-MINOR_REVISION = 1
+MINOR_REVISION = 2
 IDENT_VALUE = (BLOCK_CODE << 16) | (MAJOR_REVISION << 8) | MINOR_REVISION
 
 
@@ -168,6 +169,8 @@ class Registers:
         self.read_values = {}
         self.address_edges = {}
         self.locked_reads = {}
+        self.held_delays = []
+        self.transfer_ends = set()
         self.build()
 
     def current(self):
@@ -183,21 +186,37 @@ class Registers:
         pending = list(resets)
         free = FABRIC_EDGE_PS
         exact = True
-        for index, operation in enumerate(self.stimulus.operations):
+        follows = None
+        operations = self.stimulus.operations
+        for index, operation in enumerate(operations):
             first = first_check(operation.cycle)
-            if exact or first >= free:
-                check = max(first, free)
+            if follows is not None:
+                if operation.kind not in (WRITE, READ):
+                    raise ModelError(f"operation {index} follows a back-to-back write but is no single transfer")
+                address = follows
                 known = True
             else:
-                check = free
-                known = False
-            if operation.kind == WRITE and check != first:
-                raise ModelError(f"write at {operation.cycle} may wait on an earlier operation")
-            address = check + FABRIC_PERIOD_PS
+                if exact or first >= free:
+                    check = max(first, free)
+                    known = True
+                else:
+                    check = free
+                    known = False
+                if operation.kind in (WRITE, BACK_TO_BACK) and check != first:
+                    raise ModelError(f"write at {operation.cycle} may wait on an earlier operation")
+                address = check + FABRIC_PERIOD_PS
             while pending and pending[0].low_ps() < address:
                 self.reset(pending.pop(0))
             self.address_edges[index] = address
             outcome = self.access(address, known)
+            paired = follows is not None or operation.kind == BACK_TO_BACK
+            if paired and outcome != "normal":
+                raise ModelError(f"back-to-back transfer {index} falls in or just after a fabric reset")
+            follows = None
+            if operation.kind == BACK_TO_BACK:
+                if index + 1 == len(operations):
+                    raise ModelError(f"back-to-back write {index} is the last operation")
+                follows = address + FABRIC_PERIOD_PS
             free = address + FABRIC_PERIOD_PS
             exact = True
             if outcome == "during":
@@ -210,8 +229,8 @@ class Registers:
                 elif operation.kind == POLL:
                     raise ModelError(f"poll at {operation.cycle} in the first fabric cycles after a reset")
                 continue
-            if operation.kind == WRITE:
-                self.write(operation, address)
+            if operation.kind in (WRITE, BACK_TO_BACK):
+                self.write(operation, address, index)
             elif operation.kind == READ:
                 self.read_values[index] = self.read(operation, address, index)
             else:
@@ -236,12 +255,19 @@ class Registers:
     def in_core_reset(self, cycle):
         return any(window.low <= cycle < window.high for window in self.core_resets)
 
-    def write(self, operation, address):
+    def write(self, operation, address, index):
         cycle = cycle_at(address)
         data_cycle = cycle_at(address + FABRIC_PERIOD_PS)
+
+        # DELAY holds off while CTRL enable, as written by every earlier write, is 1; a CTRL
+        # write whose data phase holds this write's address phase has already taken effect
+        if operation.address == DELAY and self.values[CTRL] & 1:
+            self.held_delays.append(index)
+            return
         if operation.address in (CTRL, DELAY, GAIN):
             mask = {CTRL: 1, DELAY: 0x3FF, GAIN: 0x1F1F}[operation.address]
             self.values[operation.address] = operation.data & mask
+            self.transfer_ends.add(address + FABRIC_PERIOD_PS)
             for window in self.core_resets:
                 if window.low <= data_cycle < window.high:
                     self.config.append((Window(window.high, window.high + RESEND_WINDOW), self.current()))
@@ -303,6 +329,8 @@ class Registers:
         if register == STATUS:
             if self.first_after_fabric_reset(address):
                 return 0
+            if self.just_written(address):
+                return 0
             ready = self.core_ready(cycle)
             if ready is None and operation.mask & 1:
                 raise ModelError(f"STATUS read at {cycle} while core_ready may change")
@@ -314,6 +342,11 @@ class Registers:
         if register == IDENT:
             return IDENT_VALUE
         return 0
+
+    # The acknowledge of a transfer crosses two synchroniser stages into the fabric clock, so it
+    # cannot be seen in the data phase of the read right after the write that started the transfer.
+    def just_written(self, address):
+        return (address in self.transfer_ends or address - FABRIC_PERIOD_PS in self.transfer_ends)
 
     # the first transfer after a fabric reset reads STATUS from synchroniser stages that are still in reset
     def first_after_fabric_reset(self, address):

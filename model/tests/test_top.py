@@ -6,8 +6,8 @@ from model import gen_cases
 from model.arithmetic import estimate_beat, symbol_beat
 from model.partition import ModelError
 from model.top import (
-    BIST_FAIL, BIST_START, BIST_STATUS, CORE, CTRL, DELAY, FABRIC, GAIN, IDENT, IDENT_VALUE, POLL, READ, STATUS,
-    WRITE, CORE_PERIOD_PS, FABRIC_PERIOD_PS, Registers, fabric_after, simulate)
+    BACK_TO_BACK, BIST_FAIL, BIST_START, BIST_STATUS, CORE, CTRL, DELAY, FABRIC, GAIN, IDENT, IDENT_VALUE, POLL,
+    READ, STATUS, WRITE, CORE_PERIOD_PS, FABRIC_PERIOD_PS, Registers, fabric_after, simulate)
 
 
 def quiet_case(samples=600, delay=100):
@@ -80,10 +80,20 @@ def test_slot_start_too_close_to_configuration_raises():
     case = gen_cases.Case("close", 0, 100, seed=9)
     case.configure(gen_cases.SETUP_WRITES)
     case.resize(300)
-    case.operation(2000, WRITE, DELAY, 50)
+    case.operation(2000, WRITE, GAIN, 0x0305)
     case.slot_start(case.sample_after(2000 + 60), 0)
     with pytest.raises(ModelError, match="margin after a configuration write"):
         run(case)
+
+
+def test_held_delay_write_opens_no_margin():
+    case = gen_cases.Case("close", 0, 100, seed=9)
+    case.configure(gen_cases.SETUP_WRITES)
+    case.resize(300)
+    case.operation(2000, WRITE, DELAY, 50)
+    lock = case.sample_after(2000 + 60)
+    case.slot_start(lock, 0)
+    assert run(case).locks == [(lock, case.cycle(lock) + 1)]
 
 
 def test_beats_around_an_unlock_raise():
@@ -170,7 +180,7 @@ def test_fabric_release_ignores_two_cycles():
 
 
 def test_ident_is_constant_and_ignores_writes():
-    assert (IDENT, IDENT_VALUE) == (0x1C, 0x5247_0101)
+    assert (IDENT, IDENT_VALUE) == (0x1C, 0x5247_0102)
     case, segment, lock = quiet_case(samples=400)
     write = case.cycle(lock) + 2000
     case.operation(write, WRITE, GAIN, 0x0305)
@@ -287,3 +297,86 @@ def test_committed_cases_are_current(tmp_path):
             committed = folder / name / generated.name
             assert committed.exists(), f"{name}/{generated.name} is not committed"
             assert committed.read_bytes() == generated.read_bytes(), f"{name}/{generated.name} is stale"
+
+
+def reads_of(result, register):
+    return [operation.data for operation in result.operations
+            if operation.kind == READ and operation.address == register]
+
+
+def test_delay_write_while_enabled_is_held():
+    case, segment, lock = quiet_case(samples=400)
+    cycle = case.cycle(lock) + 2000
+    case.held_delay(cycle, 0x2AA)
+    stimulus = case.stimulus(case.cycle(case.count) + 40)
+    registers = Registers(stimulus)
+    held = len(stimulus.operations) - 3
+    assert registers.held_delays == [held]
+    assert registers.address_edges[held + 1] == registers.address_edges[held] + 2 * FABRIC_PERIOD_PS
+    assert [window.low for window, _ in registers.config if window.low > cycle] == []
+    result = simulate(stimulus)
+    assert reads_of(result, STATUS)[-1] == 1
+    assert reads_of(result, DELAY) == [100]
+
+
+def test_taken_delay_write_clears_core_ready_in_the_next_read():
+    case, segment, lock = quiet_case(samples=400)
+    cycle = case.cycle(lock) + 2000
+    case.operation(cycle, WRITE, CTRL, 0)
+    case.operation(cycle + 200, WRITE, DELAY, 0x1C3)
+    case.operation(cycle + 201, READ, STATUS, mask=1)
+    case.operation(cycle + 210, POLL, STATUS, 1, 1)
+    case.operation(cycle + 300, READ, DELAY, mask=0x3FF)
+    result = run(case)
+    assert reads_of(result, STATUS)[-1] == 0
+    assert reads_of(result, DELAY) == [0x1C3]
+
+
+def test_back_to_back_ctrl_and_delay():
+    case, segment, lock = quiet_case(samples=500)
+    cycle = case.cycle(lock) + 2000
+
+    # delay then CTRL 0 while enabled, CTRL 1 then delay, CTRL 0 then delay, delay then CTRL 1
+    pairs = (((DELAY, 0x155), (CTRL, 0)), ((CTRL, 1), (DELAY, 0x0F0)), ((CTRL, 0), (DELAY, 0x3FF)),
+             ((DELAY, 0x209), (CTRL, 1)))
+    for first, second in pairs:
+        case.back_to_back(cycle, first, second)
+        case.operation(cycle + 10, READ, DELAY, mask=0x3FF)
+        case.operation(cycle + 20, READ, CTRL, mask=1)
+        cycle += 100
+    stimulus = case.stimulus(case.cycle(case.count) + 40)
+    registers = Registers(stimulus)
+    pair_indices = [index for index, operation in enumerate(stimulus.operations) if operation.kind == BACK_TO_BACK]
+    for index in pair_indices:
+        assert registers.address_edges[index + 1] == registers.address_edges[index] + FABRIC_PERIOD_PS
+    assert registers.held_delays == [pair_indices[0], pair_indices[1] + 1]
+    result = simulate(stimulus)
+    assert reads_of(result, DELAY) == [100, 100, 0x3FF, 0x209]
+    assert reads_of(result, CTRL) == [0, 1, 0, 1]
+
+
+def test_back_to_back_needs_a_single_transfer_behind_it():
+    case, segment, lock = quiet_case(samples=300)
+    cycle = case.cycle(lock) + 2000
+    case.operation(cycle, BACK_TO_BACK, CTRL, 0)
+    case.operation(cycle, POLL, STATUS, 1, 1)
+    with pytest.raises(ModelError, match="no single transfer"):
+        run(case)
+
+
+def test_lock_takes_the_delay_written_while_stopped():
+    case, segment, lock = quiet_case(samples=900)
+    cycle = case.cycle(lock) + 4000
+    case.operation(cycle, WRITE, DELAY, 0x2AA)
+    case.back_to_back(cycle + 100, (CTRL, 0), (DELAY, 0x1C3))
+    case.back_to_back(cycle + 200, (DELAY, 521), (CTRL, 1))
+    relock = case.sample_after(cycle + 200 + gen_cases.LOCK_MARGIN)
+    case.slot_start(relock, 1)
+    case.antenna()
+    result = run(case)
+    assert [sample for sample, _ in result.locks] == [lock, relock]
+    after = range(relock + 530, case.count)
+    assert all(result.care[index] for index in after)
+    assert [result.output[index] for index in after] == [case.samples[index - 521][2] for index in after]
+    before = range(100, case.sample_after(cycle))
+    assert [result.output[index] for index in before] == [case.samples[index - 100][2] for index in before]
