@@ -95,7 +95,14 @@ $(R12_TOP)/views/rgn_top_shift_%.lib: $(R12_TOP)/final/rgn_top.def flow/common/v
 R12_VIEWS := $(R12_TOP)/views/rgn_top.lef $(foreach c,$(VIEW_CORNERS),$(R12_TOP)/views/rgn_top_$(c).lib \
   $(R12_TOP)/views/rgn_top_shift_$(c).lib)
 
-release-1.2: $(R12_TOP)/final/rgn_top.gds $(R12_VIEWS) $(R12_TOP)/synth/rgn_top.v $(R12)/rgn_path.linked
+# each new connection: driver, length, delay and the slack through it, one mode and corner a session
+R12_REPORTS := $(foreach m,func shift,$(foreach c,slow typ fast,$(R12_TOP)/final/connections_$(m)_$(c).txt))
+$(R12_TOP)/final/connections_%.txt: $(R12_TOP)/final/rgn_top.def $(ECO12)/report.tcl
+	LEVEL=rgn_top BUILD=$(R12) SDC=sdc/rgn_top_$(word 1,$(subst _, ,$*)).sdc MODE=$(word 1,$(subst _, ,$*)) \
+	  CORNER=$(word 2,$(subst _, ,$*)) $(call layout_check,$(ECO12)/report.tcl) > $(R12_TOP)/final/connections_$*.log 2>&1
+
+release-1.2: $(R12_TOP)/final/rgn_top.gds $(R12_VIEWS) $(R12_TOP)/synth/rgn_top.v $(R12)/rgn_path.linked $(R12_REPORTS)
+	@cat $(R12_REPORTS) | grep -v '^mode' | sort -u
 
 # checks of the changed layouts in their own build tree, against main's RTL and testbench
 R12_GIVEN := BUILD=$(R12) LAYOUTS_GIVEN=1 SIGNOFF_SUFFIX=_1_2 RTL_rgn_top="$(RTL_1_2_top)" \

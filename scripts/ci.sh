@@ -31,10 +31,11 @@ layout_checks=placement,macros,grid,routing,antenna,parasitics,corners,slack,ele
 
 step model python3 -m pytest -q model/tests
 step lock signoff lock
-step function_rgn_path bash -c "make release-1.0-src && signoff run signoff/rgn_path.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_path-function"
-step function_rgn_top bash -c "make release-1.0-src && signoff run signoff/rgn_top.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_top-function"
-step function_rgn_top_1_1 bash -c "make release-1.1-src && signoff run signoff/rgn_top_1_1.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_top_1_1-function"
-step four_state make sim
+step function_rgn_path signoff run signoff/rgn_path_1_2.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_path-function
+step function_rgn_top signoff run signoff/rgn_top_1_2.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_top-function
+step bench_1_1 bash -c "make release-1.1-src && signoff run signoff/rgn_path_1_1.toml --only design,bench -j 4 --out build/signoff/ci-rgn_path_1_1-bench && signoff run signoff/rgn_top_1_1.toml --only design,bench -j 4 --out build/signoff/ci-rgn_top_1_1-bench"
+step bench_1_0 bash -c "make release-1.0-src && signoff run signoff/rgn_path.toml --only design,bench -j 4 --out build/signoff/ci-rgn_path_1_0-bench && signoff run signoff/rgn_top.toml --only design,bench -j 4 --out build/signoff/ci-rgn_top_1_0-bench"
+step four_state make sim release-1.2-delay-fails release-1.2-mutants
 step four_state_1_1 make release-1.1-sim release-1.1-ident-fails
 step mutant_proofs make mutant-proofs
 step flow make ci-flow
@@ -45,12 +46,14 @@ step utilization make utilization utilization-fails
 step scan make scan-check scan-sim scan-description
 step views make views-check views-check-fails
 step release_1_1 make release-1.1 eco-report eco-report-fails
-step views_1_1 make handoff-1.0 handoff chip-view-compare chip-view-compare-fails
-step layers make layer-compare layer-compare-fails
-step gate make release-1.1-gate
-step scan_1_1 make release-1.1-scan
-step layout_rgn_path signoff run signoff/rgn_path_1_1.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_path_1_1-layout
-step layout_rgn_top signoff run signoff/rgn_top_1_1.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_top_1_1-layout
+step release_1_2 make release-1.2 eco-report-1.2
+step views_1_1 make handoff-1.0 handoff-1.1 chip-view-compare chip-view-compare-fails
+step views_1_2 make handoff chip-view-compare-1.2
+step layers make layer-compare layer-compare-fails layer-compare-1.2
+step gate make release-1.2-gate
+step scan_1_2 make release-1.2-scan
+step layout_rgn_path signoff run signoff/rgn_path_1_2.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_path_1_2-layout
+step layout_rgn_top signoff run signoff/rgn_top_1_2.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_top_1_2-layout
 
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
