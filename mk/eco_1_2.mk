@@ -142,7 +142,7 @@ eco-report-1.2: release-1.2
 chip-view-compare-1.2:
 	$(MAKE) --no-print-directory chip-view-compare CHIP_VIEW=$(BUILD)/chip_view_1_2 CHIP_VIEW_BASE=$(R11)/handoff \
 	  CHIP_VIEW_ECO=$(R12)/handoff CHIP_VIEW_BASE_LABEL="release 1.1" CHIP_VIEW_ECO_LABEL="release 1.2" \
-	  CHIP_VIEW_REACH='ahb_hrdata[0]'
+	  CHIP_VIEW_REACH='ahb_hrdata[[]0[]]'
 
 # every testbench run of main's sources in four-state simulation
 release-1.2-sim: sim
