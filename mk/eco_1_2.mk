@@ -21,19 +21,21 @@ $(R12_TOP)/synth/rgn_top.v: $(R12_TOP)/synth/inputs.sha
 
 release-1.2-synth: $(R12_TOP)/synth/rgn_top.v
 
-# the partition is release 1.1's, files and all
+# the partition is release 1.1's: a copy of its layout and views, which its frozen check
+# compares with release 1.1's own
 R11_PATH_FILES := $(R11)/rgn_path/final/rgn_path.def $(R11)/rgn_path/final/rgn_path.gds \
   $(R11)/rgn_path/views/rgn_path.lef $(foreach c,$(VIEW_CORNERS),$(R11)/rgn_path/views/rgn_path_$(c).lib) \
   $(R11)/rgn_path/synth/rgn_path.v
-$(R12)/rgn_path.linked: $(R11_PATH_FILES)
-	mkdir -p $(R12)
-	ln -sfn ../release_1_1/rgn_path $(R12)/rgn_path
+R12_PATH := $(R12)/rgn_path
+$(R12_PATH)/copied: $(R11_PATH_FILES)
+	rm -rf $(R12_PATH) && mkdir -p $(R12_PATH)
+	cp -a $(R11)/rgn_path/final $(R11)/rgn_path/views $(R11)/rgn_path/synth $(R12_PATH)/
 	touch $@
 
 # connect the spare and the tie cells, route the touched nets with every other wire held,
 # and take their wiring into the layout
 $(R12_TOP)/connect/inputs.sha: $(R11)/rgn_top/final/rgn_top.def $(ECO12)/connect.tcl $(FLOW_COMMON) \
-  flow/rgn_top/setup.tcl $(R12)/rgn_path.linked FORCE
+  flow/rgn_top/setup.tcl $(R12_PATH)/copied FORCE
 	$(stamp)
 
 $(R12_TOP)/connect/rgn_top.def: $(R12_TOP)/connect/inputs.sha
@@ -101,7 +103,7 @@ $(R12_TOP)/final/connections_%.txt: $(R12_TOP)/final/rgn_top.def $(ECO12)/report
 	LEVEL=rgn_top BUILD=$(R12) SDC=sdc/rgn_top_$(word 1,$(subst _, ,$*)).sdc MODE=$(word 1,$(subst _, ,$*)) \
 	  CORNER=$(word 2,$(subst _, ,$*)) $(call layout_check,$(ECO12)/report.tcl) > $(R12_TOP)/final/connections_$*.log 2>&1
 
-release-1.2: $(R12_TOP)/final/rgn_top.gds $(R12_VIEWS) $(R12_TOP)/synth/rgn_top.v $(R12)/rgn_path.linked $(R12_REPORTS)
+release-1.2: $(R12_TOP)/final/rgn_top.gds $(R12_VIEWS) $(R12_TOP)/synth/rgn_top.v $(R12_PATH)/copied $(R12_REPORTS)
 	@cat $(R12_REPORTS) | grep -v '^mode' | sort -u
 
 # checks of the changed layouts in their own build tree, against main's RTL and testbench
@@ -126,6 +128,7 @@ endif
 # files are release 1.1's own
 .PHONY: layer-compare-1.2
 layer-compare-1.2: release-1.2
+	cmp $(R11)/rgn_path/final/rgn_path.def $(R12)/rgn_path/final/rgn_path.def
 	cmp $(R11)/rgn_path/final/rgn_path.gds $(R12)/rgn_path/final/rgn_path.gds
 	$(MAKE) --no-print-directory layer-compare LAYER_COMPARE=$(BUILD)/layer_compare_1_2 LAYER_OPTIONS=--metal-only \
 	  $(foreach l,$(LEVELS),LAYER_BASE_$(l)=$(R11)/$(l)/final/$(l).gds LAYER_ECO_$(l)=$(R12)/$(l)/final/$(l).gds)

@@ -7,11 +7,9 @@ synth = "build/rgn_path/synth/rgn_path.v"
 def = "build/release_1_2/rgn_path/final/rgn_path.def"
 gds = "build/release_1_2/rgn_path/final/rgn_path.gds"
 
-# release 1.2 leaves the partition as release 1.1 laid it out: every cell, wire and via
-[frozen]
-start = "build/release_1_1/rgn_path/final/rgn_path.def"
-keep = ["ports", "netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "release 1.2 changes only the top; the partition is release 1.1's"
+# release 1.2 leaves the partition as release 1.1 laid it out, files and all. The frozen
+# check refuses a final layout equal to its start, so make layer-compare-1.2 compares the
+# partition's DEF and GDS with release 1.1's byte for byte instead
 
 [[mode]]
 name = "func"
