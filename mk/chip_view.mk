@@ -24,6 +24,21 @@ chip_view_copy = rm -rf $(CHIP_VIEW_CASES)/$(1) && mkdir -p $(CHIP_VIEW_CASES)/$
 chip_view_doctor = $(call chip_view_copy,$(1),$(2)) && $(3) $(CHIP_VIEW_BASE)/$(2) > $(CHIP_VIEW_CASES)/$(1)/$(2)
 # the first value of ahb_hrdata[0]'s late clock-to-output rise, up by 10 ps
 chip_view_value = sed 's/^ values("2\.13185,/ values("2.14185,/'
+# ahb_hrdata[3]'s early rise transition on another load grid: the 0.108 pF point moved to
+# 0.0648 pF on the line to the next point, so the table reads as before at every old point
+chip_view_table = index($$0, "pin(\"ahb_hrdata[3]\")") {pin = 1} \
+  pin && index($$0, "rise_transition(template_115)") {table = 1; print; next} \
+  table {split($$0, text, "\""); split(text[2], v, ",")
+chip_view_index = awk '$(chip_view_table); \
+  v[4] = sprintf("%.5f", v[4] + (0.0648 - 0.108) * (v[5] - v[4]) / 0.072); \
+  print "  index_1(\"0.0006319,0.0234,0.039,0.0648,0.18,0.3\");"; \
+  printf " values(\"%s,%s,%s,%s,%s,%s\");\n", v[1], v[2], v[3], v[4], v[5], v[6]; table = 0; pin = 0; next} {print}'
+# the same table with a 0.0648 pF point added on the line and every value up by 10 ps
+chip_view_grid = awk '$(chip_view_table); \
+  for (i = 1; i <= 6; i++) v[i] += 0.01; \
+  print "  index_1(\"0.0006319,0.0234,0.039,0.0648,0.108,0.18,0.3\");"; \
+  printf " values(\"%.5f,%.5f,%.5f,%.5f,%.5f,%.5f,%.5f\");\n", v[1], v[2], v[3], \
+    v[3] + (0.0648 - 0.039) * (v[4] - v[3]) / 0.069, v[4], v[5], v[6]; table = 0; pin = 0; next} {print}'
 
 # case, folder, options, expected outcome, pattern the log must hold
 chip_view_expect = if $(call compare_views,$(CHIP_VIEW_BASE),$(2),$(CHIP_VIEW_CASES)/$(1).out) $(3) \
@@ -42,7 +57,9 @@ chip-view-compare-fails:
 	$(call chip_view_doctor,arc_removed,rgn_path_typ_1p20V_25C.lib,awk '$$0 == "    pin(\"bist_start\") {" {pin = 1} \
 	  pin && $$0 == "      timing() {" {skip = 1; pin = 0} !skip {print} skip && $$0 == "      }" {skip = 0}') && \
 	$(call chip_view_copy,missing,rgn_top_shift_fast_1p32V_m40C.lib) && \
-	$(call chip_view_doctor,value_moved,rgn_top_slow_1p08V_125C.lib,$(chip_view_value)) \
+	$(call chip_view_doctor,value_moved,rgn_top_slow_1p08V_125C.lib,$(chip_view_value)) && \
+	$(call chip_view_doctor,index_moved,rgn_top_slow_1p08V_125C.lib,$(chip_view_index)) && \
+	$(call chip_view_doctor,grid_moved,rgn_top_slow_1p08V_125C.lib,$(chip_view_grid)) \
 	  || { echo "FAIL the doctored copies could not be made in $(CHIP_VIEW_CASES)"; exit 1; }; \
 	status=0; \
 	$(call chip_view_expect,lef_shape,$(CHIP_VIEW_CASES)/lef_shape,,failed,pin bist_done port shapes differ) \
@@ -53,6 +70,8 @@ chip-view-compare-fails:
 	$(call chip_view_expect,itself,$(CHIP_VIEW_BASE),,passed,chip view PASS: no arc moved) \
 	$(call chip_view_expect,value_moved,$(CHIP_VIEW_CASES)/value_moved,,passed,largest 0.0100 ns at ahb_hrdata\[0\] from fabric_clk rising_edge in rgn_top_slow_1p08V_125C.lib) \
 	$(call chip_view_expect,value_bound,$(CHIP_VIEW_CASES)/value_moved,--max-shift 0.005,failed,moved by more than 0.005 ns) \
+	$(call chip_view_expect,index_moved,$(CHIP_VIEW_CASES)/index_moved,--max-shift 0.005,passed,largest 0.0000 ns at ahb_hrdata\[3\] from fabric_clk rising_edge sdf_cond) \
+	$(call chip_view_expect,grid_bound,$(CHIP_VIEW_CASES)/grid_moved,--max-shift 0.005,failed,moved by more than 0.005 ns: ahb_hrdata\[3\] from fabric_clk rising_edge sdf_cond 1.b1 (0.0100 ns)) \
 	echo "chip-view-compare-fails: $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
 	if [ $$status = 0 ]; then echo "chip-view-compare-fails PASS"; else echo "chip-view-compare-fails FAIL"; fi; exit $$status
 .PHONY: chip-view-compare chip-view-compare-fails

@@ -141,11 +141,12 @@ eco-report-1.2: release-1.2
 	@$(foreach l,$(LEVELS),head -n 16 $(R12)/eco_report_$(l).txt;)
 
 # the chip's view of release 1.2 against release 1.1's; the change reaches the read data of
-# CTRL, whose enable gained a load
+# IDENT's bits 0 and 1 and the fabric clock's minimum period, which the path through the
+# hold-off multiplexer now sets
 chip-view-compare-1.2:
 	$(MAKE) --no-print-directory chip-view-compare CHIP_VIEW=$(BUILD)/chip_view_1_2 CHIP_VIEW_BASE=$(R11)/handoff \
 	  CHIP_VIEW_ECO=$(R12)/handoff CHIP_VIEW_BASE_LABEL="release 1.1" CHIP_VIEW_ECO_LABEL="release 1.2" \
-	  CHIP_VIEW_REACH='ahb_hrdata[[]0[]]'
+	  CHIP_VIEW_REACH='ahb_hrdata[[]0[]] ahb_hrdata[[]1[]] fabric_clk'
 
 # every testbench run of main's sources in four-state simulation
 release-1.2-sim: sim

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import fnmatch
 import hashlib
+import itertools
+import math
 import re
 import sys
 import textwrap
@@ -615,16 +618,9 @@ def read_liberty(path):
     return model
 
 
-def compare_tables(old, new):
-    old_axes, old_values = old
-    new_axes, new_values = new
-    if [variable for variable, _ in old_axes] != [variable for variable, _ in new_axes] or \
-            [len(index) for _, index in old_axes] != [len(index) for _, index in new_axes]:
-        return None
-    index_shift = max((abs(a - b) for (_, first), (_, second) in zip(old_axes, new_axes)
-                       for a, b in zip(first, second)), default=0.0)
+def largest_change(pairs):
     largest, relative = None, None
-    for position, (a, b) in enumerate(zip(old_values, new_values)):
+    for position, (a, b) in pairs:
         change = b - a
         if change and (largest is None or abs(change) > abs(largest[0])):
             largest = (change, a, b, position)
@@ -632,7 +628,63 @@ def compare_tables(old, new):
             ratio = change / abs(a)
             if relative is None or abs(ratio) > abs(relative):
                 relative = ratio
-    return {"largest": largest, "relative": relative, "index_shift": index_shift}
+    return largest, relative
+
+
+def interpolate(axes, values, point):
+    """A table read at a point inside its index range, linearly on each axis, or None outside it."""
+    spans = []
+    for (_, index), x in zip(axes, point):
+        if x < index[0] or x > index[-1]:
+            return None
+        if len(index) == 1:
+            spans.append(((0, 1.0),))
+            continue
+        upper = min(max(bisect.bisect_right(index, x), 1), len(index) - 1)
+        lower = upper - 1
+        weight = (x - index[lower]) / (index[upper] - index[lower])
+        spans.append(((lower, 1.0 - weight), (upper, weight)))
+    strides = [math.prod(len(index) for _, index in axes[number + 1:]) for number in range(len(axes))]
+    return sum(math.prod(weight for _, weight in corner) *
+               values[sum(position * stride for (position, _), stride in zip(corner, strides))]
+               for corner in itertools.product(*spans))
+
+
+def compare_tables(old, new):
+    old_axes, old_values = old
+    new_axes, new_values = new
+    if [variable for variable, _ in old_axes] != [variable for variable, _ in new_axes]:
+        return None
+    reshaped = [len(index) for _, index in old_axes] != [len(index) for _, index in new_axes]
+    index_shift = None if reshaped else max((abs(a - b) for (_, first), (_, second) in zip(old_axes, new_axes)
+                                             for a, b in zip(first, second)), default=0.0)
+    if reshaped:
+        largest, relative = None, None
+    else:
+        largest, relative = largest_change(enumerate(zip(old_values, new_values)))
+    result = {"largest": largest, "relative": relative, "index_shift": index_shift, "reshaped": reshaped,
+              "by_position": None, "compared": None, "outside": 0}
+    if not reshaped and not index_shift:
+        return result
+    if any(list(index) != sorted(set(index)) for _, index in old_axes + new_axes):
+        result["compared"] = 0
+        result["outside"] = len(old_values)
+        return result
+
+    # where the index moved, a position-by-position difference compares the table at other
+    # points, so the other table is read at the base's points as a timing tool reads it
+    pairs = []
+    for position, point in enumerate(itertools.product(*(index for _, index in old_axes))):
+        value = interpolate(new_axes, new_values, point)
+        if value is None:
+            result["outside"] += 1
+        else:
+            pairs.append((position, (old_values[position], value)))
+    result["compared"] = len(pairs)
+    if pairs:
+        result["by_position"] = largest
+        result["largest"], result["relative"] = largest_change(pairs)
+    return result
 
 
 AXIS_NAMES = {
@@ -740,17 +792,29 @@ def compare_liberty(base_path, eco_path, result, max_shift):
             if old["tables"][kind] == new["tables"][kind]:
                 continue
             change = compare_tables(old["tables"][kind], new["tables"][kind])
+            # the writer picks a table's grid by the slews and loads it meets, so a table that
+            # changed grid is listed as reshaped, with a figure where the base's points can be read
+            where = "where the change reaches" if in_reach(label) else "outside the change's reach"
             if change is None:
-                # the writer picks a table's grid by the slews and loads it meets, so a table that
-                # changed grid is listed as moved, with no figure, and its arc as reshaped
-                where = "where the change reaches" if in_reach(label) else "outside the change's reach"
-                result.note(f"arc {label}: {kind} has another template shape, {where}")
+                result.note(f"arc {label}: {kind} has other table variables, {where}")
                 reshaped.add(label)
                 continue
+            if change["reshaped"]:
+                result.note(f"arc {label}: {kind} has another template shape, {where}")
+                reshaped.add(label)
+                if not change["compared"]:
+                    continue
             changes.append((kind, change, old["tables"][kind][0]))
         if changes:
             largest = max((abs(change["largest"][0]) for _, change, _ in changes if change["largest"]), default=0.0)
             moved.append((largest, label, changes))
+
+    read = [change for _, _, changes in moved for _, change, _ in changes if change["compared"] is not None]
+    if read:
+        outside = sum(change["outside"] for change in read)
+        points = outside + sum(change["compared"] for change in read)
+        result.note(f"{counted(len(read), 'table')} with a moved index or another grid read at the base's points"
+                    + (f", {outside} of their {points} points outside the new range and not compared" if outside else ""))
 
     moved.sort(key=lambda item: (-item[0], item[1]))
     if max_shift is not None:
@@ -769,8 +833,18 @@ def compare_liberty(base_path, eco_path, result, max_shift):
                         f"largest relative {relative}")
             else:
                 text = f"{kind:<16} values equal"
-            if change["index_shift"]:
+            if change["reshaped"]:
+                text += ", other grid"
+            elif change["index_shift"]:
                 text += f", index moved by up to {change['index_shift']:g}"
+            if change["compared"] is not None:
+                points = change["compared"] + change["outside"]
+                text += (f", read at the base's points ({change['compared']} of {points}"
+                         f"{', the others outside the new range' if change['outside'] else ''})")
+                if not change["compared"]:
+                    text += ", none compared, so the figure is position by position"
+            if change["by_position"]:
+                text += f", position by position {change['by_position'][0]:+.4f} {unit}"
             result.details.append(f"    {text}")
 
     result.arcs = len(common)
