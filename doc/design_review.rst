@@ -342,6 +342,111 @@ databases (integration notes, section Release 1.1).
      - make worst-paths, make worst-paths-fails; record "Worst paths of the
        release 1.0 layouts"
 
+Review of release 1.1
+---------------------
+
+Release 1.1 was reviewed as the chip holds it. R6-1 to R6-6 are its findings.
+Release 1.2 carries their fixes where a fix is possible in metal, made as an
+ECO on the routed release 1.1 top (integration notes, section Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 34 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R6-1
+     - medium
+     - The RTL, specification, model, case generator and testbench in the
+       repository are release 1.0's, and release 1.1 exists only as patches
+       applied at build time, so a lint run or a synthesis of ``rtl/`` gives a
+       design that no longer ships.
+     - The repository's sources are release 1.2's. Each earlier release's
+       change is kept as a patch in ``eco/release_1_1/`` and
+       ``eco/release_1_2/`` (written by ``scripts/release_patch.sh``), and the
+       build reverses them on copies under ``build/release_1_1/src`` and
+       ``build/release_1_0/src`` (``mk/sources.mk``). Release 1.0's synthesis
+       from its copy gives the netlists of release 1.0 byte for byte, and the
+       release run rebuilds the layouts of 1.0 and 1.1 on the way, each equal
+       to its record.
+     - record "Release 1.2"; the bench runs of all three releases in
+       ``make ci``
+   * - R6-2
+     - medium
+     - The top's timing model of release 1.1 moved by 0.168 ns on the setup of
+       ``ahb_haddr[4]`` at the slow corner, outside IDENT's reach, and the
+       tables of ``scan_out[2]`` and ``[4]`` changed grid, with the cause not
+       found.
+     - Traced: IDENT re-pointed read-data nets (``net11627`` of
+       ``ahb_hrdata[8]``), which the router took up the Metal4 track beside
+       the unchanged wire of ``ahb_haddr[4]``'s input buffer for 293 um. The
+       25.7 fF of coupling slows that buffer by 0.113 ns and the capture's
+       setup by 0.051 ns. With that one coupling removed from the SPEF, the
+       arc returns to within 0.002 ns of release 1.0. ``ahb_haddr[3]``
+       (+0.161 ns) and ``ahb_hwdata[11]`` (-0.121 ns) move the same way, and
+       the partition's largest move (``chip_data[3]``, 10 ps) comes from a
+       rerouted data net. The ``scan_out`` grids carry no timing change
+       (0.1 ps or less). For release 1.2, the chip-view comparison reads a table whose index or grid changed at the
+       older release's points. Against release 1.1, 100 / 99 / 101 of the 654
+       func arcs and every shift arc moved, by at most 0.066 ns. The change
+       moves three: the early arcs of ``ahb_hrdata[0]`` (+0.066 ns) and
+       ``[1]`` (-0.044 ns), whose IDENT read gates see the other tie value,
+       and the ``fabric_clk`` minimum period (+0.058 ns), now set through the
+       hold-off multiplexer. 74 arcs a model move by up to 0.020 ns through
+       116 unchanged nets within 1.92 um of the rerouted wires, the rest by
+       0.04 ps or less of clock latency, and tables on a new grid by 0.13 ps
+       or less.
+     - records "Release 1.1 timing model differences" and "Release 1.2
+       timing model differences"; make trace-arc, make
+       chip-view-compare-1.2
+   * - R6-3
+     - medium
+     - Release 1.1's ECO route moved the wires of 106 untouched nets in the
+       partition and 99 at the top, clock leaves among them.
+     - Release 1.2 routes the touched nets in a session where every other
+       routed net is a special net whose wires are its old shapes, which the
+       router keeps, and splices only the touched nets' wiring into the
+       layout. Its DEF differs from release 1.1's in the six touched nets
+       alone, and no neighbour moved, so none has a slack to list.
+     - record "Release 1.2 ECO"; make eco-report-1.2; the frozen check of the
+       top's release 1.2 sign-off run
+   * - R6-4
+     - low
+     - The sign-off command's frozen figures of release 1.1 (434 / 437 cells
+       added, 3 removed at the top, 199 / 253 nets rerouted) disagree with
+       ``make eco-report`` (465 / 481, 0, 106 / 127), untraced.
+     - Accounted for class by class, with nothing left over. The ECO report
+       counts every new cell, the frozen figures only cells with a pin on a
+       signal net: the spare high tie cells (31 / 28) and IDENT's
+       other-value tie cells (16) are left out, and the three tie cells of
+       ``ahb_hrdata[25]``, ``[28]`` and ``[30]`` that lost their nets count
+       as removed. The frozen figures count new nets as rerouted (93 spare tie
+       nets in the partition, 84 and 42 IDENT nets at the top). The counting
+       rule is inferred from the figures, since the command's documentation
+       does not define it.
+     - record "Release 1.1 ECO figures"; make eco-figures
+   * - R6-5
+     - low
+     - ``make signoff`` was not run end to end at release 1.1's commit.
+     - ``make signoff`` and ``make handoff`` ran once on a clean checkout of
+       the release 1.2 commit itself.
+     - record "Release 1.2"
+   * - R6-6
+     - low
+     - The band's west part between the antenna banks holds no spare group.
+     - Measured, not fixed: 512 of the antenna buffer's 822 cells lie there.
+       The nearest group (``spare_04``) is 290.5 um from the buffer's
+       centroid and 1,079.6 um from its farthest cell. One BUF4 stage into
+       one gate over those lengths costs 0.165 to 0.211 ns and 0.268 to
+       0.495 ns at the slow corner, against +1.128 ns on the buffer's worst
+       path and +0.420 ns above the SRAM margin on the bank reads beside it.
+       A group between the banks waits for the next release that changes
+       base layers, and stays open.
+     - record "Release 1.1 ECO figures"; make spare-reach
+
 Every run named in the last column passes at the revision of this document.
 The layout and gate-level runs are those of the closure run, whose records
 and sign-off excerpts are in ``runs/``.

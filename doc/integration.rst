@@ -8,17 +8,21 @@ returns the cancelled samples, and is set up and tested over an AHB-Lite
 slave. The ports and registers are specified in the Cabinet-RGN interface
 specification, and the clock and port budgets in the Cabinet-RGN timing plan.
 
-These notes go with release 1.1 of the block, commit c558012. Release 1.1 is
-release 1.0 (commit 8d37b1b) with the IDENT register and spare cells added as
-an ECO on its routed layouts (Release 1.1, below). ``make signoff`` on a clean
-checkout of the release commit rebuilds the release 1.0 layouts, byte for byte
+These notes go with release 1.2 of the block, commit e0eb8dd. Release 1.2 is
+release 1.1 (commit c558012) with DELAY held while the canceller runs and
+IDENT's minor revision raised to 2, made as a change of metal and vias on the
+routed top of release 1.1 (Release 1.2, below). Release 1.1 is release 1.0
+(commit 8d37b1b) with the IDENT register and spare cells added as an ECO on
+its routed layouts (Release 1.1). ``make signoff`` on a clean checkout of the
+release commit rebuilds the layouts of releases 1.0 and 1.1, byte for byte
 equal to those that the chip holds, runs the ECO stages and signs off the
-result. ``make handoff`` gathers the views of release 1.1 in
-``build/release_1_1/handoff``, and ``make handoff-1.0`` those of release 1.0
-in ``build/handoff``. The run records "Release 1.0" and "Release 1.1" give the
-SHA-256 checksum of every hand-off file of each release. Figures below that
-name release 1.0 or the layouts of commit c633271 are release 1.0's; the
-record "Release 1.1" gives release 1.1's beside them.
+result. ``make handoff`` gathers the views of release 1.2 in
+``build/release_1_2/handoff``, and ``make handoff-1.1`` and ``make
+handoff-1.0`` those of the earlier releases. The run records "Release 1.0",
+"Release 1.1" and "Release 1.2" give the SHA-256 checksum of every hand-off
+file of each release. Figures below that name release 1.0 or the layouts of
+commit c633271 are release 1.0's; the records of the later releases give
+theirs beside them.
 
 Hand-off views
 --------------
@@ -1159,26 +1163,54 @@ routed layouts of release 1.0. No cell of release 1.0 moved or was removed.
 
 The outline, the pins and their order, and the LEF abstracts of both levels
 are those of release 1.0. The Liberty models keep every pin and arc. Arcs
-beyond the change moved too, because the router moved neighbouring wires,
-clock leaves among them, to make room for the new ones: every partition arc by
-up to 10 ps, and at the top up to 0.168 ns (``ahb_haddr[4]`` setup at the slow
-corner), with the tables of ``scan_out[2]`` and ``scan_out[4]`` on another
-grid. The chip must time with the release 1.1 models. The run record
+beyond the change moved too. At the top, read-data nets that IDENT re-pointed
+now run beside the wires of address and write-data inputs and couple onto
+them, which moves ``ahb_haddr[4]``'s setup by up to 0.168 ns at the slow
+corner. In the partition, where the router moved neighbouring wires to make
+room for the new ones, every arc moved by up to 10 ps. The tables of
+``scan_out[2]`` and ``scan_out[4]`` are on another grid with no change in
+timing (record "Release 1.1 timing model differences"). The chip must time with the release 1.1 models. The run record
 "Release 1.1 ECO" lists every change and the layer comparison of both
 releases' GDS.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the top alone, in metal and vias. Every cell of release
+1.1 keeps its place, fill and taps included, and the partition is release
+1.1's, GDS and views byte for byte.
+
+* A write to DELAY is taken only while CTRL enable is 0, and a write while
+  enable is 1 is ignored and starts no configuration transfer (the Cabinet-RGN
+  interface specification, section DELAY write hold-off). Firmware that
+  writes DELAY must first write CTRL enable 0. A DELAY write in the transfer
+  right after that CTRL write is taken.
+* IDENT reads 0x5247_0102.
+
+The change uses one spare cell, the multiplexer ``spare_01_mux2`` of the top,
+and the other-value tie cells of IDENT's bits 0 and 1. 419 spare cells remain
+at the top and 465 in each partition. Only the six nets whose pins changed
+were routed again, and every other wire is release 1.1's. The GDS differs
+from release 1.1's on Metal2, Metal3, Metal4, Via1, Via2 and Via3 alone, so
+the change costs those six masks; every front-end layer, Metal1, Metal5 and
+the top metals are unchanged. The outline, pins, pin order and LEF abstracts
+are release 1.1's. The top's Liberty models differ slightly, as the record
+"Release 1.2 timing model differences" lists, and the chip must time with the
+release 1.2 models. The run record "Release 1.2 ECO" gives each new
+connection with its length, delay and slack.
 
 Open items
 ----------
 
 The following items stay open at hand-off. Unless named otherwise, their
 figures come from ``make signoff`` on the layouts of commit c633271, and
-release 1.1 leaves them as they were.
+releases 1.1 and 1.2 leave them as they were.
 
-* Release 1.1's Liberty models differ from release 1.0's beyond the pins
-  that IDENT reaches, by up to 0.168 ns (Release 1.1). The ECO routed 99
-  untouched nets of the top and 106 of the partition again, and holding their
-  wires was not tried. The cause of the ``ahb_haddr[4]`` setup move was not
-  found.
+* The band's west part between the antenna banks holds no spare group. The
+  nearest group is 290.5 um from the antenna buffer's centroid and
+  1,079.6 um from its farthest cell, so a metal fix there would cost one
+  buffer stage of 0.165 to 0.495 ns at the slow corner (record "Release 1.1
+  ECO figures"). A group there waits for a release that changes base layers.
 
 * Three mutants survive in the mutant check of the top's sign-off run:
   the antenna buffer's ``delayed_valid`` and the combiner's ``stored_pop``

@@ -189,12 +189,14 @@ bits, which were constant.
      - 0.445 / 0.257 / 0.178 ns
      - 0.168 / 0.092 / 0.049 ns
 
-So the models differ beyond the change's reach. In the partition every arc
-moved by up to 10 ps, which the rerouted clock leaves explain. At the top,
+So the models differ beyond the change's reach. At the top,
 ``ahb_haddr[4]``'s setup moved by 0.168 ns at the slow corner, and the arcs of
-``scan_out[2]`` and ``scan_out[4]`` changed their table grid, so their move has
-no figure. The cause of the ``ahb_haddr[4]`` move was not found. The sign-off
-runs time the top with the new views and pass.
+``scan_out[2]`` and ``scan_out[4]`` changed their table grid. The sign-off
+runs time the top with the new views and pass. The record "Release 1.1 timing
+model differences" later traced the top's moves to coupling from the
+read-data nets that this ECO re-pointed, which the router took onto the
+tracks beside unchanged input wires, and the partition's largest move to a
+rerouted data net. The ``scan_out`` grids carry no timing change.
 
 Layers
 ------

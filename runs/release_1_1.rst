@@ -100,9 +100,10 @@ Figures
 
 The sign-off command's frozen figures count otherwise than ``make
 eco-report`` (465 and 481 cells added, 0 removed, 106 and 127 nets routed
-again). Its three removed cells at the top are taken to be the tie cells of
-``ahb_hrdata[25]``, ``[28]`` and ``[30]``, which stay placed but unconnected;
-the difference was not traced further.
+again). The record "Release 1.1 ECO figures" later accounted for the
+difference class by class: the three removed cells at the top are the tie
+cells of ``ahb_hrdata[25]``, ``[28]`` and ``[30]``, which stay placed but
+unconnected.
 
 Lines of the project's checks. Flat timing of both levels (worst slack in
 ns)::

@@ -39,6 +39,26 @@ rgn_path_1_1-func,setup_slack_ns,0.4106
 rgn_path_1_1-func,synth_cells,20365
 rgn_path_1_1-func,timed_endpoints,21112
 rgn_path_1_1-func,wire_length_um,1.61237e+06
+rgn_path_1_2-func,bench_bist_cycles,5513
+rgn_path_1_2-func,bench_bist_phase_1,2
+rgn_path_1_2-func,bench_bist_phase_2,3
+rgn_path_1_2-func,bench_bist_phase_3,4
+rgn_path_1_2-func,bench_bist_phase_4,0
+rgn_path_1_2-func,bench_bist_phase_5,1
+rgn_path_1_2-func,bench_cycles,27281
+rgn_path_1_2-func,bench_sample_cycles,20
+rgn_path_1_2-func,cell_area_um2,425353
+rgn_path_1_2-func,core_area_um2,1.41679e+06
+rgn_path_1_2-func,die_area_um2,1.43543e+06
+rgn_path_1_2-func,excepted_endpoints,0
+rgn_path_1_2-func,exceptions,8
+rgn_path_1_2-func,hold_slack_ns,0.064891
+rgn_path_1_2-func,period_ns,6.51
+rgn_path_1_2-func,power_mw,52.4258
+rgn_path_1_2-func,setup_slack_ns,0.4106
+rgn_path_1_2-func,synth_cells,20365
+rgn_path_1_2-func,timed_endpoints,21112
+rgn_path_1_2-func,wire_length_um,1.61237e+06
 rgn_top-func,bench_bist_cycles,5513
 rgn_top-func,bench_bist_phase_1,2
 rgn_top-func,bench_bist_phase_2,3
@@ -83,3 +103,25 @@ rgn_top_1_1-func,setup_slack_ns,0.74535
 rgn_top_1_1-func,synth_cells,16940
 rgn_top_1_1-func,timed_endpoints,45822
 rgn_top_1_1-func,wire_length_um,1.97354e+06
+rgn_top_1_2-func,bench_bist_cycles,5513
+rgn_top_1_2-func,bench_bist_phase_1,2
+rgn_top_1_2-func,bench_bist_phase_2,3
+rgn_top_1_2-func,bench_bist_phase_3,4
+rgn_top_1_2-func,bench_bist_phase_4,0
+rgn_top_1_2-func,bench_bist_phase_5,1
+rgn_top_1_2-func,bench_cycles,27281
+rgn_top_1_2-func,bench_sample_cycles,20
+rgn_top_1_2-func,cell_area_um2,547544
+rgn_top_1_2-func,core_area_um2,6.91971e+06
+rgn_top_1_2-func,die_area_um2,6.96037e+06
+rgn_top_1_2-func,die_aspect,1.39468
+rgn_top_1_2-func,excepted_endpoints,4874
+rgn_top_1_2-func,exceptions,16
+rgn_top_1_2-func,hold_slack_ns,0.0693
+rgn_top_1_2-func,max_delays_ns,31
+rgn_top_1_2-func,period_ns,6.51
+rgn_top_1_2-func,power_mw,245.656
+rgn_top_1_2-func,setup_slack_ns,0.74535
+rgn_top_1_2-func,synth_cells,16579
+rgn_top_1_2-func,timed_endpoints,45822
+rgn_top_1_2-func,wire_length_um,1.97378e+06
