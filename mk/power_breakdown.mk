@@ -6,8 +6,11 @@ POWER_RATES := scripts/power_rates.toml
 POWER_RATE_KEY ?= $(firstword $(subst -, ,$(notdir $(POWER_RUN)))).$(lastword $(subst -, ,$(notdir $(POWER_RUN))))
 BREAKDOWN := $(BUILD)/power/breakdown
 POWER_REPORTS ?= $(POWER_BUILD)
+# the project root whose layouts the run read; its flow's slow parasitics lie beside them
+POWER_ROOT ?= .
 
-# the clock pins' share runs in OpenROAD, because the layout tool cannot set a pin's activity
+# the clock pins' share and the slack of each cell run in OpenROAD, because the layout tool
+# cannot set a pin's activity
 POWER_TIMER := openroad -threads 1 -no_splash -exit
 
 .PHONY: power-breakdown power-breakdowns power-breakdown-fails
@@ -18,7 +21,11 @@ power-breakdown:
 	@POWER_RUN=$(POWER_RUN) POWER_CLOCK_PINS=$(BREAKDOWN)/$(notdir $(POWER_RUN))_clock_pins.tsv \
 	  $(POWER_TIMER) scripts/power_clock_pins.tcl > $(BREAKDOWN)/$(notdir $(POWER_RUN))_clock_pins.log 2>&1 \
 	  || { tail -5 $(BREAKDOWN)/$(notdir $(POWER_RUN))_clock_pins.log; echo "FAIL clock pins of $(POWER_RUN)"; exit 1; }
-	@python3 scripts/power_breakdown.py --run $(POWER_RUN) --root . \
+	@POWER_RUN=$(POWER_RUN) POWER_SLACK=$(BREAKDOWN)/$(notdir $(POWER_RUN))_slack.tsv POWER_ROOT=$(POWER_ROOT) \
+	  SLOW_LIBS="$(SLOW_LIBS)" $(POWER_TIMER) scripts/power_sizing_slack.tcl > $(BREAKDOWN)/$(notdir $(POWER_RUN))_slack.log 2>&1 \
+	  || { tail -5 $(BREAKDOWN)/$(notdir $(POWER_RUN))_slack.log; echo "FAIL slack of $(POWER_RUN)"; exit 1; }
+	@python3 scripts/power_breakdown.py --run $(POWER_RUN) --root $(POWER_ROOT) \
+	  --slack $(BREAKDOWN)/$(notdir $(POWER_RUN))_slack.tsv \
 	  --clock-pins $(BREAKDOWN)/$(notdir $(POWER_RUN))_clock_pins.tsv \
 	  --rates $(POWER_RATES) --rate-key $(POWER_RATE_KEY) \
 	  $(if $(POWER_PARTITION),--partition $(POWER_PARTITION)) \

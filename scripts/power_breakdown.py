@@ -464,6 +464,7 @@ def main():
     parser.add_argument("--rates", type=Path, help="expected access rates of the macros")
     parser.add_argument("--rate-key", help="entry of the rates file, such as rgn_path.func")
     parser.add_argument("--partition", type=Path, help="power run of the hardened partition that this level instantiates")
+    parser.add_argument("--slack", type=Path, help="table of power_sizing_slack.tcl, worst setup slack at each cell")
     parser.add_argument("--json", type=Path, help="breakdown as JSON")
     arguments = parser.parse_args()
     try:
@@ -500,7 +501,7 @@ def breakdown(arguments):
     macros = {}
     words = {}
     tree = []
-    pool = defaultdict(float)
+    sizable = []
     problems = []
     frequency = 1e9 / period
 
@@ -573,10 +574,11 @@ def breakdown(arguments):
             if not reached:
                 raise Failure(f"{name} ({cell}) reaches no register, macro or port")
             repair = re.match(r"(rebuffer|load_slew|fanout|wire|split|max_length|hold)\d+$", name)
+            drive = re.search(r"_(\d+)$", cell)
             if repair:
-                pool[f"{repair.group(1)} buffers"] += internal + switching
-            elif int(re.search(r"_(\d+)$", cell).group(1) if re.search(r"_(\d+)$", cell) else 1) > 1:
-                pool["logic above drive 1"] += internal + switching
+                sizable.append((name, cell, internal, switching, f"{repair.group(1)} buffers"))
+            elif drive and int(drive.group(1)) > 1:
+                sizable.append((name, cell, internal, switching, "logic above drive 1"))
             share = (internal + switching) / len(reached)
             for unit in reached:
                 units[unit][0] += share
@@ -655,7 +657,7 @@ def breakdown(arguments):
         "registers": {unit: row | {"clocked": row["clocked_bits"] / row["registers"], "changes": row["changes_bits"] / row["registers"]} for unit, row in register_units.items()},
         "words": words,
         "tree_levels": {str(key): value for key, value in sorted(levels.items())},
-        "sizing_pool_mw": {key: value * 1e3 for key, value in pool.items()},
+        "sizing": sizing(sizable, cells, arguments.slack),
         "tolerance": TOLERANCE,
     }
     return {"text": render(data), "data": data, "problems": problems}
@@ -718,7 +720,7 @@ def energy_of(library, port, kind):
 
 
 def access_rates(macros, path, key, problems):
-    expected = {}
+    checks = []
     if path:
         table = tomllib.loads(need(path).read_text())
         entry = table
@@ -727,26 +729,73 @@ def access_rates(macros, path, key, problems):
                 raise Failure(f"{path}: no entry {key}")
             entry = entry[part]
         tolerance = entry.get("tolerance", 0.01)
+        chosen = {}
         for row in entry.get("rate", []):
             matched = [name for name in macros if re.fullmatch(row["macro"], name.split("/")[0])]
             if not matched:
                 raise Failure(f"{path}: {key} expects a rate for {row['macro']}, which matches no macro")
+            accesses = tuple(access.strip() for access in row["access"].split("+"))
             for name in matched:
-                expected[(name, row["access"])] = (row["per_cycle"], row.get("tolerance", tolerance), row.get("source", ""))
-    rates = []
-    for name, parts in sorted(macros.items()):
-        for access, count in parts["counts"].items():
-            target = expected.get((name, access))
-            row = {"macro": name, "access": access, "per_cycle": count["per_cycle"]}
-            if target:
-                row["expected"] = target[0]
-                row["source"] = target[2]
-                if abs(count["per_cycle"] - target[0]) > target[1]:
-                    problems.append(f"{name} {access}: {count['per_cycle']:.4f} per cycle, expected {target[0]:.4f} within {target[1]}")
-            elif expected:
-                problems.append(f"{name} {access}: no expected rate in {path}")
-            rates.append(row)
-    return rates
+                for access in accesses:
+                    if access not in macros[name]["counts"]:
+                        raise Failure(f"{path}: {name} has no access {access}")
+                    chosen[(name, access)] = (name, accesses)
+                chosen[(name, accesses)] = (row["per_cycle"], row.get("tolerance", tolerance), row.get("source", ""))
+        for name in sorted(macros):
+            for access in macros[name]["counts"]:
+                if (name, access) not in chosen:
+                    problems.append(f"{name} {access}: no expected rate in {path}")
+        for (name, accesses), value in sorted((key, value) for key, value in chosen.items() if isinstance(key[1], tuple)):
+            if any(chosen.get((name, access)) != (name, accesses) for access in accesses):
+                continue
+            measured = sum(macros[name]["counts"][access]["per_cycle"] for access in accesses)
+            checks.append({"macro": name, "access": " + ".join(accesses), "per_cycle": measured, "expected": value[0],
+                           "tolerance": value[1], "source": value[2]})
+            if abs(measured - value[0]) > value[1]:
+                problems.append(f"{name} {' + '.join(accesses)}: {measured:.4f} per cycle, expected {value[0]:.4f} within {value[1]}")
+    return checks
+
+
+def mean_energy(library):
+    values = []
+    for pin, powers in library.power.items():
+        if library.pins.get(pin) != "output":
+            continue
+        for power in powers:
+            for table in power.each("rise_power") + power.each("fall_power"):
+                for row in table.attrs.get("values", []):
+                    values.extend(float(value) for value in row.replace("\\", "").split(",") if value.strip())
+    return sum(values) / len(values) if values else 0.0
+
+
+# repair buffers that setup slack allows to remove, and logic above drive 1 that it allows to
+# take down to drive 1, scaled by the ratio of the two cells' mean internal energies
+def sizing(sizable, cells, path):
+    slack = {}
+    if path:
+        with need(path).open() as file:
+            for row in csv.DictReader(file, delimiter="\t"):
+                slack[row["instance"]] = float(row["slack_ns"])
+    tiers = {"at least 1.0 ns": 1.0, "0.5 to 1.0 ns": 0.5, "under 0.5 ns": float("-inf")}
+    table = defaultdict(lambda: {"cells": 0, "mw": 0.0, "gain_mw": 0.0})
+    for name, cell, internal, switching, kind in sizable:
+        if path and name not in slack:
+            tier = "not timed"
+        elif not path:
+            tier = "all"
+        else:
+            tier = next(label for label, floor in tiers.items() if slack[name] >= floor)
+        row = table[f"{kind}/{tier}"]
+        row["cells"] += 1
+        row["mw"] += (internal + switching) * 1e3
+        if tier in ("at least 1.0 ns", "0.5 to 1.0 ns") and kind != "hold buffers":
+            if kind.endswith("buffers"):
+                row["gain_mw"] += internal * 1e3
+            else:
+                smallest = cells.get(re.sub(r"_\d+$", "_1", cell))
+                ratio = mean_energy(smallest) / mean_energy(cells[cell]) if smallest and mean_energy(cells[cell]) else 1.0
+                row["gain_mw"] += internal * (1 - min(ratio, 1.0)) * 1e3
+    return dict(table)
 
 
 def render(data):
@@ -794,17 +843,19 @@ def render(data):
             values = [sum(value for part, value in power.items() if part.endswith(" " + head) and part.startswith("port")) if head not in ("pins", "output nets") else power.get(head, 0.0) for head in heads]
             lines.append(f"{macro.split('/')[0]:18s}" + "".join(f"{value:12.3f}" for value in values))
         lines.append("")
-        lines.append(f"{'macro access':30s} {'per cycle':>9s} {'expected':>9s} {'pJ':>7s} {'counts mW':>10s} {'run mW':>8s}")
-        for row in data["rates"]:
-            macro = data["macros"][row["macro"]]
-            count = macro["counts"][row["access"]]
-            port, kind = row["access"].split()
-            run_mw = macro["power_mw"].get(f"port {port} {kind}s", 0.0)
-            if not count["per_cycle"] and not row.get("expected") and not run_mw:
-                continue
-            target = f"{row['expected']:9.4f}" if "expected" in row else f"{'-':>9s}"
-            lines.append(f"{row['macro'].split('/')[0] + ' ' + port + ' ' + kind + 's':30s} {count['per_cycle']:9.4f} {target} {count['energy_pj']:7.3f} {count['from_counts_mw']:10.3f} {run_mw:8.3f}")
-
+        lines.append(f"{'macro access':30s} {'per cycle':>9s} {'pJ':>7s} {'counts mW':>10s} {'run mW':>8s}")
+        for macro in sorted(data["macros"]):
+            for access, count in data["macros"][macro]["counts"].items():
+                port, kind = access.split()
+                run_mw = data["macros"][macro]["power_mw"].get(f"port {port} {kind}s", 0.0)
+                if count["per_cycle"] or run_mw:
+                    lines.append(f"{macro.split('/')[0] + ' ' + access + 's':30s} {count['per_cycle']:9.4f} {count['energy_pj']:7.3f} {count['from_counts_mw']:10.3f} {run_mw:8.3f}")
+        if data["rates"]:
+            lines.append("")
+            lines.append(f"{'against the schedule':40s} {'measured':>9s} {'expected':>9s}  source")
+            for row in data["rates"]:
+                mark = "ok  " if abs(row["per_cycle"] - row["expected"]) <= row["tolerance"] else "FAIL"
+                lines.append(f"{mark} {row['macro'].split('/')[0] + ' ' + row['access']:35s} {row['per_cycle']:9.4f} {row['expected']:9.4f}  {row['source']}")
     lines.append("")
     lines.append(f"{'registers by unit':30s} {'count':>6s} {'clocked':>8s} {'changes':>8s} {'clock pin mW':>13s} {'other mW':>9s}")
     for unit, row in sorted(data["registers"].items(), key=lambda item: -item[1]["clock_pin_mw"]):
@@ -817,9 +868,9 @@ def render(data):
         lines.append(f"{key:18s} {row['cells']:6d} {row['gates']:6d} {row['mw']:8.3f} {row['behind_gates_mw']:13.3f}")
 
     lines.append("")
-    lines.append(f"{'cells that sizing can reach':40s} {'mW':>8s}")
-    for key, value in sorted(data["sizing_pool_mw"].items()):
-        lines.append(f"{key:40s} {value:8.3f}")
+    lines.append(f"{'cells that sizing can reach, by slow-corner slack':52s} {'cells':>6s} {'mW':>8s} {'gain mW':>8s}")
+    for key, row in sorted(data["sizing"].items()):
+        lines.append(f"{key.replace('/', ', '):52s} {row['cells']:6d} {row['mw']:8.3f} {row['gain_mw']:8.3f}")
     return "\n".join(lines)
 
 
