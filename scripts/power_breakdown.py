@@ -729,30 +729,28 @@ def access_rates(macros, path, key, problems):
                 raise Failure(f"{path}: no entry {key}")
             entry = entry[part]
         tolerance = entry.get("tolerance", 0.01)
-        chosen = {}
+        covered = set()
         for row in entry.get("rate", []):
             matched = [name for name in macros if re.fullmatch(row["macro"], name.split("/")[0])]
             if not matched:
                 raise Failure(f"{path}: {key} expects a rate for {row['macro']}, which matches no macro")
-            accesses = tuple(access.strip() for access in row["access"].split("+"))
-            for name in matched:
+            accesses = [access.strip() for access in row["access"].split("+")]
+            for name in sorted(matched):
                 for access in accesses:
                     if access not in macros[name]["counts"]:
                         raise Failure(f"{path}: {name} has no access {access}")
-                    chosen[(name, access)] = (name, accesses)
-                chosen[(name, accesses)] = (row["per_cycle"], row.get("tolerance", tolerance), row.get("source", ""))
+                    covered.add((name, access))
+                measured = sum(macros[name]["counts"][access]["per_cycle"] for access in accesses)
+                check = {"macro": name, "access": " + ".join(accesses), "per_cycle": measured, "expected": row["per_cycle"],
+                         "tolerance": row.get("tolerance", tolerance), "source": row.get("source", "")}
+                checks.append(check)
+                if abs(measured - check["expected"]) > check["tolerance"]:
+                    problems.append(f"{name} {check['access']}: {measured:.4f} per cycle, expected {check['expected']:.4f} within {check['tolerance']}")
         for name in sorted(macros):
             for access in macros[name]["counts"]:
-                if (name, access) not in chosen:
+                if (name, access) not in covered:
                     problems.append(f"{name} {access}: no expected rate in {path}")
-        for (name, accesses), value in sorted((key, value) for key, value in chosen.items() if isinstance(key[1], tuple)):
-            if any(chosen.get((name, access)) != (name, accesses) for access in accesses):
-                continue
-            measured = sum(macros[name]["counts"][access]["per_cycle"] for access in accesses)
-            checks.append({"macro": name, "access": " + ".join(accesses), "per_cycle": measured, "expected": value[0],
-                           "tolerance": value[1], "source": value[2]})
-            if abs(measured - value[0]) > value[1]:
-                problems.append(f"{name} {' + '.join(accesses)}: {measured:.4f} per cycle, expected {value[0]:.4f} within {value[1]}")
+        checks.sort(key=lambda check: (check["macro"], check["access"]))
     return checks
 
 
@@ -840,7 +838,7 @@ def render(data):
         lines.append(f"{'macro (mW)':18s}" + "".join(f"{head:>12s}" for head in ["reads", "writes", "both states", "idle clocks", "pins", "outputs"]))
         for macro in sorted(data["macros"]):
             power = data["macros"][macro]["power_mw"]
-            values = [sum(value for part, value in power.items() if part.endswith(" " + head) and part.startswith("port")) if head not in ("pins", "output nets") else power.get(head, 0.0) for head in heads]
+            values = [sum(value for part, value in power.items() if re.fullmatch(rf"port \w+ {head}", part)) if head not in ("pins", "output nets") else power.get(head, 0.0) for head in heads]
             lines.append(f"{macro.split('/')[0]:18s}" + "".join(f"{value:12.3f}" for value in values))
         lines.append("")
         lines.append(f"{'macro access':30s} {'per cycle':>9s} {'pJ':>7s} {'counts mW':>10s} {'run mW':>8s}")
