@@ -13,7 +13,10 @@ POWER_ROOT ?= .
 # cannot set a pin's activity
 POWER_TIMER := openroad -threads 1 -no_splash -exit
 
-.PHONY: power-breakdown power-breakdowns power-breakdown-fails
+# release 1.3's target: 15% below release 1.2's 245.66 mW in func
+POWER_TARGET_MW := 208.8
+
+.PHONY: power-breakdown power-breakdowns power-breakdown-fails power-estimates
 
 power-breakdown:
 	@test -n "$(POWER_RUN)" || { echo "FAIL give POWER_RUN, the folder of a power run"; exit 1; }
@@ -39,6 +42,11 @@ power-breakdowns:
 	  $(MAKE) --no-print-directory power-breakdown POWER_RUN=$(POWER_REPORTS)/rgn_top-$$variant \
 	    POWER_PARTITION=$(POWER_REPORTS)/rgn_path-$$variant || status=1; \
 	done; exit $$status
+
+# what each planned change can gain, from the func breakdowns of both levels
+power-estimates:
+	@python3 scripts/power_estimates.py --partition $(BREAKDOWN)/rgn_path-func.json --top $(BREAKDOWN)/rgn_top-func.json \
+	  --target-mw $(POWER_TARGET_MW) | tee $(BREAKDOWN)/estimates.txt
 
 # the split must fail on a lost instance, a missing column, a register without its clock pin share,
 # an instance that the netlist does not hold, a missing activity file and a rate off the schedule;

@@ -320,9 +320,10 @@ def read_libraries(run):
 def read_clock_pins(path):
     with need(path).open() as file:
         reader = csv.DictReader(file, delimiter="\t")
-        if "instance" not in (reader.fieldnames or []) or "clock_pin_w" not in reader.fieldnames:
-            raise Failure(f"{path}: no column instance or clock_pin_w")
-        return {row["instance"]: float(row["clock_pin_w"]) for row in reader}
+        missing = [column for column in ("instance", "internal_w", "clock_pin_w") if column not in (reader.fieldnames or [])]
+        if missing:
+            raise Failure(f"{path}: no column {', '.join(missing)}")
+        return {row["instance"]: (float(row["internal_w"]), float(row["clock_pin_w"])) for row in reader}
 
 
 def check_layout(run, report, root):
@@ -548,7 +549,9 @@ def breakdown(arguments):
         elif name in groups["sequential"]:
             if name not in clock_pins:
                 raise Failure(f"{name} is a register without a row in {arguments.clock_pins}")
-            clock = clock_pins[name]
+            as_run, clock = clock_pins[name]
+            if abs(as_run - internal) > TOLERANCE * internal + 1e-15:
+                raise Failure(f"{name}: {arguments.clock_pins} has {as_run:.6g} W of internal power, the run {internal:.6g} W")
             if clock > internal * (1 + TOLERANCE) + 1e-15:
                 raise Failure(f"{name}: clock pin {clock:.4g} W exceeds its internal power {internal:.4g} W")
             classes["clock network/register clock pins"] += clock
@@ -630,6 +633,7 @@ def breakdown(arguments):
     depth_gated = {}
     sys.setrecursionlimit(max(10000, 4 * len(clock_cells)))
     levels = defaultdict(lambda: {"cells": 0, "mw": 0.0, "behind_gates_mw": 0.0, "gates": 0})
+    leaves = {"cells": 0, "mw": 0.0, "registers": 0, "ungated_mw": 0.0, "ungated_registers": 0}
     for name, gate, value in tree:
         row = levels[level(name)]
         row["cells"] += 1
@@ -637,6 +641,14 @@ def breakdown(arguments):
         row["gates"] += int(gate)
         if depth_gated[name] and not gate:
             row["behind_gates_mw"] += value * 1e3
+        sinks = [load for load in fanout.get(name, []) if load in clock_pins]
+        if sinks and not gate:
+            leaves["cells"] += 1
+            leaves["mw"] += value * 1e3
+            leaves["registers"] += len(sinks)
+            if not depth_gated[name]:
+                leaves["ungated_mw"] += value * 1e3
+                leaves["ungated_registers"] += len(sinks)
     register_units = defaultdict(lambda: {"registers": 0, "clock_pin_mw": 0.0, "internal_mw": 0.0, "clocked_bits": 0.0, "changes_bits": 0.0})
     for word, entry in words.items():
         row = register_units[entry["unit"]]
@@ -657,6 +669,7 @@ def breakdown(arguments):
         "registers": {unit: row | {"clocked": row["clocked_bits"] / row["registers"], "changes": row["changes_bits"] / row["registers"]} for unit, row in register_units.items()},
         "words": words,
         "tree_levels": {str(key): value for key, value in sorted(levels.items())},
+        "tree_leaves": leaves,
         "sizing": sizing(sizable, cells, arguments.slack),
         "tolerance": TOLERANCE,
     }
@@ -864,6 +877,9 @@ def render(data):
     lines.append(f"{'clock tree level':18s} {'cells':>6s} {'gates':>6s} {'mW':>8s} {'behind gates':>13s}")
     for key, row in data["tree_levels"].items():
         lines.append(f"{key:18s} {row['cells']:6d} {row['gates']:6d} {row['mw']:8.3f} {row['behind_gates_mw']:13.3f}")
+    leaves = data["tree_leaves"]
+    lines.append(f"cells that drive register clock pins: {leaves['cells']}, {leaves['mw']:.3f} mW for {leaves['registers']} registers; "
+                 f"outside any gate {leaves['ungated_mw']:.3f} mW for {leaves['ungated_registers']}")
 
     lines.append("")
     lines.append(f"{'cells that sizing can reach, by slow-corner slack':52s} {'cells':>6s} {'mW':>8s} {'gain mW':>8s}")

@@ -35,6 +35,12 @@ foreach line [split [read $groups] \n] {
 }
 close $groups
 
+# each register's internal power as the run has it, to show that this session reproduces the run
+set scene [sta::cmd_scene]
+foreach inst $registers {
+  set as_run($inst) [lindex [sta::instance_power $inst $scene] 0]
+}
+
 # every register's pins but its clock held still (duty kept, density 0), which
 # leaves each register's internal power to its clock pin; all are set before the
 # first query, because a query after each change would start the power analysis again
@@ -48,12 +54,11 @@ foreach inst $registers {
   }
 }
 
-set scene [sta::cmd_scene]
 set table [open $out w]
-puts $table "instance\tcell\tclock_pin_w"
+puts $table "instance\tcell\tinternal_w\tclock_pin_w"
 foreach inst $registers {
   set clock [lindex [sta::instance_power $inst $scene] 0]
-  puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] $clock] \t]
+  puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] $as_run($inst) $clock] \t]
 }
 close $table
 puts "registers [llength $registers]"
