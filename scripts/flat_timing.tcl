@@ -592,6 +592,137 @@ if {"clocks" in $checks} {
   puts [exec cat $out/clocks.txt]
 }
 
+# paths between the core and the fabric trees, where both carry one clock
+set crossing_failures {}
+if {"crossings" in $checks} {
+  if {$scope ne "flat"} {
+    error "flat timing: the crossings need both levels, not $scope alone"
+  }
+
+  # registers that each clock mux reaches through the tree's cells, every register of a
+  # partition copy with the copy; spare flops take no clock
+  set tree_roots {core u_clocks/u_core_mux/u_cell/X fabric u_clocks/u_fabric_mux/u_cell/X}
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name [get_property $pin instance]] $pin
+  }
+  set tree_of {}
+  dict for {tree root} $tree_roots {
+    set front [get_pins $root]
+    set visited {}
+    while {[llength $front]} {
+      set next {}
+      foreach pin $front {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+          set cell [get_property $load instance]
+          set name [get_full_name $cell]
+          if {[dict exists $visited $name]} {
+            continue
+          }
+          dict set visited $name 1
+          if {[get_property $cell is_hierarchical]} {
+            foreach register [all_registers -cells] {
+              if {[string match $name/* [get_full_name $register]]} {
+                dict set tree_of [get_full_name $register] $tree
+              }
+            }
+          } elseif {[dict exists $clock_pins $name]} {
+            dict set tree_of $name $tree
+          } else {
+            lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  set members {core {} fabric {}}
+  set unplaced {}
+  dict for {name pin} $clock_pins {
+    if {[dict exists $tree_of $name]} {
+      dict lappend members [dict get $tree_of $name] $name
+    } elseif {[llength [get_property $pin clocks]]} {
+      lappend unplaced $name
+    }
+  }
+  if {[llength $unplaced]} {
+    lappend crossing_failures "flat timing: [llength $unplaced] registers lie on neither tree, first [lindex $unplaced 0]"
+  }
+
+  # launch clock latency at a register, early for hold and late for setup, from the latest
+  # clock edge before the data leaves (the falling one for a lockup latch); with the time
+  # at which the data leaves counted from that edge
+  proc launch_latency {pin delay data_arrival} {
+    with_output_to_variable text { report_arrival -digits 6 $pin }
+    set launch ""
+    foreach line [split $text "\n"] {
+      if {![regexp {^\((\S+) (\^|v)\)(.*)$} [string trim $line] -> clock_name edge times]} {
+        continue
+      }
+      set waveform [[lindex [get_clocks $clock_name] 0] waveform]
+      set edge_time [sta::time_sta_ui [lindex $waveform [expr {$edge eq "^" ? 0 : 1}]]]
+      foreach {pair early late} [regexp -all -inline {(-?[0-9.]+):(-?[0-9.]+)} $times] {
+        set time [expr {$delay eq "min" ? $early : $late}]
+        if {$time <= $data_arrival && ($launch eq "" || $time > [lindex $launch 0])} {
+          set launch [list $time [expr {$time - $edge_time}] [expr {$data_arrival - $time}]]
+        }
+      }
+    }
+    return [lrange $launch 1 2]
+  }
+
+  # worst hold and setup path into each endpoint of one tree from the other; a miss is
+  # laid on the skew when balanced trees would have met it
+  set handle [open $out/crossings.txt w]
+  set columns "%-5s %-6s %-14s %-58s %-50s %8s %8s %8s %7s %7s %-5s %8s"
+  puts $handle [format $columns mode corner direction endpoint startpoint hold launch capture skew data cause setup]
+  set crossing_count 0
+  foreach {from to} {fabric core core fabric} {
+    set found {}
+    foreach delay {min max} {
+      foreach end [find_timing_paths -path_delay $delay -from [get_cells [dict get $members $from]] \
+          -to [get_cells [dict get $members $to]] -group_path_count 1000000 -endpoint_path_count 1] {
+        dict set found [get_full_name [get_property $end endpoint]] $delay $end
+      }
+    }
+    dict for {endpoint ends} $found {
+      incr crossing_count
+      set hold ""
+      set launch ""
+      set capture ""
+      set skew ""
+      set data ""
+      set cause -
+      if {[dict exists $ends min]} {
+        set end [dict get $ends min]
+        set start [get_property $end startpoint]
+        set hold [get_property $end slack]
+        lassign [launch_latency [dict get $clock_pins [get_full_name [get_property $start instance]]] min \
+          [get_property $end arrival]] launch data
+        set capture [sta::time_sta_ui [$end target_clk_delay]]
+        set skew [expr {$capture - $launch}]
+        if {$hold < 0} {
+          set cause [expr {$hold + $skew >= 0 ? "skew" : "data"}]
+        }
+      } else {
+        set start [get_property [dict get $ends max] startpoint]
+      }
+      set setup [expr {[dict exists $ends max] ? [get_property [dict get $ends max] slack] : ""}]
+      puts $handle [format $columns $mode $corner ${from}_$to $endpoint [get_full_name $start] [figure $hold] \
+        [figure $launch] [figure $capture] [figure $skew] [figure $data] $cause [figure $setup]]
+    }
+  }
+  close $handle
+  report_checks -path_delay min -from [get_cells [dict get $members fabric]] -to [get_cells [dict get $members core]] \
+    -group_path_count 5 -format full_clock_expanded -digits 3 > $out/crossings.rpt
+  report_checks -path_delay min -from [get_cells [dict get $members core]] -to [get_cells [dict get $members fabric]] \
+    -group_path_count 5 -format full_clock_expanded -digits 3 >> $out/crossings.rpt
+  if {!$crossing_count} {
+    lappend crossing_failures "flat timing: no path of $mode runs between the core and the fabric trees"
+  }
+  puts "[llength [dict get $members fabric]] fabric and [llength [dict get $members core]] core registers, $crossing_count crossing endpoints"
+}
+
 # one row of the table
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
@@ -613,6 +744,7 @@ if {"sram" in $checks && [llength $short_macros]} {
   lappend failures "flat timing: [llength $short_macros] macros have less than $sram_margin ns of setup slack: $short_macros"
 }
 lappend failures {*}$clock_failures
+lappend failures {*}$crossing_failures
 if {[llength $failures]} {
   puts [join $failures "\n"]
   error [lindex $failures 0]
