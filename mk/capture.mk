@@ -34,13 +34,15 @@ endif
 # repair, and capture-timing-fails can take one out, where a layout with balanced trees
 # leaves every crossing meeting hold without it.
 CAPTURE_UNBALANCED := $(CAPTURE)/unbalanced
+CAPTURE_TREE_SDC ?= $(SDC_rgn_top)
 capture_stage = LEVEL=rgn_top BUILD=$(CAPTURE_UNBALANCED) SDC=$(SDC_rgn_top) CORNERS="$(TREE_CORNERS)"
 
 ifndef LAYOUTS_GIVEN
 capture-unbalanced: $(CAPTURE_UNBALANCED)/rgn_top/final/rgn_top.def
 
 $(CAPTURE_UNBALANCED)/rgn_top/final/rgn_top.def: $(BUILD)/rgn_top/eco/rgn_top.def $(PARTITION_VIEWS) \
-  $(BUILD)/rgn_path/final/rgn_path.def $(SDC_FILES_rgn_top) sdc/rgn_top_capture.sdc flow/common/capture_hold.tcl \
+  $(BUILD)/rgn_path/final/rgn_path.def $(SDC_FILES_rgn_top) $(CAPTURE_TREE_SDC) sdc/rgn_top_capture.sdc \
+  flow/common/capture_hold.tcl \
   $(FLOW_COMMON) flow/common/tree.tcl flow/common/cts.tcl flow/common/route.tcl flow/common/extract.tcl \
   flow/common/post.tcl flow/common/finish.tcl flow/common/final_timing.tcl flow/common/report.tcl flow/common/rc.tcl \
   flow/rgn_top/setup.tcl flow/rgn_top/clock.tcl
@@ -56,7 +58,7 @@ $(CAPTURE_UNBALANCED)/rgn_top/final/rgn_top.def: $(BUILD)/rgn_top/eco/rgn_top.de
 	grep -q capture_hold.tcl flow/common/post.tcl && cp flow/common/post.tcl $(CAPTURE_UNBALANCED)/flow/post.tcl \
 	  || sed '/^# electrical limits and hold on the extracted wires/i source flow/common/capture_hold.tcl' \
 	  flow/common/post.tcl > $(CAPTURE_UNBALANCED)/flow/post.tcl
-	LEVEL=rgn_top BUILD=$(CAPTURE_UNBALANCED) TREE_SDC=$(SDC_rgn_top) $(call layout,flow/common/tree.tcl) \
+	LEVEL=rgn_top BUILD=$(CAPTURE_UNBALANCED) TREE_SDC=$(CAPTURE_TREE_SDC) $(call layout,flow/common/tree.tcl) \
 	  > $(CAPTURE_UNBALANCED)/rgn_top/cts/tree.log 2>&1
 	$(capture_stage) $(call layout,$(CAPTURE_UNBALANCED)/flow/cts.tcl) > $(CAPTURE_UNBALANCED)/rgn_top/cts/cts.log 2>&1
 	$(capture_stage) $(call layout,flow/common/route.tcl) > $(CAPTURE_UNBALANCED)/rgn_top/route/route.log 2>&1
