@@ -1106,11 +1106,15 @@ shift or capture and the macros' functional pins stay free of test logic.
 The macros' outputs are therefore not controlled. ATPG must treat the data
 captured by the read register behind each macro as unknown.
 
-Shift is timed at 25 MHz in the sign-off mode ``shift``. Capture has no
-timing mode of its own. The functional paths are timed at 153.6 MHz in
-``func``, with the core and fabric clocks asynchronous. In capture both trees
-run on ``test_clk``, and paths between them, which pass synchronizers in
-function, are not timed. ATPG must not capture on such a path.
+Shift is timed at 25 MHz in the sign-off mode ``shift``. The functional
+paths are timed at 153.6 MHz in ``func``, with the core and fabric clocks
+asynchronous. Capture is timed at 25 MHz in the project's flat timing of both
+levels, in a mode of its own (``capture``) with ``test_clk`` on both trees,
+setup at the slow corner and hold at the fast one. The paths between the two
+trees, which pass synchronizers in function, are timed there as paths of one
+clock. On the layouts of release 1.2 all 53 of them meet hold, by 0.071 ns at
+least at the fast corner (run record "Capture timing"), so ATPG may capture
+on them.
 
 Scan description
 ~~~~~~~~~~~~~~~~

@@ -43,9 +43,9 @@ Clocks
      - 40.000
      - 0.300
      - 0.050
-     - ``shift``
+     - ``shift``, ``capture``
 
-In shift mode ``test_mode`` selects ``test_clk`` in both clock muxes
+In shift and capture ``test_mode`` selects ``test_clk`` in both clock muxes
 (``rgn_clock_mux``), so one clock reaches both trees. The partition sees it on
 its ``core_clk`` port, and its shift SDC names the clock on that port
 ``test_clk``. No mode defines two clocks on one tree, so the muxes need no
@@ -75,6 +75,10 @@ Modes
      - ``sdc/rgn_top_shift.sdc``
      - ``sdc/rgn_path_shift.sdc``
      - ``test_mode`` 1, ``scan_en`` 1
+   * - ``capture``
+     - ``sdc/rgn_top_capture.sdc``
+     - none, flat timing only
+     - ``test_mode`` 1, ``scan_en`` 0
 
 The BIST enables are found by the macros' cell names (``RM_IHPSG13_*``), so
 the constraints survive flattening and renaming. At the top they reach the
@@ -343,7 +347,7 @@ Exceptions
      - asynchronous resets that reach their synchronizers, the synchronizers
        into the other domain and the AHB-Lite bus registers; one core period
        bounds them
-   * - top, ``shift``
+   * - top, ``shift`` and ``capture``
      - ``set_max_delay 20.0 -ignore_clock_latency`` and
        ``set_false_path -hold`` from ``core_rst_n`` and ``fabric_rst_n``
      - through the synchronizer bypass the resets reach every flop, and the
@@ -386,6 +390,39 @@ Crossings
 The AHB-Lite bus registers of ``u_registers`` (the address phase, CTRL, DELAY
 and GAIN) take the synchronized fabric reset, as every other register of the
 fabric domain does.
+
+Capture
+-------
+
+In capture the tester pulses ``test_clk`` once with ``scan_en`` at 0, so
+every scan flop takes its functional data on a clock that reaches both trees.
+The paths between the fabric and the core registers, which ``func`` and
+``bist`` bound with ``set_max_delay`` and leave without a hold check, are
+then paths of one clock launched and captured on two trees. Their hold
+depends on how closely the two trees are balanced in test mode, which the
+tree builder gives only because it builds the top's trees under the shift
+constraints.
+
+The sign-off command times ``func``, ``bist`` and ``shift``. Capture is timed
+in the project's flat timing of both levels with ``sdc/rgn_top_capture.sdc``:
+``test_clk`` at 25 MHz on both trees, the uncertainties of ``shift``, the
+functional port budgets against ``test_clk``, the scan ports at their shift
+budgets (the last flop of each chain shows its captured bit on ``scan_out``
+before the first shift) and the resets as in ``shift``. It has no asynchronous
+groups and no exception between the trees. ``make capture-timing`` times it
+at the slow and the fast corner and fails on any negative setup or hold
+slack. It also lists every path between the two trees with its hold slack,
+both clock latencies, their difference and the data delay, and names the
+cause of a hold miss: ``skew`` when balanced trees would have met it,
+``data`` when the path is too short even then.
+
+Sourced in the top's flow ahead of the hold repair after the tree and ahead
+of the repairs on the routed layout, ``flow/common/capture_hold.tcl`` times
+capture beside ``func``, so that those repairs mend hold in both modes and a
+cell added for capture is still held to the ``func`` setup of its path. The
+layouts of releases 1.0 to 1.2 were built without it. On release 1.2 capture
+passes with every crossing above +0.07 ns of hold at the fast corner (run
+record "Capture timing").
 
 Checks run
 ----------
