@@ -28,8 +28,8 @@ Release 1.2
 -----------
 
 ``make capture-timing`` on release 1.2's routed layouts, which ``make
-capture-timing-1.2`` builds first, passed. The top's DEF and both levels' GDS
-that it read have the SHA-256 that the record "Release 1.2" gives. Each
+capture-timing-1.2`` builds first, passed. Its netlists and SPEF lay beside a top DEF
+and two GDS with the SHA-256 that the record "Release 1.2" gives. Each
 session took 34 to 42 s at one thread.
 
 .. list-table::
