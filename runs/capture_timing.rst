@@ -146,7 +146,11 @@ The layouts of releases 1.0 to 1.2 stay as they are.
 1.0, with the stage scripts copied and the two lines added. Built as the
 release flow builds it, with the trees under shift
 (``CAPTURE_TREE_SDC=sdc/rgn_top_shift.sdc``), and with the trees under
-``func``, where the fabric tree misses its balance, the figures were (ns):
+``func``, where the fabric tree misses its balance, the figures were as
+below (ns). The column without the step ran the same stages on the same
+placement with the stage scripts unchanged. The first column is the top of
+the release 1.0 flow, with the capture figures of release 1.2, whose trees
+are release 1.0's.
 
 .. list-table::
    :header-rows: 1
