@@ -122,8 +122,8 @@ The fix
 
 The fix belongs in the base layers: ``flow/common/capture_hold.tcl`` times
 capture beside ``func`` in the top's layout sessions, so that their own hold
-repairs mend capture too and hold each cell they add to ``func``'s setup. The
-top's flow of release 1.3 sources it twice:
+repairs mend capture too and hold each cell they add to ``func``'s setup. It
+belongs twice in the top's flow of release 1.3:
 
 * in ``flow/common/cts.tcl``, after ``estimate_parasitics -placement`` and the
   two clock reports, ahead of ``# electrical limits, setup, then hold at the
@@ -139,8 +139,8 @@ its own, so the step must come before the first change to the netlist. The
 stage's margins apply (0.1 ns at the top). The partition's flow does not take
 it: a partition has a single tree, on which capture adds no path that
 ``bist`` does not time, and flat capture timing covers it. The step stops at
-a level without a capture SDC.
-The layouts of releases 1.0 to 1.2 stay as they are.
+a level without a capture SDC. The flow of releases 1.0 to 1.2 does not
+source it, so their layouts stay as they are.
 
 ``make capture-unbalanced`` tried the step on the top's placement of release
 1.0, with the stage scripts copied and the two lines added. Built as the
