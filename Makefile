@@ -18,18 +18,25 @@ export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ante
 SYNTH_DONT_USE := $(DONT_USE_CELLS) sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_dlygate*
 
 # main holds the sources of the latest release. The flow below builds the layouts of
-# release 1.0, which later releases change on the routed databases, from release 1.0's own
-# sources: the build recovers them, and release 1.1's, by reversing the later releases' patches
-# on a copy (mk/sources.mk). The copies stay where the first make put them, also in the
-# sub-makes that check a later release's layouts in its own build tree.
+# release 1.0, which releases 1.1 and 1.2 change on the routed databases, from release 1.0's own
+# sources: the build recovers them, and those of releases 1.1 and 1.2, by reversing the later
+# releases' patches on a copy (mk/sources.mk). The copies stay where the first make put them,
+# also in the sub-makes that check a later release's layouts in its own build tree.
 export SOURCES_BUILD ?= $(BUILD)
 R10_SRC := $(SOURCES_BUILD)/release_1_0/src
 R11_SRC := $(SOURCES_BUILD)/release_1_1/src
+R12_SRC := $(SOURCES_BUILD)/release_1_2/src
 MAIN_RTL := rtl/rgn_pkg.sv $(filter-out rtl/rgn_pkg.sv,$(wildcard rtl/*.sv))
+# release 1.2's files as its design description names them, the package first and the rest in
+# name order, as main listed them at release 1.2
+RTL_1_2_NAMES := $(patsubst build/release_1_2/src/%,%,$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('eco/release_1_2/design.json'))['files']))"))
+RTL_1_2_FILES := rtl/rgn_pkg.sv $(filter-out rtl/rgn_pkg.sv,$(sort $(RTL_1_2_NAMES)))
 # files that release 1.1 added; release 1.1 synthesized them last
 ADDED_IN_1_1 := rtl/rgn_tie_option.sv
-RTL_1_0 := $(patsubst rtl/%,$(R10_SRC)/rtl/%,$(filter-out $(ADDED_IN_1_1),$(MAIN_RTL)))
+RTL_1_0 := $(patsubst rtl/%,$(R10_SRC)/rtl/%,$(filter-out $(ADDED_IN_1_1),$(RTL_1_2_FILES)))
 RTL_1_1 := $(patsubst $(R10_SRC)/%,$(R11_SRC)/%,$(RTL_1_0)) $(patsubst rtl/%,$(R11_SRC)/rtl/%,$(ADDED_IN_1_1))
+RTL_1_2 := $(patsubst rtl/%,$(R12_SRC)/rtl/%,$(RTL_1_2_FILES))
 top_files = $(foreach f,$(1),$(if $(findstring /rgn_top,$(f)),$(f)))
 RTL_rgn_path ?= $(filter-out $(call top_files,$(RTL_1_0)),$(RTL_1_0))
 RTL_rgn_top ?= $(RTL_1_0)

@@ -1,9 +1,9 @@
 # release 1.2: release 1.1's routed top with metal and vias changed by scripted stages on its
-# database; the partition is release 1.1's, and main's sources are release 1.2's
+# database; the partition is release 1.1's, and its sources are rebuilt in build/release_1_2/src
 ECO12 := eco/release_1_2
 R12 := $(BUILD)/release_1_2
-RTL_1_2_top := $(MAIN_RTL)
-RTL_1_2_path := $(filter-out $(call top_files,$(MAIN_RTL)),$(MAIN_RTL))
+RTL_1_2_top := $(RTL_1_2)
+RTL_1_2_path := $(filter-out $(call top_files,$(RTL_1_2)),$(RTL_1_2))
 R12_TOP := $(R12)/rgn_top
 
 .PHONY: release-1.2 release-1.2-synth release-1.2-gate release-1.2-scan release-1.2-sim handoff handoff-1.1
@@ -106,9 +106,9 @@ $(R12_TOP)/final/connections_%.txt: $(R12_TOP)/final/rgn_top.def $(ECO12)/report
 release-1.2: $(R12_TOP)/final/rgn_top.gds $(R12_VIEWS) $(R12_TOP)/synth/rgn_top.v $(R12_PATH)/copied $(R12_REPORTS)
 	@cat $(R12_REPORTS) | grep -v '^mode' | sort -u
 
-# checks of the changed layouts in their own build tree, against main's RTL and testbench
+# checks of the changed layouts in their own build tree, against the RTL and testbench of 1.2
 R12_GIVEN := BUILD=$(R12) LAYOUTS_GIVEN=1 SIGNOFF_SUFFIX=_1_2 RTL_rgn_top="$(RTL_1_2_top)" \
-  RTL_rgn_path="$(RTL_1_2_path)" GATE_BENCH=tb/rgn_tb.sv EQUIVALENCE_DROP='spare_*'
+  RTL_rgn_path="$(RTL_1_2_path)" GATE_BENCH=$(R12_SRC)/tb/rgn_tb.sv EQUIVALENCE_DROP='spare_*'
 
 release-1.2-gate: release-1.2
 	$(MAKE) --no-print-directory $(R12_GIVEN) gate
@@ -148,5 +148,6 @@ chip-view-compare-1.2:
 	  CHIP_VIEW_ECO=$(R12)/handoff CHIP_VIEW_BASE_LABEL="release 1.1" CHIP_VIEW_ECO_LABEL="release 1.2" \
 	  CHIP_VIEW_REACH='ahb_hrdata[[]0[]] ahb_hrdata[[]1[]] fabric_clk'
 
-# every testbench run of main's sources in four-state simulation
-release-1.2-sim: sim
+# every testbench run of release 1.2 in four-state simulation
+release-1.2-sim: $(R12_SRC)/applied
+	$(call four_state_bench,$(ECO12)/design.json,$(R12)/sim)

@@ -1,7 +1,9 @@
 # Sources of the earlier releases, rebuilt from main's (see the note in the Makefile): a copy
-# of main's rtl, tb and model with release 1.2's patches reversed gives release 1.1's, and a
-# copy of that with release 1.1's patches reversed gives release 1.0's. Each copy's cases are
-# generated there by its own generator, and its bench reads them from there.
+# of main's rtl, tb and model with release 1.3's patches reversed gives release 1.2's, a copy
+# of that with release 1.2's patches reversed gives release 1.1's, and a copy of that with
+# release 1.1's patches reversed gives release 1.0's. Each copy's cases are generated there by
+# its own generator, and its bench reads them from there.
+R13_PATCHES := $(sort $(wildcard eco/release_1_3/*.patch))
 R12_PATCHES := $(sort $(wildcard eco/release_1_2/*.patch))
 R11_PATCHES := $(sort $(wildcard eco/release_1_1/*.patch))
 MAIN_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*.py model/*.py model/tests/*.py)
@@ -19,11 +21,17 @@ define release_sources
 	touch $(1)/applied
 endef
 
-$(R11_SRC)/inputs.sha: $(R12_PATCHES) $(MAIN_SOURCES) FORCE
+$(R12_SRC)/inputs.sha: $(R13_PATCHES) $(MAIN_SOURCES) FORCE
 	$(stamp)
 
-$(R11_SRC)/applied: $(R11_SRC)/inputs.sha
-	$(call release_sources,$(R11_SRC),.,$(R12_PATCHES))
+$(R12_SRC)/applied: $(R12_SRC)/inputs.sha
+	$(call release_sources,$(R12_SRC),.,$(R13_PATCHES))
+
+$(R11_SRC)/inputs.sha: $(R12_SRC)/inputs.sha $(R12_PATCHES) FORCE
+	$(stamp)
+
+$(R11_SRC)/applied: $(R11_SRC)/inputs.sha $(R12_SRC)/applied
+	$(call release_sources,$(R11_SRC),$(R12_SRC),$(R12_PATCHES))
 
 $(R10_SRC)/inputs.sha: $(R11_SRC)/inputs.sha $(R11_PATCHES) FORCE
 	$(stamp)
@@ -31,9 +39,23 @@ $(R10_SRC)/inputs.sha: $(R11_SRC)/inputs.sha $(R11_PATCHES) FORCE
 $(R10_SRC)/applied: $(R10_SRC)/inputs.sha $(R11_SRC)/applied
 	$(call release_sources,$(R10_SRC),$(R11_SRC),$(R11_PATCHES))
 
+$(R12_SRC)/rtl/%.sv $(R12_SRC)/tb/%.sv: $(R12_SRC)/applied ;
 $(R11_SRC)/rtl/%.sv $(R11_SRC)/tb/%.sv: $(R11_SRC)/applied ;
 $(R10_SRC)/rtl/%.sv $(R10_SRC)/tb/%.sv: $(R10_SRC)/applied ;
 
-.PHONY: release-1.0-src release-1.1-src
+.PHONY: release-1.0-src release-1.1-src release-1.2-src
 release-1.0-src: $(R10_SRC)/applied
 release-1.1-src: $(R11_SRC)/applied
+release-1.2-src: $(R12_SRC)/applied
+
+# release 1.3's change to the RTL, written against release 1.2's commit once main's RTL differs
+# from it; until then release 1.2's sources are a copy of main's
+R12_COMMIT := e0eb8dd
+R12_COMMITTED := $(BUILD)/release_1_2/committed
+
+.PHONY: release-1.3-patch
+release-1.3-patch:
+	rm -rf $(R12_COMMITTED) && mkdir -p $(R12_COMMITTED)
+	git archive $(R12_COMMIT) rtl | tar -x -C $(R12_COMMITTED)
+	scripts/release_patch.sh $(R12_COMMITTED) . rtl > $(R12_COMMITTED)/rtl.patch
+	mkdir -p eco/release_1_3 && mv $(R12_COMMITTED)/rtl.patch eco/release_1_3/rtl.patch

@@ -1,5 +1,5 @@
 include = "signoff/rgn_path.limits.toml"
-design = "designs/rgn_path.json"
+design = "eco/release_1_2/rgn_path.json"
 name = "rgn_path_1_2-$variant"
 
 [files]

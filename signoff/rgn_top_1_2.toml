@@ -1,5 +1,5 @@
 include = "signoff/rgn_top.limits.toml"
-design = "design.json"
+design = "eco/release_1_2/design.json"
 name = "rgn_top_1_2-$variant"
 
 [files]
