@@ -86,150 +86,172 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# a release on new base layers: the environment of its stage sessions (build tree, release), and
+# the stage's inputs of its own, which are the release's settings for the level and the stage's
+# steps where it has them (flow/LEVEL/release_X_Y.tcl, flow/release_X_Y/STAGE.tcl)
+release_env = $(if $(2),BUILD=$(1) RELEASE=$(2) )
+release_inputs = $(if $(2),flow/$(1)/release_$(subst .,_,$(2)).tcl \
+  $(wildcard $(foreach stage,$(3),flow/release_$(subst .,_,$(2))/$(stage).tcl)))
+unexport RELEASE
+
+# one level through every stage: level, build tree, release (none for release 1.0's flow), and the
+# suffix of the release's own variables (RTL_LEVEL_1_3 and the like)
 define level
-$(BUILD)/$(1)/synth/inputs.sha: $$(RTL_$(1)) $$(SDC_FILES_$(1)) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+$(2)/$(1)/synth/inputs.sha: $$(RTL_$(1)$(4)) $$(SDC_FILES_$(1)$(4)) $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
   tools/synth.tcl tools/tools.mk FORCE
 	$$(stamp)
 
-$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
-	rm -rf $(BUILD)/$(1)/synth/stages
-	cp $$(SDC_$(1)) $(BUILD)/$(1)/synth/$(1).sdc
-	$$(call synthesize,$(1),$$@,$$(SDC_$(1)),$(BUILD)/$(1)/synth/stages,$$(RTL_$(1))) \
-	  > $(BUILD)/$(1)/synth/synth.log 2>&1
+$(2)/$(1)/synth/$(1).v: $(2)/$(1)/synth/inputs.sha
+	rm -rf $(2)/$(1)/synth/stages
+	cp $$(SDC_$(1)$(4)) $(2)/$(1)/synth/$(1).sdc
+	$$(call synthesize,$(1),$$@,$$(SDC_$(1)$(4)),$(2)/$(1)/synth/stages,$$(RTL_$(1)$(4))) \
+	  > $(2)/$(1)/synth/synth.log 2>&1
 
-$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $$(SDC_FILES_$(1)) flow/outline.tcl $(FLOW_COMMON) \
+$(2)/$(1)/floorplan/inputs.sha: $(2)/$(1)/synth/$(1).v $$(SDC_FILES_$(1)$(4)) flow/outline.tcl $(FLOW_COMMON) \
   flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
-  flow/$(1)/grid.tcl $(if $(filter rgn_top,$(1)),$(PARTITION_VIEWS)) FORCE
+  flow/$(1)/grid.tcl $(if $(filter rgn_top,$(1)),$$(PARTITION_VIEWS$(4))) $(call release_inputs,$(1),$(3),floorplan) FORCE
 	$$(stamp)
 
-$(BUILD)/$(1)/floorplan/$(1).odb: $(BUILD)/$(1)/floorplan/inputs.sha
-	LEVEL=$(1) SDC=$$(SDC_$(1)) $$(call layout,flow/common/floorplan.tcl) \
-	  > $(BUILD)/$(1)/floorplan/floorplan.log 2>&1
+$(2)/$(1)/floorplan/$(1).odb: $(2)/$(1)/floorplan/inputs.sha
+	$(call release_env,$(2),$(3))LEVEL=$(1) SDC=$$(SDC_$(1)$(4)) $$(call layout,flow/common/floorplan.tcl) \
+	  > $(2)/$(1)/floorplan/floorplan.log 2>&1
 
-$(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).odb $(FLOW_COMMON) \
+$(2)/$(1)/place/inputs.sha: $(2)/$(1)/floorplan/$(1).odb $(FLOW_COMMON) \
   flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/rc.tcl \
-  flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
+  flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(call release_inputs,$(1),$(3),place) FORCE
 	$$(stamp)
 
-$(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
-	LEVEL=$(1) SDC=$$(SDC_$(1)) $$(call layout,flow/common/place.tcl) \
-	  > $(BUILD)/$(1)/place/place.log 2>&1
+$(2)/$(1)/place/$(1).def: $(2)/$(1)/place/inputs.sha
+	$(call release_env,$(2),$(3))LEVEL=$(1) SDC=$$(SDC_$(1)$(4)) $$(call layout,flow/common/place.tcl) \
+	  > $(2)/$(1)/place/place.log 2>&1
 
-$(BUILD)/$(1)/eco/inputs.sha: $(BUILD)/$(1)/place/$(1).def $(FLOW_COMMON) \
-  flow/common/eco.tcl flow/common/rc.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl FORCE
+$(2)/$(1)/eco/inputs.sha: $(2)/$(1)/place/$(1).def $(FLOW_COMMON) \
+  flow/common/eco.tcl flow/common/rc.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl \
+  $(call release_inputs,$(1),$(3),eco) FORCE
 	$$(stamp)
 
-$(BUILD)/$(1)/eco/$(1).def: $(BUILD)/$(1)/eco/inputs.sha
-	LEVEL=$(1) SDC=$$(SDC_$(1)) $$(call layout,flow/common/eco.tcl) \
-	  > $(BUILD)/$(1)/eco/eco.log 2>&1
+$(2)/$(1)/eco/$(1).def: $(2)/$(1)/eco/inputs.sha
+	$(call release_env,$(2),$(3))LEVEL=$(1) SDC=$$(SDC_$(1)$(4)) $$(call layout,flow/common/eco.tcl) \
+	  > $(2)/$(1)/eco/eco.log 2>&1
 
-$(BUILD)/$(1)/groute/inputs.sha: $(BUILD)/$(1)/eco/$(1).def $(FLOW_COMMON) \
-  flow/common/groute.tcl flow/common/rc.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
+$(2)/$(1)/groute/inputs.sha: $(2)/$(1)/eco/$(1).def $(FLOW_COMMON) \
+  flow/common/groute.tcl flow/common/rc.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+  $(call release_inputs,$(1),$(3)) FORCE
 	$$(stamp)
 
-$(BUILD)/$(1)/groute/$(1).rpt: $(BUILD)/$(1)/groute/inputs.sha
-	LEVEL=$(1) SDC=$$(SDC_$(1)) $$(call layout,flow/common/groute.tcl) \
-	  > $(BUILD)/$(1)/groute/groute.log 2>&1
+$(2)/$(1)/groute/$(1).rpt: $(2)/$(1)/groute/inputs.sha
+	$(call release_env,$(2),$(3))LEVEL=$(1) SDC=$$(SDC_$(1)$(4)) $$(call layout,flow/common/groute.tcl) \
+	  > $(2)/$(1)/groute/groute.log 2>&1
 
-$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/eco/$(1).def $$(SDC_FILES_$(1)) $(FLOW_COMMON) \
-  $$(TREE_SDC_$(1)) flow/common/tree.tcl flow/common/cts.tcl flow/common/report.tcl flow/common/rc.tcl \
-  flow/$(1)/setup.tcl flow/$(1)/clock.tcl FORCE
+$(2)/$(1)/cts/inputs.sha: $(2)/$(1)/eco/$(1).def $$(SDC_FILES_$(1)$(4)) $(FLOW_COMMON) \
+  $$(TREE_SDC_$(1)$(4)) flow/common/tree.tcl flow/common/cts.tcl flow/common/report.tcl flow/common/rc.tcl \
+  flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(call release_inputs,$(1),$(3),tree cts) FORCE
 	$$(stamp)
 
-$(BUILD)/$(1)/cts/$(1).def: $(BUILD)/$(1)/cts/inputs.sha
-	LEVEL=$(1) TREE_SDC=$$(TREE_SDC_$(1)) $$(call layout,flow/common/tree.tcl) > $(BUILD)/$(1)/cts/tree.log 2>&1
-	LEVEL=$(1) SDC=$$(SDC_$(1)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/cts.tcl) \
-	  > $(BUILD)/$(1)/cts/cts.log 2>&1
+$(2)/$(1)/cts/$(1).def: $(2)/$(1)/cts/inputs.sha
+	$(call release_env,$(2),$(3))LEVEL=$(1) TREE_SDC=$$(TREE_SDC_$(1)$(4)) $$(call layout,flow/common/tree.tcl) \
+	  > $(2)/$(1)/cts/tree.log 2>&1
+	$(call release_env,$(2),$(3))LEVEL=$(1) SDC=$$(SDC_$(1)$(4)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/cts.tcl) \
+	  > $(2)/$(1)/cts/cts.log 2>&1
 
-$(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/cts/$(1).def $$(SDC_FILES_$(1)) $(FLOW_COMMON) \
-  flow/common/route.tcl flow/common/rc.tcl flow/$(1)/setup.tcl FORCE
+$(2)/$(1)/route/inputs.sha: $(2)/$(1)/cts/$(1).def $$(SDC_FILES_$(1)$(4)) $(FLOW_COMMON) \
+  flow/common/route.tcl flow/common/rc.tcl flow/$(1)/setup.tcl $(call release_inputs,$(1),$(3),route) FORCE
 	$$(stamp)
 
-$(BUILD)/$(1)/route/$(1).def: $(BUILD)/$(1)/route/inputs.sha
-	LEVEL=$(1) SDC=$$(SDC_$(1)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/route.tcl) \
-	  > $(BUILD)/$(1)/route/route.log 2>&1
+$(2)/$(1)/route/$(1).def: $(2)/$(1)/route/inputs.sha
+	$(call release_env,$(2),$(3))LEVEL=$(1) SDC=$$(SDC_$(1)$(4)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/route.tcl) \
+	  > $(2)/$(1)/route/route.log 2>&1
 
-$(BUILD)/$(1)/post/inputs.sha: $(BUILD)/$(1)/route/$(1).def $$(SDC_FILES_$(1)) $(FLOW_COMMON) \
-  flow/common/extract.tcl flow/common/post.tcl flow/common/rc.tcl flow/$(1)/setup.tcl FORCE
+$(2)/$(1)/post/inputs.sha: $(2)/$(1)/route/$(1).def $$(SDC_FILES_$(1)$(4)) $(FLOW_COMMON) \
+  flow/common/extract.tcl flow/common/post.tcl flow/common/rc.tcl flow/$(1)/setup.tcl \
+  $(call release_inputs,$(1),$(3),post) FORCE
 	$$(stamp)
 
-$(BUILD)/$(1)/post/$(1).odb: $(BUILD)/$(1)/post/inputs.sha
-	LEVEL=$(1) STAGE=route OUT=$(BUILD)/$(1)/post $$(call extract,flow/common/extract.tcl) \
-	  > $(BUILD)/$(1)/post/extract.log 2>&1
-	LEVEL=$(1) SDC=$$(SDC_$(1)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/post.tcl) \
-	  > $(BUILD)/$(1)/post/post.log 2>&1
+$(2)/$(1)/post/$(1).odb: $(2)/$(1)/post/inputs.sha
+	$(call release_env,$(2),$(3))LEVEL=$(1) STAGE=route OUT=$(2)/$(1)/post $$(call extract,flow/common/extract.tcl) \
+	  > $(2)/$(1)/post/extract.log 2>&1
+	$(call release_env,$(2),$(3))LEVEL=$(1) SDC=$$(SDC_$(1)$(4)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/post.tcl) \
+	  > $(2)/$(1)/post/post.log 2>&1
 
-$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/post/$(1).odb $$(SDC_FILES_$(1)) $(FLOW_COMMON) \
+$(2)/$(1)/final/inputs.sha: $(2)/$(1)/post/$(1).odb $$(SDC_FILES_$(1)$(4)) $(FLOW_COMMON) \
   flow/common/finish.tcl flow/common/extract.tcl flow/common/final_timing.tcl flow/common/report.tcl \
-  flow/common/rc.tcl flow/$(1)/setup.tcl FORCE
+  flow/common/rc.tcl flow/$(1)/setup.tcl $(call release_inputs,$(1),$(3),finish) FORCE
 	$$(stamp)
 
-$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/inputs.sha
-	LEVEL=$(1) SDC=$$(SDC_$(1)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/finish.tcl) \
-	  > $(BUILD)/$(1)/final/finish.log 2>&1
-	LEVEL=$(1) STAGE=final OUT=$(BUILD)/$(1)/final $$(call extract,flow/common/extract.tcl) \
-	  > $(BUILD)/$(1)/final/extract.log 2>&1
-	LEVEL=$(1) SDC=$$(SDC_$(1)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/final_timing.tcl) \
-	  > $(BUILD)/$(1)/final/timing.log 2>&1
+$(2)/$(1)/final/$(1).def: $(2)/$(1)/final/inputs.sha
+	$(call release_env,$(2),$(3))LEVEL=$(1) SDC=$$(SDC_$(1)$(4)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/finish.tcl) \
+	  > $(2)/$(1)/final/finish.log 2>&1
+	$(call release_env,$(2),$(3))LEVEL=$(1) STAGE=final OUT=$(2)/$(1)/final $$(call extract,flow/common/extract.tcl) \
+	  > $(2)/$(1)/final/extract.log 2>&1
+	$(call release_env,$(2),$(3))LEVEL=$(1) SDC=$$(SDC_$(1)$(4)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/final_timing.tcl) \
+	  > $(2)/$(1)/final/timing.log 2>&1
 
-$(BUILD)/$(1)/final/$(1)_slow.spef $(BUILD)/$(1)/final/$(1)_typ.spef $(BUILD)/$(1)/final/$(1)_fast.spef: \
-  $(BUILD)/$(1)/final/$(1).def ;
+$(2)/$(1)/final/$(1)_slow.spef $(2)/$(1)/final/$(1)_typ.spef $(2)/$(1)/final/$(1)_fast.spef: \
+  $(2)/$(1)/final/$(1).def ;
 
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/gds_merge.py $$(GDS_$(1))
+$(2)/$(1)/final/$(1).gds: $(2)/$(1)/final/$(1).def scripts/gds_merge.py $$(GDS_$(1)$(4))
 	$(PYTHON) scripts/gds_merge.py --def $$< --top $(1) --map $(PLATFORM)/sg13g2.map --out $$@ \
 	  $(if $(filter rgn_top,$(1)),--nofill-keepout) \
-	  $$(foreach f,$(TECH_LEF) $(CELL_LEF) $$(LEFS_$(1)),--lef $$(f)) $$(foreach f,$$(GDS_$(1)),--gds $$(f)) \
-	  > $(BUILD)/$(1)/final/gds.log 2>&1
+	  $$(foreach f,$(TECH_LEF) $(CELL_LEF) $$(LEFS_$(1)$(4)),--lef $$(f)) $$(foreach f,$$(GDS_$(1)$(4)),--gds $$(f)) \
+	  > $(2)/$(1)/final/gds.log 2>&1
 
-synth-$(1): $(BUILD)/$(1)/synth/$(1).v
-floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).odb
-place-$(1): $(BUILD)/$(1)/place/$(1).def
-eco-$(1): $(BUILD)/$(1)/eco/$(1).def
-groute-$(1): $(BUILD)/$(1)/groute/$(1).rpt
-cts-$(1): $(BUILD)/$(1)/cts/$(1).def
-route-$(1): $(BUILD)/$(1)/route/$(1).def
-final-$(1): $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) eco-$(1) groute-$(1) cts-$(1) route-$(1) final-$(1)
+synth-$(1)$(if $(3),-$(3)): $(2)/$(1)/synth/$(1).v
+floorplan-$(1)$(if $(3),-$(3)): $(2)/$(1)/floorplan/$(1).odb
+place-$(1)$(if $(3),-$(3)): $(2)/$(1)/place/$(1).def
+eco-$(1)$(if $(3),-$(3)): $(2)/$(1)/eco/$(1).def
+groute-$(1)$(if $(3),-$(3)): $(2)/$(1)/groute/$(1).rpt
+cts-$(1)$(if $(3),-$(3)): $(2)/$(1)/cts/$(1).def
+route-$(1)$(if $(3),-$(3)): $(2)/$(1)/route/$(1).def
+final-$(1)$(if $(3),-$(3)): $(2)/$(1)/final/$(1).def $(2)/$(1)/final/$(1).gds
+.PHONY: $(foreach s,synth floorplan place eco groute cts route final,$(s)-$(1)$(if $(3),-$(3)))
 endef
-# with LAYOUTS_GIVEN, the checks read layouts that another build made, and make rebuilds none
-ifndef LAYOUTS_GIVEN
-$(foreach l,$(LEVELS),$(eval $(call level,$(l))))
 
-# partition views from the routed database, one corner a session
-$(BUILD)/rgn_path/views/inputs.sha: $(BUILD)/rgn_path/final/rgn_path.def $(FLOW_COMMON) \
-  flow/common/views.tcl flow/common/rc.tcl $(SDC_rgn_path) sdc/rgn_common.sdc sdc/rgn_path_ports.sdc FORCE
-	$(stamp)
+# views of a routed release, one corner a session: build tree, release, suffix as for a level
+define release_views
+# partition views from the routed database
+$(1)/rgn_path/views/inputs.sha: $(1)/rgn_path/final/rgn_path.def $(FLOW_COMMON) \
+  flow/common/views.tcl flow/common/rc.tcl $$(SDC_rgn_path$(3)) sdc/rgn_common.sdc sdc/rgn_path_ports.sdc \
+  $(call release_inputs,rgn_path,$(2)) FORCE
+	$$(stamp)
 
-$(BUILD)/rgn_path/views/rgn_path.lef: $(BUILD)/rgn_path/views/inputs.sha
-	LEVEL=rgn_path SDC=$(SDC_rgn_path) CORNER=slow $(call layout,flow/common/views.tcl) \
-	  > $(BUILD)/rgn_path/views/slow.log 2>&1
+$(1)/rgn_path/views/rgn_path.lef: $(1)/rgn_path/views/inputs.sha
+	$(call release_env,$(1),$(2))LEVEL=rgn_path SDC=$$(SDC_rgn_path$(3)) CORNER=slow $$(call layout,flow/common/views.tcl) \
+	  > $(1)/rgn_path/views/slow.log 2>&1
 
-$(BUILD)/rgn_path/views/rgn_path_slow_1p08V_125C.lib: $(BUILD)/rgn_path/views/rgn_path.lef ;
+$(1)/rgn_path/views/rgn_path_slow_1p08V_125C.lib: $(1)/rgn_path/views/rgn_path.lef ;
 
-$(BUILD)/rgn_path/views/rgn_path_%.lib: $(BUILD)/rgn_path/views/inputs.sha
-	LEVEL=rgn_path SDC=$(SDC_rgn_path) CORNER=$(firstword $(subst _, ,$*)) $(call layout,flow/common/views.tcl) \
-	  > $(BUILD)/rgn_path/views/$(firstword $(subst _, ,$*)).log 2>&1
+$(1)/rgn_path/views/rgn_path_%.lib: $(1)/rgn_path/views/inputs.sha
+	$(call release_env,$(1),$(2))LEVEL=rgn_path SDC=$$(SDC_rgn_path$(3)) CORNER=$$(firstword $$(subst _, ,$$*)) \
+	  $$(call layout,flow/common/views.tcl) > $(1)/rgn_path/views/$$(firstword $$(subst _, ,$$*)).log 2>&1
 
 # the top's views for the chip, one corner a session, as the partition's
-$(BUILD)/rgn_top/views/inputs.sha: $(BUILD)/rgn_top/final/rgn_top.def $(FLOW_COMMON) \
-  flow/common/views.tcl flow/common/rc.tcl $(SDC_rgn_top) sdc/rgn_common.sdc sdc/rgn_top_ports.sdc \
-  sdc/rgn_top_async.sdc sdc/rgn_top_shift.sdc FORCE
-	$(stamp)
+$(1)/rgn_top/views/inputs.sha: $(1)/rgn_top/final/rgn_top.def $(FLOW_COMMON) \
+  flow/common/views.tcl flow/common/rc.tcl $$(SDC_rgn_top$(3)) sdc/rgn_common.sdc sdc/rgn_top_ports.sdc \
+  sdc/rgn_top_async.sdc sdc/rgn_top_shift.sdc $(call release_inputs,rgn_top,$(2)) FORCE
+	$$(stamp)
 
-$(BUILD)/rgn_top/views/rgn_top.lef: $(BUILD)/rgn_top/views/inputs.sha
-	LEVEL=rgn_top SDC=$(SDC_rgn_top) CORNER=slow $(call layout,flow/common/views.tcl) \
-	  > $(BUILD)/rgn_top/views/slow.log 2>&1
+$(1)/rgn_top/views/rgn_top.lef: $(1)/rgn_top/views/inputs.sha
+	$(call release_env,$(1),$(2))LEVEL=rgn_top SDC=$$(SDC_rgn_top$(3)) CORNER=slow $$(call layout,flow/common/views.tcl) \
+	  > $(1)/rgn_top/views/slow.log 2>&1
 
-$(BUILD)/rgn_top/views/rgn_top_slow_1p08V_125C.lib: $(BUILD)/rgn_top/views/rgn_top.lef ;
+$(1)/rgn_top/views/rgn_top_slow_1p08V_125C.lib: $(1)/rgn_top/views/rgn_top.lef ;
 
-$(BUILD)/rgn_top/views/rgn_top_%.lib: $(BUILD)/rgn_top/views/inputs.sha
-	LEVEL=rgn_top SDC=$(SDC_rgn_top) CORNER=$(firstword $(subst _, ,$*)) $(call layout,flow/common/views.tcl) \
-	  > $(BUILD)/rgn_top/views/$(firstword $(subst _, ,$*)).log 2>&1
+$(1)/rgn_top/views/rgn_top_%.lib: $(1)/rgn_top/views/inputs.sha
+	$(call release_env,$(1),$(2))LEVEL=rgn_top SDC=$$(SDC_rgn_top$(3)) CORNER=$$(firstword $$(subst _, ,$$*)) \
+	  $$(call layout,flow/common/views.tcl) > $(1)/rgn_top/views/$$(firstword $$(subst _, ,$$*)).log 2>&1
 
 # and in shift, where test_clk clocks the chains from scan_in to scan_out, for the chip's scan timing
-$(BUILD)/rgn_top/views/rgn_top_shift_%.lib: $(BUILD)/rgn_top/views/inputs.sha
-	LEVEL=rgn_top SDC=sdc/rgn_top_shift.sdc MODE=shift CORNER=$(firstword $(subst _, ,$*)) \
-	  $(call layout,flow/common/views.tcl) > $(BUILD)/rgn_top/views/shift_$(firstword $(subst _, ,$*)).log 2>&1
+$(1)/rgn_top/views/rgn_top_shift_%.lib: $(1)/rgn_top/views/inputs.sha
+	$(call release_env,$(1),$(2))LEVEL=rgn_top SDC=sdc/rgn_top_shift.sdc MODE=shift CORNER=$$(firstword $$(subst _, ,$$*)) \
+	  $$(call layout,flow/common/views.tcl) > $(1)/rgn_top/views/shift_$$(firstword $$(subst _, ,$$*)).log 2>&1
+endef
+
+# with LAYOUTS_GIVEN, the checks read layouts that another build made, and make rebuilds none
+ifndef LAYOUTS_GIVEN
+$(foreach l,$(LEVELS),$(eval $(call level,$(l),$(BUILD),,)))
+$(eval $(call release_views,$(BUILD),,))
+$(foreach l,$(LEVELS),$(eval $(call level,$(l),$(R13),1.3,_1_3)))
+$(eval $(call release_views,$(R13),1.3,_1_3))
 
 else
 $(foreach l,$(LEVELS),$(eval final-$(l): ;))

@@ -17,6 +17,10 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [
 }
 repair_timing -setup -setup_margin $cts_setup_margin -sequence size,buffer -skip_size_down
 repair_timing -hold -hold_margin $cts_hold_margin
+
+# release steps after the repairs
+release_stage cts
+
 detailed_placement
 check_placement -verbose
 

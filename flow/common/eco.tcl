@@ -30,6 +30,9 @@ eco_figures $build/eco/before
 
 source flow/$level/eco.tcl
 
+# release steps
+release_stage eco
+
 # unchanged cells go back where they stood, and only new and resized cells move into legal rows
 set locked {}
 set resized {}

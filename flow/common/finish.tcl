@@ -10,6 +10,10 @@ file mkdir $build/final
 # fill cells only, since the decap cells break the Metal1 rules
 filler_placement $fill_cells
 global_connect
+
+# release steps
+release_stage finish
+
 check_placement -verbose
 
 # the database and DEF that extraction and sign-off read

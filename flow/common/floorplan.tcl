@@ -8,6 +8,9 @@ source flow/$level/floorplan.tcl
 source flow/common/scan_swap.tcl
 source flow/$level/grid.tcl
 
+# release steps
+release_stage floorplan
+
 file mkdir $build/floorplan
 write_db $build/floorplan/$design.odb
 write_def $build/floorplan/$design.def

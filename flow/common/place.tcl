@@ -13,6 +13,9 @@ repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
 global_placement -timing_driven -routability_driven -density $place_density
 source flow/common/scan_stitch.tcl
 
+# release steps after global placement
+release_stage place
+
 # a buffer at each port that switches
 buffer_ports -inputs -outputs
 

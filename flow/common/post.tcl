@@ -37,6 +37,10 @@ repair_timing -hold -hold_margin $post_hold_margin -hold_missed_only
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $post_slew_margin -cap_margin $post_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# release steps after the repairs on extracted wires, with the unchanged cells still locked
+release_stage post
+
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

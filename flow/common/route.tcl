@@ -19,6 +19,10 @@ global_route -start_incremental
 repair_design -case_ports -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -sequence size,buffer -skip_size_down
 repair_timing -hold -hold_margin $route_hold_margin
+
+# release steps after the repairs on global routes
+release_stage route
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repaired.rpt -allow_congestion
 estimate_parasitics -global_routing

@@ -7,6 +7,23 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 source flow/$level/setup.tcl
 
+# a release on new base layers: its settings over the level's, and its own steps in a stage,
+# from flow/LEVEL/release_X_Y.tcl and flow/release_X_Y/STAGE.tcl
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : ""}]
+if {$release ne ""} {
+  source flow/$level/release_[string map {. _} $release].tcl
+}
+proc release_stage {stage} {
+  if {$::release eq ""} {
+    return
+  }
+  set steps flow/release_[string map {. _} $::release]/$stage.tcl
+  if {[file exists $steps]} {
+    puts "release $::release: $steps"
+    uplevel #0 [list source $steps]
+  }
+}
+
 # corners of the kit
 set corner_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
 set sram_suffix [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]

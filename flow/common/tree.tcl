@@ -6,6 +6,9 @@ source flow/$level/clock.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 file mkdir $build/cts
 
+# release steps ahead of the tree
+release_stage tree
+
 # clock trees, built under the constraints in which every tree carries one clock
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size \
