@@ -87,10 +87,10 @@ define stamp
 endef
 
 # a release on new base layers: the environment of its stage sessions (build tree, release), and
-# the stage's inputs of its own, which are the release's settings for the level and the stage's
-# steps where it has them (flow/LEVEL/release_X_Y.tcl, flow/release_X_Y/STAGE.tcl)
+# the stage's inputs of its own, which are the release's settings and tables for the level and the
+# stage's steps where it has them (flow/LEVEL/release_X_Y*, flow/release_X_Y/STAGE.tcl)
 release_env = $(if $(2),BUILD=$(1) RELEASE=$(2) )
-release_inputs = $(if $(2),flow/$(1)/release_$(subst .,_,$(2)).tcl \
+release_inputs = $(if $(2),$(wildcard flow/$(1)/release_$(subst .,_,$(2))*) \
   $(wildcard $(foreach stage,$(3),flow/release_$(subst .,_,$(2))/$(stage).tcl)))
 unexport RELEASE
 

@@ -34,4 +34,10 @@ release-1.3: $(R13)/rgn_top/final/rgn_top.gds $(R13)/rgn_path/final/rgn_path.gds
 # both levels through detailed routing, the partition on to its views, which the top places
 release-1.3-route: $(R13)/rgn_top/route/rgn_top.def $(R13)/rgn_path/route/rgn_path.def
 	@$(foreach l,$(LEVELS),echo "$(l) routed: $$(grep -h 'Number of violations' $(R13)/$(l)/route/route.log | tail -1)";)
+
+# release 1.2's pins, which release 1.3's floorplan places again, from its routed layouts; the
+# tables are committed, and the frozen check of make signoff holds both levels to release 1.2's pins
+.PHONY: release-1.3-pins
+release-1.3-pins: release-1.2
+	$(foreach l,$(LEVELS),python3 scripts/pin_table.py $(R12)/$(l)/final/$(l).def flow/$(l)/release_1_3_pins.csv &&) true
 endif
