@@ -74,7 +74,7 @@ include tools/tools.mk
 # checks of the finished layout, one file each
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: signoff-1.0 signoff-1.1 all synth floorplan place eco groute cts route final views spef signoff ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 all synth floorplan place eco groute cts route final views spef signoff ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
 
@@ -278,21 +278,29 @@ outline:
 # each level's parasitics at the slow, typical and fast corners, extracted as sign-off extracts them
 spef: $(foreach l,$(LEVELS),$(foreach c,slow typ fast,$(BUILD)/$(l)/final/$(l)_$(c).spef))
 
-# release 1.2: the sign-off command on the partition, then on the top, each whole, then the
-# project's own checks of what it measured on the changed layouts: flat timing, the partition
+# release 1.3: the sign-off command on the partition, then on the top, each whole, then the
+# project's own checks of what it measured on the new layouts: flat timing, the partition
 # views against flat timing, the SRAM margin, power and IR in bist, the IR sum, IR with the
 # straps fed at their ends, the stricter antenna deck, and equivalence, BIST and scan on the
-# routed netlists; it builds releases 1.0 and 1.1 and the ECO stages first, so that it runs on a
-# clean checkout
+# routed netlists; last, each level's macros against release 1.2's and its share of spare cells.
+# It builds release 1.2 as well, whose routed layouts the frozen tables and the macro comparison
+# read, so that it runs on a clean checkout
 RELEASE_CHECKS := flat-timing boundary-timing sram-slack power-runs ir-sum ir-ends antenna-strict
 NETLIST_CHECKS := gate scan-check scan-sim
-signoff: release-1.2
+signoff: release-1.3 release-1.2
+	@status=0; \
+	for level in $(LEVELS); do signoff run signoff/$${level}_1_3.toml -j $(THREADS) --record || status=1; done; \
+	$(MAKE) --no-print-directory -k $(R13_GIVEN) $(RELEASE_CHECKS) $(NETLIST_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k macro-compare-1.3 spare-share-1.3 || status=1; \
+	exit $$status
+
+# the same for releases 1.2, 1.1 and 1.0
+signoff-1.2: release-1.2
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$${level}_1_2.toml -j $(THREADS) --record || status=1; done; \
 	$(MAKE) --no-print-directory -k $(R12_GIVEN) $(RELEASE_CHECKS) $(NETLIST_CHECKS) || status=1; \
 	exit $$status
 
-# the same for release 1.1 and for release 1.0
 signoff-1.1: release-1.1
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$${level}_1_1.toml -j $(THREADS) --record || status=1; done; \

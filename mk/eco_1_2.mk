@@ -6,7 +6,7 @@ RTL_1_2_top := $(RTL_1_2)
 RTL_1_2_path := $(filter-out $(call top_files,$(RTL_1_2)),$(RTL_1_2))
 R12_TOP := $(R12)/rgn_top
 
-.PHONY: release-1.2 release-1.2-synth release-1.2-gate release-1.2-scan release-1.2-sim handoff handoff-1.1
+.PHONY: release-1.2 release-1.2-synth release-1.2-gate release-1.2-scan release-1.2-sim handoff-1.1
 ifndef LAYOUTS_GIVEN
 
 # the top's RTL of release 1.2, for the comparisons of the changed layout with it
@@ -116,10 +116,7 @@ release-1.2-gate: release-1.2
 release-1.2-scan: release-1.2
 	$(MAKE) --no-print-directory $(R12_GIVEN) scan-check scan-sim
 
-# the views of release 1.2 for the chip, in build/release_1_2/handoff; handoff-1.1 gives 1.1's
-handoff: release-1.2
-	$(MAKE) --no-print-directory $(R12_GIVEN) handoff
-
+# the views of release 1.1 for the chip, in build/release_1_1/handoff
 handoff-1.1: release-1.1
 	$(MAKE) --no-print-directory $(R11_GIVEN) handoff
 endif

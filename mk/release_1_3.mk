@@ -24,7 +24,15 @@ PARTITION_VIEWS_1_3 := $(R13)/rgn_path/views/rgn_path.lef \
 TOP_VIEWS_1_3 := $(R13)/rgn_top/views/rgn_top.lef \
   $(foreach c,$(VIEW_CORNERS),$(R13)/rgn_top/views/rgn_top_$(c).lib $(R13)/rgn_top/views/rgn_top_shift_$(c).lib)
 
-.PHONY: release-1.3 release-1.3-route
+# checks of release 1.3's layouts in their own build tree, against main's RTL and testbench
+R13_GIVEN := BUILD=$(R13) LAYOUTS_GIVEN=1 SIGNOFF_SUFFIX=_1_3 RTL_rgn_top="$(RTL_rgn_top_1_3)" \
+  RTL_rgn_path="$(RTL_rgn_path_1_3)" GATE_BENCH=tb/rgn_tb.sv EQUIVALENCE_DROP='spare_*'
+
+# the cells and macros that the layouts place, for the checks of their DEFs
+LEFS_1_3 := $(CELL_LEF) $(SRAM_LEFS) $(R13)/rgn_path/views/rgn_path.lef
+
+.PHONY: release-1.3 release-1.3-route handoff handoff-1.2 macro-compare-1.3 macro-compare-1.3-fails \
+  spare-share-1.3 spare-share-1.3-fails
 ifndef LAYOUTS_GIVEN
 
 release-1.3: $(R13)/rgn_top/final/rgn_top.gds $(R13)/rgn_path/final/rgn_path.gds $(PARTITION_VIEWS_1_3) \
@@ -40,4 +48,51 @@ release-1.3-route: $(R13)/rgn_top/route/rgn_top.def $(R13)/rgn_path/route/rgn_pa
 .PHONY: release-1.3-pins
 release-1.3-pins: release-1.2
 	$(foreach l,$(LEVELS),python3 scripts/pin_table.py $(R12)/$(l)/final/$(l).def flow/$(l)/release_1_3_pins.csv &&) true
+
+# the views of release 1.3 for the chip, in build/release_1_3/handoff; handoff-1.2 gives 1.2's
+handoff: release-1.3
+	$(MAKE) --no-print-directory $(R13_GIVEN) handoff
+
+handoff-1.2: release-1.2
+	$(MAKE) --no-print-directory $(R12_GIVEN) handoff
+
+# each level's macros against release 1.2's, by name, place and orientation
+compare_macros = python3 scripts/compare_macros.py --level $(1) --base $(2) --new $(3) $(foreach f,$(LEFS_1_3),--lef $(f))
+
+macro-compare-1.3: release-1.3 release-1.2
+	@status=0; $(foreach l,$(LEVELS),\
+	  $(call compare_macros,$(l),$(R12)/$(l)/final/$(l).def,$(R13)/$(l)/final/$(l).def) || status=1;) exit $$status
+
+# release 1.2's top with one antenna bank moved by a site and with one turned over, against
+# release 1.2's own, must each fail naming that bank
+MACRO_CASES := $(R13)/macro_compare
+macro_case = if $(call compare_macros,rgn_top,$(R12)/rgn_top/final/rgn_top.def,$(MACRO_CASES)/$(1).def) \
+    > $(MACRO_CASES)/$(1).log 2>&1; then echo "FAIL $(1): the comparison passed"; status=1; \
+  elif grep -q '$(2)' $(MACRO_CASES)/$(1).log; then echo "ok   $(1) fails: $$(grep -m1 -o '$(2).*' $(MACRO_CASES)/$(1).log)"; \
+  else echo "FAIL $(1): failed without '$(2)' ($(MACRO_CASES)/$(1).log)"; status=1; fi;
+
+macro-compare-1.3-fails: release-1.3 release-1.2
+	@rm -rf $(MACRO_CASES) && mkdir -p $(MACRO_CASES)
+	@awk '$$1 == "-" && $$2 == "u_ant_bank1\\/u_macro" {$$7 += 480} {print}' $(R12)/rgn_top/final/rgn_top.def \
+	  > $(MACRO_CASES)/moved.def
+	@awk '$$1 == "-" && $$2 == "u_ant_bank2\\/u_macro" {$$10 = "S"} {print}' $(R12)/rgn_top/final/rgn_top.def \
+	  > $(MACRO_CASES)/turned.def
+	@status=0; \
+	$(call macro_case,moved,moved: u_ant_bank1/u_macro) \
+	$(call macro_case,turned,moved: u_ant_bank2/u_macro) \
+	exit $$status
+
+# the share of spare cells among each level's placed cells, and a partition without its spares,
+# which must fail
+spare_share = python3 scripts/spare_share.py --def $(1) $(foreach f,$(LEFS_1_3),--lef $(f)) --low 1.5 --high 2.0
+
+spare-share-1.3: release-1.3
+	@status=0; $(foreach l,$(LEVELS),$(call spare_share,$(R13)/$(l)/final/$(l).def) || status=1;) exit $$status
+
+spare-share-1.3-fails: release-1.3
+	@mkdir -p $(R13)/spare_share
+	@grep -v '^ *- spare_' $(R13)/rgn_path/final/rgn_path.def > $(R13)/spare_share/no_spares.def
+	@if $(call spare_share,$(R13)/spare_share/no_spares.def) > $(R13)/spare_share/no_spares.log; then \
+	  echo "FAIL a partition without spares passed"; exit 1; fi
+	@echo "ok   a partition without spares fails: $$(cat $(R13)/spare_share/no_spares.log)"
 endif
