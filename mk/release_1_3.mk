@@ -32,7 +32,7 @@ R13_GIVEN := BUILD=$(R13) LAYOUTS_GIVEN=1 SIGNOFF_SUFFIX=_1_3 RTL_rgn_top="$(RTL
 LEFS_1_3 := $(CELL_LEF) $(SRAM_LEFS) $(R13)/rgn_path/views/rgn_path.lef
 
 .PHONY: release-1.3 release-1.3-route handoff handoff-1.2 macro-compare-1.3 macro-compare-1.3-fails \
-  spare-share-1.3 spare-share-1.3-fails
+  spare-share-1.3 spare-share-1.3-fails spare-reach-1.3
 ifndef LAYOUTS_GIVEN
 
 release-1.3: $(R13)/rgn_top/final/rgn_top.gds $(R13)/rgn_path/final/rgn_path.gds $(PARTITION_VIEWS_1_3) \
@@ -95,4 +95,10 @@ spare-share-1.3-fails: release-1.3
 	@if $(call spare_share,$(R13)/spare_share/no_spares.def) > $(R13)/spare_share/no_spares.log; then \
 	  echo "FAIL a partition without spares passed"; exit 1; fi
 	@echo "ok   a partition without spares fails: $$(cat $(R13)/spare_share/no_spares.log)"
+
+# the antenna buffer's cells against the top's spare groups, as for release 1.1
+spare-reach-1.3: release-1.3
+	$(MAKE) --no-print-directory spare-reach ECO_FIGURES=$(R13)/spare_reach ECO_FIGURES_R11=$(R13) \
+	  ECO_FIGURES_INPUTS="$(R13)/rgn_top/final/rgn_top.def $(R13)/rgn_top/final/rgn_top.odb \
+	  $(R13)/rgn_top/final/rgn_top_slow.spef $(LEFS_1_3)"
 endif

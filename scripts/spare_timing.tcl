@@ -59,6 +59,18 @@ foreach net [$block getNets] {
   if {[llength $output] != 1} {
     continue
   }
+
+  # a one-input driver, as the spare buffer is, with an arrival to time: a tie cell's net and one
+  # that case analysis holds have none
+  set driver [lindex [lmap term $terms {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+  if {[llength [lmap term [[$driver getInst] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] != 1} {
+    continue
+  }
+  set pin [get_pins [string map {/ \\/ [ \\[ ] \\]} [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
+  if {![string is double -strict [get_property $pin arrival_max_rise]] \
+    || abs([get_property $pin arrival_max_rise]) > 1e6} {
+    continue
+  }
   lappend candidates [list $net [expr {[[$net getWire] getLength] / double($dbu)}]]
 }
 set chosen {}
