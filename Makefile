@@ -320,11 +320,14 @@ ci:
 sim:
 	$(call four_state_bench,design.json,$(BUILD)/sim)
 
-ci-flow: final views $(TOP_VIEWS)
+# the flow of release 1.3 through routing, GDS and views at both levels
+ci-flow: release-1.3
 
+# the placed levels of the build tree, with the settings of RELEASE where given
 ci-floorplan:
 	@status=0; for level in $(LEVELS); do \
-	  LEVEL=$$level $(call layout_check,scripts/check_floorplan.tcl) > $(BUILD)/$$level/check_floorplan.log 2>&1 \
+	  $(if $(RELEASE),RELEASE=$(RELEASE) )LEVEL=$$level $(call layout_check,scripts/check_floorplan.tcl) \
+	    > $(BUILD)/$$level/check_floorplan.log 2>&1 \
 	    || status=1; \
 	  grep -E '^(ok|OPEN|FAIL|rgn_)' $(BUILD)/$$level/check_floorplan.log || tail -5 $(BUILD)/$$level/check_floorplan.log; \
 	done; exit $$status
@@ -332,7 +335,7 @@ ci-floorplan:
 
 # placed databases for the early sign-off run
 early-inputs:
-	@$(foreach l,$(LEVELS),echo $(BUILD)/$(l)/place/$(l).def;)
+	@$(foreach l,$(LEVELS),echo $(R13)/$(l)/place/$(l).def;)
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))

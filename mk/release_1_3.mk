@@ -101,4 +101,21 @@ spare-reach-1.3: release-1.3
 	$(MAKE) --no-print-directory spare-reach ECO_FIGURES=$(R13)/spare_reach ECO_FIGURES_R11=$(R13) \
 	  ECO_FIGURES_INPUTS="$(R13)/rgn_top/final/rgn_top.def $(R13)/rgn_top/final/rgn_top.odb \
 	  $(R13)/rgn_top/final/rgn_top_slow.spef $(LEFS_1_3)"
+
+# checks of the placed and routed layouts in their own build tree
+.PHONY: release-1.3-floorplan release-1.3-utilization release-1.3-scan release-1.3-views release-1.3-gate
+release-1.3-floorplan: release-1.3
+	$(MAKE) --no-print-directory $(R13_GIVEN) RELEASE=1.3 ci-floorplan
+
+release-1.3-utilization: release-1.3
+	$(MAKE) --no-print-directory $(R13_GIVEN) utilization utilization-fails
+
+release-1.3-scan: release-1.3
+	$(MAKE) --no-print-directory $(R13_GIVEN) scan-check scan-sim scan-description
+
+release-1.3-views: release-1.3
+	$(MAKE) --no-print-directory $(R13_GIVEN) views-check views-check-fails
+
+release-1.3-gate: release-1.3
+	$(MAKE) --no-print-directory $(R13_GIVEN) gate
 endif

@@ -244,6 +244,9 @@ if {![file exists $::env(DEF)]} {
   exit 1
 }
 source flow/$level/setup.tcl
+if {[info exists ::env(RELEASE)]} {
+  source flow/$level/release_[string map {. _} $::env(RELEASE)].tcl
+}
 source flow/outline.tcl
 read_level $level
 set block [ord::get_db_block]

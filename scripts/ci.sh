@@ -25,35 +25,34 @@ step() {
   tail -n 15 "$log" | sed 's/^/   | /'
 }
 
-# checks of the routed layout that the sign-off command makes in minutes; the
-# full run of both levels, with the decks, power and gate-level simulation, is make signoff
-layout_checks=placement,macros,grid,routing,antenna,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv,rtl,frozen
+# checks of the routed layout that the sign-off command makes in minutes; the full run of both
+# levels, with the decks, power, gate-level simulation and the frozen check against release 1.2's
+# layouts, is make signoff
+layout_checks=placement,macros,grid,routing,antenna,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv,rtl
 
+# main's sources are release 1.3's; the earlier releases' are rebuilt from them and keep their
+# testbench runs here, while their layouts are rebuilt by make signoff-1.2 and the like
 step model python3 -m pytest -q model/tests
 step lock signoff lock
-step function_rgn_path signoff run signoff/rgn_path_1_2.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_path-function
-step function_rgn_top signoff run signoff/rgn_top_1_2.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_top-function
+step function_rgn_path signoff run signoff/rgn_path_1_3.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_path-function
+step function_rgn_top signoff run signoff/rgn_top_1_3.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_top-function
+step bench_1_2 bash -c "make release-1.2-src && signoff run signoff/rgn_path_1_2.toml --only design,bench -j 4 --out build/signoff/ci-rgn_path_1_2-bench && signoff run signoff/rgn_top_1_2.toml --only design,bench -j 4 --out build/signoff/ci-rgn_top_1_2-bench"
 step bench_1_1 bash -c "make release-1.1-src && signoff run signoff/rgn_path_1_1.toml --only design,bench -j 4 --out build/signoff/ci-rgn_path_1_1-bench && signoff run signoff/rgn_top_1_1.toml --only design,bench -j 4 --out build/signoff/ci-rgn_top_1_1-bench"
 step bench_1_0 bash -c "make release-1.0-src && signoff run signoff/rgn_path.toml --only design,bench -j 4 --out build/signoff/ci-rgn_path_1_0-bench && signoff run signoff/rgn_top.toml --only design,bench -j 4 --out build/signoff/ci-rgn_top_1_0-bench"
-step four_state make sim release-1.2-delay-fails release-1.2-mutants
+step four_state make sim release-1.2-sim release-1.2-delay-fails release-1.2-mutants
 step four_state_1_1 make release-1.1-sim release-1.1-ident-fails
 step mutant_proofs make mutant-proofs
 step flow make ci-flow
-step early_rgn_path signoff run signoff/rgn_path.toml --early build/rgn_path/place/rgn_path.def --out build/signoff/ci-rgn_path-early
-step early_rgn_top signoff run signoff/rgn_top.toml --early build/rgn_top/place/rgn_top.def --out build/signoff/ci-rgn_top-early
-step floorplan make ci-floorplan
-step utilization make utilization utilization-fails
-step scan make scan-check scan-sim scan-description
-step views make views-check views-check-fails
-step release_1_1 make release-1.1 eco-report eco-report-fails
-step release_1_2 make release-1.2 eco-report-1.2
-step views_1_1 make handoff-1.0 handoff-1.1 chip-view-compare chip-view-compare-fails
-step views_1_2 make handoff chip-view-compare-1.2
-step layers make layer-compare layer-compare-fails layer-compare-1.2
-step gate make release-1.2-gate
-step scan_1_2 make release-1.2-scan
-step layout_rgn_path signoff run signoff/rgn_path_1_2.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_path_1_2-layout
-step layout_rgn_top signoff run signoff/rgn_top_1_2.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_top_1_2-layout
+step early_rgn_path signoff run signoff/rgn_path_1_3.toml --early build/release_1_3/rgn_path/place/rgn_path.def --out build/signoff/ci-rgn_path-early
+step early_rgn_top signoff run signoff/rgn_top_1_3.toml --early build/release_1_3/rgn_top/place/rgn_top.def --out build/signoff/ci-rgn_top-early
+step floorplan make release-1.3-floorplan
+step utilization make release-1.3-utilization
+step spares make spare-share-1.3 spare-share-1.3-fails
+step scan make release-1.3-scan
+step views make release-1.3-views
+step gate make release-1.3-gate
+step layout_rgn_path signoff run signoff/rgn_path_1_3.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_path_1_3-layout
+step layout_rgn_top signoff run signoff/rgn_top_1_3.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_top_1_3-layout
 
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
