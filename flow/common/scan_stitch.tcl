@@ -88,6 +88,31 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
   set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+
+  # nor does a lockup latch follow a first stage, whose only load must be its second stage:
+  # such a stage trades places with the nearest flop before it in the same domain
+  for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+    set inst [lindex $flops $index]
+    if {$domain($inst) eq $domain([lindex $flops [expr {$index + 1}]]) || ![string match *first_stage* [$inst getName]]} {
+      continue
+    }
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      set candidate [lindex $flops $other]
+      if {$domain($candidate) ne $domain($inst)} {
+        set other -1
+        break
+      }
+      if {![string match *first_stage* [$candidate getName]]} {
+        break
+      }
+    }
+    if {$other < 0} {
+      error "scan: chain $chain turns to another clock after [$inst getName], a synchronizer's first stage"
+    }
+    lset flops $other $inst
+    lset flops $index $candidate
+  }
+
   set net [port_net "scan_in\[$chain\]"]
   set previous {}
   foreach inst $flops {
