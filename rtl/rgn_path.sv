@@ -156,6 +156,7 @@ module rgn_path
   rgn_path_sequencer u_sequencer (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .time_start        (time_start_q),
     .time_chip         (time_chip_q),
     .time_parity       (time_parity_q),
@@ -207,6 +208,7 @@ module rgn_path
   rgn_path_bist u_bist (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .bist_start     (bist_start_q),
     .idle           (!interval_active && !context_busy && !chip_busy),
     .read_data      (macro_read_data),
@@ -262,6 +264,7 @@ module rgn_path
   rgn_path_context u_context (
     .clk                    (core_clk),
     .rst_n                  (core_rst_n),
+    .scan_en                (scan_en),
     .decide_visit           (decide_visit),
     .decide_correction      (decide_correction),
     .decide_estimate        (decide_estimate),
@@ -337,6 +340,7 @@ module rgn_path
   rgn_path_chip u_chip (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .take_chip          (take_chip),
     .decide_chip        (decide_chip),
     .beat               (chip_head),

@@ -1,6 +1,7 @@
 module rgn_path_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bist_start,
   input  logic        idle,
   input  logic [31:0] read_data [5],
@@ -39,6 +40,8 @@ module rgn_path_bist (
   logic step;
   logic pass;
   logic after_test;
+  logic compare1;
+  logic compare2;
 
   // march c- elements: w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0
   logic is_read;
@@ -95,7 +98,21 @@ module rgn_path_bist (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The control registers hold while the partition runs, so they share a clock
+  // gate. The state itself only repeats RUN in those cycles.
+  logic control_load;
+  logic control_clk;
+
+  assign control_load = (state != RUN) || bist_start || compare2;
+
+  rgn_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_load),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SWEEP;
       guard <= '0;
@@ -104,11 +121,9 @@ module rgn_path_bist (
       step <= 1'b0;
       pass <= 1'b0;
       after_test <= 1'b0;
-      run_ready <= 1'b0;
       bist_done <= 1'b0;
     end else begin
       state <= state_next;
-      run_ready <= (state_next == RUN);
       if (bist_start && (state == SWEEP || state == RUN)) begin
         bist_done <= 1'b0;
         after_test <= 1'b1;
@@ -143,6 +158,14 @@ module rgn_path_bist (
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_ready <= 1'b0;
+    end else begin
+      run_ready <= (state_next == RUN);
     end
   end
 
@@ -184,8 +207,6 @@ module rgn_path_bist (
   end
 
   // compare at the read registers two cycles after the read
-  logic compare1;
-  logic compare2;
   logic expect1;
   logic expect2;
 
@@ -193,10 +214,16 @@ module rgn_path_bist (
     if (!rst_n) begin
       compare1 <= 1'b0;
       compare2 <= 1'b0;
-      bist_fail <= '0;
     end else begin
       compare1 <= port_a_read;
       compare2 <= compare1;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_fail <= '0;
+    end else begin
       if (state == ENTER) begin
         bist_fail <= '0;
       end else if (compare2) begin

@@ -1,6 +1,7 @@
 module rgn_path_chip (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        take_chip,
   input  logic        decide_chip,
   input  logic [34:0] beat,
@@ -29,14 +30,20 @@ module rgn_path_chip (
 
   // beat held from its free slot until its write
   logic [34:0] beat_hold;
+  logic beat_clk;
   logic write0;
   logic write1;
   logic write2;
 
-  always_ff @(posedge clk) begin
-    if (take_chip) begin
-      beat_hold <= beat;
-    end
+  rgn_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (take_chip),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_hold <= beat;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

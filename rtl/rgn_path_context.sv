@@ -1,6 +1,7 @@
 module rgn_path_context (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        decide_visit,
   input  logic        decide_correction,
   input  logic        decide_estimate,
@@ -120,13 +121,21 @@ module rgn_path_context (
     estimate_head <= {saturated_i, saturated_q};
   end
 
-  always_ff @(posedge clk) begin
-    if (take_estimate) begin
-      estimate_hold <= estimate_head;
-      delay_hold <= estimate[39:32];
-      enable_hold <= estimate[41];
-      parity_hold <= estimate[40];
-    end
+  // beat fields held from the free slot that takes it
+  logic estimate_clk;
+
+  rgn_clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (take_estimate),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
+    estimate_hold <= estimate_head;
+    delay_hold <= estimate[39:32];
+    enable_hold <= estimate[41];
+    parity_hold <= estimate[40];
   end
 
   // reads, kept off any address that port b writes in the same cycle
@@ -307,6 +316,7 @@ module rgn_path_context (
 
   rgn_path_tracker u_tracker (
     .clk             (clk),
+    .scan_en         (scan_en),
     .take            (take_symbol),
     .symbol          (symbol),
     .weight          (previous2[31:8]),

@@ -3,6 +3,7 @@ module rgn_path_sequencer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        time_start,
   input  logic [11:0] time_chip,
   input  logic        time_parity,
@@ -98,21 +99,47 @@ module rgn_path_sequencer
     end
   end
 
+  // one clock gate for each step, since each loads once an interval
+  logic start_clk;
+  logic started_clk;
+  logic started_twice_clk;
+
+  rgn_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  rgn_clock_gate u_started_gate (
+    .clk         (clk),
+    .enable      (started),
+    .test_enable (scan_en),
+    .gated_clk   (started_clk)
+  );
+
+  rgn_clock_gate u_started_twice_gate (
+    .clk         (clk),
+    .enable      (started_twice),
+    .test_enable (scan_en),
+    .gated_clk   (started_twice_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    start_chip <= time_chip;
+    start_parity <= time_parity;
+  end
+
   // 1639 = 2048 - 512 + 128 - 32 + 8 - 1, summed over two cycles
-  always_ff @(posedge clk) begin
-    if (start) begin
-      start_chip <= time_chip;
-      start_parity <= time_parity;
-    end
-    if (started) begin
-      interval_chip <= start_chip[6:0];
-      interval_parity <= start_parity;
-      alpha_high <= (24'(start_chip) << 11) - (24'(start_chip) << 9) + (24'(start_chip) << 7);
-      alpha_low <= (24'(start_chip) << 3) - (24'(start_chip) << 5) - 24'(start_chip);
-    end
-    if (started_twice) begin
-      interval_alpha <= 10'((alpha_high + alpha_low) >> 12);
-    end
+  always_ff @(posedge started_clk) begin
+    interval_chip <= start_chip[6:0];
+    interval_parity <= start_parity;
+    alpha_high <= (24'(start_chip) << 11) - (24'(start_chip) << 9) + (24'(start_chip) << 7);
+    alpha_low <= (24'(start_chip) << 3) - (24'(start_chip) << 5) - 24'(start_chip);
+  end
+
+  always_ff @(posedge started_twice_clk) begin
+    interval_alpha <= 10'((alpha_high + alpha_low) >> 12);
   end
 
   // free slot takes

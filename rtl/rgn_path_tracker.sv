@@ -1,5 +1,6 @@
 module rgn_path_tracker (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        take,
   input  logic [47:0] symbol,
   input  logic [23:0] weight,
@@ -17,11 +18,17 @@ module rgn_path_tracker (
   logic signed [7:0] decision_q;
   logic signed [15:0] hold_i;
   logic signed [15:0] hold_q;
+  logic symbol_clk;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      symbol_hold <= symbol;
-    end
+  rgn_clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
+    symbol_hold <= symbol;
   end
 
   assign symbol_i = symbol_hold[47:32];
