@@ -318,6 +318,7 @@ module rgn_path_context (
     .clk             (clk),
     .scan_en         (scan_en),
     .take            (take_symbol),
+    .correct         (stage3_correction),
     .symbol          (symbol),
     .weight          (previous2[31:8]),
     .state           (state3),

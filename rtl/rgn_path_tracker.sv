@@ -2,6 +2,7 @@ module rgn_path_tracker (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        take,
+  input  logic        correct,
   input  logic [47:0] symbol,
   input  logic [23:0] weight,
   input  logic [31:0] state,
@@ -53,6 +54,16 @@ module rgn_path_tracker (
     phase_error <= 29'(hold_q * weight_i) - 29'(hold_i * weight_q);
   end
 
+  // Error and state are held at zero outside a correction, so that the shifts and
+  // adders stay still while the weight reads move the error. The phase write takes
+  // their result only from a correction, so synthesis would fold the hold away
+  // unless both words are kept.
+  (* keep *) logic signed [28:0] isolated_error;
+  (* keep *) logic [31:0] isolated_state;
+
+  assign isolated_error = correct ? phase_error : '0;
+  assign isolated_state = correct ? state : '0;
+
   // rounded shifts, folded into the carry of the update adders
   logic signed [29:0] doubled;
   logic [20:0] scaled_phase;
@@ -64,11 +75,11 @@ module rgn_path_tracker (
   logic [19:0] phase_next;
   logic signed [11:0] frequency_next;
 
-  assign doubled = {phase_error, 1'b0};
+  assign doubled = {isolated_error, 1'b0};
   assign scaled_phase = 21'(doubled >>> shift_phase);
   assign scaled_frequency = doubled >>> shift_frequency;
-  assign phase = state[31:12];
-  assign frequency = state[11:0];
+  assign phase = isolated_state[31:12];
+  assign frequency = isolated_state[11:0];
 
   assign phase_next = phase + scaled_phase[20:1] + 20'(scaled_phase[0]);
 
