@@ -195,6 +195,7 @@ module rgn_top (
   rgn_top_timebase u_timebase (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .sample_valid       (sample_valid),
     .sample_slot_start  (sample_slot_start),
     .sample_slot_parity (sample_slot_parity),

@@ -39,6 +39,7 @@ module rgn_top_antenna (
   logic [1:0]  bank_select [3];
   logic [2:0]  stage_live;
   logic [2:0]  stage_valid;
+  logic        sample_clk;
   logic        delayed_clk;
 
   // port registers
@@ -63,7 +64,15 @@ module rgn_top_antenna (
   assign accept = sample_valid && !bist_active;
   assign read_index = next_index - delay;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // count, fill and bank access, clocked around each sample
+  rgn_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_valid || read_valid || fill_restart),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_index <= '0;
       fill_count <= '0;
@@ -102,7 +111,7 @@ module rgn_top_antenna (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
     if (accept) begin
       bank_addr <= next_index[9:2];
       bank_write_data <= sample_data;

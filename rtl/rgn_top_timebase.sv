@@ -3,6 +3,7 @@ module rgn_top_timebase
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        sample_valid,
   input  logic        sample_slot_start,
@@ -41,6 +42,7 @@ module rgn_top_timebase
   logic        lock_advance_parity;
   logic [11:0] next_advance_chip;
   logic        next_advance_wrap;
+  logic        sample_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,12 +82,26 @@ module rgn_top_timebase
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       locked <= 1'b0;
+    end else begin
+      locked <= locked_next;
+    end
+  end
+
+  // delay and interval count, clocked with each sample
+  rgn_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
       delay <= '0;
       countdown <= '0;
       next_chip <= '0;
       next_parity <= 1'b0;
     end else begin
-      locked <= locked_next;
       if (lock) begin
         delay <= cfg_delay;
       end
@@ -109,14 +125,18 @@ module rgn_top_timebase
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_start <= 1'b0;
-      time_chip <= '0;
-      time_parity <= 1'b0;
     end else begin
       time_start <= interval_start;
-      if (start) begin
-        time_chip <= start_chip;
-        time_parity <= start_parity;
-      end
+    end
+  end
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_chip <= '0;
+      time_parity <= 1'b0;
+    end else if (start) begin
+      time_chip <= start_chip;
+      time_parity <= start_parity;
     end
   end
 
