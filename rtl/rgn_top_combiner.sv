@@ -48,6 +48,7 @@ module rgn_top_combiner
   logic               hit_odd;
   logic               stored_passed;
   logic               stored_pop;
+  logic               count_clk;
 
   // partition sum registers, held while their lanes are added
   rgn_clock_gate u_capture_gate (
@@ -129,7 +130,15 @@ module rgn_top_combiner
 
   assign interval_done = word_valid && word_count == 2'(CHIPS_PER_VISIT - 1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // word count and lookup index
+  rgn_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (word_valid || lookup || clear),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_count <= '0;
     end else if (clear || interval_done) begin
@@ -167,16 +176,20 @@ module rgn_top_combiner
   assign hit_even = stored_valid && sample_index == stored_sample;
   assign hit_odd = stored_valid && previous_index == stored_sample;
 
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_index <= '1;
+    end else if (lookup) begin
+      previous_index <= sample_index;
+    end
+  end
+
   // A passed word leaves the store one cycle after the lookup, which is
   // harmless because lookups are 20 cycles apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      previous_index <= '1;
       stored_pop <= 1'b0;
     end else begin
-      if (lookup) begin
-        previous_index <= sample_index;
-      end
       stored_pop <= stored_passed;
     end
   end

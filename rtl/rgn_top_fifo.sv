@@ -19,11 +19,23 @@ module rgn_top_fifo #(
   logic [POINTER-1:0] write_pointer;
   logic [POINTER-1:0] read_pointer;
   logic [POINTER:0]   count;
+  logic               move;
+  logic               pointer_clk;
 
   assign head_valid = count != '0;
   assign head_data = entry[read_pointer];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // pointers and count
+  assign move = clear || push || (pop && head_valid);
+
+  rgn_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
