@@ -153,6 +153,7 @@ module rgn_top (
   rgn_top_crossing u_crossing (
     .clk            (core_clock),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .fabric_rst_n   (fabric_rst_n),
     .config_request (config_request),
     .config_hold    (config_hold),
@@ -424,6 +425,7 @@ module rgn_top (
   rgn_top_bist u_bist (
     .clk           (core_clock),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .begin_run     (bist_begin),
     .path_done     (path_done),
     .path_fail     (path_fail),
@@ -440,6 +442,7 @@ module rgn_top (
   rgn_top_march u_march (
     .clk       (core_clock),
     .rst_n     (core_reset_n),
+    .scan_en   (scan_en),
     .start     (bank_start),
     .bist_en   (bank_bist_en),
     .bist_men  (bank_bist_men),

@@ -1,6 +1,7 @@
 module rgn_top_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        begin_run,
 
   input  logic [3:0]  path_done,
@@ -22,6 +23,7 @@ module rgn_top_bist (
   logic [4:0] path_fail_q [4];
   logic [3:0] path_low;
   logic [3:0] path_finished;
+  logic       run_clk;
 
   assign active = running || begin_run;
 
@@ -49,14 +51,28 @@ module rgn_top_bist (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running <= 1'b0;
       path_start <= 1'b0;
       bank_start <= 1'b0;
-      path_low <= '0;
-      done <= 1'b0;
     end else begin
       path_start <= begin_run && !running;
       bank_start <= begin_run && !running;
+    end
+  end
+
+  // run state and result
+  rgn_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      path_low <= '0;
+      done <= 1'b0;
+    end else begin
       if (begin_run && !running) begin
         running <= 1'b1;
         done <= 1'b0;
@@ -71,7 +87,7 @@ module rgn_top_bist (
   end
 
   // held for the fabric, which takes it once done is seen there
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (finish) begin
       fail_hold <= {bank_fail, path_fail_q[3], path_fail_q[2], path_fail_q[1], path_fail_q[0]};
     end

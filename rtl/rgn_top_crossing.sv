@@ -3,6 +3,7 @@ module rgn_top_crossing
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        fabric_rst_n,
   input  logic        config_request,
@@ -23,6 +24,7 @@ module rgn_top_crossing
   logic config_request_sync;
   logic bist_request_sync;
   logic config_take;
+  logic config_clk;
 
   rgn_sync #(
     .WIDTH (3)
@@ -39,21 +41,31 @@ module rgn_top_crossing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_ack <= 1'b0;
+    end else if (!fabric_running || !config_request_sync) begin
+      config_ack <= 1'b0;
+    end else if (config_take) begin
+      config_ack <= 1'b1;
+    end
+  end
+
+  // settings, loaded once a transfer
+  rgn_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_take),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_enable <= 1'b0;
       cfg_delay <= '0;
       cfg_kp <= 5'(KP_RESET);
       cfg_ki <= 5'(KI_RESET);
       cfg_loaded <= 1'b0;
     end else begin
-      if (!fabric_running || !config_request_sync) begin
-        config_ack <= 1'b0;
-      end else if (config_take) begin
-        config_ack <= 1'b1;
-      end
-      if (config_take) begin
-        {cfg_enable, cfg_delay, cfg_kp, cfg_ki} <= config_hold;
-        cfg_loaded <= 1'b1;
-      end
+      {cfg_enable, cfg_delay, cfg_kp, cfg_ki} <= config_hold;
+      cfg_loaded <= 1'b1;
     end
   end
 

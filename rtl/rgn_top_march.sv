@@ -1,6 +1,7 @@
 module rgn_top_march (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
 
   output logic        bist_en,
@@ -40,6 +41,8 @@ module rgn_top_march (
   logic       write_only;
   logic [2:0] check;
   logic [2:0] expect_value;
+  logic       busy;
+  logic       march_clk;
 
   // March C-: w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up
   assign descending = element == 3'd3 || element == 3'd4;
@@ -51,7 +54,17 @@ module rgn_top_march (
   assign element_end = (descending ? address == 8'd0 : address == 8'd255)
                     && (write_only || read_only || second);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // sequence and result registers
+  assign busy = start || state != IDLE || check[2];
+
+  rgn_clock_gate u_march_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gated_clk   (march_clk)
+  );
+
+  always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       wait_count <= '0;
@@ -140,10 +153,16 @@ module rgn_top_march (
     if (!rst_n) begin
       check <= '0;
       expect_value <= '0;
-      fail <= '0;
     end else begin
       check <= {check[1:0], issue && !issue_write};
       expect_value <= {expect_value[1:0], issue_value};
+    end
+  end
+
+  always_ff @(posedge march_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail <= '0;
+    end else begin
       if (start) begin
         fail <= '0;
       end else begin
