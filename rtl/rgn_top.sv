@@ -129,6 +129,7 @@ module rgn_top (
   rgn_top_registers u_registers (
     .clk            (fabric_clock),
     .rst_n          (fabric_reset_n),
+    .scan_en        (scan_en),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),

@@ -3,6 +3,7 @@ module rgn_top_registers
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // word access whatever the size, decoded from address bits 4:2
   // verilator lint_off UNUSEDSIGNAL
@@ -71,6 +72,11 @@ module rgn_top_registers
   logic [1:0]  settle;
   logic        bist_taken;
   logic [15:0] revision_bits;
+  logic        hold_load;
+  logic        done_rise;
+  logic        status_load;
+  logic        setting_clk;
+  logic        status_clk;
 
   assign ahb_hreadyout = 1'b1;
   assign ahb_hresp = 1'b0;
@@ -97,8 +103,18 @@ module rgn_top_registers
                           || delay_taken;
   assign bist_written = write_cycle && access_index == BIST_START && ahb_hwdata[0];
 
+  // settings and their held copy
+  assign hold_load = core_running && !config_request && config_pending && !config_ack_sync;
+
+  rgn_clock_gate u_setting_gate (
+    .clk         (clk),
+    .enable      (write_cycle || hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (setting_clk)
+  );
+
   // configuration registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge setting_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
       delay <= '0;
@@ -190,28 +206,45 @@ module rgn_top_registers
   end
 
   // held data, never reset, loaded only while no transfer is in flight
-  always_ff @(posedge clk) begin
-    if (core_running && !config_request && config_pending && !config_ack_sync) begin
+  always_ff @(posedge setting_clk) begin
+    if (hold_load) begin
       config_hold <= {enable, delay, kp, ki};
     end
   end
 
   // BIST start and result
   assign bist_taken = bist_written && core_ready && !bist_busy;
+  // a done level that was already high when the fabric left reset is old
+  assign done_rise = settle == 2'd3 && bist_done_sync && !done_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle <= '0;
       done_last <= 1'b0;
     end else begin
-      if (settle != 2'd3) begin
-        settle <= settle + 2'd1;
-      end
       done_last <= bist_done_sync;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // BIST request, status and result
+  assign status_load = !core_running || bist_taken || (bist_request && bist_ack_sync) || done_rise
+                       || settle != 2'd3;
+
+  rgn_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_load),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else if (settle != 2'd3) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_request <= 1'b0;
       bist_busy <= 1'b0;
@@ -230,8 +263,7 @@ module rgn_top_registers
         if (bist_request && bist_ack_sync) begin
           bist_request <= 1'b0;
         end
-        // a done level that was already high when the fabric left reset is old
-        if (settle == 2'd3 && bist_done_sync && !done_last) begin
+        if (done_rise) begin
           bist_busy <= 1'b0;
           bist_finished <= 1'b1;
           bist_result <= bist_fail;
