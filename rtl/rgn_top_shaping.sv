@@ -22,6 +22,7 @@ module rgn_top_shaping (
   logic               sum_last;
   logic               resolve_low;
   logic               resolve_high;
+  logic               result_load;
 
   logic               near_clk;
   logic               ring_clk;
@@ -107,9 +108,11 @@ module rgn_top_shaping (
     .gated_clk   (sum_clk)
   );
 
+  assign result_load = resolve_high || !rst_n;
+
   rgn_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (resolve_high || !rst_n),
+    .enable      (result_load),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
@@ -131,6 +134,7 @@ module rgn_top_shaping (
       .spill_weight (spill_weight),
       .sum_first    (sum_first),
       .resolve_low  (resolve_low),
+      .result_load  (result_load),
       .result       (result[c])
     );
   end

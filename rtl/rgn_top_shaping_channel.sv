@@ -14,6 +14,7 @@ module rgn_top_shaping_channel (
   input  logic signed [10:0] spill_weight,
   input  logic               sum_first,
   input  logic               resolve_low,
+  input  logic               result_load,
   output logic signed [15:0] result
 );
 
@@ -40,6 +41,8 @@ module rgn_top_shaping_channel (
   logic [WIDTH-1:0]   level2 [2];
   logic [WIDTH-1:0]   sum_bits;
   logic [WIDTH-1:0]   carry_bits;
+  logic [15:0]        resolve_sum;
+  logic [15:0]        resolve_carry;
   logic               low_carry;
 
   // one signed digit of the pair: enable, negative, shift
@@ -157,11 +160,16 @@ module rgn_top_shaping_channel (
     end
   end
 
+  // The final add sees zero outside the cycles in which the result loads,
+  // because the carry-save rows change at every step.
+  assign resolve_sum = result_load ? sum_bits[28:13] : '0;
+  assign resolve_carry = result_load ? carry_bits[28:13] : '0;
+
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result <= '0;
     end else begin
-      result <= sum_bits[28:13] + carry_bits[28:13] + 16'(low_carry);
+      result <= resolve_sum + resolve_carry + 16'(low_carry);
     end
   end
 
