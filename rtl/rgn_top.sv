@@ -129,6 +129,7 @@ module rgn_top (
   rgn_top_registers u_registers (
     .clk            (fabric_clock),
     .rst_n          (fabric_reset_n),
+    .scan_en        (scan_en),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),
@@ -153,6 +154,7 @@ module rgn_top (
   rgn_top_crossing u_crossing (
     .clk            (core_clock),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .fabric_rst_n   (fabric_rst_n),
     .config_request (config_request),
     .config_hold    (config_hold),
@@ -195,6 +197,7 @@ module rgn_top (
   rgn_top_timebase u_timebase (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .sample_valid       (sample_valid),
     .sample_slot_start  (sample_slot_start),
     .sample_slot_parity (sample_slot_parity),
@@ -423,6 +426,7 @@ module rgn_top (
   rgn_top_bist u_bist (
     .clk           (core_clock),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .begin_run     (bist_begin),
     .path_done     (path_done),
     .path_fail     (path_fail),
@@ -439,6 +443,7 @@ module rgn_top (
   rgn_top_march u_march (
     .clk       (core_clock),
     .rst_n     (core_reset_n),
+    .scan_en   (scan_en),
     .start     (bank_start),
     .bist_en   (bank_bist_en),
     .bist_men  (bank_bist_men),
