@@ -18,6 +18,7 @@ GOLDEN_RTL ?= $(GOLDEN_COPY)
 # one gate enable of each level made wrong on purpose: file, enable as written, wrong enable,
 # and a register behind that gate, which the comparison must name as different
 WRONG_ENABLE_rgn_path := rgn_path_context.sv take_estimate take_symbol u_context.delay_hold
+WRONG_ENABLE_rgn_top := rgn_top_timebase.sv sample_valid start u_timebase.delay
 
 $(GOLDEN_COPY)/copied:
 	rm -rf $(@D) && mkdir -p $(@D)
