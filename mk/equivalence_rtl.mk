@@ -10,22 +10,14 @@ EQUIVALENCE_RTL_BUDGET ?= 900
 EQUIVALENCE_RTL_THREADS ?= 3
 LEVEL ?= rgn_path
 
-# release 1.2's RTL, copied from its commit unless GOLDEN_RTL names another copy of it
-GOLDEN_COMMIT ?= ad7d960
-GOLDEN_COPY := $(EQUIVALENCE_RTL)/release_1_2_$(GOLDEN_COMMIT)/rtl
-GOLDEN_RTL ?= $(GOLDEN_COPY)
+# release 1.2's RTL, as the build rebuilds it from main's by reversing release 1.3's patch
+GOLDEN_RTL ?= $(R12_SRC)/rtl
+GOLDEN_READY := $(if $(filter $(R12_SRC)/rtl,$(GOLDEN_RTL)),$(R12_SRC)/applied)
 
 # one gate enable of each level made wrong on purpose: file, enable as written, wrong enable,
 # and a register behind that gate, which the comparison must name as different
 WRONG_ENABLE_rgn_path := rgn_path_context.sv take_estimate take_symbol u_context.delay_hold
 WRONG_ENABLE_rgn_top := rgn_top_timebase.sv sample_valid start u_timebase.delay
-
-$(GOLDEN_COPY)/copied:
-	rm -rf $(@D) && mkdir -p $(@D)
-	for file in $$(git ls-tree --name-only $(GOLDEN_COMMIT) rtl/); do \
-	  git show $(GOLDEN_COMMIT):$$file > $(@D)/$$(basename $$file) || exit 1; \
-	done
-	touch $@
 
 # a level's sources in a release's folder, the package first: level, folder, list
 define equivalence_rtl_sources
@@ -77,7 +69,7 @@ endef
 
 .PHONY: equivalence-rtl equivalence-rtl-bad
 
-equivalence-rtl: $(if $(filter $(GOLDEN_COPY),$(GOLDEN_RTL)),$(GOLDEN_COPY)/copied)
+equivalence-rtl: $(GOLDEN_READY)
 	$(call equivalence_rtl_lower,$(LEVEL),$(GOLDEN_RTL),$(EQUIVALENCE_RTL)/$(LEVEL)/golden)
 	$(call equivalence_rtl_bridge,$(LEVEL),$(EQUIVALENCE_RTL)/$(LEVEL)/golden)
 	$(call equivalence_rtl_lower,$(LEVEL),rtl,$(EQUIVALENCE_RTL)/$(LEVEL)/candidate)
@@ -90,7 +82,7 @@ WRONG_ENABLE := $(WRONG_ENABLE_$(LEVEL))
 WRONG_FOLDER := $(EQUIVALENCE_RTL)/$(LEVEL)/bad
 WRONG_COPY := $(WRONG_FOLDER)/rtl
 
-equivalence-rtl-bad: $(if $(filter $(GOLDEN_COPY),$(GOLDEN_RTL)),$(GOLDEN_COPY)/copied)
+equivalence-rtl-bad: $(GOLDEN_READY)
 	@test -n "$(WRONG_ENABLE)" || { echo "no wrong enable is named for $(LEVEL)"; exit 1; }
 	@rm -rf $(WRONG_FOLDER) && mkdir -p $(WRONG_COPY) && cp rtl/*.sv $(WRONG_COPY)/
 	@test $$(grep -cE '\.enable +\($(word 2,$(WRONG_ENABLE))\)' $(WRONG_COPY)/$(word 1,$(WRONG_ENABLE))) -eq 1
