@@ -44,7 +44,25 @@ module rgn_path
   logic [4:0] cfg_ki_q;
   logic bist_start_q;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // The timebase and settings change a few times an interval at most, so the
+  // port registers are clocked only in a cycle in which one of them takes a new
+  // value. The sweep after reset keeps the gate open as well, so that registers
+  // without a reset start known in four-state simulation.
+  logic sweep_active;
+  logic port_change;
+  logic port_clk;
+
+  assign port_change = {time_start, time_chip, time_parity, cfg_enable, cfg_kp, cfg_ki, bist_start}
+                    != {time_start_q, time_chip_q, time_parity_q, cfg_enable_q, cfg_kp_q, cfg_ki_q, bist_start_q};
+
+  rgn_clock_gate u_port_gate (
+    .clk         (core_clk),
+    .enable      (port_change || sweep_active),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       time_start_q <= 1'b0;
       cfg_enable_q <= 1'b0;
@@ -60,7 +78,7 @@ module rgn_path
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge port_clk) begin
     time_chip_q <= time_chip;
     time_parity_q <= time_parity;
   end
@@ -199,7 +217,6 @@ module rgn_path
   logic bist_b_enable;
   logic [7:0] bist_b_address;
   logic [31:0] bist_b_data;
-  logic sweep_active;
   logic [7:0] sweep_address;
   logic context_busy;
   logic chip_busy;
