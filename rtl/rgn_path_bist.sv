@@ -178,11 +178,43 @@ module rgn_path_bist (
   logic [7:0] march_address;
   logic march;
   logic expect_pin;
+  logic expect1;
+  logic expect2;
+  logic bist_en_next;
+  logic port_a_enable_next;
+  logic port_a_write_next;
+  logic port_a_read_next;
+  logic port_b_enable_next;
 
   assign march = (state == MARCH);
   assign march_address = descending ? ~address : address;
+  assign bist_en_next = march || (state == ENTER && guard != 2'd0) || (state == LEAVE && guard < 2'd2);
+  assign port_a_enable_next = march && (is_read || (is_write && !pass));
+  assign port_a_write_next = march && is_write && !pass;
+  assign port_a_read_next = march && is_read;
+  assign port_b_enable_next = march && is_write && pass;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The pins and their compare stages hold outside a test, so their clock runs
+  // only in a cycle in which one of them takes a new value. The sweep after reset
+  // opens it too, so that the pins start known in four-state simulation.
+  logic pins_change;
+  logic pins_clk;
+
+  assign pins_change = {bist_en_next, port_a_enable_next, port_a_write_next, port_a_read_next,
+                        port_b_enable_next, march_address, {32{write_ones}}, march_address,
+                        {32{write_ones}}, expect_ones, port_a_read, compare1, expect_pin, expect1}
+                    != {bist_en, port_a_enable, port_a_write, port_a_read,
+                        port_b_enable, port_a_address, port_a_data, port_b_address,
+                        port_b_data, expect_pin, compare1, compare2, expect1, expect2};
+
+  rgn_clock_gate u_pins_gate (
+    .clk         (clk),
+    .enable      (pins_change || sweep_active),
+    .test_enable (scan_en),
+    .gated_clk   (pins_clk)
+  );
+
+  always_ff @(posedge pins_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en <= 1'b0;
       port_a_enable <= 1'b0;
@@ -190,15 +222,15 @@ module rgn_path_bist (
       port_a_read <= 1'b0;
       port_b_enable <= 1'b0;
     end else begin
-      bist_en <= march || (state == ENTER && guard != 2'd0) || (state == LEAVE && guard < 2'd2);
-      port_a_enable <= march && (is_read || (is_write && !pass));
-      port_a_write <= march && is_write && !pass;
-      port_a_read <= march && is_read;
-      port_b_enable <= march && is_write && pass;
+      bist_en <= bist_en_next;
+      port_a_enable <= port_a_enable_next;
+      port_a_write <= port_a_write_next;
+      port_a_read <= port_a_read_next;
+      port_b_enable <= port_b_enable_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pins_clk) begin
     port_a_address <= march_address;
     port_a_data <= {32{write_ones}};
     port_b_address <= march_address;
@@ -207,10 +239,7 @@ module rgn_path_bist (
   end
 
   // compare at the read registers two cycles after the read
-  logic expect1;
-  logic expect2;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pins_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare1 <= 1'b0;
       compare2 <= 1'b0;
@@ -236,7 +265,7 @@ module rgn_path_bist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pins_clk) begin
     expect1 <= expect_pin;
     expect2 <= expect1;
   end
