@@ -224,23 +224,56 @@ module rgn_path_context (
     estimate_forward1_valid <= estimate3_hit0 || estimate4_hit0 || previous_write_hit0;
     if (estimate3_hit0) begin
       previous_forward1 <= estimate3_previous[31:6];
-      current_forward1 <= estimate3_current;
     end else if (estimate4_hit0) begin
       previous_forward1 <= estimate4_previous[31:6];
-      current_forward1 <= estimate4_current;
     end else begin
       previous_forward1 <= previous_write_data[31:6];
-      current_forward1 <= current_write_data;
     end
     if (estimate3_hit1) begin
       estimate_forward2_valid <= 1'b1;
       previous_forward2 <= estimate3_previous[31:6];
-      current_forward2 <= estimate3_current;
     end else begin
       estimate_forward2_valid <= estimate_forward1_valid;
       previous_forward2 <= previous_forward1;
-      current_forward2 <= current_forward1;
     end
+  end
+
+  // current estimates forwarded
+  logic [31:0] current_forward1_next;
+  logic [31:0] current_forward2_next;
+
+  always_comb begin
+    if (estimate3_hit0) begin
+      current_forward1_next = estimate3_current;
+    end else if (estimate4_hit0) begin
+      current_forward1_next = estimate4_current;
+    end else begin
+      current_forward1_next = current_write_data;
+    end
+  end
+
+  assign current_forward2_next = estimate3_hit1 ? estimate3_current : current_forward1;
+
+  // The current estimates change only around an estimate write, while the two
+  // forwarding stages would load the same word every cycle. Their clock therefore
+  // runs only in a cycle in which one of them takes a new value, and in the
+  // sweep and the two cycles in which an estimate passes them, so that they
+  // become known in four-state simulation.
+  logic current_forward_change;
+  logic current_forward_clk;
+
+  assign current_forward_change = {current_forward1_next, current_forward2_next} != {current_forward1, current_forward2};
+
+  rgn_clock_gate u_current_forward_gate (
+    .clk         (clk),
+    .enable      (current_forward_change || estimate3_valid || estimate4_valid || sweep_active),
+    .test_enable (scan_en),
+    .gated_clk   (current_forward_clk)
+  );
+
+  always_ff @(posedge current_forward_clk) begin
+    current_forward1 <= current_forward1_next;
+    current_forward2 <= current_forward2_next;
   end
 
   // stage 2 merge. A correction in the cycle before a visit reaches port b
@@ -302,10 +335,8 @@ module rgn_path_context (
     estimate3_zero <= switch_on;
     estimate3_context <= stage2_context;
     estimate3_previous <= {switch_on ? estimate_hold : current2[31:8], enable_hold, parity_hold, 6'b0};
-    estimate3_current <= {estimate_hold, delay_hold};
     estimate4_context <= estimate3_context;
     estimate4_previous <= estimate3_previous;
-    estimate4_current <= estimate3_current;
   end
 
   // tracker correction
@@ -436,6 +467,29 @@ module rgn_path_context (
     previous_write_address <= previous_write_address_next;
     previous_write_data <= previous_write_data_next;
     current_write_address <= current_write_address_next;
+  end
+
+  // The current estimate moves down its three stages once an estimate write, and
+  // each stage would otherwise load the same word every cycle. Their clock runs
+  // only in a cycle in which one of them takes a new value, and in the sweep and
+  // the three cycles in which an estimate passes them, so that they become known
+  // in four-state simulation.
+  logic current_words_change;
+  logic current_words_clk;
+
+  assign current_words_change = {estimate_hold, delay_hold, estimate3_current, current_write_data_next}
+                             != {estimate3_current, estimate4_current, current_write_data};
+
+  rgn_clock_gate u_current_words_gate (
+    .clk         (clk),
+    .enable      (current_words_change || stage0_estimate || stage1_estimate || stage2_estimate || sweep_active),
+    .test_enable (scan_en),
+    .gated_clk   (current_words_clk)
+  );
+
+  always_ff @(posedge current_words_clk) begin
+    estimate3_current <= {estimate_hold, delay_hold};
+    estimate4_current <= estimate3_current;
     current_write_data <= current_write_data_next;
   end
 
