@@ -27,8 +27,26 @@ module rgn_top_bist (
 
   assign active = running || begin_run;
 
+  // The partitions' results change only at the start and end of a run, so these
+  // registers and the start pulses are clocked only in a cycle in which one of
+  // them takes a new value.
+  logic results_change;
+  logic results_clk;
+
+  assign results_change = {path_done, path_fail[3], path_fail[2], path_fail[1], path_fail[0],
+                           begin_run && !running, begin_run && !running}
+                       != {path_done_q, path_fail_q[3], path_fail_q[2], path_fail_q[1], path_fail_q[0],
+                           path_start, bank_start};
+
+  rgn_clock_gate u_results_gate (
+    .clk         (clk),
+    .enable      (results_change),
+    .test_enable (scan_en),
+    .gated_clk   (results_clk)
+  );
+
   // partition results
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge results_clk or negedge rst_n) begin
     if (!rst_n) begin
       path_done_q <= '0;
       for (int p = 0; p < 4; p++) begin
@@ -49,7 +67,7 @@ module rgn_top_bist (
 
   assign finish = running && bank_finished && (&path_finished);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge results_clk or negedge rst_n) begin
     if (!rst_n) begin
       path_start <= 1'b0;
       bank_start <= 1'b0;

@@ -131,8 +131,24 @@ module rgn_top_march (
     end
   end
 
+  // The bank pins and the compare stages hold outside a run, so their clock runs
+  // only in a cycle in which one of them takes a new value.
+  logic pins_change;
+  logic pins_clk;
+
+  assign pins_change = {issue, issue && issue_write, issue && !issue_write, address, {32{issue_value}},
+                        check[1:0], issue && !issue_write, expect_value[1:0], issue_value}
+                    != {bist_men, bist_wen, bist_ren, bist_addr, bist_data, check, expect_value};
+
+  rgn_clock_gate u_pins_gate (
+    .clk         (clk),
+    .enable      (pins_change),
+    .test_enable (scan_en),
+    .gated_clk   (pins_clk)
+  );
+
   // bank pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pins_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_men <= 1'b0;
       bist_wen <= 1'b0;
@@ -149,7 +165,7 @@ module rgn_top_march (
   end
 
   // compare at the bank read registers two cycles after the read
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pins_clk or negedge rst_n) begin
     if (!rst_n) begin
       check <= '0;
       expect_value <= '0;
