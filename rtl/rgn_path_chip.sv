@@ -115,42 +115,32 @@ module rgn_path_chip (
     odd_read_address <= {visit_user, start_word[4:1]};
   end
 
-  // write word, addresses and masks
-  logic [7:0] even_write_address_next;
-  logic [7:0] odd_write_address_next;
-  logic [31:0] write_data_next;
-  logic [31:0] even_write_mask_next;
-  logic [31:0] odd_write_mask_next;
+  // write word, addresses and masks of the held beat
+  logic [7:0] beat_even_address;
+  logic [7:0] beat_odd_address;
+  logic [31:0] beat_even_mask;
+  logic [31:0] beat_odd_mask;
+
+  assign beat_even_address = {user, first_word[0] ? next_pair : first_word[4:1]};
+  assign beat_odd_address = {user, first_word[4:1]};
 
   always_comb begin
-    if (sweep_active) begin
-      even_write_address_next = sweep_address;
-      odd_write_address_next = sweep_address;
-      write_data_next = '0;
-      even_write_mask_next = '1;
-      odd_write_mask_next = '1;
-    end else begin
-      even_write_address_next = {user, first_word[0] ? next_pair : first_word[4:1]};
-      odd_write_address_next = {user, first_word[4:1]};
-      write_data_next = lane_data;
-      for (int lane = 0; lane < 4; lane++) begin
-        even_write_mask_next[8*lane +: 8] = {8{even_lane[lane]}};
-        odd_write_mask_next[8*lane +: 8] = {8{odd_lane[lane]}};
-      end
+    for (int lane = 0; lane < 4; lane++) begin
+      beat_even_mask[8*lane +: 8] = {8{even_lane[lane]}};
+      beat_odd_mask[8*lane +: 8] = {8{odd_lane[lane]}};
     end
   end
 
   // The write registers follow the held beat, which changes once a chip beat, so
-  // they are clocked only in a cycle in which one of them takes a new value. The
-  // sweep and the cycle after a beat is taken open the gate as well, so that the
-  // registers become known in four-state simulation as soon as their beat is.
+  // they are clocked only in a cycle in which the beat's values differ from theirs.
+  // The sweep and the cycle after a beat is taken open the gate by themselves, so
+  // the comparison leaves the sweep's values out, and the registers become known
+  // in four-state simulation as soon as their beat is.
   logic write_change;
   logic write_clk;
 
-  assign write_change = {even_write_address_next, odd_write_address_next, write_data_next,
-                         even_write_mask_next, odd_write_mask_next}
-                     != {even_write_address, odd_write_address, write_data,
-                         even_write_mask, odd_write_mask};
+  assign write_change = {beat_even_address, beat_odd_address, lane_data, beat_even_mask, beat_odd_mask}
+                     != {even_write_address, odd_write_address, write_data, even_write_mask, odd_write_mask};
 
   rgn_clock_gate u_write_gate (
     .clk         (clk),
@@ -160,11 +150,19 @@ module rgn_path_chip (
   );
 
   always_ff @(posedge write_clk) begin
-    even_write_address <= even_write_address_next;
-    odd_write_address <= odd_write_address_next;
-    write_data <= write_data_next;
-    even_write_mask <= even_write_mask_next;
-    odd_write_mask <= odd_write_mask_next;
+    if (sweep_active) begin
+      even_write_address <= sweep_address;
+      odd_write_address <= sweep_address;
+      write_data <= '0;
+      even_write_mask <= '1;
+      odd_write_mask <= '1;
+    end else begin
+      even_write_address <= beat_even_address;
+      odd_write_address <= beat_odd_address;
+      write_data <= lane_data;
+      even_write_mask <= beat_even_mask;
+      odd_write_mask <= beat_odd_mask;
+    end
   end
 
   // read offsets carried to the read data

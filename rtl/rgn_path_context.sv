@@ -238,31 +238,29 @@ module rgn_path_context (
     end
   end
 
-  // current estimates forwarded
-  logic [31:0] current_forward1_next;
-  logic [31:0] current_forward2_next;
-
-  always_comb begin
-    if (estimate3_hit0) begin
-      current_forward1_next = estimate3_current;
-    end else if (estimate4_hit0) begin
-      current_forward1_next = estimate4_current;
-    end else begin
-      current_forward1_next = current_write_data;
-    end
-  end
-
-  assign current_forward2_next = estimate3_hit1 ? estimate3_current : current_forward1;
-
   // The current estimates change only around an estimate write, while the two
   // forwarding stages would load the same word every cycle. Their clock therefore
   // runs only in a cycle in which one of them takes a new value, and in the
   // sweep and the two cycles in which an estimate passes them, so that they
-  // become known in four-state simulation.
+  // become known in four-state simulation. Each source is compared before the
+  // matches select one, which keeps the context compare off the gate's path.
+  logic forward1_change;
+  logic forward2_change;
   logic current_forward_change;
   logic current_forward_clk;
 
-  assign current_forward_change = {current_forward1_next, current_forward2_next} != {current_forward1, current_forward2};
+  always_comb begin
+    if (estimate3_hit0) begin
+      forward1_change = estimate3_current != current_forward1;
+    end else if (estimate4_hit0) begin
+      forward1_change = estimate4_current != current_forward1;
+    end else begin
+      forward1_change = current_write_data != current_forward1;
+    end
+  end
+
+  assign forward2_change = estimate3_hit1 ? (estimate3_current != current_forward2) : (current_forward1 != current_forward2);
+  assign current_forward_change = forward1_change || forward2_change;
 
   rgn_clock_gate u_current_forward_gate (
     .clk         (clk),
@@ -272,8 +270,14 @@ module rgn_path_context (
   );
 
   always_ff @(posedge current_forward_clk) begin
-    current_forward1 <= current_forward1_next;
-    current_forward2 <= current_forward2_next;
+    if (estimate3_hit0) begin
+      current_forward1 <= estimate3_current;
+    end else if (estimate4_hit0) begin
+      current_forward1 <= estimate4_current;
+    end else begin
+      current_forward1 <= current_write_data;
+    end
+    current_forward2 <= estimate3_hit1 ? estimate3_current : current_forward1;
   end
 
   // stage 2 merge. A correction in the cycle before a visit reaches port b
@@ -473,11 +477,12 @@ module rgn_path_context (
   // each stage would otherwise load the same word every cycle. Their clock runs
   // only in a cycle in which one of them takes a new value, and in the sweep and
   // the three cycles in which an estimate passes them, so that they become known
-  // in four-state simulation.
+  // in four-state simulation. The sweep opens the gate by itself, so its zero
+  // word is left out of the comparison.
   logic current_words_change;
   logic current_words_clk;
 
-  assign current_words_change = {estimate_hold, delay_hold, estimate3_current, current_write_data_next}
+  assign current_words_change = {estimate_hold, delay_hold, estimate3_current, estimate4_current}
                              != {estimate3_current, estimate4_current, current_write_data};
 
   rgn_clock_gate u_current_words_gate (
