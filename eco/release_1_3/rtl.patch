@@ -1,7 +1,43 @@
 diff -ruN -x __pycache__ a/rtl/rgn_path.sv b/rtl/rgn_path.sv
 --- a/rtl/rgn_path.sv
 +++ b/rtl/rgn_path.sv
-@@ -156,6 +156,7 @@
+@@ -44,7 +44,25 @@
+   logic [4:0] cfg_ki_q;
+   logic bist_start_q;
+ 
+-  always_ff @(posedge core_clk or negedge core_rst_n) begin
++  // The timebase and settings change a few times an interval at most, so the
++  // port registers are clocked only in a cycle in which one of them takes a new
++  // value. The sweep after reset keeps the gate open as well, so that registers
++  // without a reset start known in four-state simulation.
++  logic sweep_active;
++  logic port_change;
++  logic port_clk;
++
++  assign port_change = {time_start, time_chip, time_parity, cfg_enable, cfg_kp, cfg_ki, bist_start}
++                    != {time_start_q, time_chip_q, time_parity_q, cfg_enable_q, cfg_kp_q, cfg_ki_q, bist_start_q};
++
++  rgn_clock_gate u_port_gate (
++    .clk         (core_clk),
++    .enable      (port_change || sweep_active),
++    .test_enable (scan_en),
++    .gated_clk   (port_clk)
++  );
++
++  always_ff @(posedge port_clk or negedge core_rst_n) begin
+     if (!core_rst_n) begin
+       time_start_q <= 1'b0;
+       cfg_enable_q <= 1'b0;
+@@ -60,7 +78,7 @@
+     end
+   end
+ 
+-  always_ff @(posedge core_clk) begin
++  always_ff @(posedge port_clk) begin
+     time_chip_q <= time_chip;
+     time_parity_q <= time_parity;
+   end
+@@ -156,6 +174,7 @@
    rgn_path_sequencer u_sequencer (
      .clk               (core_clk),
      .rst_n             (core_rst_n),
@@ -9,7 +45,15 @@ diff -ruN -x __pycache__ a/rtl/rgn_path.sv b/rtl/rgn_path.sv
      .time_start        (time_start_q),
      .time_chip         (time_chip_q),
      .time_parity       (time_parity_q),
-@@ -207,6 +208,7 @@
+@@ -198,7 +217,6 @@
+   logic bist_b_enable;
+   logic [7:0] bist_b_address;
+   logic [31:0] bist_b_data;
+-  logic sweep_active;
+   logic [7:0] sweep_address;
+   logic context_busy;
+   logic chip_busy;
+@@ -207,6 +225,7 @@
    rgn_path_bist u_bist (
      .clk            (core_clk),
      .rst_n          (core_rst_n),
@@ -17,7 +61,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_path.sv b/rtl/rgn_path.sv
      .bist_start     (bist_start_q),
      .idle           (!interval_active && !context_busy && !chip_busy),
      .read_data      (macro_read_data),
-@@ -262,6 +264,7 @@
+@@ -262,6 +281,7 @@
    rgn_path_context u_context (
      .clk                    (core_clk),
      .rst_n                  (core_rst_n),
@@ -25,7 +69,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_path.sv b/rtl/rgn_path.sv
      .decide_visit           (decide_visit),
      .decide_correction      (decide_correction),
      .decide_estimate        (decide_estimate),
-@@ -337,6 +340,7 @@
+@@ -337,6 +357,7 @@
    rgn_path_chip u_chip (
      .clk                (core_clk),
      .rst_n              (core_rst_n),
@@ -103,16 +147,84 @@ diff -ruN -x __pycache__ a/rtl/rgn_path_bist.sv b/rtl/rgn_path_bist.sv
    assign sweep_active = (state == SWEEP);
    assign sweep_address = address;
    assign running = (state == RUN);
-@@ -184,8 +207,6 @@
+@@ -155,11 +178,43 @@
+   logic [7:0] march_address;
+   logic march;
+   logic expect_pin;
++  logic expect1;
++  logic expect2;
++  logic bist_en_next;
++  logic port_a_enable_next;
++  logic port_a_write_next;
++  logic port_a_read_next;
++  logic port_b_enable_next;
+ 
+   assign march = (state == MARCH);
+   assign march_address = descending ? ~address : address;
++  assign bist_en_next = march || (state == ENTER && guard != 2'd0) || (state == LEAVE && guard < 2'd2);
++  assign port_a_enable_next = march && (is_read || (is_write && !pass));
++  assign port_a_write_next = march && is_write && !pass;
++  assign port_a_read_next = march && is_read;
++  assign port_b_enable_next = march && is_write && pass;
++
++  // The pins and their compare stages hold outside a test, so their clock runs
++  // only in a cycle in which one of them takes a new value. The sweep after reset
++  // opens it too, so that the pins start known in four-state simulation.
++  logic pins_change;
++  logic pins_clk;
++
++  assign pins_change = {bist_en_next, port_a_enable_next, port_a_write_next, port_a_read_next,
++                        port_b_enable_next, march_address, {32{write_ones}}, march_address,
++                        {32{write_ones}}, expect_ones, port_a_read, compare1, expect_pin, expect1}
++                    != {bist_en, port_a_enable, port_a_write, port_a_read,
++                        port_b_enable, port_a_address, port_a_data, port_b_address,
++                        port_b_data, expect_pin, compare1, compare2, expect1, expect2};
++
++  rgn_clock_gate u_pins_gate (
++    .clk         (clk),
++    .enable      (pins_change || sweep_active),
++    .test_enable (scan_en),
++    .gated_clk   (pins_clk)
++  );
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge pins_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       bist_en <= 1'b0;
+       port_a_enable <= 1'b0;
+@@ -167,15 +222,15 @@
+       port_a_read <= 1'b0;
+       port_b_enable <= 1'b0;
+     end else begin
+-      bist_en <= march || (state == ENTER && guard != 2'd0) || (state == LEAVE && guard < 2'd2);
+-      port_a_enable <= march && (is_read || (is_write && !pass));
+-      port_a_write <= march && is_write && !pass;
+-      port_a_read <= march && is_read;
+-      port_b_enable <= march && is_write && pass;
++      bist_en <= bist_en_next;
++      port_a_enable <= port_a_enable_next;
++      port_a_write <= port_a_write_next;
++      port_a_read <= port_a_read_next;
++      port_b_enable <= port_b_enable_next;
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge pins_clk) begin
+     port_a_address <= march_address;
+     port_a_data <= {32{write_ones}};
+     port_b_address <= march_address;
+@@ -184,19 +239,20 @@
    end
  
    // compare at the read registers two cycles after the read
 -  logic compare1;
 -  logic compare2;
-   logic expect1;
-   logic expect2;
- 
-@@ -193,10 +214,16 @@
+-  logic expect1;
+-  logic expect2;
+-
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge pins_clk or negedge rst_n) begin
      if (!rst_n) begin
        compare1 <= 1'b0;
        compare2 <= 1'b0;
@@ -130,6 +242,15 @@ diff -ruN -x __pycache__ a/rtl/rgn_path_bist.sv b/rtl/rgn_path_bist.sv
        if (state == ENTER) begin
          bist_fail <= '0;
        end else if (compare2) begin
+@@ -209,7 +265,7 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  always_ff @(posedge pins_clk) begin
+     expect1 <= expect_pin;
+     expect2 <= expect1;
+   end
 diff -ruN -x __pycache__ a/rtl/rgn_path_chip.sv b/rtl/rgn_path_chip.sv
 --- a/rtl/rgn_path_chip.sv
 +++ b/rtl/rgn_path_chip.sv
@@ -166,6 +287,68 @@ diff -ruN -x __pycache__ a/rtl/rgn_path_chip.sv b/rtl/rgn_path_chip.sv
    end
  
    always_ff @(posedge clk or negedge rst_n) begin
+@@ -106,6 +113,43 @@
+   always_ff @(posedge clk) begin
+     even_read_address <= {visit_user, start_word[4:1] + 4'(start_word[0])};
+     odd_read_address <= {visit_user, start_word[4:1]};
++  end
++
++  // write word, addresses and masks of the held beat
++  logic [7:0] beat_even_address;
++  logic [7:0] beat_odd_address;
++  logic [31:0] beat_even_mask;
++  logic [31:0] beat_odd_mask;
++
++  assign beat_even_address = {user, first_word[0] ? next_pair : first_word[4:1]};
++  assign beat_odd_address = {user, first_word[4:1]};
++
++  always_comb begin
++    for (int lane = 0; lane < 4; lane++) begin
++      beat_even_mask[8*lane +: 8] = {8{even_lane[lane]}};
++      beat_odd_mask[8*lane +: 8] = {8{odd_lane[lane]}};
++    end
++  end
++
++  // The write registers follow the held beat, which changes once a chip beat, so
++  // they are clocked only in a cycle in which the beat's values differ from theirs.
++  // The sweep and the cycle after a beat is taken open the gate by themselves, so
++  // the comparison leaves the sweep's values out, and the registers become known
++  // in four-state simulation as soon as their beat is.
++  logic write_change;
++  logic write_clk;
++
++  assign write_change = {beat_even_address, beat_odd_address, lane_data, beat_even_mask, beat_odd_mask}
++                     != {even_write_address, odd_write_address, write_data, even_write_mask, odd_write_mask};
++
++  rgn_clock_gate u_write_gate (
++    .clk         (clk),
++    .enable      (write_change || write0 || sweep_active),
++    .test_enable (scan_en),
++    .gated_clk   (write_clk)
++  );
++
++  always_ff @(posedge write_clk) begin
+     if (sweep_active) begin
+       even_write_address <= sweep_address;
+       odd_write_address <= sweep_address;
+@@ -113,13 +157,11 @@
+       even_write_mask <= '1;
+       odd_write_mask <= '1;
+     end else begin
+-      even_write_address <= {user, first_word[0] ? next_pair : first_word[4:1]};
+-      odd_write_address <= {user, first_word[4:1]};
++      even_write_address <= beat_even_address;
++      odd_write_address <= beat_odd_address;
+       write_data <= lane_data;
+-      for (int lane = 0; lane < 4; lane++) begin
+-        even_write_mask[8*lane +: 8] <= {8{even_lane[lane]}};
+-        odd_write_mask[8*lane +: 8] <= {8{odd_lane[lane]}};
+-      end
++      even_write_mask <= beat_even_mask;
++      odd_write_mask <= beat_odd_mask;
+     end
+   end
+ 
 diff -ruN -x __pycache__ a/rtl/rgn_path_context.sv b/rtl/rgn_path_context.sv
 --- a/rtl/rgn_path_context.sv
 +++ b/rtl/rgn_path_context.sv
@@ -206,7 +389,86 @@ diff -ruN -x __pycache__ a/rtl/rgn_path_context.sv b/rtl/rgn_path_context.sv
    end
  
    // reads, kept off any address that port b writes in the same cycle
-@@ -307,7 +316,9 @@
+@@ -215,25 +224,62 @@
+     estimate_forward1_valid <= estimate3_hit0 || estimate4_hit0 || previous_write_hit0;
+     if (estimate3_hit0) begin
+       previous_forward1 <= estimate3_previous[31:6];
+-      current_forward1 <= estimate3_current;
+     end else if (estimate4_hit0) begin
+       previous_forward1 <= estimate4_previous[31:6];
+-      current_forward1 <= estimate4_current;
+     end else begin
+       previous_forward1 <= previous_write_data[31:6];
+-      current_forward1 <= current_write_data;
+     end
+     if (estimate3_hit1) begin
+       estimate_forward2_valid <= 1'b1;
+       previous_forward2 <= estimate3_previous[31:6];
+-      current_forward2 <= estimate3_current;
+     end else begin
+       estimate_forward2_valid <= estimate_forward1_valid;
+       previous_forward2 <= previous_forward1;
+-      current_forward2 <= current_forward1;
+     end
+   end
+ 
++  // The current estimates change only around an estimate write, while the two
++  // forwarding stages would load the same word every cycle. Their clock therefore
++  // runs only in a cycle in which one of them takes a new value, and in the
++  // sweep and the two cycles in which an estimate passes them, so that they
++  // become known in four-state simulation. Each source is compared before the
++  // matches select one, which keeps the context compare off the gate's path.
++  logic forward1_change;
++  logic forward2_change;
++  logic current_forward_change;
++  logic current_forward_clk;
++
++  always_comb begin
++    if (estimate3_hit0) begin
++      forward1_change = estimate3_current != current_forward1;
++    end else if (estimate4_hit0) begin
++      forward1_change = estimate4_current != current_forward1;
++    end else begin
++      forward1_change = current_write_data != current_forward1;
++    end
++  end
++
++  assign forward2_change = estimate3_hit1 ? (estimate3_current != current_forward2) : (current_forward1 != current_forward2);
++  assign current_forward_change = forward1_change || forward2_change;
++
++  rgn_clock_gate u_current_forward_gate (
++    .clk         (clk),
++    .enable      (current_forward_change || estimate3_valid || estimate4_valid || sweep_active),
++    .test_enable (scan_en),
++    .gated_clk   (current_forward_clk)
++  );
++
++  always_ff @(posedge current_forward_clk) begin
++    if (estimate3_hit0) begin
++      current_forward1 <= estimate3_current;
++    end else if (estimate4_hit0) begin
++      current_forward1 <= estimate4_current;
++    end else begin
++      current_forward1 <= current_write_data;
++    end
++    current_forward2 <= estimate3_hit1 ? estimate3_current : current_forward1;
++  end
++
+   // stage 2 merge. A correction in the cycle before a visit reaches port b
+   // only at the visit's stage 3, so the visit's phasor leaves it out while its
+   // write-back takes it in, as the operation order asks.
+@@ -293,10 +339,8 @@
+     estimate3_zero <= switch_on;
+     estimate3_context <= stage2_context;
+     estimate3_previous <= {switch_on ? estimate_hold : current2[31:8], enable_hold, parity_hold, 6'b0};
+-    estimate3_current <= {estimate_hold, delay_hold};
+     estimate4_context <= estimate3_context;
+     estimate4_previous <= estimate3_previous;
+-    estimate4_current <= estimate3_current;
+   end
+ 
+   // tracker correction
+@@ -307,7 +351,9 @@
  
    rgn_path_tracker u_tracker (
      .clk             (clk),
@@ -216,6 +478,37 @@ diff -ruN -x __pycache__ a/rtl/rgn_path_context.sv b/rtl/rgn_path_context.sv
      .symbol          (symbol),
      .weight          (previous2[31:8]),
      .state           (state3),
+@@ -425,6 +471,30 @@
+     previous_write_address <= previous_write_address_next;
+     previous_write_data <= previous_write_data_next;
+     current_write_address <= current_write_address_next;
++  end
++
++  // The current estimate moves down its three stages once an estimate write, and
++  // each stage would otherwise load the same word every cycle. Their clock runs
++  // only in a cycle in which one of them takes a new value, and in the sweep and
++  // the three cycles in which an estimate passes them, so that they become known
++  // in four-state simulation. The sweep opens the gate by itself, so its zero
++  // word is left out of the comparison.
++  logic current_words_change;
++  logic current_words_clk;
++
++  assign current_words_change = {estimate_hold, delay_hold, estimate3_current, estimate4_current}
++                             != {estimate3_current, estimate4_current, current_write_data};
++
++  rgn_clock_gate u_current_words_gate (
++    .clk         (clk),
++    .enable      (current_words_change || stage0_estimate || stage1_estimate || stage2_estimate || sweep_active),
++    .test_enable (scan_en),
++    .gated_clk   (current_words_clk)
++  );
++
++  always_ff @(posedge current_words_clk) begin
++    estimate3_current <= {estimate_hold, delay_hold};
++    estimate4_current <= estimate3_current;
+     current_write_data <= current_write_data_next;
+   end
+ 
 diff -ruN -x __pycache__ a/rtl/rgn_path_sequencer.sv b/rtl/rgn_path_sequencer.sv
 --- a/rtl/rgn_path_sequencer.sv
 +++ b/rtl/rgn_path_sequencer.sv
@@ -446,7 +739,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_bist.sv b/rtl/rgn_top_bist.sv
    input  logic        begin_run,
  
    input  logic [3:0]  path_done,
-@@ -22,6 +23,7 @@
+@@ -22,11 +23,30 @@
    logic [4:0] path_fail_q [4];
    logic [3:0] path_low;
    logic [3:0] path_finished;
@@ -454,9 +747,36 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_bist.sv b/rtl/rgn_top_bist.sv
  
    assign active = running || begin_run;
  
-@@ -49,14 +51,28 @@
++  // The partitions' results change only at the start and end of a run, so these
++  // registers and the start pulses are clocked only in a cycle in which one of
++  // them takes a new value.
++  logic results_change;
++  logic results_clk;
++
++  assign results_change = {path_done, path_fail[3], path_fail[2], path_fail[1], path_fail[0],
++                           begin_run && !running, begin_run && !running}
++                       != {path_done_q, path_fail_q[3], path_fail_q[2], path_fail_q[1], path_fail_q[0],
++                           path_start, bank_start};
++
++  rgn_clock_gate u_results_gate (
++    .clk         (clk),
++    .enable      (results_change),
++    .test_enable (scan_en),
++    .gated_clk   (results_clk)
++  );
++
+   // partition results
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge results_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       path_done_q <= '0;
+       for (int p = 0; p < 4; p++) begin
+@@ -47,16 +67,30 @@
  
-   always_ff @(posedge clk or negedge rst_n) begin
+   assign finish = running && bank_finished && (&path_finished);
+ 
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge results_clk or negedge rst_n) begin
      if (!rst_n) begin
 -      running <= 1'b0;
        path_start <= 1'b0;
@@ -486,7 +806,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_bist.sv b/rtl/rgn_top_bist.sv
        if (begin_run && !running) begin
          running <= 1'b1;
          done <= 1'b0;
-@@ -71,7 +87,7 @@
+@@ -71,7 +105,7 @@
    end
  
    // held for the fabric, which takes it once done is seen there
@@ -675,7 +995,38 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_march.sv b/rtl/rgn_top_march.sv
      if (!rst_n) begin
        state <= IDLE;
        wait_count <= '0;
-@@ -140,10 +153,16 @@
+@@ -118,8 +131,24 @@
+     end
+   end
+ 
++  // The bank pins and the compare stages hold outside a run, so their clock runs
++  // only in a cycle in which one of them takes a new value.
++  logic pins_change;
++  logic pins_clk;
++
++  assign pins_change = {issue, issue && issue_write, issue && !issue_write, address, {32{issue_value}},
++                        check[1:0], issue && !issue_write, expect_value[1:0], issue_value}
++                    != {bist_men, bist_wen, bist_ren, bist_addr, bist_data, check, expect_value};
++
++  rgn_clock_gate u_pins_gate (
++    .clk         (clk),
++    .enable      (pins_change),
++    .test_enable (scan_en),
++    .gated_clk   (pins_clk)
++  );
++
+   // bank pins
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge pins_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       bist_men <= 1'b0;
+       bist_wen <= 1'b0;
+@@ -136,14 +165,20 @@
+   end
+ 
+   // compare at the bank read registers two cycles after the read
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge pins_clk or negedge rst_n) begin
      if (!rst_n) begin
        check <= '0;
        expect_value <= '0;
