@@ -94,6 +94,22 @@ release_inputs = $(if $(2),$(wildcard flow/$(1)/release_$(subst .,_,$(2))*) \
   $(wildcard $(foreach stage,$(3),flow/release_$(subst .,_,$(2))/$(stage).tcl)))
 unexport RELEASE
 
+# a release's sizing recovery on the routed layout, between the post-route repairs and the
+# finish: the repaired layout as DEF, its wires extracted, and the recovery session
+define recover_stage
+$(2)/$(1)/recover/inputs.sha: $(2)/$(1)/post/$(1).odb $$(SDC_FILES_$(1)$(4)) $(FLOW_COMMON) flow/common/recover.tcl \
+  flow/common/extract.tcl flow/common/rc.tcl scripts/write_def.tcl $(call release_inputs,$(1),$(3),recover) FORCE
+	$$(stamp)
+
+$(2)/$(1)/recover/$(1).odb: $(2)/$(1)/recover/inputs.sha
+	DATABASE=$(2)/$(1)/post/$(1).odb DEF=$(2)/$(1)/post/$(1).def $$(call layout_check,scripts/write_def.tcl) \
+	  > $(2)/$(1)/recover/write_def.log 2>&1
+	$(call release_env,$(2),$(3))LEVEL=$(1) STAGE=post OUT=$(2)/$(1)/recover $$(call extract,flow/common/extract.tcl) \
+	  > $(2)/$(1)/recover/extract.log 2>&1
+	$(call release_env,$(2),$(3))LEVEL=$(1) SDC=$$(SDC_$(1)$(4)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/recover.tcl) \
+	  > $(2)/$(1)/recover/recover.log 2>&1
+endef
+
 # one level through every stage: level, build tree, release (none for release 1.0's flow), and the
 # suffix of the release's own variables (RTL_LEVEL_1_3 and the like)
 define level
@@ -145,7 +161,7 @@ $(2)/$(1)/groute/$(1).rpt: $(2)/$(1)/groute/inputs.sha
 
 $(2)/$(1)/cts/inputs.sha: $(2)/$(1)/eco/$(1).def $$(SDC_FILES_$(1)$(4)) $(FLOW_COMMON) \
   $$(TREE_SDC_$(1)$(4)) flow/common/tree.tcl flow/common/cts.tcl flow/common/report.tcl flow/common/rc.tcl \
-  flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(call release_inputs,$(1),$(3),tree cts) FORCE
+  flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(call release_inputs,$(1),$(3),tree cts) $(if $(3),flow/common/gate_placement.tcl) FORCE
 	$$(stamp)
 
 $(2)/$(1)/cts/$(1).def: $(2)/$(1)/cts/inputs.sha
@@ -173,13 +189,14 @@ $(2)/$(1)/post/$(1).odb: $(2)/$(1)/post/inputs.sha
 	$(call release_env,$(2),$(3))LEVEL=$(1) SDC=$$(SDC_$(1)$(4)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/post.tcl) \
 	  > $(2)/$(1)/post/post.log 2>&1
 
-$(2)/$(1)/final/inputs.sha: $(2)/$(1)/post/$(1).odb $$(SDC_FILES_$(1)$(4)) $(FLOW_COMMON) \
+$(if $(3),$(call recover_stage,$(1),$(2),$(3),$(4)))
+$(2)/$(1)/final/inputs.sha: $(2)/$(1)/$(if $(3),recover,post)/$(1).odb $$(SDC_FILES_$(1)$(4)) $(FLOW_COMMON) \
   flow/common/finish.tcl flow/common/extract.tcl flow/common/final_timing.tcl flow/common/report.tcl \
   flow/common/rc.tcl flow/$(1)/setup.tcl $(call release_inputs,$(1),$(3),finish) FORCE
 	$$(stamp)
 
 $(2)/$(1)/final/$(1).def: $(2)/$(1)/final/inputs.sha
-	$(call release_env,$(2),$(3))LEVEL=$(1) SDC=$$(SDC_$(1)$(4)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/finish.tcl) \
+	$(call release_env,$(2),$(3))$(if $(3),FINISH_FROM=recover )LEVEL=$(1) SDC=$$(SDC_$(1)$(4)) CORNERS="$(TREE_CORNERS)" $$(call layout,flow/common/finish.tcl) \
 	  > $(2)/$(1)/final/finish.log 2>&1
 	$(call release_env,$(2),$(3))LEVEL=$(1) STAGE=final OUT=$(2)/$(1)/final $$(call extract,flow/common/extract.tcl) \
 	  > $(2)/$(1)/final/extract.log 2>&1
@@ -291,7 +308,9 @@ signoff: release-1.3 release-1.2
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$${level}_1_3.toml -j $(THREADS) --record || status=1; done; \
 	$(MAKE) --no-print-directory -k $(R13_GIVEN) $(RELEASE_CHECKS) $(NETLIST_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(R13_GIVEN) capture-timing || status=1; \
 	$(MAKE) --no-print-directory -k macro-compare-1.3 spare-share-1.3 || status=1; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory equivalence-rtl LEVEL=$$level || status=1; done; \
 	exit $$status
 
 # the same for releases 1.2, 1.1 and 1.0

@@ -119,3 +119,11 @@ release-1.3-views: release-1.3
 release-1.3-gate: release-1.3
 	$(MAKE) --no-print-directory $(R13_GIVEN) gate
 endif
+
+# the chip's view of release 1.3 against release 1.2's: pins, pin order and abstracts must be
+# equal, and every Liberty arc may move, since both levels are timed on new base layers
+.PHONY: chip-view-compare-1.3
+chip-view-compare-1.3:
+	$(MAKE) --no-print-directory chip-view-compare CHIP_VIEW=$(BUILD)/chip_view_1_3 CHIP_VIEW_BASE=$(R12)/handoff \
+	  CHIP_VIEW_ECO=$(R13)/handoff CHIP_VIEW_BASE_LABEL="release 1.2" CHIP_VIEW_ECO_LABEL="release 1.3" \
+	  CHIP_VIEW_REACH='*'

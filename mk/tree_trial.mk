@@ -5,7 +5,7 @@
 TREE_TRIAL := $(BUILD)/tree_trial
 TRIAL_BASE ?= $(BUILD)
 TRIAL_STAGE_INPUTS := $(FLOW_COMMON) flow/common/rc.tcl flow/common/report.tcl scripts/clock_network.tcl
-trial_layout = LEVEL=$(2) BUILD=$(TREE_TRIAL)/$(1) SDC=$(SDC_$(2)) $(call layout,$(3))
+trial_layout = RELEASE=1.3 LEVEL=$(2) BUILD=$(TREE_TRIAL)/$(1) SDC=$(SDC_$(2)) $(call layout,$(3))
 trial_extract = LEVEL=$(2) BUILD=$(TREE_TRIAL)/$(1) STAGE=$(3) OUT=$(TREE_TRIAL)/$(1)/$(2)/$(4) \
   $(call extract,flow/common/extract.tcl)
 clock_network = LEVEL=$(2) BUILD=$(TREE_TRIAL)/$(1) STAGE=$(3) CORNERS="slow typ" SDC=$(SDC_$(2)) CLOCK=core_clk \
@@ -29,11 +29,11 @@ $(TREE_TRIAL)/tree/$(1)/eco/$(1).odb: $(TRIAL_BASE)/$(1)/eco/$(1).def
 	mkdir -p $$(@D)
 	cp $(TRIAL_BASE)/$(1)/eco/$(1).odb $$@
 
-$(TREE_TRIAL)/tree/$(1)/cts/$(1).def: $(TREE_TRIAL)/tree/$(1)/eco/$(1).odb flow/common/tree_1_3.tcl \
+$(TREE_TRIAL)/tree/$(1)/cts/$(1).def: $(TREE_TRIAL)/tree/$(1)/eco/$(1).odb flow/common/tree.tcl flow/release_1_3/tree.tcl \
   flow/common/gate_placement.tcl flow/$(1)/release_1_3_tree.tcl flow/common/cts.tcl $(TRIAL_STAGE_INPUTS) \
   $(TREE_TRIAL_VIEWS_$(1))
 	mkdir -p $$(@D)
-	TREE_SDC=$$(TREE_SDC_$(1)) $$(call trial_layout,tree,$(1),flow/common/tree_1_3.tcl) > $$(@D)/tree.log 2>&1
+	TREE_SDC=$$(TREE_SDC_$(1)) $$(call trial_layout,tree,$(1),flow/common/tree.tcl) > $$(@D)/tree.log 2>&1
 	CORNERS="$(TREE_CORNERS)" $$(call trial_layout,tree,$(1),flow/common/cts.tcl) > $$(@D)/cts.log 2>&1
 	$$(call clock_network,tree,$(1),cts)
 

@@ -1,5 +1,7 @@
 source flow/common/setup.tcl
-read_db $build/post/$design.odb
+# a release with a recovery stage finishes its recovered layout
+set finish_from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "post"}]
+read_db $build/$finish_from/$design.odb
 read_sdc $::env(SDC)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

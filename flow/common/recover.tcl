@@ -132,12 +132,13 @@ foreach port [$block getBTerms] {
 puts "recover: [array size port_cone] cells between the ports and the first registers keep their size"
 
 # candidates: cells with a smaller size and setup slack beyond the margin on every pin; drivers of
-# macro pins keep their size, since the macros' inputs want sharp edges
+# macro pins keep their size, since the macros' inputs want sharp edges, and spare cells are left
+# as placed
 set candidates {}
 foreach inst [get_cells *] {
   set reference [get_property $inst ref_name]
   set name [get_full_name $inst]
-  if {[info exists keep($name)] || [info exists port_cone($name)]
+  if {[info exists keep($name)] || [info exists port_cone($name)] || [[$block findInst [string map {\\ {}} $name]] isDoNotTouch]
     || ![regexp {^(sg13g2_.+)_(\d+)$} $reference -> family size] || ![dict exists $sizes $family]} {
     continue
   }
