@@ -447,6 +447,56 @@ ECO on the routed release 1.1 top (integration notes, section Release 1.2).
        base layers, and stays open.
      - record "Release 1.1 ECO figures"; make spare-reach
 
+Review of release 1.2
+---------------------
+
+Release 1.2 was read as a metal-only change is read. R7-1 to R7-3 are its
+findings, and release 1.3, which lays both levels out again, carries their
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 34 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R7-1
+     - medium
+     - Scan capture is timed in no mode. With test_mode set, test_clk drives
+       the core and the fabric trees, so the paths between them, which
+       ``func`` treats as crossings, become paths of one clock whose hold
+       across two trees of different insertion delay is unchecked.
+     - A capture mode in the project's flat timing (test_clk at 25 MHz on
+       both trees, scan_en 0, no asynchronous groups), setup at the slow
+       corner and hold at the fast corner, every path between the trees
+       listed with its clock arrivals. Release 1.2 passes it (53 crossing
+       endpoints, worst hold +0.071 ns), since the top's trees are built
+       under the shift constraints, where test_clk drives both. The check
+       fails (-0.568 ns) on a top whose trees were built in ``func``, with
+       one crossing's hold cells taken out. Release 1.3 keeps the trees
+       built in shift and is timed in capture in ``make signoff``.
+     - record "Capture timing"; make capture-timing, make
+       capture-timing-fails
+   * - R7-2
+     - low
+     - Release 1.1's ECO route moved wires of untouched nets, which still
+       move the top's models by up to 0.168 ns in release 1.2.
+     - Gone with release 1.3's new routing. The chip-view comparison
+       against release 1.2 lists every arc that moved.
+     - make chip-view-compare-1.3; record "Release 1.3"
+   * - R7-3
+     - low
+     - R6-6 is still open: no spare group lies between the antenna banks.
+     - Spare groups are part of release 1.3's base layers at both levels,
+       with two placed in the channel between the antenna banks. The nearest
+       group is 43.5 um from the antenna buffer's centroid and 191.0 um from
+       its farthest cell (release 1.1: 290.5 and 1,079.6 um), and one BUF4
+       stage over those lengths costs 0.132 to 0.153 ns at the slow corner.
+     - make spare-share-1.3, make spare-reach-1.3; record "Release 1.3"
+
 Every run named in the last column passes at the revision of this document.
 The layout and gate-level runs are those of the closure run, whose records
 and sign-off excerpts are in ``runs/``.

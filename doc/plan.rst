@@ -303,6 +303,27 @@ the scan enable on the test input. The top's tree is balanced to the
 partitions' insertion delay, taken from their timing views, at every register
 that talks to a partition.
 
+Most of the design's power goes into its clocks, so every register group that
+holds for most of the cycles has its own gate. A group that is loaded only
+under a condition is gated by that condition: the sequencer's interval
+constants, the symbol that waits for the tracker, the estimate fields and the
+chip beat held from their free slots, the BIST and sweep control, the antenna
+buffer's sample registers, the timebase, the combiner's count, the stores'
+pointers, and the configuration, March and fabric settings. A group that is
+loaded every cycle but rarely takes a new value is gated by a change of value:
+the gate opens only in a cycle in which the next value of one of its
+registers differs from the present one, so every register loads exactly what
+it would load without the gate. Such groups are the partition's port
+registers, its BIST pins and compares, the chip write word, addresses and
+masks, the current estimate's stages and its forwarding registers, and at the
+top the March bank pins and the partition BIST samplers. Registers without
+a reset would never leave an unknown start through such a gate, so these
+enables also open during the sweep after reset, on the chip buffer's first
+write, and while an estimate passes through the current estimate's stages. The tracker's correction
+shifts and the shaping filter's final adders see zero operands in the cycles
+whose result no register keeps. The power figures are in the run record
+"Power recovery".
+
 Configuration crosses from the fabric side as held data with a request and an
 acknowledge, each through a two-stage synchronizer (``rgn_sync``). The BIST
 start crosses the same way, and the BIST result returns as held fail bits with
