@@ -47,11 +47,12 @@ if {$level eq "rgn_path"} {
   set others "other cells: timebase, clocks, clock tree, buffers and ties"
 }
 
-# legend column right of the die
+# legend column right of the die, wider for the list of clock gates; at 1.0 die widths the
+# viewer rounds the top's picture down to 3,999 pixels, at 0.9 both levels get their full width
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
-set column [expr {0.5 * $die_width}]
+set column [expr {($view eq "gates" ? 0.9 : 0.5) * $die_width}]
 set scale [expr {($die_width + $column) / $width}]
 set legend_x [expr {$die_width + $width / 120.0 * $scale}]
 set legend_y [expr {$die_height - $width / 60.0 * $scale}]
@@ -218,6 +219,131 @@ if {$view eq "units"} {
   legend "Share of each 20 um tile that cells cover, macros" "" 20
   legend "included, on the scale at the top right. Empty tiles" "" 20
   legend "stay black, sparse ones are blue and full ones dark red." "" 20
+} elseif {$view eq "gates"} {
+  # a gate's registers are the clock pins that its output reaches through buffers and inverters;
+  # the viewer highlights in eight colours only, so every register is covered by a label of block
+  # glyphs in its gate's colour, and the gate is marked by a numbered diamond
+  gui::set_display_controls "Layers/*" visible false
+  set gate_cell sg13g2_slgcp_1
+  set gates {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $gate_cell && ![string match spare_* $name]} {
+      lappend gates [list $name $inst]
+    }
+  }
+  if {![llength $gates]} {
+    error "no clock gate ($gate_cell) in $::env(DEF)"
+  }
+  set gates [lsort -index 0 $gates]
+
+  # hues a golden angle apart, brightness and saturation alternating, so that gates listed
+  # together differ
+  proc gate_color {index} {
+    set hue [expr {fmod($index * 137.508, 360.0) / 60.0}]
+    set value [expr {$index % 2 ? 0.75 : 1.0}]
+    set saturation [expr {$index % 3 == 2 ? 0.55 : 0.95}]
+    set sector [expr {int($hue)}]
+    set fraction [expr {$hue - $sector}]
+    set p [expr {$value * (1 - $saturation)}]
+    set q [expr {$value * (1 - $saturation * $fraction)}]
+    set t [expr {$value * (1 - $saturation * (1 - $fraction))}]
+    set rgb [lindex [list [list $value $t $p] [list $q $value $p] [list $p $value $t] \
+      [list $p $q $value] [list $t $p $value] [list $value $p $q]] $sector]
+    return [format "#%02x%02x%02x" {*}[lmap channel $rgb {expr {round(255 * $channel)}}]]
+  }
+
+  proc centre {inst} {
+    set box [$inst getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  set total 0
+  set index 0
+  set entries {}
+  foreach gate $gates {
+    lassign $gate name inst
+    incr index
+    set color [gate_color $index]
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      error "clock gate $name drives no net"
+    }
+    set nets [list $output]
+    set registers {}
+    set repeaters 0
+    set other_loads {}
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          continue
+        }
+        set load [$term getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+          incr repeaters
+          foreach pin [$load getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+              lappend nets [$pin getNet]
+            }
+          }
+        } elseif {$master ne $gate_cell && [[$term getMTerm] getName] in {CLK GATE GATE_N}} {
+          lappend registers $load
+        } else {
+          lappend other_loads "[$load getName]/[[$term getMTerm] getName]"
+        }
+      }
+    }
+    if {![llength $registers]} {
+      error "clock gate $name clocks no register"
+    }
+
+    # a block glyph is about 1.08 times its size wide and 1.65 times high, so a row of them
+    # covers the register
+    set box [[lindex $registers 0] getBBox]
+    set dot [expr {max(2, round([ord::dbu_to_microns [$box getDY]] / $scale / 1.65))}]
+    set blocks [string repeat "\u2588" [expr {max(1, round([ord::dbu_to_microns [$box getDX]] / $scale / $dot / 1.08))}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach register $registers {
+      lassign [centre $register] x y
+      add_label -position [list $x $y] -anchor center -color $color -size $dot $blocks
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $registers]
+    lassign [centre $inst] x y
+    set offset [expr {hypot($x - $sum_x / $count, $y - $sum_y / $count)}]
+    set mark [expr {round(22 * $width / 3200.0)}]
+    add_label -position [list $x $y] -anchor center -color white -size [expr {round(1.4 * $mark)}] "\u25c6"
+    add_label -position [list $x $y] -anchor center -color $color -size $mark "\u25c6"
+    add_label -position [list [expr {$x + 0.8 * $mark * $scale}] $y] -anchor "left center" -color white \
+      -size $mark $index
+    puts [format "gate %2d %-62s %5d registers %4d buffers and inverters, %7.1f um from their centroid%s" \
+      $index [string map {/u_cell {}} $name] $count $repeaters $offset \
+      [expr {[llength $other_loads] ? ", other loads: [join $other_loads]" : ""}]]
+    lappend entries [list "$index [string map {/u_cell {}} $name], $count" $color]
+    incr total $count
+  }
+
+  puts "gates: [llength $gates] clock gates clock $total registers"
+  legend "[llength $gates] clock gates ($gate_cell, spares left out), each in its own colour," "" 18 "#c0c0c0"
+  legend "and the $total registers that they clock, found through the buffers and" "" 18 "#c0c0c0"
+  legend "inverters of each gated clock. Gates are numbered diamonds, other cells grey." "" 18 "#c0c0c0"
+  legend "Gate, registers:" "" 18 "#c0c0c0"
+
+  # the list goes on in a second column where the first is full
+  set top_of_list $legend_y
+  set bottom [expr {$width / 60.0 * $scale}]
+  foreach entry $entries {
+    if {$legend_y < $bottom} {
+      set legend_x [expr {$legend_x + $column / 2}]
+      set legend_y $top_of_list
+    }
+    legend {*}$entry 12
+  }
 } else {
   # a pattern that finds nothing fails, so that a renamed cell is never drawn as absent
   set pattern [expr {[info exists ::env(PATTERN)] ? $::env(PATTERN) : "spare_*"}]
