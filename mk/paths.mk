@@ -66,6 +66,9 @@ worst-paths-fails:
 	$(call paths_expect_failure,other_listed_slack,\
 	  perl -pi -e 's/^(setup\t1\t)[0-9.]+/$${1}0.500/' $(PATHS)/bad/other_listed_slack/rgn_path/func_slow/paths.txt,\
 	  differs from); \
+	$(call paths_expect_failure,zeroed_endpoints,\
+	  perl -pi -e 's/ [0-9]+$$/ 0/' $(PATHS)/bad/zeroed_endpoints/rgn_path/func_slow/endpoints.txt,\
+	  but the worst setup slack is); \
 	$(call paths_session_failure,missing_spef,true,is missing); \
 	$(call paths_session_failure,top_spef,\
 	  ln -s $(abspath $(PATHS_BUILD))/rgn_top/final/rgn_top_slow.spef $(PATHS)/bad/top_spef/rgn_path/final/rgn_path_slow.spef,\

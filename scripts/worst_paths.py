@@ -334,6 +334,34 @@ def bus_table(rows):
     return lines
 
 
+def read_endpoints(folder, worst):
+    name = folder / "endpoints.txt"
+    if not name.is_file():
+        raise ReportError(f"{name} is missing")
+    rows = []
+    for line in name.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 2:
+            raise ReportError(f"{name}: unexpected line '{line}'")
+        limit, count = number(fields[0], name), int(fields[1])
+        if (count > 0) != (worst < limit):
+            raise ReportError(f"{name}: {count} endpoints under {limit:.2f} ns, but the worst setup slack is {worst:.3f} ns")
+        if rows and count < rows[-1][1]:
+            raise ReportError(f"{name}: fewer endpoints under {limit:.2f} ns than under {rows[-1][0]:.2f} ns")
+        rows.append((limit, count))
+    if not rows:
+        raise ReportError(f"{name} lists no count")
+    return rows
+
+
+def endpoint_table(rows):
+    lines = [".. list-table:: setup endpoints by slack, func, slow corner", "   :header-rows: 1", ""]
+    lines.append("   * - " + "\n     - ".join(["slack under (ns)", "endpoints"]))
+    for limit, count in rows:
+        lines.append("   * - " + "\n     - ".join([f"{limit:.2f}", str(count)]))
+    return lines
+
+
 def mode_table(rows):
     lines = [".. list-table:: worst slack by mode", "   :header-rows: 1", ""]
     heads = ["mode", "setup, slow (ns)", "worst setup endpoint", "hold, fast (ns)", "worst hold endpoint"]
@@ -367,6 +395,8 @@ def level_section(folder, modes):
     lines += path_table(hold, f"worst hold path, func, fast corner")
     lines.append("")
     lines += bus_table(read_buses(folder / "func_slow"))
+    lines.append("")
+    lines += endpoint_table(read_endpoints(folder / "func_slow", float(summaries["func", "slow"]["setup_wns"])))
     lines.append("")
     rows = []
     for mode in modes:

@@ -127,3 +127,20 @@ foreach bus [lrange [dict keys $buses] 0 9] {
   puts $handle [join [list $slack [dict get $endpoints $bus] $bus $start] "\t"]
 }
 close $handle
+
+# setup endpoints within each slack, all of which a period shorter by that slack would fail
+if {$delay eq "max"} {
+  set worst_by_end [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1.0] {
+    set name [get_full_name [get_property $end endpoint]]
+    set slack [get_property $end slack]
+    if {![dict exists $worst_by_end $name] || $slack < [dict get $worst_by_end $name]} {
+      dict set worst_by_end $name $slack
+    }
+  }
+  set handle [open $out/endpoints.txt w]
+  foreach limit {0.15 0.2 0.3 0.5 1.0} {
+    puts $handle "$limit [llength [lmap slack [dict values $worst_by_end] {expr {$slack < $limit ? 1 : [continue]}}]]"
+  }
+  close $handle
+}
