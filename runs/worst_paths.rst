@@ -571,3 +571,10 @@ the same way. The paths are the same, and no slack moved by more than 4 ps:
 
 Every other figure in the tables above is the same for release 1.1, and no
 ``ahb_hrdata`` bit, IDENT's read path, is among the ten worst buses of the top.
+
+Release 1.3
+-----------
+
+Release 1.3's layouts are timed in the record "Worst paths of the release 1.3
+layouts", where the target also counts the setup endpoints under each slack
+and the table "A shorter period" is given again.
