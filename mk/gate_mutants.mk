@@ -5,7 +5,7 @@
 GATE_MUTANT_JOBS ?= 3
 GATE_TESTS := $(BUILD)/gate_tests
 
-.PHONY: gate-mutants gate-tests
+.PHONY: gate-mutants gate-tests gate-proofs
 gate-mutants:
 	python3 tb_gates/gate_mutants.py --out $(BUILD)/gate_mutants --jobs $(GATE_MUTANT_JOBS) \
 	  --simulator '$(four_state_serial)'
@@ -18,3 +18,7 @@ gate-tests:
 	  json.dump(design, open("$(GATE_TESTS)/design.json", "w"), indent=2)'
 	$(call four_state_bench,$(GATE_TESTS)/design.json,$(GATE_TESTS)/sim)
 
+# the equivalent mutants that a proof can decide, proved equal at their module's outputs, and
+# killed mutants on which the same proof must fail
+gate-proofs:
+	python3 tb_gates/prove_gates.py --out $(BUILD)/gate_proofs --jobs $(GATE_MUTANT_JOBS)
