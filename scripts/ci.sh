@@ -42,6 +42,7 @@ step bench_1_0 bash -c "make release-1.0-src && signoff run signoff/rgn_path.tom
 step four_state make sim release-1.2-sim release-1.2-delay-fails release-1.2-mutants
 step four_state_1_1 make release-1.1-sim release-1.1-ident-fails
 step mutant_proofs make mutant-proofs
+step gate_tests make gate-tests
 step flow make ci-flow
 step early_rgn_path signoff run signoff/rgn_path_1_3.toml --early build/release_1_3/rgn_path/place/rgn_path.def --out build/signoff/ci-rgn_path-early
 step early_rgn_top signoff run signoff/rgn_top_1_3.toml --early build/release_1_3/rgn_top/place/rgn_top.def --out build/signoff/ci-rgn_top-early

@@ -26,6 +26,14 @@ sdc = ["sdc/rgn_top_bist.sdc"]
 name = "shift"
 sdc = ["sdc/rgn_top_shift.sdc"]
 
+
+# the tests of release 1.3's clock gates, beside the locked testbench
+[[extra_bench]]
+top = "rgn_gates_tb"
+timescale = "1ns/1ps"
+files = ["tb_gates/rgn_gates_tb.sv", "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+plusargs = ["+test=fill_after_bist +fault=u_ant_bank1:stuck:117:3:1", "+test=traffic_bist", "+test=core_reset_in_bist +fault=u_ant_bank2:stuck:200:17:1", "+test=fabric_reset_in_bist +fault=u_ant_bank3:stuck:7:30:1", "+test=both_resets"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
