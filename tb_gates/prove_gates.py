@@ -114,7 +114,7 @@ def prove(name, parent, out):
     if not model.exists():
         return "ERROR"
     try:
-        result = subprocess.run(["yosys-abc", "-c", f"read_aiger {model}; fold; strash; dprove -v"],
+        result = subprocess.run(["yosys-abc", "-c", f"read_aiger {model}; fold; strash; dprove -v"], cwd=folder,
                                 capture_output=True, text=True, timeout=TIMEOUT)
     except subprocess.TimeoutExpired:
         return "UNDECIDED"
