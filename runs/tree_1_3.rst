@@ -1,8 +1,9 @@
 Clock trees and sizing recovery for release 1.3
 ===============================================
 
-Release 1.3 builds its clock trees with ``flow/common/tree_1_3.tcl`` and
-recovers power on the routed layout with ``flow/common/recover.tcl``. Each
+Release 1.3 builds its clock trees with the tree stage's release step
+(``flow/release_1_3/tree.tcl``, which the tree stage sources before the tree
+is built) and recovers power on the routed layout with ``flow/common/recover.tcl``. Each
 level keeps its settings in ``release_1_3_tree.tcl`` and
 ``release_1_3_recover.tcl`` beside its other flow files. ``make tree-trial``
 runs both stages on release 1.0's placed databases, which are the base layers
@@ -367,10 +368,10 @@ Use in the release 1.3 flow
      - reads
      - writes
      - sources
-   * - tree, in place of ``tree.tcl``
+   * - tree
      - ``eco/DESIGN.odb``
      - ``cts/tree.odb``
-     - ``flow/common/tree_1_3.tcl``, which sources
+     - ``tree.tcl``, whose release step ``flow/release_1_3/tree.tcl`` sources
        ``flow/LEVEL/release_1_3_tree.tcl`` and
        ``flow/common/gate_placement.tcl``
    * - CTS repair, routing, post-route
@@ -391,9 +392,9 @@ Use in the release 1.3 flow
      - ``final/``
      - ``finish.tcl``, reading the recovered database
 
-The post-route stage writes no DEF in release 1.2's flow, so the trial writes
-it with ``scripts/write_def.tcl``, and it hands the recovered database to the
-finish stage as the post-route database of its second variant. The top's tree
+The post-route stage writes no DEF in release 1.2's flow, so release 1.3's
+recovery stage writes it with ``scripts/write_def.tcl`` first, and its finish
+stage reads the recovered database (``FINISH_FROM=recover``). The top's tree
 stage needs the partition views of the same release, since its offset is
 measured against them.
 
