@@ -319,7 +319,12 @@ masks, the current estimate's stages and its forwarding registers, and at the
 top the March bank pins and the partition BIST samplers. Registers without
 a reset would never leave an unknown start through such a gate, so these
 enables also open during the sweep after reset, on the chip buffer's first
-write, and while an estimate passes through the current estimate's stages. The tracker's correction
+write, and while an estimate passes through the current estimate's stages. Every new gate in front of
+registers with an asynchronous reset also opens while that reset is asserted,
+as the shaping filter's ring gates always have, because a reset held low from
+power-up has no falling edge, and registers behind a closed gate would then
+keep their random start in simulation. Those registers keep their own load
+condition inside, so that the open gate changes nothing in reset. The tracker's correction
 shifts and the shaping filter's final adders see zero operands in the cycles
 whose result no register keeps. The power figures are in the run record
 "Power recovery".

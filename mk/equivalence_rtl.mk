@@ -14,7 +14,7 @@ LEVEL ?= rgn_path
 GOLDEN_RTL ?= $(R12_SRC)/rtl
 GOLDEN_READY := $(if $(filter $(R12_SRC)/rtl,$(GOLDEN_RTL)),$(R12_SRC)/applied)
 
-# one gate enable of each level made wrong on purpose: file, enable as written, wrong enable,
+# one gate enable of each level made wrong on purpose: file, first term of the enable, its wrong stand-in,
 # and a register behind that gate, which the comparison must name as different
 WRONG_ENABLE_rgn_path := rgn_path_context.sv take_estimate take_symbol u_context.delay_hold
 WRONG_ENABLE_rgn_top := rgn_top_timebase.sv sample_valid start u_timebase.delay
@@ -85,8 +85,8 @@ WRONG_COPY := $(WRONG_FOLDER)/rtl
 equivalence-rtl-bad: $(GOLDEN_READY)
 	@test -n "$(WRONG_ENABLE)" || { echo "no wrong enable is named for $(LEVEL)"; exit 1; }
 	@rm -rf $(WRONG_FOLDER) && mkdir -p $(WRONG_COPY) && cp rtl/*.sv $(WRONG_COPY)/
-	@test $$(grep -cE '\.enable +\($(word 2,$(WRONG_ENABLE))\)' $(WRONG_COPY)/$(word 1,$(WRONG_ENABLE))) -eq 1
-	@sed -i -E 's/(\.enable +)\($(word 2,$(WRONG_ENABLE))\)/\1($(word 3,$(WRONG_ENABLE)))/' \
+	@test $$(grep -cE '\.enable +\($(word 2,$(WRONG_ENABLE))\b' $(WRONG_COPY)/$(word 1,$(WRONG_ENABLE))) -eq 1
+	@sed -i -E 's/(\.enable +)\($(word 2,$(WRONG_ENABLE))\b/\1($(word 3,$(WRONG_ENABLE))/' \
 	  $(WRONG_COPY)/$(word 1,$(WRONG_ENABLE))
 	@! cmp -s rtl/$(word 1,$(WRONG_ENABLE)) $(WRONG_COPY)/$(word 1,$(WRONG_ENABLE))
 	$(call equivalence_rtl_lower,$(LEVEL),$(GOLDEN_RTL),$(WRONG_FOLDER)/golden)

@@ -57,7 +57,7 @@ module rgn_path
 
   rgn_clock_gate u_port_gate (
     .clk         (core_clk),
-    .enable      (port_change || sweep_active),
+    .enable      (port_change || sweep_active || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );

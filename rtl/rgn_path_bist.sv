@@ -107,7 +107,7 @@ module rgn_path_bist (
 
   rgn_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (control_load),
+    .enable      (control_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -209,7 +209,7 @@ module rgn_path_bist (
 
   rgn_clock_gate u_pins_gate (
     .clk         (clk),
-    .enable      (pins_change || sweep_active),
+    .enable      (pins_change || sweep_active || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pins_clk)
   );

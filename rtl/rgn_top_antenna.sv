@@ -67,7 +67,7 @@ module rgn_top_antenna (
   // count, fill and bank access, clocked around each sample
   rgn_clock_gate u_sample_gate (
     .clk         (clk),
-    .enable      (sample_valid || read_valid || fill_restart),
+    .enable      (sample_valid || read_valid || fill_restart || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (sample_clk)
   );

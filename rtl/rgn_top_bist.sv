@@ -40,7 +40,7 @@ module rgn_top_bist (
 
   rgn_clock_gate u_results_gate (
     .clk         (clk),
-    .enable      (results_change),
+    .enable      (results_change || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (results_clk)
   );
@@ -80,7 +80,7 @@ module rgn_top_bist (
   // run state and result
   rgn_clock_gate u_run_gate (
     .clk         (clk),
-    .enable      (active),
+    .enable      (active || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (run_clk)
   );

@@ -133,7 +133,7 @@ module rgn_top_combiner
   // word count and lookup index
   rgn_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (word_valid || lookup || clear),
+    .enable      (word_valid || lookup || clear || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );

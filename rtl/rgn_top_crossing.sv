@@ -51,7 +51,7 @@ module rgn_top_crossing
   // settings, loaded once a transfer
   rgn_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (config_take),
+    .enable      (config_take || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
@@ -63,7 +63,7 @@ module rgn_top_crossing
       cfg_kp <= 5'(KP_RESET);
       cfg_ki <= 5'(KI_RESET);
       cfg_loaded <= 1'b0;
-    end else begin
+    end else if (config_take) begin
       {cfg_enable, cfg_delay, cfg_kp, cfg_ki} <= config_hold;
       cfg_loaded <= 1'b1;
     end

@@ -30,7 +30,7 @@ module rgn_top_fifo #(
 
   rgn_clock_gate u_pointer_gate (
     .clk         (clk),
-    .enable      (move),
+    .enable      (move || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pointer_clk)
   );

@@ -59,7 +59,7 @@ module rgn_top_march (
 
   rgn_clock_gate u_march_gate (
     .clk         (clk),
-    .enable      (busy),
+    .enable      (busy || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (march_clk)
   );
@@ -142,7 +142,7 @@ module rgn_top_march (
 
   rgn_clock_gate u_pins_gate (
     .clk         (clk),
-    .enable      (pins_change),
+    .enable      (pins_change || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pins_clk)
   );

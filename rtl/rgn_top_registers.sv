@@ -108,7 +108,7 @@ module rgn_top_registers
 
   rgn_clock_gate u_setting_gate (
     .clk         (clk),
-    .enable      (write_cycle || hold_load),
+    .enable      (write_cycle || hold_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (setting_clk)
   );
@@ -231,7 +231,7 @@ module rgn_top_registers
 
   rgn_clock_gate u_status_gate (
     .clk         (clk),
-    .enable      (status_load),
+    .enable      (status_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (status_clk)
   );

@@ -90,7 +90,7 @@ module rgn_top_timebase
   // delay and interval count, clocked with each sample
   rgn_clock_gate u_sample_gate (
     .clk         (clk),
-    .enable      (sample_valid),
+    .enable      (sample_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (sample_clk)
   );

@@ -19,7 +19,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_path.sv b/rtl/rgn_path.sv
 +
 +  rgn_clock_gate u_port_gate (
 +    .clk         (core_clk),
-+    .enable      (port_change || sweep_active),
++    .enable      (port_change || sweep_active || !core_rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (port_clk)
 +  );
@@ -111,7 +111,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_path_bist.sv b/rtl/rgn_path_bist.sv
 +
 +  rgn_clock_gate u_control_gate (
 +    .clk         (clk),
-+    .enable      (control_load),
++    .enable      (control_load || !rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (control_clk)
 +  );
@@ -182,7 +182,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_path_bist.sv b/rtl/rgn_path_bist.sv
 +
 +  rgn_clock_gate u_pins_gate (
 +    .clk         (clk),
-+    .enable      (pins_change || sweep_active),
++    .enable      (pins_change || sweep_active || !rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (pins_clk)
 +  );
@@ -710,7 +710,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_antenna.sv b/rtl/rgn_top_antenna.sv
 +  // count, fill and bank access, clocked around each sample
 +  rgn_clock_gate u_sample_gate (
 +    .clk         (clk),
-+    .enable      (sample_valid || read_valid || fill_restart),
++    .enable      (sample_valid || read_valid || fill_restart || !rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (sample_clk)
 +  );
@@ -760,7 +760,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_bist.sv b/rtl/rgn_top_bist.sv
 +
 +  rgn_clock_gate u_results_gate (
 +    .clk         (clk),
-+    .enable      (results_change),
++    .enable      (results_change || !rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (results_clk)
 +  );
@@ -792,7 +792,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_bist.sv b/rtl/rgn_top_bist.sv
 +  // run state and result
 +  rgn_clock_gate u_run_gate (
 +    .clk         (clk),
-+    .enable      (active),
++    .enable      (active || !rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (run_clk)
 +  );
@@ -834,7 +834,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_combiner.sv b/rtl/rgn_top_combiner.sv
 +  // word count and lookup index
 +  rgn_clock_gate u_count_gate (
 +    .clk         (clk),
-+    .enable      (word_valid || lookup || clear),
++    .enable      (word_valid || lookup || clear || !rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (count_clk)
 +  );
@@ -901,7 +901,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_crossing.sv b/rtl/rgn_top_crossing.sv
 +  // settings, loaded once a transfer
 +  rgn_clock_gate u_config_gate (
 +    .clk         (clk),
-+    .enable      (config_take),
++    .enable      (config_take || !rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (config_clk)
 +  );
@@ -913,7 +913,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_crossing.sv b/rtl/rgn_top_crossing.sv
        cfg_kp <= 5'(KP_RESET);
        cfg_ki <= 5'(KI_RESET);
        cfg_loaded <= 1'b0;
-     end else begin
+-    end else begin
 -      if (!fabric_running || !config_request_sync) begin
 -        config_ack <= 1'b0;
 -      end else if (config_take) begin
@@ -923,6 +923,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_crossing.sv b/rtl/rgn_top_crossing.sv
 -        {cfg_enable, cfg_delay, cfg_kp, cfg_ki} <= config_hold;
 -        cfg_loaded <= 1'b1;
 -      end
++    end else if (config_take) begin
 +      {cfg_enable, cfg_delay, cfg_kp, cfg_ki} <= config_hold;
 +      cfg_loaded <= 1'b1;
      end
@@ -947,7 +948,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_fifo.sv b/rtl/rgn_top_fifo.sv
 +
 +  rgn_clock_gate u_pointer_gate (
 +    .clk         (clk),
-+    .enable      (move),
++    .enable      (move || !rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (pointer_clk)
 +  );
@@ -986,7 +987,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_march.sv b/rtl/rgn_top_march.sv
 +
 +  rgn_clock_gate u_march_gate (
 +    .clk         (clk),
-+    .enable      (busy),
++    .enable      (busy || !rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (march_clk)
 +  );
@@ -1010,7 +1011,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_march.sv b/rtl/rgn_top_march.sv
 +
 +  rgn_clock_gate u_pins_gate (
 +    .clk         (clk),
-+    .enable      (pins_change),
++    .enable      (pins_change || !rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (pins_clk)
 +  );
@@ -1076,7 +1077,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_registers.sv b/rtl/rgn_top_registers.sv
 +
 +  rgn_clock_gate u_setting_gate (
 +    .clk         (clk),
-+    .enable      (write_cycle || hold_load),
++    .enable      (write_cycle || hold_load || !rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (setting_clk)
 +  );
@@ -1123,7 +1124,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_registers.sv b/rtl/rgn_top_registers.sv
 +
 +  rgn_clock_gate u_status_gate (
 +    .clk         (clk),
-+    .enable      (status_load),
++    .enable      (status_load || !rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (status_clk)
 +  );
@@ -1251,7 +1252,7 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_timebase.sv b/rtl/rgn_top_timebase.sv
 +  // delay and interval count, clocked with each sample
 +  rgn_clock_gate u_sample_gate (
 +    .clk         (clk),
-+    .enable      (sample_valid),
++    .enable      (sample_valid || !rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (sample_clk)
 +  );
