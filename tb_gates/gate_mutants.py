@@ -42,6 +42,10 @@ def enable(text):
     return f"    .enable      ({text}),"
 
 
+def reset_enable(text):
+    return enable(text if text in ("1'b1", "1'b0") else f"{text} || !rst_n")
+
+
 def swaps(path, before, variants):
     return {name: (path, [(before, after)]) for name, after in variants.items()}
 
@@ -109,28 +113,28 @@ MUTANTS.update(swaps(TRACKER, STATE, {
 }))
 
 # top: antenna buffer and timebase
-MUTANTS.update(swaps(ANTENNA, enable("sample_valid || read_valid || fill_restart"), {
-    "antenna_no_sample": enable("read_valid || fill_restart"),
-    "antenna_no_read": enable("sample_valid || fill_restart"),
-    "antenna_no_restart": enable("sample_valid || read_valid"),
-    "antenna_one": enable("1'b1"),
-    "antenna_zero": enable("1'b0"),
-    "antenna_accept": enable("accept || read_valid || fill_restart"),
+MUTANTS.update(swaps(ANTENNA, reset_enable("sample_valid || read_valid || fill_restart"), {
+    "antenna_no_sample": reset_enable("read_valid || fill_restart"),
+    "antenna_no_read": reset_enable("sample_valid || fill_restart"),
+    "antenna_no_restart": reset_enable("sample_valid || read_valid"),
+    "antenna_one": reset_enable("1'b1"),
+    "antenna_zero": reset_enable("1'b0"),
+    "antenna_accept": reset_enable("accept || read_valid || fill_restart"),
 }))
-MUTANTS.update(swaps(TIMEBASE, enable("sample_valid"), {
-    "timebase_one": enable("1'b1"),
-    "timebase_zero": enable("1'b0"),
-    "timebase_start": enable("start"),
+MUTANTS.update(swaps(TIMEBASE, reset_enable("sample_valid"), {
+    "timebase_one": reset_enable("1'b1"),
+    "timebase_zero": reset_enable("1'b0"),
+    "timebase_start": reset_enable("start"),
 }))
 
 # top: combiner count and its two stores
-MUTANTS.update(swaps(COMBINER, enable("word_valid || lookup || clear"), {
-    "combiner_no_word": enable("lookup || clear"),
-    "combiner_no_lookup": enable("word_valid || clear"),
-    "combiner_no_clear": enable("word_valid || lookup"),
-    "combiner_one": enable("1'b1"),
-    "combiner_zero": enable("1'b0"),
-    "combiner_turn": enable("turn[4] || lookup || clear"),
+MUTANTS.update(swaps(COMBINER, reset_enable("word_valid || lookup || clear"), {
+    "combiner_no_word": reset_enable("lookup || clear"),
+    "combiner_no_lookup": reset_enable("word_valid || clear"),
+    "combiner_no_clear": reset_enable("word_valid || lookup"),
+    "combiner_one": reset_enable("1'b1"),
+    "combiner_zero": reset_enable("1'b0"),
+    "combiner_turn": reset_enable("turn[4] || lookup || clear"),
 }))
 MOVE = "assign move = clear || push || (pop && head_valid);"
 MUTANTS.update(swaps(FIFO, MOVE, {
@@ -143,16 +147,16 @@ MUTANTS.update(swaps(FIFO, MOVE, {
 }))
 
 # top: configuration, BIST run and March
-MUTANTS.update(swaps(CROSSING, enable("config_take"), {
-    "config_one": enable("1'b1"),
-    "config_zero": enable("1'b0"),
-    "config_request": enable("config_request_sync"),
+MUTANTS.update(swaps(CROSSING, reset_enable("config_take"), {
+    "config_one": reset_enable("1'b1"),
+    "config_zero": reset_enable("1'b0"),
+    "config_request": reset_enable("config_request_sync"),
 }))
-MUTANTS.update(swaps(TOP_BIST, enable("active"), {
-    "run_no_begin": enable("running"),
-    "run_no_running": enable("begin_run"),
-    "run_one": enable("1'b1"),
-    "run_zero": enable("1'b0"),
+MUTANTS.update(swaps(TOP_BIST, reset_enable("active"), {
+    "run_no_begin": reset_enable("running"),
+    "run_no_running": reset_enable("begin_run"),
+    "run_one": reset_enable("1'b1"),
+    "run_zero": reset_enable("1'b0"),
 }))
 BUSY = "assign busy = start || state != IDLE || check[2];"
 MUTANTS.update(swaps(MARCH, BUSY, {
@@ -165,12 +169,12 @@ MUTANTS.update(swaps(MARCH, BUSY, {
 }))
 
 # top: fabric side settings and BIST status
-MUTANTS.update(swaps(REGISTERS, enable("write_cycle || hold_load"), {
-    "setting_no_write": enable("hold_load"),
-    "setting_no_hold": enable("write_cycle"),
-    "setting_one": enable("1'b1"),
-    "setting_zero": enable("1'b0"),
-    "setting_written": enable("config_written || hold_load"),
+MUTANTS.update(swaps(REGISTERS, reset_enable("write_cycle || hold_load"), {
+    "setting_no_write": reset_enable("hold_load"),
+    "setting_no_hold": reset_enable("write_cycle"),
+    "setting_one": reset_enable("1'b1"),
+    "setting_zero": reset_enable("1'b0"),
+    "setting_written": reset_enable("config_written || hold_load"),
 }))
 STATUS = ("assign status_load = !core_running || bist_taken || (bist_request && bist_ack_sync) || done_rise\n"
           "                       || settle != 2'd3;")
@@ -240,6 +244,8 @@ EQUIVALENT = {
                      "the pointers stand equal and only their position differs",
     "fifo_pop_unqualified": f"{PROVED}; a pop of an empty store changes nothing",
     "fifo_one": f"{PROVED}; pointers and count keep their values without a clear, push or pop",
+    "config_one": "the settings keep config_take as their own load condition inside the gate, so a gate "
+                  "that always opens loads exactly what the closed gate holds",
     "config_request": "the held set does not change while the request is up, so loads between the "
                       "take and the fall of the synchronized request repeat the same values",
     "run_one": f"{PROVED}; with no run and no start the run registers keep their values",

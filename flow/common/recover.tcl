@@ -129,7 +129,23 @@ foreach port [$block getBTerms] {
     set nets [concat {*}[lmap net $nets {port_cone_step $net $direction}]]
   }
 }
-puts "recover: [array size port_cone] cells between the ports and the first registers keep their size"
+
+# so do the cells between the macros' read data and their read registers, whose paths must keep the
+# SRAM margin of 0.325 ns, far above the recovery's own margin
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [$term getSigType] eq "SIGNAL"} {
+      set nets [list [$term getNet]]
+      while {[llength $nets]} {
+        set nets [concat {*}[lmap net $nets {port_cone_step $net forward}]]
+      }
+    }
+  }
+}
+puts "recover: [array size port_cone] cells between the ports or the macros and the first registers keep their size"
 
 # candidates: cells with a smaller size and setup slack beyond the margin on every pin; drivers of
 # macro pins keep their size, since the macros' inputs want sharp edges, and spare cells are left
@@ -138,7 +154,7 @@ set candidates {}
 foreach inst [get_cells *] {
   set reference [get_property $inst ref_name]
   set name [get_full_name $inst]
-  if {[info exists keep($name)] || [info exists port_cone($name)] || [[$block findInst [string map {\\ {}} $name]] isDoNotTouch]
+  if {[info exists keep($name)] || [info exists port_cone([string map {\\ {}} $name])] || [[$block findInst [string map {\\ {}} $name]] isDoNotTouch]
     || ![regexp {^(sg13g2_.+)_(\d+)$} $reference -> family size] || ![dict exists $sizes $family]} {
     continue
   }
