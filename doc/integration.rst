@@ -1203,18 +1203,59 @@ are release 1.1's. The top's Liberty models differ slightly, as the record
 release 1.2 models. The run record "Release 1.2 ECO" gives each new
 connection with its length, delay and slack.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's function on new base layers, laid out again at
+both levels to cut power. Every port, register and read value is release
+1.2's, and IDENT still reads 0x5247_0102, since its revision counts the
+revisions that software can see. Both levels' RTL is proved equal to release
+1.2's register by register, with each clock gate taken as the enable of its
+registers. The chip tells the two releases apart by their masks: the hand-off
+record "Release 1.3" gives the SHA-256 of each level's GDS.
+
+* Every mask changes. The outline, the pins, the pin order, the LEF
+  abstracts' pin shapes, the keep-out and the place and orientation of all
+  24 macros are release 1.2's, held by the sign-off command's frozen check
+  (ports, pins, pin order, outline) and by ``make macro-compare-1.3``.
+* Both levels' Liberty models are timed again on the new layouts, so every
+  arc moves. ``make chip-view-compare-1.3`` lists each arc with its change
+  against release 1.2. The partition's timing and configuration inputs
+  (``time_*``, ``cfg_*``) now also reach the enables of clock gates, and the
+  partitions' clock pins are aimed 0.30 ns later than their views' insertion
+  delay alone, which the top's tree allows for. The chip must time with the
+  release 1.3 models. The moves that release 1.1's ECO route caused at the top
+  are gone with the new routing.
+* Power in ``func`` on the workload run at the typical corner falls from
+  245.66 to 223.94 mW, and in ``bist`` from 160.36 to BISTCHIP mW (run record
+  "Power recovery"). The target of 208.8 mW was not reached.
+* Capture is timed in the project's flat timing (Shift and capture) and
+  passes on the release 1.3 layouts, every path between the core and fabric
+  trees keeping +0.119 ns of hold or more at the fast corner, so ATPG may
+  capture on them.
+* Spare groups are part of both levels' base layers, about 1.7% of the placed
+  cells at each level, with groups in the band between the antenna banks. A
+  metal fix in the antenna buffer now reaches a spare buffer within 191 um of
+  any of its cells (release 1.1: 1,080 um).
+
 Open items
 ----------
 
 The following items stay open at hand-off. Unless named otherwise, their
 figures come from ``make signoff`` on the layouts of commit c633271, and
-releases 1.1 and 1.2 leave them as they were.
+releases 1.1 to 1.3 leave them as they were.
 
-* The band's west part between the antenna banks holds no spare group. The
-  nearest group is 290.5 um from the antenna buffer's centroid and
-  1,079.6 um from its farthest cell, so a metal fix there would cost one
-  buffer stage of 0.165 to 0.495 ns at the slow corner (record "Release 1.1
-  ECO figures"). A group there waits for a release that changes base layers.
+* Release 1.3 draws 223.94 mW in ``func`` on the workload run, 8.8% below
+  release 1.2, against a target of 208.8 mW (15%). The macros' accesses and
+  the shaping filter's rotating delay lines, which cause most of the rest,
+  cannot change while the design stays equal to release 1.2 register by
+  register (run record "Power recovery").
+* The top's reset reaches each partition's ``core_rst_n`` port about 3.3 ns
+  after the clock, beyond the partition's 3.0 ns input budget, as measured
+  on release 1.0's layouts; flat timing meets it, because the partition's own
+  reset buffers are fast, so the partition's reset path must keep its cells
+  (run record "Clock trees and sizing recovery for release 1.3").
+
 
 * Three mutants survive in the mutant check of the top's sign-off run:
   the antenna buffer's ``delayed_valid`` and the combiner's ``stored_pop``
@@ -1241,9 +1282,6 @@ releases 1.1 and 1.2 leave them as they were.
 * Not run: gate-level simulation with delays, and the BIST and reset runs on
   the routed netlists from random starts. Those runs start from X, and the
   sign-off command's gate-level runs, which start from random states, pass.
-* In capture, paths between the core and fabric trees are not timed, and no
-  timing mode covers capture on its own. ATPG must not capture on such a path
-  (Shift and capture).
 * Flat timing and the comparison of the partition's views with it run in the
   layout tool's timer, not the sign-off command's, and the comparison leaves
   out paths to and from the top's ports. The partition's IR drop is computed

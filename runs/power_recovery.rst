@@ -6,7 +6,7 @@ the power of ``func`` cut at the causes that the record "Power of release 1.2"
 names. The target was 208.8 mW for the chip (15% below release 1.2's
 245.66 mW) on the workload run at the typical corner. It was not reached.
 Three attempts were made, each on a different cause, and their sum is
-released at 222.41 mW, 9.5% below release 1.2.
+released at 223.94 mW, 8.8% below release 1.2.
 
 Every figure here is the sign-off command's power check (``--only power``) on
 a routed layout, with ``-D variant=func -D workload=test=workload`` and the
@@ -48,6 +48,11 @@ Attempts
      - 33.18
      - 222.41
      - -9.5%
+   * - released: attempt 3 with its margins restored
+     - 47.60
+     - 33.54
+     - 223.94
+     - -8.8%
 
 **Attempt 1, clock gates where release 1.2 already holds.** Register groups
 that release 1.2 loads under a condition sit behind one clock gate each, with
@@ -88,10 +93,23 @@ partitions; the switched capacitance of the trees did not fall, only their
 cells' internal power; recovery leaves the logic between ports and first
 registers, the clock network and the hold cells as they are.
 
+Attempt 3's first layout missed two margins. The inverter tree kept only
+0.17 ns of the 0.30 ns lead asked for the macros' clocks, so
+``u_ctx_est_prev``'s reads had +0.220 ns against the SRAM margin of 0.325 ns,
+and the partition's worst path fell from +0.152 ns in the recovery to
++0.103 ns after the final extraction. The released layout asks the tree for
+a lead of 0.45 ns, keeps 0.20 ns of setup in the recovery and leaves the
+cells between the macros' read data and their read registers alone. Every
+new gate in front of registers with an asynchronous reset also opens during
+reset (the plan's section on clocks gives the reason). Together these cost
+1.53 mW against attempt 3's first layout, and give +0.445 ns on the SRAM
+reads and +0.167 ns of setup in the partition and flat.
+
 By class
 --------
 
-Chip, ``func``, mW (four partitions and the top):
+Chip, ``func``, mW (four partitions and the top), release 1.2 against the
+released layout:
 
 .. list-table::
    :header-rows: 1
@@ -102,44 +120,44 @@ Chip, ``func``, mW (four partitions and the top):
      - change
    * - SRAM macros
      - 93.18
-     - 93.18
-     - 0.00
+     - 93.22
+     - +0.04
    * - clock tree buffers and inverters
      - 29.15
-     - 22.13
-     - -7.02
+     - 23.18
+     - -5.97
    * - clock gates
      - 0.41
-     - 0.56
-     - +0.15
+     - 0.57
+     - +0.16
    * - register clock pins
      - 50.32
-     - 34.33
-     - -15.99
+     - 34.24
+     - -16.08
    * - registers, other internal
      - 30.18
-     - 30.02
-     - -0.16
+     - 30.01
+     - -0.17
    * - registers, output nets
      - 7.11
-     - 6.62
-     - -0.49
+     - 6.71
+     - -0.40
    * - combinational logic
      - 35.27
-     - 35.54
-     - +0.27
+     - 35.99
+     - +0.72
    * - leakage
      - 0.03
      - 0.03
      - 0.00
    * - total
      - 245.66
-     - 222.41
-     - -23.25
+     - 223.94
+     - -21.72
 
 The register clock pins and the tree give the whole gain. Logic rose by
-0.27 mW, the compare logic of attempt 2 outweighing the isolation and the
-sizing recovery.
+0.72 mW, the compare logic of attempt 2 and the released layout's larger
+margins outweighing the isolation and the sizing recovery.
 
 What stays out of reach
 -----------------------
@@ -160,7 +178,7 @@ The shaping filter's delay lines turn 12 times a sample and account for
 registers would not pair with release 1.2's.
 
 Taking the discarded chip-bank reads alone would leave the chip at about
-213.5 mW; the target needs the delay line's change too, and both are changes
+215.0 mW; the target needs the delay line's change too, and both are changes
 of the design's registers or macro pins rather than of its power structure.
 
 Not measured
