@@ -3,8 +3,10 @@ Mutants of the clock gates and isolation of release 1.3
 
 Release 1.3 clocks 15 register groups through new clock gates and isolates
 the operands of the tracker's correction and of the shaping filter's final
-adder. ``make gate-mutants`` made 83 mutants of them at commit 8aa62cd, on the
-RTL of the release 1.3 branch (630bef9): every OR term of each new enable
+adder. ``make gate-mutants`` made 83 mutants of them, first on the RTL before
+its change-of-value gates and then again on release 1.3's RTL (commit
+799f4fc), whose gates in front of registers with an asynchronous reset also
+open during reset, each mutant keeping that reset term: every OR term of each new enable
 dropped, each enable tied to 1 and to 0, one term swapped for a neighbouring
 signal, and each isolation opened, inverted or given another qualifier. Each
 ran the nine runs of the locked testbench in the four-state simulator, and
@@ -14,7 +16,7 @@ threads.
 
 ::
 
-  83 mutants: 47 killed by the locked bench, 5 caught only by the gating tests, 31 equivalent at the ports, 0 not accounted for
+  83 mutants: 47 killed by the locked bench, 4 caught only by the gating tests, 32 equivalent at the ports, 0 not accounted for
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +70,8 @@ threads.
    * - configuration taken in the core
      - 3
      - 1
-     - 1
-     - 1
+     - 0
+     - 2
    * - top BIST run and result
      - 4
      - 3
@@ -99,9 +101,13 @@ threads.
 Survivors of the locked testbench
 ---------------------------------
 
-Five survivors change a port, and each got a test written from the
-specification that passes on the release 1.3 RTL and fails on the mutant.
-Three of them were on the list of expected survivors, and two were not.
+Five survivors changed a port on the first RTL, and each got a test written
+from the specification that passes on the release 1.3 RTL and fails on the
+mutant. Three of them were on the list of expected survivors, and two were
+not. On release 1.3's RTL the configuration gate tied to 1 no longer changes
+a port: the settings keep their load condition inside the gate, so a gate
+that always opens loads what a closed one holds, and it is counted as
+equivalent. ``both_resets`` stays in the gating tests.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +264,12 @@ Not checked
   existed, ended with 33 survivors not accounted for and exit 1, which is how
   it fails. A mutant that only adds parentheses was refused as elaborating to
   the original's logic.
+
+The change-of-value gates of release 1.3 are not among these mutants. Nine
+mutants of their enables were run by hand against the locked testbench before
+they were merged: six survive it (the port gate without ``time_chip``, the
+chip write gate without its change term and without the masks, the forwarding
+and estimate-word gates without their change terms, and the March pin gate
+enabled by the March engine's own enable), and the register-by-register
+comparison with release 1.2 names each of the four that were run through it
+as different. They have no test of their own yet.
