@@ -259,7 +259,7 @@ Not checked
   design's clear discards. The specification's formula for R(i) counts those
   words too, since their intervals ran, so it does not say which is right.
   This was not simulated.
-* Eleven of the 31 equivalences are argued, not proved.
+* Twelve of the 32 equivalences are argued, not proved.
 * The first run of the target, before the gating tests and the reasons
   existed, ended with 33 survivors not accounted for and exit 1, which is how
   it fails. A mutant that only adds parentheses was refused as elaborating to
