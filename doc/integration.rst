@@ -1227,7 +1227,7 @@ record "Release 1.3" gives the SHA-256 of each level's GDS.
   release 1.3 models. The moves that release 1.1's ECO route caused at the top
   are gone with the new routing.
 * Power in ``func`` on the workload run at the typical corner falls from
-  245.66 to 223.94 mW, and in ``bist`` from 160.36 to BISTCHIP mW (run record
+  245.66 to 223.94 mW, and in ``bist`` from 160.36 to 141.65 mW (run record
   "Power recovery"). The target of 208.8 mW was not reached.
 * Capture is timed in the project's flat timing (Shift and capture) and
   passes on the release 1.3 layouts, every path between the core and fabric
