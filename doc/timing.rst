@@ -419,10 +419,20 @@ cause of a hold miss: ``skew`` when balanced trees would have met it,
 Sourced in the top's flow ahead of the hold repair after the tree and ahead
 of the repairs on the routed layout, ``flow/common/capture_hold.tcl`` times
 capture beside ``func``, so that those repairs mend hold in both modes and a
-cell added for capture is still held to the ``func`` setup of its path. The
-layouts of releases 1.0 to 1.2 were built without it. On release 1.2 capture
-passes with every crossing above +0.07 ns of hold at the fast corner (run
-record "Capture timing").
+cell added for capture is still held to the ``func`` setup of its path. No
+release needs it so far, because the top's trees are built under the shift
+constraints, where one clock reaches both: on release 1.2 capture passes with
+every crossing above +0.07 ns of hold at the fast corner, and on release 1.3
+above +0.119 ns (run record "Capture timing"). The step builds the test
+layout on which ``make capture-timing-fails`` shows the check failing.
+
+Release 1.3's partition tree is built of inverters, with leaves of up to 8
+sinks within 150 um and each clock gate placed at the centroid of its
+registers before the tree is built. It asks for a macro lead of 0.45 ns,
+since the inverter tree keeps less of the lead than the buffered one, and the
+top aims the partitions' clock pins 0.30 ns later than their views' insertion
+delay alone. Across both levels the registers' arrivals then span 2.031 to
+2.392 ns at the slow corner (0.361 ns, against 0.386 ns in release 1.2).
 
 Checks run
 ----------
