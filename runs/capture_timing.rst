@@ -224,13 +224,27 @@ the target stops instead, because no crossing rests on its repair::
 
   capture unrepair: every crossing keeps its hold without its repair (best u_crossing/u_fabric_sync/first_stage[0]$_DFF_PP0_/D, 0.022 ns)
 
+Release 1.3
+-----------
+
+Release 1.3's top keeps its trees built under the shift constraints and its
+flow does not source the capture step. ``make capture-timing`` on its layouts
+(commit 799f4fc, the build of the release run)::
+
+  capture slow     13.675      0.000       0     0.163      0.000       0
+  capture fast     17.430      0.000       0     0.064      0.000       0
+  crossings fast core_fabric: 29 endpoints, worst hold 0.155, 0 failing
+  crossings fast fabric_core: 24 endpoints, worst hold 0.119, 0 failing
+
+The worst hold in capture is a partition path, the same one that sets
+``func``'s flat hold, and every crossing keeps at least +0.119 ns, so no
+crossing needs a repair in release 1.3. Whether any crossing rests on a hold
+cell in release 1.3 was not tried (``make capture-timing-fails
+CAPTURE_REPAIRED=build/release_1_3``).
+
 Not covered
 -----------
 
-* Release 1.3's own layout has not been timed in capture. Its run is ``make
-  capture-timing`` on its build, and ``make capture-timing-fails
-  CAPTURE_REPAIRED=build/release_1_3`` shows whether any of its crossings
-  rests on its repair.
 * With the step, the top's ``func`` hold after routing came out at +0.069 ns
   and flat ``func`` hold at +0.048 ns, against +0.099 and +0.065 ns without
   it, and top setup at +0.679 against +0.745 ns. Both pass. The worst paths
