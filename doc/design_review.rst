@@ -491,10 +491,11 @@ fixes.
      - low
      - R6-6 is still open: no spare group lies between the antenna banks.
      - Spare groups are part of release 1.3's base layers at both levels,
-       with two placed in the channel between the antenna banks. The nearest
-       group is 43.5 um from the antenna buffer's centroid and 191.0 um from
-       its farthest cell (release 1.1: 290.5 and 1,079.6 um), and one BUF4
-       stage over those lengths costs 0.132 to 0.153 ns at the slow corner.
+       1.75% of the placed cells at each, with two placed in the channel
+       between the antenna banks. The nearest group is 120.6 um from the
+       antenna buffer's centroid and 235.4 um from its farthest cell
+       (release 1.1: 290.5 and 1,079.6 um), and one BUF4 stage over those
+       lengths costs 0.133 to 0.194 ns at the slow corner (estimated wire).
      - make spare-share-1.3, make spare-reach-1.3; record "Release 1.3"
 
 Every run named in the last column passes at the revision of this document.

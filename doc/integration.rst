@@ -1233,9 +1233,9 @@ record "Release 1.3" gives the SHA-256 of each level's GDS.
   passes on the release 1.3 layouts, every path between the core and fabric
   trees keeping +0.119 ns of hold or more at the fast corner, so ATPG may
   capture on them.
-* Spare groups are part of both levels' base layers, about 1.7% of the placed
+* Spare groups are part of both levels' base layers, 1.75% of the placed
   cells at each level, with groups in the band between the antenna banks. A
-  metal fix in the antenna buffer now reaches a spare buffer within 191 um of
+  metal fix in the antenna buffer now reaches a spare buffer within 236 um of
   any of its cells (release 1.1: 1,080 um).
 
 Open items
