@@ -93,17 +93,22 @@ partitions; the switched capacitance of the trees did not fall, only their
 cells' internal power; recovery leaves the logic between ports and first
 registers, the clock network and the hold cells as they are.
 
-Attempt 3's first layout missed two margins. The inverter tree kept only
-0.17 ns of the 0.30 ns lead asked for the macros' clocks, so
-``u_ctx_est_prev``'s reads had +0.220 ns against the SRAM margin of 0.325 ns,
-and the partition's worst path fell from +0.152 ns in the recovery to
+Attempt 3 met the margins, thinly: +0.122 ns of setup and +0.419 ns on the
+SRAM reads in the partition. Attempt 2's layout had missed the SRAM margin
+by 4 ps (+0.321 ns). The sign-off command's gate-level runs from random
+starts then failed on attempt 3's RTL: a reset held low from power-up gives
+no falling edge, so registers with an asynchronous reset behind a closed new
+gate kept their random start. Every such gate now also opens during reset
+(the plan's section on clocks). With that change the partition's layout moved,
+the inverter tree kept only 0.17 ns of the 0.30 ns lead asked for the macros'
+clocks, ``u_ctx_est_prev``'s reads fell to +0.220 ns against the SRAM margin
+of 0.325 ns, and the worst path fell from +0.152 ns in the recovery to
 +0.103 ns after the final extraction. The released layout asks the tree for
 a lead of 0.45 ns, keeps 0.20 ns of setup in the recovery and leaves the
-cells between the macros' read data and their read registers alone. Every
-new gate in front of registers with an asynchronous reset also opens during
-reset (the plan's section on clocks gives the reason). Together these cost
-1.53 mW against attempt 3's first layout, and give +0.445 ns on the SRAM
-reads and +0.167 ns of setup in the partition and flat.
+cells between the macros' read data and their read registers alone.
+Together with the reset terms these cost 1.53 mW against attempt 3, and give
++0.445 ns on the SRAM reads and +0.167 ns of setup in the partition and
+flat.
 
 By class
 --------
