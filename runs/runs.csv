@@ -52,3 +52,11 @@ p22,rgn_path,final,0.410,0.000,0.065,5,0,418829,signoff_rgn_path.rst
 t29,rgn_top,final,0.745,0.000,0.099,9,0,541089,signoff_rgn_top.rst
 p23,rgn_path,final,0.410,0.000,0.065,5,0,418829,signoff_rgn_path.rst
 t30,rgn_top,final,0.745,0.000,0.099,9,0,541089,signoff_rgn_top.rst
+p24,rgn_path,final,0.333,0.000,0.056,,0,425930,power_recovery.rst
+t31,rgn_top,final,0.392,0.000,0.100,,0,549317,power_recovery.rst
+p25,rgn_path,final,0.257,0.000,0.061,,0,440431,power_recovery.rst
+t32,rgn_top,final,0.813,0.000,0.097,,0,552612,power_recovery.rst
+p26,rgn_path,final,0.122,0.000,0.054,,0,432460,power_recovery.rst
+t33,rgn_top,final,0.714,0.000,0.089,,0,542731,power_recovery.rst
+p27,rgn_path,final,0.167,0.000,0.052,13,0,432901,release_1_3.rst
+t34,rgn_top,final,0.182,0.000,0.100,16,0,538459,release_1_3.rst
