@@ -55,10 +55,9 @@ scan-sim: scan-chains
 	  echo "FAIL the testbench passed lengths one too long ($(SCAN)/rgn_path/sim_long.txt)"; status=1; \
 	else echo "lengths one too long found: $$(grep -m1 'expected after' $(SCAN)/rgn_path/sim_long.txt)"; fi; \
 	mkdir -p $(SCAN)/ungated; \
-	perl -0777 -pe 's{\\u_ctx_est_curr/u_macro\s+\(.*?\);}{$$& =~ s#\.([AB])_BIST_EN\([^()]*\)#.$$1_BIST_EN(\\u_bist/bist_en )#gr}se' \
-	  $(SCAN_PATH_NETLIST) > $(SCAN)/ungated/rgn_path.v; \
-	if [ "$$(grep -c '_BIST_EN(\\u_bist/bist_en )' $(SCAN)/ungated/rgn_path.v)" != 2 ]; then \
-	  echo "FAIL u_ctx_est_curr's BIST_EN pins were not found in $(SCAN_PATH_NETLIST)"; status=1; \
+	if ! python3 scripts/scan_ungated.py $(SCAN_PATH_NETLIST) $(SCAN)/ungated/rgn_path.v u_ctx_est_curr \
+	  > $(SCAN)/ungated/doctor.txt 2>&1; then \
+	  echo "FAIL u_ctx_est_curr's BIST_EN could not be tied to a scan flop: $$(cat $(SCAN)/ungated/doctor.txt)"; status=1; \
 	elif $(call scan_simulate,$(SCAN)/ungated/sim,$(SCAN)/rgn_path,$(SCAN_PATH_MODELS) \
 	  $(SCAN)/ungated/rgn_path.v tb/scan/scan_path_dut.sv tb/scan/scan_tb.sv) > $(SCAN)/ungated/sim.txt \
 	  || ! grep -q '^model: .*u_ctx_est_curr/u_macro' $(SCAN)/ungated/sim.txt; then \

@@ -261,7 +261,7 @@ if {$level eq "rgn_path"} {
   lassign [utilization] cells macros
   set share [expr {($cells + $macros) / ($width * $height)}]
   if {$share > 0.62} {
-    fail "utilization [format %.1f [expr {$share * 100}]]% over the 62% target"
+    fail "utilization [format %.1f [expr {$share * 100}]]% over the 62% target" utilization
   } else {
     pass "utilization [format %.1f [expr {$share * 100}]]% (cells [format %.0f $cells] um2, macros [format %.0f $macros] um2)"
   }
