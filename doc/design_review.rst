@@ -485,7 +485,10 @@ fixes.
      - Release 1.1's ECO route moved wires of untouched nets, which still
        move the top's models by up to 0.168 ns in release 1.2.
      - Gone with release 1.3's new routing. The chip-view comparison
-       against release 1.2 lists every arc that moved.
+       against release 1.2 lists every arc that moved (all of them, by up to
+       1.921 ns) with its figure, pins and abstracts equal; it ends with FAIL
+       on two new reset arcs and a new attribute definition, which a
+       comparison written for metal-only releases counts as faults.
      - make chip-view-compare-1.3; record "Release 1.3"
    * - R7-3
      - low
