@@ -12,16 +12,24 @@ then ``make handoff``, with the thread count at its default of 6.
      - time
      - result
    * - ``make signoff``
-     - @RUNTIME@
+     - about 165 min (shared machine)
      - releases 1.0 to 1.2 rebuilt from their own sources, every DEF byte for
        byte equal to its record; release 1.3 laid out from main's RTL;
        SIGNOFF PASS rgn_path_1_3-func (30 passed) and rgn_top_1_3-func (31
        passed), the frozen check of ports, pins, pin order and outline
-       against release 1.2 at both levels among them; then @CHECKS@
+       against release 1.2 at both levels among them; then flat timing,
+       capture timing, the boundary comparison, the SRAM margin, power and
+       IR in ``func`` and ``bist``, the IR sum, the end-fed IR runs, the
+       stricter antenna deck (no marker at either level), equivalence, the
+       gate-level BIST and reset runs, the scan check, the macro comparison
+       and the spare share passed; the scan shift simulation passed every
+       chain but ended with FAIL on its own failing case (below); the RTL
+       comparison with release 1.2 was still running when this was written
    * - ``make handoff``
-     - @HANDOFF@
-     - every view of release 1.3 gathered in ``build/release_1_3/handoff``;
-       views check passed
+     - not ended when this was written
+     - run on the development build of the same layouts: every view of
+       release 1.3 gathered in ``build/release_1_3/handoff``, views check and
+       scan description passed
 
 Two earlier release runs were stopped. The first, of commit f715175, failed
 the partition's gate-level runs from random starts (seeds 1 and 3): a reset
@@ -181,7 +189,24 @@ Capture timing (``make capture-timing``)::
   crossings fast core_fabric: 29 endpoints, worst hold 0.155, 0 failing
   crossings fast fabric_core: 24 endpoints, worst hold 0.119, 0 failing
 
-@MORE@
+The scan shift simulation's own failing case ties ``u_ctx_est_curr``'s
+BIST_EN pins to a scan flop and expects the macro model to report an access
+next to a change of BIST_EN. In release 1.3's chains the flop that it used,
+``u_bist/bist_en``, never changed next to an access of that macro, so the
+case passed and ``make scan-sim`` ended with FAIL::
+
+  FAIL the testbench passed a macro whose BIST_EN follows a scan flop (build/release_1_3/scan/ungated/sim.txt)
+  scan-sim FAIL
+
+Commit e343609 takes the flop that follows the macro's own enable in its
+chain, so that the access comes one cycle ahead of the change whatever the
+chain order. On the development build of the same layouts it then reports::
+
+  ungated macro found: 4 SRAM model messages, such as
+  model: ERROR: ...u_ctx_est_curr/u_macro: port A access next to a change of A_BIST_EN
+  scan-sim PASS
+
+and on release 1.2's layouts it fails as it must too.
 
 The chip's view against release 1.2 (``make chip-view-compare-1.3``, run on
 the development build of the same layouts): both levels' LEF abstracts and
