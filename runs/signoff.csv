@@ -59,6 +59,26 @@ rgn_path_1_2-func,setup_slack_ns,0.4106
 rgn_path_1_2-func,synth_cells,20365
 rgn_path_1_2-func,timed_endpoints,21112
 rgn_path_1_2-func,wire_length_um,1.61237e+06
+rgn_path_1_3-func,bench_bist_cycles,5513
+rgn_path_1_3-func,bench_bist_phase_1,2
+rgn_path_1_3-func,bench_bist_phase_2,3
+rgn_path_1_3-func,bench_bist_phase_3,4
+rgn_path_1_3-func,bench_bist_phase_4,0
+rgn_path_1_3-func,bench_bist_phase_5,1
+rgn_path_1_3-func,bench_cycles,27281
+rgn_path_1_3-func,bench_sample_cycles,20
+rgn_path_1_3-func,cell_area_um2,432901
+rgn_path_1_3-func,core_area_um2,1.41679e+06
+rgn_path_1_3-func,die_area_um2,1.43543e+06
+rgn_path_1_3-func,excepted_endpoints,0
+rgn_path_1_3-func,exceptions,8
+rgn_path_1_3-func,hold_slack_ns,0.064124
+rgn_path_1_3-func,period_ns,6.51
+rgn_path_1_3-func,power_mw,47.6006
+rgn_path_1_3-func,setup_slack_ns,0.167252
+rgn_path_1_3-func,synth_cells,21974
+rgn_path_1_3-func,timed_endpoints,21127
+rgn_path_1_3-func,wire_length_um,1.69248e+06
 rgn_top-func,bench_bist_cycles,5513
 rgn_top-func,bench_bist_phase_1,2
 rgn_top-func,bench_bist_phase_2,3
@@ -125,3 +145,25 @@ rgn_top_1_2-func,setup_slack_ns,0.74535
 rgn_top_1_2-func,synth_cells,16579
 rgn_top_1_2-func,timed_endpoints,45822
 rgn_top_1_2-func,wire_length_um,1.97378e+06
+rgn_top_1_3-func,bench_bist_cycles,5513
+rgn_top_1_3-func,bench_bist_phase_1,2
+rgn_top_1_3-func,bench_bist_phase_2,3
+rgn_top_1_3-func,bench_bist_phase_3,4
+rgn_top_1_3-func,bench_bist_phase_4,0
+rgn_top_1_3-func,bench_bist_phase_5,1
+rgn_top_1_3-func,bench_cycles,27281
+rgn_top_1_3-func,bench_sample_cycles,20
+rgn_top_1_3-func,cell_area_um2,538459
+rgn_top_1_3-func,core_area_um2,6.91971e+06
+rgn_top_1_3-func,die_area_um2,6.96037e+06
+rgn_top_1_3-func,die_aspect,1.39468
+rgn_top_1_3-func,excepted_endpoints,5026
+rgn_top_1_3-func,exceptions,16
+rgn_top_1_3-func,hold_slack_ns,0.073154
+rgn_top_1_3-func,max_delays_ns,31
+rgn_top_1_3-func,period_ns,6.51
+rgn_top_1_3-func,power_mw,223.941
+rgn_top_1_3-func,setup_slack_ns,0.181958
+rgn_top_1_3-func,synth_cells,16640
+rgn_top_1_3-func,timed_endpoints,45858
+rgn_top_1_3-func,wire_length_um,2.05773e+06
