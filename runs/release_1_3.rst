@@ -12,7 +12,7 @@ then ``make handoff``, with the thread count at its default of 6.
      - time
      - result
    * - ``make signoff``
-     - about 165 min (shared machine)
+     - 164 min 50 s (shared machine)
      - releases 1.0 to 1.2 rebuilt from their own sources, every DEF byte for
        byte equal to its record; release 1.3 laid out from main's RTL;
        SIGNOFF PASS rgn_path_1_3-func (30 passed) and rgn_top_1_3-func (31
@@ -24,12 +24,11 @@ then ``make handoff``, with the thread count at its default of 6.
        gate-level BIST and reset runs, the scan check, the macro comparison
        and the spare share passed; the scan shift simulation passed every
        chain but ended with FAIL on its own failing case (below); the RTL
-       comparison with release 1.2 was still running when this was written
+       comparison with release 1.2 passed at both levels; exit 2
    * - ``make handoff``
-     - not ended when this was written
-     - run on the development build of the same layouts: every view of
-       release 1.3 gathered in ``build/release_1_3/handoff``, views check and
-       scan description passed
+     - 19 s
+     - every view of release 1.3 gathered in ``build/release_1_3/handoff``;
+       views check and scan description passed
 
 Two earlier release runs were stopped. The first, of commit f715175, failed
 the partition's gate-level runs from random starts (seeds 1 and 3): a reset
@@ -224,3 +223,11 @@ partition's two new arcs (``core_rst_n``'s fall constraints against
 definition in the headers of the top's shift models. The full list is in
 ``build/chip_view_1_3/report.txt`` of such a run.
 
+
+The masks of release 1.3, as ``sha256sum`` gave the hand-off folder of the
+release run::
+
+  9d2303c4c1e221fbb925fd96be0d8b632f27b2c0c04071e3a8275ac68f6e81cd  rgn_path.gds
+  0160e73550102a02a2c029d29e8f0c7087bc2faf37f2f3497c53ea986884065b  rgn_top.gds
+  3ba4df92c15e3e03d97a4eff742c29063def6542893177157df6dbb3674b59e0  rgn_path.def
+  b91387f0b507e08c7b6bfbfbd11d83600a9fb2f915f074f69dedca1ab5b1a304  rgn_top.def
