@@ -74,7 +74,7 @@ include tools/tools.mk
 # checks of the finished layout, one file each
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 all synth floorplan place eco groute cts route final views spef signoff ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 all synth floorplan place eco groute cts route final views spef signoff ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
 
@@ -304,7 +304,7 @@ spef: $(foreach l,$(LEVELS),$(foreach c,slow typ fast,$(BUILD)/$(l)/final/$(l)_$
 # read, so that it runs on a clean checkout
 RELEASE_CHECKS := flat-timing boundary-timing sram-slack power-runs ir-sum ir-ends antenna-strict
 NETLIST_CHECKS := gate scan-check scan-sim
-signoff: release-1.3 release-1.2
+signoff-1.3: release-1.3 release-1.2
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$${level}_1_3.toml -j $(THREADS) --record || status=1; done; \
 	$(MAKE) --no-print-directory -k $(R13_GIVEN) $(RELEASE_CHECKS) $(NETLIST_CHECKS) || status=1; \
@@ -312,6 +312,8 @@ signoff: release-1.3 release-1.2
 	$(MAKE) --no-print-directory -k macro-compare-1.3 spare-share-1.3 || status=1; \
 	for level in $(LEVELS); do $(MAKE) --no-print-directory equivalence-rtl LEVEL=$$level || status=1; done; \
 	exit $$status
+
+signoff: signoff-1.3
 
 # the same for releases 1.2, 1.1 and 1.0
 signoff-1.2: release-1.2

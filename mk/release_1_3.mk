@@ -31,7 +31,7 @@ R13_GIVEN := BUILD=$(R13) LAYOUTS_GIVEN=1 SIGNOFF_SUFFIX=_1_3 RTL_rgn_top="$(RTL
 # the cells and macros that the layouts place, for the checks of their DEFs
 LEFS_1_3 := $(CELL_LEF) $(SRAM_LEFS) $(R13)/rgn_path/views/rgn_path.lef
 
-.PHONY: release-1.3 release-1.3-route handoff handoff-1.2 macro-compare-1.3 macro-compare-1.3-fails \
+.PHONY: release-1.3 release-1.3-route handoff handoff-1.3 handoff-1.2 macro-compare-1.3 macro-compare-1.3-fails \
   spare-share-1.3 spare-share-1.3-fails spare-reach-1.3
 ifndef LAYOUTS_GIVEN
 
@@ -50,7 +50,8 @@ release-1.3-pins: release-1.2
 	$(foreach l,$(LEVELS),python3 scripts/pin_table.py $(R12)/$(l)/final/$(l).def flow/$(l)/release_1_3_pins.csv &&) true
 
 # the views of release 1.3 for the chip, in build/release_1_3/handoff; handoff-1.2 gives 1.2's
-handoff: release-1.3
+handoff: handoff-1.3
+handoff-1.3: release-1.3
 	$(MAKE) --no-print-directory $(R13_GIVEN) handoff
 
 handoff-1.2: release-1.2
