@@ -5,7 +5,9 @@ source flow/common/rc.tcl
 source flow/$level/clock.tcl
 
 file mkdir $build/groute
-global_route -congestion_report_file $build/groute/congestion.rpt -allow_congestion -verbose
+file delete -force $build/groute/congestion.rpt
+global_route -congestion_report_file $build/groute/congestion.rpt {*}$congestion_allowance -verbose
+check_congestion $build/groute/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns

@@ -46,7 +46,9 @@ foreach inst $locked {
 }
 detailed_placement
 check_placement -verbose
-global_route -allow_congestion
+file delete -force $build/post/congestion.rpt
+global_route -congestion_report_file $build/post/congestion.rpt {*}$congestion_allowance
+check_congestion $build/post/congestion.rpt
 detailed_route -output_drc $build/post/drc.rpt -droute_end_iter $route_iterations -or_seed 1 -verbose 1
 check_antennas -report_file $build/post/antenna.rpt
 

@@ -257,7 +257,9 @@ close $report
 puts "recover: [dict get $counts resized] cells resized, [dict get $counts added] added, [dict get $counts moved] moved"
 
 # the router wires the changed pins again
-global_route -allow_congestion
+file delete -force $build/recover/congestion.rpt
+global_route -congestion_report_file $build/recover/congestion.rpt {*}$congestion_allowance
+check_congestion $build/recover/congestion.rpt
 detailed_route -output_drc $build/recover/drc.rpt -droute_end_iter $route_iterations -or_seed 1 -verbose 1
 check_antennas -report_file $build/recover/antenna.rpt
 

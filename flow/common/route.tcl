@@ -9,9 +9,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 file mkdir $build/route
 
 # global route, then setup and hold on its wires
-# congestion stays allowed because single tracks still overflow at the top, in the first gcell row
+# congestion stays allowed, where the release allows it, because single tracks still overflow at the top, in the first gcell row
 # of the spine's arms and where the keep-out's and the partitions' edges cut a gcell
-global_route -congestion_report_file $build/route/congestion.rpt -verbose -allow_congestion
+file delete -force $build/route/congestion.rpt
+global_route -congestion_report_file $build/route/congestion.rpt -verbose {*}$congestion_allowance
+check_congestion $build/route/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -24,7 +26,9 @@ repair_timing -hold -hold_margin $route_hold_margin
 release_stage route
 
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/route/congestion_repaired.rpt -allow_congestion
+file delete -force $build/route/congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $build/route/congestion_repaired.rpt {*}$congestion_allowance
+check_congestion $build/route/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

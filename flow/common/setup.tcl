@@ -5,6 +5,19 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
+# global routing may end over capacity unless a release asks otherwise
+set congestion_allowance -allow_congestion
+proc check_congestion {report} {
+  if {$::congestion_allowance ne "" || ![file exists $report]} {
+    return
+  }
+  set handle [open $report]
+  set edges [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  if {$edges > 0} {
+    error "global route: $edges gcell edges over capacity ($report)"
+  }
+}
 source flow/$level/setup.tcl
 
 # a release on new base layers: its settings over the level's, and its own steps in a stage,

@@ -1,0 +1,1 @@
+source flow/release_1_3/tree.tcl
