@@ -8,7 +8,7 @@ space := $(subst ,, )
 
 # lowest and highest lead of a macro clock pin over its registers at each corner, in ns, as the
 # timing plan derives them (Memory paths)
-MACRO_LEAD_BAND_slow ?= 0.18 2.0
+MACRO_LEAD_BAND_slow ?= 0.18 1.7
 MACRO_LEAD_BAND_fast ?= -3.7 1.7
 
 # one session: level, corner, macro count and band, as shell words
@@ -59,7 +59,7 @@ macro-lead-fails:
 	ln -sfn $(abspath $(MACRO_LEAD_LAYOUTS))/rgn_path/final/rgn_path.odb $(MACRO_LEAD)/bad/top_spef/rgn_path/final/rgn_path.odb; \
 	ln -sfn $(abspath $(MACRO_LEAD_LAYOUTS))/rgn_top/final/rgn_top_slow.spef $(MACRO_LEAD)/bad/top_spef/rgn_path/final/rgn_path_slow.spef; \
 	$(call macro_lead_expect_failure,low_side,\
-	  MACRO_LEAD_LEVELS=rgn_path MACRO_LEAD_CORNERS=slow MACRO_LEAD_BAND_slow="0.30 2.0",fall outside) \
+	  MACRO_LEAD_LEVELS=rgn_path MACRO_LEAD_CORNERS=slow MACRO_LEAD_BAND_slow="0.30 1.7",fall outside) \
 	$(call macro_lead_expect_failure,high_side,\
 	  MACRO_LEAD_LEVELS=rgn_top MACRO_LEAD_CORNERS=fast MACRO_LEAD_BAND_fast="-3.7 0.15",fall outside) \
 	$(call macro_lead_expect_failure,missing_layout,\
