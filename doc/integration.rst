@@ -1289,8 +1289,11 @@ releases 1.1 to 1.3 leave them as they were.
 * In ``make flat-timing`` the macro clock of ``u_ctx_est_prev`` leads its
   read registers by 0.249 to 0.435 ns, and that of ``u_ctx_est_curr`` by up
   to 0.411 ns, at single registers just outside the timing plan's band of
-  0.25 to 0.40 ns. No check holds the leads to that band. The SRAM pin paths
-  keep a setup slack of +0.468 ns or more (``make sram-slack``).
+  0.25 to 0.40 ns. The SRAM pin paths keep a setup slack of +0.468 ns or
+  more (``make sram-slack``). The timing plan has since derived the band
+  again from the limits of the read, enable and hold paths (Memory paths),
+  and ``make macro-lead`` holds every lead of both levels to it on the
+  routed layouts.
 * The design has 129,754 cells as placed (the flow's final reports) against
   the planned 136,000, at N = 3, the largest value allowed.
 * Not computed for these notes: peak current, power at the slow and fast

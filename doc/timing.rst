@@ -311,12 +311,69 @@ Memory paths
 Every macro read is captured by a register at the data pins. At equal clock
 arrival the read path has 6.510 - 0.195 - 5.57 x 1.05 - 0.32 = 0.15 ns of
 setup slack, against the 0.325 ns that the specification asks for. The macro
-clock pins therefore lead their read registers by 0.25 to 0.40 ns, aimed at
-0.30 ns, which gives the read path 0.45 ns. Into the macro, ``MEN``, ``WEN``
-and ``REN`` need 0.97 ns of setup, so with the lead of 0.30 ns the launching
-register and its logic have 6.510 - 0.195 - 0.97 - 0.30 - 0.325 = 4.72 ns.
-Address and data have negative setup and about 0.9 ns of hold, which the lead
-makes easier.
+clock pins therefore lead their registers, aimed at 0.30 ns, which gives the
+read path 0.45 ns. Into the macro, ``MEN``, ``WEN`` and ``REN`` need 0.97 ns
+of setup, so with the lead of 0.30 ns the launching register and its logic
+have 6.510 - 0.195 - 0.97 - 0.30 - 0.325 = 4.72 ns. Address and data have
+negative setup and about 0.9 ns of hold, which the lead makes easier.
+Release 1.3 asks its inverter tree for a lead of 0.45 ns, because that tree
+kept only 0.17 ns of the 0.30 ns asked.
+
+The lead of a macro clock pin over a register is taken as the setup check
+sees it. For a register that reads the macro it is the register's early
+clock arrival less the pin's late one, and for a register that launches into
+the macro it is the register's late arrival less the pin's early one. In both,
+the pessimism of the branch that the two share is credited back, so the 5%
+derates on the clock paths are inside the figure. The band below holds every
+such lead, for the functional and the BIST clock pins of every macro, at each
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - lowest lead
+     - highest lead
+   * - slow
+     - 0.18 ns
+     - 1.7 ns
+   * - fast
+     - -3.7 ns
+     - 1.7 ns
+
+At the slow corner the read sets the lower bound. The 0.15 ns of slack at
+equal arrival must grow to 0.325 ns, so the lead must be 0.175 ns or more,
+rounded up to 0.18 ns. The enables set the upper bound, if the launching
+register and its logic keep at least the 3.3 ns that a port register and its
+wire have inside the partition: 6.510 - 0.195 - 0.97 - 0.325 - 3.3 = 1.72 ns,
+rounded down to 1.7 ns.
+
+At the fast corner the read keeps the same margin at equal arrival with room
+to spare. With the two-port macro's longest clock-to-output there (2.03 ns)
+and the read register's setup (0.13 ns) it has 6.510 - 0.195 - 2.03 x 1.05 -
+0.13 - 0.325 = 3.72 ns, so the macro may even lag by up to 3.7 ns. Hold at the
+read register sets the upper bound. The shortest clock-to-output at fast is
+1.84 ns (the single-port macro), 1.75 ns with the early derate, and the scan
+flop's hold is below zero, so the lead may reach 1.75 - 0.05 = 1.70 ns before
+the hold uncertainty is used up. Hold into the address and data pins (up to
+1.03 ns at slow and 0.40 ns at fast) sets no bound. Each nanosecond of lead
+is a nanosecond less of hold delay in front of those pins, and the repairs add
+what is missing.
+
+The single-port banks read about 0.13 ns sooner than the two-port macros and
+are held to the same band. The BIST clock pins share their leaf net with the
+functional ones and are checked against the BIST registers that drive the
+macro's BIST pins. BIST paths need only a positive slack, so the functional
+band is the stricter one for them. In shift and capture every macro is held
+idle from its BIST side and makes no access, so test mode has no lead to
+check.
+
+Until release 1.3 the plan set the band at 0.25 to 0.40 ns around the aim,
+with the derates allowed for as 0.075 ns on a lead taken from late arrivals.
+Neither bound was the limit of a path, and the routed layouts of release 1.3
+leave it at single read registers. ``make macro-lead`` times both levels on
+their routed layouts with extracted parasitics and propagated clocks, at the
+slow and the fast corner, and fails on any lead outside the band above.
 
 Electrical limits
 -----------------
