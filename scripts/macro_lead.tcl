@@ -169,7 +169,8 @@ foreach macro $macros {
     foreach {group kind} [list $readers reader $launchers launcher] {
       set leads {}
       dict for {register cell} $group {
-        set value [lead $clock [clock_pin $cell] $kind]
+        # leads count in whole picoseconds, as the tables show them
+        set value [expr {round(1000.0 * [lead $clock [clock_pin $cell] $kind]) / 1000.0}]
         lappend leads $value
         lappend registers [list $name $pin_name $kind $register [figure $value]]
         if {$value < $low || $value > $high} {
