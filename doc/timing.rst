@@ -369,11 +369,19 @@ idle from its BIST side and makes no access, so test mode has no lead to
 check.
 
 Until release 1.3 the plan set the band at 0.25 to 0.40 ns around the aim,
-with the derates allowed for as 0.075 ns on a lead taken from late arrivals.
-Neither bound was the limit of a path, and the routed layouts of release 1.3
-leave it at single read registers. ``make macro-lead`` times both levels on
-their routed layouts with extracted parasitics and propagated clocks, at the
-slow and the fast corner, and fails on any lead outside the band above.
+on leads taken from late arrivals. Neither bound was the limit of a path, and
+the routed layouts of release 1.3 leave it on both sides (run record "Clock
+lead of the macros"). The new lower bound takes the plan's read path, with
+the longest clock-to-output and a setup of 0.32 ns. A read register on a
+shorter path can meet the SRAM margin with less lead, and the tree is still
+held to the band. One on a longer path, with repair inverters or a slow data
+edge at its input, needs more lead than the band asks, so the SRAM slack
+check still decides the margin.
+
+``make macro-lead`` times both levels on their routed layouts with extracted
+parasitics and propagated clocks, at the slow and the fast corner, and fails
+on any lead outside the band. The band's figures are set once, as
+``MACRO_LEAD_BAND_slow`` and ``MACRO_LEAD_BAND_fast``.
 
 Electrical limits
 -----------------
