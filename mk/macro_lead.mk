@@ -50,8 +50,8 @@ macro_lead_expect_failure = rm -rf $(MACRO_LEAD)/bad/$(1); mkdir -p $(MACRO_LEAD
 	  echo "FAIL $(1): the run failed without the message '$(3)'"; status=1; \
 	else echo "ok   $(1): $$(grep -h -m1 "$(3)" $(MACRO_LEAD)/bad/$(1)/*.log | head -1 | sed 's/^.*macro lead: //' | cut -c1-200)"; fi;
 
-# a narrower band at each side, a missing layout, a missing or foreign SPEF and a macro count
-# that the level does not hold
+# a narrower band at each side, a missing layout, a missing or foreign SPEF, a SPEF without one
+# clock leaf and a macro count that the level does not hold
 macro-lead-fails:
 	@mkdir -p $(MACRO_LEAD)/bad/no_spef/rgn_path/final; status=0; \
 	ln -sfn $(abspath $(MACRO_LEAD_LAYOUTS))/rgn_path/final/rgn_path.odb $(MACRO_LEAD)/bad/no_spef/rgn_path/final/rgn_path.odb; \
@@ -68,6 +68,14 @@ macro-lead-fails:
 	  MACRO_LEAD_LEVELS=rgn_path MACRO_LEAD_CORNERS=slow MACRO_LEAD_LAYOUTS=$(MACRO_LEAD)/bad/no_spef,is missing) \
 	$(call macro_lead_expect_failure,top_spef_for_partition,\
 	  MACRO_LEAD_LEVELS=rgn_path MACRO_LEAD_CORNERS=slow MACRO_LEAD_LAYOUTS=$(MACRO_LEAD)/bad/top_spef,does not fit) \
+	mkdir -p $(MACRO_LEAD)/bad/clock_net/rgn_path/final; \
+	ln -sfn $(abspath $(MACRO_LEAD_LAYOUTS))/rgn_path/final/rgn_path.odb $(MACRO_LEAD)/bad/clock_net/rgn_path/final/rgn_path.odb; \
+	awk 'FNR == NR { if (!leaf && $$2 ~ /^clknet_leaf_/) leaf = $$1; next } \
+	  $$1 == "*D_NET" && $$2 == leaf { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' \
+	  $(MACRO_LEAD_LAYOUTS)/rgn_path/final/rgn_path_slow.spef $(MACRO_LEAD_LAYOUTS)/rgn_path/final/rgn_path_slow.spef \
+	  > $(MACRO_LEAD)/bad/clock_net/rgn_path/final/rgn_path_slow.spef; \
+	$(call macro_lead_expect_failure,dropped_clock_net,\
+	  MACRO_LEAD_LEVELS=rgn_path MACRO_LEAD_CORNERS=slow MACRO_LEAD_LAYOUTS=$(MACRO_LEAD)/bad/clock_net,no parasitics) \
 	$(call macro_lead_expect_failure,macro_count,\
 	  MACRO_LEAD_LEVELS=rgn_path MACRO_LEAD_CORNERS=slow MACRO_COUNT_rgn_path=6,holds 5 macros) \
 	$(call macro_lead_expect_failure,no_band,\

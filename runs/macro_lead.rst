@@ -170,8 +170,10 @@ them.
 Seen to fail
 ------------
 
-``make BUILD=build/release_1_3 LAYOUTS_GIVEN=1 macro-lead-fails`` (19 s) runs
-seven bad inputs, and each fails with the message that names its fault:
+``make BUILD=build/release_1_3 LAYOUTS_GIVEN=1 macro-lead-fails`` (22 s) runs
+eight bad inputs, and each fails with the message that names its fault. The
+SPEF without its first clock leaf is stopped when the constraints are read,
+where the timer reports the net without parasitics.
 
 ::
 
@@ -180,6 +182,7 @@ seven bad inputs, and each fails with the message that names its fault:
    ok   missing_layout: .../rgn_path/final/rgn_path.odb is missing
    ok   missing_spef: .../rgn_path/final/rgn_path_slow.spef is missing
    ok   top_spef_for_partition: .../rgn_path_slow.spef does not fit the layout
+   ok   dropped_clock_net: the func constraints do not read cleanly
    ok   macro_count: rgn_path holds 5 macros, not 6
    ok   no_band: FAIL no band for slow
 
