@@ -170,7 +170,8 @@ them.
 Seen to fail
 ------------
 
-``make BUILD=build/release_1_3 LAYOUTS_GIVEN=1 macro-lead-fails`` (22 s) runs
+``make BUILD=build/release_1_3 LAYOUTS_GIVEN=1 macro-lead-fails`` at commit
+de81db4 (22 s) runs
 eight bad inputs, and each fails with the message that names its fault. The
 SPEF without its first clock leaf is stopped when the constraints are read,
 where the timer reports the net without parasitics.
