@@ -98,7 +98,7 @@ unexport RELEASE
 # finish: the repaired layout as DEF, its wires extracted, and the recovery session
 define recover_stage
 $(2)/$(1)/recover/inputs.sha: $(2)/$(1)/post/$(1).odb $$(SDC_FILES_$(1)$(4)) $(FLOW_COMMON) flow/common/recover.tcl \
-  flow/common/extract.tcl flow/common/rc.tcl scripts/write_def.tcl $(call release_inputs,$(1),$(3),recover) $$(RELEASE_INPUTS$(4)) FORCE
+  flow/common/extract.tcl flow/common/rc.tcl scripts/write_def.tcl $(call release_inputs,$(1),$(3),recover) $$(RELEASE_INPUTS_$(1)$(4)) FORCE
 	$$(stamp)
 
 $(2)/$(1)/recover/$(1).odb: $(2)/$(1)/recover/inputs.sha
@@ -126,7 +126,7 @@ $(2)/$(1)/synth/$(1).v: $(2)/$(1)/synth/inputs.sha
 $(2)/$(1)/floorplan/inputs.sha: $(2)/$(1)/synth/$(1).v $$(SDC_FILES_$(1)$(4)) flow/outline.tcl $(FLOW_COMMON) \
   $$(or $$(FLOORPLAN_STEPS$(4)),flow/common/floorplan.tcl) flow/common/scan_swap.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
   flow/$(1)/grid.tcl $(if $(filter rgn_top,$(1)),$$(PARTITION_VIEWS$(4))) $(call release_inputs,$(1),$(3),floorplan) \
-  $$(RELEASE_INPUTS$(4)) FORCE
+  $$(RELEASE_INPUTS_$(1)$(4)) FORCE
 	$$(stamp)
 
 $(2)/$(1)/floorplan/$(1).odb: $(2)/$(1)/floorplan/inputs.sha
@@ -135,7 +135,7 @@ $(2)/$(1)/floorplan/$(1).odb: $(2)/$(1)/floorplan/inputs.sha
 
 $(2)/$(1)/place/inputs.sha: $(2)/$(1)/floorplan/$(1).odb $(FLOW_COMMON) \
   flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/report.tcl flow/common/rc.tcl \
-  flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(call release_inputs,$(1),$(3),place) $$(RELEASE_INPUTS$(4)) FORCE
+  flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(call release_inputs,$(1),$(3),place) $$(RELEASE_INPUTS_$(1)$(4)) FORCE
 	$$(stamp)
 
 $(2)/$(1)/place/$(1).def: $(2)/$(1)/place/inputs.sha
@@ -144,7 +144,7 @@ $(2)/$(1)/place/$(1).def: $(2)/$(1)/place/inputs.sha
 
 $(2)/$(1)/eco/inputs.sha: $(2)/$(1)/place/$(1).def $(FLOW_COMMON) \
   flow/common/eco.tcl flow/common/rc.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl \
-  $(call release_inputs,$(1),$(3),eco) $$(RELEASE_INPUTS$(4)) FORCE
+  $(call release_inputs,$(1),$(3),eco) $$(RELEASE_INPUTS_$(1)$(4)) FORCE
 	$$(stamp)
 
 $(2)/$(1)/eco/$(1).def: $(2)/$(1)/eco/inputs.sha
@@ -153,7 +153,7 @@ $(2)/$(1)/eco/$(1).def: $(2)/$(1)/eco/inputs.sha
 
 $(2)/$(1)/groute/inputs.sha: $(2)/$(1)/eco/$(1).def $(FLOW_COMMON) \
   flow/common/groute.tcl flow/common/rc.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
-  $(call release_inputs,$(1),$(3)) $$(RELEASE_INPUTS$(4)) FORCE
+  $(call release_inputs,$(1),$(3)) $$(RELEASE_INPUTS_$(1)$(4)) FORCE
 	$$(stamp)
 
 $(2)/$(1)/groute/$(1).rpt: $(2)/$(1)/groute/inputs.sha
@@ -162,7 +162,7 @@ $(2)/$(1)/groute/$(1).rpt: $(2)/$(1)/groute/inputs.sha
 
 $(2)/$(1)/cts/inputs.sha: $(2)/$(1)/eco/$(1).def $$(SDC_FILES_$(1)$(4)) $(FLOW_COMMON) \
   $$(TREE_SDC_$(1)$(4)) flow/common/tree.tcl flow/common/cts.tcl flow/common/report.tcl flow/common/rc.tcl \
-  flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(call release_inputs,$(1),$(3),tree cts) $(if $(3),flow/common/gate_placement.tcl) $$(RELEASE_INPUTS$(4)) FORCE
+  flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(call release_inputs,$(1),$(3),tree cts) $(if $(3),flow/common/gate_placement.tcl) $$(RELEASE_INPUTS_$(1)$(4)) FORCE
 	$$(stamp)
 
 $(2)/$(1)/cts/$(1).def: $(2)/$(1)/cts/inputs.sha
@@ -172,7 +172,7 @@ $(2)/$(1)/cts/$(1).def: $(2)/$(1)/cts/inputs.sha
 	  > $(2)/$(1)/cts/cts.log 2>&1
 
 $(2)/$(1)/route/inputs.sha: $(2)/$(1)/cts/$(1).def $$(SDC_FILES_$(1)$(4)) $(FLOW_COMMON) \
-  flow/common/route.tcl flow/common/rc.tcl flow/$(1)/setup.tcl $(call release_inputs,$(1),$(3),route) $$(RELEASE_INPUTS$(4)) FORCE
+  flow/common/route.tcl flow/common/rc.tcl flow/$(1)/setup.tcl $(call release_inputs,$(1),$(3),route) $$(RELEASE_INPUTS_$(1)$(4)) FORCE
 	$$(stamp)
 
 $(2)/$(1)/route/$(1).def: $(2)/$(1)/route/inputs.sha
@@ -181,7 +181,7 @@ $(2)/$(1)/route/$(1).def: $(2)/$(1)/route/inputs.sha
 
 $(2)/$(1)/post/inputs.sha: $(2)/$(1)/route/$(1).def $$(SDC_FILES_$(1)$(4)) $(FLOW_COMMON) \
   flow/common/extract.tcl flow/common/post.tcl flow/common/rc.tcl flow/$(1)/setup.tcl \
-  $(call release_inputs,$(1),$(3),post) $$(RELEASE_INPUTS$(4)) FORCE
+  $(call release_inputs,$(1),$(3),post) $$(RELEASE_INPUTS_$(1)$(4)) FORCE
 	$$(stamp)
 
 $(2)/$(1)/post/$(1).odb: $(2)/$(1)/post/inputs.sha
@@ -193,7 +193,7 @@ $(2)/$(1)/post/$(1).odb: $(2)/$(1)/post/inputs.sha
 $(if $(3),$(call recover_stage,$(1),$(2),$(3),$(4)))
 $(2)/$(1)/final/inputs.sha: $(2)/$(1)/$(if $(3),recover,post)/$(1).odb $$(SDC_FILES_$(1)$(4)) $(FLOW_COMMON) \
   flow/common/finish.tcl flow/common/extract.tcl flow/common/final_timing.tcl flow/common/report.tcl \
-  flow/common/rc.tcl flow/$(1)/setup.tcl $(call release_inputs,$(1),$(3),finish) $$(RELEASE_INPUTS$(4)) FORCE
+  flow/common/rc.tcl flow/$(1)/setup.tcl $(call release_inputs,$(1),$(3),finish) $$(RELEASE_INPUTS_$(1)$(4)) FORCE
 	$$(stamp)
 
 $(2)/$(1)/final/$(1).def: $(2)/$(1)/final/inputs.sha

@@ -13,8 +13,10 @@ TREE_SDC_rgn_top_2_0 = $(TREE_SDC_rgn_top)
 
 # the floorplan stage of its own, and release 1.3's steps, which it repeats
 FLOORPLAN_STEPS_2_0 := flow/release_2_0/floorplan.tcl
-RELEASE_INPUTS_2_0 := flow/release_2_0/outline.tcl $(wildcard flow/release_1_3/*.tcl flow/*/release_1_3*.tcl \
-  flow/*/release_2_0*.tcl flow/release_2_0/*.tcl)
+RELEASE_INPUTS_rgn_path_2_0 := flow/release_2_0/outline.tcl $(wildcard flow/release_1_3/*.tcl \
+  flow/rgn_path/release_1_3*.tcl flow/rgn_path/release_2_0*.tcl flow/release_2_0/*.tcl)
+RELEASE_INPUTS_rgn_top_2_0 := flow/release_2_0/outline.tcl $(wildcard flow/release_1_3/*.tcl \
+  flow/rgn_top/release_1_3*.tcl flow/rgn_top/release_2_0*.tcl flow/release_2_0/*.tcl)
 
 GDS_rgn_path_2_0 := $(GDS_rgn_path)
 GDS_rgn_top_2_0 := $(filter-out $(BUILD)/rgn_path/final/rgn_path.gds,$(GDS_rgn_top)) $(R20)/rgn_path/final/rgn_path.gds

@@ -7,17 +7,34 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # global routing may end over capacity unless a release asks otherwise
 set congestion_allowance -allow_congestion
+# a release may name the areas where single tracks may stay over, and how many edges in all
+set congestion_areas {}
+set congestion_edges 0
 proc check_congestion {report} {
   if {$::congestion_allowance ne "" || ![file exists $report]} {
     return
   }
   set handle [open $report]
-  set edges [regexp -all -line {^violation type:} [read $handle]]
+  set text [read $handle]
   close $handle
-  if {$edges > 0} {
-    error "global route: $edges gcell edges over capacity ($report)"
+  set edges [regexp -all -line {^violation type:} $text]
+  set named 0
+  foreach {all over x0 y0 x1 y1} [regexp -all -inline \
+      {congestion:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+    foreach area $::congestion_areas {
+      lassign $area left bottom right top
+      if {$over == 1 && $x0 >= $left && $x1 <= $right && $y0 >= $bottom && $y1 <= $top} {
+        incr named
+        break
+      }
+    }
+  }
+  puts "global route: $edges gcell edges over capacity, $named of them one track over in a named area"
+  if {$edges > $named || $edges > $::congestion_edges} {
+    error "global route: $edges gcell edges over capacity, $named allowed ($report)"
   }
 }
+
 source flow/$level/setup.tcl
 
 # a release on new base layers: its settings over the level's, and its own steps in a stage,

@@ -50,19 +50,24 @@ foreach inst [$block getInsts] {
 }
 lassign [size_of $bank([lindex $antenna_banks 0])] bank_width bank_height
 set second [expr {$left + $bank_width + $antenna_gap}]
+
+# the strip's edges on global-route cell boundaries, so that its first and last cell rows keep
+# their vertical tracks
+set upper_row [expr {floor(($band_top - $bank_height) / $gcell) * $gcell}]
+set lower_row [expr {ceil(($band_bottom + $bank_height) / $gcell) * $gcell - $bank_height}]
 set places [list \
-  [list $left [expr {$band_top - $bank_height}] R0] \
-  [list $second [expr {$band_top - $bank_height}] R0] \
-  [list $left $band_bottom MX] \
-  [list $second $band_bottom MX]]
+  [list $left $upper_row R0] \
+  [list $second $upper_row R0] \
+  [list $left $lower_row MX] \
+  [list $second $lower_row MX]]
 foreach name $antenna_banks place $places {
   lassign $place x y orientation
   place_macro -macro_name [$bank($name) getName] -location [list [on_grid $x 0.48] [on_grid $y 0.005]] \
     -orientation $orientation -exact
   $bank($name) setPlacementStatus FIRM
 }
-set strip_bottom [expr {$band_bottom + $bank_height}]
-set strip_top [expr {$band_top - $bank_height}]
+set strip_bottom [expr {$lower_row + $bank_height}]
+set strip_top $upper_row
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # the spine's mouths: the streams and the partitions' ports cross the band's edges there, so the
@@ -78,7 +83,6 @@ foreach {edge reach} [list $band_top $mouth_reach_arm $band_bottom [expr {-$mout
 # its west and south edges on global-route cell boundaries (7.2 um from the origin), and the cells
 # kept out to the next boundary on the east and north, so that no cell's pin lands in a sliver of a
 # cell column or row beside it; 150 um is not a whole number of cells
-set gcell 7.2
 set keepout_x [expr {round(($die_width * $keepout_from_west - $keepout_size / 2) / $gcell) * $gcell}]
 set keepout_y [expr {round(($midline - $keepout_size / 2) / $gcell) * $gcell}]
 set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
@@ -93,15 +97,22 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 puts "keep-out: [join $keepout { }] um, cells out to [join $cells_out { }] um"
 
-# ports: release 1.3's, moved with the spine and the band
+# ports: release 1.3's, moved with the spine, and the antenna ports centred on the new strip
 set shift_x [expr {$left + $block_width - $pin_table_spine_left}]
-set shift_y [expr {round(($band_bottom - $pin_table_band_bottom) / 0.42) * 0.42}]
-set tech [ord::get_db_tech]
-set placed 0
+set rows {}
 set handle [open $pin_table]
 gets $handle
 while {[gets $handle line] >= 0} {
-  lassign [split $line ,] name layer x0 y0 x1 y1
+  lappend rows [split $line ,]
+}
+close $handle
+set west [lmap row $rows {expr {[lindex $row 2] <= 0.0 ? ([lindex $row 3] + [lindex $row 5]) / 2 : [continue]}}]
+set west_centre [expr {([tcl::mathfunc::min {*}$west] + [tcl::mathfunc::max {*}$west]) / 2}]
+set shift_y [expr {round((($strip_bottom + $strip_top) / 2 - $west_centre) / 0.42) * 0.42}]
+set tech [ord::get_db_tech]
+set placed 0
+foreach row $rows {
+  lassign $row name layer x0 y0 x1 y1
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "pins: $pin_table names $name, which $design lacks"
@@ -128,7 +139,6 @@ while {[gets $handle line] >= 0} {
   $bpin setPlacementStatus PLACED
   incr placed
 }
-close $handle
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
     error "pins: $pin_table has no row for [$bterm getName]"
