@@ -316,7 +316,16 @@ signoff-1.3: release-1.3 release-1.2
 	for level in $(LEVELS); do $(MAKE) --no-print-directory equivalence-rtl LEVEL=$$level || status=1; done; \
 	exit $$status
 
-signoff: signoff-1.3
+# release 2.0: the sign-off command on both levels of the compact outline, the project's checks of
+# its layouts as for release 1.3, and the macros' clock lead of both releases; it builds release
+# 1.3, whose routed layouts the frozen tables read
+signoff: release-2.0 release-1.3
+	@status=0; \
+	for level in $(LEVELS); do signoff run signoff/$${level}_2_0.toml -j $(THREADS) --record || status=1; done; \
+	$(MAKE) --no-print-directory -k $(R20_GIVEN) $(RELEASE_CHECKS) $(NETLIST_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(R20_GIVEN) capture-timing macro-lead || status=1; \
+	$(MAKE) --no-print-directory -k $(R13_GIVEN) macro-lead || status=1; \
+	exit $$status
 
 # the same for releases 1.2, 1.1 and 1.0
 signoff-1.2: release-1.2

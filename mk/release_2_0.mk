@@ -44,3 +44,8 @@ release-2.0-outline: release-1.3
 	  $(foreach l,$(LEVELS),$(R13)/$(l)/final/figures.txt)
 
 endif
+
+# any of the project's checks on release 2.0's layouts: make release-2.0-checks CHECKS="flat-timing sram-slack"
+.PHONY: release-2.0-checks
+release-2.0-checks:
+	$(MAKE) --no-print-directory -k $(R20_GIVEN) $(CHECKS)
