@@ -67,7 +67,7 @@ power-place: $(foreach l,$(LEVELS),$(POWER_ACTIVITY)/$(l)_activity.tcl)
 # the clock tree per clock pin, from the estimate of a routed layout
 power-place-tree:
 	@python3 scripts/power_place.py --run $(POWER_PLACE)/final --write-tree $(POWER_TREE) \
-	  --tree-source "make power-place POWER_STAGE=final on $(BUILD)"
+	  --tree-source "written by make power-place-tree from make power-place POWER_STAGE=final on $(BUILD)"
 
 # the estimate must fail without its activity, without its database, on activity whose names are
 # not the design's (the top's nets read as the partition's), on a window other than the sign-off
@@ -84,22 +84,19 @@ define power_place_case
 	fi
 endef
 
+power-place-fails: BAD := $(POWER_PLACE_BAD)
+power-place-fails: GOOD := $(POWER_ACTIVITY)
 power-place-fails: $(foreach l,$(LEVELS),$(POWER_ACTIVITY)/$(l)_activity.tcl)
 	@rm -rf $(POWER_PLACE_BAD) && mkdir -p $(POWER_PLACE_BAD)/run
 	@cp $(POWER_PLACE_RUN)/rgn_top.power.json $(POWER_PLACE_RUN)/rgn_top.figures $(POWER_PLACE_BAD)/run/
-	$(call power_place_case,no_activity,$(call power_estimate,rgn_path,$(POWER_STAGE),$(POWER_PLACE_BAD)/none.tcl,\
-	  $(POWER_PLACE_BAD)/no_activity),without its activity,no activity at)
-	$(call power_place_case,no_database,$(call power_estimate,rgn_path,missing,$(POWER_ACTIVITY)/rgn_path_activity.tcl,\
-	  $(POWER_PLACE_BAD)/no_database),without its database,no database at)
-	$(call power_place_case,foreign_names,$(call power_estimate,rgn_path,$(POWER_STAGE),$(POWER_ACTIVITY)/rgn_top_activity.tcl,\
-	  $(POWER_PLACE_BAD)/foreign_names),on the top's activity,activity names or of the driven nets unmatched)
-	$(call power_place_case,other_window,python3 scripts/saif_activity.py --saif $(POWER_ACTIVITY)/rgn_path.saif \
-	  --scope $(POWER_SCOPE_rgn_path) --out $(POWER_PLACE_BAD)/other_window.tcl --window-ns 70600,\
-	  on a window other than the configuration's,window of the file)
-	$(call power_place_case,no_partition,python3 scripts/power_place.py --run $(POWER_PLACE_BAD)/run --tree $(POWER_TREE),\
-	  where the top has no partition estimate,no estimate of)
+	$(call power_place_case,no_activity,$(call power_estimate,rgn_path,$(POWER_STAGE),$(BAD)/none.tcl,$(BAD)/no_activity),without its activity,no activity at)
+	$(call power_place_case,no_database,$(call power_estimate,rgn_path,missing,$(GOOD)/rgn_path_activity.tcl,$(BAD)/no_database),without its database,no database at)
+	$(call power_place_case,foreign_names,$(call power_estimate,rgn_path,$(POWER_STAGE),$(GOOD)/rgn_top_activity.tcl,$(BAD)/foreign_names),on the top's activity,unmatched)
+	$(call power_place_case,other_window,python3 scripts/saif_activity.py --saif $(GOOD)/rgn_path.saif --scope $(POWER_SCOPE_rgn_path) --out $(BAD)/other_window.tcl --window-ns 70600,on a window other than the configuration's,window of the file)
+	$(call power_place_case,no_partition,python3 scripts/power_place.py --run $(BAD)/run --tree $(POWER_TREE),where the top has no partition estimate,no estimate of)
 
 # release 1.3's layouts in their own build tree, placed and routed
 .PHONY: power-place-1.3
 power-place-1.3:
-	$(MAKE) --no-print-directory $(R13_GIVEN) power-place POWER_STAGE=$(POWER_STAGE) POWER_WIRES=$(POWER_WIRES)
+	$(MAKE) --no-print-directory $(R13_GIVEN) power-place POWER_STAGE=$(POWER_STAGE) POWER_WIRES=$(POWER_WIRES) \
+	  POWER_PLACE_TIMER=$(POWER_PLACE_TIMER) $(if $(POWER_SIGNOFF),POWER_SIGNOFF=$(POWER_SIGNOFF))
