@@ -30,3 +30,8 @@ set layer_adjustments {Metal2 0.1 Metal3 0.2 Metal4 0.0 Metal5 0.15 TopMetal1 0.
 # placement: the top's own area is 63% full against release 1.3's 60%, and at 0.75 the combiner
 # spread from the crossing into the spine's south arm, whose vertical tracks the streams fill
 set place_density 0.85
+
+# clock trees: with release 1.3's offset of 0.30 ns the partitions' registers arrived 0.19 ns after
+# the top's in flat timing (all registers 2.057 to 2.469 ns at slow, 0.412 ns), so the partitions'
+# clock pins are aimed 0.18 ns earlier
+set partition_clock_offset_2_0 0.12

@@ -52,9 +52,10 @@ lassign [size_of $bank([lindex $antenna_banks 0])] bank_width bank_height
 set second [expr {$left + $bank_width + $antenna_gap}]
 
 # the strip's edges on global-route cell boundaries, so that its first and last cell rows keep
-# their vertical tracks
-set upper_row [expr {floor(($band_top - $bank_height) / $gcell) * $gcell}]
-set lower_row [expr {ceil(($band_bottom + $bank_height) / $gcell) * $gcell - $bank_height}]
+# their vertical tracks, with each bank's pin edge 0.3 um into the strip, so that its pins lie in
+# the strip's cells and not in the bank's, where the router finds almost no vertical track
+set upper_row [expr {floor(($band_top - $bank_height) / $gcell) * $gcell - 0.3}]
+set lower_row [expr {ceil(($band_bottom + $bank_height) / $gcell) * $gcell - $bank_height + 0.3}]
 set places [list \
   [list $left $upper_row R0] \
   [list $second $upper_row R0] \
