@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import bisect
+import csv
 import fnmatch
 import hashlib
 import itertools
@@ -75,6 +76,92 @@ class Result:
 
     def note(self, message):
         self.notes.append(message)
+
+
+# a release laid out again in another outline: the outline, pin places, supply shapes and
+# obstructions may move and are listed, while ports, pin shapes, edges and order must stay
+RELAYOUT = {"on": False, "moves": {}, "outlines": {}}
+
+
+def decimal_pairs(words):
+    try:
+        values = [Decimal(word) for word in words]
+    except InvalidOperation:
+        return None
+    if len(values) % 2:
+        return None
+    return list(zip(values[0::2], values[1::2]))
+
+
+def shifted_words(words, dx, dy):
+    pairs = decimal_pairs(words)
+    return tuple(canonical(str(value)) for x, y in pairs for value in (x + dx, y + dy))
+
+
+def lef_translation(old, new):
+    """The one shift (dx, dy) that takes every shape of old onto new, or None."""
+    if len(old) != len(new) or not old:
+        return None
+    first = old[0]
+    start = decimal_pairs(first[2])
+    if start is None:
+        return None
+    for layer, keyword, words in new:
+        if (layer, keyword) != first[:2] or decimal_pairs(words) is None or len(words) != len(first[2]):
+            continue
+        dx, dy = (a - b for a, b in zip(decimal_pairs(words)[0], start[0]))
+        moved = [(shape[0], shape[1], shifted_words(shape[2], dx, dy)) for shape in old]
+        if all(decimal_pairs(shape[2]) is not None for shape in old) and sorted(moved) == sorted(new):
+            return dx, dy
+    return None
+
+
+def edge_of(point, outline):
+    """The die edge nearest a pin's place, and the pin's position along it."""
+    (x0, y0), (x1, y1) = ((Decimal(x), Decimal(y)) for x, y in outline)
+    x, y = (Decimal(value) for value in point)
+    distances = {"west": abs(x - x0), "east": abs(x1 - x), "south": abs(y - y0), "north": abs(y1 - y)}
+    edge = min(distances, key=distances.get)
+    return edge, (y if edge in ("west", "east") else x)
+
+
+def order_faults(base, eco):
+    """Pins whose order along their edge turned; base and eco map each pin to (edge, position)."""
+    faults = []
+    for edge in sorted({edge for edge, _ in base.values()}):
+        pins = sorted((position, name) for name, (side, position) in base.items()
+                      if side == edge and eco.get(name, (None,))[0] == edge)
+        groups = [list(group) for _, group in itertools.groupby(pins, key=lambda item: item[0])]
+        for first, second in zip(groups, groups[1:]):
+            latest = max(first, key=lambda item: eco[item[1]][1])[1]
+            earliest = min(second, key=lambda item: eco[item[1]][1])[1]
+            if eco[latest][1] > eco[earliest][1]:
+                faults.append(f"{edge} edge: {latest} now after {earliest} "
+                              f"({eco[latest][1]:g} against {eco[earliest][1]:g} um, before "
+                              f"{base[latest][1]:g} and {base[earliest][1]:g} um)")
+    return faults
+
+
+def move_groups(moves, edges):
+    """Pins counted by edge and shift, largest groups first."""
+    groups = {}
+    for name, (dx, dy) in moves.items():
+        groups.setdefault((edges.get(name), Decimal(dx).normalize(), Decimal(dy).normalize()), []).append(name)
+    ordered = sorted(groups.items(), key=lambda item: (-len(item[1]), item[0][0]))
+    return [f"{counted(len(names), 'pin')}{'' if edge is None else f' on the {edge} edge'} by {shift_text(dx, dy)}"
+            for (edge, dx, dy), names in ordered]
+
+
+def shift_text(dx, dy):
+    return f"({canonical(str(dx))}, {canonical(str(dy))}) um"
+
+
+def rectangle_layers(shapes):
+    """Obstruction shapes as distinct rectangles, each with the layers that hold it."""
+    found = {}
+    for layer, keyword, words in shapes:
+        found.setdefault(f"{keyword} {' '.join(words)}", []).append(" ".join(layer))
+    return found
 
 
 # LEF abstract
@@ -165,8 +252,12 @@ def compare_lef(base_path, eco_path, result, level):
         new = dict(eco["statements"])
         for keyword in sorted(set(old) | set(new)):
             if old.get(keyword) != new.get(keyword):
-                result.fail(f"macro {keyword}: {' '.join(old.get(keyword, ('absent',)))} "
-                            f"against {' '.join(new.get(keyword, ('absent',)))}")
+                text = (f"macro {keyword}: {' '.join(old.get(keyword, ('absent',)))} "
+                        f"against {' '.join(new.get(keyword, ('absent',)))}")
+                if RELAYOUT["on"] and keyword in ("SIZE", "ORIGIN") and keyword in old and keyword in new:
+                    result.note(f"outline moved, {text}")
+                else:
+                    result.fail(text)
 
     missing = sorted(set(base["pins"]) - set(eco["pins"]))
     added = sorted(set(eco["pins"]) - set(base["pins"]))
@@ -176,12 +267,24 @@ def compare_lef(base_path, eco_path, result, level):
         result.fail(f"{counted(len(added), 'pin')} added: {listing(added)}")
 
     attributes_moved = []
+    translated, supplies = {}, []
     for name in sorted(set(base["pins"]) & set(eco["pins"])):
         old, new = base["pins"][name], eco["pins"][name]
         for keyword in ("DIRECTION", "USE", "SHAPE"):
             if old["main"].get(keyword) != new["main"].get(keyword):
                 result.fail(f"pin {name} {keyword}: {' '.join(old['main'].get(keyword, ('absent',)))} "
                             f"against {' '.join(new['main'].get(keyword, ('absent',)))}")
+        if old["ports"] != new["ports"] and RELAYOUT["on"]:
+            if old["main"].get("USE") in (("POWER",), ("GROUND",)):
+                supplies.append(f"{name} {sum(len(port) for port in old['ports'])} to "
+                                f"{sum(len(port) for port in new['ports'])} shapes")
+                continue
+            shift = (lef_translation([shape for port in old["ports"] for shape in port],
+                                     [shape for port in new["ports"] for shape in port])
+                     if len(old["ports"]) == len(new["ports"]) else None)
+            if shift is not None:
+                translated[name] = shift
+                continue
         if old["ports"] != new["ports"]:
             gone, came = multiset_difference([shape for port in old["ports"] for shape in port],
                                              [shape for port in new["ports"] for shape in port])
@@ -195,7 +298,20 @@ def compare_lef(base_path, eco_path, result, level):
         result.note(f"antenna or other pin attributes differ on {counted(len(attributes_moved), 'pin')}, "
                     f"which the chip's view does not compare: {listing(attributes_moved)}")
 
-    if base["obstructions"] != eco["obstructions"]:
+    if translated:
+        result.note(f"{counted(len(translated), 'pin')} moved with the same shapes on the same layers: "
+                    f"{listing(move_groups(translated, {}), 4)}")
+    if supplies:
+        result.note(f"supply pins laid out again: {listing(supplies)}")
+
+    if base["obstructions"] != eco["obstructions"] and RELAYOUT["on"]:
+        old, new = rectangle_layers(base["obstructions"]), rectangle_layers(eco["obstructions"])
+        for kind, shapes in (("gone", sorted(set(old) - set(new))), ("new", sorted(set(new) - set(old)))):
+            table = old if kind == "gone" else new
+            if shapes:
+                result.note(f"obstructions {kind}: " + "; ".join(
+                    f"{shape} on {counted(len(table[shape]), 'layer')}" for shape in shapes))
+    elif base["obstructions"] != eco["obstructions"]:
         gone, came = multiset_difference(base["obstructions"], eco["obstructions"])
         result.fail(f"obstructions differ: {counted(len(gone), 'shape')} gone, {len(came)} new, such as "
                     f"{listing([lef_shape_text(shape) for shape in (gone + came)], 3)}")
@@ -318,7 +434,10 @@ def compare_def(base_path, eco_path, result):
 
     if base_header.get("DESIGN") != eco_header.get("DESIGN"):
         result.fail(f"design {base_header.get('DESIGN')} against {eco_header.get('DESIGN')}")
-    if base_outline != eco_outline:
+    if base_outline != eco_outline and RELAYOUT["on"]:
+        result.note(f"outline moved, die area {' '.join(f'({x} {y})' for x, y in base_outline)} against "
+                    f"{' '.join(f'({x} {y})' for x, y in eco_outline)} um")
+    elif base_outline != eco_outline:
         result.fail(f"die area {base_outline} against {eco_outline} um")
     if base_header["UNITS"] != eco_header["UNITS"]:
         result.note(f"database units {' '.join(base_header['UNITS'])} against {' '.join(eco_header['UNITS'])}, "
@@ -332,11 +451,30 @@ def compare_def(base_path, eco_path, result):
         result.fail(f"{counted(len(added), 'pin')} added: {listing(added)}")
 
     status_changed, others_changed = [], []
+    moves, supplies, edges, base_places, eco_places = {}, [], {}, {}, {}
     for name in sorted(set(base_pins) & set(eco_pins)):
         old, new = base_pins[name], eco_pins[name]
         for keyword in ("DIRECTION", "USE"):
             if old[keyword] != new[keyword]:
                 result.fail(f"pin {name} {keyword}: {old[keyword]} against {new[keyword]}")
+        if RELAYOUT["on"] and old["USE"] in ("POWER", "GROUND"):
+            if old["ports"] != new["ports"]:
+                supplies.append(f"{name} {len(old['ports'])} to {len(new['ports'])} ports")
+            continue
+        if RELAYOUT["on"] and all(port[0][0] for port in old["ports"] + new["ports"]):
+            base_places[name] = edge_of(old["ports"][0][0][0][0], base_outline)
+            eco_places[name] = edge_of(new["ports"][0][0][0][0], eco_outline)
+            edges[name] = base_places[name][0]
+            if base_places[name][0] != eco_places[name][0]:
+                result.fail(f"pin {name} moved from the {base_places[name][0]} edge to the {eco_places[name][0]} edge")
+            pairs = list(zip(old["ports"], new["ports"]))
+            shifts = {tuple(Decimal(b) - Decimal(a) for a, b in zip(first[0][0][0], second[0][0][0]))
+                      for first, second in pairs}
+            same = all(first[0][1] == second[0][1] and first[1] == second[1] for first, second in pairs)
+            if len(old["ports"]) == len(new["ports"]) and len(shifts) == 1 and same:
+                if shifts != {(0, 0)}:
+                    moves[name] = shifts.pop()
+                continue
         if old["ports"] != new["ports"]:
             gone, came = multiset_difference(old["ports"], new["ports"])
             result.fail(f"pin {name} moved or reshaped: {'; '.join(def_port_text(port) for port in gone[:2])} "
@@ -351,6 +489,26 @@ def compare_def(base_path, eco_path, result):
     if others_changed:
         result.note(f"net name or other pin attributes differ on {counted(len(others_changed), 'pin')}: "
                     f"{listing(others_changed)}")
+    if RELAYOUT["on"]:
+        for fault in order_faults(base_places, eco_places):
+            result.fail(f"pin order turned on the {fault}")
+        kept = {}
+        for name, (edge, _) in base_places.items():
+            kept[edge] = kept.get(edge, 0) + 1
+        result.note(f"{counted(len(base_places), 'signal pin')} keep their edges and their order along them "
+                    f"({', '.join(f'{edge} {count}' for edge, count in sorted(kept.items()))})"
+                    if not result.failures else
+                    f"{counted(len(base_places), 'signal pin')} compared for edge and order")
+        if moves:
+            result.note(f"{counted(len(moves), 'pin')} moved: {listing(move_groups(moves, edges), 6)}")
+        if supplies:
+            result.note(f"supply pins laid out again: {listing(supplies)}")
+        RELAYOUT["moves"][base_header.get("DESIGN", [""])[0]] = moves
+        for name in sorted(moves):
+            (dx, dy), edge = moves[name], edges[name]
+            result.details.append(f"pin  {name:<24} {edge:<5} edge at {canonical(str(base_places[name][1]))} to "
+                                  f"{canonical(str(eco_places[name][1]))} um, moved {shift_text(dx, dy)}")
+        RELAYOUT["outlines"][base_header.get("DESIGN", [""])[0]] = (base_outline[1], eco_outline[1])
 
     width, height = (max(point[index] for point in base_outline) for index in (0, 1))
     result.summary = (f"die area {width} x {height} um and {counted(len(base_pins), 'pin')}"
@@ -366,7 +524,9 @@ def compare_pin_order(base_path, eco_path, result):
         raise Unreadable("a pin order file is empty")
     if base[0] != eco[0]:
         result.fail(f"header {base[0]} against {eco[0]}")
-    if base != eco:
+    if RELAYOUT["on"] and base[0] == eco[0]:
+        compare_pin_places(base, eco, result)
+    elif base != eco:
         first = next((index for index, (old, new) in enumerate(zip(base, eco)) if old != new), min(len(base), len(eco)))
         if sorted(base) == sorted(eco):
             result.fail(f"same rows in another order, first at line {first + 1}: "
@@ -375,7 +535,45 @@ def compare_pin_order(base_path, eco_path, result):
             gone, came = multiset_difference(base[1:], eco[1:])
             result.fail(f"{len(base) - 1} rows against {len(eco) - 1}, first difference at line {first + 1}; "
                         f"rows gone: {listing(gone, 3) or 'none'}; rows new: {listing(came, 3) or 'none'}")
-    result.summary = f"{len(base) - 1} rows{' equal' if not result.failures else ' compared'}"
+    kept = " kept in edge and order" if RELAYOUT["on"] and base != eco else " equal"
+    result.summary = f"{len(base) - 1} rows{kept if not result.failures else ' compared'}"
+
+
+def pin_rows(lines):
+    rows = {}
+    for row in csv.DictReader(lines):
+        if None in row or None in row.values():
+            raise Unreadable(f"pin order row with another number of columns: {row}")
+        key = (row["pin"], row["clock"])
+        if key in rows:
+            raise Unreadable(f"pin {row['pin']} stands twice with clock {row['clock'] or '(none)'}")
+        rows[key] = row
+    return rows
+
+
+def compare_pin_places(base_lines, eco_lines, result):
+    base, eco = pin_rows(base_lines), pin_rows(eco_lines)
+    for kind, keys in (("gone", sorted(set(base) - set(eco))), ("new", sorted(set(eco) - set(base)))):
+        if keys:
+            result.fail(f"{counted(len(keys), 'row')} {kind}: {listing(' '.join(key).strip() for key in keys)}")
+    kept = ("edge", "layer", "direction", "delay_max_ns", "delay_min_ns")
+    moved = []
+    for key in sorted(set(base) & set(eco)):
+        old, new = base[key], eco[key]
+        for column in kept:
+            if old[column] != new[column]:
+                result.fail(f"pin {key[0]} {column}: {old[column]} against {new[column]}")
+        if (old["x_um"], old["y_um"]) != (new["x_um"], new["y_um"]):
+            moved.append(key)
+    places = [{key[0]: (rows[key]["edge"], Decimal(rows[key]["position_um"])) for key in rows} for rows in (base, eco)]
+    for fault in order_faults(*places):
+        result.fail(f"pin order turned on the {fault}")
+    if moved:
+        shifts = {key[0]: (Decimal(eco[key]["x_um"]) - Decimal(base[key]["x_um"]),
+                           Decimal(eco[key]["y_um"]) - Decimal(base[key]["y_um"])) for key in moved}
+        edges = {key[0]: base[key]["edge"] for key in moved}
+        result.note(f"{counted(len(moved), 'row')} with a new place, edge, layer, direction, clock and delays "
+                    f"kept: {listing(move_groups(shifts, edges), 6)}")
 
 
 # Liberty
@@ -712,6 +910,49 @@ def in_reach(label):
     return any(fnmatch.fnmatchcase(pin, pattern) for pattern in REACH)
 
 
+def tree_change(base, eco, clock):
+    """The change of a clock's latest insertion delay, at the base table's first point, or None."""
+    found = [(label, arc) for label, arc in base["arcs"].items()
+             if arc["pin"] == clock and " max_clock_tree_path" in label and label in eco["arcs"]]
+    if len(found) != 1 or "cell_rise" not in found[0][1]["tables"]:
+        return None
+    old_axes, old_values = found[0][1]["tables"]["cell_rise"]
+    new_table = eco["arcs"][found[0][0]]["tables"].get("cell_rise")
+    if new_table is None:
+        return None
+    point = tuple(index[0] for _, index in old_axes)
+    value = interpolate(*new_table, point) if old_axes else new_table[1][0]
+    return None if value is None else value - old_values[0]
+
+
+def relayout_causes(base, eco, moved, result):
+    """Each moved arc with the move of its pin and of its clock's tree, and the arcs counted by kind."""
+    level = base["cell"][0] if base["cell"] else ""
+    moves = RELAYOUT["moves"].get(level, {})
+    trees = {}
+    causes, kinds = {}, {}
+    for largest, label, changes in moved:
+        pin, _, rest = label.partition(" from ")
+        related, kind = ("", rest.split()[3]) if rest.startswith("(no related pin) ") else rest.split()[:2]
+        if related not in trees:
+            trees[related] = tree_change(base, eco, related)
+        words = [f"pin moved {shift_text(*moves[pin])}" if pin in moves else "pin in place"]
+        if trees[related] is not None and not kind.endswith("clock_tree_path"):
+            words.append(f"{related} tree {trees[related]:+.4f} ns")
+        causes[label] = "; " + ", ".join(words)
+        signed = max((change["largest"][0] for _, change, _ in changes if change["largest"]), key=abs, default=0.0)
+        count, top, where = kinds.get(kind, (0, 0.0, ""))
+        kinds[kind] = (count + 1, signed, label) if abs(signed) > abs(top) else (count + 1, top, where)
+    if kinds:
+        result.note("moved by kind: " + "; ".join(f"{kind} {count}, largest {top:+.4f} ns at {where}"
+                                                  for kind, (count, top, where) in sorted(kinds.items())))
+    known = {clock: change for clock, change in trees.items() if change is not None}
+    if known:
+        result.note("latest clock insertion at the first slew point: " +
+                    ", ".join(f"{clock} {change:+.4f} ns" for clock, change in sorted(known.items())))
+    return causes
+
+
 def compare_liberty(base_path, eco_path, result, max_shift):
     base, eco = read_liberty(base_path), read_liberty(eco_path)
 
@@ -794,7 +1035,8 @@ def compare_liberty(base_path, eco_path, result, max_shift):
             change = compare_tables(old["tables"][kind], new["tables"][kind])
             # the writer picks a table's grid by the slews and loads it meets, so a table that
             # changed grid is listed as reshaped, with a figure where the base's points can be read
-            where = "where the change reaches" if in_reach(label) else "outside the change's reach"
+            where = ("on the new layout" if RELAYOUT["on"] else
+                     "where the change reaches" if in_reach(label) else "outside the change's reach")
             if change is None:
                 result.note(f"arc {label}: {kind} has other table variables, {where}")
                 reshaped.add(label)
@@ -822,8 +1064,9 @@ def compare_liberty(base_path, eco_path, result, max_shift):
         if above:
             result.fail(f"{counted(len(above), 'arc')} moved by more than {max_shift:g} ns: {listing(above, 4)}")
 
+    causes = relayout_causes(base, eco, moved, result) if RELAYOUT["on"] else {}
     for largest, label, changes in moved:
-        result.details.append(f"arc  {label}  (largest {largest:.4f} ns)")
+        result.details.append(f"arc  {label}  (largest {largest:.4f} ns{causes.get(label, '')})")
         for kind, change, axes in changes:
             unit = "ns" if kind in TIME_TABLES else "units"
             if change["largest"]:
@@ -851,7 +1094,9 @@ def compare_liberty(base_path, eco_path, result, max_shift):
     result.pins = len(base["pins"])
     result.moved = moved
     top = f", largest {moved[0][0]:.4f} ns at {moved[0][1]}" if moved else ""
-    if reshaped:
+    if reshaped and RELAYOUT["on"]:
+        top += f"; {counted(len(reshaped), 'arc')} on another grid"
+    elif reshaped:
         outside_reach = sorted(label for label in reshaped if not in_reach(label))
         top += (f"; {counted(len(reshaped), 'arc')} reshaped, {len(outside_reach)} outside the change's reach"
                 + (f" ({listing(outside_reach, 4)})" if outside_reach else ""))
@@ -898,7 +1143,11 @@ def write_excerpt(path, levels, args):
     passed = [level for level, results in levels if not any(result.failures for result in results)]
     failed = [level for level, results in levels if level not in passed]
     text = []
-    if passed:
+    if passed and args.relayout:
+        text.append(f"The ports of {' and '.join(passed)} keep their names, directions, shapes and layers, "
+                    f"and every signal pin keeps its edge and its order along it. The outlines and pin places "
+                    f"moved against {args.base_label}, and the Liberty models keep every pin and timing arc.")
+    elif passed:
         text.append(f"The LEF abstracts, the outlines and pins in the DEF files and the pin order of "
                     f"{' and '.join(passed)} are equal to those of {args.base_label}, and the Liberty "
                     f"models keep every pin and timing arc.")
@@ -932,11 +1181,15 @@ def main():
     parser.add_argument("--max-shift", type=float, metavar="NS", help="fail where a table value moves more than NS")
     parser.add_argument("--reach", action="append", default=[], metavar="PIN",
                         help="pins, as patterns, that the change reaches: arcs may appear or change shape there")
+    parser.add_argument("--relayout", action="store_true",
+                        help="the release is laid out again in another outline: list the outline, pin places, "
+                             "supply shapes and obstructions that moved, and hold ports, pin shapes, edges and order")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--base-label", default=None)
     parser.add_argument("--eco-label", default=None)
     args = parser.parse_args()
     REACH.extend(args.reach)
+    RELAYOUT["on"] = args.relayout
     args.base_label = args.base_label or str(args.base)
     args.eco_label = args.eco_label or str(args.eco)
     start = time.monotonic()
@@ -998,6 +1251,12 @@ def main():
         if faults:
             faulty = [result.title for result in results if result.failures]
             verdicts.append(f"{level} FAIL: {counted(faults, 'fault')} in {listing(faulty, 4)}; {movement}")
+        elif args.relayout:
+            old, new = RELAYOUT["outlines"].get(level, (("?", "?"), ("?", "?")))
+            verdicts.append(f"{level} PASS: ports, pin shapes and layers, pin edges and pin order kept; outline "
+                            f"{old[0]} x {old[1]} to {new[0]} x {new[1]} um, "
+                            f"{counted(len(RELAYOUT['moves'].get(level, {})), 'pin')} moved, "
+                            f"{len(libraries)} Liberty models matched; {movement}")
         else:
             verdicts.append(f"{level} PASS: LEF, outline, pins and pin order equal, "
                             f"{len(libraries)} Liberty models matched; {movement}")
