@@ -1238,6 +1238,259 @@ record "Release 1.3" gives the SHA-256 of each level's GDS.
   metal fix in the antenna buffer now reaches a spare buffer within 236 um of
   any of its cells (release 1.1: 1,080 um).
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.3's RTL laid out again at both levels in a compact
+outline, 10% smaller in area. Function, ports, registers and pin order are
+release 1.3's, and IDENT still reads 0x5247_0102. ``make release-2.0`` builds
+the layouts in ``build/release_2_0`` and ``make handoff-2.0`` gathers their
+views in ``build/release_2_0/handoff``, with the same files as the other
+releases (Hand-off views). The figures in this section come from ``make
+handoff-2.0`` and ``make chip-view-compare-2.0`` at commit 41b709b, run on the
+layouts that ``make release-2.0`` built from commit 50cd34e.
+
+Outline
+~~~~~~~
+
+The four partitions stay in the corners of the top, turned as before, with
+the spine between the west and east pairs and the band between the south and
+north pairs. The antenna banks sit at the west end of the band, and the
+process-monitor keep-out lies in the band west of the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3 (um)
+     - release 2.0 (um)
+   * - die (``rgn_top``)
+     - 3,115.68 x 2,233.98 (6.960 mm2)
+     - 2,965.92 x 2,109.24 (6.256 mm2)
+   * - partition (``rgn_path``)
+     - 1,500.96 x 956.34
+     - 1,421.28 x 895.86
+   * - spine, x
+     - 1,504.80 to 1,610.88 (106.08 wide)
+     - 1,425.60 to 1,540.80 (115.20 wide)
+   * - band, y
+     - 960.12 to 1,273.86 (313.74 high)
+     - 900.00 to 1,209.60 (309.60 high)
+   * - keep-out
+     - (1,015.68, 1,043.28) to (1,165.68, 1,193.28)
+     - (964.80, 979.20) to (1,114.80, 1,129.20)
+
+The keep-out is 150 x 150 um on every routing and cut layer, as in release
+1.3. Its centre is at x = 1,039.80 um, 35.06% of the width from the west
+edge, and 0.42 um below the horizontal midline, because its west and south
+edges lie on the 7.2 um global-route grid. Cells are kept out to the next
+grid line on the east and north (x = 1,116.0 um, y = 1,130.4 um). The
+outline was sized from release 1.3's routed content at 72% utilization, and
+the partition's final figures give 0.7235.
+
+Pin positions
+~~~~~~~~~~~~~
+
+Every pin keeps its edge, its layer, its shape and its place in the pin
+order. Only its position along the edge changes, by one of the shifts below.
+``make chip-view-compare-2.0`` checks this on the LEF, the DEF and the pin
+order of both levels against release 1.3's hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pins
+     - edge
+     - shift (x, y) um
+     - reason
+   * - ``rgn_top``
+     - 174 (``chip_*``, ``sym_*``, ``est_*``)
+     - north
+     - (-79.20, -124.74)
+     - with the spine's west edge, and down with the north edge
+   * - ``rgn_top``
+     - 129 (AHB-Lite, test, clocks and resets)
+     - south
+     - (-79.20, 0)
+     - with the spine's west edge
+   * - ``rgn_top``
+     - 68 (``ant_in_*``, ``ant_out_*``)
+     - west
+     - (0, -58.38)
+     - centred on the new antenna strip between the banks
+   * - ``rgn_path``
+     - 67
+     - east
+     - (-79.68, 0)
+     - same distance from the south-east corner
+   * - ``rgn_path``
+     - 234, the east part of the south row
+     - south
+     - (-79.68, 0)
+     - same distance from the south-east corner
+   * - ``rgn_path``
+     - 45, the west part of the south row
+     - south
+     - (-13.92, 0)
+     - moved 65.76 um east of the corner shift, past the antenna banks
+
+The top's pins now lie at x = 1,430.88 to 1,521.12 um on the north edge and
+x = 1,426.08 to 1,530.72 um on the south edge, on Metal2 and Metal4.
+``core_clk`` and ``test_clk`` are at x = 1,482.72 um (Metal4 and Metal2),
+``fabric_clk`` at 1,481.76 um. The antenna inputs lie at y = 1,021.02 to
+1,070.58 um and the cancelled outputs at y = 1,036.98 to 1,088.22 um on the
+west edge, on Metal3 and Metal5.
+
+The partition's east pins (Metal3 and Metal5) keep y = 17.22 to 158.34 um.
+Its south row (Metal2 and Metal4) runs from x = 868.32 to 1,399.68 um. In
+the top, the antenna banks reach 853.4 um into the partitions beside them,
+so the 45 pins west of the row's widest gap were moved east to begin two
+global-route cells beyond the banks, at 868.32 um. The gap, 94.08 um wide in
+release 1.3, keeps 28.32 um, so the order along the row is unchanged.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.3's on the new outline, with the same widths and
+pitches (Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - straps
+     - supply pins in the LEF
+   * - ``rgn_top``
+     - TopMetal2, horizontal, 6.0 um wide, 60 um pitch per rail
+     - ``VDD`` at y = 63.78 + 60k um and ``VSS`` at y = 33.78 + 60k um,
+       k = 0 to 34, from x = 3.84 to 2,962.08 um
+     - 37 ``VDD`` and 38 ``VSS`` shapes
+   * - ``rgn_top``
+     - TopMetal1, vertical, 4.0 um wide, 60 um pitch
+     - over the Metal1 rails, joined by TopVia2 to the partitions'
+       TopMetal1 pins
+     -
+   * - ``rgn_path``
+     - TopMetal1, vertical, 4.0 um wide, 60 um pitch per rail
+     - ``VDD`` at x = 63.84 + 60k um (23), ``VSS`` at x = 33.84 + 60k um
+       (24), from y = 3.56 to 892.30 um
+     - 23 ``VDD`` and 24 ``VSS`` shapes
+   * - both
+     - Metal5, 2.0 um wide, 40.32 um pitch
+     - over the macros' Metal4 supply pins
+     -
+
+Each rail has 35 straps at the top, two fewer than in release 1.3. The two
+``VDD`` and three ``VSS`` straps that meet the keep-out stop 2 um short of it
+(x = 962.80 and 1,116.80 um), and each piece is a pin shape of its own. The
+chip connects on TopMetal2 at the straps' ends, as for release 1.3. The
+partition's LEF no longer has the short 2 um ``VSS`` pieces of release 1.3
+at its west edge.
+
+Partition abstract
+~~~~~~~~~~~~~~~~~~
+
+``rgn_path.lef`` of release 2.0 is a block of 1,421.28 x 895.86 um with 346
+signal pins and the two supply pins. Its obstructions cover the whole outline
+on Metal1 to TopMetal1, so the top routes over the partitions on TopMetal2
+alone. ``make views-check`` within ``make handoff-2.0`` read 393 pin
+rectangles back from the GDS with 348 labels, 618 arcs in each of the three
+Liberty models, and passed at both levels. The top's LEF is 2,965.92 x
+2,109.24 um with 371 signal pins, and holds the keep-out on 14 layers.
+
+Timing models
+~~~~~~~~~~~~~
+
+Both levels are timed again on the new layouts, so every arc moves and no
+arc appears or vanishes. The chip must time with the release 2.0 models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - library
+     - arcs
+     - largest move (ns)
+     - arc
+     - latest insertion of the clock (ns)
+   * - ``rgn_path_slow_1p08V_125C``
+     - 620
+     - -0.787
+     - ``scan_out[0]`` from ``core_clk``
+     - -0.169
+   * - ``rgn_path_typ_1p20V_25C``
+     - 620
+     - -0.525
+     - ``scan_out[0]`` from ``core_clk``
+     - -0.162
+   * - ``rgn_path_fast_1p32V_m40C``
+     - 620
+     - -0.377
+     - ``scan_out[0]`` from ``core_clk``
+     - -0.135
+   * - ``rgn_top_slow_1p08V_125C``
+     - 654
+     - -1.178
+     - ``scan_out[10]`` from ``core_clk``
+     - -0.031
+   * - ``rgn_top_typ_1p20V_25C``
+     - 654
+     - -0.692
+     - ``scan_out[10]`` from ``core_clk``
+     - -0.057
+   * - ``rgn_top_fast_1p32V_m40C``
+     - 654
+     - -0.436
+     - ``scan_out[4]`` from ``core_clk``
+     - -0.048
+   * - ``rgn_top_shift_slow_1p08V_125C``
+     - 648
+     - -1.356
+     - ``scan_out[10]`` from ``test_clk``
+     - -0.232
+   * - ``rgn_top_shift_typ_1p20V_25C``
+     - 648
+     - -0.806
+     - ``scan_out[10]`` from ``test_clk``
+     - -0.196
+   * - ``rgn_top_shift_fast_1p32V_m40C``
+     - 648
+     - -0.511
+     - ``scan_out[4]`` from ``test_clk``
+     - -0.137
+
+An arc's move is the largest change of one value in its tables, read at
+release 1.3's index points. The insertion is the ``max_clock_tree_path`` of
+``core_clk``, or of ``test_clk`` in shift, at the smallest input slew. The
+largest moves are clock-to-output arcs of scan outputs, which became faster.
+At the top the insertion of ``core_clk`` changed by only -0.031 ns at the
+slow corner, so most of the move lies between the launching registers and
+the port. The comparison's report lists every arc with its largest change,
+the point where it occurs, the shift of its pin and the change of its
+clock's insertion.
+
+Some input pins now present more capacitance. At the slow corner the
+partition's ``cfg_ki[4]`` rises from 0.0090 to 0.1403 pF, ``cfg_kp[3]`` to
+0.0957 pF and ``cfg_kp[4]`` to 0.0778 pF. At the top, ``ant_in_slot_parity``
+rises from 0.1122 to 0.2520 pF and ``ant_in_slot_start`` from 0.0808 to
+0.2107 pF. The chip's drivers of these inputs must be sized for the release
+2.0 figures.
+
+The comparison with the options of ``make chip-view-compare-1.3``, run on
+these two hand-offs, ends with FAIL at both levels (700 faults in the
+partition and 750 at the top), because it holds the outline, the pin places,
+the supply shapes and the obstructions to be equal. ``make chip-view-compare-2.0`` runs the same
+comparison with those listed as moves, and fails only when a port appears,
+vanishes or changes direction, when a pin changes its shape or layer, leaves
+its edge or its order along the edge, or when a Liberty arc or table
+appears or vanishes. It passed at both levels. ``make
+chip-view-compare-2.0-fails`` runs it on copies of the release 2.0 hand-off
+with one fault each (a top pin on another edge, two neighbouring pins
+swapped in the DEF and in the pin order, a partition pin on another layer,
+a top port removed from the LEF, an arc removed and an arc added) and
+passes only when each copy fails with its own message.
+
 Open items
 ----------
 
