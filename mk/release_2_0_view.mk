@@ -13,11 +13,25 @@ CHIP_VIEW_2_0 := $(BUILD)/chip_view_2_0
 compare_views_2_0 = python3 scripts/compare_views.py $(R13)/handoff $(1) --levels $(2) --corners $(VIEW_CORNERS) \
   --mode rgn_top:shift --out $(3) --base-label "release 1.3" --eco-label "release 2.0"
 
+# the pins' causes are the shifts that each level's floorplan stage reports: the top's ports with
+# the spine and the antenna strip, the partition's with its south-east corner, and the west part
+# of its south row further east, past the top's antenna banks
+NUMBER := \([-0-9.]*\)
+pin_shifts = sed -n 's/^pins: .* moved by $(NUMBER) um$(2)$$/\1 \2/p' $(R20)/$(1)/floorplan/floorplan.log
+view_2_0_causes = --pin-cause "rgn_top:north:$$1:with the spine" --pin-cause "rgn_top:south:$$1:with the spine" \
+  --pin-cause "rgn_top:west:$$2:centred on the antenna strip" \
+  --pin-cause "rgn_path:east:0:at the same distance from the south-east corner" \
+  --pin-cause "rgn_path:south:$$3:at the same distance from the south-east corner" \
+  --pin-cause "rgn_path:south:$$(echo "$$3 + $$4" | bc):past the antenna banks of the top"
+
 chip-view-compare-2.0:
 	@mkdir -p $(CHIP_VIEW_2_0)
 	@start=$$(date +%s.%N); status=0; \
-	$(call compare_views_2_0,$(R20)/handoff,$(LEVELS),$(CHIP_VIEW_2_0)) --relayout || status=1; \
+	set -- $$($(call pin_shifts,rgn_top, along the spine and $(NUMBER) um along the band)) \
+	  $$($(call pin_shifts,rgn_path,$(comma) the south row.s west part by $(NUMBER) um more)); \
+	$(call compare_views_2_0,$(R20)/handoff,$(LEVELS),$(CHIP_VIEW_2_0)) --relayout $(view_2_0_causes) || status=1; \
 	echo "chip-view-compare-2.0: $$(echo "$$(date +%s.%N) - $$start" | bc) s"; exit $$status
+comma := ,
 
 # doctored copies of release 2.0's hand-off, each with one file changed, against release 1.3's
 CHIP_VIEW_2_0_CASES := $(CHIP_VIEW_2_0)/cases
@@ -44,6 +58,11 @@ view_2_0_add = awk '$$0 == "    pin(\"chip_valid\") {" {pin = 1} \
   pin && $$0 == "      timing() {" {copy = 1} copy {held = held $$0 "\n"} {print} \
   copy && $$0 == "      }" {copy = 0; pin = 0; sub(/related_pin : "core_clk"/, "related_pin : \"fabric_clk\"", held); \
     printf "%s", held}'
+# bist_done 1 um inside the partition's south edge, and chip_valid 0.24 um east of the spine's shift
+view_2_0_inside = awk '/^PINS / {pins = 1} /^END PINS/ {pins = 0} pins && $$1 == "-" {pin = $$2} \
+  pins && pin == "bist_done" && $$2 == "PLACED" {$$5 += 1000} {print}'
+view_2_0_stray = awk '/^PINS / {pins = 1} /^END PINS/ {pins = 0} pins && $$1 == "-" {pin = $$2} \
+  pins && pin == "chip_valid" && $$2 == "PLACED" {$$4 += 240} {print}'
 view_2_0_without_pin = awk '$$0 == "  PIN chip_valid" {skip = 1} !skip; $$0 == "  END chip_valid" {skip = 0}'
 
 # case, folder, levels, options, expected outcome, pattern the log must hold
@@ -61,9 +80,13 @@ chip-view-compare-2.0-fails:
 	$(call view_2_0_doctor,layer,rgn_path.lef,$(view_2_0_layer)) && \
 	$(call view_2_0_doctor,port,rgn_top.lef,$(view_2_0_without_pin)) && \
 	$(call view_2_0_doctor,arc_gone,rgn_path_typ_1p20V_25C.lib,$(view_2_0_drop)) && \
-	$(call view_2_0_doctor,arc_new,rgn_top_slow_1p08V_125C.lib,$(view_2_0_add)) \
+	$(call view_2_0_doctor,arc_new,rgn_top_slow_1p08V_125C.lib,$(view_2_0_add)) && \
+	$(call view_2_0_doctor,inside,rgn_path.def,$(view_2_0_inside)) && \
+	$(call view_2_0_doctor,stray,rgn_top.def,$(view_2_0_stray)) \
 	  || { echo "FAIL the doctored copies could not be made in $(CHIP_VIEW_2_0_CASES)"; exit 1; }; \
 	status=0; \
+	set -- $$($(call pin_shifts,rgn_top, along the spine and $(NUMBER) um along the band)) \
+	  $$($(call pin_shifts,rgn_path,$(comma) the south row.s west part by $(NUMBER) um more)); \
 	$(call view_2_0_expect,plain,$(R20)/handoff,rgn_path,,failed,die area) \
 	$(call view_2_0_expect,west,$(CHIP_VIEW_2_0_CASES)/west,rgn_top,--relayout,failed,pin chip_valid moved from the north edge to the west edge) \
 	$(call view_2_0_expect,swap,$(CHIP_VIEW_2_0_CASES)/swap,rgn_top,--relayout,failed,pin order turned on the north edge: sym_valid now after sym_ready) \
@@ -72,5 +95,8 @@ chip-view-compare-2.0-fails:
 	$(call view_2_0_expect,port,$(CHIP_VIEW_2_0_CASES)/port,rgn_top,--relayout,failed,1 pin missing: chip_valid) \
 	$(call view_2_0_expect,arc_gone,$(CHIP_VIEW_2_0_CASES)/arc_gone,rgn_path,--relayout,failed,1 arc missing: bist_start from core_clk) \
 	$(call view_2_0_expect,arc_new,$(CHIP_VIEW_2_0_CASES)/arc_new,rgn_top,--relayout,failed,1 arc added: chip_valid from fabric_clk) \
+	$(call view_2_0_expect,inside,$(CHIP_VIEW_2_0_CASES)/inside,rgn_path,--relayout $(view_2_0_causes),failed,pin bist_done stands 1 um off the line of the south edge) \
+	$(call view_2_0_expect,stray,$(CHIP_VIEW_2_0_CASES)/stray,rgn_top,--relayout $(view_2_0_causes),passed,1 pin moved by a shift that no stated cause gives: chip_valid -78.96 um along the north edge) \
+	$(call view_2_0_expect,cause_unread,$(R20)/handoff,rgn_top,--relayout --pin-cause "rgn_top:north::with the spine",failed,is not a shift in um) \
 	echo "chip-view-compare-2.0-fails: $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
 	if [ $$status = 0 ]; then echo "chip-view-compare-2.0-fails PASS"; else echo "chip-view-compare-2.0-fails FAIL"; fi; exit $$status

@@ -80,7 +80,9 @@ class Result:
 
 # a release laid out again in another outline: the outline, pin places, supply shapes and
 # obstructions may move and are listed, while ports, pin shapes, edges and order must stay
-RELAYOUT = {"on": False, "moves": {}, "outlines": {}}
+RELAYOUT = {"on": False, "moves": {}, "outlines": {}, "causes": {}, "pin_causes": []}
+# pin places are compared to 0.5 nm, half the database unit
+TOLERANCE = Decimal("0.0005")
 
 
 def decimal_pairs(words):
@@ -140,6 +142,45 @@ def order_faults(base, eco):
                               f"({eco[latest][1]:g} against {eco[earliest][1]:g} um, before "
                               f"{base[latest][1]:g} and {base[earliest][1]:g} um)")
     return faults
+
+
+def pin_causes(level, moves, edges, base_outline, eco_outline, result):
+    """Each moved pin's cause, from the stated shifts along its edge; a pin whose shift across its
+    edge differs from the edge's own move has left the edge's line."""
+    width = Decimal(eco_outline[1][0]) - Decimal(base_outline[1][0])
+    height = Decimal(eco_outline[1][1]) - Decimal(base_outline[1][1])
+    edge_moves = {"north": height, "south": Decimal(0), "east": width, "west": Decimal(0)}
+    causes, unexplained = {}, []
+    for name, (dx, dy) in sorted(moves.items()):
+        edge = edges[name]
+        along, across = (dx, dy) if edge in ("north", "south") else (dy, dx)
+        if abs(across - edge_moves[edge]) > TOLERANCE:
+            result.fail(f"pin {name} stands {canonical(str(across - edge_moves[edge]))} um off the line of the "
+                        f"{edge} edge")
+        stated = [text for cause_level, cause_edge, shift, text in RELAYOUT["pin_causes"]
+                  if (cause_level, cause_edge) == (level, edge) and abs(shift - along) <= TOLERANCE]
+        if stated:
+            causes[name] = stated[0]
+        else:
+            unexplained.append(f"{name} {canonical(str(along))} um along the {edge} edge")
+    if RELAYOUT["pin_causes"]:
+        counts = {}
+        for name, text in causes.items():
+            counts[(edges[name], text)] = counts.get((edges[name], text), 0) + 1
+        if counts:
+            result.note("causes: " + "; ".join(f"{counted(count, 'pin')} on the {edge} edge {text}"
+                                               for (edge, text), count in sorted(counts.items())))
+        if unexplained:
+            result.note(f"{counted(len(unexplained), 'pin')} moved by a shift that no stated cause gives: "
+                        f"{listing(unexplained, 4)}")
+    return causes
+
+
+def unexplained_text(level):
+    if not RELAYOUT["pin_causes"]:
+        return ""
+    count = len(RELAYOUT["moves"].get(level, {})) - len(RELAYOUT["causes"].get(level, {}))
+    return f" ({count} by a shift that no stated cause gives)" if count else " as their causes state"
 
 
 def move_groups(moves, edges):
@@ -499,16 +540,20 @@ def compare_def(base_path, eco_path, result):
                     f"({', '.join(f'{edge} {count}' for edge, count in sorted(kept.items()))})"
                     if not result.failures else
                     f"{counted(len(base_places), 'signal pin')} compared for edge and order")
+        level = base_header.get("DESIGN", [""])[0]
+        causes = pin_causes(level, moves, edges, base_outline, eco_outline, result)
         if moves:
             result.note(f"{counted(len(moves), 'pin')} moved: {listing(move_groups(moves, edges), 6)}")
         if supplies:
             result.note(f"supply pins laid out again: {listing(supplies)}")
-        RELAYOUT["moves"][base_header.get("DESIGN", [""])[0]] = moves
+        RELAYOUT["moves"][level] = moves
+        RELAYOUT["causes"][level] = causes
         for name in sorted(moves):
             (dx, dy), edge = moves[name], edges[name]
             result.details.append(f"pin  {name:<24} {edge:<5} edge at {canonical(str(base_places[name][1]))} to "
-                                  f"{canonical(str(eco_places[name][1]))} um, moved {shift_text(dx, dy)}")
-        RELAYOUT["outlines"][base_header.get("DESIGN", [""])[0]] = (base_outline[1], eco_outline[1])
+                                  f"{canonical(str(eco_places[name][1]))} um, moved {shift_text(dx, dy)}, "
+                                  f"{causes.get(name, 'by a shift that no stated cause gives')}")
+        RELAYOUT["outlines"][level] = (base_outline[1], eco_outline[1])
 
     width, height = (max(point[index] for point in base_outline) for index in (0, 1))
     result.summary = (f"die area {width} x {height} um and {counted(len(base_pins), 'pin')}"
@@ -936,7 +981,9 @@ def relayout_causes(base, eco, moved, result):
         related, kind = ("", rest.split()[3]) if rest.startswith("(no related pin) ") else rest.split()[:2]
         if related not in trees:
             trees[related] = tree_change(base, eco, related)
-        words = [f"pin moved {shift_text(*moves[pin])}" if pin in moves else "pin in place"]
+        cause = RELAYOUT["causes"].get(level, {}).get(pin)
+        words = [f"pin moved {shift_text(*moves[pin])}{f' {cause}' if cause else ''}" if pin in moves
+                 else "pin in place"]
         if trees[related] is not None and not kind.endswith("clock_tree_path"):
             words.append(f"{related} tree {trees[related]:+.4f} ns")
         causes[label] = "; " + ", ".join(words)
@@ -1184,12 +1231,23 @@ def main():
     parser.add_argument("--relayout", action="store_true",
                         help="the release is laid out again in another outline: list the outline, pin places, "
                              "supply shapes and obstructions that moved, and hold ports, pin shapes, edges and order")
+    parser.add_argument("--pin-cause", action="append", default=[], metavar="LEVEL:EDGE:SHIFT:TEXT",
+                        help="with --relayout, the cause of pins of LEVEL on EDGE that moved SHIFT um along it")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--base-label", default=None)
     parser.add_argument("--eco-label", default=None)
     args = parser.parse_args()
     REACH.extend(args.reach)
     RELAYOUT["on"] = args.relayout
+    for item in args.pin_cause:
+        level, edge, shift, text = (item.split(":", 3) + ["", "", "", ""])[:4]
+        try:
+            shift = Decimal(shift)
+        except InvalidOperation:
+            parser.error(f"--pin-cause {item}: {shift!r} is not a shift in um")
+        if edge not in ("north", "east", "south", "west") or not level or not text:
+            parser.error(f"--pin-cause {item}: give LEVEL:EDGE:SHIFT:TEXT with EDGE north, east, south or west")
+        RELAYOUT["pin_causes"].append((level, edge, shift, text))
     args.base_label = args.base_label or str(args.base)
     args.eco_label = args.eco_label or str(args.eco)
     start = time.monotonic()
@@ -1255,7 +1313,8 @@ def main():
             old, new = RELAYOUT["outlines"].get(level, (("?", "?"), ("?", "?")))
             verdicts.append(f"{level} PASS: ports, pin shapes and layers, pin edges and pin order kept; outline "
                             f"{old[0]} x {old[1]} to {new[0]} x {new[1]} um, "
-                            f"{counted(len(RELAYOUT['moves'].get(level, {})), 'pin')} moved, "
+                            f"{counted(len(RELAYOUT['moves'].get(level, {})), 'pin')} moved"
+                            f"{unexplained_text(level)}, "
                             f"{len(libraries)} Liberty models matched; {movement}")
         else:
             verdicts.append(f"{level} PASS: LEF, outline, pins and pin order equal, "
