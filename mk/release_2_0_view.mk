@@ -17,6 +17,7 @@ compare_views_2_0 = python3 scripts/compare_views.py $(R13)/handoff $(1) --level
 # the spine and the antenna strip, the partition's with its south-east corner, and the west part
 # of its south row further east, past the top's antenna banks
 NUMBER := \([-0-9.]*\)
+comma := ,
 pin_shifts = sed -n 's/^pins: .* moved by $(NUMBER) um$(2)$$/\1 \2/p' $(R20)/$(1)/floorplan/floorplan.log
 view_2_0_causes = --pin-cause "rgn_top:north:$$1:with the spine" --pin-cause "rgn_top:south:$$1:with the spine" \
   --pin-cause "rgn_top:west:$$2:centred on the antenna strip" \
@@ -31,7 +32,6 @@ chip-view-compare-2.0:
 	  $$($(call pin_shifts,rgn_path,$(comma) the south row.s west part by $(NUMBER) um more)); \
 	$(call compare_views_2_0,$(R20)/handoff,$(LEVELS),$(CHIP_VIEW_2_0)) --relayout $(view_2_0_causes) || status=1; \
 	echo "chip-view-compare-2.0: $$(echo "$$(date +%s.%N) - $$start" | bc) s"; exit $$status
-comma := ,
 
 # doctored copies of release 2.0's hand-off, each with one file changed, against release 1.3's
 CHIP_VIEW_2_0_CASES := $(CHIP_VIEW_2_0)/cases
