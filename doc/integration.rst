@@ -1247,7 +1247,7 @@ release 1.3's, and IDENT still reads 0x5247_0102. ``make release-2.0`` builds
 the layouts in ``build/release_2_0`` and ``make handoff-2.0`` gathers their
 views in ``build/release_2_0/handoff``, with the same files as the other
 releases (Hand-off views). The figures in this section come from ``make
-handoff-2.0`` and ``make chip-view-compare-2.0`` at commit 41b709b, run on the
+handoff-2.0`` and ``make chip-view-compare-2.0`` at commit 2b0bd9a, run on the
 layouts that ``make release-2.0`` built from commit 50cd34e.
 
 Outline
@@ -1292,9 +1292,11 @@ Pin positions
 ~~~~~~~~~~~~~
 
 Every pin keeps its edge, its layer, its shape and its place in the pin
-order. Only its position along the edge changes, by one of the shifts below.
-``make chip-view-compare-2.0`` checks this on the LEF, the DEF and the pin
-order of both levels against release 1.3's hand-off.
+order. Only its position along the edge changes, by one of the shifts below,
+and a pin on the north or east edge also moves with that edge. ``make
+chip-view-compare-2.0`` checks this on the LEF, the DEF and the pin order of
+both levels against release 1.3's hand-off, and matches every pin's shift to
+the shifts that each level's floorplan stage reports. All 717 pins match.
 
 .. list-table::
    :header-rows: 1
@@ -1474,8 +1476,10 @@ Some input pins now present more capacitance. At the slow corner the
 partition's ``cfg_ki[4]`` rises from 0.0090 to 0.1403 pF, ``cfg_kp[3]`` to
 0.0957 pF and ``cfg_kp[4]`` to 0.0778 pF. At the top, ``ant_in_slot_parity``
 rises from 0.1122 to 0.2520 pF and ``ant_in_slot_start`` from 0.0808 to
-0.2107 pF. The chip's drivers of these inputs must be sized for the release
-2.0 figures.
+0.2107 pF. In each case the pin drives a long wire to its first cell. In the
+partition, ``cfg_ki[4]`` now reaches a buffer about 0.7 mm away, where
+release 1.3 had an input buffer beside the pin. The chip's drivers of these
+inputs must be sized for the release 2.0 figures.
 
 The comparison with the options of ``make chip-view-compare-1.3``, run on
 these two hand-offs, ends with FAIL at both levels (700 faults in the
@@ -1483,13 +1487,16 @@ partition and 750 at the top), because it holds the outline, the pin places,
 the supply shapes and the obstructions to be equal. ``make chip-view-compare-2.0`` runs the same
 comparison with those listed as moves, and fails only when a port appears,
 vanishes or changes direction, when a pin changes its shape or layer, leaves
-its edge or its order along the edge, or when a Liberty arc or table
-appears or vanishes. It passed at both levels. ``make
+its edge, the edge's line or its order along the edge, or when a Liberty arc
+or table appears or vanishes. A pin whose shift no floorplan figure explains
+is listed without failing. It passed at both levels. ``make
 chip-view-compare-2.0-fails`` runs it on copies of the release 2.0 hand-off
 with one fault each (a top pin on another edge, two neighbouring pins
-swapped in the DEF and in the pin order, a partition pin on another layer,
-a top port removed from the LEF, an arc removed and an arc added) and
-passes only when each copy fails with its own message.
+swapped in the DEF and in the pin order, a partition pin on another layer
+and another 1 um inside its edge, a top port removed from the LEF, an arc
+removed and an arc added, and an unreadable shift) and passes only when each
+copy fails with its own message, and when a pin moved 0.24 um off its
+stated shift is listed.
 
 Open items
 ----------
