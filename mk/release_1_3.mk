@@ -49,8 +49,9 @@ release-1.3-route: $(R13)/rgn_top/route/rgn_top.def $(R13)/rgn_path/route/rgn_pa
 release-1.3-pins: release-1.2
 	$(foreach l,$(LEVELS),python3 scripts/pin_table.py $(R12)/$(l)/final/$(l).def flow/$(l)/release_1_3_pins.csv &&) true
 
-# the views of release 1.3 for the chip, in build/release_1_3/handoff; handoff-1.2 gives 1.2's
-handoff: handoff-1.3
+# the views of release 1.3 for the chip, in build/release_1_3/handoff; make handoff gives release
+# 2.0's, handoff-1.2 release 1.2's
+handoff: handoff-2.0
 handoff-1.3: release-1.3
 	$(MAKE) --no-print-directory $(R13_GIVEN) handoff
 
