@@ -60,3 +60,18 @@ p26,rgn_path,final,0.122,0.000,0.054,,0,432460,power_recovery.rst
 t33,rgn_top,final,0.714,0.000,0.089,,0,542731,power_recovery.rst
 p27,rgn_path,final,0.167,0.000,0.052,13,0,432901,release_1_3.rst
 t34,rgn_top,final,0.182,0.000,0.100,16,0,538459,release_1_3.rst
+p28,rgn_path,groute,,,,481,,413556,compact_outline.rst
+p29,rgn_path,groute,0.671,0.000,,1,,,compact_outline.rst
+p33,rgn_path,groute,0.636,0.000,,0,,,compact_outline.rst
+p34,rgn_path,final,0.168,0.000,0.051,0,0,428158,compact_outline.rst
+p35,rgn_path,final,0.169,0.000,0.055,0,0,427202,compact_outline.rst
+t35,rgn_top,groute,0.886,0.000,,82,,514905,compact_outline.rst
+t36,rgn_top,groute,,,,55,,,compact_outline.rst
+t37,rgn_top,groute,0.885,0.000,,255,,,compact_outline.rst
+t38,rgn_top,groute,0.887,0.000,,36,,,compact_outline.rst
+t39,rgn_top,groute,0.880,0.000,,31,,,compact_outline.rst
+t40,rgn_top,groute,0.887,0.000,,6,,,compact_outline.rst
+t41,rgn_top,groute,0.887,0.000,,0,,,compact_outline.rst
+t43,rgn_top,groute,,,,2,,,compact_outline.rst
+t45,rgn_top,groute,,,,8,,,compact_outline.rst
+t47,rgn_top,final,0.121,0.000,0.100,2,0,539321,compact_outline.rst
