@@ -1250,11 +1250,13 @@ releases 1.1 to 1.3 leave them as they were.
   the shaping filter's rotating delay lines, which cause most of the rest,
   cannot change while the design stays equal to release 1.2 register by
   register (run record "Power recovery").
-* The top's reset reaches each partition's ``core_rst_n`` port about 3.3 ns
-  after the clock, beyond the partition's 3.0 ns input budget, as measured
-  on release 1.0's layouts; flat timing meets it, because the partition's own
-  reset buffers are fast, so the partition's reset path must keep its cells
-  (run record "Clock trees and sizing recovery for release 1.3").
+* The top's reset reaches ``u_path1/core_rst_n`` 3.376 ns after that copy's
+  mean clock arrival on release 1.3's layouts, and ``u_path3/core_rst_n``
+  3.172 ns, beyond the partition's 3.0 ns input budget. Flat recovery passes
+  with +1.042 ns, because the partition's own reset buffers are fast, so the
+  partition's reset path must keep its cells. Release 2.0's layouts meet the
+  budget at every copy, with 0.884 ns to spare (``make reset-arrival`` at
+  commit e49d463, run record "Reset into the partitions").
 
 
 * Three mutants survive in the mutant check of the top's sign-off run:

@@ -201,7 +201,10 @@ The budgets are also listed in the partition's sign-off configuration, which
 holds its SDC to them. The partition's reset input is the top's synchronized
 core reset, released by a top register, so its recovery and removal are
 timed like any other port. In shift mode the reset bypasses the top's
-synchronizer and the tester holds it released.
+synchronizer and the tester holds it released. The top builds no planned tree
+for this reset, so ``make reset-arrival`` checks its arrival at every copy's
+``core_rst_n`` against the budget in flat timing of the routed layouts (run
+record "Reset into the partitions").
 
 Derivation of the partition budgets
 -----------------------------------

@@ -1,0 +1,207 @@
+Reset into the partitions
+=========================
+
+The top's core reset synchronizer (``u_clocks/u_core_reset``) releases the
+synchronized reset from its second stage, through the test-mode bypass mux, to
+the top's own registers and to ``core_rst_n`` of the four partition copies.
+Inside a copy the reset reaches 129 asynchronous reset pins through 30
+buffers. The partition's constraints give ``core_rst_n`` an input budget of
+3.0 ns late and 0.0 ns early, counted from the mean clock arrival at the
+partition's registers (timing plan, Port budgets). The record "Clock trees
+and sizing recovery for release 1.3" gives about 3.3 ns for the top's part,
+on release 1.0's layouts, and flat timing passed there only because the partition's own reset
+buffers are fast. This record measures the reset on releases 1.0, 1.3 and 2.0.
+
+Measurement
+-----------
+
+``make reset-arrival`` reads both routed netlists and both levels' extracted
+parasitics into one flat session, one for each mode and corner, and for every
+copy gives these figures, all in ns:
+
+* the copy's mean clock arrival, over its rising-edge registers and midway
+  between early and late arrival, as the partition's constraints take it;
+* the late arrival of the rising reset at the copy's first cells behind
+  ``core_rst_n`` and at the top's driver of the pin, and the early arrival at
+  the first cells, each counted from that mean;
+* the margin to the budget, and the delay from the pin to the register of the
+  worst recovery path;
+* the worst recovery and removal slack of the paths from the synchronizer
+  through the pin into the copy's reset pins, and the arrival at which the
+  recovery slack would reach zero.
+
+The arrival at the first cells takes the whole wire into the partition, so it
+is a few ps later than the arrival at the pin itself (6 ps on u_path0 of
+release 1.0). The run fails when a late arrival is over the budget, an early
+arrival is under the hold budget, a recovery or removal check misses, or when
+a session cannot read its inputs. The budget is read from the partition's
+constraints. ``make reset-arrival-fails`` shows five bad inputs failing (a
+budget of 1.0 ns, a hold budget of 5.0 ns, no budget, a synchronizer name that
+matches nothing, and a layout without the partition's parasitics), in 64 s.
+
+Release 1.0's layouts were copied into the build tree's ``rgn_top/final`` and
+``rgn_path/final``, and releases 1.3 and 2.0 into ``release_1_3`` and
+``release_2_0``. ``make reset-arrival`` and ``make reset-arrival-releases``
+(release 1.3 and 2.0 through their ``_GIVEN`` variables) ran at commit
+e49d463. Each session takes about 20 s, and ``func`` and ``bist`` at the slow
+corner take 40 s for one release.
+
+::
+
+   layouts build/release_2_0, budget 3.0 ns late and 0.0 ns early, ns from each copy's mean clock
+   mode  corner copy        mean  driver   early  arrival   budget  margin  inside  recovery   removal zero_slack  ends
+   func  slow   u_path0    2.226   2.111   1.702    2.116    3.000   0.884   1.559     2.319     2.215     4.435   129
+   func  slow   u_path1    2.248   1.323   0.990    1.331    3.000   1.669   1.557     3.080     1.473     4.411   129
+   func  slow   u_path2    2.207   1.822   1.442    1.826    3.000   1.174   1.580     2.589     1.974     4.415   129
+   func  slow   u_path3    2.182   1.389   1.054    1.395    3.000   1.605   1.556     3.019     1.541     4.414   129
+   reset arrival: func at slow, every copy within the budget of 3.0 ns
+
+Results
+-------
+
+``bist`` gives the same figures as ``func`` on every release, since both hold
+``test_mode`` at 0 and the reset takes the same cells.
+
+.. list-table:: Late arrival at ``core_rst_n`` after the copy's mean clock, slow corner, budget 3.0 ns
+   :header-rows: 1
+
+   * - copy
+     - release 1.0
+     - release 1.3
+     - release 2.0
+   * - ``u_path0``
+     - 3.131
+     - 1.610
+     - 2.116
+   * - ``u_path1``
+     - 2.856
+     - 3.376
+     - 1.331
+   * - ``u_path2``
+     - 2.885
+     - 2.000
+     - 1.826
+   * - ``u_path3``
+     - 2.876
+     - 3.172
+     - 1.395
+   * - worst margin to the budget
+     - -0.131
+     - -0.376
+     - +0.884
+
+.. list-table:: Flat slack into the copies' reset pins, worst copy (ns)
+   :header-rows: 1
+
+   * - check
+     - release 1.0
+     - release 1.3
+     - release 2.0
+   * - recovery, slow
+     - +0.747
+     - +1.042
+     - +2.319
+   * - removal, slow
+     - +3.015
+     - +1.744
+     - +1.473
+   * - removal, fast
+     - not run
+     - +0.596
+     - +0.533
+   * - arrival at zero recovery slack, slow
+     - 3.861
+     - 4.397
+     - 4.411
+
+Release 1.0 misses the budget at ``u_path0`` by 0.131 ns, and release 1.3 at
+``u_path1`` and ``u_path3`` by 0.376 and 0.172 ns. Release 2.0 meets it at
+every copy, with 0.884 ns to spare at ``u_path0``. Flat recovery and removal
+pass on all three. The earlier figure of 3.3 ns does not name its reference.
+Against the copy's mean clock, as the budget counts, the same layouts give
+3.131 ns, and the recovery slack of +0.747 ns matches the top's view-based
+figure for that path (record "Worst paths of the release 1.0 layouts").
+
+Cause
+-----
+
+The synchronizer sits in the spine's south arm in both release 1.3 and
+release 2.0, between 0.92 and 1.26 mm Manhattan from the four pins, and the
+distances differ by under 30 um between the releases. What changes is the
+chain that the placement repairs build on the reset net, which also drives
+every reset pin of the top. The worst recovery path of each copy at slow,
+``func``:
+
+.. list-table:: Top's part of the worst recovery path, from the synchronizer's clock pin to the top's last driver
+   :header-rows: 1
+
+   * - copy
+     - release 1.3 cells
+     - release 1.3 (ns)
+     - release 2.0 cells
+     - release 2.0 (ns)
+   * - ``u_path0``
+     - 6
+     - 1.578
+     - 11
+     - 2.238
+   * - ``u_path1``
+     - 13
+     - 3.399
+     - 7
+     - 1.472
+   * - ``u_path2``
+     - 7
+     - 1.943
+     - 9
+     - 1.930
+   * - ``u_path3``
+     - 14
+     - 3.167
+     - 7
+     - 1.472
+
+The cell counts include the bypass mux and two inverters that synthesis puts
+after the synchronizer. In release 2.0, ``u_path1`` and ``u_path3`` share
+one driver, and ``u_path0`` gets the longest chain::
+
+     2    0.008    0.082    0.354    2.454 ^ u_clocks/u_core_reset/second_stage$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+     3    0.009    0.080    0.203    2.657 ^ _11536_/X (sg13g2_mux2_1)
+     ...
+     6    0.101    0.098    0.178    4.045 ^ load_slew8469/X (sg13g2_buf_8)
+     1    0.036    0.236    0.292    4.337 ^ load_slew8470/X (sg13g2_buf_1)
+     2    0.064    0.075    0.232    4.569 ^ u_path0/load_slew8279/X (sg13g2_buf_8)
+     ...
+                   0.243    0.005    5.901 ^ u_path0/u_sequencer/sum_load$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)
+                           -0.285    8.220   library recovery time
+                                     2.319   slack (MET)
+
+Inside the copies the reset tree takes 1.56 to 1.58 ns from the pin to the
+worst register on release 2.0, and 1.57 to 1.59 ns on release 1.3, against
+2.14 to 2.17 ns on release 1.0. The copies therefore accept an arrival of up
+to 4.4 ns before recovery fails, 1.4 ns beyond the budget.
+
+Decision
+--------
+
+Release 2.0 meets the reset's budget with the tree that its flow builds, so
+neither a flow change nor a new budget is made. The margin comes from the
+repairs' chain, not from a planned tree, and release 1.3 missed the same
+budget by 0.376 ns with the synchronizer at the same distance. A later layout
+of release 2.0 is therefore to be checked with ``make $(R20_GIVEN)
+reset-arrival``, and if it misses, the next step is to place the
+synchronizer's second stage and bypass mux at the crossing of band and spine,
+which halves the distance to every pin.
+
+Not checked
+-----------
+
+* ``shift`` and ``capture``, where the reset bypasses the synchronizer and the
+  tester holds it released, and the typical corner.
+* Release 1.0 at the fast corner.
+* The assertion edge, which is asynchronous and is not timed.
+* The arrival at the pin itself, apart from the copy's wire to its first
+  cells.
+* The partition constraints' reference pin, which takes one register's
+  arrival near the mean in place of the mean itself.
+* Placing the synchronizer at the crossing, which was not tried.
