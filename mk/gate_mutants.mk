@@ -3,12 +3,13 @@
 # a survivor that has no reason, on a listed equivalent that a test catches, and on a mutant
 # that elaborates to the original's logic
 GATE_MUTANT_JOBS ?= 3
+GATE_MUTANT_NAMES ?=
 GATE_TESTS := $(BUILD)/gate_tests
 
 .PHONY: gate-mutants gate-tests gate-proofs
 gate-mutants:
 	python3 tb_gates/gate_mutants.py --out $(BUILD)/gate_mutants --jobs $(GATE_MUTANT_JOBS) \
-	  --simulator '$(four_state_serial)'
+	  --simulator '$(four_state_serial)' $(GATE_MUTANT_NAMES)
 
 # the gating tests alone, on rtl/
 gate-tests:

@@ -208,6 +208,42 @@ MUTANTS.update({
     "resolve_reset_only": (SHAPING, [("      .result_load  (result_load),", "      .result_load  (!rst_n),")]),
 })
 
+# change-of-value gates: the partition's ports, chip write word, estimate forwarding and words, and
+# the top's March pins
+PATH = "rtl/rgn_path.sv"
+PORT_CHANGE = ("assign port_change = {time_start, time_chip, time_parity, cfg_enable, cfg_kp, cfg_ki, bist_start}\n"
+               "                    != {time_start_q, time_chip_q, time_parity_q, cfg_enable_q, cfg_kp_q, cfg_ki_q, "
+               "bist_start_q};")
+WRITE_CHANGE = ("assign write_change = {beat_even_address, beat_odd_address, lane_data, beat_even_mask, beat_odd_mask}\n"
+                "                     != {even_write_address, odd_write_address, write_data, even_write_mask, "
+                "odd_write_mask};")
+MUTANTS.update({
+    "port_no_time_chip": (PATH, [(PORT_CHANGE, PORT_CHANGE.replace(" time_chip,", "").replace(" time_chip_q,", ""))]),
+    "chip_write_no_change": (PATH_CHIP, [(enable("write_change || write0 || sweep_active"),
+                                          enable("write0 || sweep_active"))]),
+    "chip_write_no_masks": (PATH_CHIP, [(WRITE_CHANGE, WRITE_CHANGE.replace(", beat_even_mask, beat_odd_mask", "")
+                                         .replace(", even_write_mask, odd_write_mask", ""))]),
+    "forward_no_change": (PATH_CONTEXT, [(enable("current_forward_change || estimate3_valid || estimate4_valid "
+                                                 "|| sweep_active"),
+                                          enable("estimate3_valid || estimate4_valid || sweep_active"))]),
+    "estimate_words_no_change": (PATH_CONTEXT, [(enable("current_words_change || stage0_estimate || stage1_estimate "
+                                                        "|| stage2_estimate || sweep_active"),
+                                                 enable("stage0_estimate || stage1_estimate || stage2_estimate "
+                                                        "|| sweep_active"))]),
+    "march_pins_busy": (MARCH, [(reset_enable("pins_change"), reset_enable("busy"))]),
+})
+
+# gates left open only by the sweep, which the bench must kill and on which the proofs must fail
+MUTANTS.update({
+    "port_sweep_only": (PATH, [(enable("port_change || sweep_active || !core_rst_n"),
+                                enable("sweep_active || !core_rst_n"))]),
+    "chip_write_sweep_only": (PATH_CHIP, [(enable("write_change || write0 || sweep_active"),
+                                           enable("sweep_active"))]),
+    "forward_sweep_only": (PATH_CONTEXT, [(enable("current_forward_change || estimate3_valid || estimate4_valid "
+                                                  "|| sweep_active"),
+                                           enable("sweep_active"))]),
+})
+
 # Mutants that no test can catch, each with the reason why it changes no port in any state that
 # the design can reach. The script fails if one of them is caught, since its reason is then wrong.
 # Those marked "proved" are also proved equal at their module's outputs by tb_gates/prove_gates.py.
@@ -265,6 +301,25 @@ EQUIVALENT = {
     "resolve_sum_open": f"{PROVED}; as resolve_open, for the sum row",
     "resolve_carry_open": f"{PROVED}; as resolve_open, for the carry row",
     "resolve_no_reset": f"{PROVED}; while rst_n is 0 the result is held by its asynchronous reset",
+    "port_no_time_chip": f"{PROVED} (the partition fed by the timebase); time_chip changes only with a "
+                         "start, and time_start is a one-cycle pulse, so the port registers take time_chip "
+                         "in the cycle after every rise of time_start, the only cycle in which the "
+                         "sequencer reads it",
+    "chip_write_no_change": f"{PROVED} (the partition, macros cut at their selected pins); write0 opens the "
+                            "gate at every decided beat, and the next take is five cycles later, after the "
+                            "write; the change term only loads beats that are dropped, at idle write pins",
+    "chip_write_no_masks": f"{PROVED} (as chip_write_no_change); the masks change only with a new beat, "
+                           "and write0 loads them for every beat that is written",
+    "forward_no_change": "the current forwarding words are read only for an estimate write's own context, "
+                         "in the cycles after estimate3_valid and estimate4_valid, which load them from "
+                         "current_write_data once it holds that estimate; without those the change term "
+                         "only follows dropped estimates and the sweep (not proved, see the record)",
+    "estimate_words_no_change": "the three current estimate stages shift three times for every decided "
+                                "estimate, which flushes the stages before estimate3_valid; without those the "
+                                "change term only moves dropped estimates and the sweep's words, which reach "
+                                "idle write pins (not proved, see the record)",
+    "march_pins_busy": f"{PROVED}; the pins and compare stages settle within LEAVE and GUARD, so in IDLE "
+                       "without a start nothing of the group changes",
 }
 
 

@@ -14,7 +14,17 @@ sys.path.insert(0, str(HERE))
 from gate_mutants import MUTANTS  # noqa: E402
 
 CELLS = [ROOT / "tb/mutants/cells.sv", HERE / "proof_cells.sv"]
+CUT_CELLS = [HERE / "proof_macros.sv", HERE / "proof_cells.sv"]
 TIMEOUT = 600
+
+# Submodules cut out of a partition proof, as the macros are: their outputs become inputs that
+# both copies share, and their inputs outputs that must match. A cut therefore never hides a
+# difference, but it fails a proof where a cut module sees a difference that it would not use.
+# The stream queues stay in, because a cut of a module with parameters takes one width for all.
+STREAMS = ["rgn_path_context", "rgn_path_visit", "rgn_path_accumulator"]
+CHIP_CONE = STREAMS
+TIME_CONE = STREAMS + ["rgn_path_chip"]
+CONTEXT_CONE = ["rgn_path_chip", "rgn_path_accumulator", "rgn_path_tracker"]
 
 # Mutants that change no output of the module named with them, from a start with every flip-flop
 # at 0 in both copies, whatever the inputs, clocks and resets do. A mutant in a submodule is
@@ -40,6 +50,15 @@ PROOFS = {
     "resolve_sum_open": "rtl/rgn_top_shaping.sv",
     "resolve_carry_open": "rtl/rgn_top_shaping.sv",
     "resolve_no_reset": None,
+    "march_pins_busy": None,
+    "chip_write_no_change": dict(parent="rtl/rgn_path.sv", cut=CHIP_CONE),
+    "chip_write_no_masks": dict(parent="rtl/rgn_path.sv", cut=CHIP_CONE),
+    "path_beat_decide": dict(parent="rtl/rgn_path.sv", cut=CHIP_CONE),
+    "port_no_time_chip": dict(parent="tb_gates/proof_partition_time.sv", cut=TIME_CONE),
+    "forward_no_change": dict(parent="rtl/rgn_path.sv", cut=CONTEXT_CONE),
+    "estimate_words_no_change": dict(parent="rtl/rgn_path.sv", cut=CONTEXT_CONE),
+    "path_estimate_decide": dict(parent="rtl/rgn_path.sv", cut=CONTEXT_CONE),
+    "config_one": None,
 }
 
 # mutants that the locked testbench kills, on which the same proof must fail
@@ -47,6 +66,11 @@ BAD = {
     "path_control_zero": None,
     "march_no_state": None,
     "resolve_inverted": "rtl/rgn_top_shaping.sv",
+    "port_sweep_only": dict(parent="tb_gates/proof_partition_time.sv", cut=TIME_CONE),
+    "chip_write_sweep_only": dict(parent="rtl/rgn_path.sv", cut=CHIP_CONE),
+    "forward_sweep_only": dict(parent="rtl/rgn_path.sv", cut=CONTEXT_CONE),
+    # without the timebase in front, time_chip may change while time_start stays high
+    "port_no_time_chip/free": dict(parent=None, cut=TIME_CONE),
 }
 
 
@@ -81,20 +105,35 @@ def write_mutant(folder, name, parent):
     return top, files
 
 
-def prove(name, parent, out):
-    folder = out / name
+def prove(name, setting, out):
+    setting = setting if isinstance(setting, dict) else dict(parent=setting)
+    parent = setting.get("parent")
+    mutant = name.split("/")[0]
+    folder = out / name.replace("/", "_")
     folder.mkdir(parents=True, exist_ok=True)
-    module, mutants = write_mutant(folder, name, parent)
-    files = [ROOT / path for path in json.loads((ROOT / "design.json").read_text())["files"]] + CELLS + mutants
+    module, mutants = write_mutant(folder, mutant, parent)
+    design = json.loads((ROOT / "design.json").read_text())["files"]
+    harness = [ROOT / parent] if parent and parent not in design else []
+    cut = setting.get("cut")
+    cells = CUT_CELLS if cut is not None else CELLS
+    files = [ROOT / path for path in design] + cells + harness + mutants
+    blackboxes = "".join(f" --blackboxed-module {name}" for name in cut or [])
     script = [
-        f"read_slang --ignore-assertions {' '.join(str(path) for path in files)} --top {module} --top {module}_mutant",
+        f"read_slang --ignore-assertions {' '.join(str(path) for path in files)} --top {module} --top {module}_mutant"
+        + blackboxes,
         "proc",
         "opt_clean",
+    ]
+    # macro ports become shared inputs (read data) and compared outputs (selected pins)
+    if cut is not None:
+        script += ["flatten -nocleanup", f"expose -evert {' '.join(f't:{name}*' for name in ['proof_macro_pins', *cut])}",
+                   "opt_clean"]
+    script += [
         f"miter -equiv -flatten -make_assert {module} {module}_mutant miter",
         "hierarchy -top miter",
     ]
     # functional mode, in which scan_en is 0; scan shift opens every clock gate anyway
-    if re.search(r"input\s+logic\s+scan_en\b", (ROOT / (parent or MUTANTS[name][0])).read_text()):
+    if re.search(r"input\s+logic\s+scan_en\b", (ROOT / (parent or MUTANTS[mutant][0])).read_text()):
         script += ["delete -port miter/in_scan_en", "cd miter", "connect -set in_scan_en 1'b0", "cd .."]
     script += [
         "setundef -undriven -anyseq",
@@ -114,8 +153,9 @@ def prove(name, parent, out):
     if not model.exists():
         return "ERROR"
     try:
-        result = subprocess.run(["yosys-abc", "-c", f"read_aiger {model}; fold; strash; dprove -v"], cwd=folder,
-                                capture_output=True, text=True, timeout=TIMEOUT)
+        engine = f"dprove -v -T {setting.get('reachability_seconds', 60)}"
+        result = subprocess.run(["yosys-abc", "-c", f"read_aiger {model}; fold; strash; {engine}"], cwd=folder,
+                                capture_output=True, text=True, timeout=setting.get("timeout", TIMEOUT))
     except subprocess.TimeoutExpired:
         return "UNDECIDED"
     (folder / "abc.log").write_text(result.stdout + result.stderr)
