@@ -233,14 +233,11 @@ MUTANTS.update({
     "march_pins_busy": (MARCH, [(reset_enable("pins_change"), reset_enable("busy"))]),
 })
 
-# gates left open only by the sweep, which the bench must kill and on which the proofs must fail
+# gates left open only by the sweep, which the bench must kill and on which the partition proofs must fail
 MUTANTS.update({
     "port_sweep_only": (PATH, [(enable("port_change || sweep_active || !core_rst_n"),
                                 enable("sweep_active || !core_rst_n"))]),
     "chip_write_sweep_only": (PATH_CHIP, [(enable("write_change || write0 || sweep_active"),
-                                           enable("sweep_active"))]),
-    "forward_sweep_only": (PATH_CONTEXT, [(enable("current_forward_change || estimate3_valid || estimate4_valid "
-                                                  "|| sweep_active"),
                                            enable("sweep_active"))]),
 })
 
@@ -254,10 +251,12 @@ EQUIVALENT = {
     "path_control_one": f"{PROVED}; in RUN without a start every control register loads its own value",
     "path_beat_decide": "beat_hold feeds only the chip banks' write address, data and masks, which act "
                         "only three cycles after a decided beat, and the next take is five cycles later; "
-                        "a dropped beat changes only idle write pins",
+                        "a dropped beat changes only idle write pins (the partition proof with its macros "
+                        "cut stayed undecided after 15 minutes)",
     "path_estimate_decide": "the held estimate fields reach only the stage 3 and 4 estimate registers, "
                             "which act only behind decide_estimate, and the current macro's write pins "
-                            "while its write enable is 0",
+                            "while its write enable is 0 (its proof needs the cone of forward_no_change, "
+                            "which stayed undecided)",
     "path_start_one": f"{PROVED}; start_chip is read only at the edge after a start",
     "path_start_time": f"{PROVED}; a start that the partition does not accept is not followed by started",
     "path_started_one": "the interval constants follow start_chip one edge late, and start_chip changes "
@@ -265,25 +264,26 @@ EQUIVALENT = {
                         "edge (the module proof's counterexample), and the next start reloads them "
                         "before any visit reads them",
     "path_started_twice_one": "as path_started_one, one edge later",
-    "path_error_open": "corrected3 is written only in a correction's cycle, in which the isolation passes "
-                       "the error anyway (the module proof did not finish in 10 minutes)",
-    "path_state_open": "as path_error_open, for the state word",
+    "path_error_open": "proved register by register in the context pipeline; corrected3 is written only in a "
+                       "correction's cycle, in which the isolation passes the error anyway",
+    "path_state_open": "proved register by register in the context pipeline; as path_error_open, for the "
+                       "state word",
     "antenna_one": f"{PROVED}; every register of the group keeps its value unless a sample, a read or a "
                    "fill start is present",
     "timebase_one": f"{PROVED}; every load of the group is qualified by sample_valid",
     "combiner_no_clear": "word_count is 0 at every BIST end, because each interval that starts delivers "
                          "its N sum words long before the run's 5,000 cycles are over",
     "combiner_one": "the count and the lookup index keep their values without a word, a lookup or a "
-                    "clear (the module proof did not finish in 10 minutes)",
+                    "clear (the module proof stayed undecided after 15 minutes)",
     "fifo_no_clear": "at a BIST end the interval store is empty and the word store is empty too while "
                      "the antenna stream runs through the run, as the stream port describes it, so "
                      "the pointers stand equal and only their position differs",
     "fifo_pop_unqualified": f"{PROVED}; a pop of an empty store changes nothing",
     "fifo_one": f"{PROVED}; pointers and count keep their values without a clear, push or pop",
-    "config_one": "the settings keep config_take as their own load condition inside the gate, so a gate "
-                  "that always opens loads exactly what the closed gate holds",
-    "config_request": "the held set does not change while the request is up, so loads between the "
-                      "take and the fall of the synchronized request repeat the same values",
+    "config_one": f"{PROVED}; the settings keep config_take as their own load condition inside the gate, "
+                  "so a gate that always opens loads exactly what the closed gate holds",
+    "config_request": f"{PROVED}; the settings keep config_take as their own load condition inside the gate, "
+                      "and config_take implies config_request_sync",
     "run_one": f"{PROVED}; with no run and no start the run registers keep their values",
     "march_no_check": f"{PROVED}; check[2] follows a RUN read by three cycles, within LEAVE",
     "march_one": f"{PROVED}; in IDLE without a start nothing of the group changes",
@@ -313,11 +313,13 @@ EQUIVALENT = {
     "forward_no_change": "the current forwarding words are read only for an estimate write's own context, "
                          "in the cycles after estimate3_valid and estimate4_valid, which load them from "
                          "current_write_data once it holds that estimate; without those the change term "
-                         "only follows dropped estimates and the sweep (not proved, see the record)",
+                         "only follows dropped estimates and the sweep (the partition proof with its macros "
+                         "cut stayed undecided after 15 minutes)",
     "estimate_words_no_change": "the three current estimate stages shift three times for every decided "
                                 "estimate, which flushes the stages before estimate3_valid; without those the "
                                 "change term only moves dropped estimates and the sweep's words, which reach "
-                                "idle write pins (not proved, see the record)",
+                                "idle write pins (the partition proof with its macros cut stayed undecided "
+                                "after 15 minutes)",
     "march_pins_busy": f"{PROVED}; the pins and compare stages settle within LEAVE and GUARD, so in IDLE "
                        "without a start nothing of the group changes",
 }

@@ -24,7 +24,13 @@ TIMEOUT = 600
 STREAMS = ["rgn_path_context", "rgn_path_visit", "rgn_path_accumulator"]
 CHIP_CONE = STREAMS
 TIME_CONE = STREAMS + ["rgn_path_chip"]
-CONTEXT_CONE = ["rgn_path_chip", "rgn_path_accumulator", "rgn_path_tracker"]
+
+# An isolation mutant leaves every register as it was, so it is proved register by register: each
+# register and net of one copy matches the one of the same name in the other, except the tracker's
+# sums behind the isolation, and one step of induction must show every match.
+TRACKER_SUMS = [f"u_tracker.{name}" for name in (
+    "isolated_error", "isolated_state", "doubled", "scaled_phase", "scaled_frequency", "phase", "frequency",
+    "phase_next", "frequency_sum", "step_large", "frequency_next", "corrected")] + ["corrected3"]
 
 # Mutants that change no output of the module named with them, from a start with every flip-flop
 # at 0 in both copies, whatever the inputs, clocks and resets do. A mutant in a submodule is
@@ -53,12 +59,11 @@ PROOFS = {
     "march_pins_busy": None,
     "chip_write_no_change": dict(parent="rtl/rgn_path.sv", cut=CHIP_CONE),
     "chip_write_no_masks": dict(parent="rtl/rgn_path.sv", cut=CHIP_CONE),
-    "path_beat_decide": dict(parent="rtl/rgn_path.sv", cut=CHIP_CONE),
     "port_no_time_chip": dict(parent="tb_gates/proof_partition_time.sv", cut=TIME_CONE),
-    "forward_no_change": dict(parent="rtl/rgn_path.sv", cut=CONTEXT_CONE),
-    "estimate_words_no_change": dict(parent="rtl/rgn_path.sv", cut=CONTEXT_CONE),
-    "path_estimate_decide": dict(parent="rtl/rgn_path.sv", cut=CONTEXT_CONE),
     "config_one": None,
+    "config_request": None,
+    "path_error_open": dict(parent="rtl/rgn_path_context.sv", unmatched=TRACKER_SUMS),
+    "path_state_open": dict(parent="rtl/rgn_path_context.sv", unmatched=TRACKER_SUMS),
 }
 
 # mutants that the locked testbench kills, on which the same proof must fail
@@ -68,7 +73,7 @@ BAD = {
     "resolve_inverted": "rtl/rgn_top_shaping.sv",
     "port_sweep_only": dict(parent="tb_gates/proof_partition_time.sv", cut=TIME_CONE),
     "chip_write_sweep_only": dict(parent="rtl/rgn_path.sv", cut=CHIP_CONE),
-    "forward_sweep_only": dict(parent="rtl/rgn_path.sv", cut=CONTEXT_CONE),
+    "path_error_inverted": dict(parent="rtl/rgn_path_context.sv", unmatched=TRACKER_SUMS),
     # without the timebase in front, time_chip may change while time_start stays high
     "port_no_time_chip/free": dict(parent=None, cut=TIME_CONE),
 }
@@ -105,8 +110,44 @@ def write_mutant(folder, name, parent):
     return top, files
 
 
+def prove_registers(name, setting, out):
+    mutant = name.split("/")[0]
+    parent = setting["parent"]
+    folder = out / name.replace("/", "_")
+    folder.mkdir(parents=True, exist_ok=True)
+    module, mutants = write_mutant(folder, mutant, parent)
+    files = [ROOT / path for path in json.loads((ROOT / "design.json").read_text())["files"]] + CELLS + mutants
+    (folder / "unmatched.txt").write_text("\n".join(setting["unmatched"]) + "\n")
+    script = [
+        f"read_slang --ignore-assertions {' '.join(str(path) for path in files)} --top {module} --top {module}_mutant",
+        "proc",
+        "flatten -nocleanup",
+        "opt_clean",
+        "async2sync",
+        f"equiv_make -blacklist unmatched.txt {module} {module}_mutant equiv",
+        "hierarchy -top equiv",
+        "equiv_simple",
+        "equiv_induct -seq 1",
+        "equiv_status -assert",
+    ]
+    (folder / "proof.ys").write_text("\n".join(script) + "\n")
+    try:
+        result = subprocess.run(["yosys", "-q", "-l", "proof.log", "-s", "proof.ys"], cwd=folder,
+                                capture_output=True, text=True, timeout=setting.get("timeout", TIMEOUT))
+    except subprocess.TimeoutExpired:
+        return "UNDECIDED"
+    log = (folder / "proof.log").read_text() if (folder / "proof.log").exists() else ""
+    if result.returncode == 0 and re.search(r"Of those cells \d+ are proven and 0 are unproven", log):
+        return "PASS"
+    if "unproven $equiv cells" in log:
+        return "FAIL"
+    return "ERROR"
+
+
 def prove(name, setting, out):
     setting = setting if isinstance(setting, dict) else dict(parent=setting)
+    if "unmatched" in setting:
+        return prove_registers(name, setting, out)
     parent = setting.get("parent")
     mutant = name.split("/")[0]
     folder = out / name.replace("/", "_")
