@@ -233,12 +233,14 @@ MUTANTS.update({
     "march_pins_busy": (MARCH, [(reset_enable("pins_change"), reset_enable("busy"))]),
 })
 
-# gates left open only by the sweep, which the bench must kill and on which the partition proofs must fail
+# gates that the bench must kill, and on which the partition proofs must fail where a short search reaches
 MUTANTS.update({
     "port_sweep_only": (PATH, [(enable("port_change || sweep_active || !core_rst_n"),
                                 enable("sweep_active || !core_rst_n"))]),
     "chip_write_sweep_only": (PATH_CHIP, [(enable("write_change || write0 || sweep_active"),
                                            enable("sweep_active"))]),
+    "chip_write_no_sweep": (PATH_CHIP, [(enable("write_change || write0 || sweep_active"),
+                                         enable("write_change || write0"))]),
 })
 
 # Mutants that no test can catch, each with the reason why it changes no port in any state that

@@ -72,7 +72,7 @@ BAD = {
     "march_no_state": None,
     "resolve_inverted": "rtl/rgn_top_shaping.sv",
     "port_sweep_only": dict(parent="tb_gates/proof_partition_time.sv", cut=TIME_CONE),
-    "chip_write_sweep_only": dict(parent="rtl/rgn_path.sv", cut=CHIP_CONE),
+    "chip_write_no_sweep": dict(parent="rtl/rgn_path.sv", cut=CHIP_CONE),
     "path_error_inverted": dict(parent="rtl/rgn_path_context.sv", unmatched=TRACKER_SUMS),
     # without the timebase in front, time_chip may change while time_start stays high
     "port_no_time_chip/free": dict(parent=None, cut=TIME_CONE),
@@ -133,7 +133,7 @@ def prove_registers(name, setting, out):
     (folder / "proof.ys").write_text("\n".join(script) + "\n")
     try:
         result = subprocess.run(["yosys", "-q", "-l", "proof.log", "-s", "proof.ys"], cwd=folder,
-                                capture_output=True, text=True, timeout=setting.get("timeout", TIMEOUT))
+                                capture_output=True, text=True, timeout=TIMEOUT)
     except subprocess.TimeoutExpired:
         return "UNDECIDED"
     log = (folder / "proof.log").read_text() if (folder / "proof.log").exists() else ""
@@ -194,9 +194,8 @@ def prove(name, setting, out):
     if not model.exists():
         return "ERROR"
     try:
-        engine = f"dprove -v -T {setting.get('reachability_seconds', 60)}"
-        result = subprocess.run(["yosys-abc", "-c", f"read_aiger {model}; fold; strash; {engine}"], cwd=folder,
-                                capture_output=True, text=True, timeout=setting.get("timeout", TIMEOUT))
+        result = subprocess.run(["yosys-abc", "-c", f"read_aiger {model}; fold; strash; dprove -v"], cwd=folder,
+                                capture_output=True, text=True, timeout=TIMEOUT)
     except subprocess.TimeoutExpired:
         return "UNDECIDED"
     (folder / "abc.log").write_text(result.stdout + result.stderr)
