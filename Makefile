@@ -350,7 +350,8 @@ ci-flow: release-1.3
 # the placed levels of the build tree, with the settings of RELEASE where given
 ci-floorplan:
 	@status=0; for level in $(LEVELS); do \
-	  $(if $(RELEASE),RELEASE=$(RELEASE) )LEVEL=$$level $(call layout_check,scripts/check_floorplan.tcl) \
+	  $(if $(RELEASE),RELEASE=$(RELEASE) )LEVEL=$$level UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
+	    $(call layout_check,scripts/check_floorplan.tcl) \
 	    > $(BUILD)/$$level/check_floorplan.log 2>&1 \
 	    || status=1; \
 	  grep -E '^(ok|OPEN|FAIL|rgn_)' $(BUILD)/$$level/check_floorplan.log || tail -5 $(BUILD)/$$level/check_floorplan.log; \

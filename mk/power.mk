@@ -1,9 +1,9 @@
 POWER_BUILD := $(BUILD)/power
 LAYOUT_STAGE ?= final
 
-# the outline gives each level 62% of its own area; 3 points covers the estimate of
-# tree and hold-repair growth and the snapping of the partitions to the macro column
-UTILIZATION_TARGET ?= 62
+# the outline gives each level 62% of its own area, and release 2.0's compact outline 72%; 3 points
+# covers the estimate of tree and hold-repair growth and the snapping of the partitions to the macro column
+UTILIZATION_TARGET ?= $(if $(filter 2.0,$(RELEASE)),72,62)
 UTILIZATION_TOLERANCE ?= 3
 
 # power and static IR drop of both levels in each variant and its testbench run
@@ -20,15 +20,18 @@ SIGNOFF_SUFFIX ?=
 utilization:
 	@mkdir -p $(POWER_BUILD)
 	@status=0; for level in $(LEVELS); do \
-	  LEVEL=$$level STAGE=$(LAYOUT_STAGE) UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
+	  $(if $(RELEASE),RELEASE=$(RELEASE) )LEVEL=$$level STAGE=$(LAYOUT_STAGE) UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
 	    UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) $(call layout_check,scripts/check_utilization.tcl) \
 	    > $(POWER_BUILD)/utilization_$$level.log 2>&1 || status=1; \
-	  grep -E '^(ok|FAIL|rgn_)' $(POWER_BUILD)/utilization_$$level.log || tail -5 $(POWER_BUILD)/utilization_$$level.log; \
+	  grep -E '^(ok|OPEN|FAIL|rgn_)' $(POWER_BUILD)/utilization_$$level.log || tail -5 $(POWER_BUILD)/utilization_$$level.log; \
 	done; exit $$status
 
-# the check must fail on a target that the layout misses and on a missing layout
+# the check must fail on a target that the layout misses, on a missing layout, and on the
+# partition's layout on a die 10% wider and taller, which its cells no longer fill
 utilization-fails:
 	@mkdir -p $(POWER_BUILD)
+	@awk '$$1 == "DIEAREA" {$$7 = int($$7 * 1.1); $$8 = int($$8 * 1.1)} {print}' \
+	  $(BUILD)/rgn_path/$(LAYOUT_STAGE)/rgn_path.def > $(POWER_BUILD)/utilization_wide.def
 	@status=0; \
 	if $(MAKE) --no-print-directory utilization UTILIZATION_TARGET=40 > $(POWER_BUILD)/utilization_wrong_target.log 2>&1; then \
 	  echo "FAIL utilization passed against a 40% target"; status=1; \
@@ -36,6 +39,11 @@ utilization-fails:
 	if $(MAKE) --no-print-directory utilization LAYOUT_STAGE=missing > $(POWER_BUILD)/utilization_missing.log 2>&1; then \
 	  echo "FAIL utilization passed without a layout"; status=1; \
 	else echo "ok   utilization fails without a layout"; fi; \
+	if $(if $(RELEASE),RELEASE=$(RELEASE) )LEVEL=rgn_path DEF=$(POWER_BUILD)/utilization_wide.def \
+	  UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
+	  $(call layout_check,scripts/check_utilization.tcl) > $(POWER_BUILD)/utilization_wide.log 2>&1; then \
+	  echo "FAIL utilization passed a partition on a wider die"; status=1; \
+	else echo "ok   utilization fails on a wider die: $$(grep -E '^FAIL' $(POWER_BUILD)/utilization_wide.log)"; fi; \
 	exit $$status
 
 power-runs:

@@ -106,7 +106,7 @@ spare-reach-1.3: release-1.3
 # checks of the placed and routed layouts in their own build tree
 .PHONY: release-1.3-floorplan release-1.3-utilization release-1.3-scan release-1.3-views release-1.3-gate
 release-1.3-floorplan: release-1.3
-	$(MAKE) --no-print-directory $(R13_GIVEN) RELEASE=1.3 ci-floorplan
+	$(MAKE) --no-print-directory $(R13_GIVEN) RELEASE=1.3 ci-floorplan ci-floorplan-fails
 
 release-1.3-utilization: release-1.3
 	$(MAKE) --no-print-directory $(R13_GIVEN) utilization utilization-fails

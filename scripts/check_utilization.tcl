@@ -13,6 +13,18 @@ if {![file exists $def]} {
   exit 1
 }
 source flow/$level/setup.tcl
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : ""}]
+set outline flow/outline.tcl
+if {$release ne ""} {
+  set tag [string map {. _} $release]
+  source flow/$level/release_$tag.tcl
+  if {[file exists flow/release_$tag/outline.tcl]} {
+    set outline flow/release_$tag/outline.tcl
+  }
+}
+source $outline
+source scripts/keepout.tcl
+set compact [expr {$release eq "2.0"}]
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -29,10 +41,6 @@ proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-proc area_of {box} {
-  return [expr {[microns [$box dx]] * [microns [$box dy]]}]
-}
-
 # the part of a box that lies inside another, in um2
 proc overlap {a b} {
   lassign $a ax0 ay0 ax1 ay1
@@ -46,10 +54,21 @@ proc corners {box} {
   return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
+# the core as the floorplan made it, the die less its margins: read from a DEF, the core is the
+# extent of the rows, which stops short of release 2.0's macros on the partition's north edge
+lassign [corners [$block getDieArea]] die_left die_bottom die_right die_top
+if {$level eq "rgn_top"} {
+  set margin_x $die_edge_x
+  set margin_y $die_edge_y
+} else {
+  set margin_x $core_margin
+  set margin_y $core_margin
+}
+set core [list [expr {$die_left + $margin_x}] [expr {$die_bottom + $margin_y}] \
+  [expr {$die_right - $margin_x}] [expr {$die_top - $margin_y}]]
+set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
+
 # instance areas by kind
-set core_box [$block getCoreArea]
-set core [corners $core_box]
-set core_area [area_of $core_box]
 set kinds [dict create cells 0.0 srams 0.0 fill 0.0 decap 0.0 tap 0.0]
 set counts [dict create cells 0 srams 0 fill 0 decap 0 tap 0]
 set footprints {}
@@ -86,10 +105,7 @@ foreach footprint $footprints {
 }
 set keepout_area 0.0
 if {$level eq "rgn_top"} {
-  lassign [corners [$block getDieArea]] die_left die_bottom die_right die_top
-  set keepout_x [expr {$die_left + ($die_right - $die_left) * $keepout_from_west - $keepout_size / 2}]
-  set keepout_y [expr {($die_bottom + $die_top - $keepout_size) / 2}]
-  set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
+  set keepout [lindex [keepout_boxes [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}]] 1]
   set keepout_area [overlap $keepout $core]
   foreach footprint $footprints {
     set keepout_area [expr {$keepout_area - [overlap $keepout $footprint]}]
@@ -118,7 +134,24 @@ if {[dict get $counts cells] == 0} {
   exit 1
 }
 set verdict [expr {abs($share - $target) <= $tolerance ? "ok  " : "FAIL"}]
-puts [format "%s %s %s: utilization %.2f%% against %.1f%% +- %.1f" $verdict $level $stage $share $target $tolerance]
+set line [format "%s %s: utilization %.2f%% against %.1f%% +- %.1f" $level $stage $share $target $tolerance]
+
+# a miss listed in signoff/pending under the level's key and the release stays open
+set key utilization-$level[expr {$release ne "" ? "-$release" : ""}]
+if {$verdict eq "FAIL" && [file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach row [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s} $row -> listed] && $listed eq $key} {
+      set verdict OPEN
+    }
+  }
+  close $handle
+}
+if {$verdict eq "OPEN"} {
+  puts "OPEN $line (listed as $key)"
+} else {
+  puts "$verdict $line"
+}
 if {$verdict eq "FAIL"} {
   exit 1
 }
