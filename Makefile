@@ -344,8 +344,8 @@ ci:
 sim:
 	$(call four_state_bench,design.json,$(BUILD)/sim)
 
-# the flow of release 1.3 through routing, GDS and views at both levels
-ci-flow: release-1.3
+# the flow of release 2.0 through routing, GDS and views at both levels
+ci-flow: release-2.0
 
 # the placed levels of the build tree, with the settings of RELEASE where given
 ci-floorplan:
@@ -360,7 +360,7 @@ ci-floorplan:
 
 # placed databases for the early sign-off run
 early-inputs:
-	@$(foreach l,$(LEVELS),echo $(R13)/$(l)/place/$(l).def;)
+	@$(foreach l,$(LEVELS),echo $(R20)/$(l)/place/$(l).def;)
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))

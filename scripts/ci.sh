@@ -26,12 +26,14 @@ step() {
 }
 
 # checks of the routed layout that the sign-off command makes in minutes; the full run of both
-# levels, with the decks, power, gate-level simulation and the frozen check against release 1.2's
-# layouts, is make signoff
+# levels, with the decks, power, gate-level simulation and the frozen check against the previous
+# release's layouts, is make signoff
 layout_checks=placement,macros,grid,routing,antenna,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv,rtl
 
-# main's sources are release 1.3's; the earlier releases' are rebuilt from them and keep their
-# testbench runs here, while their layouts are rebuilt by make signoff-1.2 and the like
+# main's sources are release 1.3's, which release 2.0 lays out in the compact outline; the earlier
+# releases' are rebuilt from them and keep their testbench runs here, while their layouts are
+# rebuilt by make signoff-1.2 and the like. The function checks read release 1.3's configurations,
+# whose RTL and testbench release 2.0 shares; the flow and the layout checks are release 2.0's
 step model python3 -m pytest -q model/tests
 step lock signoff lock
 step function_rgn_path signoff run signoff/rgn_path_1_3.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_path-function
@@ -44,16 +46,16 @@ step four_state_1_1 make release-1.1-sim release-1.1-ident-fails
 step mutant_proofs make mutant-proofs
 step gate_tests make gate-tests
 step flow make ci-flow
-step early_rgn_path signoff run signoff/rgn_path_1_3.toml --early build/release_1_3/rgn_path/place/rgn_path.def --out build/signoff/ci-rgn_path-early
-step early_rgn_top signoff run signoff/rgn_top_1_3.toml --early build/release_1_3/rgn_top/place/rgn_top.def --out build/signoff/ci-rgn_top-early
-step floorplan make release-1.3-floorplan
-step utilization make release-1.3-utilization
-step spares make spare-share-1.3 spare-share-1.3-fails
-step scan make release-1.3-scan
-step views make release-1.3-views
-step gate make release-1.3-gate
-step layout_rgn_path signoff run signoff/rgn_path_1_3.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_path_1_3-layout
-step layout_rgn_top signoff run signoff/rgn_top_1_3.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_top_1_3-layout
+step early_rgn_path signoff run signoff/rgn_path_2_0.toml --early build/release_2_0/rgn_path/place/rgn_path.def --out build/signoff/ci-rgn_path-early
+step early_rgn_top signoff run signoff/rgn_top_2_0.toml --early build/release_2_0/rgn_top/place/rgn_top.def --out build/signoff/ci-rgn_top-early
+step floorplan make release-2.0-floorplan
+step utilization make release-2.0-utilization
+step spares make spare-share-2.0 spare-share-2.0-fails
+step scan make release-2.0-scan
+step views make release-2.0-views
+step gate make release-2.0-gate
+step layout_rgn_path signoff run signoff/rgn_path_2_0.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_path_2_0-layout
+step layout_rgn_top signoff run signoff/rgn_top_2_0.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_top_2_0-layout
 
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"
