@@ -353,13 +353,14 @@ ci:
 sim:
 	$(call four_state_bench,design.json,$(BUILD)/sim)
 
-# the flow of release 1.3 through routing, GDS and views at both levels
-ci-flow: release-1.3
+# the flow of release 2.0 through routing, GDS and views at both levels
+ci-flow: release-2.0
 
 # the placed levels of the build tree, with the settings of RELEASE where given
 ci-floorplan:
 	@status=0; for level in $(LEVELS); do \
-	  $(if $(RELEASE),RELEASE=$(RELEASE) )LEVEL=$$level $(call layout_check,scripts/check_floorplan.tcl) \
+	  $(if $(RELEASE),RELEASE=$(RELEASE) )LEVEL=$$level UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
+	    $(call layout_check,scripts/check_floorplan.tcl) \
 	    > $(BUILD)/$$level/check_floorplan.log 2>&1 \
 	    || status=1; \
 	  grep -E '^(ok|OPEN|FAIL|rgn_)' $(BUILD)/$$level/check_floorplan.log || tail -5 $(BUILD)/$$level/check_floorplan.log; \
@@ -368,7 +369,7 @@ ci-floorplan:
 
 # placed databases for the early sign-off run
 early-inputs:
-	@$(foreach l,$(LEVELS),echo $(R13)/$(l)/place/$(l).def;)
+	@$(foreach l,$(LEVELS),echo $(R20)/$(l)/place/$(l).def;)
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
