@@ -324,6 +324,7 @@ signoff: release-2.0 release-1.3
 	for level in $(LEVELS); do signoff run signoff/$${level}_2_0.toml -j $(THREADS) --record || status=1; done; \
 	$(MAKE) --no-print-directory -k $(R20_GIVEN) $(RELEASE_CHECKS) $(NETLIST_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k $(R20_GIVEN) capture-timing macro-lead reset-arrival || status=1; \
+	$(MAKE) --no-print-directory -k release-2.0-floorplan release-2.0-utilization spare-share-2.0 || status=1; \
 	$(MAKE) --no-print-directory -k $(R13_GIVEN) macro-lead || status=1; \
 	exit $$status
 
