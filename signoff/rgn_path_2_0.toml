@@ -151,38 +151,35 @@ to_ns = 70600
 # fed only where the top's TopMetal2 straps land on the TopMetal1 pins, for each net in the copy
 # with the fewest such vias, as scripts/power_sources.py finds them in both final layouts
 sources.VDD = [
-  ["TopMetal1", 63.84, 56.34], ["TopMetal1", 123.84, 56.34], ["TopMetal1", 183.84, 56.34], ["TopMetal1", 243.84, 56.34], ["TopMetal1", 303.84, 56.34], ["TopMetal1", 363.84, 56.34], ["TopMetal1", 423.84, 56.34], ["TopMetal1", 483.84, 56.34], ["TopMetal1", 543.84, 56.34], ["TopMetal1", 603.84, 56.34], ["TopMetal1", 663.84, 56.34], ["TopMetal1", 723.84, 56.34], ["TopMetal1", 783.84, 56.34], ["TopMetal1", 843.84, 56.34], ["TopMetal1", 903.84, 56.34], ["TopMetal1", 963.84, 56.34], ["TopMetal1", 1023.84, 56.34], ["TopMetal1", 1083.84, 56.34], ["TopMetal1", 1143.84, 56.34], ["TopMetal1", 1203.84, 56.34], ["TopMetal1", 1263.84, 56.34], ["TopMetal1", 1323.84, 56.34], ["TopMetal1", 1383.84, 56.34], ["TopMetal1", 1443.84, 56.34],
-  ["TopMetal1", 63.84, 116.34], ["TopMetal1", 123.84, 116.34], ["TopMetal1", 183.84, 116.34], ["TopMetal1", 243.84, 116.34], ["TopMetal1", 303.84, 116.34], ["TopMetal1", 363.84, 116.34], ["TopMetal1", 423.84, 116.34], ["TopMetal1", 483.84, 116.34], ["TopMetal1", 543.84, 116.34], ["TopMetal1", 603.84, 116.34], ["TopMetal1", 663.84, 116.34], ["TopMetal1", 723.84, 116.34], ["TopMetal1", 783.84, 116.34], ["TopMetal1", 843.84, 116.34], ["TopMetal1", 903.84, 116.34], ["TopMetal1", 963.84, 116.34], ["TopMetal1", 1023.84, 116.34], ["TopMetal1", 1083.84, 116.34], ["TopMetal1", 1143.84, 116.34], ["TopMetal1", 1203.84, 116.34], ["TopMetal1", 1263.84, 116.34], ["TopMetal1", 1323.84, 116.34], ["TopMetal1", 1383.84, 116.34], ["TopMetal1", 1443.84, 116.34],
-  ["TopMetal1", 63.84, 176.34], ["TopMetal1", 123.84, 176.34], ["TopMetal1", 183.84, 176.34], ["TopMetal1", 243.84, 176.34], ["TopMetal1", 303.84, 176.34], ["TopMetal1", 363.84, 176.34], ["TopMetal1", 423.84, 176.34], ["TopMetal1", 483.84, 176.34], ["TopMetal1", 543.84, 176.34], ["TopMetal1", 603.84, 176.34], ["TopMetal1", 663.84, 176.34], ["TopMetal1", 723.84, 176.34], ["TopMetal1", 783.84, 176.34], ["TopMetal1", 843.84, 176.34], ["TopMetal1", 903.84, 176.34], ["TopMetal1", 963.84, 176.34], ["TopMetal1", 1023.84, 176.34], ["TopMetal1", 1083.84, 176.34], ["TopMetal1", 1143.84, 176.34], ["TopMetal1", 1203.84, 176.34], ["TopMetal1", 1263.84, 176.34], ["TopMetal1", 1323.84, 176.34], ["TopMetal1", 1383.84, 176.34], ["TopMetal1", 1443.84, 176.34],
-  ["TopMetal1", 63.84, 236.34], ["TopMetal1", 123.84, 236.34], ["TopMetal1", 183.84, 236.34], ["TopMetal1", 243.84, 236.34], ["TopMetal1", 303.84, 236.34], ["TopMetal1", 363.84, 236.34], ["TopMetal1", 423.84, 236.34], ["TopMetal1", 483.84, 236.34], ["TopMetal1", 543.84, 236.34], ["TopMetal1", 603.84, 236.34], ["TopMetal1", 663.84, 236.34], ["TopMetal1", 723.84, 236.34], ["TopMetal1", 783.84, 236.34], ["TopMetal1", 843.84, 236.34], ["TopMetal1", 903.84, 236.34], ["TopMetal1", 963.84, 236.34], ["TopMetal1", 1023.84, 236.34], ["TopMetal1", 1083.84, 236.34], ["TopMetal1", 1143.84, 236.34], ["TopMetal1", 1203.84, 236.34], ["TopMetal1", 1263.84, 236.34], ["TopMetal1", 1323.84, 236.34], ["TopMetal1", 1383.84, 236.34], ["TopMetal1", 1443.84, 236.34],
-  ["TopMetal1", 63.84, 296.34], ["TopMetal1", 123.84, 296.34], ["TopMetal1", 183.84, 296.34], ["TopMetal1", 243.84, 296.34], ["TopMetal1", 303.84, 296.34], ["TopMetal1", 363.84, 296.34], ["TopMetal1", 423.84, 296.34], ["TopMetal1", 483.84, 296.34], ["TopMetal1", 543.84, 296.34], ["TopMetal1", 603.84, 296.34], ["TopMetal1", 663.84, 296.34], ["TopMetal1", 723.84, 296.34], ["TopMetal1", 783.84, 296.34], ["TopMetal1", 843.84, 296.34], ["TopMetal1", 903.84, 296.34], ["TopMetal1", 963.84, 296.34], ["TopMetal1", 1023.84, 296.34], ["TopMetal1", 1083.84, 296.34], ["TopMetal1", 1143.84, 296.34], ["TopMetal1", 1203.84, 296.34], ["TopMetal1", 1263.84, 296.34], ["TopMetal1", 1323.84, 296.34], ["TopMetal1", 1383.84, 296.34], ["TopMetal1", 1443.84, 296.34],
-  ["TopMetal1", 63.84, 356.34], ["TopMetal1", 123.84, 356.34], ["TopMetal1", 183.84, 356.34], ["TopMetal1", 243.84, 356.34], ["TopMetal1", 303.84, 356.34], ["TopMetal1", 363.84, 356.34], ["TopMetal1", 423.84, 356.34], ["TopMetal1", 483.84, 356.34], ["TopMetal1", 543.84, 356.34], ["TopMetal1", 603.84, 356.34], ["TopMetal1", 663.84, 356.34], ["TopMetal1", 723.84, 356.34], ["TopMetal1", 783.84, 356.34], ["TopMetal1", 843.84, 356.34], ["TopMetal1", 903.84, 356.34], ["TopMetal1", 963.84, 356.34], ["TopMetal1", 1023.84, 356.34], ["TopMetal1", 1083.84, 356.34], ["TopMetal1", 1143.84, 356.34], ["TopMetal1", 1203.84, 356.34], ["TopMetal1", 1263.84, 356.34], ["TopMetal1", 1323.84, 356.34], ["TopMetal1", 1383.84, 356.34], ["TopMetal1", 1443.84, 356.34],
-  ["TopMetal1", 63.84, 416.34], ["TopMetal1", 123.84, 416.34], ["TopMetal1", 183.84, 416.34], ["TopMetal1", 243.84, 416.34], ["TopMetal1", 303.84, 416.34], ["TopMetal1", 363.84, 416.34], ["TopMetal1", 423.84, 416.34], ["TopMetal1", 483.84, 416.34], ["TopMetal1", 543.84, 416.34], ["TopMetal1", 603.84, 416.34], ["TopMetal1", 663.84, 416.34], ["TopMetal1", 723.84, 416.34], ["TopMetal1", 783.84, 416.34], ["TopMetal1", 843.84, 416.34], ["TopMetal1", 903.84, 416.34], ["TopMetal1", 963.84, 416.34], ["TopMetal1", 1023.84, 416.34], ["TopMetal1", 1083.84, 416.34], ["TopMetal1", 1143.84, 416.34], ["TopMetal1", 1203.84, 416.34], ["TopMetal1", 1263.84, 416.34], ["TopMetal1", 1323.84, 416.34], ["TopMetal1", 1383.84, 416.34], ["TopMetal1", 1443.84, 416.34],
-  ["TopMetal1", 63.84, 476.34], ["TopMetal1", 123.84, 476.34], ["TopMetal1", 183.84, 476.34], ["TopMetal1", 243.84, 476.34], ["TopMetal1", 303.84, 476.34], ["TopMetal1", 363.84, 476.34], ["TopMetal1", 423.84, 476.34], ["TopMetal1", 483.84, 476.34], ["TopMetal1", 543.84, 476.34], ["TopMetal1", 603.84, 476.34], ["TopMetal1", 663.84, 476.34], ["TopMetal1", 723.84, 476.34], ["TopMetal1", 783.84, 476.34], ["TopMetal1", 843.84, 476.34], ["TopMetal1", 903.84, 476.34], ["TopMetal1", 963.84, 476.34], ["TopMetal1", 1023.84, 476.34], ["TopMetal1", 1083.84, 476.34], ["TopMetal1", 1143.84, 476.34], ["TopMetal1", 1203.84, 476.34], ["TopMetal1", 1263.84, 476.34], ["TopMetal1", 1323.84, 476.34], ["TopMetal1", 1383.84, 476.34], ["TopMetal1", 1443.84, 476.34],
-  ["TopMetal1", 63.84, 536.34], ["TopMetal1", 123.84, 536.34], ["TopMetal1", 183.84, 536.34], ["TopMetal1", 243.84, 536.34], ["TopMetal1", 303.84, 536.34], ["TopMetal1", 363.84, 536.34], ["TopMetal1", 423.84, 536.34], ["TopMetal1", 483.84, 536.34], ["TopMetal1", 543.84, 536.34], ["TopMetal1", 603.84, 536.34], ["TopMetal1", 663.84, 536.34], ["TopMetal1", 723.84, 536.34], ["TopMetal1", 783.84, 536.34], ["TopMetal1", 843.84, 536.34], ["TopMetal1", 903.84, 536.34], ["TopMetal1", 963.84, 536.34], ["TopMetal1", 1023.84, 536.34], ["TopMetal1", 1083.84, 536.34], ["TopMetal1", 1143.84, 536.34], ["TopMetal1", 1203.84, 536.34], ["TopMetal1", 1263.84, 536.34], ["TopMetal1", 1323.84, 536.34], ["TopMetal1", 1383.84, 536.34], ["TopMetal1", 1443.84, 536.34],
-  ["TopMetal1", 63.84, 596.34], ["TopMetal1", 123.84, 596.34], ["TopMetal1", 183.84, 596.34], ["TopMetal1", 243.84, 596.34], ["TopMetal1", 303.84, 596.34], ["TopMetal1", 363.84, 596.34], ["TopMetal1", 423.84, 596.34], ["TopMetal1", 483.84, 596.34], ["TopMetal1", 543.84, 596.34], ["TopMetal1", 603.84, 596.34], ["TopMetal1", 663.84, 596.34], ["TopMetal1", 723.84, 596.34], ["TopMetal1", 783.84, 596.34], ["TopMetal1", 843.84, 596.34], ["TopMetal1", 903.84, 596.34], ["TopMetal1", 963.84, 596.34], ["TopMetal1", 1023.84, 596.34], ["TopMetal1", 1083.84, 596.34], ["TopMetal1", 1143.84, 596.34], ["TopMetal1", 1203.84, 596.34], ["TopMetal1", 1263.84, 596.34], ["TopMetal1", 1323.84, 596.34], ["TopMetal1", 1383.84, 596.34], ["TopMetal1", 1443.84, 596.34],
-  ["TopMetal1", 63.84, 656.34], ["TopMetal1", 123.84, 656.34], ["TopMetal1", 183.84, 656.34], ["TopMetal1", 243.84, 656.34], ["TopMetal1", 303.84, 656.34], ["TopMetal1", 363.84, 656.34], ["TopMetal1", 423.84, 656.34], ["TopMetal1", 483.84, 656.34], ["TopMetal1", 543.84, 656.34], ["TopMetal1", 603.84, 656.34], ["TopMetal1", 663.84, 656.34], ["TopMetal1", 723.84, 656.34], ["TopMetal1", 783.84, 656.34], ["TopMetal1", 843.84, 656.34], ["TopMetal1", 903.84, 656.34], ["TopMetal1", 963.84, 656.34], ["TopMetal1", 1023.84, 656.34], ["TopMetal1", 1083.84, 656.34], ["TopMetal1", 1143.84, 656.34], ["TopMetal1", 1203.84, 656.34], ["TopMetal1", 1263.84, 656.34], ["TopMetal1", 1323.84, 656.34], ["TopMetal1", 1383.84, 656.34], ["TopMetal1", 1443.84, 656.34],
-  ["TopMetal1", 63.84, 716.34], ["TopMetal1", 123.84, 716.34], ["TopMetal1", 183.84, 716.34], ["TopMetal1", 243.84, 716.34], ["TopMetal1", 303.84, 716.34], ["TopMetal1", 363.84, 716.34], ["TopMetal1", 423.84, 716.34], ["TopMetal1", 483.84, 716.34], ["TopMetal1", 543.84, 716.34], ["TopMetal1", 603.84, 716.34], ["TopMetal1", 663.84, 716.34], ["TopMetal1", 723.84, 716.34], ["TopMetal1", 783.84, 716.34], ["TopMetal1", 843.84, 716.34], ["TopMetal1", 903.84, 716.34], ["TopMetal1", 963.84, 716.34], ["TopMetal1", 1023.84, 716.34], ["TopMetal1", 1083.84, 716.34], ["TopMetal1", 1143.84, 716.34], ["TopMetal1", 1203.84, 716.34], ["TopMetal1", 1263.84, 716.34], ["TopMetal1", 1323.84, 716.34], ["TopMetal1", 1383.84, 716.34], ["TopMetal1", 1443.84, 716.34],
-  ["TopMetal1", 63.84, 776.34], ["TopMetal1", 123.84, 776.34], ["TopMetal1", 183.84, 776.34], ["TopMetal1", 243.84, 776.34], ["TopMetal1", 303.84, 776.34], ["TopMetal1", 363.84, 776.34], ["TopMetal1", 423.84, 776.34], ["TopMetal1", 483.84, 776.34], ["TopMetal1", 543.84, 776.34], ["TopMetal1", 603.84, 776.34], ["TopMetal1", 663.84, 776.34], ["TopMetal1", 723.84, 776.34], ["TopMetal1", 783.84, 776.34], ["TopMetal1", 843.84, 776.34], ["TopMetal1", 903.84, 776.34], ["TopMetal1", 963.84, 776.34], ["TopMetal1", 1023.84, 776.34], ["TopMetal1", 1083.84, 776.34], ["TopMetal1", 1143.84, 776.34], ["TopMetal1", 1203.84, 776.34], ["TopMetal1", 1263.84, 776.34], ["TopMetal1", 1323.84, 776.34], ["TopMetal1", 1383.84, 776.34], ["TopMetal1", 1443.84, 776.34],
-  ["TopMetal1", 63.84, 836.34], ["TopMetal1", 123.84, 836.34], ["TopMetal1", 183.84, 836.34], ["TopMetal1", 243.84, 836.34], ["TopMetal1", 303.84, 836.34], ["TopMetal1", 363.84, 836.34], ["TopMetal1", 423.84, 836.34], ["TopMetal1", 483.84, 836.34], ["TopMetal1", 543.84, 836.34], ["TopMetal1", 603.84, 836.34], ["TopMetal1", 663.84, 836.34], ["TopMetal1", 723.84, 836.34], ["TopMetal1", 783.84, 836.34], ["TopMetal1", 843.84, 836.34], ["TopMetal1", 903.84, 836.34], ["TopMetal1", 963.84, 836.34], ["TopMetal1", 1023.84, 836.34], ["TopMetal1", 1083.84, 836.34], ["TopMetal1", 1143.84, 836.34], ["TopMetal1", 1203.84, 836.34], ["TopMetal1", 1263.84, 836.34], ["TopMetal1", 1323.84, 836.34], ["TopMetal1", 1383.84, 836.34], ["TopMetal1", 1443.84, 836.34],
-  ["TopMetal1", 63.84, 896.34], ["TopMetal1", 123.84, 896.34], ["TopMetal1", 183.84, 896.34], ["TopMetal1", 243.84, 896.34], ["TopMetal1", 303.84, 896.34], ["TopMetal1", 363.84, 896.34], ["TopMetal1", 423.84, 896.34], ["TopMetal1", 483.84, 896.34], ["TopMetal1", 543.84, 896.34], ["TopMetal1", 603.84, 896.34], ["TopMetal1", 663.84, 896.34], ["TopMetal1", 723.84, 896.34], ["TopMetal1", 783.84, 896.34], ["TopMetal1", 843.84, 896.34], ["TopMetal1", 903.84, 896.34], ["TopMetal1", 963.84, 896.34], ["TopMetal1", 1023.84, 896.34], ["TopMetal1", 1083.84, 896.34], ["TopMetal1", 1143.84, 896.34], ["TopMetal1", 1203.84, 896.34], ["TopMetal1", 1263.84, 896.34], ["TopMetal1", 1323.84, 896.34], ["TopMetal1", 1383.84, 896.34], ["TopMetal1", 1443.84, 896.34],
+  ["TopMetal1", 63.84, 54.18], ["TopMetal1", 123.84, 54.18], ["TopMetal1", 183.84, 54.18], ["TopMetal1", 243.84, 54.18], ["TopMetal1", 303.84, 54.18], ["TopMetal1", 363.84, 54.18], ["TopMetal1", 423.84, 54.18], ["TopMetal1", 483.84, 54.18], ["TopMetal1", 543.84, 54.18], ["TopMetal1", 603.84, 54.18], ["TopMetal1", 663.84, 54.18], ["TopMetal1", 723.84, 54.18], ["TopMetal1", 783.84, 54.18], ["TopMetal1", 843.84, 54.18], ["TopMetal1", 903.84, 54.18], ["TopMetal1", 963.84, 54.18], ["TopMetal1", 1023.84, 54.18], ["TopMetal1", 1083.84, 54.18], ["TopMetal1", 1143.84, 54.18], ["TopMetal1", 1203.84, 54.18], ["TopMetal1", 1263.84, 54.18], ["TopMetal1", 1323.84, 54.18], ["TopMetal1", 1383.84, 54.18],
+  ["TopMetal1", 63.84, 114.18], ["TopMetal1", 123.84, 114.18], ["TopMetal1", 183.84, 114.18], ["TopMetal1", 243.84, 114.18], ["TopMetal1", 303.84, 114.18], ["TopMetal1", 363.84, 114.18], ["TopMetal1", 423.84, 114.18], ["TopMetal1", 483.84, 114.18], ["TopMetal1", 543.84, 114.18], ["TopMetal1", 603.84, 114.18], ["TopMetal1", 663.84, 114.18], ["TopMetal1", 723.84, 114.18], ["TopMetal1", 783.84, 114.18], ["TopMetal1", 843.84, 114.18], ["TopMetal1", 903.84, 114.18], ["TopMetal1", 963.84, 114.18], ["TopMetal1", 1023.84, 114.18], ["TopMetal1", 1083.84, 114.18], ["TopMetal1", 1143.84, 114.18], ["TopMetal1", 1203.84, 114.18], ["TopMetal1", 1263.84, 114.18], ["TopMetal1", 1323.84, 114.18], ["TopMetal1", 1383.84, 114.18],
+  ["TopMetal1", 63.84, 174.18], ["TopMetal1", 123.84, 174.18], ["TopMetal1", 183.84, 174.18], ["TopMetal1", 243.84, 174.18], ["TopMetal1", 303.84, 174.18], ["TopMetal1", 363.84, 174.18], ["TopMetal1", 423.84, 174.18], ["TopMetal1", 483.84, 174.18], ["TopMetal1", 543.84, 174.18], ["TopMetal1", 603.84, 174.18], ["TopMetal1", 663.84, 174.18], ["TopMetal1", 723.84, 174.18], ["TopMetal1", 783.84, 174.18], ["TopMetal1", 843.84, 174.18], ["TopMetal1", 903.84, 174.18], ["TopMetal1", 963.84, 174.18], ["TopMetal1", 1023.84, 174.18], ["TopMetal1", 1083.84, 174.18], ["TopMetal1", 1143.84, 174.18], ["TopMetal1", 1203.84, 174.18], ["TopMetal1", 1263.84, 174.18], ["TopMetal1", 1323.84, 174.18], ["TopMetal1", 1383.84, 174.18],
+  ["TopMetal1", 63.84, 234.18], ["TopMetal1", 123.84, 234.18], ["TopMetal1", 183.84, 234.18], ["TopMetal1", 243.84, 234.18], ["TopMetal1", 303.84, 234.18], ["TopMetal1", 363.84, 234.18], ["TopMetal1", 423.84, 234.18], ["TopMetal1", 483.84, 234.18], ["TopMetal1", 543.84, 234.18], ["TopMetal1", 603.84, 234.18], ["TopMetal1", 663.84, 234.18], ["TopMetal1", 723.84, 234.18], ["TopMetal1", 783.84, 234.18], ["TopMetal1", 843.84, 234.18], ["TopMetal1", 903.84, 234.18], ["TopMetal1", 963.84, 234.18], ["TopMetal1", 1023.84, 234.18], ["TopMetal1", 1083.84, 234.18], ["TopMetal1", 1143.84, 234.18], ["TopMetal1", 1203.84, 234.18], ["TopMetal1", 1263.84, 234.18], ["TopMetal1", 1323.84, 234.18], ["TopMetal1", 1383.84, 234.18],
+  ["TopMetal1", 63.84, 294.18], ["TopMetal1", 123.84, 294.18], ["TopMetal1", 183.84, 294.18], ["TopMetal1", 243.84, 294.18], ["TopMetal1", 303.84, 294.18], ["TopMetal1", 363.84, 294.18], ["TopMetal1", 423.84, 294.18], ["TopMetal1", 483.84, 294.18], ["TopMetal1", 543.84, 294.18], ["TopMetal1", 603.84, 294.18], ["TopMetal1", 663.84, 294.18], ["TopMetal1", 723.84, 294.18], ["TopMetal1", 783.84, 294.18], ["TopMetal1", 843.84, 294.18], ["TopMetal1", 903.84, 294.18], ["TopMetal1", 963.84, 294.18], ["TopMetal1", 1023.84, 294.18], ["TopMetal1", 1083.84, 294.18], ["TopMetal1", 1143.84, 294.18], ["TopMetal1", 1203.84, 294.18], ["TopMetal1", 1263.84, 294.18], ["TopMetal1", 1323.84, 294.18], ["TopMetal1", 1383.84, 294.18],
+  ["TopMetal1", 63.84, 354.18], ["TopMetal1", 123.84, 354.18], ["TopMetal1", 183.84, 354.18], ["TopMetal1", 243.84, 354.18], ["TopMetal1", 303.84, 354.18], ["TopMetal1", 363.84, 354.18], ["TopMetal1", 423.84, 354.18], ["TopMetal1", 483.84, 354.18], ["TopMetal1", 543.84, 354.18], ["TopMetal1", 603.84, 354.18], ["TopMetal1", 663.84, 354.18], ["TopMetal1", 723.84, 354.18], ["TopMetal1", 783.84, 354.18], ["TopMetal1", 843.84, 354.18], ["TopMetal1", 903.84, 354.18], ["TopMetal1", 963.84, 354.18], ["TopMetal1", 1023.84, 354.18], ["TopMetal1", 1083.84, 354.18], ["TopMetal1", 1143.84, 354.18], ["TopMetal1", 1203.84, 354.18], ["TopMetal1", 1263.84, 354.18], ["TopMetal1", 1323.84, 354.18], ["TopMetal1", 1383.84, 354.18],
+  ["TopMetal1", 63.84, 414.18], ["TopMetal1", 123.84, 414.18], ["TopMetal1", 183.84, 414.18], ["TopMetal1", 243.84, 414.18], ["TopMetal1", 303.84, 414.18], ["TopMetal1", 363.84, 414.18], ["TopMetal1", 423.84, 414.18], ["TopMetal1", 483.84, 414.18], ["TopMetal1", 543.84, 414.18], ["TopMetal1", 603.84, 414.18], ["TopMetal1", 663.84, 414.18], ["TopMetal1", 723.84, 414.18], ["TopMetal1", 783.84, 414.18], ["TopMetal1", 843.84, 414.18], ["TopMetal1", 903.84, 414.18], ["TopMetal1", 963.84, 414.18], ["TopMetal1", 1023.84, 414.18], ["TopMetal1", 1083.84, 414.18], ["TopMetal1", 1143.84, 414.18], ["TopMetal1", 1203.84, 414.18], ["TopMetal1", 1263.84, 414.18], ["TopMetal1", 1323.84, 414.18], ["TopMetal1", 1383.84, 414.18],
+  ["TopMetal1", 63.84, 474.18], ["TopMetal1", 123.84, 474.18], ["TopMetal1", 183.84, 474.18], ["TopMetal1", 243.84, 474.18], ["TopMetal1", 303.84, 474.18], ["TopMetal1", 363.84, 474.18], ["TopMetal1", 423.84, 474.18], ["TopMetal1", 483.84, 474.18], ["TopMetal1", 543.84, 474.18], ["TopMetal1", 603.84, 474.18], ["TopMetal1", 663.84, 474.18], ["TopMetal1", 723.84, 474.18], ["TopMetal1", 783.84, 474.18], ["TopMetal1", 843.84, 474.18], ["TopMetal1", 903.84, 474.18], ["TopMetal1", 963.84, 474.18], ["TopMetal1", 1023.84, 474.18], ["TopMetal1", 1083.84, 474.18], ["TopMetal1", 1143.84, 474.18], ["TopMetal1", 1203.84, 474.18], ["TopMetal1", 1263.84, 474.18], ["TopMetal1", 1323.84, 474.18], ["TopMetal1", 1383.84, 474.18],
+  ["TopMetal1", 63.84, 534.18], ["TopMetal1", 123.84, 534.18], ["TopMetal1", 183.84, 534.18], ["TopMetal1", 243.84, 534.18], ["TopMetal1", 303.84, 534.18], ["TopMetal1", 363.84, 534.18], ["TopMetal1", 423.84, 534.18], ["TopMetal1", 483.84, 534.18], ["TopMetal1", 543.84, 534.18], ["TopMetal1", 603.84, 534.18], ["TopMetal1", 663.84, 534.18], ["TopMetal1", 723.84, 534.18], ["TopMetal1", 783.84, 534.18], ["TopMetal1", 843.84, 534.18], ["TopMetal1", 903.84, 534.18], ["TopMetal1", 963.84, 534.18], ["TopMetal1", 1023.84, 534.18], ["TopMetal1", 1083.84, 534.18], ["TopMetal1", 1143.84, 534.18], ["TopMetal1", 1203.84, 534.18], ["TopMetal1", 1263.84, 534.18], ["TopMetal1", 1323.84, 534.18], ["TopMetal1", 1383.84, 534.18],
+  ["TopMetal1", 63.84, 594.18], ["TopMetal1", 123.84, 594.18], ["TopMetal1", 183.84, 594.18], ["TopMetal1", 243.84, 594.18], ["TopMetal1", 303.84, 594.18], ["TopMetal1", 363.84, 594.18], ["TopMetal1", 423.84, 594.18], ["TopMetal1", 483.84, 594.18], ["TopMetal1", 543.84, 594.18], ["TopMetal1", 603.84, 594.18], ["TopMetal1", 663.84, 594.18], ["TopMetal1", 723.84, 594.18], ["TopMetal1", 783.84, 594.18], ["TopMetal1", 843.84, 594.18], ["TopMetal1", 903.84, 594.18], ["TopMetal1", 963.84, 594.18], ["TopMetal1", 1023.84, 594.18], ["TopMetal1", 1083.84, 594.18], ["TopMetal1", 1143.84, 594.18], ["TopMetal1", 1203.84, 594.18], ["TopMetal1", 1263.84, 594.18], ["TopMetal1", 1323.84, 594.18], ["TopMetal1", 1383.84, 594.18],
+  ["TopMetal1", 63.84, 654.18], ["TopMetal1", 123.84, 654.18], ["TopMetal1", 183.84, 654.18], ["TopMetal1", 243.84, 654.18], ["TopMetal1", 303.84, 654.18], ["TopMetal1", 363.84, 654.18], ["TopMetal1", 423.84, 654.18], ["TopMetal1", 483.84, 654.18], ["TopMetal1", 543.84, 654.18], ["TopMetal1", 603.84, 654.18], ["TopMetal1", 663.84, 654.18], ["TopMetal1", 723.84, 654.18], ["TopMetal1", 783.84, 654.18], ["TopMetal1", 843.84, 654.18], ["TopMetal1", 903.84, 654.18], ["TopMetal1", 963.84, 654.18], ["TopMetal1", 1023.84, 654.18], ["TopMetal1", 1083.84, 654.18], ["TopMetal1", 1143.84, 654.18], ["TopMetal1", 1203.84, 654.18], ["TopMetal1", 1263.84, 654.18], ["TopMetal1", 1323.84, 654.18], ["TopMetal1", 1383.84, 654.18],
+  ["TopMetal1", 63.84, 714.18], ["TopMetal1", 123.84, 714.18], ["TopMetal1", 183.84, 714.18], ["TopMetal1", 243.84, 714.18], ["TopMetal1", 303.84, 714.18], ["TopMetal1", 363.84, 714.18], ["TopMetal1", 423.84, 714.18], ["TopMetal1", 483.84, 714.18], ["TopMetal1", 543.84, 714.18], ["TopMetal1", 603.84, 714.18], ["TopMetal1", 663.84, 714.18], ["TopMetal1", 723.84, 714.18], ["TopMetal1", 783.84, 714.18], ["TopMetal1", 843.84, 714.18], ["TopMetal1", 903.84, 714.18], ["TopMetal1", 963.84, 714.18], ["TopMetal1", 1023.84, 714.18], ["TopMetal1", 1083.84, 714.18], ["TopMetal1", 1143.84, 714.18], ["TopMetal1", 1203.84, 714.18], ["TopMetal1", 1263.84, 714.18], ["TopMetal1", 1323.84, 714.18], ["TopMetal1", 1383.84, 714.18],
+  ["TopMetal1", 63.84, 774.18], ["TopMetal1", 123.84, 774.18], ["TopMetal1", 183.84, 774.18], ["TopMetal1", 243.84, 774.18], ["TopMetal1", 303.84, 774.18], ["TopMetal1", 363.84, 774.18], ["TopMetal1", 423.84, 774.18], ["TopMetal1", 483.84, 774.18], ["TopMetal1", 543.84, 774.18], ["TopMetal1", 603.84, 774.18], ["TopMetal1", 663.84, 774.18], ["TopMetal1", 723.84, 774.18], ["TopMetal1", 783.84, 774.18], ["TopMetal1", 843.84, 774.18], ["TopMetal1", 903.84, 774.18], ["TopMetal1", 963.84, 774.18], ["TopMetal1", 1023.84, 774.18], ["TopMetal1", 1083.84, 774.18], ["TopMetal1", 1143.84, 774.18], ["TopMetal1", 1203.84, 774.18], ["TopMetal1", 1263.84, 774.18], ["TopMetal1", 1323.84, 774.18], ["TopMetal1", 1383.84, 774.18],
+  ["TopMetal1", 63.84, 834.18], ["TopMetal1", 123.84, 834.18], ["TopMetal1", 183.84, 834.18], ["TopMetal1", 243.84, 834.18], ["TopMetal1", 303.84, 834.18], ["TopMetal1", 363.84, 834.18], ["TopMetal1", 423.84, 834.18], ["TopMetal1", 483.84, 834.18], ["TopMetal1", 543.84, 834.18], ["TopMetal1", 603.84, 834.18], ["TopMetal1", 663.84, 834.18], ["TopMetal1", 723.84, 834.18], ["TopMetal1", 783.84, 834.18], ["TopMetal1", 843.84, 834.18], ["TopMetal1", 903.84, 834.18], ["TopMetal1", 963.84, 834.18], ["TopMetal1", 1023.84, 834.18], ["TopMetal1", 1083.84, 834.18], ["TopMetal1", 1143.84, 834.18], ["TopMetal1", 1203.84, 834.18], ["TopMetal1", 1263.84, 834.18], ["TopMetal1", 1323.84, 834.18], ["TopMetal1", 1383.84, 834.18],
 ]
 sources.VSS = [
-  ["TopMetal1", 33.84, 19.92], ["TopMetal1", 93.84, 19.92], ["TopMetal1", 153.84, 19.92], ["TopMetal1", 213.84, 19.92], ["TopMetal1", 273.84, 19.92], ["TopMetal1", 333.84, 19.92], ["TopMetal1", 393.84, 19.92], ["TopMetal1", 453.84, 19.92], ["TopMetal1", 513.84, 19.92], ["TopMetal1", 573.84, 19.92], ["TopMetal1", 633.84, 19.92], ["TopMetal1", 693.84, 19.92], ["TopMetal1", 753.84, 19.92], ["TopMetal1", 813.84, 19.92], ["TopMetal1", 873.84, 19.92], ["TopMetal1", 933.84, 19.92], ["TopMetal1", 993.84, 19.92], ["TopMetal1", 1053.84, 19.92], ["TopMetal1", 1113.84, 19.92], ["TopMetal1", 1173.84, 19.92], ["TopMetal1", 1233.84, 19.92], ["TopMetal1", 1293.84, 19.92], ["TopMetal1", 1353.84, 19.92], ["TopMetal1", 1413.84, 19.92], ["TopMetal1", 1473.84, 19.92],
-  ["TopMetal1", 33.84, 79.92], ["TopMetal1", 93.84, 79.92], ["TopMetal1", 153.84, 79.92], ["TopMetal1", 213.84, 79.92], ["TopMetal1", 273.84, 79.92], ["TopMetal1", 333.84, 79.92], ["TopMetal1", 393.84, 79.92], ["TopMetal1", 453.84, 79.92], ["TopMetal1", 513.84, 79.92], ["TopMetal1", 573.84, 79.92], ["TopMetal1", 633.84, 79.92], ["TopMetal1", 693.84, 79.92], ["TopMetal1", 753.84, 79.92], ["TopMetal1", 813.84, 79.92], ["TopMetal1", 873.84, 79.92], ["TopMetal1", 933.84, 79.92], ["TopMetal1", 993.84, 79.92], ["TopMetal1", 1053.84, 79.92], ["TopMetal1", 1113.84, 79.92], ["TopMetal1", 1173.84, 79.92], ["TopMetal1", 1233.84, 79.92], ["TopMetal1", 1293.84, 79.92], ["TopMetal1", 1353.84, 79.92], ["TopMetal1", 1413.84, 79.92], ["TopMetal1", 1473.84, 79.92],
-  ["TopMetal1", 33.84, 139.92], ["TopMetal1", 93.84, 139.92], ["TopMetal1", 153.84, 139.92], ["TopMetal1", 213.84, 139.92], ["TopMetal1", 273.84, 139.92], ["TopMetal1", 333.84, 139.92], ["TopMetal1", 393.84, 139.92], ["TopMetal1", 453.84, 139.92], ["TopMetal1", 513.84, 139.92], ["TopMetal1", 573.84, 139.92], ["TopMetal1", 633.84, 139.92], ["TopMetal1", 693.84, 139.92], ["TopMetal1", 753.84, 139.92], ["TopMetal1", 813.84, 139.92], ["TopMetal1", 873.84, 139.92], ["TopMetal1", 933.84, 139.92], ["TopMetal1", 993.84, 139.92], ["TopMetal1", 1053.84, 139.92], ["TopMetal1", 1113.84, 139.92], ["TopMetal1", 1173.84, 139.92], ["TopMetal1", 1233.84, 139.92], ["TopMetal1", 1293.84, 139.92], ["TopMetal1", 1353.84, 139.92], ["TopMetal1", 1413.84, 139.92], ["TopMetal1", 1473.84, 139.92],
-  ["TopMetal1", 33.84, 199.92], ["TopMetal1", 93.84, 199.92], ["TopMetal1", 153.84, 199.92], ["TopMetal1", 213.84, 199.92], ["TopMetal1", 273.84, 199.92], ["TopMetal1", 333.84, 199.92], ["TopMetal1", 393.84, 199.92], ["TopMetal1", 453.84, 199.92], ["TopMetal1", 513.84, 199.92], ["TopMetal1", 573.84, 199.92], ["TopMetal1", 633.84, 199.92], ["TopMetal1", 693.84, 199.92], ["TopMetal1", 753.84, 199.92], ["TopMetal1", 813.84, 199.92], ["TopMetal1", 873.84, 199.92], ["TopMetal1", 933.84, 199.92], ["TopMetal1", 993.84, 199.92], ["TopMetal1", 1053.84, 199.92], ["TopMetal1", 1113.84, 199.92], ["TopMetal1", 1173.84, 199.92], ["TopMetal1", 1233.84, 199.92], ["TopMetal1", 1293.84, 199.92], ["TopMetal1", 1353.84, 199.92], ["TopMetal1", 1413.84, 199.92], ["TopMetal1", 1473.84, 199.92],
-  ["TopMetal1", 33.84, 259.92], ["TopMetal1", 93.84, 259.92], ["TopMetal1", 153.84, 259.92], ["TopMetal1", 213.84, 259.92], ["TopMetal1", 273.84, 259.92], ["TopMetal1", 333.84, 259.92], ["TopMetal1", 393.84, 259.92], ["TopMetal1", 453.84, 259.92], ["TopMetal1", 513.84, 259.92], ["TopMetal1", 573.84, 259.92], ["TopMetal1", 633.84, 259.92], ["TopMetal1", 693.84, 259.92], ["TopMetal1", 753.84, 259.92], ["TopMetal1", 813.84, 259.92], ["TopMetal1", 873.84, 259.92], ["TopMetal1", 933.84, 259.92], ["TopMetal1", 993.84, 259.92], ["TopMetal1", 1053.84, 259.92], ["TopMetal1", 1113.84, 259.92], ["TopMetal1", 1173.84, 259.92], ["TopMetal1", 1233.84, 259.92], ["TopMetal1", 1293.84, 259.92], ["TopMetal1", 1353.84, 259.92], ["TopMetal1", 1413.84, 259.92], ["TopMetal1", 1473.84, 259.92],
-  ["TopMetal1", 33.84, 319.92], ["TopMetal1", 93.84, 319.92], ["TopMetal1", 153.84, 319.92], ["TopMetal1", 213.84, 319.92], ["TopMetal1", 273.84, 319.92], ["TopMetal1", 333.84, 319.92], ["TopMetal1", 393.84, 319.92], ["TopMetal1", 453.84, 319.92], ["TopMetal1", 513.84, 319.92], ["TopMetal1", 573.84, 319.92], ["TopMetal1", 633.84, 319.92], ["TopMetal1", 693.84, 319.92], ["TopMetal1", 753.84, 319.92], ["TopMetal1", 813.84, 319.92], ["TopMetal1", 873.84, 319.92], ["TopMetal1", 933.84, 319.92], ["TopMetal1", 993.84, 319.92], ["TopMetal1", 1053.84, 319.92], ["TopMetal1", 1113.84, 319.92], ["TopMetal1", 1173.84, 319.92], ["TopMetal1", 1233.84, 319.92], ["TopMetal1", 1293.84, 319.92], ["TopMetal1", 1353.84, 319.92], ["TopMetal1", 1413.84, 319.92], ["TopMetal1", 1473.84, 319.92],
-  ["TopMetal1", 6.02, 379.46],
-  ["TopMetal1", 33.84, 379.92], ["TopMetal1", 93.84, 379.92], ["TopMetal1", 153.84, 379.92], ["TopMetal1", 213.84, 379.92], ["TopMetal1", 273.84, 379.92], ["TopMetal1", 333.84, 379.92], ["TopMetal1", 393.84, 379.92], ["TopMetal1", 453.84, 379.92], ["TopMetal1", 513.84, 379.92], ["TopMetal1", 573.84, 379.92], ["TopMetal1", 633.84, 379.92], ["TopMetal1", 693.84, 379.92], ["TopMetal1", 753.84, 379.92], ["TopMetal1", 813.84, 379.92], ["TopMetal1", 873.84, 379.92], ["TopMetal1", 933.84, 379.92], ["TopMetal1", 993.84, 379.92], ["TopMetal1", 1053.84, 379.92], ["TopMetal1", 1113.84, 379.92], ["TopMetal1", 1173.84, 379.92], ["TopMetal1", 1233.84, 379.92], ["TopMetal1", 1293.84, 379.92], ["TopMetal1", 1353.84, 379.92], ["TopMetal1", 1413.84, 379.92], ["TopMetal1", 1473.84, 379.92],
-  ["TopMetal1", 33.84, 439.92], ["TopMetal1", 93.84, 439.92], ["TopMetal1", 153.84, 439.92], ["TopMetal1", 213.84, 439.92], ["TopMetal1", 273.84, 439.92], ["TopMetal1", 333.84, 439.92], ["TopMetal1", 393.84, 439.92], ["TopMetal1", 453.84, 439.92], ["TopMetal1", 513.84, 439.92], ["TopMetal1", 573.84, 439.92], ["TopMetal1", 633.84, 439.92], ["TopMetal1", 693.84, 439.92], ["TopMetal1", 753.84, 439.92], ["TopMetal1", 813.84, 439.92], ["TopMetal1", 873.84, 439.92], ["TopMetal1", 933.84, 439.92], ["TopMetal1", 993.84, 439.92], ["TopMetal1", 1053.84, 439.92], ["TopMetal1", 1113.84, 439.92], ["TopMetal1", 1173.84, 439.92], ["TopMetal1", 1233.84, 439.92], ["TopMetal1", 1293.84, 439.92], ["TopMetal1", 1353.84, 439.92], ["TopMetal1", 1413.84, 439.92], ["TopMetal1", 1473.84, 439.92],
-  ["TopMetal1", 33.84, 499.92], ["TopMetal1", 93.84, 499.92], ["TopMetal1", 153.84, 499.92], ["TopMetal1", 213.84, 499.92], ["TopMetal1", 273.84, 499.92], ["TopMetal1", 333.84, 499.92], ["TopMetal1", 393.84, 499.92], ["TopMetal1", 453.84, 499.92], ["TopMetal1", 513.84, 499.92], ["TopMetal1", 573.84, 499.92], ["TopMetal1", 633.84, 499.92], ["TopMetal1", 693.84, 499.92], ["TopMetal1", 753.84, 499.92], ["TopMetal1", 813.84, 499.92], ["TopMetal1", 873.84, 499.92], ["TopMetal1", 933.84, 499.92], ["TopMetal1", 993.84, 499.92], ["TopMetal1", 1053.84, 499.92], ["TopMetal1", 1113.84, 499.92], ["TopMetal1", 1173.84, 499.92], ["TopMetal1", 1233.84, 499.92], ["TopMetal1", 1293.84, 499.92], ["TopMetal1", 1353.84, 499.92], ["TopMetal1", 1413.84, 499.92], ["TopMetal1", 1473.84, 499.92],
-  ["TopMetal1", 33.84, 559.92], ["TopMetal1", 93.84, 559.92], ["TopMetal1", 153.84, 559.92], ["TopMetal1", 213.84, 559.92], ["TopMetal1", 273.84, 559.92], ["TopMetal1", 333.84, 559.92], ["TopMetal1", 393.84, 559.92], ["TopMetal1", 453.84, 559.92], ["TopMetal1", 513.84, 559.92], ["TopMetal1", 573.84, 559.92], ["TopMetal1", 633.84, 559.92], ["TopMetal1", 693.84, 559.92], ["TopMetal1", 753.84, 559.92], ["TopMetal1", 813.84, 559.92], ["TopMetal1", 873.84, 559.92], ["TopMetal1", 933.84, 559.92], ["TopMetal1", 993.84, 559.92], ["TopMetal1", 1053.84, 559.92], ["TopMetal1", 1113.84, 559.92], ["TopMetal1", 1173.84, 559.92], ["TopMetal1", 1233.84, 559.92], ["TopMetal1", 1293.84, 559.92], ["TopMetal1", 1353.84, 559.92], ["TopMetal1", 1413.84, 559.92], ["TopMetal1", 1473.84, 559.92],
-  ["TopMetal1", 33.84, 619.92], ["TopMetal1", 93.84, 619.92], ["TopMetal1", 153.84, 619.92], ["TopMetal1", 213.84, 619.92], ["TopMetal1", 273.84, 619.92], ["TopMetal1", 333.84, 619.92], ["TopMetal1", 393.84, 619.92], ["TopMetal1", 453.84, 619.92], ["TopMetal1", 513.84, 619.92], ["TopMetal1", 573.84, 619.92], ["TopMetal1", 633.84, 619.92], ["TopMetal1", 693.84, 619.92], ["TopMetal1", 753.84, 619.92], ["TopMetal1", 813.84, 619.92], ["TopMetal1", 873.84, 619.92], ["TopMetal1", 933.84, 619.92], ["TopMetal1", 993.84, 619.92], ["TopMetal1", 1053.84, 619.92], ["TopMetal1", 1113.84, 619.92], ["TopMetal1", 1173.84, 619.92], ["TopMetal1", 1233.84, 619.92], ["TopMetal1", 1293.84, 619.92], ["TopMetal1", 1353.84, 619.92], ["TopMetal1", 1413.84, 619.92], ["TopMetal1", 1473.84, 619.92],
-  ["TopMetal1", 33.84, 679.92], ["TopMetal1", 93.84, 679.92], ["TopMetal1", 153.84, 679.92], ["TopMetal1", 213.84, 679.92], ["TopMetal1", 273.84, 679.92], ["TopMetal1", 333.84, 679.92], ["TopMetal1", 393.84, 679.92], ["TopMetal1", 453.84, 679.92], ["TopMetal1", 513.84, 679.92], ["TopMetal1", 573.84, 679.92], ["TopMetal1", 633.84, 679.92], ["TopMetal1", 693.84, 679.92], ["TopMetal1", 753.84, 679.92], ["TopMetal1", 813.84, 679.92], ["TopMetal1", 873.84, 679.92], ["TopMetal1", 933.84, 679.92], ["TopMetal1", 993.84, 679.92], ["TopMetal1", 1053.84, 679.92], ["TopMetal1", 1113.84, 679.92], ["TopMetal1", 1173.84, 679.92], ["TopMetal1", 1233.84, 679.92], ["TopMetal1", 1293.84, 679.92], ["TopMetal1", 1353.84, 679.92], ["TopMetal1", 1413.84, 679.92], ["TopMetal1", 1473.84, 679.92],
-  ["TopMetal1", 33.84, 739.92], ["TopMetal1", 93.84, 739.92], ["TopMetal1", 153.84, 739.92], ["TopMetal1", 213.84, 739.92], ["TopMetal1", 273.84, 739.92], ["TopMetal1", 333.84, 739.92], ["TopMetal1", 393.84, 739.92], ["TopMetal1", 453.84, 739.92], ["TopMetal1", 513.84, 739.92], ["TopMetal1", 573.84, 739.92], ["TopMetal1", 633.84, 739.92], ["TopMetal1", 693.84, 739.92], ["TopMetal1", 753.84, 739.92], ["TopMetal1", 813.84, 739.92], ["TopMetal1", 873.84, 739.92], ["TopMetal1", 933.84, 739.92], ["TopMetal1", 993.84, 739.92], ["TopMetal1", 1053.84, 739.92], ["TopMetal1", 1113.84, 739.92], ["TopMetal1", 1173.84, 739.92], ["TopMetal1", 1233.84, 739.92], ["TopMetal1", 1293.84, 739.92], ["TopMetal1", 1353.84, 739.92], ["TopMetal1", 1413.84, 739.92], ["TopMetal1", 1473.84, 739.92],
-  ["TopMetal1", 33.84, 799.92], ["TopMetal1", 93.84, 799.92], ["TopMetal1", 153.84, 799.92], ["TopMetal1", 213.84, 799.92], ["TopMetal1", 273.84, 799.92], ["TopMetal1", 333.84, 799.92], ["TopMetal1", 393.84, 799.92], ["TopMetal1", 453.84, 799.92], ["TopMetal1", 513.84, 799.92], ["TopMetal1", 573.84, 799.92], ["TopMetal1", 633.84, 799.92], ["TopMetal1", 693.84, 799.92], ["TopMetal1", 753.84, 799.92], ["TopMetal1", 813.84, 799.92], ["TopMetal1", 873.84, 799.92], ["TopMetal1", 933.84, 799.92], ["TopMetal1", 993.84, 799.92], ["TopMetal1", 1053.84, 799.92], ["TopMetal1", 1113.84, 799.92], ["TopMetal1", 1173.84, 799.92], ["TopMetal1", 1233.84, 799.92], ["TopMetal1", 1293.84, 799.92], ["TopMetal1", 1353.84, 799.92], ["TopMetal1", 1413.84, 799.92], ["TopMetal1", 1473.84, 799.92],
-  ["TopMetal1", 33.84, 859.92], ["TopMetal1", 93.84, 859.92], ["TopMetal1", 153.84, 859.92], ["TopMetal1", 213.84, 859.92], ["TopMetal1", 273.84, 859.92], ["TopMetal1", 333.84, 859.92], ["TopMetal1", 393.84, 859.92], ["TopMetal1", 453.84, 859.92], ["TopMetal1", 513.84, 859.92], ["TopMetal1", 573.84, 859.92], ["TopMetal1", 633.84, 859.92], ["TopMetal1", 693.84, 859.92], ["TopMetal1", 753.84, 859.92], ["TopMetal1", 813.84, 859.92], ["TopMetal1", 873.84, 859.92], ["TopMetal1", 933.84, 859.92], ["TopMetal1", 993.84, 859.92], ["TopMetal1", 1053.84, 859.92], ["TopMetal1", 1113.84, 859.92], ["TopMetal1", 1173.84, 859.92], ["TopMetal1", 1233.84, 859.92], ["TopMetal1", 1293.84, 859.92], ["TopMetal1", 1353.84, 859.92], ["TopMetal1", 1413.84, 859.92], ["TopMetal1", 1473.84, 859.92],
-  ["TopMetal1", 33.84, 919.92], ["TopMetal1", 93.84, 919.92], ["TopMetal1", 153.84, 919.92], ["TopMetal1", 213.84, 919.92], ["TopMetal1", 273.84, 919.92], ["TopMetal1", 333.84, 919.92], ["TopMetal1", 393.84, 919.92], ["TopMetal1", 453.84, 919.92], ["TopMetal1", 513.84, 919.92], ["TopMetal1", 573.84, 919.92], ["TopMetal1", 633.84, 919.92], ["TopMetal1", 693.84, 919.92], ["TopMetal1", 753.84, 919.92], ["TopMetal1", 813.84, 919.92], ["TopMetal1", 873.84, 919.92], ["TopMetal1", 933.84, 919.92], ["TopMetal1", 993.84, 919.92], ["TopMetal1", 1053.84, 919.92], ["TopMetal1", 1113.84, 919.92], ["TopMetal1", 1173.84, 919.92], ["TopMetal1", 1233.84, 919.92], ["TopMetal1", 1293.84, 919.92], ["TopMetal1", 1353.84, 919.92], ["TopMetal1", 1413.84, 919.92], ["TopMetal1", 1473.84, 919.92],
+  ["TopMetal1", 33.84, 24.18], ["TopMetal1", 93.84, 24.18], ["TopMetal1", 153.84, 24.18], ["TopMetal1", 213.84, 24.18], ["TopMetal1", 273.84, 24.18], ["TopMetal1", 333.84, 24.18], ["TopMetal1", 393.84, 24.18], ["TopMetal1", 453.84, 24.18], ["TopMetal1", 513.84, 24.18], ["TopMetal1", 573.84, 24.18], ["TopMetal1", 633.84, 24.18], ["TopMetal1", 693.84, 24.18], ["TopMetal1", 753.84, 24.18], ["TopMetal1", 813.84, 24.18], ["TopMetal1", 873.84, 24.18], ["TopMetal1", 933.84, 24.18], ["TopMetal1", 993.84, 24.18], ["TopMetal1", 1053.84, 24.18], ["TopMetal1", 1113.84, 24.18], ["TopMetal1", 1173.84, 24.18], ["TopMetal1", 1233.84, 24.18], ["TopMetal1", 1293.84, 24.18], ["TopMetal1", 1353.84, 24.18], ["TopMetal1", 1413.84, 24.18],
+  ["TopMetal1", 33.84, 84.18], ["TopMetal1", 93.84, 84.18], ["TopMetal1", 153.84, 84.18], ["TopMetal1", 213.84, 84.18], ["TopMetal1", 273.84, 84.18], ["TopMetal1", 333.84, 84.18], ["TopMetal1", 393.84, 84.18], ["TopMetal1", 453.84, 84.18], ["TopMetal1", 513.84, 84.18], ["TopMetal1", 573.84, 84.18], ["TopMetal1", 633.84, 84.18], ["TopMetal1", 693.84, 84.18], ["TopMetal1", 753.84, 84.18], ["TopMetal1", 813.84, 84.18], ["TopMetal1", 873.84, 84.18], ["TopMetal1", 933.84, 84.18], ["TopMetal1", 993.84, 84.18], ["TopMetal1", 1053.84, 84.18], ["TopMetal1", 1113.84, 84.18], ["TopMetal1", 1173.84, 84.18], ["TopMetal1", 1233.84, 84.18], ["TopMetal1", 1293.84, 84.18], ["TopMetal1", 1353.84, 84.18], ["TopMetal1", 1413.84, 84.18],
+  ["TopMetal1", 33.84, 144.18], ["TopMetal1", 93.84, 144.18], ["TopMetal1", 153.84, 144.18], ["TopMetal1", 213.84, 144.18], ["TopMetal1", 273.84, 144.18], ["TopMetal1", 333.84, 144.18], ["TopMetal1", 393.84, 144.18], ["TopMetal1", 453.84, 144.18], ["TopMetal1", 513.84, 144.18], ["TopMetal1", 573.84, 144.18], ["TopMetal1", 633.84, 144.18], ["TopMetal1", 693.84, 144.18], ["TopMetal1", 753.84, 144.18], ["TopMetal1", 813.84, 144.18], ["TopMetal1", 873.84, 144.18], ["TopMetal1", 933.84, 144.18], ["TopMetal1", 993.84, 144.18], ["TopMetal1", 1053.84, 144.18], ["TopMetal1", 1113.84, 144.18], ["TopMetal1", 1173.84, 144.18], ["TopMetal1", 1233.84, 144.18], ["TopMetal1", 1293.84, 144.18], ["TopMetal1", 1353.84, 144.18], ["TopMetal1", 1413.84, 144.18],
+  ["TopMetal1", 33.84, 204.18], ["TopMetal1", 93.84, 204.18], ["TopMetal1", 153.84, 204.18], ["TopMetal1", 213.84, 204.18], ["TopMetal1", 273.84, 204.18], ["TopMetal1", 333.84, 204.18], ["TopMetal1", 393.84, 204.18], ["TopMetal1", 453.84, 204.18], ["TopMetal1", 513.84, 204.18], ["TopMetal1", 573.84, 204.18], ["TopMetal1", 633.84, 204.18], ["TopMetal1", 693.84, 204.18], ["TopMetal1", 753.84, 204.18], ["TopMetal1", 813.84, 204.18], ["TopMetal1", 873.84, 204.18], ["TopMetal1", 933.84, 204.18], ["TopMetal1", 993.84, 204.18], ["TopMetal1", 1053.84, 204.18], ["TopMetal1", 1113.84, 204.18], ["TopMetal1", 1173.84, 204.18], ["TopMetal1", 1233.84, 204.18], ["TopMetal1", 1293.84, 204.18], ["TopMetal1", 1353.84, 204.18], ["TopMetal1", 1413.84, 204.18],
+  ["TopMetal1", 33.84, 264.18], ["TopMetal1", 93.84, 264.18], ["TopMetal1", 153.84, 264.18], ["TopMetal1", 213.84, 264.18], ["TopMetal1", 273.84, 264.18], ["TopMetal1", 333.84, 264.18], ["TopMetal1", 393.84, 264.18], ["TopMetal1", 453.84, 264.18], ["TopMetal1", 513.84, 264.18], ["TopMetal1", 573.84, 264.18], ["TopMetal1", 633.84, 264.18], ["TopMetal1", 693.84, 264.18], ["TopMetal1", 753.84, 264.18], ["TopMetal1", 813.84, 264.18], ["TopMetal1", 873.84, 264.18], ["TopMetal1", 933.84, 264.18], ["TopMetal1", 993.84, 264.18], ["TopMetal1", 1053.84, 264.18], ["TopMetal1", 1113.84, 264.18], ["TopMetal1", 1173.84, 264.18], ["TopMetal1", 1233.84, 264.18], ["TopMetal1", 1293.84, 264.18], ["TopMetal1", 1353.84, 264.18], ["TopMetal1", 1413.84, 264.18],
+  ["TopMetal1", 33.84, 324.18], ["TopMetal1", 93.84, 324.18], ["TopMetal1", 153.84, 324.18], ["TopMetal1", 213.84, 324.18], ["TopMetal1", 273.84, 324.18], ["TopMetal1", 333.84, 324.18], ["TopMetal1", 393.84, 324.18], ["TopMetal1", 453.84, 324.18], ["TopMetal1", 513.84, 324.18], ["TopMetal1", 573.84, 324.18], ["TopMetal1", 633.84, 324.18], ["TopMetal1", 693.84, 324.18], ["TopMetal1", 753.84, 324.18], ["TopMetal1", 813.84, 324.18], ["TopMetal1", 873.84, 324.18], ["TopMetal1", 933.84, 324.18], ["TopMetal1", 993.84, 324.18], ["TopMetal1", 1053.84, 324.18], ["TopMetal1", 1113.84, 324.18], ["TopMetal1", 1173.84, 324.18], ["TopMetal1", 1233.84, 324.18], ["TopMetal1", 1293.84, 324.18], ["TopMetal1", 1353.84, 324.18], ["TopMetal1", 1413.84, 324.18],
+  ["TopMetal1", 33.84, 384.18], ["TopMetal1", 93.84, 384.18], ["TopMetal1", 153.84, 384.18], ["TopMetal1", 213.84, 384.18], ["TopMetal1", 273.84, 384.18], ["TopMetal1", 333.84, 384.18], ["TopMetal1", 393.84, 384.18], ["TopMetal1", 453.84, 384.18], ["TopMetal1", 513.84, 384.18], ["TopMetal1", 573.84, 384.18], ["TopMetal1", 633.84, 384.18], ["TopMetal1", 693.84, 384.18], ["TopMetal1", 753.84, 384.18], ["TopMetal1", 813.84, 384.18], ["TopMetal1", 873.84, 384.18], ["TopMetal1", 933.84, 384.18], ["TopMetal1", 993.84, 384.18], ["TopMetal1", 1053.84, 384.18], ["TopMetal1", 1113.84, 384.18], ["TopMetal1", 1173.84, 384.18], ["TopMetal1", 1233.84, 384.18], ["TopMetal1", 1293.84, 384.18], ["TopMetal1", 1353.84, 384.18], ["TopMetal1", 1413.84, 384.18],
+  ["TopMetal1", 33.84, 444.18], ["TopMetal1", 93.84, 444.18], ["TopMetal1", 153.84, 444.18], ["TopMetal1", 213.84, 444.18], ["TopMetal1", 273.84, 444.18], ["TopMetal1", 333.84, 444.18], ["TopMetal1", 393.84, 444.18], ["TopMetal1", 453.84, 444.18], ["TopMetal1", 513.84, 444.18], ["TopMetal1", 573.84, 444.18], ["TopMetal1", 633.84, 444.18], ["TopMetal1", 693.84, 444.18], ["TopMetal1", 753.84, 444.18], ["TopMetal1", 813.84, 444.18], ["TopMetal1", 873.84, 444.18], ["TopMetal1", 933.84, 444.18], ["TopMetal1", 993.84, 444.18], ["TopMetal1", 1053.84, 444.18], ["TopMetal1", 1113.84, 444.18], ["TopMetal1", 1173.84, 444.18], ["TopMetal1", 1233.84, 444.18], ["TopMetal1", 1293.84, 444.18], ["TopMetal1", 1353.84, 444.18], ["TopMetal1", 1413.84, 444.18],
+  ["TopMetal1", 33.84, 504.18], ["TopMetal1", 93.84, 504.18], ["TopMetal1", 153.84, 504.18], ["TopMetal1", 213.84, 504.18], ["TopMetal1", 273.84, 504.18], ["TopMetal1", 333.84, 504.18], ["TopMetal1", 393.84, 504.18], ["TopMetal1", 453.84, 504.18], ["TopMetal1", 513.84, 504.18], ["TopMetal1", 573.84, 504.18], ["TopMetal1", 633.84, 504.18], ["TopMetal1", 693.84, 504.18], ["TopMetal1", 753.84, 504.18], ["TopMetal1", 813.84, 504.18], ["TopMetal1", 873.84, 504.18], ["TopMetal1", 933.84, 504.18], ["TopMetal1", 993.84, 504.18], ["TopMetal1", 1053.84, 504.18], ["TopMetal1", 1113.84, 504.18], ["TopMetal1", 1173.84, 504.18], ["TopMetal1", 1233.84, 504.18], ["TopMetal1", 1293.84, 504.18], ["TopMetal1", 1353.84, 504.18], ["TopMetal1", 1413.84, 504.18],
+  ["TopMetal1", 33.84, 564.18], ["TopMetal1", 93.84, 564.18], ["TopMetal1", 153.84, 564.18], ["TopMetal1", 213.84, 564.18], ["TopMetal1", 273.84, 564.18], ["TopMetal1", 333.84, 564.18], ["TopMetal1", 393.84, 564.18], ["TopMetal1", 453.84, 564.18], ["TopMetal1", 513.84, 564.18], ["TopMetal1", 573.84, 564.18], ["TopMetal1", 633.84, 564.18], ["TopMetal1", 693.84, 564.18], ["TopMetal1", 753.84, 564.18], ["TopMetal1", 813.84, 564.18], ["TopMetal1", 873.84, 564.18], ["TopMetal1", 933.84, 564.18], ["TopMetal1", 993.84, 564.18], ["TopMetal1", 1053.84, 564.18], ["TopMetal1", 1113.84, 564.18], ["TopMetal1", 1173.84, 564.18], ["TopMetal1", 1233.84, 564.18], ["TopMetal1", 1293.84, 564.18], ["TopMetal1", 1353.84, 564.18], ["TopMetal1", 1413.84, 564.18],
+  ["TopMetal1", 33.84, 624.18], ["TopMetal1", 93.84, 624.18], ["TopMetal1", 153.84, 624.18], ["TopMetal1", 213.84, 624.18], ["TopMetal1", 273.84, 624.18], ["TopMetal1", 333.84, 624.18], ["TopMetal1", 393.84, 624.18], ["TopMetal1", 453.84, 624.18], ["TopMetal1", 513.84, 624.18], ["TopMetal1", 573.84, 624.18], ["TopMetal1", 633.84, 624.18], ["TopMetal1", 693.84, 624.18], ["TopMetal1", 753.84, 624.18], ["TopMetal1", 813.84, 624.18], ["TopMetal1", 873.84, 624.18], ["TopMetal1", 933.84, 624.18], ["TopMetal1", 993.84, 624.18], ["TopMetal1", 1053.84, 624.18], ["TopMetal1", 1113.84, 624.18], ["TopMetal1", 1173.84, 624.18], ["TopMetal1", 1233.84, 624.18], ["TopMetal1", 1293.84, 624.18], ["TopMetal1", 1353.84, 624.18], ["TopMetal1", 1413.84, 624.18],
+  ["TopMetal1", 33.84, 684.18], ["TopMetal1", 93.84, 684.18], ["TopMetal1", 153.84, 684.18], ["TopMetal1", 213.84, 684.18], ["TopMetal1", 273.84, 684.18], ["TopMetal1", 333.84, 684.18], ["TopMetal1", 393.84, 684.18], ["TopMetal1", 453.84, 684.18], ["TopMetal1", 513.84, 684.18], ["TopMetal1", 573.84, 684.18], ["TopMetal1", 633.84, 684.18], ["TopMetal1", 693.84, 684.18], ["TopMetal1", 753.84, 684.18], ["TopMetal1", 813.84, 684.18], ["TopMetal1", 873.84, 684.18], ["TopMetal1", 933.84, 684.18], ["TopMetal1", 993.84, 684.18], ["TopMetal1", 1053.84, 684.18], ["TopMetal1", 1113.84, 684.18], ["TopMetal1", 1173.84, 684.18], ["TopMetal1", 1233.84, 684.18], ["TopMetal1", 1293.84, 684.18], ["TopMetal1", 1353.84, 684.18], ["TopMetal1", 1413.84, 684.18],
+  ["TopMetal1", 33.84, 744.18], ["TopMetal1", 93.84, 744.18], ["TopMetal1", 153.84, 744.18], ["TopMetal1", 213.84, 744.18], ["TopMetal1", 273.84, 744.18], ["TopMetal1", 333.84, 744.18], ["TopMetal1", 393.84, 744.18], ["TopMetal1", 453.84, 744.18], ["TopMetal1", 513.84, 744.18], ["TopMetal1", 573.84, 744.18], ["TopMetal1", 633.84, 744.18], ["TopMetal1", 693.84, 744.18], ["TopMetal1", 753.84, 744.18], ["TopMetal1", 813.84, 744.18], ["TopMetal1", 873.84, 744.18], ["TopMetal1", 933.84, 744.18], ["TopMetal1", 993.84, 744.18], ["TopMetal1", 1053.84, 744.18], ["TopMetal1", 1113.84, 744.18], ["TopMetal1", 1173.84, 744.18], ["TopMetal1", 1233.84, 744.18], ["TopMetal1", 1293.84, 744.18], ["TopMetal1", 1353.84, 744.18], ["TopMetal1", 1413.84, 744.18],
+  ["TopMetal1", 33.84, 804.18], ["TopMetal1", 93.84, 804.18], ["TopMetal1", 153.84, 804.18], ["TopMetal1", 213.84, 804.18], ["TopMetal1", 273.84, 804.18], ["TopMetal1", 333.84, 804.18], ["TopMetal1", 393.84, 804.18], ["TopMetal1", 453.84, 804.18], ["TopMetal1", 513.84, 804.18], ["TopMetal1", 573.84, 804.18], ["TopMetal1", 633.84, 804.18], ["TopMetal1", 693.84, 804.18], ["TopMetal1", 753.84, 804.18], ["TopMetal1", 813.84, 804.18], ["TopMetal1", 873.84, 804.18], ["TopMetal1", 933.84, 804.18], ["TopMetal1", 993.84, 804.18], ["TopMetal1", 1053.84, 804.18], ["TopMetal1", 1113.84, 804.18], ["TopMetal1", 1173.84, 804.18], ["TopMetal1", 1233.84, 804.18], ["TopMetal1", 1293.84, 804.18], ["TopMetal1", 1353.84, 804.18], ["TopMetal1", 1413.84, 804.18],
+  ["TopMetal1", 33.84, 864.18], ["TopMetal1", 93.84, 864.18], ["TopMetal1", 153.84, 864.18], ["TopMetal1", 213.84, 864.18], ["TopMetal1", 273.84, 864.18], ["TopMetal1", 333.84, 864.18], ["TopMetal1", 393.84, 864.18], ["TopMetal1", 453.84, 864.18], ["TopMetal1", 513.84, 864.18], ["TopMetal1", 573.84, 864.18], ["TopMetal1", 633.84, 864.18], ["TopMetal1", 693.84, 864.18], ["TopMetal1", 753.84, 864.18], ["TopMetal1", 813.84, 864.18], ["TopMetal1", 873.84, 864.18], ["TopMetal1", 933.84, 864.18], ["TopMetal1", 993.84, 864.18], ["TopMetal1", 1053.84, 864.18], ["TopMetal1", 1113.84, 864.18], ["TopMetal1", 1173.84, 864.18], ["TopMetal1", 1233.84, 864.18], ["TopMetal1", 1293.84, 864.18], ["TopMetal1", 1353.84, 864.18], ["TopMetal1", 1413.84, 864.18],
 ]

@@ -182,7 +182,7 @@ reason = "scan flops are swapped in and stitched during layout; the RTL ties sca
 [vars]
 variant = "func"
 workload = "test=workload"
-partition_report = "build/signoff/rgn_path_1_3-func/report.json"
+partition_report = "build/signoff/rgn_path_2_0-func/report.json"
 
 # one window serves both runs: in test=bist all 24 macros are in their first march
 # throughout, and in test=workload all streams run at their full rate
