@@ -501,6 +501,87 @@ fixes.
        lengths costs 0.133 to 0.194 ns at the slow corner (estimated wire).
      - make spare-share-1.3, make spare-reach-1.3; record "Release 1.3"
 
+Review of release 1.3
+---------------------
+
+R8-1 to R8-6 are the findings of the review of release 1.3. Release 2.0,
+which lays release 1.3's RTL out again in the compact outline, carries
+their fixes, and release 1.3 stays buildable beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 34 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R8-1
+     - medium
+     - Release 1.3's release run ended with exit 2 on the scan
+       simulation's own failing case, which was mended after the release
+       commit, and neither that run nor CI was repeated.
+     - ``make signoff-1.3`` on a clean checkout, its layouts compared byte
+       for byte with release 1.3's record. @R81@
+     - record "Release 1.3, repeated run"; make signoff-1.3
+   * - R8-2
+     - low
+     - Six hand-run mutants of the change-of-value gates' enables survive
+       the locked testbench with no test of their own, and twelve of the
+       equivalent gating mutants rest on written reasons.
+     - The change-of-value mutants joined ``make gate-mutants``: 92
+       mutants, 50 killed by the locked testbench, 4 caught only by
+       ``tb_gates/``, 38 equal at the ports. The six survivors change no
+       port, so no test can kill them; four of them are proved equal and
+       two are argued. ``make gate-proofs`` proves 28 of the 38, and each of
+       the ten argued mutants names why its proof does not decide it.
+     - record "Mutants of the clock gates and isolation of release 1.3";
+       make gate-mutants, make gate-proofs
+   * - R8-3
+     - medium
+     - The macros' clock leads are asked of the tree (0.45 ns) and held to
+       no band.
+     - ``make macro-lead`` measures every macro's clock lead over its read
+       and write registers on the routed layouts at the slow and fast
+       corners, against the band of the timing plan (Memory paths, 0.18
+       to 1.7 ns at slow and -3.7 to 1.7 ns at fast). It fails on a lead
+       outside the band and on bad inputs (``make macro-lead-fails``), and
+       ``make signoff`` runs it on releases 1.3 and 2.0. @R83@
+     - record "Clock lead of the macros"; make macro-lead
+   * - R8-4
+     - medium
+     - Global routing ended with overflow at both levels under a
+       congestion allowance (top 16 tracks on 14 edges, partition 13 on 12),
+       and release 1.3's edges were not traced.
+     - Release 2.0's partition routes globally with no overflow and no
+       allowance. The top's global routes end with one track over on two
+       to four edges at each stage, all inside five areas that the top's
+       flow names at the spine's arms, the band and the antenna banks'
+       strip, each with its cause and the fixes tried. The flow stops on
+       an edge outside them, an edge two tracks over, or more than 12.
+     - record "Compact outline"; make release-2.0
+   * - R8-5
+     - medium
+     - The top's reset reached the partitions' ``core_rst_n`` about 3.3 ns
+       after the clock against the 3.0 ns budget, measured on release 1.0
+       only.
+     - ``make reset-arrival`` measures it in flat timing on each release.
+       Release 2.0 meets the budget, at 2.116 ns on the worst copy
+       (+0.884 ns); release 1.3 misses it by 0.376 ns on ``u_path1``, which
+       its flat recovery timing absorbs.
+     - record "Reset into the partitions"; make reset-arrival
+   * - R8-6
+     - low
+     - No power figure read the workload at placement, so power ideas were
+       judged only after route.
+     - ``make power-place`` estimates both levels' power on the workload's
+       activity from the placed database. On release 1.3 it reads
+       203.37 mW against the sign-off's 223.94 mW (-9.2%, all of it in the
+       layout tool's model of the scan flops). It was run on release 2.0's
+       chosen floorplan at placement (204.12 mW), not on the rejected ones.
+     - record "Power at placement"; make power-place
+
 Every run named in the last column passes at the revision of this document.
 The layout and gate-level runs are those of the closure run, whose records
 and sign-off excerpts are in ``runs/``.

@@ -454,6 +454,40 @@ freeze"). It is committed as a generated file, and no build derives it again.
      - full height
      -
 
+Release 2.0 lays out release 1.3's RTL in a compact outline 10% smaller, for
+a derivative chip with less room. For release 2.0 alone each level is sized
+at 72% utilization instead of 62%. Release 1.3's routed content fills 64.5%
+of its partition and 63.7% of its top, and the same content in areas 10%
+smaller comes to about 72%, so 72% keeps the content and takes the 10%. The
+floorplan and utilization checks, the placement densities and the pending
+list use 72% for release 2.0, and releases 1.0 to 1.3 keep 62%. The macro
+arrangement, the area budget and the track supply of the compact outline are
+in the run record "Compact outline".
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 2.0 outline
+     - width
+     - height
+     - area
+   * - die
+     - 2,965.92 um
+     - 2,109.24 um
+     - 6.256 mm2 (1.406:1)
+   * - partition
+     - 1,421.28 um
+     - 895.86 um
+     - 1.273 mm2
+   * - band
+     - full width
+     - 309.60 um
+     -
+   * - spine
+     - 115.20 um
+     - full height
+     -
+
 The partition's width is set by its macro arrangement. The routed layouts use
 63.5% of the partition and 64.0% of the top's own area, which is the core less
 the four partitions and the keep-out (62.7% with the keep-out counted), by the
