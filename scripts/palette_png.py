@@ -50,10 +50,13 @@ def main():
     parser.add_argument("picture", help="PPM written by the layout viewer")
     parser.add_argument("out")
     parser.add_argument("--min-width", type=int, default=2000)
+    parser.add_argument("--width", type=int, help="the exact width wanted, in pixels")
     arguments = parser.parse_args()
 
     pixels = read_ppm(arguments.picture)
     height, width, _ = pixels.shape
+    if arguments.width and width != arguments.width:
+        sys.exit(f"FAIL {arguments.picture}: {width} pixels wide, not {arguments.width}")
     if width < arguments.min_width:
         sys.exit(f"FAIL {arguments.picture}: {width} pixels wide, less than {arguments.min_width}")
 

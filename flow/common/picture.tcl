@@ -344,6 +344,339 @@ if {$view eq "units"} {
     }
     legend {*}$entry 12
   }
+} elseif {$view eq "floorplan"} {
+  # the release's own floorplan settings over the level's, as the flow reads them
+  if {[info exists ::env(RELEASE)] && $::env(RELEASE) ne ""} {
+    source flow/$level/release_[string map {. _} $::env(RELEASE)].tcl
+  }
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Shape Types/Pins" visible false
+  set text_size [expr {round(18 * $width / 3200.0)}]
+
+  # the floorplan's blocks and the spaces between them, each space named by the two blocks
+  # that bound it
+  if {$level eq "rgn_path"} {
+    set macros {u_chip_even u_chip_odd u_ctx_phase u_ctx_est_prev u_ctx_est_curr}
+    set spaces {
+      "upper band" u_ctx_phase u_chip_even
+      "lower band" u_ctx_est_prev u_ctx_est_curr
+    }
+  } else {
+    set macros {u_path0 u_path1 u_path2 u_path3 u_ant_bank0 u_ant_bank1 u_ant_bank2 u_ant_bank3}
+    set spaces {
+      "spine, north arm" u_path0 u_path1
+      "spine, south arm" u_path2 u_path3
+      "band" u_path1 u_path3
+      "antenna strip" u_ant_bank0 u_ant_bank2
+    }
+  }
+  set plain_channel 40.0
+
+  proc box_of {box} {
+    lmap side {xMin yMin xMax yMax} {ord::dbu_to_microns [$box $side]}
+  }
+
+  # macros and their halos
+  # the flow's halo is the rows cut around each macro, so a row inside it fails
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    regsub {/.*} [string map {\\ {}} [$inst getName]] {} name
+    if {$name ni $macros} {
+      error "macro [$inst getName] is not in the floorplan's list"
+    }
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+      error "macro $name is not placed in $::env(DEF)"
+    }
+    set macro($name) $inst
+  }
+  foreach name $macros {
+    if {![info exists macro($name)]} {
+      error "no macro $name in $::env(DEF)"
+    }
+  }
+  set halo_region [odb::dbRegion_create $block macro_halos]
+  set rows [lmap row [$block getRows] {box_of [$row getBBox]}]
+  set sram_count 0
+  foreach name $macros {
+    set inst $macro($name)
+    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    set halo [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
+    foreach row $rows {
+      lassign $row r0 s0 r1 s1
+      if {$r0 < [lindex $halo 2] && $r1 > [lindex $halo 0] && $s0 < [lindex $halo 3] && $s1 > [lindex $halo 1]} {
+        error "a row at [join $row { }] um enters the $macro_halo um halo of $name"
+      }
+    }
+    odb::dbBox_create $halo_region {*}[lmap value $halo {expr {round($value * 1000)}}]
+
+    # the edges that hold a tenth or more of the macro's signal pins
+    set edges {}
+    foreach side {west south east north} edge [list $x0 $y0 $x1 $y1] {
+      set count($side) 0
+    }
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lassign [box_of [$iterm getBBox]] p0 q0 p1 q1
+      incr pins
+      foreach side {west south east north} near [list [expr {$p0 - $x0}] [expr {$q0 - $y0}] [expr {$x1 - $p1}] [expr {$y1 - $q1}]] {
+        if {$near < 1.0} {
+          incr count($side)
+        }
+      }
+    }
+    set edges [lmap side {west south east north} {expr {$count($side) >= 0.1 * $pins ? $side : [continue]}}]
+    set is_partition [expr {[[$inst getMaster] getName] in $blocks}]
+    gui::highlight_inst [$inst getName] [expr {$is_partition ? 7 : 2}]
+    if {!$is_partition} {
+      incr sram_count
+    }
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    add_label -position [list $x [expr {$y + 0.7 * $text_size * $scale}]] -anchor center -color white -size $text_size $name
+    add_label -position [list $x [expr {$y - 0.7 * $text_size * $scale}]] -anchor center -color white -size $text_size \
+      "[$inst getOrient], pins [join $edges { and }]"
+    puts [format "macro %-14s %-32s %s, %d signal pins" $name [[$inst getMaster] getName] [$inst getOrient] $pins]
+  }
+
+  # process-monitor keep-out: the box that every routing layer obstructs, with a placement
+  # blockage over it
+  if {[info exists keepout_size]} {
+    set routing [lmap layer [[ord::get_db_tech] getLayers] {expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]}}]
+    foreach obstruction [$block getObstructions] {
+      lappend obstructed([box_of [$obstruction getBBox]]) [[[$obstruction getBBox] getTechLayer] getName]
+    }
+    set keepouts [lmap box [array names obstructed] {expr {[llength [lsort -unique $obstructed($box)]] == [llength $routing] ? $box : [continue]}}]
+    if {[llength $keepouts] != 1} {
+      error "[llength $keepouts] boxes obstruct all [llength $routing] routing layers in $::env(DEF), one expected"
+    }
+    lassign [lindex $keepouts 0] x0 y0 x1 y1
+    if {abs($x1 - $x0 - $keepout_size) > 0.01 || abs($y1 - $y0 - $keepout_size) > 0.01} {
+      error "the keep-out measures [expr {$x1 - $x0}] x [expr {$y1 - $y0}] um, not $keepout_size um square"
+    }
+    set snap [expr {[info exists gcell] ? $gcell : 3.78}]
+    set off_x [expr {($x0 + $x1) / 2 - $keepout_from_west * $die_width}]
+    set off_y [expr {($y0 + $y1) / 2 - $die_height / 2}]
+    if {abs($off_x) > $snap / 2 || abs($off_y) > $snap / 2} {
+      error "the keep-out's centre lies [format %.2f $off_x] um east and [format %.2f $off_y] um north of its place"
+    }
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      lassign [box_of [$blockage getBBox]] b0 c0 b1 c1
+      if {[$blockage getMaxDensity] == 0 && $b0 <= $x0 && $c0 <= $y0 && $b1 >= $x1 && $c1 >= $y1} {
+        set covered 1
+        set cells_out [list $b0 $c0 $b1 $c1]
+      }
+    }
+    if {!$covered} {
+      error "no placement blockage covers the keep-out at $x0 $y0 $x1 $y1 um"
+    }
+    add_label -position [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] -anchor center -color white \
+      -size [expr {round(16 * $width / 3200.0)}] "keep-out"
+    puts [format "keep-out: %.2f %.2f %.2f %.2f um on %d layers, cells out to %s um, centre %.2f um east and %.2f um north of its place" \
+      $x0 $y0 $x1 $y1 [llength $routing] [join $cells_out { }] $off_x $off_y]
+  }
+
+  # other placement blockages, marked by their density
+  set partial 0
+  set hard 0
+  foreach blockage [$block getBlockages] {
+    lassign [box_of [$blockage getBBox]] x0 y0 x1 y1
+    if {[info exists cells_out] && [list $x0 $y0 $x1 $y1] eq $cells_out} {
+      continue
+    }
+    set density [$blockage getMaxDensity]
+    set text [expr {$density > 0 ? "[format %.0f $density]%" : "0"}]
+    set y [expr {$density > 0 ? ($y0 + $y1) / 2 : $y0 + 0.25 * ($y1 - $y0)}]
+    add_label -position [list [expr {($x0 + $x1) / 2}] $y] -anchor center -color "#ffa040" \
+      -size [expr {round(14 * $width / 3200.0)}] $text
+    incr [expr {$density > 0 ? "partial" : "hard"}]
+    puts [format "blockage %.2f %.2f %.2f %.2f um, %s" $x0 $y0 $x1 $y1 [expr {$density > 0 ? "cells to $density%" : "no cells"}]]
+  }
+
+  # spaces between blocks, each measured across at the middle of the blocks' common span
+  foreach {label first second} $spaces {
+    lassign [box_of [$macro($first) getBBox]] a0 b0 a1 b1
+    lassign [box_of [$macro($second) getBBox]] c0 d0 c1 d1
+    if {min($a1, $c1) > max($a0, $c0)} {
+      set x [expr {(max($a0, $c0) + min($a1, $c1)) / 2}]
+      set ends [list $x [expr {min($b1, $d1)}] $x [expr {max($b0, $d0)}]]
+    } else {
+      set y [expr {(max($b0, $d0) + min($b1, $d1)) / 2}]
+      set ends [list [expr {min($a1, $c1)}] $y [expr {max($a0, $c0)}] $y]
+    }
+    lassign $ends x0 y0 x1 y1
+    set across [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$x1 < $x0 || $y1 < $y0 || $across <= 0} {
+      error "$first and $second leave no space for the $label"
+    }
+    gui::add_ruler $x0 $y0 $x1 $y1 ""
+    set text [format "%s %.1f um" $label $across]
+    if {$x0 == $x1} {
+      add_label -position [list [expr {$x0 + 0.5 * $text_size * $scale}] [expr {($y0 + $y1) / 2}]] -anchor "left center" \
+        -color "#80ffff" -size $text_size $text
+    } else {
+      add_label -position [list [expr {($x0 + $x1) / 2}] [expr {$y0 + 0.8 * $text_size * $scale}]] -anchor center \
+        -color "#80ffff" -size $text_size $text
+    }
+    puts [format "space %-18s %8.2f um between %s and %s" $label $across $first $second]
+  }
+
+  # plain channels: neighbouring partitions no further apart than a channel's width
+  set partitions [lmap name $macros {expr {[[$macro($name) getMaster] getName] in $blocks ? $name : [continue]}}]
+  set channels 0
+  set closest ""
+  foreach first $partitions {
+    foreach second $partitions {
+      if {[string compare $first $second] >= 0} {
+        continue
+      }
+      lassign [box_of [$macro($first) getBBox]] a0 b0 a1 b1
+      lassign [box_of [$macro($second) getBBox]] c0 d0 c1 d1
+      set gap ""
+      if {min($a1, $c1) > max($a0, $c0)} {
+        set gap [expr {max($b0, $d0) - min($b1, $d1)}]
+        set ends [list [expr {(max($a0, $c0) + min($a1, $c1)) / 2}] [expr {min($b1, $d1)}]]
+        lappend ends [lindex $ends 0] [expr {max($b0, $d0)}]
+      } elseif {min($b1, $d1) > max($b0, $d0)} {
+        set gap [expr {max($a0, $c0) - min($a1, $c1)}]
+        set ends [list [expr {min($a1, $c1)}] [expr {(max($b0, $d0) + min($b1, $d1)) / 2}]]
+        lappend ends [expr {max($a0, $c0)}] [lindex $ends 1]
+      }
+      if {$gap eq ""} {
+        continue
+      }
+      if {$closest eq "" || $gap < $closest} {
+        set closest $gap
+      }
+      if {$gap <= $plain_channel} {
+        gui::add_ruler {*}$ends ""
+        add_label -position [list [expr {([lindex $ends 0] + [lindex $ends 2]) / 2}] [expr {([lindex $ends 1] + [lindex $ends 3]) / 2}]] \
+          -anchor center -color "#80ffff" -size $text_size [format "channel %.1f um" $gap]
+        incr channels
+        puts [format "channel %8.2f um between %s and %s" $gap $first $second]
+      }
+    }
+  }
+
+  # ports, marked inside their edge in the colour of their interface, a lane for each interface
+  # so that interfaces that share a stretch of the edge both show
+  if {$level eq "rgn_path"} {
+    set port_groups {
+      "#ff6060" "sums (sum_*)" {sum_*}
+      "#ffd040" "user chips (chip_*)" {chip_*}
+      "#60ff60" "symbols and decisions (sym_*)" {sym_*}
+      "#40e0ff" "channel estimates (est_*)" {est_*}
+      "#c080ff" "timebase (time_*)" {time_*}
+      "#ff80c0" "control (cfg_*, bist_*, run_ready)" {cfg_* bist_* run_ready}
+      "#ffffff" "clock, reset, scan and test" {core_* scan_* test_*}
+    }
+  } else {
+    set port_groups {
+      "#ff6060" "antenna samples in and out (ant_*)" {ant_*}
+      "#ffd040" "user chips (chip_*)" {chip_*}
+      "#60ff60" "symbols and decisions (sym_*)" {sym_*}
+      "#40e0ff" "channel estimates (est_*)" {est_*}
+      "#ff80c0" "AHB-Lite (ahb_*)" {ahb_*}
+      "#ffffff" "clocks, resets, scan and test" {*_clk *_rst_n scan_* test_*}
+    }
+  }
+  set marker [expr {round(10 * $width / 3200.0)}]
+  set lane 0
+  foreach {color label patterns} $port_groups {
+    set inset($label) [expr {(0.6 + 1.2 * $lane) * $marker * $scale}]
+    incr lane
+    set ports($label) 0
+    set sides($label) {}
+    set port_color($label) $color
+  }
+  set unplaced {}
+  set ungrouped {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set boxes [lmap bpin [$bterm getBPins] {expr {[$bpin getPlacementStatus] in {PLACED FIRM LOCKED COVER} ? [box_of [$bpin getBBox]] : [continue]}}]
+    if {![llength $boxes]} {
+      lappend unplaced $name
+      continue
+    }
+    set group ""
+    foreach {color label patterns} $port_groups {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set group $label
+          break
+        }
+      }
+      if {$group ne ""} {
+        break
+      }
+    }
+    if {$group eq ""} {
+      lappend ungrouped $name
+      continue
+    }
+    lassign [lindex $boxes 0] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set side [lindex {west east south north} [lindex [lsort -real -indices [list $x [expr {$die_width - $x}] $y [expr {$die_height - $y}]]] 0]]
+    switch $side {
+      west {set x $inset($group)}
+      east {set x [expr {$die_width - $inset($group)}]}
+      south {set y $inset($group)}
+      north {set y [expr {$die_height - $inset($group)}]}
+    }
+    if {$side ni $sides($group)} {
+      lappend sides($group) $side
+    }
+    add_label -position [list $x $y] -anchor center -color $port_color($group) \
+      -size $marker "\u25a0"
+    incr ports($group)
+  }
+  if {[llength $unplaced]} {
+    error "[llength $unplaced] ports have no placed pin: [lrange $unplaced 0 9]"
+  }
+  if {[llength $ungrouped]} {
+    error "[llength $ungrouped] ports belong to no interface of the picture: [lrange $ungrouped 0 9]"
+  }
+
+  # legend
+  set macro_label [expr {$level eq "rgn_path" ? "SRAM macros" : "antenna banks"}]
+  if {$sram_count} {
+    legend "$sram_count $macro_label, halo $macro_halo um without rows (grey outline)" [lindex $group_colors 2]
+  }
+  if {[llength $partitions]} {
+    legend "[llength $partitions] partitions, halo $macro_halo um without rows (grey outline)" [lindex $group_colors 7]
+  }
+  if {[info exists cells_out]} {
+    legend "process-monitor keep-out, $keepout_size um square, all routing layers" "#505050"
+  }
+  legend "placement blockages: $partial at their density, $hard empty (0)" "#ffa040"
+  foreach {color label patterns} $port_groups {
+    if {$ports($label) == 0} {
+      error "no port of $label in $::env(DEF)"
+    }
+    legend "$label, $ports($label) pins, [join $sides($label) { and }] [expr {[llength $sides($label)] > 1 ? "edges" : "edge"}]" $color
+    puts [format "ports %-44s %4d on the %s edge" $label $ports($label) [join $sides($label) { and }]]
+  }
+  legend "Ports are marked inside their edge, a lane for each" "" 18 "#c0c0c0"
+  legend "interface. Rulers measure the spaces between blocks" "" 18 "#c0c0c0"
+  legend "at the middle of their common span." "" 18 "#c0c0c0"
+  if {[llength $partitions]} {
+    if {$channels} {
+      legend "$channels plain channels between partitions" "" 18 "#c0c0c0"
+    } else {
+      legend "No plain channel: partitions stand at least" "" 18 "#c0c0c0"
+      legend "[format %.1f $closest] um apart, across the band and the spine." "" 18 "#c0c0c0"
+    }
+  }
+  puts "floorplan: [llength $macros] macros, $partial partial and $hard full placement blockages, $channels plain channels"
 } else {
   # a pattern that finds nothing fails, so that a renamed cell is never drawn as absent
   set pattern [expr {[info exists ::env(PATTERN)] ? $::env(PATTERN) : "spare_*"}]
