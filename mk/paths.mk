@@ -16,7 +16,7 @@ $(PATHS)/%.done: FORCE
 	echo "$* $$(( $$(date +%s) - start )) s, exit $$status" >> $(PATHS)/times.txt; \
 	if [ $$status = 0 ]; then touch $@; else tail -3 $(PATHS)/$*.log; exit $$status; fi
 
-.PHONY: worst-paths worst-paths-fails
+.PHONY: worst-paths worst-paths-fails worst-paths-1.3 worst-paths-2.0 worst-paths-fails-2.0
 .PRECIOUS: $(PATHS)/%.done
 
 # the worst setup paths at the slow corner and the worst hold path at the fast one, per level,
@@ -69,6 +69,9 @@ worst-paths-fails:
 	$(call paths_expect_failure,zeroed_endpoints,\
 	  perl -pi -e 's/ [0-9]+$$/ 0/' $(PATHS)/bad/zeroed_endpoints/rgn_path/func_slow/endpoints.txt,\
 	  but the worst setup slack is); \
+	$(call paths_expect_failure,dropped_point,\
+	  sed -i 2d $(PATHS)/bad/dropped_point/rgn_path/func_slow/points.txt,\
+	  do not follow its report); \
 	$(call paths_session_failure,missing_spef,true,is missing); \
 	$(call paths_session_failure,top_spef,\
 	  ln -s $(abspath $(PATHS_BUILD))/rgn_top/final/rgn_top_slow.spef $(PATHS)/bad/top_spef/rgn_path/final/rgn_path_slow.spef,\
@@ -78,3 +81,13 @@ worst-paths-fails:
 	    $(PATHS_BUILD)/rgn_path/final/rgn_path_slow.spef > $(PATHS)/bad/dropped_net/rgn_path/final/rgn_path_slow.spef,\
 	  lack parasitics); \
 	exit $$status
+
+# release 1.3's and 2.0's layouts, each from its own build tree, with the results in its paths folder
+worst-paths-1.3:
+	$(MAKE) --no-print-directory $(R13_GIVEN) worst-paths
+
+worst-paths-2.0:
+	$(MAKE) --no-print-directory $(R20_GIVEN) worst-paths
+
+worst-paths-fails-2.0:
+	$(MAKE) --no-print-directory $(R20_GIVEN) worst-paths-fails

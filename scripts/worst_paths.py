@@ -12,6 +12,7 @@ PIN_ROW = re.compile(r"^([\^v])\s+(\S+)\s+\((.+)\)$")
 CHECK_ROW = re.compile(r"^(library (setup|hold|recovery|removal) time|output external delay)$")
 CLOCK_EDGE = re.compile(r"^clock (\S+) \((rise|fall) edge\)$")
 COLUMNS = ("Fanout", "Cap", "Slew", "Delay", "Time")
+EXTERNAL_DELAY = re.compile(r"^[\^v] ((input|output) external delay)$")
 
 
 class ReportError(Exception):
@@ -38,7 +39,8 @@ def read_row(line, edges, description_at):
     for name in COLUMNS:
         fields[name] = line[left:edges[name]].strip()
         left = edges[name]
-    fields["Description"] = line[description_at:].strip()
+    # an input budget counted from a reference register's clock pin carries the edge of its data
+    fields["Description"] = EXTERNAL_DELAY.sub(r"\1", line[description_at:].strip())
     return fields
 
 
@@ -116,6 +118,7 @@ def parse_path(block, source):
 
     start_delay = logic = repeaters = wires = 0.0
     cells = {}
+    pins = []
     for row in launch_rows[data_at:]:
         delay = number(row["Delay"], where)
         description = row["Description"]
@@ -126,6 +129,7 @@ def parse_path(block, source):
         if not pin:
             raise ReportError(f"{where}: unexpected line '{description}' in the data path")
         name, cell = pin.group(2), pin.group(3)
+        pins.append(name)
         if cell == "in" or name.startswith(path["start"] + "/"):
             start_delay += delay
         elif not row["Fanout"]:
@@ -189,6 +193,7 @@ def parse_path(block, source):
         cells=len(cells),
         repeater_cells=sum(1 for cell in cells.values() if REPEATER.match(cell)),
         delay_cells=sum(1 for cell in cells.values() if DELAY_CELL.match(cell)),
+        pins=pins,
     )
     path["skew"] = path["launch"] - path["capture"]
     path["limit"] = limit_of(path)
@@ -275,6 +280,56 @@ def read_paths(folder, check, worst):
         raise ReportError(f"{report}: the first path's slack {paths[0]['slack']:.3f} differs from "
                           f"the session's worst {worst:.3f}")
     return paths
+
+
+def read_points(folder, check, paths):
+    name = folder / "points.txt"
+    if not name.is_file():
+        raise ReportError(f"{name} is missing")
+    points = {}
+    for line in name.read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 5 or fields[0] != check:
+            raise ReportError(f"{name}: unexpected line '{line}'")
+        points.setdefault(int(fields[1]), []).append((fields[2], number(fields[3], name), number(fields[4], name)))
+    for rank, path in enumerate(paths, 1):
+        listed = [pin for pin, x, y in points.get(rank, [])]
+        if listed != path["pins"]:
+            raise ReportError(f"{name}: the pins of path {rank} do not follow its report")
+        path["points"] = points[rank]
+    if len(points) != len(paths):
+        raise ReportError(f"{name} holds {len(points)} paths, {len(paths)} in the {check} report")
+
+
+# a hop is the wire from one cell's output to the next cell's input
+def hops_of(path):
+    hops = []
+    for (pin, x, y), (next_pin, next_x, next_y) in zip(path["points"], path["points"][1:]):
+        if pin.rpartition("/")[0] != next_pin.rpartition("/")[0] or "/" not in pin:
+            hops.append((abs(next_x - x) + abs(next_y - y), pin))
+    return hops
+
+
+def place_table(paths, caption):
+    heads = ["path", "start at (um)", "end at (um)", "start to end (um)", "hops along the path (um)",
+             "longest hop (um)", "driver of the longest hop"]
+    lines = [f".. list-table:: {caption}", "   :header-rows: 1", ""]
+    lines.append("   * - " + "\n     - ".join(heads))
+    for rank, path in enumerate(paths, 1):
+        first, last = path["points"][0], path["points"][-1]
+        hops = hops_of(path)
+        longest, driver = max(hops) if hops else (0.0, first[0])
+        values = [
+            str(rank),
+            f"{first[1]:.0f}, {first[2]:.0f}",
+            f"{last[1]:.0f}, {last[2]:.0f}",
+            f"{abs(last[1] - first[1]) + abs(last[2] - first[2]):.0f}",
+            f"{sum(length for length, pin in hops):.0f}",
+            f"{longest:.0f}",
+            f"``{driver}``",
+        ]
+        lines.append("   * - " + "\n     - ".join(values))
+    return lines
 
 
 def signed(value):
@@ -385,6 +440,8 @@ def level_section(folder, modes):
             summaries[mode, corner] = summary
     setup = read_paths(folder / "func_slow", "setup", float(summaries["func", "slow"]["setup_wns"]))
     hold = read_paths(folder / "func_fast", "hold", float(summaries["func", "fast"]["hold_wns"]))
+    read_points(folder / "func_slow", "setup", setup)
+    read_points(folder / "func_fast", "hold", hold)
 
     lines = [level, "-" * len(level), ""]
     lines.append(f"Parasitics {summaries['func', 'slow']['spef']} and "
@@ -393,6 +450,10 @@ def level_section(folder, modes):
     lines += path_table(setup, f"worst setup paths into distinct buses, func, slow corner")
     lines.append("")
     lines += path_table(hold, f"worst hold path, func, fast corner")
+    lines.append("")
+    lines += place_table(setup, "where the setup paths run, func, slow corner")
+    lines.append("")
+    lines += place_table(hold, "where the hold path runs, func, fast corner")
     lines.append("")
     lines += bus_table(read_buses(folder / "func_slow"))
     lines.append("")

@@ -106,7 +106,32 @@ if {[llength $chosen] < $wanted} {
   error "worst paths: only [llength $chosen] distinct $check endpoints found, $wanted wanted"
 }
 
+# pin positions in um: an instance pin's shapes, or a port's own
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+proc pin_location {name} {
+  set term [$::block findITerm $name]
+  if {$term ne "NULL"} {
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+      set box [[$term getInst] getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+    }
+  } else {
+    set term [$::block findBTerm $name]
+    if {$term eq "NULL"} {
+      error "worst paths: no pin or port $name in the layout"
+    }
+    set box [$term getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+  }
+  list [format %.2f [expr {double($x) / $::microns}]] [format %.2f [expr {double($y) / $::microns}]]
+}
+
 set handle [open $out/paths.txt w]
+set points [open $out/points.txt w]
 set report $out/$check.rpt
 close [open $report w]
 set rank 0
@@ -117,8 +142,13 @@ foreach end $chosen {
   puts $handle [join [list $check $rank [figure [get_property $end slack]] $start $finish [bus_of $finish]] "\t"]
   report_checks -path_delay $delay -from [get_property $end startpoint] -to [get_property $end endpoint] \
     -format full_clock_expanded -fields {fanout cap slew input_pins} -digits 3 -no_line_splits >> $report
+  foreach point [get_property $end points] {
+    set pin [get_full_name [get_property $point pin]]
+    puts $points [join [list $check $rank $pin {*}[pin_location $pin]] "\t"]
+  }
 }
 close $handle
+close $points
 
 # the next buses in line, for a shorter period
 set handle [open $out/buses.txt w]
