@@ -13,6 +13,10 @@ CHIP_VIEW_2_0 := $(BUILD)/chip_view_2_0
 compare_views_2_0 = python3 scripts/compare_views.py $(R13)/handoff $(1) --levels $(2) --corners $(VIEW_CORNERS) \
   --mode rgn_top:shift --out $(3) --base-label "release 1.3" --eco-label "release 2.0"
 
+# the top's output buffers were resized, so the largest change at release 1.3's load points falls
+# at the old buffers' limit. Every arc is also read at the output load of the constraints
+OUTPUT_LOAD := $(shell sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$$/\1/p' sdc/rgn_common.sdc)
+
 # the pins' causes are the shifts that each level's floorplan stage reports: the top's ports with
 # the spine and the antenna strip, the partition's with its south-east corner, and the west part
 # of its south row further east, past the top's antenna banks
@@ -30,7 +34,8 @@ chip-view-compare-2.0:
 	@start=$$(date +%s.%N); status=0; \
 	set -- $$($(call pin_shifts,rgn_top, along the spine and $(NUMBER) um along the band)) \
 	  $$($(call pin_shifts,rgn_path,$(comma) the south row.s west part by $(NUMBER) um more)); \
-	$(call compare_views_2_0,$(R20)/handoff,$(LEVELS),$(CHIP_VIEW_2_0)) --relayout $(view_2_0_causes) || status=1; \
+	$(call compare_views_2_0,$(R20)/handoff,$(LEVELS),$(CHIP_VIEW_2_0)) --relayout $(view_2_0_causes) \
+	  --load $(OUTPUT_LOAD) || status=1; \
 	echo "chip-view-compare-2.0: $$(echo "$$(date +%s.%N) - $$start" | bc) s"; exit $$status
 
 # doctored copies of release 2.0's hand-off, each with one file changed, against release 1.3's
@@ -98,5 +103,7 @@ chip-view-compare-2.0-fails:
 	$(call view_2_0_expect,inside,$(CHIP_VIEW_2_0_CASES)/inside,rgn_path,--relayout $(view_2_0_causes),failed,pin bist_done stands 1 um off the line of the south edge) \
 	$(call view_2_0_expect,stray,$(CHIP_VIEW_2_0_CASES)/stray,rgn_top,--relayout $(view_2_0_causes),passed,1 pin moved by a shift that no stated cause gives: chip_valid -78.96 um along the north edge) \
 	$(call view_2_0_expect,cause_unread,$(R20)/handoff,rgn_top,--relayout --pin-cause "rgn_top:north::with the spine",failed,is not a shift in um) \
+	$(call view_2_0_expect,load_outside,$(R20)/handoff,rgn_top,--relayout --load 3,failed,with a load index that does not reach 3 pF) \
+	$(call view_2_0_expect,load_unread,$(R20)/handoff,rgn_top,--relayout --load 40fF,failed,invalid float value) \
 	echo "chip-view-compare-2.0-fails: $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
 	if [ $$status = 0 ]; then echo "chip-view-compare-2.0-fails PASS"; else echo "chip-view-compare-2.0-fails FAIL"; fi; exit $$status

@@ -70,6 +70,7 @@ class Result:
         self.pins = 0
         self.arcs = 0
         self.moved = []
+        self.at_load = []
 
     def fail(self, message):
         self.failures.append(message)
@@ -81,6 +82,10 @@ class Result:
 # a release laid out again in another outline: the outline, pin places, supply shapes and
 # obstructions may move and are listed, while ports, pin shapes, edges and order must stay
 RELAYOUT = {"on": False, "moves": {}, "outlines": {}, "causes": {}, "pin_causes": []}
+# a load at which every output's tables are also read, so that two releases whose output
+# drivers differ are compared where the chip loads them and not at the ends of their indices
+LOAD = {"pF": None}
+LOAD_AXIS = "total_output_net_capacitance"
 # pin places are compared to 0.5 nm, half the database unit
 TOLERANCE = Decimal("0.0005")
 
@@ -930,6 +935,30 @@ def compare_tables(old, new):
     return result
 
 
+def read_at_load(old, new, load):
+    """Both tables read at one load and at the base's other index points, None without a load axis,
+    or "outside" where the load lies beyond either table's load index."""
+    old_axes, old_values = old
+    new_axes, new_values = new
+    names = [variable for variable, _ in old_axes]
+    if LOAD_AXIS not in names or [variable for variable, _ in new_axes] != names:
+        return None
+    axis = names.index(LOAD_AXIS)
+    if not all(axes[axis][1][0] <= load <= axes[axis][1][-1] for axes in (old_axes, new_axes)):
+        return "outside"
+    grids = tuple((variable, (load,) if number == axis else index)
+                  for number, (variable, index) in enumerate(old_axes))
+    pairs = []
+    for position, point in enumerate(itertools.product(*(index for _, index in grids))):
+        before, after = interpolate(old_axes, old_values, point), interpolate(new_axes, new_values, point)
+        if before is not None and after is not None:
+            pairs.append((position, (before, after)))
+    if not pairs:
+        return "outside"
+    largest, _ = largest_change(pairs)
+    return {"largest": largest, "axes": grids}
+
+
 AXIS_NAMES = {
     "input_net_transition": "input slew",
     "related_pin_transition": "related slew",
@@ -1067,6 +1096,9 @@ def compare_liberty(base_path, eco_path, result, max_shift):
     common = sorted(set(base["arcs"]) & set(eco["arcs"]))
     moved = []
     reshaped = set()
+    load = LOAD["pF"]
+    at_load = {}
+    unreached = []
     for label in common:
         old, new = base["arcs"][label], eco["arcs"][label]
         if old["attributes"] != new["attributes"]:
@@ -1080,6 +1112,14 @@ def compare_liberty(base_path, eco_path, result, max_shift):
             if old["tables"][kind] == new["tables"][kind]:
                 continue
             change = compare_tables(old["tables"][kind], new["tables"][kind])
+            if load is not None:
+                reading = read_at_load(old["tables"][kind], new["tables"][kind], load)
+                if reading == "outside":
+                    unreached.append(f"{label} {kind}")
+                elif reading is None and change is not None and change["largest"]:
+                    at_load.setdefault(label, []).append((kind, change["largest"], old["tables"][kind][0], False))
+                elif reading is not None and reading["largest"]:
+                    at_load.setdefault(label, []).append((kind, reading["largest"], reading["axes"], True))
             # the writer picks a table's grid by the slews and loads it meets, so a table that
             # changed grid is listed as reshaped, with a figure where the base's points can be read
             where = ("on the new layout" if RELAYOUT["on"] else
@@ -1106,6 +1146,15 @@ def compare_liberty(base_path, eco_path, result, max_shift):
                     + (f", {outside} of their {points} points outside the new range and not compared" if outside else ""))
 
     moved.sort(key=lambda item: (-item[0], item[1]))
+    if unreached:
+        result.fail(f"{counted(len(unreached), 'table')} with a load index that does not reach {load:g} pF: "
+                    f"{listing(unreached, 4)}")
+    result.at_load = sorted(((max(abs(largest[0]) for _, largest, _, _ in readings), label)
+                             for label, readings in at_load.items()), key=lambda item: (-item[0], item[1]))
+    if load is not None and result.at_load:
+        largest, label = result.at_load[0]
+        result.note(f"with every output loaded by {load:g} pF, {counted(len(result.at_load), 'arc')} moved, "
+                    f"largest {largest:.4f} ns at {label}")
     if max_shift is not None:
         above = [f"{label} ({largest:.4f} ns)" for largest, label, _ in moved if largest > max_shift]
         if above:
@@ -1136,6 +1185,10 @@ def compare_liberty(base_path, eco_path, result, max_shift):
             if change["by_position"]:
                 text += f", position by position {change['by_position'][0]:+.4f} {unit}"
             result.details.append(f"    {text}")
+        for kind, (delta, before, after, position), axes, loaded in at_load.get(label, []):
+            if loaded:
+                result.details.append(f"    {kind:<16} {delta:+.4f} ns ({before:g} to {after:g} at "
+                                      f"{index_point(axes, position)})")
 
     result.arcs = len(common)
     result.pins = len(base["pins"])
@@ -1206,6 +1259,8 @@ def write_excerpt(path, levels, args):
     lines += textwrap.wrap(" ".join(text), 78)
     lines += ["", ".. list-table::", "   :header-rows: 1", "",
               "   * - library", "     - arcs", "     - moved", "     - largest move (ns)", "     - arc"]
+    if args.load is not None:
+        lines += [f"     - largest move, outputs at {args.load:g} pF (ns)", "     - arc"]
     for level, results in levels:
         for result in results:
             if not result.title.startswith("Liberty"):
@@ -1214,6 +1269,9 @@ def write_excerpt(path, levels, args):
             lines += [f"   * - ``{result.title.split()[1]}``", f"     - {result.arcs}",
                       f"     - {len(result.moved) if not result.failures else 'fails'}",
                       f"     - {largest}", f"     - {arc}"]
+            if args.load is not None:
+                largest, arc = (f"{result.at_load[0][0]:.4f}", result.at_load[0][1]) if result.at_load else ("", "")
+                lines += [f"     - {largest}", f"     - {arc}"]
     path.write_text("\n".join(line.rstrip() for line in lines) + "\n")
 
 
@@ -1233,12 +1291,15 @@ def main():
                              "supply shapes and obstructions that moved, and hold ports, pin shapes, edges and order")
     parser.add_argument("--pin-cause", action="append", default=[], metavar="LEVEL:EDGE:SHIFT:TEXT",
                         help="with --relayout, the cause of pins of LEVEL on EDGE that moved SHIFT um along it")
+    parser.add_argument("--load", type=float, metavar="PF",
+                        help="also read every table with a load index at PF and list the arcs' moves there")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--base-label", default=None)
     parser.add_argument("--eco-label", default=None)
     args = parser.parse_args()
     REACH.extend(args.reach)
     RELAYOUT["on"] = args.relayout
+    LOAD["pF"] = args.load
     for item in args.pin_cause:
         level, edge, shift, text = (item.split(":", 3) + ["", "", "", ""])[:4]
         try:
@@ -1298,6 +1359,13 @@ def main():
             largest, arc = (f"{result.moved[0][0]:.4f}", result.moved[0][1]) if result.moved else ("-", "-")
             summary.append(f"  {result.title.split()[1]:<36} {result.pins:>5} {result.arcs:>6} "
                            f"{len(result.moved):>6} {largest:>11}  {arc}")
+        if args.load is not None:
+            summary += ["", f"  {'library, outputs at ' + format(args.load, 'g') + ' pF':<36} "
+                            f"{'moved':>6} {'largest ns':>11}  arc"]
+            for result in libraries:
+                largest, arc = ((f"{result.at_load[0][0]:.4f}", result.at_load[0][1]) if result.at_load
+                                else ("-", "-"))
+                summary.append(f"  {result.title.split()[1]:<36} {len(result.at_load):>6} {largest:>11}  {arc}")
 
         faults = sum(len(result.failures) for result in results)
         moved = sum(len(result.moved) for result in libraries)
