@@ -1247,8 +1247,10 @@ release 1.3's, and IDENT still reads 0x5247_0102. ``make release-2.0`` builds
 the layouts in ``build/release_2_0`` and ``make handoff-2.0`` gathers their
 views in ``build/release_2_0/handoff``, with the same files as the other
 releases (Hand-off views). The figures in this section come from ``make
-handoff-2.0`` and ``make chip-view-compare-2.0`` at commit 2b0bd9a, run on the
-layouts that ``make release-2.0`` built from commit 50cd34e.
+handoff-2.0`` and ``make chip-view-compare-2.0`` at commit be037e7, run on the
+layouts that ``make release-2.0`` built at commit c821edd. The figures at a
+load of 0.040 pF come from ``make chip-view-compare-2.0`` at commit e91a688 on
+the same views.
 
 Outline
 ~~~~~~~
@@ -1415,88 +1417,122 @@ arc appears or vanishes. The chip must time with the release 2.0 models.
      - arcs
      - largest move (ns)
      - arc
+     - largest move at 0.040 pF (ns)
+     - arc
      - latest insertion of the clock (ns)
    * - ``rgn_path_slow_1p08V_125C``
      - 620
      - -0.787
+     - ``scan_out[0]`` from ``core_clk``
+     - -0.783
      - ``scan_out[0]`` from ``core_clk``
      - -0.169
    * - ``rgn_path_typ_1p20V_25C``
      - 620
      - -0.525
      - ``scan_out[0]`` from ``core_clk``
+     - -0.523
+     - ``scan_out[0]`` from ``core_clk``
      - -0.162
    * - ``rgn_path_fast_1p32V_m40C``
      - 620
      - -0.377
      - ``scan_out[0]`` from ``core_clk``
+     - -0.376
+     - ``scan_out[0]`` from ``core_clk``
      - -0.135
    * - ``rgn_top_slow_1p08V_125C``
      - 654
-     - -1.178
+     - -2.156
+     - ``ahb_hrdata[18]`` from ``fabric_clk``
+     - -1.249
      - ``scan_out[10]`` from ``core_clk``
-     - -0.031
+     - -0.189
    * - ``rgn_top_typ_1p20V_25C``
      - 654
-     - -0.692
+     - -1.331
+     - ``ahb_hrdata[18]`` from ``fabric_clk``
+     - -0.759
      - ``scan_out[10]`` from ``core_clk``
-     - -0.057
+     - -0.146
    * - ``rgn_top_fast_1p32V_m40C``
      - 654
-     - -0.436
-     - ``scan_out[4]`` from ``core_clk``
-     - -0.048
+     - -0.830
+     - ``ahb_hrdata[18]`` from ``fabric_clk``
+     - -0.490
+     - ``scan_out[10]`` from ``core_clk``
+     - -0.126
    * - ``rgn_top_shift_slow_1p08V_125C``
      - 648
-     - -1.356
-     - ``scan_out[10]`` from ``test_clk``
-     - -0.232
+     - -2.126
+     - ``ahb_hrdata[18]`` from ``test_clk``
+     - -1.304
+     - ``scan_in[2]`` setup from ``test_clk``
+     - -0.120
    * - ``rgn_top_shift_typ_1p20V_25C``
      - 648
-     - -0.806
-     - ``scan_out[10]`` from ``test_clk``
-     - -0.196
+     - -1.323
+     - ``ahb_hrdata[18]`` from ``test_clk``
+     - -0.800
+     - ``scan_in[2]`` setup from ``test_clk``
+     - -0.117
    * - ``rgn_top_shift_fast_1p32V_m40C``
      - 648
-     - -0.511
-     - ``scan_out[4]`` from ``test_clk``
-     - -0.137
+     - -0.835
+     - ``ahb_hrdata[18]`` from ``test_clk``
+     - -0.502
+     - ``scan_in[2]`` setup from ``test_clk``
+     - -0.116
 
 An arc's move is the largest change of one value in its tables, read at
-release 1.3's index points. The insertion is the ``max_clock_tree_path`` of
+release 1.3's index points. The second figure reads every table with a load
+index at 0.040 pF, the output load of the constraints, and at release 1.3's
+other index points. The insertion is the ``max_clock_tree_path`` of
 ``core_clk``, or of ``test_clk`` in shift, at the smallest input slew. The
-largest moves are clock-to-output arcs of scan outputs, which became faster.
-At the top the insertion of ``core_clk`` changed by only -0.031 ns at the
-slow corner, so most of the move lies between the launching registers and
-the port. The comparison's report lists every arc with its largest change,
-the point where it occurs, the shift of its pin and the change of its
+insertion of ``fabric_clk`` changed by 0.005 ns or less at every corner. The
+comparison's report lists every arc with its largest change, the point where
+it occurs, its change at 0.040 pF, the shift of its pin and the change of its
 clock's insertion.
+
+The top's largest moves at release 1.3's points are on the AHB read data. In
+release 1.3 ``ahb_hrdata[18]`` is driven by an ``sg13g2_buf_1``, whose limit
+of 0.3 pF ends the model's load index. In release 2.0 the setup repair after
+the clock tree resized it to an ``sg13g2_buf_8``, and the index runs from
+0.0065 to 2.4 pF. 25 of the 32 ``ahb_hrdata`` pins have a larger buffer, so
+their ``max_capacitance`` rose from 0.3 pF to 0.6, 1.2 or 2.4 pF. The largest
+change falls at 0.3 pF, where the old buffer was at its limit (4.444 to 2.288
+ns at an input slew of 0.174 ns, slow corner). At 0.040 pF the same arc moves
+by -1.179 ns (3.313 to 2.134 ns), which is the figure that applies to an
+output loaded as the constraints assume.
 
 Some input pins now present more capacitance. At the slow corner the
 partition's ``cfg_ki[4]`` rises from 0.0090 to 0.1403 pF, ``cfg_kp[3]`` to
-0.0957 pF and ``cfg_kp[4]`` to 0.0778 pF. At the top, ``ant_in_slot_parity``
-rises from 0.1122 to 0.2520 pF and ``ant_in_slot_start`` from 0.0808 to
-0.2107 pF. In each case the pin drives a long wire to its first cell. In the
-partition, ``cfg_ki[4]`` now reaches a buffer about 0.7 mm away, where
-release 1.3 had an input buffer beside the pin. The chip's drivers of these
-inputs must be sized for the release 2.0 figures.
+0.0957 pF and ``cfg_kp[4]`` to 0.0778 pF. At the top, ``scan_in[6]`` rises
+from 0.0588 to 0.1208 pF, ``scan_in[10]`` from 0.0815 to 0.1190 pF and
+``core_clk`` from 0.0985 to 0.1350 pF. In each case the pin drives a long wire
+to its first cell. In the partition, ``cfg_ki[4]`` now reaches a buffer about
+0.7 mm away, where release 1.3 had an input buffer beside the pin. At the top
+``scan_in[6]`` reaches a larger buffer 459 um away (414 um in release 1.3),
+and ``core_clk`` reaches the clock multiplexer 1.07 mm away (0.83 mm). The
+chip's drivers of these inputs must be sized for the release 2.0 figures.
 
 The comparison with the options of ``make chip-view-compare-1.3``, run on
 these two hand-offs, ends with FAIL at both levels (700 faults in the
 partition and 750 at the top), because it holds the outline, the pin places,
-the supply shapes and the obstructions to be equal. ``make chip-view-compare-2.0`` runs the same
-comparison with those listed as moves, and fails only when a port appears,
-vanishes or changes direction, when a pin changes its shape or layer, leaves
-its edge, the edge's line or its order along the edge, or when a Liberty arc
-or table appears or vanishes. A pin whose shift no floorplan figure explains
-is listed without failing. It passed at both levels. ``make
-chip-view-compare-2.0-fails`` runs it on copies of the release 2.0 hand-off
-with one fault each (a top pin on another edge, two neighbouring pins
-swapped in the DEF and in the pin order, a partition pin on another layer
-and another 1 um inside its edge, a top port removed from the LEF, an arc
-removed and an arc added, and an unreadable shift) and passes only when each
-copy fails with its own message, and when a pin moved 0.24 um off its
-stated shift is listed.
+the supply shapes and the obstructions to be equal. ``make
+chip-view-compare-2.0`` runs the same comparison with those listed as moves,
+and fails only when a port appears, vanishes or changes direction, when a pin
+changes its shape or layer, leaves its edge, the edge's line or its order
+along the edge, or when a Liberty arc or table appears or vanishes. A pin
+whose shift no floorplan figure explains is listed without failing. It passed
+at both levels. ``make chip-view-compare-2.0-fails`` runs it on copies of the
+release 2.0 hand-off with one fault each (a top pin on another edge, two
+neighbouring pins swapped in the DEF and in the pin order, a partition pin on
+another layer and another 1 um inside its edge, a top port removed from the
+LEF, an arc removed and an arc added, an unreadable shift, a load beyond the
+tables' indices and an unreadable load) and passes only when each copy fails
+with its own message, and when a pin moved 0.24 um off its stated shift is
+listed.
 
 Open items
 ----------
