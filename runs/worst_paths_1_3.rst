@@ -4,7 +4,11 @@ Worst paths of the release 1.3 layouts
 Both levels of release 1.3 were timed path by path in the same way as the
 release 1.0 layouts (record "Worst paths of the release 1.0 layouts"), with
 ``make worst-paths PATHS_BUILD=build/release_1_3`` on a development build of
-release 1.3 in the main checkout, whose final layouts have these checksums::
+release 1.3 in the main checkout, whose final layouts have these checksums.
+These are not the released layouts. The layouts of the record "Release 1.3"
+(commit 799f4fc) time differently, the top at +0.182 ns of setup slack
+against +0.714 ns here, and the record "Worst paths of release 2.0" gives
+their paths beside release 2.0's (``make worst-paths-1.3``)::
 
   f97b59ae92b14712d2171537fd11712e0d5c7264d949d99aca8b6c1abcd7b9e9  rgn_path/final/rgn_path.def
   27f4734107b4e9a0f12902f6b654a432d8d87f6cc2b5036b147168a10505bc6f  rgn_path/final/rgn_path_slow.spef
