@@ -523,7 +523,10 @@ their fixes, and release 1.3 stays buildable beside it.
        simulation's own failing case, which was mended after the release
        commit, and neither that run nor CI was repeated.
      - ``make signoff-1.3`` on a clean checkout, its layouts compared byte
-       for byte with release 1.3's record. @R81@
+       for byte with release 1.3's record. A first pass laid out releases 1.0 to 1.3 byte for
+       byte as recorded and was stopped when the sign-off command's RTL read
+       gave way under load; the second, on the same checkout, passed both
+       levels and every project check and ended with exit 0 in 145 min.
      - record "Release 1.3, repeated run"; make signoff-1.3
    * - R8-2
      - low
@@ -547,7 +550,9 @@ their fixes, and release 1.3 stays buildable beside it.
        corners, against the band of the timing plan (Memory paths, 0.18
        to 1.7 ns at slow and -3.7 to 1.7 ns at fast). It fails on a lead
        outside the band and on bad inputs (``make macro-lead-fails``), and
-       ``make signoff`` runs it on releases 1.3 and 2.0. @R83@
+       ``make signoff`` runs it on releases 1.3 and 2.0. On release 2.0 the read
+       leads lie between 0.256 ns (``u_ant_bank0``) and 0.472 ns at slow and
+       the launch leads reach 0.542 ns, inside the band.
      - record "Clock lead of the macros"; make macro-lead
    * - R8-4
      - medium
