@@ -506,7 +506,8 @@ Review of release 1.3
 
 R8-1 to R8-6 are the findings of the review of release 1.3. Release 2.0,
 which lays release 1.3's RTL out again in the compact outline, carries
-their fixes, and release 1.3 stays buildable beside it.
+their fixes, except that R8-5 stays open, and release 1.3 stays buildable
+beside it.
 
 .. list-table::
    :header-rows: 1
@@ -571,10 +572,12 @@ their fixes, and release 1.3 stays buildable beside it.
      - The top's reset reached the partitions' ``core_rst_n`` about 3.3 ns
        after the clock against the 3.0 ns budget, measured on release 1.0
        only.
-     - ``make reset-arrival`` measures it in flat timing on each release.
-       Release 2.0 meets the budget, at 2.116 ns on the worst copy
-       (+0.884 ns); release 1.3 misses it by 0.376 ns on ``u_path1``, which
-       its flat recovery timing absorbs.
+     - ``make reset-arrival`` measures it in flat timing on each release and
+       ``make signoff`` runs it on release 2.0. Release 2.0's release layouts
+       miss the budget at ``u_path0`` and ``u_path1``, by 0.061 and 0.113 ns,
+       while flat recovery passes with +1.269 ns; release 1.3 misses it by
+       0.376 ns. Open: the synchronizer at the crossing of band and spine, or
+       a budget derived from flat recovery, was not tried.
      - record "Reset into the partitions"; make reset-arrival
    * - R8-6
      - low
@@ -587,6 +590,7 @@ their fixes, and release 1.3 stays buildable beside it.
        chosen floorplan at placement (204.12 mW), not on the rejected ones.
      - record "Power at placement"; make power-place
 
-Every run named in the last column passes at the revision of this document.
+Every run named in the last column passes at the revision of this document,
+except ``make reset-arrival`` on release 2.0 (R8-5).
 The layout and gate-level runs are those of the closure run, whose records
 and sign-off excerpts are in ``runs/``.

@@ -184,14 +184,45 @@ to 4.4 ns before recovery fails, 1.4 ns beyond the budget.
 Decision
 --------
 
-Release 2.0 meets the reset's budget with the tree that its flow builds, so
-neither a flow change nor a new budget is made. The margin comes from the
+On the layouts of e49d463 release 2.0 met the reset's budget with the tree
+that its flow builds, so neither a flow change nor a new budget was made. The margin comes from the
 repairs' chain, not from a planned tree, and release 1.3 missed the same
 budget by 0.376 ns with the synchronizer at the same distance. A later layout
 of release 2.0 is therefore to be checked with ``make $(R20_GIVEN)
 reset-arrival``, and if it misses, the next step is to place the
 synchronizer's second stage and bypass mux at the crossing of band and spine,
 which halves the distance to every pin.
+
+Release run
+-----------
+
+The layouts above came from commit e49d463. Commit c821edd then laid the top
+out again, with the partitions' clock pins aimed 0.18 ns earlier, and the
+release run of release 2.0 (``make signoff`` on a clean checkout of commit
+b33e31a) measured its layouts. Two copies now miss the budget, and the check
+failed the run::
+
+   mode  corner copy        mean  driver   early  arrival   budget  margin  inside  recovery   removal zero_slack  ends
+   func  slow   u_path0    1.969   3.049   2.582    3.061    3.000  -0.061   1.567     1.345     3.080     4.406   129
+   func  slow   u_path1    1.977   3.107   2.628    3.113    3.000  -0.113   1.590     1.269     3.147     4.382   129
+   func  slow   u_path2    1.969   2.731   2.287    2.735    3.000   0.265   1.570     1.667     2.788     4.402   129
+   func  slow   u_path3    1.977   2.409   1.995    2.413    3.000   0.587   1.531     2.028     2.460     4.441   129
+   FAIL reset arrival, see build/release_2_0/reset_arrival/reset_arrival.txt
+
+The copies' mean clock is 0.21 to 0.27 ns earlier than before, and the
+reset reaches the top's drivers of the pins of ``u_path0`` and ``u_path1``
+0.68 and 1.51 ns later than before, counted from the clock's source. The new
+top's repairs built another chain on the reset net, which was not traced
+cell by cell. Flat recovery still passes with +1.269 ns at ``u_path1``, and the copies
+accept an arrival of 4.38 ns. The budget is missed, not the timing: the
+partition's constraints time its reset pins 0.113 ns more optimistically
+than the chip will drive them.
+
+R8-5 stays open for release 2.0 with these figures. The next step is the one
+named above, the synchronizer's second stage and bypass mux placed at the
+crossing of band and spine, or a budget of 3.5 ns derived in the timing plan
+from the flat recovery slack, which changes the partition's constraints and
+so its layout. Neither was tried for this release.
 
 Not checked
 -----------

@@ -79,6 +79,26 @@ rgn_path_1_3-func,setup_slack_ns,0.167252
 rgn_path_1_3-func,synth_cells,21974
 rgn_path_1_3-func,timed_endpoints,21127
 rgn_path_1_3-func,wire_length_um,1.69248e+06
+rgn_path_2_0-func,bench_bist_cycles,5513
+rgn_path_2_0-func,bench_bist_phase_1,2
+rgn_path_2_0-func,bench_bist_phase_2,3
+rgn_path_2_0-func,bench_bist_phase_3,4
+rgn_path_2_0-func,bench_bist_phase_4,0
+rgn_path_2_0-func,bench_bist_phase_5,1
+rgn_path_2_0-func,bench_cycles,27281
+rgn_path_2_0-func,bench_sample_cycles,20
+rgn_path_2_0-func,cell_area_um2,427202
+rgn_path_2_0-func,core_area_um2,1.05265e+06
+rgn_path_2_0-func,die_area_um2,1.27327e+06
+rgn_path_2_0-func,excepted_endpoints,0
+rgn_path_2_0-func,exceptions,8
+rgn_path_2_0-func,hold_slack_ns,0.055348
+rgn_path_2_0-func,period_ns,6.51
+rgn_path_2_0-func,power_mw,46.84
+rgn_path_2_0-func,setup_slack_ns,0.169794
+rgn_path_2_0-func,synth_cells,21974
+rgn_path_2_0-func,timed_endpoints,21127
+rgn_path_2_0-func,wire_length_um,1.58852e+06
 rgn_top-func,bench_bist_cycles,5513
 rgn_top-func,bench_bist_phase_1,2
 rgn_top-func,bench_bist_phase_2,3
@@ -167,3 +187,25 @@ rgn_top_1_3-func,setup_slack_ns,0.181958
 rgn_top_1_3-func,synth_cells,16640
 rgn_top_1_3-func,timed_endpoints,45858
 rgn_top_1_3-func,wire_length_um,2.05773e+06
+rgn_top_2_0-func,bench_bist_cycles,5513
+rgn_top_2_0-func,bench_bist_phase_1,2
+rgn_top_2_0-func,bench_bist_phase_2,3
+rgn_top_2_0-func,bench_bist_phase_3,4
+rgn_top_2_0-func,bench_bist_phase_4,0
+rgn_top_2_0-func,bench_bist_phase_5,1
+rgn_top_2_0-func,bench_cycles,27281
+rgn_top_2_0-func,bench_sample_cycles,20
+rgn_top_2_0-func,cell_area_um2,539321
+rgn_top_2_0-func,core_area_um2,6.21727e+06
+rgn_top_2_0-func,die_area_um2,6.25584e+06
+rgn_top_2_0-func,die_aspect,1.40616
+rgn_top_2_0-func,excepted_endpoints,5026
+rgn_top_2_0-func,exceptions,16
+rgn_top_2_0-func,hold_slack_ns,0.049595
+rgn_top_2_0-func,max_delays_ns,31
+rgn_top_2_0-func,period_ns,6.51
+rgn_top_2_0-func,power_mw,220.089
+rgn_top_2_0-func,setup_slack_ns,0.121104
+rgn_top_2_0-func,synth_cells,16640
+rgn_top_2_0-func,timed_endpoints,45858
+rgn_top_2_0-func,wire_length_um,1.92504e+06
