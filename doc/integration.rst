@@ -1550,9 +1550,11 @@ releases 1.1 to 1.3 leave them as they were.
   mean clock arrival on release 1.3's layouts, and ``u_path3/core_rst_n``
   3.172 ns, beyond the partition's 3.0 ns input budget. Flat recovery passes
   with +1.042 ns, because the partition's own reset buffers are fast, so the
-  partition's reset path must keep its cells. Release 2.0's layouts meet the
-  budget at every copy, with 0.884 ns to spare (``make reset-arrival`` at
-  commit e49d463, run record "Reset into the partitions").
+  partition's reset path must keep its cells. Release 2.0's release layouts
+  miss it too, at ``u_path1`` by 0.113 ns and at ``u_path0`` by 0.061 ns,
+  with flat recovery at +1.269 ns (``make reset-arrival`` in the release run
+  of commit b33e31a, run record "Reset into the partitions"). The chip's own
+  timing of this reset must use the flat arrival, not the budget.
 
 
 * Three mutants survive in the mutant check of the top's sign-off run:
