@@ -14,6 +14,10 @@ LEVEL ?= rgn_path
 GOLDEN_RTL ?= $(R12_SRC)/rtl
 GOLDEN_READY := $(if $(filter $(R12_SRC)/rtl,$(GOLDEN_RTL)),$(R12_SRC)/applied)
 
+# release 1.3's RTL, which the build rebuilds from main's by reversing release 2.1's patch
+CANDIDATE_RTL ?= $(R20_SRC)/rtl
+CANDIDATE_READY := $(if $(filter $(R20_SRC)/rtl,$(CANDIDATE_RTL)),$(R20_SRC)/applied)
+
 # one gate enable of each level made wrong on purpose: file, first term of the enable, its wrong stand-in,
 # and a register behind that gate, which the comparison must name as different
 WRONG_ENABLE_rgn_path := rgn_path_context.sv take_estimate take_symbol u_context.delay_hold
@@ -69,10 +73,10 @@ endef
 
 .PHONY: equivalence-rtl equivalence-rtl-bad
 
-equivalence-rtl: $(GOLDEN_READY)
+equivalence-rtl: $(GOLDEN_READY) $(CANDIDATE_READY)
 	$(call equivalence_rtl_lower,$(LEVEL),$(GOLDEN_RTL),$(EQUIVALENCE_RTL)/$(LEVEL)/golden)
 	$(call equivalence_rtl_bridge,$(LEVEL),$(EQUIVALENCE_RTL)/$(LEVEL)/golden)
-	$(call equivalence_rtl_lower,$(LEVEL),rtl,$(EQUIVALENCE_RTL)/$(LEVEL)/candidate)
+	$(call equivalence_rtl_lower,$(LEVEL),$(CANDIDATE_RTL),$(EQUIVALENCE_RTL)/$(LEVEL)/candidate)
 	$(call equivalence_rtl_bridge,$(LEVEL),$(EQUIVALENCE_RTL)/$(LEVEL)/candidate)
 	$(call equivalence_rtl_release,$(LEVEL),$(EQUIVALENCE_RTL)/$(LEVEL)/golden,$(EQUIVALENCE_RTL)/$(LEVEL)/candidate,$(EQUIVALENCE_RTL)/$(LEVEL)/release)
 	$(call equivalence_run,$(LEVEL),0,$(EQUIVALENCE_RTL)/$(LEVEL)/release)
@@ -82,13 +86,13 @@ WRONG_ENABLE := $(WRONG_ENABLE_$(LEVEL))
 WRONG_FOLDER := $(EQUIVALENCE_RTL)/$(LEVEL)/bad
 WRONG_COPY := $(WRONG_FOLDER)/rtl
 
-equivalence-rtl-bad: $(GOLDEN_READY)
+equivalence-rtl-bad: $(GOLDEN_READY) $(CANDIDATE_READY)
 	@test -n "$(WRONG_ENABLE)" || { echo "no wrong enable is named for $(LEVEL)"; exit 1; }
-	@rm -rf $(WRONG_FOLDER) && mkdir -p $(WRONG_COPY) && cp rtl/*.sv $(WRONG_COPY)/
+	@rm -rf $(WRONG_FOLDER) && mkdir -p $(WRONG_COPY) && cp $(CANDIDATE_RTL)/*.sv $(WRONG_COPY)/
 	@test $$(grep -cE '\.enable +\($(word 2,$(WRONG_ENABLE))\b' $(WRONG_COPY)/$(word 1,$(WRONG_ENABLE))) -eq 1
 	@sed -i -E 's/(\.enable +)\($(word 2,$(WRONG_ENABLE))\b/\1($(word 3,$(WRONG_ENABLE))/' \
 	  $(WRONG_COPY)/$(word 1,$(WRONG_ENABLE))
-	@! cmp -s rtl/$(word 1,$(WRONG_ENABLE)) $(WRONG_COPY)/$(word 1,$(WRONG_ENABLE))
+	@! cmp -s $(CANDIDATE_RTL)/$(word 1,$(WRONG_ENABLE)) $(WRONG_COPY)/$(word 1,$(WRONG_ENABLE))
 	$(call equivalence_rtl_lower,$(LEVEL),$(GOLDEN_RTL),$(WRONG_FOLDER)/golden)
 	$(call equivalence_rtl_lower,$(LEVEL),$(WRONG_COPY),$(WRONG_FOLDER)/candidate)
 	$(call equivalence_rtl_release,$(LEVEL),$(WRONG_FOLDER)/golden,$(WRONG_FOLDER)/candidate,$(WRONG_FOLDER)/release)

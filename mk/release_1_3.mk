@@ -1,9 +1,10 @@
-# release 1.3: both levels laid out again from main's sources by release 1.0's flow (the level
-# and release_views macros of the Makefile) in build/release_1_3, with the release's settings in
-# flow/LEVEL/release_1_3.tcl and its steps in flow/release_1_3/
+# release 1.3: both levels laid out again from its own sources, which release 2.0 shares, by
+# release 1.0's flow (the level and release_views macros of the Makefile) in build/release_1_3,
+# with the release's settings in flow/LEVEL/release_1_3.tcl and its steps in flow/release_1_3/
 R13 := $(BUILD)/release_1_3
-RTL_rgn_top_1_3 := $(MAIN_RTL)
-RTL_rgn_path_1_3 := $(filter-out $(call top_files,$(MAIN_RTL)),$(MAIN_RTL))
+RTL_1_3 := $(patsubst rtl/%,$(R20_SRC)/rtl/%,$(MAIN_RTL))
+RTL_rgn_top_1_3 := $(RTL_1_3)
+RTL_rgn_path_1_3 := $(filter-out $(call top_files,$(RTL_1_3)),$(RTL_1_3))
 
 # constraints as release 1.0's; a constraint that release 1.3 alone needs goes into a file
 # named here, since sdc/ is read by every release's stages
@@ -50,8 +51,8 @@ release-1.3-pins: release-1.2
 	$(foreach l,$(LEVELS),python3 scripts/pin_table.py $(R12)/$(l)/final/$(l).def flow/$(l)/release_1_3_pins.csv &&) true
 
 # the views of release 1.3 for the chip, in build/release_1_3/handoff; make handoff gives release
-# 2.0's, handoff-1.2 release 1.2's
-handoff: handoff-2.0
+# 2.1's, handoff-1.2 release 1.2's
+handoff: handoff-2.1
 handoff-1.3: release-1.3
 	$(MAKE) --no-print-directory $(R13_GIVEN) handoff
 

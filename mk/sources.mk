@@ -1,8 +1,10 @@
 # Sources of the earlier releases, rebuilt from main's (see the note in the Makefile): a copy
-# of main's rtl, tb and model with release 1.3's patches reversed gives release 1.2's, a copy
-# of that with release 1.2's patches reversed gives release 1.1's, and a copy of that with
+# of main's rtl, tb and model with release 2.1's patches reversed gives release 2.0's, which
+# release 1.3 shares, a copy of that with release 1.3's patches reversed gives release 1.2's, a
+# copy of that with release 1.2's patches reversed gives release 1.1's, and a copy of that with
 # release 1.1's patches reversed gives release 1.0's. Each copy's cases are generated there by
 # its own generator, and its bench reads them from there.
+R21_PATCHES := $(sort $(wildcard eco/release_2_1/*.patch))
 R13_PATCHES := $(sort $(wildcard eco/release_1_3/*.patch))
 R12_PATCHES := $(sort $(wildcard eco/release_1_2/*.patch))
 R11_PATCHES := $(sort $(wildcard eco/release_1_1/*.patch))
@@ -21,11 +23,17 @@ define release_sources
 	touch $(1)/applied
 endef
 
-$(R12_SRC)/inputs.sha: $(R13_PATCHES) $(MAIN_SOURCES) FORCE
+$(R20_SRC)/inputs.sha: $(R21_PATCHES) $(MAIN_SOURCES) FORCE
 	$(stamp)
 
-$(R12_SRC)/applied: $(R12_SRC)/inputs.sha
-	$(call release_sources,$(R12_SRC),.,$(R13_PATCHES))
+$(R20_SRC)/applied: $(R20_SRC)/inputs.sha
+	$(call release_sources,$(R20_SRC),.,$(R21_PATCHES))
+
+$(R12_SRC)/inputs.sha: $(R20_SRC)/inputs.sha $(R13_PATCHES) FORCE
+	$(stamp)
+
+$(R12_SRC)/applied: $(R12_SRC)/inputs.sha $(R20_SRC)/applied
+	$(call release_sources,$(R12_SRC),$(R20_SRC),$(R13_PATCHES))
 
 $(R11_SRC)/inputs.sha: $(R12_SRC)/inputs.sha $(R12_PATCHES) FORCE
 	$(stamp)
@@ -39,11 +47,13 @@ $(R10_SRC)/inputs.sha: $(R11_SRC)/inputs.sha $(R11_PATCHES) FORCE
 $(R10_SRC)/applied: $(R10_SRC)/inputs.sha $(R11_SRC)/applied
 	$(call release_sources,$(R10_SRC),$(R11_SRC),$(R11_PATCHES))
 
+$(R20_SRC)/rtl/%.sv $(R20_SRC)/tb/%.sv: $(R20_SRC)/applied ;
 $(R12_SRC)/rtl/%.sv $(R12_SRC)/tb/%.sv: $(R12_SRC)/applied ;
 $(R11_SRC)/rtl/%.sv $(R11_SRC)/tb/%.sv: $(R11_SRC)/applied ;
 $(R10_SRC)/rtl/%.sv $(R10_SRC)/tb/%.sv: $(R10_SRC)/applied ;
 
-.PHONY: release-1.0-src release-1.1-src release-1.2-src
+.PHONY: release-1.0-src release-1.1-src release-1.2-src release-2.0-src
+release-2.0-src: $(R20_SRC)/applied
 release-1.0-src: $(R10_SRC)/applied
 release-1.1-src: $(R11_SRC)/applied
 release-1.2-src: $(R12_SRC)/applied
@@ -59,3 +69,14 @@ release-1.3-patch:
 	git archive $(R12_COMMIT) rtl | tar -x -C $(R12_COMMITTED)
 	scripts/release_patch.sh $(R12_COMMITTED) . rtl > $(R12_COMMITTED)/rtl.patch
 	mkdir -p eco/release_1_3 && mv $(R12_COMMITTED)/rtl.patch eco/release_1_3/rtl.patch
+
+# release 2.1's change to the RTL, written against release 2.0's commit
+R20_COMMIT := b33e31a
+R20_COMMITTED := $(BUILD)/release_2_0/committed
+
+.PHONY: release-2.1-patch
+release-2.1-patch:
+	rm -rf $(R20_COMMITTED) && mkdir -p $(R20_COMMITTED)
+	git archive $(R20_COMMIT) rtl | tar -x -C $(R20_COMMITTED)
+	scripts/release_patch.sh $(R20_COMMITTED) . rtl > $(R20_COMMITTED)/rtl.patch
+	mkdir -p eco/release_2_1 && mv $(R20_COMMITTED)/rtl.patch eco/release_2_1/rtl.patch

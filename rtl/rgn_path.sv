@@ -403,10 +403,18 @@ module rgn_path
     .sum_data         (sum_data)
   );
 
+  // the macros' reset, buffered at the pin on a branch of its own
+  logic macro_rst_n;
+
+  (* dont_touch = "true" *) sg13g2_buf_8 u_macro_reset (
+    .A (core_rst_n),
+    .X (macro_rst_n)
+  );
+
   // context and chip macros
   rgn_sram_2p u_ctx_phase (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (macro_rst_n),
     .test_mode    (test_mode),
     .read_enable  (phase_read_enable),
     .read_addr    (phase_read_address),
@@ -429,7 +437,7 @@ module rgn_path
 
   rgn_sram_2p u_ctx_est_prev (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (macro_rst_n),
     .test_mode    (test_mode),
     .read_enable  (previous_read_enable),
     .read_addr    (previous_read_address),
@@ -452,7 +460,7 @@ module rgn_path
 
   rgn_sram_2p u_ctx_est_curr (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (macro_rst_n),
     .test_mode    (test_mode),
     .read_enable  (current_read_enable),
     .read_addr    (current_read_address),
@@ -475,7 +483,7 @@ module rgn_path
 
   rgn_sram_2p u_chip_even (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (macro_rst_n),
     .test_mode    (test_mode),
     .read_enable  (even_read_enable),
     .read_addr    (even_read_address),
@@ -498,7 +506,7 @@ module rgn_path
 
   rgn_sram_2p u_chip_odd (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (macro_rst_n),
     .test_mode    (test_mode),
     .read_enable  (odd_read_enable),
     .read_addr    (odd_read_address),
