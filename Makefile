@@ -26,6 +26,7 @@ export SOURCES_BUILD ?= $(BUILD)
 R10_SRC := $(SOURCES_BUILD)/release_1_0/src
 R11_SRC := $(SOURCES_BUILD)/release_1_1/src
 R12_SRC := $(SOURCES_BUILD)/release_1_2/src
+R20_SRC := $(SOURCES_BUILD)/release_2_0/src
 MAIN_RTL := rtl/rgn_pkg.sv $(filter-out rtl/rgn_pkg.sv,$(wildcard rtl/*.sv))
 # release 1.2's files as its design description names them, the package first and the rest in
 # name order, as main listed them at release 1.2
@@ -74,7 +75,7 @@ include tools/tools.mk
 # checks of the finished layout, one file each
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 all synth floorplan place eco groute cts route final views spef signoff ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 all synth floorplan place eco groute cts route final views spef signoff ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
 
@@ -272,6 +273,8 @@ $(foreach l,$(LEVELS),$(eval $(call level,$(l),$(R13),1.3,_1_3)))
 $(eval $(call release_views,$(R13),1.3,_1_3))
 $(foreach l,$(LEVELS),$(eval $(call level,$(l),$(R20),2.0,_2_0)))
 $(eval $(call release_views,$(R20),2.0,_2_0))
+$(foreach l,$(LEVELS),$(eval $(call level,$(l),$(R21),2.1,_2_1)))
+$(eval $(call release_views,$(R21),2.1,_2_1))
 
 else
 $(foreach l,$(LEVELS),$(eval final-$(l): ;))
@@ -316,10 +319,23 @@ signoff-1.3: release-1.3 release-1.2
 	for level in $(LEVELS); do $(MAKE) --no-print-directory equivalence-rtl LEVEL=$$level || status=1; done; \
 	exit $$status
 
-# release 2.0: the sign-off command on both levels of the compact outline, the project's checks of
-# its layouts as for release 1.3, and the macros' clock lead of both releases; it builds release
-# 1.3, whose routed layouts the frozen tables read
-signoff: release-2.0 release-1.3
+# release 2.1: the sign-off command on both levels, the project's checks of its layouts as for
+# release 2.0, the reset's arrival with its spare and spread, the macros held off during reset
+# and the equivalence with release 2.0's routed partition; it builds release 2.0, whose routed
+# layouts the frozen tables and the equivalence read and which must equal its record
+signoff: release-2.1 release-2.0
+	@status=0; \
+	for level in $(LEVELS); do signoff run signoff/$${level}_2_1.toml -j $(THREADS) --record || status=1; done; \
+	$(MAKE) --no-print-directory -k $(R21_GIVEN) $(RELEASE_CHECKS) $(NETLIST_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(R21_GIVEN) capture-timing macro-lead reset-arrival || status=1; \
+	$(MAKE) --no-print-directory -k release-2.1-floorplan release-2.1-utilization spare-share-2.1 || status=1; \
+	$(MAKE) --no-print-directory -k $(RELEASE_2_1_CHECKS) || status=1; \
+	exit $$status
+
+# release 2.0 (make signoff-2.0): the sign-off command on both levels of the compact outline,
+# the project's checks of its layouts as for release 1.3, and the macros' clock lead of both
+# releases; it builds release 1.3, whose routed layouts the frozen tables read
+signoff-2.0: release-2.0 release-1.3
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$${level}_2_0.toml -j $(THREADS) --record || status=1; done; \
 	$(MAKE) --no-print-directory -k $(R20_GIVEN) $(RELEASE_CHECKS) $(NETLIST_CHECKS) || status=1; \
@@ -354,8 +370,8 @@ ci:
 sim:
 	$(call four_state_bench,design.json,$(BUILD)/sim)
 
-# the flow of release 2.0 through routing, GDS and views at both levels
-ci-flow: release-2.0
+# the flow of release 2.1 through routing, GDS and views at both levels
+ci-flow: release-2.1
 
 # the placed levels of the build tree, with the settings of RELEASE where given
 ci-floorplan:
@@ -370,7 +386,7 @@ ci-floorplan:
 
 # placed databases for the early sign-off run
 early-inputs:
-	@$(foreach l,$(LEVELS),echo $(R20)/$(l)/place/$(l).def;)
+	@$(foreach l,$(LEVELS),echo $(R21)/$(l)/place/$(l).def;)
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))

@@ -331,7 +331,7 @@ source scripts/keepout.tcl
 
 # release 2.0's compact outline: the partition's macros in rows along its edges, and the top's
 # keep-out on the global-route cells
-set compact [expr {$release eq "2.0"}]
+set compact [expr {$release in {2.0 2.1}}]
 if {![info exists ::env(UTILIZATION_TARGET)]} {
   fail "$level: no utilization target"
   exit 1

@@ -30,14 +30,13 @@ step() {
 # release's layouts, is make signoff
 layout_checks=placement,macros,grid,routing,antenna,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions,crossings,structure,equiv,rtl
 
-# main's sources are release 1.3's, which release 2.0 lays out in the compact outline; the earlier
-# releases' are rebuilt from them and keep their testbench runs here, while their layouts are
-# rebuilt by make signoff-1.2 and the like. The function checks read release 1.3's configurations,
-# whose RTL and testbench release 2.0 shares; the flow and the layout checks are release 2.0's
+# main's sources are release 2.1's; the earlier releases' are rebuilt from them and keep their
+# testbench runs here, while their layouts are rebuilt by make signoff-2.0 and the like. The
+# function, flow and layout checks are release 2.1's
 step model python3 -m pytest -q model/tests
 step lock signoff lock
-step function_rgn_path signoff run signoff/rgn_path_1_3.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_path-function
-step function_rgn_top signoff run signoff/rgn_top_1_3.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_top-function
+step function_rgn_path signoff run signoff/rgn_path_2_1.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_path-function
+step function_rgn_top signoff run signoff/rgn_top_2_1.toml --only ${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants} -j 4 --out build/signoff/ci-rgn_top-function
 step bench_1_2 bash -c "make release-1.2-src && signoff run signoff/rgn_path_1_2.toml --only design,bench -j 4 --out build/signoff/ci-rgn_path_1_2-bench && signoff run signoff/rgn_top_1_2.toml --only design,bench -j 4 --out build/signoff/ci-rgn_top_1_2-bench"
 step bench_1_1 bash -c "make release-1.1-src && signoff run signoff/rgn_path_1_1.toml --only design,bench -j 4 --out build/signoff/ci-rgn_path_1_1-bench && signoff run signoff/rgn_top_1_1.toml --only design,bench -j 4 --out build/signoff/ci-rgn_top_1_1-bench"
 step bench_1_0 bash -c "make release-1.0-src && signoff run signoff/rgn_path.toml --only design,bench -j 4 --out build/signoff/ci-rgn_path_1_0-bench && signoff run signoff/rgn_top.toml --only design,bench -j 4 --out build/signoff/ci-rgn_top_1_0-bench"
@@ -45,17 +44,18 @@ step four_state make sim release-1.2-sim release-1.2-delay-fails release-1.2-mut
 step four_state_1_1 make release-1.1-sim release-1.1-ident-fails
 step mutant_proofs make mutant-proofs
 step gate_tests make gate-tests
+step macro_hold make macro-hold macro-hold-fails
 step flow make ci-flow
-step early_rgn_path signoff run signoff/rgn_path_2_0.toml --early build/release_2_0/rgn_path/place/rgn_path.def --out build/signoff/ci-rgn_path-early
-step early_rgn_top signoff run signoff/rgn_top_2_0.toml --early build/release_2_0/rgn_top/place/rgn_top.def --out build/signoff/ci-rgn_top-early
-step floorplan make release-2.0-floorplan
-step utilization make release-2.0-utilization
-step spares make spare-share-2.0 spare-share-2.0-fails
-step scan make release-2.0-scan
-step views make release-2.0-views
-step gate make release-2.0-gate
-step layout_rgn_path signoff run signoff/rgn_path_2_0.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_path_2_0-layout
-step layout_rgn_top signoff run signoff/rgn_top_2_0.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_top_2_0-layout
+step early_rgn_path signoff run signoff/rgn_path_2_1.toml --early build/release_2_1/rgn_path/place/rgn_path.def --out build/signoff/ci-rgn_path-early
+step early_rgn_top signoff run signoff/rgn_top_2_1.toml --early build/release_2_1/rgn_top/place/rgn_top.def --out build/signoff/ci-rgn_top-early
+step floorplan make release-2.1-floorplan
+step utilization make release-2.1-utilization
+step spares make spare-share-2.1
+step scan make release-2.1-scan
+step views make release-2.1-views
+step gate make release-2.1-gate
+step layout_rgn_path signoff run signoff/rgn_path_2_1.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_path_2_1-layout
+step layout_rgn_top signoff run signoff/rgn_top_2_1.toml --only ${CI_LAYOUT_CHECKS:-$layout_checks} -j 4 --out build/signoff/ci-rgn_top_2_1-layout
 
 if [ "$failed" -ne 0 ]; then
   echo "failed: ${failures[*]}"

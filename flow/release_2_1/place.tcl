@@ -1,0 +1,1 @@
+source flow/release_2_0/place.tcl
