@@ -31,6 +31,10 @@ R21_GIVEN := BUILD=$(R21) LAYOUTS_GIVEN=1 SIGNOFF_SUFFIX=_2_1 RTL_rgn_top="$(RTL
   RTL_rgn_path="$(RTL_rgn_path_2_1)" GATE_BENCH=tb/rgn_tb.sv EQUIVALENCE_DROP='spare_*' RELEASE=2.1
 LEFS_2_1 := $(CELL_LEF) $(SRAM_LEFS) $(R21)/rgn_path/views/rgn_path.lef
 
+# the checks that release 2.1 adds to make signoff: release 2.0 rebuilt as its record, and the
+# partition's macros held off during reset
+RELEASE_2_1_CHECKS := release-2.0-identical macro-hold macro-hold-fails
+
 .PHONY: release-2.1 release-2.1-checks release-2.1-floorplan release-2.1-utilization spare-share-2.1
 ifndef LAYOUTS_GIVEN
 
