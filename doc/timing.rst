@@ -201,10 +201,15 @@ The budgets are also listed in the partition's sign-off configuration, which
 holds its SDC to them. The partition's reset input is the top's synchronized
 core reset, released by a top register, so its recovery and removal are
 timed like any other port. In shift mode the reset bypasses the top's
-synchronizer and the tester holds it released. The top builds no planned tree
-for this reset, so ``make reset-arrival`` checks its arrival at every copy's
-``core_rst_n`` against the budget in flat timing of the routed layouts (run
-record "Reset into the partitions").
+synchronizer and the tester holds it released. Up to release 2.0 the top built
+no planned tree for this reset. From release 2.1 the synchronizer, its bypass
+mux and one driver for each copy stand fixed at the crossing of band and
+spine, about 480 um from each copy's pin, and the copies must receive the
+reset at least 0.3 ns inside the budget and within 0.3 ns of one another.
+``make reset-arrival`` checks the late arrival at every copy's ``core_rst_n``
+against these limits at the slow corner and the early arrival at the fast
+corner, in flat timing of the routed layouts and in the top's flow after the
+clock tree and after routing (run record "Reset into the partitions").
 
 Derivation of the partition budgets
 -----------------------------------
@@ -380,6 +385,35 @@ shorter path can meet the SRAM margin with less lead, and the tree is still
 held to the band. One on a longer path, with repair inverters or a slow data
 edge at its input, needs more lead than the band asks, so the SRAM slack
 check still decides the margin.
+
+From release 2.1 the level of ``core_rst_n`` holds every macro enable off,
+through ``u_macro_reset``, a buffer beside the partition's pin that heads a
+branch of its own, and a gate at each enable. The release of the reset is a
+setup path from the pin into the enables, while the assertion acts
+asynchronously and is not timed for them. At the slow corner it has
+
+  6.510 - 0.195 - 0.97 - 3.0 - 0.325 = 2.02 ns
+
+from the pin, less the lead of the macro's clock, with the enables' setup of
+0.97 ns that the plan takes above. The macro's Liberty gives the enables a
+setup of 0.31 to 0.85 ns over its slew table, the largest at the pins' slew
+limit of 0.595 ns, and 0.31 to 0.38 ns at the slews of release 2.1's routed
+paths (below 0.2 ns). The path's own budget therefore takes the Liberty's
+setup at the path's slew, which comes to the path's delay and its slack less
+the 0.325 ns margin, and ``make sram-slack`` lists both, with the path's
+slack, in ``func`` and ``bist``. The branch reaches ``u_chip_even`` and
+``u_ctx_est_curr`` 1.5 and 1.9 ns after the pin (record "Release 2.1"),
+beyond the nominal 2.02 ns less their leads of 0.5 ns, because the BIST
+enables of all five macros share one gate each, which placement sets between
+the macros, and the two macros lie 1.5 and 1.0 mm from the pin. Copying those
+gates for each macro lowered the enables' slack of the two north macros to
+0.35 ns and overflowed the partition's global route at the pair's east
+corners, so it was not kept.
+
+The reset path also bounds the lead from above. With its longest delay of
+1.93 ns from the pin and the Liberty's setup of 0.38 ns, the lead must stay
+below 6.510 - 0.195 - 0.38 - 3.0 - 0.325 - 1.93 = 0.68 ns, rounded down to
+0.65 ns, which replaces the slow band's upper bound of 1.7 ns for release 2.1.
 
 ``make macro-lead`` times both levels on their routed layouts with extracted
 parasitics and propagated clocks, at the slow and the fast corner, and fails

@@ -49,19 +49,40 @@ flat-timing:
 	fi; \
 	exit $$status
 
-# setup slack at every macro in func at the slow corner, flat and at each level on its own
+# setup slack at every macro at the slow corner in func and bist, flat and at each level on
+# its own, and for the partition's macros the release of core_rst_n into their enables. That
+# path's budget from the partition's pin is its delay and its slack less the margin, which takes
+# the enables' setup from the macro's Liberty at the path's own slew; the plan's nominal budget
+# of 6.510 - 0.195 - 0.97 - 3.0 - 0.325 = 2.02 ns less the lead of the macro clock, with the
+# plan's setup of 0.97 ns, is listed beside it. From release 2.1 on the path must exist
+# (RESET_ENABLE_PATH=1)
+SRAM_SCOPES ?= flat rgn_path rgn_top
+SRAM_MODES ?= func bist
+RESET_ENABLE_BUDGET ?= 2.02
+RESET_ENABLE_PATH ?= 0
+
 sram-slack:
-	@mkdir -p $(FLAT); status=0; rows=$(FLAT)/sram_slack.txt; : > $$rows.new; \
-	for scope in flat rgn_path rgn_top; do \
-	  start=$$(date +%s); \
-	  $(call flat_session,$${scope},func,slow,sram) || status=1; \
-	  echo "$$scope func slow: $$(( $$(date +%s) - start )) s, log $(FLAT)/$$scope/func_slow.log" \
+	@mkdir -p $(FLAT); status=0; rows=$(FLAT)/sram_slack.txt; logs=; \
+	export RESET_ENABLE_BUDGET=$(RESET_ENABLE_BUDGET) RESET_ENABLE_PATH=$(RESET_ENABLE_PATH); \
+	{ echo "setup slack in ns at the slow corner, stage $(FLAT_STAGE), parasitics $(FLAT_PARASITICS), margin $(SRAM_MARGIN) ns"; \
+	  echo "reset is the release of core_rst_n (its rising edge alone) into the enables, and delay runs from the partition's pin"; \
+	  echo "budget is the delay and the reset slack less the margin, with the enables' setup of the macro's Liberty at the path's slew"; \
+	  echo "plan is $(RESET_ENABLE_BUDGET) ns less the lead of the macro clock over the mean late clock of the partition's registers"; \
+	  echo; } > $$rows.new; \
+	for scope in $(SRAM_SCOPES); do for mode in $(SRAM_MODES); do \
+	  start=$$(date +%s); rm -f $(FLAT)/$$scope/$${mode}_slow/sram.txt; \
+	  $(call flat_session,$${scope},$${mode},slow,sram) || status=1; \
+	  echo "$$scope $$mode slow: $$(( $$(date +%s) - start )) s, log $(FLAT)/$$scope/$${mode}_slow.log" \
 	    | tee -a $(FLAT)/times.txt; \
-	  { echo "$$scope"; cat $(FLAT)/$$scope/func_slow/sram.txt 2>/dev/null || echo "no result, see its log"; echo; } \
+	  logs="$$logs $(FLAT)/$$scope/$${mode}_slow.log"; \
+	  { echo "$$scope $$mode"; cat $(FLAT)/$$scope/$${mode}_slow/sram.txt 2>/dev/null || echo "no result, see its log"; echo; } \
 	    >> $$rows.new; \
-	done; \
+	done; done; \
 	mv $$rows.new $$rows; cat $$rows; \
-	if [ $$status -ne 0 ]; then grep -h "macros have less" $(FLAT)/*/func_slow.log; fi; exit $$status
+	if [ $$status -ne 0 ]; then awk 'FNR == 1 { count = split(FILENAME, part, "/"); name = part[count - 1] " " part[count] } \
+	  /^flat timing: / { listed[FILENAME, $$0] = 1; print name ": " $$0 } \
+	  /^Error/ { text = $$0; sub(/^Error: [^ ]* [0-9]* /, "", text); if (!((FILENAME, text) in listed)) print name ": " text }' \
+	  $$logs; fi; exit $$status
 
 # each bad input must fail its run with the message that names the fault
 flat_expect_failure = rm -rf $(FLAT)/bad/$(1); mkdir -p $(FLAT)/bad/$(1); \
@@ -138,8 +159,37 @@ flat-timing-fails:
 	  behind an odd number of inverters); \
 	exit $$status
 
+# as flat_expect_failure, but naming the message that was found, since one bad margin trips
+# several of these checks at once
+sram_expect_failure = rm -rf $(FLAT)/bad/$(1); mkdir -p $(FLAT)/bad/$(1); \
+	if $(2) FLAT=$(FLAT)/bad/$(1) > $(FLAT)/bad/$(1)/make.log 2>&1; then \
+	  echo "FAIL $(1): the run passed"; status=1; \
+	elif ! grep -q "$(3)" $(FLAT)/bad/$(1)/*/*.log; then \
+	  echo "FAIL $(1): the run failed without the message '$(3)'"; status=1; \
+	else echo "ok   $(1): $$(grep -h -m1 "$(3)" $(FLAT)/bad/$(1)/*/*.log | head -1)"; fi
+
+# the reset cases take the partition alone in func; where the path must exist, one of them
+# cuts it by tying the input of u_macro_reset high, without parasitics because the SPEF still
+# names that pin on the reset net
 sram-slack-fails:
 	@mkdir -p $(FLAT)/bad; status=0; \
-	$(call flat_expect_failure,sram_margin,\
-	  $(MAKE) --no-print-directory sram-slack SRAM_MARGIN=10,macros have less); \
+	$(call sram_expect_failure,sram_margin,\
+	  $(MAKE) --no-print-directory sram-slack SRAM_MARGIN=10,ns of setup slack:); \
+	if [ "$(RESET_ENABLE_PATH)" = 1 ]; then \
+	  sed 's/^\( *sg13g2_buf_[0-9]* u_macro_reset (.*\.A(\)core_rst_n)/\11'"'"'b1)/' $(FLAT_PARTITION_NETLIST) \
+	    > $(FLAT)/bad/cut_reset.v; \
+	  $(call sram_expect_failure,reset_margin,\
+	    $(MAKE) --no-print-directory sram-slack SRAM_SCOPES=rgn_path SRAM_MODES=func SRAM_MARGIN=10,\
+	    of setup slack from core_rst_n); \
+	  $(call sram_expect_failure,reset_budget,\
+	    $(MAKE) --no-print-directory sram-slack SRAM_SCOPES=rgn_path SRAM_MODES=func SRAM_MARGIN=0.6,\
+	    than their budget); \
+	  $(call sram_expect_failure,cut_reset,\
+	    $(MAKE) --no-print-directory sram-slack SRAM_SCOPES=rgn_path SRAM_MODES=func FLAT_PARASITICS=none \
+	    FLAT_NETLIST_rgn_path=$(FLAT)/bad/cut_reset.v,no path from core_rst_n); \
+	else \
+	  $(call sram_expect_failure,reset_required,\
+	    $(MAKE) --no-print-directory sram-slack SRAM_SCOPES=rgn_path SRAM_MODES=func RESET_ENABLE_PATH=1,\
+	    no path from core_rst_n); \
+	fi; \
 	exit $$status

@@ -72,7 +72,7 @@ foreach copy $copies {
 }
 close $handle
 
-# setup slack into and out of every macro; only the functional pins are held to the margin
+# setup slack into and out of every macro, each side held to the margin
 proc worst_of {pins} {
   set worst ""
   foreach pin $pins {
@@ -85,20 +85,175 @@ proc worst_of {pins} {
 }
 set sram_margin $::env(SRAM_MARGIN)
 set short_macros {}
+
+# The sram check adds the release of core_rst_n into the enables of the partition's macros.
+# Its delay runs from the partition's pin, and in flat from the first cell behind it, which
+# takes the whole wire as the reset arrival check counts it.
+set reset_check [expr {"sram" in $checks}]
+set reset_sources {}
+if {$reset_check} {
+  set reset_budget $::env(RESET_ENABLE_BUDGET)
+  set reset_required $::env(RESET_ENABLE_PATH)
+  if {![string is double -strict $reset_budget] || $reset_required ni {0 1}} {
+    error "flat timing: RESET_ENABLE_BUDGET '$reset_budget' must be a number and RESET_ENABLE_PATH '$reset_required' 0 or 1"
+  }
+  if {$scope eq "flat"} {
+    foreach copy $copies {
+      dict set reset_sources [get_full_name $copy]/ [get_pins [get_full_name $copy]/core_rst_n]
+    }
+  } elseif {$scope eq "rgn_path"} {
+    dict set reset_sources "" [get_ports core_rst_n]
+  }
+}
+
+# Lead of the macro clock over a partition, as the setup check of an enable sees it: the mean
+# late clock at the partition's rising-edge registers less the early clock at the macro pin.
+# The spread where the clock enters the partition is credited back, because both share it,
+# so that flat gives the partition's own figure. Macros and clock gates are no registers here,
+# as in the partition's constraints.
+set register_clocks {}
+proc reset_lead {level end} {
+  set clock_name [get_name [$end target_clk]]
+  set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock_name] 0] waveform] 0]]
+  if {![dict exists $::register_clocks $clock_name]} {
+    set times {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
+      set cell [get_property $pin instance]
+      if {[get_property $cell is_macro]} {
+        continue
+      }
+      if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $output }]} {
+        continue
+      }
+      set time [get_property $pin arrival_max_rise]
+      if {![string is double -strict $time] || abs($time) > 1e6} {
+        continue
+      }
+      set name [get_full_name $cell]
+      foreach prefix [dict keys $::reset_sources] {
+        if {[string match $prefix* $name]} {
+          dict lappend times $prefix [expr {$time - $edge}]
+        }
+      }
+    }
+    dict set ::register_clocks $clock_name $times
+  }
+  set level_name [expr {$level eq "" ? $::top : [string trimright $level /]}]
+  if {![dict exists $::register_clocks $clock_name $level]} {
+    error "flat timing: no register of $level_name takes $clock_name"
+  }
+  set times [dict get $::register_clocks $clock_name $level]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+
+  set entry_net [expr {$level eq "" ? [get_nets -of_objects [get_ports core_clk]] : [get_nets -quiet ${level}core_clk]}]
+  set spread ""
+  foreach load [get_pins -quiet -of_objects $entry_net -filter "direction == input"] {
+    set late [get_property $load arrival_max_rise]
+    set early [get_property $load arrival_min_rise]
+    if {[string match $level* [get_full_name $load]] && [string is double -strict $late]
+        && [string is double -strict $early] && abs($late) < 1e6 && ($spread eq "" || $late - $early < $spread)} {
+      set spread [expr {$late - $early}]
+    }
+  }
+  if {$spread eq ""} {
+    error "flat timing: $clock_name shows no arrival where core_clk enters $level_name"
+  }
+  return [expr {$mean - [sta::time_sta_ui [$end target_clk_delay]] - $spread}]
+}
+
 set handle [open $out/sram.txt w]
-puts $handle [format "%-34s %-32s %8s %8s %8s" instance macro read write bist]
+set columns "%-34s %-32s %8s %8s %8s"
+set heading {instance macro read write bist}
+if {$reset_check} {
+  append columns " %8s %8s %8s %8s"
+  lappend heading reset delay budget plan
+}
+puts $handle [format $columns {*}$heading]
+set short_resets {}
+set slow_resets {}
+set missing_resets {}
+file delete $out/sram_reset.rpt
 foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  set name [get_full_name $macro]
   set read [worst_of [get_pins -of_objects $macro -filter "direction == output"]]
   set write [worst_of [get_pins -of_objects $macro -filter "direction == input && name !~ *_CLK && name !~ *_BIST_*"]]
   set bist [worst_of [get_pins -of_objects $macro -filter "direction == input && name =~ *_BIST_*"]]
-  set row [list [get_full_name $macro] [get_property $macro ref_name]]
+  set row [list $name [get_property $macro ref_name]]
   foreach slack [list $read $write $bist] {
     lappend row [figure $slack]
   }
-  puts $handle [format "%-34s %-32s %8s %8s %8s" {*}$row]
-  if {$read eq "" || $write eq "" || $read < $sram_margin || $write < $sram_margin} {
-    lappend short_macros [get_full_name $macro]
+  set sides [list $read $write $bist]
+  if {"" in $sides || [tcl::mathfunc::min {*}$sides] < $sram_margin} {
+    lappend short_macros $name
   }
+
+  # worst rising path from the partition's reset into each enable, and the least spare
+  # between its delay and its budget less the lead of the enable's clock pin
+  if {$reset_check} {
+    set reset ""
+    set delay ""
+    set budget ""
+    set plan ""
+    set level ""
+    set source {}
+    dict for {prefix pin} $reset_sources {
+      if {[string match $prefix* $name]} {
+        set level $prefix
+        set source $pin
+      }
+    }
+    if {[llength $source]} {
+      set enables {}
+      foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        if {[regexp {^[AB]_(BIST_)?(MEN|WEN|REN)$} [get_property $pin name]]} {
+          lappend enables $pin
+        }
+      }
+      set ends [find_timing_paths -path_delay max -rise_through $source -to $enables \
+        -group_path_count 1000 -endpoint_path_count 1]
+      foreach end $ends {
+        set entry ""
+        foreach point [get_property $end points] {
+          if {[string match $level* [get_full_name [get_property $point pin]]]} {
+            set entry $point
+            break
+          }
+        }
+        if {$entry eq ""} {
+          error "flat timing: the reset path to [get_full_name [get_property $end endpoint]] never enters its partition"
+        }
+        set slack [get_property $end slack]
+        set path_delay [expr {[get_property $end arrival] - [get_property $entry arrival]}]
+        # the plan's budget takes the enables' setup as 0.97 ns; the path's own takes the
+        # setup that the macro's Liberty gives at the path's slew, so it is met with the margin
+        set path_plan [expr {$reset_budget - [reset_lead $level $end]}]
+        set path_budget [expr {$path_delay + $slack - $sram_margin}]
+        if {$reset eq "" || $slack < $reset} {
+          set reset $slack
+        }
+        if {$delay eq "" || $path_budget - $path_delay < $budget - $delay} {
+          set delay $path_delay
+          set budget $path_budget
+          set plan $path_plan
+        }
+      }
+      if {[llength $ends]} {
+        report_checks -path_delay max -rise_through $source -to $enables -group_path_count 2 \
+          -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $out/sram_reset.rpt
+      }
+    }
+    lappend row [figure $reset] [figure $delay] [figure $budget] [figure $plan]
+    if {$reset ne "" && $reset < $sram_margin} {
+      lappend short_resets $name
+    }
+    if {$delay ne "" && $delay > $budget} {
+      lappend slow_resets $name
+    }
+    if {[llength $source] && $reset eq "" && $reset_required} {
+      lappend missing_resets $name
+    }
+  }
+  puts $handle [format $columns {*}$row]
 }
 close $handle
 
@@ -527,6 +682,15 @@ if {"timing" in $checks && ($setup_wns < $timing_margin || $hold_wns < $timing_m
 }
 if {"sram" in $checks && [llength $short_macros]} {
   lappend failures "flat timing: [llength $short_macros] macros have less than $sram_margin ns of setup slack: $short_macros"
+}
+if {[llength $short_resets]} {
+  lappend failures "flat timing: [llength $short_resets] macros have less than $sram_margin ns of setup slack from core_rst_n to their enables: $short_resets"
+}
+if {[llength $slow_resets]} {
+  lappend failures "flat timing: [llength $slow_resets] macros take longer from core_rst_n to their enables than their budget: $slow_resets"
+}
+if {[llength $missing_resets]} {
+  lappend failures "flat timing: [llength $missing_resets] macros have no path from core_rst_n to their enables: $missing_resets"
 }
 lappend failures {*}$clock_failures
 lappend failures {*}$crossing_failures
