@@ -324,6 +324,8 @@ if {$release ne ""} {
   source flow/$level/release_$tag.tcl
   if {[file exists flow/release_$tag/outline.tcl]} {
     set outline flow/release_$tag/outline.tcl
+  } elseif {$release eq "2.1"} {
+    set outline flow/release_2_0/outline.tcl
   }
 }
 source $outline
