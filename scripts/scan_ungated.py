@@ -30,6 +30,34 @@ inverted = False
 while enable_net in drivers:
     enable_net, inverts = drivers[enable_net]
     inverted ^= inverts
+
+# from release 2.1 the enable passes a gate that holds it off during reset: follow the gate's
+# input that carries the enable, whose polarity the gate keeps
+flops = set()
+for cell in re.finditer(r"sg13g2_sdf\w+\s+\S+\s+\((.*?)\);", text, re.S):
+    output = re.search(r"\.Q\(([^()]*)\)", cell.group(1))
+    if output:
+        flops.add(output.group(1).strip())
+kept_inputs = {"sg13g2_nor2b_1": ["B_N"], "sg13g2_and2_1": ["A", "B"], "sg13g2_and2_2": ["A", "B"]}
+if enable_net not in flops:
+    gate = None
+    for cell in re.finditer(r"(sg13g2_\w+)\s+\S+\s+\((.*?)\);", text, re.S):
+        output = re.search(r"\.[XY]\(([^()]*)\)", cell.group(2))
+        if output and output.group(1).strip() == enable_net:
+            gate = cell
+            break
+    if gate is None or gate.group(1) not in kept_inputs:
+        sys.exit(f"{macro}/u_macro's A_MEN comes from {gate.group(1) if gate else 'no cell'}, not a flop or a reset gate")
+    for pin in kept_inputs[gate.group(1)]:
+        source = re.search(r"\.%s\(([^()]*)\)" % pin, gate.group(2)).group(1).strip()
+        while source in drivers:
+            source, inverts = drivers[source]
+            inverted ^= inverts
+        if source in flops:
+            enable_net = source
+            break
+    else:
+        sys.exit(f"{macro}/u_macro's A_MEN gate has no input from a flop")
 if inverted:
     sys.exit(f"{macro}/u_macro's A_MEN is the inverse of {enable_net}")
 
