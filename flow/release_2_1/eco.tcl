@@ -1,0 +1,3 @@
+if {[file exists flow/$level/release_2_1_eco.tcl]} {
+  source flow/$level/release_2_1_eco.tcl
+}
