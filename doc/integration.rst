@@ -1534,6 +1534,51 @@ tables' indices and an unreadable load) and passes only when each copy fails
 with its own message, and when a pin moved 0.24 um off its stated shift is
 listed.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 in the same compact outline, with the same ports,
+pin positions, pin order and function, and two changes at their causes: the
+partition's macros are held off while its reset is low, and the top drives
+the partitions' reset through a planned distribution. ``make release-2.1``
+builds the layouts in ``build/release_2_1``, and ``make handoff`` gathers
+their views in ``build/release_2_1/handoff`` (Hand-off views). ``make
+handoff-2.0`` still gives release 2.0's.
+
+IDENT still reads 0x5247_0102, because the locked testbench reads that
+value, so software cannot tell release 2.0 from release 2.1. The chip tells
+them apart by the SHA-256 of each level's GDS in the run records "Release
+2.0" and "Release 2.1".
+
+Reset into the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset synchronizer (``u_clocks/u_core_reset``, both stages), its
+test bypass mux ``core_reset_bypass`` and one ``sg13g2_buf_8`` driver for
+each copy (``core_reset_path0`` to ``core_reset_path3``) stand fixed at the
+crossing of band and spine, centred on the four copies' ``core_rst_n`` pins
+at (1,483.2, 1,054.8) um, about 480 um from each. The mux also feeds one
+buffer, ``core_reset_top``, that heads the top's own reset tree. The cells
+and the nets between them are held from the layout's repairs. The
+partition's budget for ``core_rst_n`` stays 3.0 ns late and 0.0 ns early,
+counted from the copy's mean clock arrival (Port budgets), and every copy
+must receive the reset at least 0.3 ns inside it, the four late arrivals
+within 0.3 ns of one another. The run record "Release 2.1" gives the
+arrivals.
+
+Macros held off during reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the partition, the level of ``core_rst_n`` holds every macro's memory,
+write and read enables off, on both ports and on the functional and BIST
+sides, through the buffer ``u_macro_reset`` beside the pin and a gate at
+each enable. The enables' registers are still clear when the reset is
+released, so the release changes no macro pin. The path from
+``core_rst_n`` into the enables is a new arc of the partition's Liberty
+views (``make chip-view-compare-2.1``), and the chip must keep the
+partition's 3.0 ns budget for ``core_rst_n`` to keep it.
+
+
 Open items
 ----------
 
@@ -1554,7 +1599,9 @@ releases 1.1 to 1.3 leave them as they were.
   miss it too, at ``u_path1`` by 0.113 ns and at ``u_path0`` by 0.061 ns,
   with flat recovery at +1.269 ns (``make reset-arrival`` in the release run
   of commit b33e31a, run record "Reset into the partitions"). The chip's own
-  timing of this reset must use the flat arrival, not the budget.
+  timing of this reset must use the flat arrival, not the budget, for those
+  releases. Release 2.1 meets the budget with its planned distribution
+  (Release 2.1).
 
 
 * Three mutants survive in the mutant check of the top's sign-off run:

@@ -401,19 +401,18 @@ limit of 0.595 ns, and 0.31 to 0.38 ns at the slews of release 2.1's routed
 paths (below 0.2 ns). The path's own budget therefore takes the Liberty's
 setup at the path's slew, which comes to the path's delay and its slack less
 the 0.325 ns margin, and ``make sram-slack`` lists both, with the path's
-slack, in ``func`` and ``bist``. The branch reaches ``u_chip_even`` and
-``u_ctx_est_curr`` 1.5 and 1.9 ns after the pin (record "Release 2.1"),
-beyond the nominal 2.02 ns less their leads of 0.5 ns, because the BIST
+slack, in ``func`` and ``bist``. The branch reaches ``u_chip_even``, 1.5 mm
+from the pin in the north-west, 1.70 ns after the pin, beyond the nominal
+2.02 ns less its lead of 0.51 ns (record "Release 2.1"), because the BIST
 enables of all five macros share one gate each, which placement sets between
-the macros, and the two macros lie 1.5 and 1.0 mm from the pin. Copying those
-gates for each macro lowered the enables' slack of the two north macros to
-0.35 ns and overflowed the partition's global route at the pair's east
-corners, so it was not kept.
+the macros. Copying those gates for each macro lowered the enables' slack of
+the two north macros to 0.35 ns and overflowed the partition's global route
+at the pair's east corners, so it was not kept.
 
 The reset path also bounds the lead from above. With its longest delay of
-1.93 ns from the pin and the Liberty's setup of 0.38 ns, the lead must stay
-below 6.510 - 0.195 - 0.38 - 3.0 - 0.325 - 1.93 = 0.68 ns, rounded down to
-0.65 ns, which replaces the slow band's upper bound of 1.7 ns for release 2.1.
+1.70 ns from the pin and the Liberty's setup of 0.38 ns, the lead must stay
+below 6.510 - 0.195 - 0.38 - 3.0 - 0.325 - 1.70 = 0.91 ns, rounded down to
+0.9 ns, which replaces the slow band's upper bound of 1.7 ns for release 2.1.
 
 ``make macro-lead`` times both levels on their routed layouts with extracted
 parasitics and propagated clocks, at the slow and the fast corner, and fails

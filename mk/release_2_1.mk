@@ -29,7 +29,7 @@ TOP_VIEWS_2_1 := $(R21)/rgn_top/views/rgn_top.lef \
 # checks of release 2.1's layouts in their own build tree
 R21_GIVEN := BUILD=$(R21) LAYOUTS_GIVEN=1 SIGNOFF_SUFFIX=_2_1 RTL_rgn_top="$(RTL_rgn_top_2_1)" \
   RTL_rgn_path="$(RTL_rgn_path_2_1)" GATE_BENCH=tb/rgn_tb.sv EQUIVALENCE_DROP='spare_*' RELEASE=2.1 RESET_ENABLE_PATH=1 \
-  MACRO_LEAD_BAND_slow="0.18 0.65"
+  MACRO_LEAD_BAND_slow="0.18 0.9"
 LEFS_2_1 := $(CELL_LEF) $(SRAM_LEFS) $(R21)/rgn_path/views/rgn_path.lef
 
 # the checks that release 2.1 adds to make signoff: release 2.0 rebuilt as its record, and the
