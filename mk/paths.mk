@@ -17,6 +17,7 @@ $(PATHS)/%.done: FORCE
 	if [ $$status = 0 ]; then touch $@; else tail -3 $(PATHS)/$*.log; exit $$status; fi
 
 .PHONY: worst-paths worst-paths-fails worst-paths-1.3 worst-paths-2.0 worst-paths-fails-2.0
+.PHONY: worst-paths-2.1 worst-paths-fails-2.1
 .PRECIOUS: $(PATHS)/%.done
 
 # the worst setup paths at the slow corner and the worst hold path at the fast one, per level,
@@ -82,7 +83,7 @@ worst-paths-fails:
 	  lack parasitics); \
 	exit $$status
 
-# release 1.3's and 2.0's layouts, each from its own build tree, with the results in its paths folder
+# release 1.3's, 2.0's and 2.1's layouts, each from its own build tree, with the results in its paths folder
 worst-paths-1.3:
 	$(MAKE) --no-print-directory $(R13_GIVEN) worst-paths
 
@@ -91,3 +92,9 @@ worst-paths-2.0:
 
 worst-paths-fails-2.0:
 	$(MAKE) --no-print-directory $(R20_GIVEN) worst-paths-fails
+
+worst-paths-2.1:
+	$(MAKE) --no-print-directory $(R21_GIVEN) worst-paths
+
+worst-paths-fails-2.1:
+	$(MAKE) --no-print-directory $(R21_GIVEN) worst-paths-fails

@@ -677,6 +677,199 @@ if {$view eq "units"} {
     }
   }
   puts "floorplan: [llength $macros] macros, $partial partial and $hard full placement blockages, $channels plain channels"
+} elseif {$view eq "reset"} {
+  # the core reset from its synchronizer at the crossing to each copy's core_rst_n; a cell or a
+  # connection that is missing fails, so that the picture never shows a tree that is not there
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  set shade 0x1c
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+      gui::set_display_controls "Layers/[$layer getName]" color [format "#%02x%02x%02x" $shade $shade $shade]
+      set shade [expr {min($shade + 0x04, 0x40)}]
+    }
+  }
+
+  # role, instance and cell patterns, highlight group, tag in the inset; the cell pattern keeps out
+  # the ties that the layout names after a register
+  set reset_cells {
+    first "u_clocks/u_core_reset/first_stage*" sg13g2_sdf* 4 "first stage"
+    second "u_clocks/u_core_reset/second_stage*" sg13g2_sdf* 4 "second stage"
+    bypass core_reset_bypass sg13g2_mux2_* 4 "bypass"
+    head core_reset_top sg13g2_buf_* 7 "top"
+    path0 core_reset_path0 sg13g2_buf_* 0 "path0"
+    path1 core_reset_path1 sg13g2_buf_* 1 "path1"
+    path2 core_reset_path2 sg13g2_buf_* 2 "path2"
+    path3 core_reset_path3 sg13g2_buf_* 3 "path3"
+  }
+  foreach {role pattern cell_pattern group tag} $reset_cells {
+    set matches($role) {}
+  }
+  foreach inst [$block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach {role pattern cell_pattern group tag} $reset_cells {
+      if {[string match $pattern $plain] && [string match $cell_pattern [[$inst getMaster] getName]]} {
+        lappend matches($role) $inst
+      }
+    }
+  }
+  foreach {role pattern cell_pattern group tag} $reset_cells {
+    if {[llength $matches($role)] == 0} {
+      error "no cell $pattern ($cell_pattern) in $::env(DEF)"
+    }
+    if {[llength $matches($role)] > 1} {
+      error "[llength $matches($role)] cells match $pattern in $::env(DEF), one expected"
+    }
+    set cell($role) [lindex $matches($role) 0]
+  }
+
+  proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "[string map {\\ {}} [$inst getName]]/$pin is not connected"
+    }
+    return [$iterm getNet]
+  }
+  proc box_centre {box} {
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  # the chain: first stage, second stage, bypass mux, then the head and the four drivers
+  if {[pin_net $cell(second) D] ne [pin_net $cell(first) Q]} {
+    error "the second stage does not take the first stage's output"
+  }
+  if {[pin_net $cell(bypass) A0] ne [pin_net $cell(second) Q]} {
+    error "core_reset_bypass does not take the second stage's output on A0"
+  }
+  set sync_net [pin_net $cell(bypass) X]
+  foreach role {head path0 path1 path2 path3} {
+    if {[pin_net $cell($role) A] ne $sync_net} {
+      error "[$cell($role) getName] is not driven by core_reset_bypass"
+    }
+  }
+
+  # each driver's net must reach its copy's core_rst_n by a routed wire
+  foreach index {0 1 2 3} {
+    set net [pin_net $cell(path$index) X]
+    set partition [$block findInst u_path$index]
+    if {$partition eq "NULL"} {
+      error "no partition u_path$index in $::env(DEF)"
+    }
+    if {[pin_net $partition core_rst_n] ne $net} {
+      error "[$net getName] does not reach u_path$index/core_rst_n"
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "[$net getName] has no routed wire in $::env(DEF)"
+    }
+    set shapes [odb::dbWirePathItr]
+    $shapes begin $wire
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    set length 0
+    set vias 0
+    while {[$shapes getNextPath $path]} {
+      while {[$shapes getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape isVia]} {
+          incr vias
+        } else {
+          incr length [$shape getLength]
+        }
+      }
+    }
+    lassign [box_centre [$cell(path$index) getBBox]] x y
+    lassign [box_centre [[$partition findITerm core_rst_n] getBBox]] pin_x pin_y
+    set driver_net($index) $net
+    set routed($index) [list [ord::dbu_to_microns $length] $vias $pin_x $pin_y \
+      [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]
+  }
+  set head_net [pin_net $cell(head) X]
+
+  # drawn over the dimmed layout: the cells, the mux's net, the head's net and the driver nets
+  foreach {role pattern cell_pattern group tag} $reset_cells {
+    gui::highlight_inst [$cell($role) getName] $group
+  }
+  gui::highlight_net [$sync_net getName] 4
+  gui::highlight_net [$head_net getName] 7
+  foreach index {0 1 2 3} {
+    gui::highlight_net [$driver_net($index) getName] $index
+  }
+
+  # the group as an inset at about twenty times the scale, taken first with its own tags, which
+  # are then deleted; the inset is put into the legend column after the picture is saved
+  set cluster {}
+  foreach {role pattern cell_pattern group tag} $reset_cells {
+    set box [$cell($role) getBBox]
+    lappend cluster [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  }
+  set cluster_x0 [tcl::mathfunc::min {*}[lmap box $cluster {lindex $box 0}]]
+  set cluster_y0 [tcl::mathfunc::min {*}[lmap box $cluster {lindex $box 1}]]
+  set cluster_x1 [tcl::mathfunc::max {*}[lmap box $cluster {lindex $box 2}]]
+  set cluster_y1 [tcl::mathfunc::max {*}[lmap box $cluster {lindex $box 3}]]
+  set inset_um [expr {$cluster_x1 - $cluster_x0 + 20.0}]
+  set inset_x0 [expr {($cluster_x0 + $cluster_x1 - $inset_um) / 2}]
+  set inset_y0 [expr {($cluster_y0 + $cluster_y1 - $inset_um / 2) / 2}]
+  set inset_width [expr {round(0.9 * $column / $scale)}]
+  set inset_scale [expr {$inset_um / $inset_width}]
+  set inset_file [file rootname $::env(PICTURE)]_inset.ppm
+  set tags {}
+  foreach {role pattern cell_pattern group tag} $reset_cells {
+    lassign [box_centre [$cell($role) getBBox]] x y
+    lappend tags [add_label -position [list $x $y] -anchor center -color white -size 18 $tag]
+  }
+  lappend tags [add_label -position [list [expr {$inset_x0 + 12 * $inset_scale}] \
+    [expr {$inset_y0 + $inset_um / 2 - 12 * $inset_scale}]] -anchor "top left" -color white -size 22 \
+    [format "inset: %.0f x %.0f um at %.0f times the scale of the die" \
+      $inset_um [expr {$inset_um / 2}] [expr {$scale / $inset_scale}]]]
+  save_image -area [list $inset_x0 $inset_y0 [expr {$inset_x0 + $inset_um}] [expr {$inset_y0 + $inset_um / 2}]] \
+    -width $inset_width $inset_file
+  foreach tag $tags {
+    gui::delete_label $tag
+  }
+
+  # partitions and their core_rst_n pins on the die
+  set text_size [expr {round(18 * $width / 3200.0)}]
+  foreach index {0 1 2 3} {
+    lassign [box_centre [[$block findInst u_path$index] getBBox]] x y
+    add_label -position [list $x $y] -anchor center -color "#808080" -size [expr {2 * $text_size}] u_path$index
+    lassign $routed($index) length vias pin_x pin_y distance
+    set color [lindex $group_colors $index]
+    add_label -position [list $pin_x $pin_y] -anchor center -color $color -size [expr {round(1.6 * $text_size)}] "\u25ce"
+    set above [expr {$pin_y > ($cluster_y0 + $cluster_y1) / 2}]
+    add_label -position [list $pin_x [expr {$pin_y + ($above ? 1.5 : -1.5) * $text_size * $scale}]] \
+      -anchor [expr {$above ? "bottom center" : "top center"}] -color $color -size $text_size "u_path$index/core_rst_n"
+  }
+  add_label -position [list [expr {$cluster_x1 + 1.5 * $text_size * $scale}] [expr {$cluster_y1 + 2.0 * $text_size * $scale}]] \
+    -anchor "bottom left" -color white -size $text_size "synchronizer and drivers (inset)"
+
+  # legend
+  set master(first) [[$cell(first) getMaster] getName]
+  set master(bypass) [[$cell(bypass) getMaster] getName]
+  set master(head) [[$cell(head) getMaster] getName]
+  legend "first and second stage of u_clocks/u_core_reset ($master(first))" [lindex $group_colors 4]
+  legend "bypass mux core_reset_bypass ($master(bypass)) and its net" [lindex $group_colors 4]
+  legend "core_reset_top ($master(head)), head of the top's own reset tree" [lindex $group_colors 7]
+  foreach index {0 1 2 3} {
+    lassign $routed($index) length vias pin_x pin_y distance
+    legend [format "core_reset_path%d (%s) to u_path%d, %.0f um, %d vias" $index \
+      [[$cell(path$index) getMaster] getName] $index $length $vias] [lindex $group_colors $index]
+    puts [format "reset driver %-18s %-14s net %-20s %7.1f um routed, %2d vias, pin at %.2f %.2f um, %.1f um away" \
+      [$cell(path$index) getName] [[$cell(path$index) getMaster] getName] [$driver_net($index) getName] \
+      $length $vias $pin_x $pin_y $distance]
+  }
+  legend "Each partition's core_rst_n pin is ringed in its driver's colour," "" 18 "#c0c0c0"
+  legend "and the driver nets are drawn as routed. Every other cell and" "" 18 "#c0c0c0"
+  legend "wire is dimmed." "" 18 "#c0c0c0"
+  foreach {role pattern cell_pattern group tag} $reset_cells {
+    lassign [box_centre [$cell($role) getBBox]] x y
+    puts [format "reset cell %-8s %-46s %-16s at %.2f %.2f um" $role [string map {\\ {}} [$cell($role) getName]] \
+      [[$cell($role) getMaster] getName] $x $y]
+  }
+  puts [format "reset: %d cells within %.1f x %.1f um at %.1f %.1f um, driver nets %s um" \
+    [expr {[llength $reset_cells] / 5}] [expr {$cluster_x1 - $cluster_x0}] [expr {$cluster_y1 - $cluster_y0}] \
+    $cluster_x0 $cluster_y0 [join [lmap index {0 1 2 3} {format %.0f [lindex $routed($index) 0]}] {, }]]
 } else {
   # a pattern that finds nothing fails, so that a renamed cell is never drawn as absent
   set pattern [expr {[info exists ::env(PATTERN)] ? $::env(PATTERN) : "spare_*"}]
@@ -722,3 +915,58 @@ if {$view eq "units"} {
 }
 
 save_image -area [list 0 0 [expr {$die_width + $column}] $die_height] -width $width $::env(PICTURE)
+
+# the reset view's inset goes into the legend column, and its area on the die and the inset are
+# framed; both pictures are binary PPM
+if {$view eq "reset"} {
+  proc read_ppm {path} {
+    set file [open $path rb]
+    set data [read $file]
+    close $file
+    if {![regexp {^P6\s+(\d+)\s+(\d+)\s+255\s} [string range $data 0 31] header columns lines]} {
+      error "$path is not a binary PPM"
+    }
+    list $columns $lines [string range $data [string length $header] end]
+  }
+  lassign [read_ppm $::env(PICTURE)] columns lines pixels
+  lassign [read_ppm $inset_file] inset_columns inset_lines inset_pixels
+  file delete $inset_file
+  set per_x [expr {$columns / ($die_width + $column)}]
+  set per_y [expr {$lines / $die_height}]
+  set left [expr {round(($die_width + 0.05 * $column) * $per_x)}]
+  set top [expr {$lines - $inset_lines - round($width / 60.0)}]
+  if {$left + $inset_columns > $columns || $top < 0} {
+    error "the inset ($inset_columns x $inset_lines) does not fit into the picture's legend column"
+  }
+  set frames [list \
+    [list [expr {round($inset_x0 * $per_x) - 2}] [expr {round(($die_height - $inset_y0 - $inset_um / 2) * $per_y) - 2}] \
+      [expr {round(($inset_x0 + $inset_um) * $per_x) + 1}] [expr {round(($die_height - $inset_y0) * $per_y) + 1}]] \
+    [list [expr {$left - 3}] [expr {$top - 3}] [expr {$left + $inset_columns + 2}] [expr {$top + $inset_lines + 2}]]]
+  set white [binary format cu3 {255 255 255}]
+  set file [open $::env(PICTURE) wb]
+  puts -nonewline $file "P6\n$columns $lines\n255\n"
+  for {set line 0} {$line < $lines} {incr line} {
+    set row [string range $pixels [expr {3 * $columns * $line}] [expr {3 * $columns * ($line + 1) - 1}]]
+    if {$line >= $top && $line < $top + $inset_lines} {
+      set first [expr {3 * $inset_columns * ($line - $top)}]
+      set row [string replace $row [expr {3 * $left}] [expr {3 * ($left + $inset_columns) - 1}] \
+        [string range $inset_pixels $first [expr {$first + 3 * $inset_columns - 1}]]]
+    }
+    foreach frame $frames {
+      lassign $frame x0 y0 x1 y1
+      if {$line < $y0 || $line > $y1} {
+        continue
+      }
+      if {$line - $y0 < 2 || $y1 - $line < 2} {
+        set row [string replace $row [expr {3 * $x0}] [expr {3 * $x1 + 2}] [string repeat $white [expr {$x1 - $x0 + 1}]]]
+      } else {
+        foreach x [list $x0 [expr {$x1 - 1}]] {
+          set row [string replace $row [expr {3 * $x}] [expr {3 * $x + 5}] $white$white]
+        }
+      }
+    }
+    puts -nonewline $file $row
+  }
+  close $file
+  puts "reset: inset of $inset_columns x $inset_lines pixels at $left $top"
+}
