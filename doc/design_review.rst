@@ -590,7 +590,88 @@ beside it.
        chosen floorplan at placement (204.12 mW), not on the rejected ones.
      - record "Power at placement"; make power-place
 
-Every run named in the last column passes at the revision of this document,
-except ``make reset-arrival`` on release 2.0 (R8-5).
+Every run named in the last column passed at release 2.0's commit, except
+``make reset-arrival`` on release 2.0 (R8-5), which release 2.1 closes.
+
+Review of release 2.0
+---------------------
+
+R9-1 to R9-7 are the findings of the review of release 2.0. Release 2.1,
+release 2.0 in the same outline with the partition's macros held off during
+reset and a planned reset distribution at the top, carries their fixes where
+a run closes them, and lists the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 34 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R9-1
+     - high
+     - The partitions' reset is the chain that the placement repairs build on
+       the bypass mux's one output net, which also drives every reset pin of
+       the top; between two layouts its arrival moved by up to 1.5 ns.
+     - The synchronizer, the bypass mux and one driver for each copy stand
+       fixed at the centre of the four pins, held from the repairs, with the
+       top's own reset tree behind a head buffer. The copies receive the reset
+       0.93 to 0.96 ns after their mean clock at slow, within 0.029 ns of one
+       another, against 2.7 ns and 0.3 ns.
+     - record "Reset into the partitions"; make reset-arrival
+   * - R9-2
+     - high
+     - The top's sign-off stays OPEN on its gate simulation from random start
+       2, where the partitions' macros, enabled by registers that no reset
+       edge has cleared, write one word on both ports.
+     - The level of ``core_rst_n`` holds every macro enable off in the
+       partition's RTL. ``make macro-hold`` checks it in four states from a
+       reset that never falls, and fails on release 2.0's RTL and on each gate
+       without its reset term; the top's gate simulation passes from every
+       start, and its tool row has left the pending list.
+     - record "Release 2.1"; make macro-hold, make signoff
+   * - R9-3
+     - medium
+     - The reset's check ran only in the release run, after the top had been
+       laid out again.
+     - The check runs in release 2.1's top flow after the clock tree and
+       after routing and stops the flow on a miss.
+     - record "Reset into the partitions"; make release-2.1
+   * - R9-4
+     - low
+     - The top fills 66.94% of its own area against release 2.0's 72% +- 3.
+     - Listed. Release 2.1 keeps the outline and fills 67.02%, in the pending
+       list as ``utilization-rgn_top-2.1``.
+     - make release-2.1-utilization
+   * - R9-5
+     - low
+     - The top's global route ends one track over on two to four edges in
+       five named areas.
+     - Release 2.1's top routes globally with no overflow after the
+       placement repairs' route and the route stage's, and its separate global
+       route stage ends with three single tracks in the named areas. The
+       antenna strip's area reaches x 381.6, where one edge of the same strip
+       was seen.
+     - record "Release 2.1"; make release-2.1
+   * - R9-6
+     - low
+     - The placement-stage power estimate reads 9.2% low, in the scan flops'
+       model, and was run on the chosen floorplan alone.
+     - Listed; not run again for release 2.1.
+     - record "Power at placement"
+   * - R9-7
+     - low
+     - The top's worst path crossed the spine on two inverters of size 1
+       after the sizing recovery, so a later metal fix there had little room.
+     - Listed. In release 2.1 the top's worst setup path is the combiner's
+       ``select`` into ``lane_high`` (+0.206 ns, 20 cells, 8 of them buffers
+       or inverters); no run checks the drive of the cells on it.
+     - record "Worst paths of release 2.1"
+
+Every run named in the last column of R9-1 to R9-5 passes at the revision of
+this document, on the development build of commit 796d2e4; the release run
+gives the release's figures.
 The layout and gate-level runs are those of the closure run, whose records
 and sign-off excerpts are in ``runs/``.

@@ -236,3 +236,81 @@ Not checked
 * The partition constraints' reference pin, which takes one register's
   arrival near the mean in place of the mean itself.
 * Placing the synchronizer at the crossing, which was not tried.
+
+Release 2.1
+-----------
+
+Release 2.1 places the distribution instead of leaving it to the repairs.
+The floorplan step of the top (``flow/rgn_top/release_2_1_reset.tcl``)
+finds both synchronizer stages and the bypass mux by their names and
+connections, renames the mux ``core_reset_bypass``, puts one head buffer
+(``core_reset_top``) in front of all its other loads, and gives each copy's
+``core_rst_n`` a driver of its own (``core_reset_path0`` to
+``core_reset_path3``, ``sg13g2_buf_8``). The eight cells stand abutted in
+three rows at the centre of the four pins, (1,483.2, 1,054.8) um, and are
+fixed, and the cells and the nets between them are held from the repairs;
+the placement step holds the two stages once the scan chains run through
+them. Each driver reaches its pin over 475 to 501 um of routed wire.
+
+``make reset-arrival`` now holds every copy's late arrival at slow to the
+budget less a spare of 0.3 ns and the four within 0.3 ns of one another, in
+``func`` and ``bist``, checks the early arrival, recovery and removal at slow
+and fast, lists the top's cells on each copy's path and fails on one the
+plan does not name (``RESET_PLAN_CELLS``). In release 2.1's flow it runs on
+the top after the clock tree, with the placement's estimated parasitics, and
+after routing, with the post-route extraction, and a miss stops make.
+``make reset-arrival-fails`` shows ten bad inputs failing, each with its own
+message: the five above (with the late budget now 0.1 ns), a spare of
+3.0 ns, a spread of 0.001 ns, a hold budget of 5.0 ns at fast, a netlist with
+a buffer spliced into a copy's path, and a plan that names a cell that is
+not on the path. It took about 3.5 minutes.
+
+On the development layouts of commit 796d2e4, equal to those of the release
+run (record "Release 2.1"), the final layouts give::
+
+   mode  corner copy        mean  driver   early  arrival   limit  margin  inside  recovery   removal zero_slack  ends
+   func  slow   u_path0    1.915   0.919   0.675    0.948   2.700   1.752   1.905     3.182     1.618     4.131   129
+   func  slow   u_path1    1.913   0.909   0.662    0.933   2.700   1.767   1.894     3.209     1.595     4.142   129
+   func  slow   u_path2    1.917   0.915   0.688    0.962   2.700   1.738   1.917     3.156     1.641     4.118   129
+   func  slow   u_path3    1.913   0.908   0.665    0.936   2.700   1.764   1.897     3.203     1.600     4.139   129
+   spread in func at slow: 0.029 ns from u_path1 to u_path2, limit 0.3 ns
+   func  fast   u_path0    0.854   0.316   0.226    0.340       -       -   0.763     5.121     0.558     5.460   129
+
+``bist`` gives the same figures. Every copy's path is the second stage,
+``core_reset_bypass`` and its own driver.
+
+.. list-table:: Late arrival at ``core_rst_n`` after the copy's mean clock, slow corner
+   :header-rows: 1
+
+   * - copy
+     - release 2.0, release run
+     - release 2.1
+   * - ``u_path0``
+     - 3.061
+     - 0.948
+   * - ``u_path1``
+     - 3.113
+     - 0.933
+   * - ``u_path2``
+     - 2.735
+     - 0.962
+   * - ``u_path3``
+     - 2.413
+     - 0.936
+   * - spread
+     - 0.700
+     - 0.029
+   * - worst recovery slack
+     - +1.269
+     - +3.156
+   * - worst removal slack, fast
+     - not in the record
+     - +0.549
+
+The first distribution placed met the limits, so the budget was not derived
+again and no other distribution was tried. Not checked: whether the mux
+drives only the four drivers and the head buffer (the floorplan step builds
+it so, and the picture ``rgn_top_2_1_reset.png`` shows it), ``shift`` and
+``capture``, and the typical corner. Releases 1.3 and 2.0 fail the new limits,
+on their spread, their repair chains and, for 2.0, ``u_path0`` to ``u_path2``.
+
