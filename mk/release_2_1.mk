@@ -36,7 +36,8 @@ LEFS_2_1 := $(CELL_LEF) $(SRAM_LEFS) $(R21)/rgn_path/views/rgn_path.lef
 # partition's macros held off during reset
 RELEASE_2_1_CHECKS := release-2.0-identical macro-hold macro-hold-fails
 
-.PHONY: release-2.1 release-2.1-checks release-2.1-floorplan release-2.1-utilization spare-share-2.1
+.PHONY: release-2.1 release-2.1-checks release-2.1-floorplan release-2.1-utilization spare-share-2.1 \
+  release-2.1-scan release-2.1-views release-2.1-gate
 ifndef LAYOUTS_GIVEN
 
 release-2.1: $(R21)/rgn_top/final/rgn_top.gds $(R21)/rgn_path/final/rgn_path.gds $(PARTITION_VIEWS_2_1) \
@@ -49,8 +50,19 @@ release-2.1-floorplan: release-2.1
 release-2.1-utilization: release-2.1
 	$(MAKE) --no-print-directory $(R21_GIVEN) utilization utilization-fails
 
+spare_share_2_1 = python3 scripts/spare_share.py --def $(1) $(foreach f,$(LEFS_2_1),--lef $(f)) --low 1.5 --high 2.0
+
 spare-share-2.1: release-2.1
-	@status=0; $(foreach l,$(LEVELS),$(call spare_share_2_0,$(R21)/$(l)/final/$(l).def) || status=1;) exit $$status
+	@status=0; $(foreach l,$(LEVELS),$(call spare_share_2_1,$(R21)/$(l)/final/$(l).def) || status=1;) exit $$status
+
+release-2.1-scan: release-2.1
+	$(MAKE) --no-print-directory $(R21_GIVEN) scan-check scan-sim scan-description
+
+release-2.1-views: release-2.1
+	$(MAKE) --no-print-directory $(R21_GIVEN) views-check views-check-fails
+
+release-2.1-gate: release-2.1
+	$(MAKE) --no-print-directory $(R21_GIVEN) gate
 
 endif
 
