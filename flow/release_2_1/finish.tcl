@@ -1,0 +1,3 @@
+if {[file exists flow/$level/release_2_1_finish.tcl]} {
+  source flow/$level/release_2_1_finish.tcl
+}
