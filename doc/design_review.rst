@@ -649,11 +649,11 @@ a run closes them, and lists the others.
      - low
      - The top's global route ends one track over on two to four edges in
        five named areas.
-     - Release 2.1's top routes globally with no overflow after the
-       placement repairs' route and the route stage's, and its separate global
-       route stage ends with three single tracks in the named areas. The
-       antenna strip's area reaches x 381.6, where one edge of the same strip
-       was seen.
+     - Release 2.1's top ends the route stage's global routes with no
+       overflow, and the sizing recovery's with one track over on one edge in
+       a named area; the separate global-route stage after placement ends
+       with three single tracks in the named areas. The antenna strip's area
+       reaches x 381.6, where one edge of the same strip was seen.
      - record "Release 2.1"; make release-2.1
    * - R9-6
      - low
