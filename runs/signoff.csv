@@ -99,6 +99,26 @@ rgn_path_2_0-func,setup_slack_ns,0.169794
 rgn_path_2_0-func,synth_cells,21974
 rgn_path_2_0-func,timed_endpoints,21127
 rgn_path_2_0-func,wire_length_um,1.58852e+06
+rgn_path_2_1-func,bench_bist_cycles,5513
+rgn_path_2_1-func,bench_bist_phase_1,2
+rgn_path_2_1-func,bench_bist_phase_2,3
+rgn_path_2_1-func,bench_bist_phase_3,4
+rgn_path_2_1-func,bench_bist_phase_4,0
+rgn_path_2_1-func,bench_bist_phase_5,1
+rgn_path_2_1-func,bench_cycles,27281
+rgn_path_2_1-func,bench_sample_cycles,20
+rgn_path_2_1-func,cell_area_um2,430180
+rgn_path_2_1-func,core_area_um2,1.05265e+06
+rgn_path_2_1-func,die_area_um2,1.27327e+06
+rgn_path_2_1-func,excepted_endpoints,0
+rgn_path_2_1-func,exceptions,8
+rgn_path_2_1-func,hold_slack_ns,0.06038
+rgn_path_2_1-func,period_ns,6.51
+rgn_path_2_1-func,power_mw,47.1941
+rgn_path_2_1-func,setup_slack_ns,0.169909
+rgn_path_2_1-func,synth_cells,21936
+rgn_path_2_1-func,timed_endpoints,21127
+rgn_path_2_1-func,wire_length_um,1.59014e+06
 rgn_top-func,bench_bist_cycles,5513
 rgn_top-func,bench_bist_phase_1,2
 rgn_top-func,bench_bist_phase_2,3
@@ -209,3 +229,25 @@ rgn_top_2_0-func,setup_slack_ns,0.121104
 rgn_top_2_0-func,synth_cells,16640
 rgn_top_2_0-func,timed_endpoints,45858
 rgn_top_2_0-func,wire_length_um,1.92504e+06
+rgn_top_2_1-func,bench_bist_cycles,5513
+rgn_top_2_1-func,bench_bist_phase_1,2
+rgn_top_2_1-func,bench_bist_phase_2,3
+rgn_top_2_1-func,bench_bist_phase_3,4
+rgn_top_2_1-func,bench_bist_phase_4,0
+rgn_top_2_1-func,bench_bist_phase_5,1
+rgn_top_2_1-func,bench_cycles,27281
+rgn_top_2_1-func,bench_sample_cycles,20
+rgn_top_2_1-func,cell_area_um2,538643
+rgn_top_2_1-func,core_area_um2,6.21727e+06
+rgn_top_2_1-func,die_area_um2,6.25584e+06
+rgn_top_2_1-func,die_aspect,1.40616
+rgn_top_2_1-func,excepted_endpoints,5026
+rgn_top_2_1-func,exceptions,16
+rgn_top_2_1-func,hold_slack_ns,0.09294
+rgn_top_2_1-func,max_delays_ns,31
+rgn_top_2_1-func,period_ns,6.51
+rgn_top_2_1-func,power_mw,221.716
+rgn_top_2_1-func,setup_slack_ns,0.206699
+rgn_top_2_1-func,synth_cells,16640
+rgn_top_2_1-func,timed_endpoints,45858
+rgn_top_2_1-func,wire_length_um,1.94458e+06
