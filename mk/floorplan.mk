@@ -1,9 +1,10 @@
 # the floorplan check must fail on each placed level changed against one of its rules, naming
-# what changed; release 2.0's layouts get two cases more, for its macro rows and its keep-out
+# what changed; release 2.0's layouts get two cases more, for its macro rows and its keep-out,
+# and the partition checked against a 50% target fails unless its release lists the miss
 FLOORPLAN_CASES := $(BUILD)/floorplan_cases
 
 floorplan_case = if $(if $(RELEASE),RELEASE=$(RELEASE) )LEVEL=$(1) DEF=$(FLOORPLAN_CASES)/$(2).def \
-    UTILIZATION_TARGET=$(UTILIZATION_TARGET) $(call layout_check,scripts/check_floorplan.tcl) \
+    UTILIZATION_TARGET=$(if $(4),$(4),$(UTILIZATION_TARGET)) $(call layout_check,scripts/check_floorplan.tcl) \
     > $(FLOORPLAN_CASES)/$(2).log 2>&1; then echo "FAIL $(2): the check passed"; status=1; \
   elif grep -q '^FAIL.*$(3)' $(FLOORPLAN_CASES)/$(2).log; then \
     echo "ok   $(2) fails: $$(grep -m1 '^FAIL.*$(3)' $(FLOORPLAN_CASES)/$(2).log)"; \
@@ -32,13 +33,15 @@ ci-floorplan-fails:
 	  {print}' $(PLACED_TOP) > $(FLOORPLAN_CASES)/keepout_moved.def
 	@awk '$(in_blockages) inside && /PLACEMENT RECT/ && !/PARTIAL/ {$$9 -= 1200; $$10 -= 1200} {print}' $(PLACED_TOP) \
 	  > $(FLOORPLAN_CASES)/keepout_cells.def
+	@cp $(PLACED_PATH) $(FLOORPLAN_CASES)/utilization_over.def
 	@status=0; \
 	$(call floorplan_case,rgn_path,macro_turned,u_ctx_phase) \
 	$(call floorplan_case,rgn_path,pins_swapped,pin order) \
 	$(call floorplan_case,rgn_path,die_wider,outline: die) \
 	$(call floorplan_case,rgn_top,partition_turned,partitions: u_path1) \
 	$(call floorplan_case,rgn_top,keepout_moved,keep-out) \
-	$(if $(filter 2.0 2.1,$(RELEASE)),\
+	$(if $(filter-out 1.3,$(RELEASE)),$(call floorplan_case,rgn_path,utilization_over,utilization .* over the 50% target,50)) \
+	$(if $(filter 2.0 2.1 2.2,$(RELEASE)),\
 	  $(call floorplan_case,rgn_path,macro_moved,u_chip_odd off the north edge) \
 	  $(call floorplan_case,rgn_top,keepout_cells,keep-out: no hard placement blockage)) \
 	exit $$status

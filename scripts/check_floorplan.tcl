@@ -3,7 +3,9 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set root [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set failures 0
 
-# a miss listed in signoff/pending under its own key stays open and is not counted
+# a miss listed in signoff/pending under its own key, which ends in the release that it holds
+# for, stays open and is not counted; a check of any other release fails on it
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : ""}]
 set pending_keys {}
 if {[file exists signoff/pending]} {
   set handle [open signoff/pending]
@@ -16,9 +18,10 @@ if {[file exists signoff/pending]} {
 }
 
 proc fail {message {key ""}} {
-  global failures pending_keys level
-  if {$key ne "" && [lsearch -exact $pending_keys "floorplan-$level-$key"] >= 0} {
-    puts "OPEN $message (listed as floorplan-$level-$key)"
+  global failures pending_keys level release
+  set listed floorplan-$level-$key-$release
+  if {$key ne "" && $release ne "" && [lsearch -exact $pending_keys $listed] >= 0} {
+    puts "OPEN $message (listed as $listed)"
     return
   }
   puts "FAIL $message"
@@ -317,14 +320,13 @@ if {![file exists $::env(DEF)]} {
   exit 1
 }
 source flow/$level/setup.tcl
-set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : ""}]
 set outline flow/outline.tcl
 if {$release ne ""} {
   set tag [string map {. _} $release]
   source flow/$level/release_$tag.tcl
   if {[file exists flow/release_$tag/outline.tcl]} {
     set outline flow/release_$tag/outline.tcl
-  } elseif {$release eq "2.1"} {
+  } elseif {$release in {2.1 2.2}} {
     set outline flow/release_2_0/outline.tcl
   }
 }
@@ -333,7 +335,7 @@ source scripts/keepout.tcl
 
 # release 2.0's compact outline: the partition's macros in rows along its edges, and the top's
 # keep-out on the global-route cells
-set compact [expr {$release in {2.0 2.1}}]
+set compact [expr {$release in {2.0 2.1 2.2}}]
 if {![info exists ::env(UTILIZATION_TARGET)]} {
   fail "$level: no utilization target"
   exit 1
