@@ -1,9 +1,10 @@
-# release 2.1: main's RTL in release 2.0's compact outline, both levels laid out by the level and
-# release_views macros of the Makefile in build/release_2_1, with the settings in
-# flow/LEVEL/release_2_1*.tcl and the steps in flow/release_2_1/, which repeat release 2.0's
+# release 2.1: its own RTL, recovered from main's (mk/sources.mk), in release 2.0's compact
+# outline, both levels laid out by the level and release_views macros of the Makefile in
+# build/release_2_1, with the settings in flow/LEVEL/release_2_1*.tcl and the steps in
+# flow/release_2_1/, which repeat release 2.0's
 R21 := $(BUILD)/release_2_1
-RTL_rgn_top_2_1 := $(MAIN_RTL)
-RTL_rgn_path_2_1 := $(filter-out $(call top_files,$(MAIN_RTL)),$(MAIN_RTL))
+RTL_rgn_top_2_1 := $(patsubst rtl/%,$(R21_SRC)/rtl/%,$(MAIN_RTL))
+RTL_rgn_path_2_1 := $(filter-out $(call top_files,$(RTL_rgn_top_2_1)),$(RTL_rgn_top_2_1))
 SDC_rgn_path_2_1 := $(SDC_rgn_path)
 SDC_rgn_top_2_1 := $(SDC_rgn_top)
 SDC_FILES_rgn_path_2_1 = $(SDC_FILES_rgn_path)

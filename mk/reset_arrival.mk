@@ -79,7 +79,7 @@ RESET_INPUTS := mk/reset_arrival.mk scripts/reset_arrival.tcl scripts/flat_desig
 reset-arrival:
 	@$(call reset_check,$(RESET_ARRIVAL),layouts $(BUILD))
 
-# the same on the top's clock tree or routed stage of the build tree, as the flow of release 2.1 runs it
+# the same on the top's clock tree or routed stage of the build tree, as the flows of releases 2.1 and 2.2 run it
 reset-arrival-cts:
 	@$(call reset_cts_check,$(BUILD),$(RELEASE))
 
@@ -101,6 +101,20 @@ $(R21)/rgn_top/route/reset_arrival.txt: $(R21)/rgn_top/post/rgn_top.odb $(R21)/r
 
 $(R21)/rgn_top/route/inputs.sha: | $(R21)/rgn_top/cts/reset_arrival.txt
 $(R21)/rgn_top/recover/inputs.sha $(R21)/rgn_top/final/inputs.sha: | $(R21)/rgn_top/route/reset_arrival.txt
+
+# release 2.2's flow, as release 2.1's
+$(R22)/rgn_top/cts/reset_arrival.txt: $(R22)/rgn_top/cts/rgn_top.def $(R22)/rgn_path/final/rgn_path.def \
+  scripts/estimate_spef.tcl $(RESET_INPUTS)
+	@$(call reset_cts_check,$(R22),2.2)
+	@cp $(R22)/rgn_top/cts/reset_arrival/reset_arrival.txt $@
+
+$(R22)/rgn_top/route/reset_arrival.txt: $(R22)/rgn_top/post/rgn_top.odb $(R22)/rgn_path/final/rgn_path.def \
+  scripts/write_netlist.tcl $(RESET_INPUTS)
+	@$(call reset_route_check,$(R22))
+	@cp $(R22)/rgn_top/route/reset_arrival/reset_arrival.txt $@
+
+$(R22)/rgn_top/route/inputs.sha: | $(R22)/rgn_top/cts/reset_arrival.txt
+$(R22)/rgn_top/recover/inputs.sha $(R22)/rgn_top/final/inputs.sha: | $(R22)/rgn_top/route/reset_arrival.txt
 endif
 
 # release 1.3's and release 2.0's layouts, each from its own build tree
