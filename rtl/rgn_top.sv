@@ -51,6 +51,8 @@ module rgn_top (
   logic         config_ack;
   logic         bist_request;
   logic         bist_ack;
+  logic         bist_done_ack;
+  logic         bist_done_clear;
   logic         config_enable;
   logic [9:0]   config_delay;
   logic [4:0]   config_kp;
@@ -147,6 +149,7 @@ module rgn_top (
     .bist_request   (bist_request),
     .bist_ack       (bist_ack),
     .bist_done      (bist_done),
+    .bist_done_ack  (bist_done_ack),
     .bist_fail      (bist_fail),
     .locked         (locked)
   );
@@ -161,6 +164,8 @@ module rgn_top (
     .config_ack     (config_ack),
     .bist_request   (bist_request),
     .bist_ack       (bist_ack),
+    .bist_done_ack  (bist_done_ack),
+    .bist_done_clear (bist_done_clear),
     .cfg_enable     (config_enable),
     .cfg_delay      (config_delay),
     .cfg_kp         (config_kp),
@@ -428,6 +433,7 @@ module rgn_top (
     .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .begin_run     (bist_begin),
+    .done_clear    (bist_done_clear),
     .path_done     (path_done),
     .path_fail     (path_fail),
     .path_start    (path_start),

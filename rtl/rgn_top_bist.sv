@@ -3,6 +3,7 @@ module rgn_top_bist (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        begin_run,
+  input  logic        done_clear,
 
   input  logic [3:0]  path_done,
   input  logic [4:0]  path_fail [4],
@@ -80,7 +81,7 @@ module rgn_top_bist (
   // run state and result
   rgn_clock_gate u_run_gate (
     .clk         (clk),
-    .enable      (active || !rst_n),
+    .enable      (active || done_clear || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (run_clk)
   );
@@ -100,6 +101,8 @@ module rgn_top_bist (
         done <= 1'b1;
       end else if (running) begin
         path_low <= path_low | ~path_done_q;
+      end else if (done_clear) begin
+        done <= 1'b0;
       end
     end
   end

@@ -11,6 +11,8 @@ module rgn_top_crossing
   output logic        config_ack,
   input  logic        bist_request,
   output logic        bist_ack,
+  input  logic        bist_done_ack,
+  output logic        bist_done_clear,
 
   output logic        cfg_enable,
   output logic [9:0]  cfg_delay,
@@ -27,12 +29,12 @@ module rgn_top_crossing
   logic config_clk;
 
   rgn_sync #(
-    .WIDTH (3)
+    .WIDTH (4)
   ) u_fabric_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({fabric_rst_n, config_request, bist_request}),
-    .q     ({fabric_running, config_request_sync, bist_request_sync})
+    .d     ({fabric_rst_n, config_request, bist_request, bist_done_ack}),
+    .q     ({fabric_running, config_request_sync, bist_request_sync, bist_done_clear})
   );
 
   // configuration, taken as one set

@@ -26,6 +26,7 @@ module rgn_top_registers
   output logic        bist_request,
   input  logic        bist_ack,
   input  logic        bist_done,
+  output logic        bist_done_ack,
   input  logic [23:0] bist_fail,
   input  logic        locked
 );
@@ -64,16 +65,15 @@ module rgn_top_registers
   logic        bist_done_sync;
   logic        locked_sync;
   logic        config_pending;
+  logic        defaults_due;
   logic        core_ready;
   logic        bist_busy;
   logic        bist_finished;
   logic [23:0] bist_result;
-  logic        done_last;
-  logic [1:0]  settle;
   logic        bist_taken;
   logic [15:0] revision_bits;
   logic        hold_load;
-  logic        done_rise;
+  logic        done_take;
   logic        status_load;
   logic        setting_clk;
   logic        status_clk;
@@ -104,7 +104,8 @@ module rgn_top_registers
   assign bist_written = write_cycle && access_index == BIST_START && ahb_hwdata[0];
 
   // settings and their held copy
-  assign hold_load = core_running && !config_request && config_pending && !config_ack_sync;
+  assign hold_load = core_running && !config_request && (config_pending || defaults_due)
+                     && !config_ack_sync;
 
   rgn_clock_gate u_setting_gate (
     .clk         (clk),
@@ -176,23 +177,29 @@ module rgn_top_registers
   );
 
   // configuration transfer
+  // Until the reset values have gone to the core, config_pending only records writes,
+  // so that a write made before that transfer is sent after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      config_pending <= 1'b1;
+      defaults_due <= 1'b1;
+      config_pending <= 1'b0;
       config_request <= 1'b0;
       core_ready <= 1'b0;
     end else if (!core_running) begin
-      config_pending <= 1'b1;
+      config_pending <= config_pending || config_written || !defaults_due;
       config_request <= 1'b0;
       core_ready <= 1'b0;
     end else begin
+      if (hold_load) begin
+        defaults_due <= 1'b0;
+      end
       if (config_request) begin
         config_pending <= config_pending || config_written;
         if (config_ack_sync) begin
           config_request <= 1'b0;
         end
-      end else if (config_pending && !config_ack_sync) begin
-        config_pending <= config_written;
+      end else if (hold_load) begin
+        config_pending <= config_written || (defaults_due && config_pending);
         config_request <= 1'b1;
       end else begin
         config_pending <= config_pending || config_written;
@@ -205,29 +212,28 @@ module rgn_top_registers
     end
   end
 
-  // held data, never reset, loaded only while no transfer is in flight
+  // Held data, never reset, loaded only while no transfer is in flight. The first set
+  // after a fabric reset is the reset values, whatever was written since, so that the
+  // core stops and unlocks before it takes the new settings.
   always_ff @(posedge setting_clk) begin
     if (hold_load) begin
-      config_hold <= {enable, delay, kp, ki};
+      if (defaults_due) begin
+        config_hold <= {1'b0, 10'd0, 5'(KP_RESET), 5'(KI_RESET)};
+      end else begin
+        config_hold <= {enable, delay, kp, ki};
+      end
     end
   end
 
   // BIST start and result
   assign bist_taken = bist_written && core_ready && !bist_busy;
-  // a done level that was already high when the fabric left reset is old
-  assign done_rise = settle == 2'd3 && bist_done_sync && !done_last;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      done_last <= 1'b0;
-    end else begin
-      done_last <= bist_done_sync;
-    end
-  end
+  // The core holds done until it sees the acknowledge, so a result is taken once
+  // even when it arrives during a fabric reset, and one taken before it is not offered again.
+  assign done_take = bist_done_sync && !bist_done_ack;
 
   // BIST request, status and result
-  assign status_load = !core_running || bist_taken || (bist_request && bist_ack_sync) || done_rise
-                       || settle != 2'd3;
+  assign status_load = !core_running || bist_taken || (bist_request && bist_ack_sync) || done_take
+                       || (bist_done_ack && !bist_done_sync);
 
   rgn_clock_gate u_status_gate (
     .clk         (clk),
@@ -238,21 +244,15 @@ module rgn_top_registers
 
   always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle <= '0;
-    end else if (settle != 2'd3) begin
-      settle <= settle + 2'd1;
-    end
-  end
-
-  always_ff @(posedge status_clk or negedge rst_n) begin
-    if (!rst_n) begin
       bist_request <= 1'b0;
       bist_busy <= 1'b0;
       bist_finished <= 1'b0;
       bist_result <= '0;
+      bist_done_ack <= 1'b0;
     end else if (!core_running) begin
       bist_request <= 1'b0;
       bist_busy <= 1'b0;
+      bist_done_ack <= 1'b0;
     end else begin
       if (bist_taken) begin
         bist_request <= 1'b1;
@@ -263,11 +263,15 @@ module rgn_top_registers
         if (bist_request && bist_ack_sync) begin
           bist_request <= 1'b0;
         end
-        if (done_rise) begin
+        if (done_take) begin
           bist_busy <= 1'b0;
           bist_finished <= 1'b1;
           bist_result <= bist_fail;
+          bist_done_ack <= 1'b1;
         end
+      end
+      if (!bist_done_sync) begin
+        bist_done_ack <= 1'b0;
       end
     end
   end

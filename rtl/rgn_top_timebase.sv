@@ -43,6 +43,9 @@ module rgn_top_timebase
   logic [11:0] next_advance_chip;
   logic        next_advance_wrap;
   logic        sample_clk;
+  logic [6:0]  interval_age;
+  logic        interval_clear;
+  logic        age_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,10 +55,15 @@ module rgn_top_timebase
     end
   end
 
+  // A lock waits until the interval started before the unlock has finished its
+  // visits, because the partitions would restart it on the new time_start and
+  // never send its sums.
+  assign interval_clear = interval_age == 7'(INTERVAL_CYCLES);
+
   // lock and unlock
   assign keep = locked && cfg_enable && !bist_active;
   assign lock = !locked && sample_valid && sample_slot_start && cfg_enable && cfg_loaded
-             && (&run_ready_q) && !bist_active;
+             && (&run_ready_q) && !bist_active && interval_clear;
   assign locked_next = keep || lock;
 
   // air time of the first even sample after the lock, A = P - Dly rounded up
@@ -121,6 +129,24 @@ module rgn_top_timebase
 
   // partition timing, interval cycle 0 follows one cycle after these
   assign interval_start = start && (&run_ready_q);
+
+  // cycles since the last interval start
+  rgn_clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (interval_start || !interval_clear || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
+
+  always_ff @(posedge age_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      interval_age <= 7'(INTERVAL_CYCLES);
+    end else if (interval_start) begin
+      interval_age <= 7'd1;
+    end else begin
+      interval_age <= interval_age + 7'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -106,9 +106,9 @@ output_ns = [0.0, 4.0]
 # clock domain crossing
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.config_request", "u_registers.bist_request", "fabric_rst_n"]
+from = ["u_registers.config_request", "u_registers.bist_request", "u_registers.bist_done_ack", "fabric_rst_n"]
 to = ["u_crossing.u_fabric_sync.first_stage"]
-reason = "the configuration and bist requests and the fabric reset reach the core through a two-stage synchronizer"
+reason = "the configuration and bist requests, the acknowledge of the bist result and the fabric reset reach the core through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -124,7 +124,7 @@ reason = "the configuration is held on the fabric side and taken whole once its 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist.fail_hold"]
-reason = "the bist result is held on the core side and taken once the synchronized done flag rises"
+reason = "the bist result is held on the core side while done is high, and done stays high until the core sees the fabric's acknowledge, so the result is taken while the synchronized done flag is high and not yet acknowledged"
 
 [[crossing]]
 scheme = "reset"

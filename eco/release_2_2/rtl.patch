@@ -1,0 +1,308 @@
+diff -ruN -x __pycache__ a/rtl/rgn_top.sv b/rtl/rgn_top.sv
+--- a/rtl/rgn_top.sv
++++ b/rtl/rgn_top.sv
+@@ -51,6 +51,8 @@
+   logic         config_ack;
+   logic         bist_request;
+   logic         bist_ack;
++  logic         bist_done_ack;
++  logic         bist_done_clear;
+   logic         config_enable;
+   logic [9:0]   config_delay;
+   logic [4:0]   config_kp;
+@@ -147,6 +149,7 @@
+     .bist_request   (bist_request),
+     .bist_ack       (bist_ack),
+     .bist_done      (bist_done),
++    .bist_done_ack  (bist_done_ack),
+     .bist_fail      (bist_fail),
+     .locked         (locked)
+   );
+@@ -161,6 +164,8 @@
+     .config_ack     (config_ack),
+     .bist_request   (bist_request),
+     .bist_ack       (bist_ack),
++    .bist_done_ack  (bist_done_ack),
++    .bist_done_clear (bist_done_clear),
+     .cfg_enable     (config_enable),
+     .cfg_delay      (config_delay),
+     .cfg_kp         (config_kp),
+@@ -428,6 +433,7 @@
+     .rst_n         (core_reset_n),
+     .scan_en       (scan_en),
+     .begin_run     (bist_begin),
++    .done_clear    (bist_done_clear),
+     .path_done     (path_done),
+     .path_fail     (path_fail),
+     .path_start    (path_start),
+diff -ruN -x __pycache__ a/rtl/rgn_top_bist.sv b/rtl/rgn_top_bist.sv
+--- a/rtl/rgn_top_bist.sv
++++ b/rtl/rgn_top_bist.sv
+@@ -3,6 +3,7 @@
+   input  logic        rst_n,
+   input  logic        scan_en,
+   input  logic        begin_run,
++  input  logic        done_clear,
+ 
+   input  logic [3:0]  path_done,
+   input  logic [4:0]  path_fail [4],
+@@ -80,7 +81,7 @@
+   // run state and result
+   rgn_clock_gate u_run_gate (
+     .clk         (clk),
+-    .enable      (active || !rst_n),
++    .enable      (active || done_clear || !rst_n),
+     .test_enable (scan_en),
+     .gated_clk   (run_clk)
+   );
+@@ -100,6 +101,8 @@
+         done <= 1'b1;
+       end else if (running) begin
+         path_low <= path_low | ~path_done_q;
++      end else if (done_clear) begin
++        done <= 1'b0;
+       end
+     end
+   end
+diff -ruN -x __pycache__ a/rtl/rgn_top_crossing.sv b/rtl/rgn_top_crossing.sv
+--- a/rtl/rgn_top_crossing.sv
++++ b/rtl/rgn_top_crossing.sv
+@@ -11,6 +11,8 @@
+   output logic        config_ack,
+   input  logic        bist_request,
+   output logic        bist_ack,
++  input  logic        bist_done_ack,
++  output logic        bist_done_clear,
+ 
+   output logic        cfg_enable,
+   output logic [9:0]  cfg_delay,
+@@ -27,12 +29,12 @@
+   logic config_clk;
+ 
+   rgn_sync #(
+-    .WIDTH (3)
++    .WIDTH (4)
+   ) u_fabric_sync (
+     .clk   (clk),
+     .rst_n (rst_n),
+-    .d     ({fabric_rst_n, config_request, bist_request}),
+-    .q     ({fabric_running, config_request_sync, bist_request_sync})
++    .d     ({fabric_rst_n, config_request, bist_request, bist_done_ack}),
++    .q     ({fabric_running, config_request_sync, bist_request_sync, bist_done_clear})
+   );
+ 
+   // configuration, taken as one set
+diff -ruN -x __pycache__ a/rtl/rgn_top_registers.sv b/rtl/rgn_top_registers.sv
+--- a/rtl/rgn_top_registers.sv
++++ b/rtl/rgn_top_registers.sv
+@@ -26,6 +26,7 @@
+   output logic        bist_request,
+   input  logic        bist_ack,
+   input  logic        bist_done,
++  output logic        bist_done_ack,
+   input  logic [23:0] bist_fail,
+   input  logic        locked
+ );
+@@ -64,16 +65,15 @@
+   logic        bist_done_sync;
+   logic        locked_sync;
+   logic        config_pending;
++  logic        defaults_due;
+   logic        core_ready;
+   logic        bist_busy;
+   logic        bist_finished;
+   logic [23:0] bist_result;
+-  logic        done_last;
+-  logic [1:0]  settle;
+   logic        bist_taken;
+   logic [15:0] revision_bits;
+   logic        hold_load;
+-  logic        done_rise;
++  logic        done_take;
+   logic        status_load;
+   logic        setting_clk;
+   logic        status_clk;
+@@ -104,7 +104,8 @@
+   assign bist_written = write_cycle && access_index == BIST_START && ahb_hwdata[0];
+ 
+   // settings and their held copy
+-  assign hold_load = core_running && !config_request && config_pending && !config_ack_sync;
++  assign hold_load = core_running && !config_request && (config_pending || defaults_due)
++                     && !config_ack_sync;
+ 
+   rgn_clock_gate u_setting_gate (
+     .clk         (clk),
+@@ -176,23 +177,29 @@
+   );
+ 
+   // configuration transfer
++  // Until the reset values have gone to the core, config_pending only records writes,
++  // so that a write made before that transfer is sent after it.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      config_pending <= 1'b1;
++      defaults_due <= 1'b1;
++      config_pending <= 1'b0;
+       config_request <= 1'b0;
+       core_ready <= 1'b0;
+     end else if (!core_running) begin
+-      config_pending <= 1'b1;
++      config_pending <= config_pending || config_written || !defaults_due;
+       config_request <= 1'b0;
+       core_ready <= 1'b0;
+     end else begin
++      if (hold_load) begin
++        defaults_due <= 1'b0;
++      end
+       if (config_request) begin
+         config_pending <= config_pending || config_written;
+         if (config_ack_sync) begin
+           config_request <= 1'b0;
+         end
+-      end else if (config_pending && !config_ack_sync) begin
+-        config_pending <= config_written;
++      end else if (hold_load) begin
++        config_pending <= config_written || (defaults_due && config_pending);
+         config_request <= 1'b1;
+       end else begin
+         config_pending <= config_pending || config_written;
+@@ -205,29 +212,28 @@
+     end
+   end
+ 
+-  // held data, never reset, loaded only while no transfer is in flight
++  // Held data, never reset, loaded only while no transfer is in flight. The first set
++  // after a fabric reset is the reset values, whatever was written since, so that the
++  // core stops and unlocks before it takes the new settings.
+   always_ff @(posedge setting_clk) begin
+     if (hold_load) begin
+-      config_hold <= {enable, delay, kp, ki};
++      if (defaults_due) begin
++        config_hold <= {1'b0, 10'd0, 5'(KP_RESET), 5'(KI_RESET)};
++      end else begin
++        config_hold <= {enable, delay, kp, ki};
++      end
+     end
+   end
+ 
+   // BIST start and result
+   assign bist_taken = bist_written && core_ready && !bist_busy;
+-  // a done level that was already high when the fabric left reset is old
+-  assign done_rise = settle == 2'd3 && bist_done_sync && !done_last;
+-
+-  always_ff @(posedge clk or negedge rst_n) begin
+-    if (!rst_n) begin
+-      done_last <= 1'b0;
+-    end else begin
+-      done_last <= bist_done_sync;
+-    end
+-  end
++  // The core holds done until it sees the acknowledge, so a result is taken once
++  // even when it arrives during a fabric reset, and one taken before it is not offered again.
++  assign done_take = bist_done_sync && !bist_done_ack;
+ 
+   // BIST request, status and result
+-  assign status_load = !core_running || bist_taken || (bist_request && bist_ack_sync) || done_rise
+-                       || settle != 2'd3;
++  assign status_load = !core_running || bist_taken || (bist_request && bist_ack_sync) || done_take
++                       || (bist_done_ack && !bist_done_sync);
+ 
+   rgn_clock_gate u_status_gate (
+     .clk         (clk),
+@@ -238,21 +244,15 @@
+ 
+   always_ff @(posedge status_clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      settle <= '0;
+-    end else if (settle != 2'd3) begin
+-      settle <= settle + 2'd1;
+-    end
+-  end
+-
+-  always_ff @(posedge status_clk or negedge rst_n) begin
+-    if (!rst_n) begin
+       bist_request <= 1'b0;
+       bist_busy <= 1'b0;
+       bist_finished <= 1'b0;
+       bist_result <= '0;
++      bist_done_ack <= 1'b0;
+     end else if (!core_running) begin
+       bist_request <= 1'b0;
+       bist_busy <= 1'b0;
++      bist_done_ack <= 1'b0;
+     end else begin
+       if (bist_taken) begin
+         bist_request <= 1'b1;
+@@ -263,12 +263,16 @@
+         if (bist_request && bist_ack_sync) begin
+           bist_request <= 1'b0;
+         end
+-        if (done_rise) begin
++        if (done_take) begin
+           bist_busy <= 1'b0;
+           bist_finished <= 1'b1;
+           bist_result <= bist_fail;
++          bist_done_ack <= 1'b1;
+         end
+       end
++      if (!bist_done_sync) begin
++        bist_done_ack <= 1'b0;
++      end
+     end
+   end
+ 
+diff -ruN -x __pycache__ a/rtl/rgn_top_timebase.sv b/rtl/rgn_top_timebase.sv
+--- a/rtl/rgn_top_timebase.sv
++++ b/rtl/rgn_top_timebase.sv
+@@ -43,6 +43,9 @@
+   logic [11:0] next_advance_chip;
+   logic        next_advance_wrap;
+   logic        sample_clk;
++  logic [6:0]  interval_age;
++  logic        interval_clear;
++  logic        age_clk;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -52,10 +55,15 @@
+     end
+   end
+ 
++  // A lock waits until the interval started before the unlock has finished its
++  // visits, because the partitions would restart it on the new time_start and
++  // never send its sums.
++  assign interval_clear = interval_age == 7'(INTERVAL_CYCLES);
++
+   // lock and unlock
+   assign keep = locked && cfg_enable && !bist_active;
+   assign lock = !locked && sample_valid && sample_slot_start && cfg_enable && cfg_loaded
+-             && (&run_ready_q) && !bist_active;
++             && (&run_ready_q) && !bist_active && interval_clear;
+   assign locked_next = keep || lock;
+ 
+   // air time of the first even sample after the lock, A = P - Dly rounded up
+@@ -122,6 +130,24 @@
+   // partition timing, interval cycle 0 follows one cycle after these
+   assign interval_start = start && (&run_ready_q);
+ 
++  // cycles since the last interval start
++  rgn_clock_gate u_age_gate (
++    .clk         (clk),
++    .enable      (interval_start || !interval_clear || !rst_n),
++    .test_enable (scan_en),
++    .gated_clk   (age_clk)
++  );
++
++  always_ff @(posedge age_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      interval_age <= 7'(INTERVAL_CYCLES);
++    end else if (interval_start) begin
++      interval_age <= 7'd1;
++    end else begin
++      interval_age <= interval_age + 7'd1;
++    end
++  end
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       time_start <= 1'b0;
