@@ -29,6 +29,7 @@ class Partition:
         self.parity = [0] * CONTEXTS
         self.weight_now = [(-1, 0, 0, True)] * CONTEXTS
         self.weight_before = [(-1, 0, 0, True)] * CONTEXTS
+        self.switched_on = [-1] * CONTEXTS
         self.correction = [None] * CONTEXTS
         self.phase_known = [True] * CONTEXTS
         self.chips = [[0] * CHIP_BUFFER for _ in range(16)]
@@ -156,6 +157,8 @@ class Partition:
         latest = self.weight_now[context]
         if latest[0] > cycle - 5:
             latest = self.weight_before[context]
+        if self.switched_on[context] > latest[0]:
+            latest = (cycle, 0, 0, True)
         _, weight_i, weight_q, weight_known = latest
         error = tracker_error(symbol_i, symbol_q, decision_i, decision_q, weight_i, weight_q)
         phase = self.phase[context]
@@ -181,6 +184,7 @@ class Partition:
             self.phase[context] = 0
             self.frequency[context] = 0
             self.phase_known[context] = True
+            self.switched_on[context] = cycle
         else:
             self.previous_i[context] = self.current_i[context]
             self.previous_q[context] = self.current_q[context]

@@ -343,6 +343,44 @@ module rgn_path_context (
     estimate4_previous <= estimate3_previous;
   end
 
+  // contexts switched on and not yet visited. A correction reads its flag in
+  // the cycle in which it reads its weight, and a visit clears the flag as its
+  // weight goes onto port b, so a set flag means that word 128 + k still holds
+  // the weight of a former user.
+  logic [rgn_pkg::CONTEXTS-1:0] fresh;
+  logic [127:0] fresh_read;
+  logic stage1_fresh;
+  logic stage2_fresh;
+  logic stage3_fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= '0;
+    end else begin
+      for (int k = 0; k < rgn_pkg::CONTEXTS; k++) begin
+        if (estimate3_valid && estimate3_zero && estimate3_context == 7'(k)) begin
+          fresh[k] <= 1'b1;
+        end else if (stage4_visit && stage4_context == 7'(k)) begin
+          fresh[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign fresh_read = 128'(fresh);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_fresh <= 1'b0;
+      stage2_fresh <= 1'b0;
+      stage3_fresh <= 1'b0;
+    end else begin
+      stage1_fresh <= stage0_correction && fresh_read[stage0_context];
+      stage2_fresh <= stage1_fresh;
+      stage3_fresh <= stage2_fresh;
+    end
+  end
+
   // tracker correction
   logic [31:0] state3;
   logic [31:0] corrected3;
@@ -420,7 +458,9 @@ module rgn_path_context (
       phase_write_enable_next = 1'b1;
       phase_write_data_next = {state3[31:12] + {{8{state3[11]}}, state3[11:0]}, state3[11:0]};
     end else if (stage3_correction) begin
-      phase_write_enable_next = 1'b1;
+      // with weight zero the correction would write back the state it read,
+      // so a fresh context is left as it stands
+      phase_write_enable_next = !stage3_fresh;
       phase_write_data_next = corrected3;
     end else if (estimate3_valid && estimate3_zero) begin
       phase_write_enable_next = 1'b1;

@@ -1,3 +1,126 @@
+diff -ruN -x __pycache__ a/model/partition.py b/model/partition.py
+--- a/model/partition.py
++++ b/model/partition.py
+@@ -29,6 +29,7 @@
+         self.parity = [0] * CONTEXTS
+         self.weight_now = [(-1, 0, 0, True)] * CONTEXTS
+         self.weight_before = [(-1, 0, 0, True)] * CONTEXTS
++        self.switched_on = [-1] * CONTEXTS
+         self.correction = [None] * CONTEXTS
+         self.phase_known = [True] * CONTEXTS
+         self.chips = [[0] * CHIP_BUFFER for _ in range(16)]
+@@ -156,6 +157,8 @@
+         latest = self.weight_now[context]
+         if latest[0] > cycle - 5:
+             latest = self.weight_before[context]
++        if self.switched_on[context] > latest[0]:
++            latest = (cycle, 0, 0, True)
+         _, weight_i, weight_q, weight_known = latest
+         error = tracker_error(symbol_i, symbol_q, decision_i, decision_q, weight_i, weight_q)
+         phase = self.phase[context]
+@@ -181,6 +184,7 @@
+             self.phase[context] = 0
+             self.frequency[context] = 0
+             self.phase_known[context] = True
++            self.switched_on[context] = cycle
+         else:
+             self.previous_i[context] = self.current_i[context]
+             self.previous_q[context] = self.current_q[context]
+diff -ruN -x __pycache__ a/model/tests/test_partition.py b/model/tests/test_partition.py
+--- a/model/tests/test_partition.py
++++ b/model/tests/test_partition.py
+@@ -102,6 +102,32 @@
+     assert (path.delay[context], path.parity[context], path.enable[context]) == (7, 0, 1)
+ 
+ 
++def test_switch_on_corrects_with_weight_zero_until_first_visit():
++    context = 92
++    path = enabled_partition(context)
++    trace = []
++    cycle = run_interval(path, 0, trace)
++    former = events(trace, "visit", context)[-1]
++    assert (former[5], former[6]) != (0, 0)
++    path.update(estimate_beat(context, 0, 1, 0, 0, 0), cycle, None)
++    cycle = run_interval(path, cycle, trace)
++
++    path.accept("est", estimate_beat(context, 1, 1, 0, 4000, 2000), cycle - 2)
++    path.accept("sym", symbol_beat(context, 9000, 3000, 90, 90), cycle + 7)
++    path.accept("sym", symbol_beat(context, 9000, 3000, 90, 90), cycle + 117)
++    after_switch_on = run_interval(path, cycle, trace)
++    path.accept("sym", symbol_beat(context, 9000, 3000, 90, 90), after_switch_on + 2)
++    run_interval(path, after_switch_on, trace)
++
++    first_visit = events(trace, "visit", context)[-2]
++    corrections = events(trace, "correct", context)
++    assert first_visit[3] == cycle + 115
++    assert [correction[3] for correction in corrections] == [cycle + 9, cycle + 119, after_switch_on + 4]
++    assert [correction[4] for correction in corrections[:2]] == [0, 0]
++    assert tracker_error(9000, 3000, 90, 90, former[5], former[6]) != 0
++    assert corrections[2][4] == tracker_error(9000, 3000, 90, 90, first_visit[5], first_visit[6]) != 0
++
++
+ def test_lagging_parity_uses_current_estimate():
+     context = 20
+     path = enabled_partition(context, estimate=(1600, 0), parity=0)
+diff -ruN -x __pycache__ a/rtl/rgn_path_context.sv b/rtl/rgn_path_context.sv
+--- a/rtl/rgn_path_context.sv
++++ b/rtl/rgn_path_context.sv
+@@ -343,6 +343,44 @@
+     estimate4_previous <= estimate3_previous;
+   end
+ 
++  // contexts switched on and not yet visited. A correction reads its flag in
++  // the cycle in which it reads its weight, and a visit clears the flag as its
++  // weight goes onto port b, so a set flag means that word 128 + k still holds
++  // the weight of a former user.
++  logic [rgn_pkg::CONTEXTS-1:0] fresh;
++  logic [127:0] fresh_read;
++  logic stage1_fresh;
++  logic stage2_fresh;
++  logic stage3_fresh;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      fresh <= '0;
++    end else begin
++      for (int k = 0; k < rgn_pkg::CONTEXTS; k++) begin
++        if (estimate3_valid && estimate3_zero && estimate3_context == 7'(k)) begin
++          fresh[k] <= 1'b1;
++        end else if (stage4_visit && stage4_context == 7'(k)) begin
++          fresh[k] <= 1'b0;
++        end
++      end
++    end
++  end
++
++  assign fresh_read = 128'(fresh);
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      stage1_fresh <= 1'b0;
++      stage2_fresh <= 1'b0;
++      stage3_fresh <= 1'b0;
++    end else begin
++      stage1_fresh <= stage0_correction && fresh_read[stage0_context];
++      stage2_fresh <= stage1_fresh;
++      stage3_fresh <= stage2_fresh;
++    end
++  end
++
+   // tracker correction
+   logic [31:0] state3;
+   logic [31:0] corrected3;
+@@ -420,7 +458,9 @@
+       phase_write_enable_next = 1'b1;
+       phase_write_data_next = {state3[31:12] + {{8{state3[11]}}, state3[11:0]}, state3[11:0]};
+     end else if (stage3_correction) begin
+-      phase_write_enable_next = 1'b1;
++      // with weight zero the correction would write back the state it read,
++      // so a fresh context is left as it stands
++      phase_write_enable_next = !stage3_fresh;
+       phase_write_data_next = corrected3;
+     end else if (estimate3_valid && estimate3_zero) begin
+       phase_write_enable_next = 1'b1;
 diff -ruN -x __pycache__ a/rtl/rgn_top.sv b/rtl/rgn_top.sv
 --- a/rtl/rgn_top.sv
 +++ b/rtl/rgn_top.sv

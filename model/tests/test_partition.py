@@ -102,6 +102,32 @@ def test_switch_on_writes_both_estimates_and_clears_phase():
     assert (path.delay[context], path.parity[context], path.enable[context]) == (7, 0, 1)
 
 
+def test_switch_on_corrects_with_weight_zero_until_first_visit():
+    context = 92
+    path = enabled_partition(context)
+    trace = []
+    cycle = run_interval(path, 0, trace)
+    former = events(trace, "visit", context)[-1]
+    assert (former[5], former[6]) != (0, 0)
+    path.update(estimate_beat(context, 0, 1, 0, 0, 0), cycle, None)
+    cycle = run_interval(path, cycle, trace)
+
+    path.accept("est", estimate_beat(context, 1, 1, 0, 4000, 2000), cycle - 2)
+    path.accept("sym", symbol_beat(context, 9000, 3000, 90, 90), cycle + 7)
+    path.accept("sym", symbol_beat(context, 9000, 3000, 90, 90), cycle + 117)
+    after_switch_on = run_interval(path, cycle, trace)
+    path.accept("sym", symbol_beat(context, 9000, 3000, 90, 90), after_switch_on + 2)
+    run_interval(path, after_switch_on, trace)
+
+    first_visit = events(trace, "visit", context)[-2]
+    corrections = events(trace, "correct", context)
+    assert first_visit[3] == cycle + 115
+    assert [correction[3] for correction in corrections] == [cycle + 9, cycle + 119, after_switch_on + 4]
+    assert [correction[4] for correction in corrections[:2]] == [0, 0]
+    assert tracker_error(9000, 3000, 90, 90, former[5], former[6]) != 0
+    assert corrections[2][4] == tracker_error(9000, 3000, 90, 90, first_visit[5], first_visit[6]) != 0
+
+
 def test_lagging_parity_uses_current_estimate():
     context = 20
     path = enabled_partition(context, estimate=(1600, 0), parity=0)
