@@ -214,15 +214,24 @@ module rgn_path_bist (
     .gated_clk   (pins_clk)
   );
 
-  always_ff @(posedge pins_clk or negedge rst_n) begin
+  // bist_en is cleared at the first edge in reset rather than by the reset itself, because a
+  // March access may have been taken at the edge before the reset. The reset's level holds the
+  // enables off meanwhile, so the macros see a quiet cycle on each side of the change.
+  always_ff @(posedge pins_clk) begin
     if (!rst_n) begin
       bist_en <= 1'b0;
+    end else begin
+      bist_en <= bist_en_next;
+    end
+  end
+
+  always_ff @(posedge pins_clk or negedge rst_n) begin
+    if (!rst_n) begin
       port_a_enable <= 1'b0;
       port_a_write <= 1'b0;
       port_a_read <= 1'b0;
       port_b_enable <= 1'b0;
     end else begin
-      bist_en <= bist_en_next;
       port_a_enable <= port_a_enable_next;
       port_a_write <= port_a_write_next;
       port_a_read <= port_a_read_next;

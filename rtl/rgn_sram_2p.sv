@@ -96,14 +96,22 @@ module rgn_sram_2p (
   endproperty
   assert property (no_same_address);
 
-  // no functional access in the cycle before and after bist_en changes
+  // no access at the edges before and after a change of bist_en, in reset as well. bist_en is
+  // unknown until the first edge in reset, so the check waits until it is known at two edges.
+  logic macro_enable;
+  logic macro_enable_last;
   logic bist_en_last;
+
+  assign macro_enable = macro_read || macro_write || macro_a_men || macro_b_men;
+
   always_ff @(posedge clk) begin
     bist_en_last <= macro_bist_en;
+    macro_enable_last <= macro_enable;
   end
 
   property quiet_around_bist_change;
-    @(posedge clk) disable iff (!rst_n) (macro_bist_en != bist_en_last) |-> !(read_enable || write_enable || macro_a_men || macro_b_men);
+    @(posedge clk) (!$isunknown({macro_bist_en, bist_en_last}) && macro_bist_en != bist_en_last)
+                   |-> !macro_enable && !macro_enable_last;
   endproperty
   assert property (quiet_around_bist_change);
 

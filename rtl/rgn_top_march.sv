@@ -71,7 +71,6 @@ module rgn_top_march (
       element <= '0;
       address <= '0;
       second <= 1'b0;
-      bist_en <= 1'b0;
       finished <= 1'b0;
     end else begin
       case (state)
@@ -84,9 +83,6 @@ module rgn_top_march (
         end
         ENTER: begin
           wait_count <= wait_count + 5'd1;
-          if (wait_count == QUIET) begin
-            bist_en <= 1'b1;
-          end
           if (wait_count == 2 * QUIET) begin
             state <= RUN;
             element <= '0;
@@ -114,7 +110,6 @@ module rgn_top_march (
         LEAVE: begin
           wait_count <= wait_count + 5'd1;
           if (wait_count == QUIET) begin
-            bist_en <= 1'b0;
             state <= GUARD;
             wait_count <= '0;
           end
@@ -128,6 +123,19 @@ module rgn_top_march (
         end
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // bist_en is cleared at the first edge in reset rather than by the reset itself, because the
+  // banks may have taken an access at the edge before the reset. Their enables are cleared at
+  // once, so the banks see a quiet cycle on each side of the change.
+  always_ff @(posedge march_clk) begin
+    if (!rst_n) begin
+      bist_en <= 1'b0;
+    end else if (state == ENTER && wait_count == QUIET) begin
+      bist_en <= 1'b1;
+    end else if (state == LEAVE && wait_count == QUIET) begin
+      bist_en <= 1'b0;
     end
   end
 

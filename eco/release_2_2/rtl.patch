@@ -62,6 +62,36 @@ diff -ruN -x __pycache__ a/model/tests/test_partition.py b/model/tests/test_part
  def test_lagging_parity_uses_current_estimate():
      context = 20
      path = enabled_partition(context, estimate=(1600, 0), parity=0)
+diff -ruN -x __pycache__ a/rtl/rgn_path_bist.sv b/rtl/rgn_path_bist.sv
+--- a/rtl/rgn_path_bist.sv
++++ b/rtl/rgn_path_bist.sv
+@@ -214,15 +214,24 @@
+     .gated_clk   (pins_clk)
+   );
+ 
+-  always_ff @(posedge pins_clk or negedge rst_n) begin
++  // bist_en is cleared at the first edge in reset rather than by the reset itself, because a
++  // March access may have been taken at the edge before the reset. The reset's level holds the
++  // enables off meanwhile, so the macros see a quiet cycle on each side of the change.
++  always_ff @(posedge pins_clk) begin
+     if (!rst_n) begin
+       bist_en <= 1'b0;
++    end else begin
++      bist_en <= bist_en_next;
++    end
++  end
++
++  always_ff @(posedge pins_clk or negedge rst_n) begin
++    if (!rst_n) begin
+       port_a_enable <= 1'b0;
+       port_a_write <= 1'b0;
+       port_a_read <= 1'b0;
+       port_b_enable <= 1'b0;
+     end else begin
+-      bist_en <= bist_en_next;
+       port_a_enable <= port_a_enable_next;
+       port_a_write <= port_a_write_next;
+       port_a_read <= port_a_read_next;
 diff -ruN -x __pycache__ a/rtl/rgn_path_context.sv b/rtl/rgn_path_context.sv
 --- a/rtl/rgn_path_context.sv
 +++ b/rtl/rgn_path_context.sv
@@ -121,6 +151,61 @@ diff -ruN -x __pycache__ a/rtl/rgn_path_context.sv b/rtl/rgn_path_context.sv
        phase_write_data_next = corrected3;
      end else if (estimate3_valid && estimate3_zero) begin
        phase_write_enable_next = 1'b1;
+diff -ruN -x __pycache__ a/rtl/rgn_sram_1p.sv b/rtl/rgn_sram_1p.sv
+--- a/rtl/rgn_sram_1p.sv
++++ b/rtl/rgn_sram_1p.sv
+@@ -61,13 +61,22 @@
+   endproperty
+   assert property (one_access);
+ 
++  // no access at the edges before and after a change of bist_en, in reset as well. bist_en is
++  // unknown until the first edge in reset, so the check waits until it is known at two edges.
++  logic macro_enable;
++  logic macro_enable_last;
+   logic bist_en_last;
++
++  assign macro_enable = enable || macro_men;
++
+   always_ff @(posedge clk) begin
+     bist_en_last <= macro_bist_en;
++    macro_enable_last <= macro_enable;
+   end
+ 
+   property quiet_around_bist_change;
+-    @(posedge clk) disable iff (!rst_n) (macro_bist_en != bist_en_last) |-> !(enable || macro_men);
++    @(posedge clk) (!$isunknown({macro_bist_en, bist_en_last}) && macro_bist_en != bist_en_last)
++                   |-> !macro_enable && !macro_enable_last;
+   endproperty
+   assert property (quiet_around_bist_change);
+ 
+diff -ruN -x __pycache__ a/rtl/rgn_sram_2p.sv b/rtl/rgn_sram_2p.sv
+--- a/rtl/rgn_sram_2p.sv
++++ b/rtl/rgn_sram_2p.sv
+@@ -96,14 +96,22 @@
+   endproperty
+   assert property (no_same_address);
+ 
+-  // no functional access in the cycle before and after bist_en changes
++  // no access at the edges before and after a change of bist_en, in reset as well. bist_en is
++  // unknown until the first edge in reset, so the check waits until it is known at two edges.
++  logic macro_enable;
++  logic macro_enable_last;
+   logic bist_en_last;
++
++  assign macro_enable = macro_read || macro_write || macro_a_men || macro_b_men;
++
+   always_ff @(posedge clk) begin
+     bist_en_last <= macro_bist_en;
++    macro_enable_last <= macro_enable;
+   end
+ 
+   property quiet_around_bist_change;
+-    @(posedge clk) disable iff (!rst_n) (macro_bist_en != bist_en_last) |-> !(read_enable || write_enable || macro_a_men || macro_b_men);
++    @(posedge clk) (!$isunknown({macro_bist_en, bist_en_last}) && macro_bist_en != bist_en_last)
++                   |-> !macro_enable && !macro_enable_last;
+   endproperty
+   assert property (quiet_around_bist_change);
+ 
 diff -ruN -x __pycache__ a/rtl/rgn_top.sv b/rtl/rgn_top.sv
 --- a/rtl/rgn_top.sv
 +++ b/rtl/rgn_top.sv
@@ -215,6 +300,55 @@ diff -ruN -x __pycache__ a/rtl/rgn_top_crossing.sv b/rtl/rgn_top_crossing.sv
    );
  
    // configuration, taken as one set
+diff -ruN -x __pycache__ a/rtl/rgn_top_march.sv b/rtl/rgn_top_march.sv
+--- a/rtl/rgn_top_march.sv
++++ b/rtl/rgn_top_march.sv
+@@ -71,7 +71,6 @@
+       element <= '0;
+       address <= '0;
+       second <= 1'b0;
+-      bist_en <= 1'b0;
+       finished <= 1'b0;
+     end else begin
+       case (state)
+@@ -84,9 +83,6 @@
+         end
+         ENTER: begin
+           wait_count <= wait_count + 5'd1;
+-          if (wait_count == QUIET) begin
+-            bist_en <= 1'b1;
+-          end
+           if (wait_count == 2 * QUIET) begin
+             state <= RUN;
+             element <= '0;
+@@ -114,7 +110,6 @@
+         LEAVE: begin
+           wait_count <= wait_count + 5'd1;
+           if (wait_count == QUIET) begin
+-            bist_en <= 1'b0;
+             state <= GUARD;
+             wait_count <= '0;
+           end
+@@ -131,6 +126,19 @@
+     end
+   end
+ 
++  // bist_en is cleared at the first edge in reset rather than by the reset itself, because the
++  // banks may have taken an access at the edge before the reset. Their enables are cleared at
++  // once, so the banks see a quiet cycle on each side of the change.
++  always_ff @(posedge march_clk) begin
++    if (!rst_n) begin
++      bist_en <= 1'b0;
++    end else if (state == ENTER && wait_count == QUIET) begin
++      bist_en <= 1'b1;
++    end else if (state == LEAVE && wait_count == QUIET) begin
++      bist_en <= 1'b0;
++    end
++  end
++
+   // The bank pins and the compare stages hold outside a run, so their clock runs
+   // only in a cycle in which one of them takes a new value.
+   logic pins_change;
 diff -ruN -x __pycache__ a/rtl/rgn_top_registers.sv b/rtl/rgn_top_registers.sv
 --- a/rtl/rgn_top_registers.sv
 +++ b/rtl/rgn_top_registers.sv
