@@ -829,8 +829,9 @@ STATUS.core_ready shows that the core holds the latest values.
        ``ant_in_slot_start``, and the stream readies rise from then on
    * - 6
      - send an estimate with enable 1 for every context in use
-     - with the parity of its slot of use. The context starts from this
-       estimate with zero phase and frequency.
+     - with the parity of its slot of use, which is the next slot once
+       estimates for the next slot have been sent. The context starts from
+       this estimate with zero phase and frequency.
    * - 7
      - send chips and symbols
      - chips within the delivery window, with a lead of at most 16 chips, and

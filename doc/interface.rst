@@ -53,8 +53,9 @@ the first one sampled after it is input sample 0.
 
 While ``test_mode`` is 1, ``test_clk`` clocks both domains and each reset acts
 on its domain directly, without its synchroniser. With ``scan_en`` 0 the logic
-works as in functional mode, so AHB-Lite transfers are then timed on
-``test_clk``.
+works as in functional mode, except that every macro is held idle and the
+read registers behind the macros capture unknown data. AHB-Lite transfers are
+then timed on ``test_clk``.
 
 Top-level ports
 ---------------
@@ -71,7 +72,10 @@ Top-level ports
      - in
      - 1
      - west
-     - one antenna sample, exactly once every 20 cycles while the stream runs
+     - one antenna sample, exactly once every 20 cycles while the stream
+       runs. The stream may stop and restart at another phase only while the
+       timebase is unlocked; outputs whose shaping taps reach sums from before
+       the stop are free.
    * - ``ant_in_data``
      - in
      - 32
@@ -361,15 +365,22 @@ enable is 0. It locks on input sample iL when all of these hold in the cycle
 after ``ant_in_valid`` was sampled (cycle t + 1 for a sample taken in cycle t):
 the sample has ``ant_in_slot_start`` = 1, CTRL enable is 1 in the core, the
 core holds the complete configuration, every partition shows ``run_ready``,
-and no BIST runs. ``Dly`` is taken at the lock and held until the next lock.
-Slot starts that arrive while locked are ignored.
+no BIST runs, and no interval is running: a slot start is ignored when its
+cycle t + 3 comes less than 40N cycles after cycle 0 of the last interval
+that started. ``Dly`` is taken at the lock and held until the next lock.
+The output of the locking sample itself still uses the ``Dly`` from before
+the lock. Slot starts that arrive while locked are ignored.
 
 Once locked, the top's ``chip_ready``, ``sym_ready`` and ``est_ready`` may rise
 from cycle t + 2. They are 0 at all other times before the lock.
 
 When the timebase unlocks, every queued stream beat in the top and in the
 partitions is discarded, the interval in progress finishes its visits, and no
-further interval starts.
+further interval starts. A free slot in the first cycle in which the top's
+readies are 0 may still take a queued beat; the partitions discard the rest in
+the next cycle. The interval of a sample sampled in cycle t starts only if the
+timebase is still locked in cycle t + 2; an interval that has started
+finishes its visits.
 
 Intervals
 ~~~~~~~~~
@@ -431,9 +442,13 @@ two exceptions:
    phase and frequency as they stood before the correction. All other visits see every earlier
    correction.
 2. A tracker correction in free slot cycle s uses the weight of the latest
-   visit to its context in a cycle at or before s - 5 (the weight already
-   written, or being written on port B, when it reads). Later visits' weights
-   are not yet written and are not used.
+   visit to its context in a cycle at or before s - 5 that found the context
+   enabled (the weight already written, or being written on port B, when it
+   reads). Later visits' weights are not yet written and are not used. After
+   a switch-on, and until the context's first visit, a correction uses weight
+   zero and so changes nothing: if an estimate switched the context on in a
+   free slot after the visit whose weight the correction would use, the
+   weight is zero.
 
 An estimate update is seen by every later visit and correction. This is the
 outcome of every race between the tracker's write-back, the visit's
@@ -644,7 +659,8 @@ release of core reset and at the end of each BIST run.
 
 ``ant_out_valid`` is 1 in cycle t + 8 for each ``ant_in_valid`` sampled in
 cycle t while the core is out of reset and no BIST runs. During BIST the
-antenna samples are dropped and no output leaves.
+antenna samples are dropped and no output leaves. A BIST start stops the
+output from the sample sampled two cycles before the stream readies fall.
 
 The antenna buffer holds 1024 samples in four single-port banks of 256 words;
 sample i lies in bank ``i mod 4`` at address ``(i >> 2) mod 256``.
@@ -671,6 +687,8 @@ Estimate delivery window
   S so that weights move smoothly from the previous to the current estimate.
   One that arrives during slot S - 1 waits at the head of its queue until S
   starts. While it waits, the estimate stream stalls for every partition.
+  Estimates are sent in the order of their slots of use: none for slot S
+  follows one for slot S + 1.
 
 Symbols
   At most one symbol per context per 16 chips. Each partition takes one
@@ -790,13 +808,47 @@ CTRL, DELAY and GAIN reach the core as held data with a request and an
 acknowledge, each passed through a two-stage synchroniser. A write to any of
 them starts a transfer of all three once no transfer is in flight, except a
 DELAY write that the hold-off ignores. The core takes the whole set at once,
-no later than 40 core cycles after the data phase of the write.
+no later than 40 core cycles after the data phase of the write. When a set
+clears CTRL enable, its gains may apply to corrections up to four cycles
+before the stream readies fall.
 STATUS.core_ready is 1 when the core has acknowledged the latest values. It
 falls at the end of the data phase of every write that starts a transfer,
 whether or not the value changed, so a STATUS read in the next transfer reads
 0. The BIST start crosses the same way. The BIST
 result returns as held fail bits with a done flag through a two-stage
-synchroniser, and BIST_FAIL is taken when the synchronised done flag rises.
+synchroniser. The core holds done until the fabric side's acknowledge, which
+crosses with the requests, has reached it, and the fabric side takes BIST_FAIL
+when it sees done with no acknowledge of its own outstanding. After a fabric
+reset the first transfer carries the reset values of CTRL, DELAY and GAIN,
+whatever was written since the reset, and a write made before that transfer
+has gone starts a second transfer after it.
+
+The design meets these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - follows
+     - within
+   * - STATUS.core_ready rises
+     - the core's take of a set
+     - 12 ``fabric_clk`` cycles
+   * - the fabric side sees a core reset
+     - ``core_rst_n`` falling
+     - 4 ``fabric_clk`` cycles
+   * - the fabric side sees the core out of reset
+     - ``core_rst_n`` rising
+     - 6 ``fabric_clk`` cycles
+   * - STATUS.locked and BIST_STATUS.done
+     - the core's lock, unlock and end of run
+     - 5 ``fabric_clk`` cycles
+   * - the core takes a BIST start
+     - the data phase of the write to BIST_START
+     - 40 core cycles
+   * - the sweep after a core reset ends
+     - the core leaving reset
+     - 256 to 320 core cycles
 
 BIST
 ----
@@ -841,10 +893,12 @@ Resets
        The core sees the reset through a synchroniser and clears its handshake
        flags. Once the fabric is out of reset it sends its reset values, so
        the core stops (CTRL enable 0) and the timebase unlocks. A BIST run in
-       progress completes, and its result is taken into BIST_FAIL.
+       progress completes, and its result is taken into BIST_FAIL once, after
+       the release; a result taken before the reset is not taken again.
    * - both together
-     - Both domains start from reset. The core leaves reset with no
-       configuration and waits for it.
+     - Both domains start from reset, and the fabric side sends its reset
+       values once the core is out of reset, so STATUS.core_ready rises
+       without a write.
 
 Held data on the sending side of each crossing has no reset, so a reset can
 never change data under capture. No stream port accepts a beat while the core

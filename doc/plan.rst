@@ -611,10 +611,15 @@ per partition. A context receives one estimate per slot of 2,560 chips.
      - 75%
 
 A chip write shares its free slot with a correction or an update, so the chip
-beats take at most half of the free slots. At N = 3 the estimates of a slot
-should land within its first 64 chips, which are 21 intervals and 512 free
-slots. Symbols at their full rate take 384 of them and leave 128 for the 96
-estimates of a partition.
+beats take at most half of the free slots. At N = 3 the first 64 chips of a
+slot are 21 intervals and 512 free slots. Symbols at their full rate take 384
+of them and leave 128 for the 96 estimates of a partition, so the estimates of
+a slot land within its first 64 chips on average only. Where they land depends
+on the symbols' timing and the order of the estimates. With symbols at their
+full rate and the 384 estimates of the slot queued before its start in turn
+across the partitions, as the workload run sends them, the last is taken in
+the interval that starts at chip 46, so it lands by chip 48 (``make
+estimate-landing``).
 
 Stream and sum bus rates
 ~~~~~~~~~~~~~~~~~~~~~~~~
