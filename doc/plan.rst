@@ -395,7 +395,9 @@ the cycle before and after a BIST enable changes. A sequencer in each
 partition and in the antenna buffer therefore finishes the interval in
 progress, lowers the stream readies, drains the pipeline and holds ``MEN`` and
 ``BIST_MEN`` low around each change of ``BIST_EN``. It runs the sweep before
-the ports open again.
+the ports open again. A core reset that abandons a run turns every enable off
+at once, and ``BIST_EN`` falls only at the first clock edge in reset, so the
+macros see a quiet edge on each side of that change too.
 
 The result, pass or fail for each of the 24 macros and a done flag, is read
 over AHB-Lite. After a run every context is disabled and every chip is zero.
