@@ -45,7 +45,7 @@ step four_state_1_1 make release-1.1-sim release-1.1-ident-fails
 step mutant_proofs make mutant-proofs
 step gate_tests make gate-tests
 step macro_hold make macro-hold macro-hold-fails
-step edge_cases make edge-cases edge-cases-fails
+step edge_cases make edge-cases edge-cases-fails edge-cases-verilator
 step flow make ci-flow
 step early_rgn_path signoff run signoff/rgn_path_2_2.toml --early build/release_2_2/rgn_path/place/rgn_path.def --out build/signoff/ci-rgn_path-early
 step early_rgn_top signoff run signoff/rgn_top_2_2.toml --early build/release_2_2/rgn_top/place/rgn_top.def --out build/signoff/ci-rgn_top-early
