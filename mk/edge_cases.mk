@@ -63,6 +63,18 @@ edge_retake = rm -rf $(EDGE_RETAKE)/rtl && mkdir -p $(EDGE_RETAKE)/rtl && cp $(E
   else $(call edge_files,$(EDGE_RETAKE),$(EDGE_RETAKE)/rtl) \
   $(call edge_expect,$(EDGE_RETAKE),fabric_reset_bist,so an old result was taken again) fi;
 
+# Main's context with a visit that clears every context's switch-on flag, the one mutant of the
+# partition that the locked testbench leaves alive, must fail switch_on_weight.
+EDGE_CLEAR_ALL := $(EDGE_CASES)/clear_all
+EDGE_CLEAR_ALL_EDIT := s/^\( *end else if (stage4_visit\) \&\& stage4_context == 7'(k)) begin$$/\1) begin/
+
+edge_clear_all = rm -rf $(EDGE_CLEAR_ALL)/rtl && mkdir -p $(EDGE_CLEAR_ALL)/rtl && cp $(EDGE_RTL)/*.sv $(EDGE_CLEAR_ALL)/rtl/ && \
+  sed -i -e "$(EDGE_CLEAR_ALL_EDIT)" $(EDGE_CLEAR_ALL)/rtl/rgn_path_context.sv; \
+  changed=$$(diff $(EDGE_RTL)/rgn_path_context.sv $(EDGE_CLEAR_ALL)/rtl/rgn_path_context.sv | grep -c '^>'); \
+  if [ "$$changed" != 1 ]; then echo "FAIL clear_all: the edit of rgn_path_context.sv changed $$changed lines, not 1"; status=1; \
+  else $(call edge_files,$(EDGE_CLEAR_ALL),$(EDGE_CLEAR_ALL)/rtl) \
+  $(call edge_expect,$(EDGE_CLEAR_ALL),switch_on_weight,$(EDGE_EXPECT_switch_on_weight)) fi;
+
 .PHONY: edge-cases edge-cases-fails edge-cases-verilator
 
 edge-cases:
@@ -77,6 +89,7 @@ edge-cases-fails: $(if $(filter $(R21_SRC)/rtl,$(EDGE_FAILS_RTL)),$(R21_SRC)/app
 	$(call edge_files,$(EDGE_CASES)/release_2_1,$(EDGE_FAILS_RTL)) \
 	$(foreach t,$(EDGE_TESTS),$(call edge_expect,$(EDGE_CASES)/release_2_1,$(t),$(EDGE_EXPECT_$(t)),$(EDGE_SECOND_$(t)))) \
 	$(edge_retake) \
+	$(edge_clear_all) \
 	exit $$status
 
 # The same tests in Verilator. Verilator stops at the first $error, so each run gets an

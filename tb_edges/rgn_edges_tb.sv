@@ -709,9 +709,13 @@ module rgn_edges_tb;
   // visited, switched off, and switched on again with another estimate. A symbol of the context
   // follows in a later free slot of the same interval, before the visit. The correction must
   // leave phase and frequency at 0 up to and after that visit. A second symbol after the visit
-  // must change them, which shows that symbols reach the context.
+  // must change them, which shows that symbols reach the context. Context 16, enabled
+  // throughout, is visited in interval cycle 20, between the switch-on and the symbol, so a
+  // visit that cleared the flags of other contexts would show.
   localparam int TRACKED = 95;
   localparam int TRACKED_VISIT = 118;
+  localparam int NEIGHBOUR = 16;
+  localparam int NEIGHBOUR_VISIT = 20;
 
   function automatic logic [31:0] phase_word();
     return dut.u_path0.u_ctx_phase.u_macro.memory[TRACKED];
@@ -732,7 +736,8 @@ module rgn_edges_tb;
     lock(DUT, 10'd4);
     first = first_interval_sample();
 
-    // the former user's weight
+    // the former user's weight, and a neighbour that stays enabled
+    est_beats[est_count++] = estimate_beat(NEIGHBOUR, 1, 0, 4, 9000, 3000);
     est_beats[est_count++] = estimate_beat(TRACKED, 1, 0, 6, 16000, -8000);
     while (dut.u_path0.u_ctx_est_prev.u_macro.memory[128 + TRACKED] === 32'd0) @(posedge core_clk);
     weight = dut.u_path0.u_ctx_est_prev.u_macro.memory[128 + TRACKED];
@@ -756,6 +761,11 @@ module rgn_edges_tb;
              switch_cycle - origin, symbol_slot, TRACKED_VISIT);
     if (switch_cycle - origin >= symbol_slot || symbol_slot + 4 >= TRACKED_VISIT - 2)
       fail("stimulus: the symbol does not fall between the switch-on and the visit");
+    // the estimate word shows the switch-on about seven cycles after its free slot
+    if (switch_cycle - origin - 7 >= NEIGHBOUR_VISIT || NEIGHBOUR_VISIT + 5 > symbol_slot)
+      fail("stimulus: the neighbour's visit does not fall between the switch-on and the symbol");
+    if (dut.u_path0.u_ctx_est_prev.u_macro.memory[NEIGHBOUR][7] !== 1'b1)
+      fail("stimulus: the neighbour is not enabled");
     if (last_interval_origin != origin)
       fail($sformatf("stimulus: the interval started at cycle %0d, not at %0d as the lock gives",
                      last_interval_origin, origin));
