@@ -1579,6 +1579,36 @@ released, so the release changes no macro pin. The path from
 views (``make chip-view-compare-2.1``), and the chip must keep the
 partition's 3.0 ns budget for ``core_rst_n`` to keep it.
 
+Release 2.2
+-----------
+
+Release 2.2 keeps release 2.0's outline, ports, pin positions and pin order,
+and repairs four faults of release 2.1 in the RTL, with both levels laid out
+again by release 2.1's flow. ``make release-2.2`` builds the layouts in
+``build/release_2_2``, and ``make handoff`` gathers their views in
+``build/release_2_2/handoff``. ``make handoff-2.0`` still gives release 2.0's.
+IDENT still reads 0x5247_0102; the chip tells the releases apart by each
+level's GDS SHA-256 in the run record "Release 2.2".
+
+What software sees:
+
+* After CTRL 0 and CTRL 1, the timebase locks only on a slot start at least
+  40N cycles after the last interval started (interface specification,
+  Timebase lock). A slot start earlier than that is ignored and the lock
+  comes at the next one, so every interval that runs is regenerated.
+* A new user of a context starts from zero phase and frequency, also when one
+  of its symbols is taken before the context's first visit (Operation order).
+* After a fabric reset the core first receives the reset values of CTRL,
+  DELAY and GAIN, so it stops and unlocks, and then what software writes. A
+  BIST run that ends during or just after a fabric reset sets
+  BIST_STATUS.done once after the release, so the BIST sequence's wait for
+  done ends. BIST_STATUS reads busy 0 after a fabric reset even while the
+  core's run goes on. A write to BIST_START in that time is taken by the
+  fabric side and ignored by the core, and the done that follows reports the
+  run that was in progress.
+* A core reset during a BIST run leaves every macro a quiet edge on each side
+  of the change of its BIST enable, as the macros' datasheet asks.
+
 
 Open items
 ----------
