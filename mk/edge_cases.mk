@@ -75,6 +75,15 @@ edge_clear_all = rm -rf $(EDGE_CLEAR_ALL)/rtl && mkdir -p $(EDGE_CLEAR_ALL)/rtl 
   else $(call edge_files,$(EDGE_CLEAR_ALL),$(EDGE_CLEAR_ALL)/rtl) \
   $(call edge_expect,$(EDGE_CLEAR_ALL),switch_on_weight,$(EDGE_EXPECT_switch_on_weight)) fi;
 
+# Release 2.1's RTL with main's macro wrappers: the wrappers' own check of quiet edges around a
+# change of BIST_EN must fire when a core reset lands in a March pass.
+EDGE_WRAPPERS := $(EDGE_CASES)/wrappers
+
+edge_wrappers = rm -rf $(EDGE_WRAPPERS)/rtl && mkdir -p $(EDGE_WRAPPERS)/rtl && cp $(EDGE_FAILS_RTL)/*.sv $(EDGE_WRAPPERS)/rtl/ && \
+  cp $(EDGE_RTL)/rgn_sram_1p.sv $(EDGE_RTL)/rgn_sram_2p.sv $(EDGE_WRAPPERS)/rtl/ && \
+  $(call edge_files,$(EDGE_WRAPPERS),$(EDGE_WRAPPERS)/rtl) \
+  $(call edge_expect,$(EDGE_WRAPPERS),core_reset_in_march,rgn_sram_2p.sv:[0-9]+: .ProcAssertFail. concurrent assertion failed)
+
 .PHONY: edge-cases edge-cases-fails edge-cases-verilator
 
 edge-cases:
@@ -90,6 +99,7 @@ edge-cases-fails: $(if $(filter $(R21_SRC)/rtl,$(EDGE_FAILS_RTL)),$(R21_SRC)/app
 	$(foreach t,$(EDGE_TESTS),$(call edge_expect,$(EDGE_CASES)/release_2_1,$(t),$(EDGE_EXPECT_$(t)),$(EDGE_SECOND_$(t)))) \
 	$(edge_retake) \
 	$(edge_clear_all) \
+	$(edge_wrappers) \
 	exit $$status
 
 # The same tests in Verilator. Verilator stops at the first $error, so each run gets an

@@ -63,19 +63,24 @@ module rgn_sram_1p (
 
   // no access at the edges before and after a change of bist_en, in reset as well. bist_en is
   // unknown until the first edge in reset, so the check waits until it is known at two edges.
+  // A run that starts from random register values has a meaningful history only from its
+  // third edge, so the check starts there; this register serves the check alone.
   logic macro_enable;
   logic macro_enable_last;
   logic bist_en_last;
+  logic [1:0] history_edges = 2'b00;
 
   assign macro_enable = enable || macro_men;
 
   always_ff @(posedge clk) begin
     bist_en_last <= macro_bist_en;
     macro_enable_last <= macro_enable;
+    history_edges <= {history_edges[0], 1'b1};
   end
 
   property quiet_around_bist_change;
-    @(posedge clk) (!$isunknown({macro_bist_en, bist_en_last}) && macro_bist_en != bist_en_last)
+    @(posedge clk) (history_edges[1] && !$isunknown({macro_bist_en, bist_en_last})
+                    && macro_bist_en != bist_en_last)
                    |-> !macro_enable && !macro_enable_last;
   endproperty
   assert property (quiet_around_bist_change);

@@ -154,26 +154,31 @@ diff -ruN -x __pycache__ a/rtl/rgn_path_context.sv b/rtl/rgn_path_context.sv
 diff -ruN -x __pycache__ a/rtl/rgn_sram_1p.sv b/rtl/rgn_sram_1p.sv
 --- a/rtl/rgn_sram_1p.sv
 +++ b/rtl/rgn_sram_1p.sv
-@@ -61,13 +61,22 @@
+@@ -61,13 +61,27 @@
    endproperty
    assert property (one_access);
  
 +  // no access at the edges before and after a change of bist_en, in reset as well. bist_en is
 +  // unknown until the first edge in reset, so the check waits until it is known at two edges.
++  // A run that starts from random register values has a meaningful history only from its
++  // third edge, so the check starts there; this register serves the check alone.
 +  logic macro_enable;
 +  logic macro_enable_last;
    logic bist_en_last;
++  logic [1:0] history_edges = 2'b00;
 +
 +  assign macro_enable = enable || macro_men;
 +
    always_ff @(posedge clk) begin
      bist_en_last <= macro_bist_en;
 +    macro_enable_last <= macro_enable;
++    history_edges <= {history_edges[0], 1'b1};
    end
  
    property quiet_around_bist_change;
 -    @(posedge clk) disable iff (!rst_n) (macro_bist_en != bist_en_last) |-> !(enable || macro_men);
-+    @(posedge clk) (!$isunknown({macro_bist_en, bist_en_last}) && macro_bist_en != bist_en_last)
++    @(posedge clk) (history_edges[1] && !$isunknown({macro_bist_en, bist_en_last})
++                    && macro_bist_en != bist_en_last)
 +                   |-> !macro_enable && !macro_enable_last;
    endproperty
    assert property (quiet_around_bist_change);
@@ -181,27 +186,32 @@ diff -ruN -x __pycache__ a/rtl/rgn_sram_1p.sv b/rtl/rgn_sram_1p.sv
 diff -ruN -x __pycache__ a/rtl/rgn_sram_2p.sv b/rtl/rgn_sram_2p.sv
 --- a/rtl/rgn_sram_2p.sv
 +++ b/rtl/rgn_sram_2p.sv
-@@ -96,14 +96,22 @@
+@@ -96,14 +96,27 @@
    endproperty
    assert property (no_same_address);
  
 -  // no functional access in the cycle before and after bist_en changes
 +  // no access at the edges before and after a change of bist_en, in reset as well. bist_en is
 +  // unknown until the first edge in reset, so the check waits until it is known at two edges.
++  // A run that starts from random register values has a meaningful history only from its
++  // third edge, so the check starts there; this register serves the check alone.
 +  logic macro_enable;
 +  logic macro_enable_last;
    logic bist_en_last;
++  logic [1:0] history_edges = 2'b00;
 +
 +  assign macro_enable = macro_read || macro_write || macro_a_men || macro_b_men;
 +
    always_ff @(posedge clk) begin
      bist_en_last <= macro_bist_en;
 +    macro_enable_last <= macro_enable;
++    history_edges <= {history_edges[0], 1'b1};
    end
  
    property quiet_around_bist_change;
 -    @(posedge clk) disable iff (!rst_n) (macro_bist_en != bist_en_last) |-> !(read_enable || write_enable || macro_a_men || macro_b_men);
-+    @(posedge clk) (!$isunknown({macro_bist_en, bist_en_last}) && macro_bist_en != bist_en_last)
++    @(posedge clk) (history_edges[1] && !$isunknown({macro_bist_en, bist_en_last})
++                    && macro_bist_en != bist_en_last)
 +                   |-> !macro_enable && !macro_enable_last;
    endproperty
    assert property (quiet_around_bist_change);
