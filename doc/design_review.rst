@@ -675,3 +675,67 @@ this document, on the development build of commit 796d2e4; the release run
 gives the release's figures.
 The layout and gate-level runs are those of the closure run, whose records
 and sign-off excerpts are in ``runs/``.
+
+Faults of release 2.1
+---------------------
+
+R10-1 to R10-4 are faults of release 2.1, each seen at the top's ports with
+input that the interface specification allows. Release 2.2 repairs each at
+its cause in the RTL and is laid out again in the same outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 34 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R10-1
+     - serious
+     - CTRL 0 and then CTRL 1 with contexts running at DELAY 219: the new
+       lock's first interval starts 80 cycles after the interval of the
+       unlock began. The partitions restart the running interval, which never
+       sends its sums, and the combiner's interval queue keeps one tag too
+       many, so no regenerated signal leaves until a core reset or a BIST
+       run.
+     - The timebase locks only when no interval is running: a slot start is
+       ignored when its cycle t + 3 comes less than 40N cycles after cycle 0
+       of the last interval that started (Timebase lock).
+     - make edge-cases (relock_in_interval)
+   * - R10-2
+     - serious
+     - A context switched off and on again for a new user, with a symbol of
+       the new user taken before the context's first visit: the correction
+       uses the weight that the former user left in word 128 + k, and the new
+       user starts from a wrong phase and frequency.
+     - One flag a context marks a switch-on not yet visited, and a correction
+       on such a context uses weight zero and changes nothing (Operation
+       order, exception 2); the reference model does the same.
+     - make edge-cases (switch_on_weight); the model's unit test
+   * - R10-3
+     - high
+     - A fabric reset alone and a CTRL write in the third fabric cycle after
+       it: the core never receives the reset values. A BIST run that ends
+       during a fabric reset, or just after it: its result is never reported
+       and BIST_STATUS.done stays 0.
+     - The first transfer after a fabric reset carries the reset values
+       whatever was written since; the core holds done until the fabric's
+       acknowledge has crossed back, so each result is taken once (Resets,
+       Configuration crossing).
+     - make edge-cases (fabric_reset_write, fabric_reset_bist)
+   * - R10-4
+     - high
+     - A core reset during the March passes: BIST_EN falls with the reset,
+       next to the March access of the cycle before, at all 24 macros, which
+       the macros' datasheet forbids. The wrappers' check was off during
+       reset.
+     - BIST_EN falls at the first clock edge in reset, while the reset's level
+       holds the enables off at once; the wrappers' check runs in reset too,
+       from a run's third edge.
+     - make edge-cases (core_reset_in_march), edge-cases-fails (wrappers)
+
+Each test named in the last column fails on release 2.1's RTL with its own
+message (``make edge-cases-fails``) and passes on release 2.2's in both
+simulators.

@@ -24,5 +24,5 @@ pictures-2.2-commit: pictures-2.2
 
 # the congestion maps read the global-route stage, which the release's layouts do not need
 ifndef LAYOUTS_GIVEN
-$(foreach l,$(LEVELS),$(eval $(PICTURES_2_2)/$(l)_2_2_congestion.png: $(R22)/$(l)/groute/$(l).rpt))
+$(foreach l,$(LEVELS),$(eval $(PICTURES_2_2)/$(l)_2_2_congestion.png: $(PICTURES_2_2_LAYOUTS)/$(l)/groute/$(l).rpt))
 endif
