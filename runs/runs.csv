@@ -75,3 +75,7 @@ t41,rgn_top,groute,0.887,0.000,,0,,,compact_outline.rst
 t43,rgn_top,groute,,,,2,,,compact_outline.rst
 t45,rgn_top,groute,,,,8,,,compact_outline.rst
 t47,rgn_top,final,0.121,0.000,0.100,2,0,539321,compact_outline.rst
+p36,rgn_path,final,0.132,0.000,0.059,0,0,439865,release_2_2.rst
+p37,rgn_path,final,0.145,0.000,0.057,0,0,451118,release_2_2.rst
+p38,rgn_path,route,,,,1,,,release_2_2.rst
+t48,rgn_top,final,0.157,0.000,0.100,4,0,540421,release_2_2.rst
