@@ -1609,6 +1609,15 @@ What software sees:
 * A core reset during a BIST run leaves every macro a quiet edge on each side
   of the change of its BIST enable, as the macros' datasheet asks.
 
+What the chip's flow sees: both levels are laid out again, so every Liberty
+arc moves, while the LEF, the outline, the pins and the pin order stay
+release 2.0's (``make chip-view-compare-2.2``). The top's Liberty models no
+longer define the timing-model writer's pin attribute
+``behind_joint_inputs``, which release 2.0's and 2.1's set on seven
+``ahb_hrdata`` pins; a flow that read it must do without it. Each partition
+draws 3.17 mW more on the workload and 2.79 mW more in BIST than in release
+2.1 (run record "Release 2.2").
+
 
 Open items
 ----------
