@@ -412,7 +412,7 @@ at the pair's east corners, so it was not kept.
 The reset path also bounds the lead from above. With its longest delay of
 1.70 ns from the pin and the Liberty's setup of 0.38 ns, the lead must stay
 below 6.510 - 0.195 - 0.38 - 3.0 - 0.325 - 1.70 = 0.91 ns, rounded down to
-0.9 ns, which replaces the slow band's upper bound of 1.7 ns for release 2.1.
+0.9 ns, which replaces the slow band's upper bound of 1.7 ns from release 2.1 on.
 
 ``make macro-lead`` times both levels on their routed layouts with extracted
 parasitics and propagated clocks, at the slow and the fast corner, and fails
