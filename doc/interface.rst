@@ -894,7 +894,10 @@ Resets
        flags. Once the fabric is out of reset it sends its reset values, so
        the core stops (CTRL enable 0) and the timebase unlocks. A BIST run in
        progress completes, and its result is taken into BIST_FAIL once, after
-       the release; a result taken before the reset is not taken again.
+       the release; a result taken before the reset is not taken again,
+       unless the reset asserts before the first ``core_clk`` edge after the
+       take, so that the acknowledge never reaches the core, and then it is
+       taken again after the release.
    * - both together
      - Both domains start from reset, and the fabric side sends its reset
        values once the core is out of reset, so STATUS.core_ready rises
