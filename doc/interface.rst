@@ -609,7 +609,10 @@ Combiner and shaping
 For visit index v in an interval that ran, ``S(v)`` is the sum of the four
 partitions' lanes for the chip j and phase p with v = ik + 2j + p, per
 antenna and part, exact in 18 bits. S(v) is zero for every visit index that no
-running interval covered.
+running interval covered. After a stop of the antenna stream, the first
+interval of the next lock can cover visit indices of the last interval from
+before the stop. S(v) at those indices is free, as is every output whose
+taps reach it, and S(v) at every later index holds the new lock's sums alone.
 
 The shaping filter is the 25-tap root-raised-cosine filter with roll-off 0.22
 at two samples a chip, scaled so that the centre tap is 512:

@@ -638,6 +638,15 @@ every 40 cycles, or 128 bits per chip. The four sum buses bring 512 bits per
 chip to the combiner, whose output of eight 18-bit lanes per chip gives one
 filter input every sample (20 cycles).
 
+The combiner keeps the words in a store of four, each tagged with the sample
+whose lookup reads it first. A word waits at most 117 cycles, so four words
+are enough while the stream runs. While the antenna stream stops, the words
+of the intervals that have started still arrive with no lookup to take them,
+and each new word then replaces the oldest. The word at the head leaves once
+the lookups have passed both its indices, one word a cycle, so the words from
+before a stop that share indices with the first interval of the next lock
+are gone before the next lookup.
+
 Regeneration latency
 ~~~~~~~~~~~~~~~~~~~~
 

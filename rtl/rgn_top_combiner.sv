@@ -48,6 +48,7 @@ module rgn_top_combiner
   logic               hit_odd;
   logic               stored_passed;
   logic               stored_pop;
+  logic               stored_drop;
   logic               count_clk;
 
   // partition sum registers, held while their lanes are added
@@ -150,10 +151,12 @@ module rgn_top_combiner
 
   // A word waits at most 117 cycles for the filter, because no partition sends
   // it before its interval's visits end, so four words is enough at one word
-  // every 40 cycles.
+  // every 40 cycles. While the antenna stream stops, words keep coming with no
+  // lookup to take them, so the oldest gives way to each new one.
   rgn_top_fifo #(
     .WIDTH (TAG + LANES * 18),
-    .DEPTH (4)
+    .DEPTH (4),
+    .EVICT (1'b1)
   ) u_words (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -161,7 +164,7 @@ module rgn_top_combiner
     .clear      (clear),
     .push       (word_valid && interval_valid),
     .push_data  ({interval_tag + TAG'({word_count, 1'b0}) + TAG'(LOOKBACK), word_packed}),
-    .pop        (stored_pop),
+    .pop        (stored_drop),
     .head_valid (stored_valid),
     .head_data  (stored_data)
   );
@@ -169,10 +172,8 @@ module rgn_top_combiner
   // newest filter input for the sample that arrives now
   // Each word is stored with the sample index that looks it up first, and
   // the index before the current one is kept as a register, so a lookup
-  // compares indices and subtracts only to drop a passed word.
+  // compares indices only.
   assign stored_sample = stored_data[LANES*18 +: TAG];
-  assign distance = sample_index - stored_sample;
-  assign stored_passed = lookup && stored_valid && !distance[TAG-1] && distance != '0;
   assign hit_even = stored_valid && sample_index == stored_sample;
   assign hit_odd = stored_valid && previous_index == stored_sample;
 
@@ -184,8 +185,14 @@ module rgn_top_combiner
     end
   end
 
-  // A passed word leaves the store one cycle after the lookup, which is
-  // harmless because lookups are 20 cycles apart.
+  // A word leaves once the lookups have passed both its indices. After a stop
+  // of the antenna stream a new lock's first interval can share indices with
+  // the last interval from before the stop, whose words come first, so every
+  // passed word leaves, one a cycle, long before the next lookup. The pop is
+  // registered and acts only while the head is still passed.
+  assign distance = previous_index - stored_sample;
+  assign stored_passed = stored_valid && !distance[TAG-1] && distance != '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stored_pop <= 1'b0;
@@ -193,6 +200,8 @@ module rgn_top_combiner
       stored_pop <= stored_passed;
     end
   end
+
+  assign stored_drop = stored_pop && stored_passed;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin

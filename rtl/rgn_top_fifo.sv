@@ -1,6 +1,7 @@
 module rgn_top_fifo #(
   parameter int WIDTH = 16,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit EVICT = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -19,14 +20,20 @@ module rgn_top_fifo #(
   logic [POINTER-1:0] write_pointer;
   logic [POINTER-1:0] read_pointer;
   logic [POINTER:0]   count;
+  logic               full;
+  logic               take;
   logic               move;
   logic               pointer_clk;
 
   assign head_valid = count != '0;
   assign head_data = entry[read_pointer];
 
+  // A push into a full store of the evicting kind drops the oldest entry, whose place it takes.
+  assign full = count == (POINTER+1)'(DEPTH);
+  assign take = (pop && head_valid) || (EVICT && push && full);
+
   // pointers and count
-  assign move = clear || push || (pop && head_valid);
+  assign move = clear || push || take;
 
   rgn_clock_gate u_pointer_gate (
     .clk         (clk),
@@ -48,10 +55,10 @@ module rgn_top_fifo #(
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (pop && head_valid) begin
+      if (take) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + (POINTER+1)'(push) - (POINTER+1)'(pop && head_valid);
+      count <= count + (POINTER+1)'(push) - (POINTER+1)'(take);
     end
   end
 
@@ -72,6 +79,13 @@ module rgn_top_fifo #(
     end
 
     assign entry[index] = value;
+  end
+
+  if (!EVICT) begin : g_no_overflow
+    property no_push_when_full;
+      @(posedge clk) disable iff (!rst_n) !(push && full && !clear && !take);
+    endproperty
+    assert property (no_push_when_full);
   end
 
 endmodule
