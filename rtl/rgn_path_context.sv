@@ -352,13 +352,25 @@ module rgn_path_context (
   logic stage1_fresh;
   logic stage2_fresh;
   logic stage3_fresh;
+  logic fresh_set;
+  logic fresh_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the flags change only at a switch-on and at a visit while one is set
+  assign fresh_set = estimate3_valid && estimate3_zero;
+
+  rgn_clock_gate u_fresh_gate (
+    .clk         (clk),
+    .enable      (fresh_set || (stage4_visit && |fresh) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fresh_clk)
+  );
+
+  always_ff @(posedge fresh_clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh <= '0;
     end else begin
       for (int k = 0; k < rgn_pkg::CONTEXTS; k++) begin
-        if (estimate3_valid && estimate3_zero && estimate3_context == 7'(k)) begin
+        if (fresh_set && estimate3_context == 7'(k)) begin
           fresh[k] <= 1'b1;
         end else if (stage4_visit && stage4_context == 7'(k)) begin
           fresh[k] <= 1'b0;
