@@ -1,17 +1,24 @@
-# the port-level tests of release 2.2's repairs, beside the locked testbench
+# the port-level tests of the repairs of releases 2.2 and 2.3, beside the locked testbench
 EDGE_CASES := $(BUILD)/edge_cases
 EDGE_CELLS := $(KIT)/sg13g2_stdcell/verilog
 EDGE_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 EDGE_BENCH := tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
   tb_edges/rgn_edges_tb.sv
-EDGE_TESTS := relock_in_interval switch_on_weight fabric_reset_write fabric_reset_bist core_reset_in_march
+EDGE_TESTS_2_2 := relock_in_interval switch_on_weight fabric_reset_write fabric_reset_bist core_reset_in_march
+EDGE_TESTS_2_3 := relock_after_stop relock_after_long_stop
+EDGE_TESTS := $(EDGE_TESTS_2_2) $(EDGE_TESTS_2_3)
 EDGE_FAULT := +fault=dut.u_path2.u_ctx_est_curr:stuck:77:9:1
 
-# the RTL that must pass, and release 2.1's, on which every test must fail
+# the RTL that must pass, release 2.1's, on which every test of release 2.2 must fail, and
+# release 2.2's, on which relock_after_stop must fail. relock_after_long_stop passes on both: the
+# word store of release 2.2 overflows in it, but no checked output shows that
 EDGE_RTL ?= rtl
 EDGE_FAILS_RTL ?= $(R21_SRC)/rtl
+EDGE_FAILS_2_2_RTL ?= $(R22_SRC)/rtl
+EDGE_FAILS_2_3 := relock_after_stop
 
-# the message that each test must print on release 2.1, and a second one where it has two
+# the message that each test must print on the release before its own, and a second one where it
+# has two
 EDGE_EXPECT_relock_in_interval := dut locked on the slot start of sample [0-9]+, [0-9]+ cycles after cycle 0 of the interval that the unlock cut
 EDGE_SECOND_relock_in_interval := dut carries no regenerated signal after the later lock
 EDGE_EXPECT_switch_on_weight := phase word of context 95 is [0-9a-f]+ .* at its first visit after the switch-on, expected 0
@@ -20,6 +27,8 @@ EDGE_SECOND_fabric_reset_write := chip_ready is still 1 after the fabric reset
 EDGE_EXPECT_fabric_reset_bist := run that ended in the fabric reset, BIST done: 0010 still reads 00000000
 EDGE_SECOND_fabric_reset_bist := run that ended after the fabric reset, BIST done: 0010 still reads 00000000
 EDGE_EXPECT_core_reset_in_march := core reset 30 cycles after BIST_START: [0-9]+ macro ports saw an access next to a change of BIST_EN
+EDGE_EXPECT_relock_after_stop := output of sample [0-9]+ is [0-9a-f]+, expected [0-9a-f]+
+EDGE_SECOND_relock_after_stop := after the relock, samples [0-9]+ to [0-9]+: [0-9]+ outputs checked, [0-9]+ with a regenerated signal, [1-9][0-9]* differ
 
 edge_plusargs = +test=$(1) $(if $(filter fabric_reset_bist,$(1)),$(EDGE_FAULT))
 
@@ -84,7 +93,7 @@ edge_wrappers = rm -rf $(EDGE_WRAPPERS)/rtl && mkdir -p $(EDGE_WRAPPERS)/rtl && 
   $(call edge_files,$(EDGE_WRAPPERS),$(EDGE_WRAPPERS)/rtl) \
   $(call edge_expect,$(EDGE_WRAPPERS),core_reset_in_march,rgn_sram_2p.sv:[0-9]+: .ProcAssertFail. concurrent assertion failed)
 
-.PHONY: edge-cases edge-cases-fails edge-cases-verilator
+.PHONY: edge-cases edge-cases-fails edge-cases-verilator edge-cases-2.2 edge-cases-fails-2.1
 
 edge-cases:
 	@status=0; \
@@ -92,14 +101,28 @@ edge-cases:
 	$(foreach t,$(EDGE_TESTS),$(call edge_pass,$(EDGE_CASES)/main,$(t))) \
 	exit $$status
 
-edge-cases-fails: $(if $(filter $(R21_SRC)/rtl,$(EDGE_FAILS_RTL)),$(R21_SRC)/applied)
+edge-cases-fails: edge-cases-fails-2.1 $(if $(filter $(R22_SRC)/rtl,$(EDGE_FAILS_2_2_RTL)),$(R22_SRC)/applied)
+	@status=0; \
+	if [ ! -f $(EDGE_FAILS_2_2_RTL)/rgn_top.sv ]; then echo "FAIL no release 2.2 RTL in $(EDGE_FAILS_2_2_RTL)"; exit 1; fi; \
+	$(call edge_files,$(EDGE_CASES)/release_2_2,$(EDGE_FAILS_2_2_RTL)) \
+	$(foreach t,$(EDGE_FAILS_2_3),$(call edge_expect,$(EDGE_CASES)/release_2_2,$(t),$(EDGE_EXPECT_$(t)),$(EDGE_SECOND_$(t)))) \
+	exit $$status
+
+edge-cases-fails-2.1: $(if $(filter $(R21_SRC)/rtl,$(EDGE_FAILS_RTL)),$(R21_SRC)/applied)
 	@status=0; \
 	if [ ! -f $(EDGE_FAILS_RTL)/rgn_top.sv ]; then echo "FAIL no release 2.1 RTL in $(EDGE_FAILS_RTL)"; exit 1; fi; \
 	$(call edge_files,$(EDGE_CASES)/release_2_1,$(EDGE_FAILS_RTL)) \
-	$(foreach t,$(EDGE_TESTS),$(call edge_expect,$(EDGE_CASES)/release_2_1,$(t),$(EDGE_EXPECT_$(t)),$(EDGE_SECOND_$(t)))) \
+	$(foreach t,$(EDGE_TESTS_2_2),$(call edge_expect,$(EDGE_CASES)/release_2_1,$(t),$(EDGE_EXPECT_$(t)),$(EDGE_SECOND_$(t)))) \
 	$(edge_retake) \
 	$(edge_clear_all) \
 	$(edge_wrappers) \
+	exit $$status
+
+# release 2.2's tests on release 2.2's own RTL, for make signoff-2.2
+edge-cases-2.2: $(R22_SRC)/applied
+	@status=0; \
+	$(call edge_files,$(EDGE_CASES)/release_2_2_own,$(R22_SRC)/rtl) \
+	$(foreach t,$(EDGE_TESTS_2_2),$(call edge_pass,$(EDGE_CASES)/release_2_2_own,$(t))) \
 	exit $$status
 
 # The same tests in Verilator. Verilator stops at the first $error, so each run gets an

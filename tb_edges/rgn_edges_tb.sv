@@ -67,7 +67,7 @@ module rgn_edges_tb;
   localparam int BIST_LIMIT = 12000;
   localparam int POLL_LIMIT = 2000;
   localparam int MAX_SAMPLES = 8192;
-  localparam int MAX_BEATS = 256;
+  localparam int MAX_BEATS = 2048;
   localparam int SWEEP_CYCLES = 400;
   localparam logic [15:0] CTRL = 16'h0000;
   localparam logic [15:0] DELAY = 16'h0004;
@@ -244,12 +244,14 @@ module rgn_edges_tb;
     if (running) begin
       check_output();
       compare_twins();
+      score_output();
     end
   end
 
   // antenna stream, one sample every 20 cycles; a slot start goes on the next sample when wanted
   bit stream_on = 0;
   bit zero_input = 0;
+  bit half_scale_input = 0;
   bit slot_start_wanted = 0;
   bit slot_parity_wanted = 0;
   int slot_start_index = -1;
@@ -265,6 +267,8 @@ module rgn_edges_tb;
     if (stream_on && cycle >= next_sample_cycle) begin
       logic [31:0] data;
       data = zero_input ? 32'd0 : $urandom;
+      if (half_scale_input)
+        for (int part = 0; part < 4; part++) data[8 * part + 7] = data[8 * part + 6];
       ant_in_valid <= 1;
       ant_in_data <= data;
       ant_in_slot_start <= slot_start_wanted;
@@ -519,6 +523,262 @@ module rgn_edges_tb;
     wait (sample_count > last + 2);
     wait_cycles(OUTPUT_LATENCY + 2);
   endtask
+
+  // Cancelled samples of dut against S(v) as the four partitions' sum words give it, shaped
+  // with the root-raised-cosine taps and taken from the antenna sample Dly samples before. The
+  // sum words of each partition belong to the intervals in the order in which they started.
+  localparam int INTERVAL_CHIPS = 3;
+  localparam int REGEN_LATENCY = 24;
+  localparam int SHAPING_REACH = 12;
+  localparam int RELOCK_DELAY = 258;
+  localparam int MAX_INTERVALS = 1024;
+  localparam int MAX_WINDOWS = 8;
+
+  int shaping_taps [13] = '{512, 302, -28, -87, 24, 37, -18, -14, 12, 3, -6, 3, 2};
+
+  bit score_on = 0;
+  int interval_count = 0;
+  int interval_sample [MAX_INTERVALS];
+  int interval_start_cycle [MAX_INTERVALS];
+  int sum_words [4] = '{0, 0, 0, 0};
+  int visit_sum [MAX_SAMPLES][4];
+  int words_due [MAX_SAMPLES];
+  bit output_scored [MAX_SAMPLES];
+  bit output_regenerated [MAX_SAMPLES];
+  bit output_wrong [MAX_SAMPLES];
+  int free_first [MAX_WINDOWS];
+  int free_last [MAX_WINDOWS];
+  int free_count = 0;
+  int unlock_cycle = -1;
+  int lock_cycle = -1;
+  bit locked_seen = 0;
+
+  logic         path_sum_valid [4];
+  logic [127:0] path_sum_data [4];
+
+  assign path_sum_valid[0] = dut.u_path0.sum_valid;
+  assign path_sum_valid[1] = dut.u_path1.sum_valid;
+  assign path_sum_valid[2] = dut.u_path2.sum_valid;
+  assign path_sum_valid[3] = dut.u_path3.sum_valid;
+  assign path_sum_data[0] = dut.u_path0.sum_data;
+  assign path_sum_data[1] = dut.u_path1.sum_data;
+  assign path_sum_data[2] = dut.u_path2.sum_data;
+  assign path_sum_data[3] = dut.u_path3.sum_data;
+
+  function automatic int lock_before(input int index);
+    int latest;
+    latest = -1;
+    for (int n = 0; n < lock_count; n++)
+      if (lock_sample[n] <= index) latest = n;
+    return latest;
+  endfunction
+
+  // an interval's cycle 0 comes three cycles after its sample, and time_chip follows from the lock
+  function automatic void note_interval();
+    int index;
+    int latest;
+    int air;
+    index = sample_at(cycle - 2);
+    if (index < 0) begin
+      fail($sformatf("dut: an interval starts in cycle %0d with no sample three cycles before", cycle + 1));
+      return;
+    end
+    interval_sample[interval_count] = index;
+    interval_start_cycle[interval_count] = cycle + 1;
+    interval_count++;
+    for (int visit = index; visit < index + INTERVAL_SAMPLES && visit < MAX_SAMPLES; visit++)
+      words_due[visit] += 4;
+    latest = lock_before(index);
+    if (latest < 0) begin
+      fail($sformatf("dut: an interval starts at sample %0d before any lock", index));
+      return;
+    end
+    air = index + REGEN_LATENCY - lock_delay[latest] - lock_sample[latest];
+    if (air % 2 != 0)
+      fail($sformatf("dut: the interval at sample %0d has the odd air time %0d", index, air));
+    else if (dut.u_path0.time_chip !== 12'(((air / 2) % 2560 + 2560) % 2560))
+      fail($sformatf("dut: the interval at sample %0d has time_chip %0d, expected %0d for the lock on sample %0d",
+                     index, dut.u_path0.time_chip, ((air / 2) % 2560 + 2560) % 2560, lock_sample[latest]));
+  endfunction
+
+  function automatic void note_sum_word(input int partition, input logic [127:0] data);
+    int word;
+    int interval;
+    int chip;
+    int visit;
+    word = sum_words[partition];
+    sum_words[partition]++;
+    interval = word / INTERVAL_CHIPS;
+    chip = word % INTERVAL_CHIPS;
+    if (interval >= interval_count) begin
+      fail($sformatf("partition %0d sent sum word %0d with no interval left to take it", partition, word));
+      return;
+    end
+    if ($isunknown(data))
+      fail($sformatf("partition %0d sent an unknown sum word for the interval at sample %0d",
+                     partition, interval_sample[interval]));
+    for (int phase = 0; phase < 2; phase++) begin
+      visit = interval_sample[interval] + 2 * chip + phase;
+      if (visit >= MAX_SAMPLES) continue;
+      for (int antenna = 0; antenna < 2; antenna++)
+        for (int part = 0; part < 2; part++)
+          visit_sum[visit][2 * antenna + part] += int'($signed(data[16 * (4 * antenna + 2 * phase + part) +: 16]));
+      words_due[visit]--;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (running && score_on) begin
+      if (dut.u_path0.time_start === 1'b1) note_interval();
+      for (int partition = 0; partition < 4; partition++)
+        if (path_sum_valid[partition] === 1'b1) note_sum_word(partition, path_sum_data[partition]);
+      if (dut.u_path0.cfg_enable === 1'b0 && locked_seen) unlock_cycle = cycle;
+      if (dut.u_path0.cfg_enable === 1'b1 && !locked_seen) lock_cycle = cycle;
+      locked_seen = dut.u_path0.cfg_enable === 1'b1;
+    end
+  end
+
+  // expected output of a sample, with missing set to a visit index whose sum words are still due
+  function automatic logic [31:0] expected_output(input int index, output bit regenerated, output int missing);
+    int delay;
+    int source;
+    int visit;
+    int shaped;
+    int value;
+    longint total;
+    logic [31:0] antenna;
+    logic [31:0] result;
+    delay = 0;
+    for (int n = 0; n < lock_count; n++)
+      if (index > lock_sample[n]) delay = lock_delay[n];
+    source = index - delay;
+    antenna = source >= 0 ? sample_data[source] : 32'd0;
+    regenerated = 0;
+    missing = -1;
+    for (int part = 0; part < 4; part++) begin
+      total = 0;
+      for (int k = -SHAPING_REACH; k <= SHAPING_REACH; k++) begin
+        visit = index - REGEN_LATENCY - k;
+        if (visit < 0) continue;
+        if (words_due[visit] > 0) missing = visit;
+        total += longint'(shaping_taps[k < 0 ? -k : k]) * visit_sum[visit][part];
+      end
+      shaped = int'((total + 4096) >>> 13);
+      if (shaped != 0) regenerated = 1;
+      value = int'($signed(antenna[8 * part +: 8])) - shaped;
+      if (value > 127) value = 127;
+      if (value < -128) value = -128;
+      result[8 * part +: 8] = 8'(value);
+    end
+    return result;
+  endfunction
+
+  task automatic score_output();
+    int index;
+    int missing;
+    bit regenerated;
+    logic [31:0] expected;
+    if (!score_on || out_valid_seen[DUT] !== 1'b1) return;
+    index = sample_at(cycle - OUTPUT_LATENCY);
+    if (index < 0) begin
+      fail($sformatf("dut: ant_out_valid with no sample %0d cycles before", OUTPUT_LATENCY));
+      return;
+    end
+    for (int n = 0; n < free_count; n++)
+      if (index >= free_first[n] && index <= free_last[n]) return;
+    expected = expected_output(index, regenerated, missing);
+    output_scored[index] = 1;
+    output_regenerated[index] = regenerated;
+    if (missing >= 0) begin
+      output_wrong[index] = 1;
+      fail($sformatf("output of sample %0d needs S(%0d), whose sum words have not all arrived", index, missing));
+    end else if (out_data_seen[DUT] !== expected) begin
+      output_wrong[index] = 1;
+      fail($sformatf("output of sample %0d is %h, expected %h", index, out_data_seen[DUT], expected));
+    end
+  endtask
+
+  // every output of a stretch of samples, once the last has left
+  task automatic score_stretch(input string what, input int first, input int last);
+    int scored;
+    int regenerated;
+    int wrong;
+    wait (sample_count > last);
+    wait_cycles(OUTPUT_LATENCY + 2);
+    scored = 0;
+    regenerated = 0;
+    wrong = 0;
+    for (int index = first; index <= last; index++) begin
+      scored += output_scored[index];
+      regenerated += output_regenerated[index];
+      wrong += output_wrong[index];
+    end
+    $display("%s, samples %0d to %0d: %0d outputs checked, %0d with a regenerated signal, %0d differ",
+             what, first, last, scored, regenerated, wrong);
+    if (scored != last - first + 1)
+      fail($sformatf("%s: dut gave %0d outputs for samples %0d to %0d", what, scored, first, last));
+    if (regenerated < (last - first + 1) / 2)
+      fail($sformatf("stimulus: %s: only %0d outputs carry a regenerated signal", what, regenerated));
+    if (wrong > 0)
+      fail($sformatf("%s: %0d of %0d outputs differ", what, wrong, scored));
+  endtask
+
+  // Two users in each partition, with paths on both half-chip phases. User 1 has small weights
+  // and random chips. User 0 has large weights of one sign, and all its chips are zero except
+  // chip 1 of the first interval after a lock at RELOCK_DELAY. The sums of that chip then reach
+  // the first output that the new lock alone shapes with several steps, through the outer taps.
+  bit traffic_on = 0;
+
+  function automatic int strong_chip();
+    return ((((REGEN_LATENCY - RELOCK_DELAY) / 2) % 2560 + 2560) % 2560 + 1) % 128;
+  endfunction
+
+  function automatic logic [7:0] chip_value(input int local_user, input int index);
+    if (local_user == 1) return 8'($urandom);
+    return index % 128 == strong_chip() ? 8'h78 : 8'h00;
+  endfunction
+
+  function automatic logic [39:0] user_chips(input int partition, input int local_user, input int index);
+    return {6'(16 * partition + local_user), 7'(index), 3'd0, chip_value(local_user, index + 2),
+            chip_value(local_user, index + 1), chip_value(local_user, index)};
+  endfunction
+
+  task automatic two_users();
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int n = 0; n < 43; n++)
+        for (int local_user = 0; local_user < 2; local_user++)
+          chip_beats[chip_count++] = user_chips(partition, local_user, 3 * n);
+      for (int path_context = 0; path_context < 8; path_context++) begin
+        est_beats[est_count++] = estimate_beat(128 * partition + path_context, 1, 0, (partition + path_context) % 2,
+                                               32000 - 200 * path_context, 31000 + 200 * partition);
+        est_beats[est_count++] = estimate_beat(128 * partition + 8 + path_context, 1, 0,
+                                               (partition + 3 * path_context) % 8, 4800 - 1600 * (path_context % 4),
+                                               -3200 + 1600 * partition);
+      end
+    end
+  endtask
+
+  initial begin
+    int chip_round;
+    int symbol_round;
+    chip_round = 0;
+    symbol_round = 0;
+    forever begin
+      wait_cycles(INTERVAL_CYCLES);
+      if (traffic_on && chip_next[DUT] == chip_count && chip_count + 8 <= MAX_BEATS) begin
+        for (int partition = 0; partition < 4; partition++)
+          for (int local_user = 0; local_user < 2; local_user++)
+            chip_beats[chip_count++] = user_chips(partition, local_user, (3 * chip_round) % 128);
+        chip_round++;
+      end
+      if (traffic_on && sym_next[DUT] == sym_count && sym_count < MAX_BEATS) begin
+        sym_beats[sym_count++] = symbol_beat(128 * (symbol_round % 4) + (symbol_round / 4) % 16,
+                                             int'($urandom % 4000) - 2000, int'($urandom % 4000) - 2000,
+                                             int'($urandom % 200) - 100, int'($urandom % 200) - 100);
+        symbol_round++;
+      end
+    end
+  end
 
   // user 0 of partition 0: every chip index, and its eight contexts switched on
   task automatic user_zero(input bit parity);
@@ -942,6 +1202,157 @@ module rgn_edges_tb;
     bist_run("run after the core resets", 0);
   endtask
 
+  // CTRL 0 and then 1 unlock dut in the interval of sample ik. The stream stops after sample
+  // ik + last_before, misses the given number of samples on its grid, and restarts shift cycles
+  // later. The sample slot_after samples after the restart carries the slot start, on which dut
+  // must lock. Outputs from the restart to the last whose taps reach a sum from before the stop
+  // are left out of the scoring.
+  task automatic stop_and_relock(input string what, input int last_before, input int missing, input int shift,
+                                 input int slot_after, input int least_words, output int first_scored);
+    int ik;
+    int origin;
+    int stop_cycle;
+    int restart;
+    int slot_sample;
+    int held;
+    int new_first;
+    int old_last;
+    int new_seen;
+    ik = first_interval_sample();
+    while (future_sample_cycle(ik) < cycle + 30) ik += INTERVAL_SAMPLES;
+    origin = interval_origin(ik);
+    restart = ik + last_before + 1;
+    slot_sample = restart + slot_after;
+    wait (cycle >= origin - 2);
+    fork
+      begin
+        write_register(DUT, CTRL, 32'h0);
+        write_register(DUT, CTRL, 32'h1);
+        wait_register(DUT, "CTRL 1 after CTRL 0", STATUS, 32'h1, 32'h1, POLL_LIMIT);
+      end
+      begin
+        wait (sample_count >= restart);
+        stop_cycle = sample_cycle[restart - 1] + SAMPLE_SPACING;
+        next_sample_cycle = sample_cycle[restart - 1] + SAMPLE_SPACING * (missing + 1) + shift;
+        free_first[free_count] = restart;
+        free_last[free_count] = MAX_SAMPLES;
+        free_count++;
+        if (slot_after == 0) slot_start_wanted = 1;
+        wait (sample_count > restart);
+        held = words_held(restart);
+      end
+    join
+    if (slot_after > 0) begin
+      wait (sample_count >= slot_sample);
+      slot_start_wanted = 1;
+    end
+    wait (!slot_start_wanted);
+    note_lock(slot_sample_index(slot_sample), RELOCK_DELAY);
+    new_first = first_interval_sample();
+    first_scored = (new_first > ik + INTERVAL_SAMPLES ? new_first : ik + INTERVAL_SAMPLES)
+                   + REGEN_LATENCY + SHAPING_REACH;
+    free_last[free_count - 1] = first_scored - 1;
+    wait_register(DUT, {what, ": lock after the restart"}, STATUS, 32'h2, 32'h2, POLL_LIMIT);
+    wait (sample_count > new_first + 1);
+
+    old_last = -1;
+    new_seen = -1;
+    for (int n = 0; n < interval_count; n++) begin
+      if (interval_sample[n] < restart) old_last = n;
+      else if (new_seen < 0) new_seen = n;
+    end
+    $display("%s: interval at sample %0d from cycle %0d, unlock seen in cycle %0d, stream stopped after sample %0d",
+             what, ik, origin, unlock_cycle, restart - 1);
+    $display("%s: %0d samples missing, restart in cycle %0d (%0d cycles off the old grid) with sample %0d",
+             what, (sample_cycle[restart] - sample_cycle[restart - 1]) / SAMPLE_SPACING - 1, sample_cycle[restart],
+             (sample_cycle[restart] - sample_cycle[restart - 1]) % SAMPLE_SPACING, restart);
+    $display("%s: slot start on sample %0d in cycle %0d, lock seen in cycle %0d", what, slot_sample,
+             sample_cycle[slot_sample], lock_cycle);
+    $display("%s: %0d sum words of partition 0 waited over the stop, first interval of the new lock at sample %0d",
+             what, held, new_seen < 0 ? -1 : interval_sample[new_seen]);
+
+    if (old_last < 0 || interval_sample[old_last] != ik || interval_start_cycle[old_last] != origin)
+      fail($sformatf("stimulus: %s: the last interval before the stop is not that of sample %0d from cycle %0d",
+                     what, ik, origin));
+    if (unlock_cycle < origin || unlock_cycle >= stop_cycle)
+      fail($sformatf("stimulus: %s: unlock in cycle %0d, not between the interval start in cycle %0d and the stop in cycle %0d",
+                     what, unlock_cycle, origin, stop_cycle));
+    if (sample_cycle[restart] - sample_cycle[restart - 1] != SAMPLE_SPACING * (missing + 1) + shift || missing < 1)
+      fail($sformatf("stimulus: %s: samples %0d and %0d are %0d cycles apart", what, restart - 1, restart,
+                     sample_cycle[restart] - sample_cycle[restart - 1]));
+    if (sample_cycle[slot_sample] - sample_cycle[ik] < INTERVAL_CYCLES)
+      fail($sformatf("stimulus: %s: the slot start comes %0d cycles after the interval start", what,
+                     sample_cycle[slot_sample] - sample_cycle[ik]));
+    if (lock_cycle <= sample_cycle[slot_sample] || lock_cycle > sample_cycle[slot_sample] + 4)
+      fail($sformatf("stimulus: %s: dut did not lock on the slot start of sample %0d in cycle %0d (lock seen in cycle %0d)",
+                     what, slot_sample, sample_cycle[slot_sample], lock_cycle));
+    if (new_seen < 0 || interval_sample[new_seen] != new_first)
+      fail($sformatf("stimulus: %s: the first interval after the restart is not at sample %0d", what, new_first));
+    if (held < least_words)
+      fail($sformatf("stimulus: %s: %0d sum words waited over the stop, fewer than %0d", what, held, least_words));
+  endtask
+
+  // sum words that had arrived when a sample came, for visits that no earlier sample's filter reached
+  function automatic int words_held(input int index);
+    int held;
+    held = 0;
+    for (int word = 0; word < sum_words[0]; word++)
+      if (interval_sample[word / INTERVAL_CHIPS] + 2 * (word % INTERVAL_CHIPS) >= index - REGEN_LATENCY + SHAPING_REACH)
+        held++;
+    return held;
+  endfunction
+
+  function automatic int slot_sample_index(input int wanted);
+    if (slot_start_index != wanted)
+      fail($sformatf("stimulus: the slot start went on sample %0d, not on %0d", slot_start_index, wanted));
+    return slot_start_index;
+  endfunction
+
+  task automatic locked_with_traffic(output int first);
+    stream_on = 1;
+    half_scale_input = 1;
+    slot_parity_wanted = 1;
+    score_on = 1;
+    configure(DUT, 10'(RELOCK_DELAY));
+    two_users();
+    traffic_on = 1;
+    lock(DUT, 10'(RELOCK_DELAY));
+    first = first_interval_sample();
+    wait (sample_count >= RELOCK_DELAY + 40);
+  endtask
+
+  // The new lock's first interval starts four samples after the interval that the unlock cut,
+  // so the two cover visit indices ik + 4 and ik + 5 both.
+  task automatic relock_after_stop();
+    int first;
+    int first_scored;
+    locked_with_traffic(first);
+    stop_and_relock("relock after stop", 3, 2, 0, 0, 0, first_scored);
+    score_stretch("before the stop", first + REGEN_LATENCY + SHAPING_REACH, free_first[0] - 1);
+    score_stretch("after the relock", first_scored, first_scored + 79);
+  endtask
+
+  // Four long stops, each with more sum words waiting than the shaping needs at a time. The
+  // first restarts on the old grid after sample ik + 5 and locks at once, in step with the old
+  // intervals. The second begins after sample ik + 1 and restarts 7 cycles off the grid, with
+  // the slot start four samples later. The last two lock on the restart sample, inside the
+  // visit indices of the interval that the unlock cut: after sample ik + 1 on the old grid, and
+  // after sample ik + 3 at 13 cycles off it.
+  task automatic relock_after_long_stop();
+    int first;
+    int first_scored;
+    locked_with_traffic(first);
+    stop_and_relock("old phase", 5, 30, 0, 0, 5, first_scored);
+    score_stretch("before the first stop", first + REGEN_LATENCY + SHAPING_REACH, free_first[0] - 1);
+    score_stretch("after the lock on the old grid", first_scored, first_scored + 69);
+    stop_and_relock("another phase", 1, 24, 7, 4, 5, first_scored);
+    score_stretch("after the lock at another phase", first_scored, first_scored + 69);
+    stop_and_relock("two samples into the cut interval", 1, 30, 0, 0, 5, first_scored);
+    score_stretch("after the lock two samples into the cut interval", first_scored, first_scored + 69);
+    stop_and_relock("four samples into the cut interval", 3, 36, 13, 0, 5, first_scored);
+    score_stretch("after the lock four samples into the cut interval", first_scored, first_scored + 69);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("ERROR no +test given");
@@ -964,6 +1375,8 @@ module rgn_edges_tb;
       "fabric_reset_write": fabric_reset_write();
       "fabric_reset_bist": fabric_reset_bist();
       "core_reset_in_march": core_reset_in_march();
+      "relock_after_stop": relock_after_stop();
+      "relock_after_long_stop": relock_after_long_stop();
       default: fail($sformatf("no test %s", test_name));
     endcase
     if (rgn_edges_pkg::bist_en_faults > 0)
