@@ -26,6 +26,7 @@ export SOURCES_BUILD ?= $(BUILD)
 R10_SRC := $(SOURCES_BUILD)/release_1_0/src
 R11_SRC := $(SOURCES_BUILD)/release_1_1/src
 R12_SRC := $(SOURCES_BUILD)/release_1_2/src
+R22_SRC := $(SOURCES_BUILD)/release_2_2/src
 R21_SRC := $(SOURCES_BUILD)/release_2_1/src
 R20_SRC := $(SOURCES_BUILD)/release_2_0/src
 MAIN_RTL := rtl/rgn_pkg.sv $(filter-out rtl/rgn_pkg.sv,$(wildcard rtl/*.sv))
@@ -76,7 +77,7 @@ include tools/tools.mk
 # checks of the finished layout, one file each
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 signoff-2.1 all synth floorplan place eco groute cts route final views spef signoff ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 signoff-2.1 signoff-2.2 all synth floorplan place eco groute cts route final views spef signoff ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
 
@@ -278,6 +279,8 @@ $(foreach l,$(LEVELS),$(eval $(call level,$(l),$(R21),2.1,_2_1)))
 $(eval $(call release_views,$(R21),2.1,_2_1))
 $(foreach l,$(LEVELS),$(eval $(call level,$(l),$(R22),2.2,_2_2)))
 $(eval $(call release_views,$(R22),2.2,_2_2))
+$(foreach l,$(LEVELS),$(eval $(call level,$(l),$(R23),2.3,_2_3)))
+$(eval $(call release_views,$(R23),2.3,_2_3))
 
 else
 $(foreach l,$(LEVELS),$(eval final-$(l): ;))
@@ -322,10 +325,20 @@ signoff-1.3: release-1.3 release-1.2
 	for level in $(LEVELS); do $(MAKE) --no-print-directory equivalence-rtl LEVEL=$$level || status=1; done; \
 	exit $$status
 
-# release 2.2: the sign-off command on both levels, the project's checks of its layouts as for
-# release 2.1, the reset's arrival, and the checks of the RTL that release 2.2 adds; it builds
-# release 2.0, whose routed layouts the frozen tables read
-signoff: release-2.2 release-2.0
+# release 2.3: the sign-off command on both levels, the project's checks of its layouts as for
+# release 2.2, and the checks of the RTL that releases 2.2 and 2.3 add; it builds release 2.0,
+# whose routed layouts the frozen tables read
+signoff: release-2.3 release-2.0
+	@status=0; \
+	for level in $(LEVELS); do signoff run signoff/$${level}_2_3.toml -j $(THREADS) --record || status=1; done; \
+	$(MAKE) --no-print-directory -k $(R23_GIVEN) $(RELEASE_CHECKS) $(NETLIST_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(R23_GIVEN) capture-timing macro-lead reset-arrival || status=1; \
+	$(MAKE) --no-print-directory -k release-2.3-floorplan release-2.3-utilization spare-share-2.3 || status=1; \
+	$(MAKE) --no-print-directory -k $(RELEASE_2_3_CHECKS) || status=1; \
+	exit $$status
+
+# release 2.2 (make signoff-2.2): as make signoff, on release 2.2's own sources
+signoff-2.2: release-2.2 release-2.0
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$${level}_2_2.toml -j $(THREADS) --record || status=1; done; \
 	$(MAKE) --no-print-directory -k $(R22_GIVEN) $(RELEASE_CHECKS) $(NETLIST_CHECKS) || status=1; \
@@ -383,8 +396,8 @@ ci:
 sim:
 	$(call four_state_bench,design.json,$(BUILD)/sim)
 
-# the flow of release 2.2 through routing, GDS and views at both levels
-ci-flow: release-2.2
+# the flow of release 2.3 through routing, GDS and views at both levels
+ci-flow: release-2.3
 
 # the placed levels of the build tree, with the settings of RELEASE where given
 ci-floorplan:

@@ -1,9 +1,9 @@
-# release 2.2: main's RTL in release 2.0's compact outline, laid out with release 2.1's settings
-# and steps (flow/LEVEL/release_2_2.tcl and flow/release_2_2/ read release 2.1's) in
-# build/release_2_2
+# release 2.2: its own RTL, recovered from main's (mk/sources.mk), in release 2.0's compact
+# outline, laid out with release 2.1's settings and steps (flow/LEVEL/release_2_2.tcl and
+# flow/release_2_2/ read release 2.1's) in build/release_2_2
 R22 := $(BUILD)/release_2_2
-RTL_rgn_top_2_2 := $(MAIN_RTL)
-RTL_rgn_path_2_2 := $(filter-out $(call top_files,$(MAIN_RTL)),$(MAIN_RTL))
+RTL_rgn_top_2_2 := $(patsubst rtl/%,$(R22_SRC)/rtl/%,$(MAIN_RTL))
+RTL_rgn_path_2_2 := $(filter-out $(call top_files,$(RTL_rgn_top_2_2)),$(RTL_rgn_top_2_2))
 SDC_rgn_path_2_2 := $(SDC_rgn_path)
 SDC_rgn_top_2_2 := $(SDC_rgn_top)
 SDC_FILES_rgn_path_2_2 = $(SDC_FILES_rgn_path)
@@ -30,10 +30,10 @@ R22_GIVEN := BUILD=$(R22) LAYOUTS_GIVEN=1 SIGNOFF_SUFFIX=_2_2 RTL_rgn_top="$(RTL
   MACRO_LEAD_BAND_slow="0.18 0.9"
 LEFS_2_2 := $(CELL_LEF) $(SRAM_LEFS) $(R22)/rgn_path/views/rgn_path.lef
 
-# the checks that release 2.2 adds to make signoff: release 2.1's sources as its commit holds
-# them, the partition's macros held off during reset, and the port-level tests of the repairs,
-# which pass on main's RTL and fail on release 2.1's
-RELEASE_2_2_CHECKS := release-2.1-sources macro-hold macro-hold-fails edge-cases edge-cases-fails
+# the checks that release 2.2 adds to make signoff-2.2: release 2.1's sources as its commit holds
+# them, the partition's macros held off during reset, and the port-level tests of release 2.2's
+# repairs, which pass on release 2.2's RTL and fail on release 2.1's
+RELEASE_2_2_CHECKS := release-2.1-sources macro-hold macro-hold-fails edge-cases-2.2 edge-cases-fails-2.1
 
 .PHONY: release-2.2 release-2.2-checks release-2.2-floorplan release-2.2-utilization spare-share-2.2 \
   release-2.2-scan release-2.2-views release-2.2-gate handoff-2.2 chip-view-compare-2.2

@@ -1,10 +1,12 @@
 # Sources of the earlier releases, rebuilt from main's (see the note in the Makefile): a copy
-# of main's rtl, tb and model with release 2.2's patches reversed gives release 2.1's, a copy of
+# of main's rtl, tb and model with release 2.3's patches reversed gives release 2.2's, a copy of
+# that with release 2.2's patches reversed gives release 2.1's, a copy of
 # that with release 2.1's patches reversed gives release 2.0's, which
 # release 1.3 shares, a copy of that with release 1.3's patches reversed gives release 1.2's, a
 # copy of that with release 1.2's patches reversed gives release 1.1's, and a copy of that with
 # release 1.1's patches reversed gives release 1.0's. Each copy's cases are generated there by
 # its own generator, and its bench reads them from there.
+R23_PATCHES := $(sort $(wildcard eco/release_2_3/*.patch))
 R22_PATCHES := $(sort $(wildcard eco/release_2_2/*.patch))
 R21_PATCHES := $(sort $(wildcard eco/release_2_1/*.patch))
 R13_PATCHES := $(sort $(wildcard eco/release_1_3/*.patch))
@@ -25,11 +27,17 @@ define release_sources
 	touch $(1)/applied
 endef
 
-$(R21_SRC)/inputs.sha: $(R22_PATCHES) $(MAIN_SOURCES) FORCE
+$(R22_SRC)/inputs.sha: $(R23_PATCHES) $(MAIN_SOURCES) FORCE
 	$(stamp)
 
-$(R21_SRC)/applied: $(R21_SRC)/inputs.sha
-	$(call release_sources,$(R21_SRC),.,$(R22_PATCHES))
+$(R22_SRC)/applied: $(R22_SRC)/inputs.sha
+	$(call release_sources,$(R22_SRC),.,$(R23_PATCHES))
+
+$(R21_SRC)/inputs.sha: $(R22_SRC)/inputs.sha $(R22_PATCHES) FORCE
+	$(stamp)
+
+$(R21_SRC)/applied: $(R21_SRC)/inputs.sha $(R22_SRC)/applied
+	$(call release_sources,$(R21_SRC),$(R22_SRC),$(R22_PATCHES))
 
 $(R20_SRC)/inputs.sha: $(R21_SRC)/inputs.sha $(R21_PATCHES) FORCE
 	$(stamp)
@@ -55,13 +63,16 @@ $(R10_SRC)/inputs.sha: $(R11_SRC)/inputs.sha $(R11_PATCHES) FORCE
 $(R10_SRC)/applied: $(R10_SRC)/inputs.sha $(R11_SRC)/applied
 	$(call release_sources,$(R10_SRC),$(R11_SRC),$(R11_PATCHES))
 
+$(R22_SRC)/rtl/%.sv $(R22_SRC)/tb/%.sv: $(R22_SRC)/applied ;
 $(R21_SRC)/rtl/%.sv $(R21_SRC)/tb/%.sv: $(R21_SRC)/applied ;
 $(R20_SRC)/rtl/%.sv $(R20_SRC)/tb/%.sv: $(R20_SRC)/applied ;
 $(R12_SRC)/rtl/%.sv $(R12_SRC)/tb/%.sv: $(R12_SRC)/applied ;
 $(R11_SRC)/rtl/%.sv $(R11_SRC)/tb/%.sv: $(R11_SRC)/applied ;
 $(R10_SRC)/rtl/%.sv $(R10_SRC)/tb/%.sv: $(R10_SRC)/applied ;
 
-.PHONY: release-1.0-src release-1.1-src release-1.2-src release-2.0-src release-2.1-src release-2.1-sources
+.PHONY: release-1.0-src release-1.1-src release-1.2-src release-2.0-src release-2.1-src release-2.1-sources \
+  release-2.2-src release-2.2-sources
+release-2.2-src: $(R22_SRC)/applied
 release-2.1-src: $(R21_SRC)/applied
 release-2.0-src: $(R20_SRC)/applied
 release-1.0-src: $(R10_SRC)/applied
@@ -110,3 +121,22 @@ release-2.1-sources: $(R21_SRC)/applied
 	diff -r -x __pycache__ $(R21_COMMITTED)/rtl $(R21_SRC)/rtl
 	diff -r -x __pycache__ $(R21_COMMITTED)/model $(R21_SRC)/model
 	@echo "ok   release 2.1's RTL and model recovered from main's equal commit $(R21_COMMIT)'s"
+
+# release 2.3's change to the RTL, written against release 2.2's commit
+R22_COMMIT := ef2deb1
+R22_COMMITTED := $(BUILD)/release_2_2/committed
+
+.PHONY: release-2.3-patch
+release-2.3-patch:
+	rm -rf $(R22_COMMITTED) && mkdir -p $(R22_COMMITTED)
+	git archive $(R22_COMMIT) rtl model | tar -x -C $(R22_COMMITTED)
+	scripts/release_patch.sh $(R22_COMMITTED) . rtl model > $(R22_COMMITTED)/rtl.patch
+	mkdir -p eco/release_2_3 && mv $(R22_COMMITTED)/rtl.patch eco/release_2_3/rtl.patch
+
+# release 2.2's RTL and model as the build recovers them, against those of release 2.2's commit
+release-2.2-sources: $(R22_SRC)/applied
+	rm -rf $(R22_COMMITTED) && mkdir -p $(R22_COMMITTED)
+	git archive $(R22_COMMIT) rtl model | tar -x -C $(R22_COMMITTED)
+	diff -r -x __pycache__ $(R22_COMMITTED)/rtl $(R22_SRC)/rtl
+	diff -r -x __pycache__ $(R22_COMMITTED)/model $(R22_SRC)/model
+	@echo "ok   release 2.2's RTL and model recovered from main's equal commit $(R22_COMMIT)'s"

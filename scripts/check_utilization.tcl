@@ -24,7 +24,7 @@ if {$release ne ""} {
 }
 source $outline
 source scripts/keepout.tcl
-set compact [expr {$release in {2.0 2.1 2.2}}]
+set compact [expr {$release in {2.0 2.1 2.2 2.3}}]
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef

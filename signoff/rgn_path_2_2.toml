@@ -1,5 +1,5 @@
 include = "signoff/rgn_path.limits.toml"
-design = "designs/rgn_path.json"
+design = "eco/release_2_2/rgn_path.json"
 name = "rgn_path_2_2-$variant"
 
 [files]
@@ -35,7 +35,7 @@ sdc = ["sdc/rgn_path_shift.sdc"]
 [[extra_bench]]
 top = "rgn_gates_tb"
 timescale = "1ns/1ps"
-files = ["rtl/rgn_clock_mux.sv", "rtl/rgn_reset_sync.sv", "rtl/rgn_rrc_coefficients.sv", "rtl/rgn_sram_1p.sv", "rtl/rgn_sync.sv", "rtl/rgn_top.sv", "rtl/rgn_top_antenna.sv", "rtl/rgn_top_bist.sv", "rtl/rgn_top_canceller.sv", "rtl/rgn_top_clocks.sv", "rtl/rgn_top_combiner.sv", "rtl/rgn_top_crossing.sv", "rtl/rgn_top_fifo.sv", "rtl/rgn_top_march.sv", "rtl/rgn_top_queue.sv", "rtl/rgn_tie_option.sv", "rtl/rgn_top_registers.sv", "rtl/rgn_top_shaping.sv", "rtl/rgn_top_shaping_channel.sv", "rtl/rgn_top_splitter.sv", "rtl/rgn_top_timebase.sv", "tb_gates/rgn_gates_tb.sv", "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+files = ["build/release_2_2/src/rtl/rgn_clock_mux.sv", "build/release_2_2/src/rtl/rgn_reset_sync.sv", "build/release_2_2/src/rtl/rgn_rrc_coefficients.sv", "build/release_2_2/src/rtl/rgn_sram_1p.sv", "build/release_2_2/src/rtl/rgn_sync.sv", "build/release_2_2/src/rtl/rgn_top.sv", "build/release_2_2/src/rtl/rgn_top_antenna.sv", "build/release_2_2/src/rtl/rgn_top_bist.sv", "build/release_2_2/src/rtl/rgn_top_canceller.sv", "build/release_2_2/src/rtl/rgn_top_clocks.sv", "build/release_2_2/src/rtl/rgn_top_combiner.sv", "build/release_2_2/src/rtl/rgn_top_crossing.sv", "build/release_2_2/src/rtl/rgn_top_fifo.sv", "build/release_2_2/src/rtl/rgn_top_march.sv", "build/release_2_2/src/rtl/rgn_top_queue.sv", "build/release_2_2/src/rtl/rgn_tie_option.sv", "build/release_2_2/src/rtl/rgn_top_registers.sv", "build/release_2_2/src/rtl/rgn_top_shaping.sv", "build/release_2_2/src/rtl/rgn_top_shaping_channel.sv", "build/release_2_2/src/rtl/rgn_top_splitter.sv", "build/release_2_2/src/rtl/rgn_top_timebase.sv", "tb_gates/rgn_gates_tb.sv", "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 plusargs = ["+test=fill_after_bist +fault=u_ant_bank1:stuck:117:3:1", "+test=traffic_bist", "+test=core_reset_in_bist +fault=u_ant_bank2:stuck:200:17:1", "+test=fabric_reset_in_bist +fault=u_ant_bank3:stuck:7:30:1", "+test=both_resets"]
 
 [[macro]]

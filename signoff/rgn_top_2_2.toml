@@ -1,5 +1,5 @@
 include = "signoff/rgn_top.limits.toml"
-design = "design.json"
+design = "eco/release_2_2/design.json"
 name = "rgn_top_2_2-$variant"
 
 [files]

@@ -1,0 +1,2 @@
+# release 2.3 is laid out with release 2.2's settings
+source flow/rgn_top/release_2_2.tcl
