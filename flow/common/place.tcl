@@ -11,6 +11,8 @@ repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
 
 # global placement, then scan chains by location
 global_placement -timing_driven -routability_driven -density $place_density
+# release steps on the global placement, before the chains are stitched by location
+release_stage global_placement
 source flow/common/scan_stitch.tcl
 
 # release steps after global placement
