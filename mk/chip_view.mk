@@ -74,4 +74,65 @@ chip-view-compare-fails:
 	$(call chip_view_expect,grid_bound,$(CHIP_VIEW_CASES)/grid_moved,--max-shift 0.005,failed,moved by more than 0.005 ns: ahb_hrdata\[3\] from fabric_clk rising_edge sdf_cond 1.b1 (0.0100 ns)) \
 	echo "chip-view-compare-fails: $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
 	if [ $$status = 0 ]; then echo "chip-view-compare-fails PASS"; else echo "chip-view-compare-fails FAIL"; fi; exit $$status
-.PHONY: chip-view-compare chip-view-compare-fails
+
+# the timing-model writer's behind_joint_inputs: its declaration must follow the pins that set it,
+# on outputs only, and a pin may gain or lose it only where the change reaches
+CHIP_VIEW_JOINT := rgn_top_slow_1p08V_125C.lib
+chip_view_from = rm -rf $(CHIP_VIEW_CASES)/$(1) && mkdir -p $(CHIP_VIEW_CASES)/$(1) && \
+  ln -s $(abspath $(2))/* $(CHIP_VIEW_CASES)/$(1)/ && rm $(CHIP_VIEW_CASES)/$(1)/$(3) && \
+  $(4) $(2)/$(3) > $(CHIP_VIEW_CASES)/$(1)/$(3)
+chip_view_declare = $$0 == "  define (same_signal, pin, string);" {print; print "  define (behind_joint_inputs, pin, boolean);"; next}
+chip_view_other = grep -v -x "  define (same_signal, pin, string);"
+chip_view_joint_on = $$0 == "    pin(\"$(1)\") {" {print; getline; print; print "      behind_joint_inputs : true;"; next}
+
+chip-view-joint-fails:
+	@rm -rf $(CHIP_VIEW_CASES) && mkdir -p $(CHIP_VIEW_CASES) && \
+	$(call chip_view_from,joint_declared,$(CHIP_VIEW_ECO),$(CHIP_VIEW_JOINT),awk '$(chip_view_declare) {print}') && \
+	$(call chip_view_from,joint_undeclared,$(CHIP_VIEW_ECO),$(CHIP_VIEW_JOINT),awk '$(call chip_view_joint_on,ahb_hrdata[8]) {print}') && \
+	$(call chip_view_from,joint_input,$(CHIP_VIEW_ECO),$(CHIP_VIEW_JOINT),awk \
+	  '$(chip_view_declare) $(call chip_view_joint_on,ahb_hwdata[0]) {print}') && \
+	$(call chip_view_from,joint_other_define,$(CHIP_VIEW_ECO),$(CHIP_VIEW_JOINT),$(chip_view_other)) && \
+	$(call chip_view_from,joint_dropped,$(CHIP_VIEW_BASE),$(CHIP_VIEW_JOINT),grep -v -e "behind_joint_inputs") \
+	  || { echo "FAIL the doctored copies could not be made in $(CHIP_VIEW_CASES)"; exit 1; }; \
+	status=0; \
+	$(call chip_view_expect,joint_release,$(CHIP_VIEW_ECO),--reach '*',passed,chip view PASS) \
+	$(call chip_view_expect,joint_declared,$(CHIP_VIEW_CASES)/joint_declared,--reach '*',failed,declares behind_joint_inputs$(comma) which no pin sets) \
+	$(call chip_view_expect,joint_undeclared,$(CHIP_VIEW_CASES)/joint_undeclared,--reach '*',failed,sets behind_joint_inputs on ahb_hrdata\[8\] without declaring it) \
+	$(call chip_view_expect,joint_input,$(CHIP_VIEW_CASES)/joint_input,--reach '*',failed,sets behind_joint_inputs on ahb_hwdata\[0\]$(comma) which are not outputs) \
+	$(call chip_view_expect,joint_other_define,$(CHIP_VIEW_CASES)/joint_other_define,--reach '*',failed,library header differs.*same_signal) \
+	$(call chip_view_expect,joint_dropped,$(CHIP_VIEW_CASES)/joint_dropped,,failed,pin ahb_hrdata\[13\] behind_joint_inputs: true against None) \
+	$(call chip_view_expect,joint_dropped_reached,$(CHIP_VIEW_CASES)/joint_dropped,--reach 'ahb_hrdata*',passed,chip view PASS: no arc moved) \
+	if [ $$status = 0 ]; then echo "chip-view-joint-fails PASS"; else echo "chip-view-joint-fails FAIL"; fi; exit $$status
+.PHONY: chip-view-compare chip-view-compare-fails chip-view-joint-fails
+
+# the top's view marks with behind_joint_inputs exactly the outputs whose timing depends on how
+# the timing-model writer times the inputs of a gate that carry one signal: two models of the
+# routed top, one with each choice, against the release's view (make joint-inputs-2.3)
+JOINT_INPUTS_OUT = $(BUILD)/joint_inputs
+joint_inputs_check = python3 scripts/joint_inputs.py --one-by-one $(JOINT_INPUTS_OUT)/$(1)/rgn_top_joint_0.lib \
+  --together $(JOINT_INPUTS_OUT)/$(1)/rgn_top_joint_1.lib --view $(2)/rgn_top/views/rgn_top_slow_1p08V_125C.lib
+
+.PHONY: joint-inputs-models-2.0 joint-inputs-models-2.2 joint-inputs-models-2.3 joint-inputs-2.0 joint-inputs-2.2 joint-inputs-2.3 \
+  joint-inputs-fails
+joint-inputs-models-2.0 joint-inputs-models-2.2 joint-inputs-models-2.3: joint-inputs-models-%:
+	@mkdir -p $(JOINT_INPUTS_OUT)/$*
+	@$(call joint_inputs_models,$(BUILD)/release_$(subst .,_,$*),$(JOINT_INPUTS_OUT)/$*)
+
+joint-inputs-2.0 joint-inputs-2.2 joint-inputs-2.3: joint-inputs-%: joint-inputs-models-%
+	$(call joint_inputs_check,$*,$(BUILD)/release_$(subst .,_,$*))
+
+# release 2.0's view, which marks seven read-data outputs, fails against release 2.3's models,
+# and release 2.3's, which marks none, against release 2.0's
+joint-inputs-fails: joint-inputs-models-2.0 joint-inputs-models-2.3
+	@status=0; \
+	if $(call joint_inputs_check,2.3,$(R20)) > $(JOINT_INPUTS_OUT)/fails_2_0_view.log 2>&1; then \
+	  echo "FAIL release 2.0's view passed against release 2.3's models"; status=1; \
+	elif grep -q "marked but independent of the choice: ahb_hrdata\[13\]" $(JOINT_INPUTS_OUT)/fails_2_0_view.log; then \
+	  echo "ok   release 2.0's view fails against release 2.3's models: $$(grep -m1 '^FAIL' $(JOINT_INPUTS_OUT)/fails_2_0_view.log)"; \
+	else echo "FAIL release 2.0's view fails against release 2.3's models, but not on its marks"; status=1; fi; \
+	if $(call joint_inputs_check,2.0,$(R23)) > $(JOINT_INPUTS_OUT)/fails_2_3_view.log 2>&1; then \
+	  echo "FAIL release 2.3's view passed against release 2.0's models"; status=1; \
+	elif grep -q "dependent on the choice but not marked: ahb_hrdata\[13\]" $(JOINT_INPUTS_OUT)/fails_2_3_view.log; then \
+	  echo "ok   release 2.3's view fails against release 2.0's models: $$(grep -m1 '^FAIL' $(JOINT_INPUTS_OUT)/fails_2_3_view.log)"; \
+	else echo "FAIL release 2.3's view fails against release 2.0's models, but not on the missing marks"; status=1; fi; \
+	exit $$status

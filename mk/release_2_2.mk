@@ -36,7 +36,7 @@ LEFS_2_2 := $(CELL_LEF) $(SRAM_LEFS) $(R22)/rgn_path/views/rgn_path.lef
 RELEASE_2_2_CHECKS := release-2.1-sources macro-hold macro-hold-fails edge-cases-2.2 edge-cases-fails-2.1
 
 .PHONY: release-2.2 release-2.2-checks release-2.2-floorplan release-2.2-utilization spare-share-2.2 \
-  release-2.2-scan release-2.2-views release-2.2-gate handoff-2.2 chip-view-compare-2.2
+  release-2.2-scan release-2.2-views release-2.2-gate handoff-2.2 chip-view-compare-2.2 chip-view-compare-2.2-fails
 ifndef LAYOUTS_GIVEN
 
 release-2.2: $(R22)/rgn_top/final/rgn_top.gds $(R22)/rgn_path/final/rgn_path.gds $(PARTITION_VIEWS_2_2) \
@@ -78,3 +78,8 @@ chip-view-compare-2.2:
 	$(MAKE) --no-print-directory chip-view-compare CHIP_VIEW=$(BUILD)/chip_view_2_2 CHIP_VIEW_BASE=$(R20)/handoff \
 	  CHIP_VIEW_ECO=$(R22)/handoff CHIP_VIEW_BASE_LABEL="release 2.0" CHIP_VIEW_ECO_LABEL="release 2.2" \
 	  CHIP_VIEW_REACH='*'
+
+# the cases of the timing-model writer's behind_joint_inputs on release 2.2's views
+chip-view-compare-2.2-fails:
+	$(MAKE) --no-print-directory chip-view-joint-fails CHIP_VIEW=$(BUILD)/chip_view_2_2 CHIP_VIEW_BASE=$(R20)/handoff \
+	  CHIP_VIEW_ECO=$(R22)/handoff

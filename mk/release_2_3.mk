@@ -37,7 +37,7 @@ LEFS_2_3 := $(CELL_LEF) $(SRAM_LEFS) $(R23)/rgn_path/views/rgn_path.lef
 RELEASE_2_3_CHECKS := release-2.2-sources macro-hold macro-hold-fails edge-cases edge-cases-fails
 
 .PHONY: release-2.3 release-2.3-checks release-2.3-floorplan release-2.3-utilization spare-share-2.3 \
-  release-2.3-scan release-2.3-views release-2.3-gate handoff-2.3 chip-view-compare-2.3
+  release-2.3-scan release-2.3-views release-2.3-gate handoff-2.3 chip-view-compare-2.3 chip-view-compare-2.3-fails
 ifndef LAYOUTS_GIVEN
 
 release-2.3: $(R23)/rgn_top/final/rgn_top.gds $(R23)/rgn_path/final/rgn_path.gds $(PARTITION_VIEWS_2_3) \
@@ -79,3 +79,8 @@ chip-view-compare-2.3:
 	$(MAKE) --no-print-directory chip-view-compare CHIP_VIEW=$(BUILD)/chip_view_2_3 CHIP_VIEW_BASE=$(R20)/handoff \
 	  CHIP_VIEW_ECO=$(R23)/handoff CHIP_VIEW_BASE_LABEL="release 2.0" CHIP_VIEW_ECO_LABEL="release 2.3" \
 	  CHIP_VIEW_REACH='*'
+
+# the cases of the timing-model writer's behind_joint_inputs on release 2.3's views
+chip-view-compare-2.3-fails:
+	$(MAKE) --no-print-directory chip-view-joint-fails CHIP_VIEW=$(BUILD)/chip_view_2_3 CHIP_VIEW_BASE=$(R20)/handoff \
+	  CHIP_VIEW_ECO=$(R23)/handoff

@@ -1029,8 +1029,30 @@ def relayout_causes(base, eco, moved, result):
     return causes
 
 
+# The timing-model writer declares behind_joint_inputs only in a model where an output pin sets
+# it, so the declaration is taken out of the header where the model's own pins agree with it.
+# The pins that gain or lose the attribute are then compared like any other pin attribute.
+JOINT_DEFINE = ("define", ("behind_joint_inputs", "pin", "boolean"))
+
+
+def joint_inputs_header(model, path, result):
+    name, simple, complex_attributes, groups = model["library"]
+    declared = JOINT_DEFINE in complex_attributes
+    setting = sorted(pin for pin, attributes in model["pins"].items() if "behind_joint_inputs" in attributes)
+    inputs = [pin for pin in setting if model["pins"][pin].get("direction") != "output"]
+    if declared and not setting:
+        result.fail(f"{path.name} declares behind_joint_inputs, which no pin sets")
+    if setting and not declared:
+        result.fail(f"{path.name} sets behind_joint_inputs on {listing(setting)} without declaring it")
+    if inputs:
+        result.fail(f"{path.name} sets behind_joint_inputs on {listing(inputs)}, which are not outputs")
+    model["library"] = (name, simple, tuple(item for item in complex_attributes if item != JOINT_DEFINE), groups)
+
+
 def compare_liberty(base_path, eco_path, result, max_shift):
     base, eco = read_liberty(base_path), read_liberty(eco_path)
+    joint_inputs_header(base, base_path, result)
+    joint_inputs_header(eco, eco_path, result)
 
     if base["library"] != eco["library"]:
         old_name, old_simple, old_complex, old_groups = base["library"]
