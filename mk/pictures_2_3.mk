@@ -1,8 +1,10 @@
 # release 2.3's pictures as release 2.2's
 PICTURES_2_3_LAYOUTS ?= $(BUILD)/release_2_3
 PICTURES_2_3 := $(BUILD)/pictures_2_3
-COMMITTED_PICTURES_2_3 := $(foreach l,$(LEVELS),$(foreach v,floorplan place final congestion,$(l)_2_3_$(v).png)) \
-  rgn_top_2_3_reset.png
+# the partition's placement-stage global route ends one track over, where the partition allows
+# none, so its congestion map is not drawn (record "Release 2.3", Layout)
+COMMITTED_PICTURES_2_3 := $(foreach l,$(LEVELS),$(foreach v,floorplan place final,$(l)_2_3_$(v).png)) \
+  rgn_top_2_3_congestion.png rgn_top_2_3_reset.png
 
 $(foreach l,$(LEVELS),$(eval $(call release_picture,2_3,$(l),floorplan,floorplan,$(l) release 2.3 floorplan)))
 $(foreach l,$(LEVELS),$(eval $(call release_picture,2_3,$(l),units,place,$(l) release 2.3 placed)))
