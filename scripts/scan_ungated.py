@@ -32,13 +32,16 @@ while enable_net in drivers:
     inverted ^= inverts
 
 # from release 2.1 the enable passes a gate that holds it off during reset: follow the gate's
-# input that carries the enable, whose polarity the gate keeps
+# input that carries the enable, whose polarity the gate keeps, or inverts where the sizing
+# recovery has mapped the gate to a nand and an inverter
 flops = set()
 for cell in re.finditer(r"sg13g2_sdf\w+\s+\S+\s+\((.*?)\);", text, re.S):
     output = re.search(r"\.Q\(([^()]*)\)", cell.group(1))
     if output:
         flops.add(output.group(1).strip())
-kept_inputs = {"sg13g2_nor2b_1": ["B_N"], "sg13g2_and2_1": ["A", "B"], "sg13g2_and2_2": ["A", "B"]}
+kept_inputs = {"sg13g2_nor2b_1": ["B_N"], "sg13g2_and2_1": ["A", "B"], "sg13g2_and2_2": ["A", "B"],
+               "sg13g2_nand2_1": ["A", "B"], "sg13g2_nand2_2": ["A", "B"]}
+inverting_gates = {"sg13g2_nand2_1", "sg13g2_nand2_2"}
 if enable_net not in flops:
     gate = None
     for cell in re.finditer(r"(sg13g2_\w+)\s+\S+\s+\((.*?)\);", text, re.S):
@@ -48,13 +51,16 @@ if enable_net not in flops:
             break
     if gate is None or gate.group(1) not in kept_inputs:
         sys.exit(f"{macro}/u_macro's A_MEN comes from {gate.group(1) if gate else 'no cell'}, not a flop or a reset gate")
+    inverted ^= gate.group(1) in inverting_gates
     for pin in kept_inputs[gate.group(1)]:
         source = re.search(r"\.%s\(([^()]*)\)" % pin, gate.group(2)).group(1).strip()
+        through = False
         while source in drivers:
             source, inverts = drivers[source]
-            inverted ^= inverts
+            through ^= inverts
         if source in flops:
             enable_net = source
+            inverted ^= through
             break
     else:
         sys.exit(f"{macro}/u_macro's A_MEN gate has no input from a flop")
