@@ -1614,10 +1614,50 @@ arc moves, while the LEF, the outline, the pins and the pin order stay
 release 2.0's (``make chip-view-compare-2.2``). The top's Liberty models no
 longer define the timing-model writer's pin attribute
 ``behind_joint_inputs``, which release 2.0's and 2.1's set on seven
-``ahb_hrdata`` pins; a flow that read it must do without it. Each partition
+``ahb_hrdata`` pins (Release 2.3 gives the reason). Each partition
 draws 3.17 mW more on the workload and 2.79 mW more in BIST than in release
 2.1 (run record "Release 2.2").
 
+Release 2.3
+-----------
+
+Release 2.3 keeps release 2.0's outline, ports, pin positions and pin order,
+mends the combiner's word store after a stop of the antenna stream, and puts
+the partition's switch-on flags behind their own clock gate, with both
+levels laid out again by release 2.2's flow and one more placement step at
+the top. ``make release-2.3`` builds the layouts in ``build/release_2_3``,
+and ``make handoff`` gathers their views in ``build/release_2_3/handoff``.
+``make handoff-2.0`` still gives release 2.0's. IDENT still reads
+0x5247_0102; the chip tells the releases apart by each level's GDS SHA-256
+in the run record "Release 2.3".
+
+What software sees: after the antenna stream stops and restarts while the
+timebase is unlocked, and the timebase locks again, every output whose
+shaping taps reach only sums of the new lock is exact, also when the new
+lock's first interval starts inside the visit indices of the last interval
+from before the stop. The sums at those shared indices are free, as is
+every output whose taps reach them (interface specification, Combiner and
+shaping). The lock condition is release 2.2's.
+
+What the chip's flow sees: both levels are laid out again, so every Liberty
+arc moves, while the LEF, the outline, the pins and the pin order stay
+release 2.0's (``make chip-view-compare-2.3``). The timing-model writer marks
+an output pin with ``behind_joint_inputs`` when the pin's timing depends on
+whether the writer times the inputs of a gate that carry one signal as
+switching together, its default, with which every view is written, or one
+by one. Seven read-data outputs of release 2.0's and 2.1's tops depended on
+that choice; no output of release 2.2's or 2.3's does, so their models
+neither declare nor set the attribute, and their arcs are those of the
+default, as in every release. ``make joint-inputs-2.3`` writes the top's
+slow model both ways and checks that the view marks exactly the outputs
+whose timing changes (run record "Release 2.3", The chip's view). A flow
+that treats a marked pin apart has no such pin in release 2.3.
+
+Power: each partition draws 47.35 mW on the workload and 24.69 mW in BIST
+(release 2.2: 50.36 and 27.44 mW; release 2.1: 47.19 and 24.65 mW), and the
+chip 222.43 and 138.67 mW at the typical corner, 0.14 mW above the target on
+the workload and 0.42 mW above release 2.1 in BIST (run record "Release
+2.3", Power).
 
 Open items
 ----------
@@ -1626,6 +1666,11 @@ The following items stay open at hand-off. Unless named otherwise, their
 figures come from ``make signoff`` on the layouts of commit c633271, and
 releases 1.1 to 1.3 leave them as they were.
 
+* Release 2.3 draws 222.43 mW on the workload, 0.14 mW above its target of
+  222.29 mW (1% above release 2.0), and 138.67 mW in BIST, 0.42 mW above
+  release 2.1's 138.25 mW. Most of the rest is the top's clock tree, three
+  levels deeper than release 2.1's; its cause was not traced (run record
+  "Release 2.3", Power).
 * Release 1.3 draws 223.94 mW in ``func`` on the workload run, 8.8% below
   release 1.2, against a target of 208.8 mW (15%). The macros' accesses and
   the shaping filter's rotating delay lines, which cause most of the rest,
@@ -1644,12 +1689,14 @@ releases 1.1 to 1.3 leave them as they were.
   (Release 2.1).
 
 
-* Three mutants survive in the mutant check of the top's sign-off run:
-  the antenna buffer's ``delayed_valid`` and the combiner's ``stored_pop``
-  without reset, and the timebase's ``run_ready`` term stuck at 1. Each is
-  proved to change no output under the inputs that the interface
-  specification allows, so the proofs hold only while the chip keeps to the
-  specification's stream rules and receiver obligations.
+* Two mutants survive in the mutant check of release 2.3's top in its
+  sign-off run: the antenna buffer's ``delayed_valid`` without reset and the
+  timebase's ``run_ready`` term stuck at 1. The first is proved to change no
+  output under the inputs that the interface specification allows; the
+  proof of the second held on release 2.0's RTL and stops at elaboration from
+  release 2.1 on, because its cell models lack the kit buffer at the head of
+  the partition's macro reset. The proofs hold only while the chip keeps to
+  the specification's stream rules and receiver obligations.
 * The sign-off command's register-by-register comparison with the RTL does
   not match the next states of the combiner's lane registers
   (``u_combiner.lane_carry*``, ``u_combiner.lane_high*``). They are listed as

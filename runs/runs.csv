@@ -79,3 +79,9 @@ p36,rgn_path,final,0.132,0.000,0.059,0,0,439865,release_2_2.rst
 p37,rgn_path,final,0.145,0.000,0.057,0,0,451118,release_2_2.rst
 p38,rgn_path,route,,,,1,,,release_2_2.rst
 t48,rgn_top,final,0.157,0.000,0.100,4,0,540421,release_2_2.rst
+t49,rgn_top,route,,,,18,,,release_2_3.rst
+t50,rgn_top,route,,,,4,,,release_2_3.rst
+p39,rgn_path,final,0.161,0.000,0.065,0,0,440442,release_2_3.rst
+t51,rgn_top,final,0.159,0.000,0.101,3,0,539926,release_2_3.rst
+p40,rgn_path,final,0.146,0.000,0.076,1,,444795,release_2_3.rst
+p41,rgn_path,final,0.042,0.000,0.054,0,,442416,release_2_3.rst

@@ -119,6 +119,46 @@ rgn_path_2_1-func,setup_slack_ns,0.169909
 rgn_path_2_1-func,synth_cells,21936
 rgn_path_2_1-func,timed_endpoints,21127
 rgn_path_2_1-func,wire_length_um,1.59014e+06
+rgn_path_2_2-func,bench_bist_cycles,5513
+rgn_path_2_2-func,bench_bist_phase_1,2
+rgn_path_2_2-func,bench_bist_phase_2,3
+rgn_path_2_2-func,bench_bist_phase_3,4
+rgn_path_2_2-func,bench_bist_phase_4,0
+rgn_path_2_2-func,bench_bist_phase_5,1
+rgn_path_2_2-func,bench_cycles,27281
+rgn_path_2_2-func,bench_sample_cycles,20
+rgn_path_2_2-func,cell_area_um2,451118
+rgn_path_2_2-func,core_area_um2,1.05265e+06
+rgn_path_2_2-func,die_area_um2,1.27327e+06
+rgn_path_2_2-func,excepted_endpoints,0
+rgn_path_2_2-func,exceptions,8
+rgn_path_2_2-func,hold_slack_ns,0.057122
+rgn_path_2_2-func,period_ns,6.51
+rgn_path_2_2-func,power_mw,50.3593
+rgn_path_2_2-func,setup_slack_ns,0.145052
+rgn_path_2_2-func,synth_cells,22341
+rgn_path_2_2-func,timed_endpoints,22015
+rgn_path_2_2-func,wire_length_um,1.64615e+06
+rgn_path_2_3-func,bench_bist_cycles,5513
+rgn_path_2_3-func,bench_bist_phase_1,2
+rgn_path_2_3-func,bench_bist_phase_2,3
+rgn_path_2_3-func,bench_bist_phase_3,4
+rgn_path_2_3-func,bench_bist_phase_4,0
+rgn_path_2_3-func,bench_bist_phase_5,1
+rgn_path_2_3-func,bench_cycles,27281
+rgn_path_2_3-func,bench_sample_cycles,20
+rgn_path_2_3-func,cell_area_um2,440442
+rgn_path_2_3-func,core_area_um2,1.05265e+06
+rgn_path_2_3-func,die_area_um2,1.27327e+06
+rgn_path_2_3-func,excepted_endpoints,0
+rgn_path_2_3-func,exceptions,8
+rgn_path_2_3-func,hold_slack_ns,0.064946
+rgn_path_2_3-func,period_ns,6.51
+rgn_path_2_3-func,power_mw,47.3466
+rgn_path_2_3-func,setup_slack_ns,0.161831
+rgn_path_2_3-func,synth_cells,22493
+rgn_path_2_3-func,timed_endpoints,22018
+rgn_path_2_3-func,wire_length_um,1.64167e+06
 rgn_top-func,bench_bist_cycles,5513
 rgn_top-func,bench_bist_phase_1,2
 rgn_top-func,bench_bist_phase_2,3
@@ -251,26 +291,6 @@ rgn_top_2_1-func,setup_slack_ns,0.206699
 rgn_top_2_1-func,synth_cells,16640
 rgn_top_2_1-func,timed_endpoints,45858
 rgn_top_2_1-func,wire_length_um,1.94458e+06
-rgn_path_2_2-func,bench_bist_cycles,5513
-rgn_path_2_2-func,bench_bist_phase_1,2
-rgn_path_2_2-func,bench_bist_phase_2,3
-rgn_path_2_2-func,bench_bist_phase_3,4
-rgn_path_2_2-func,bench_bist_phase_4,0
-rgn_path_2_2-func,bench_bist_phase_5,1
-rgn_path_2_2-func,bench_cycles,27281
-rgn_path_2_2-func,bench_sample_cycles,20
-rgn_path_2_2-func,cell_area_um2,451118
-rgn_path_2_2-func,core_area_um2,1.05265e+06
-rgn_path_2_2-func,die_area_um2,1.27327e+06
-rgn_path_2_2-func,excepted_endpoints,0
-rgn_path_2_2-func,exceptions,8
-rgn_path_2_2-func,hold_slack_ns,0.057122
-rgn_path_2_2-func,period_ns,6.51
-rgn_path_2_2-func,power_mw,50.3593
-rgn_path_2_2-func,setup_slack_ns,0.145052
-rgn_path_2_2-func,synth_cells,22341
-rgn_path_2_2-func,timed_endpoints,22015
-rgn_path_2_2-func,wire_length_um,1.64615e+06
 rgn_top_2_2-func,bench_bist_cycles,5513
 rgn_top_2_2-func,bench_bist_phase_1,2
 rgn_top_2_2-func,bench_bist_phase_2,3
@@ -293,3 +313,25 @@ rgn_top_2_2-func,setup_slack_ns,0.158671
 rgn_top_2_2-func,synth_cells,16668
 rgn_top_2_2-func,timed_endpoints,45930
 rgn_top_2_2-func,wire_length_um,1.95221e+06
+rgn_top_2_3-func,bench_bist_cycles,5513
+rgn_top_2_3-func,bench_bist_phase_1,2
+rgn_top_2_3-func,bench_bist_phase_2,3
+rgn_top_2_3-func,bench_bist_phase_3,4
+rgn_top_2_3-func,bench_bist_phase_4,0
+rgn_top_2_3-func,bench_bist_phase_5,1
+rgn_top_2_3-func,bench_cycles,27281
+rgn_top_2_3-func,bench_sample_cycles,20
+rgn_top_2_3-func,cell_area_um2,539926
+rgn_top_2_3-func,core_area_um2,6.21727e+06
+rgn_top_2_3-func,die_area_um2,6.25584e+06
+rgn_top_2_3-func,die_aspect,1.40616
+rgn_top_2_3-func,excepted_endpoints,5048
+rgn_top_2_3-func,exceptions,16
+rgn_top_2_3-func,hold_slack_ns,0.092713
+rgn_top_2_3-func,max_delays_ns,31
+rgn_top_2_3-func,period_ns,6.51
+rgn_top_2_3-func,power_mw,222.428
+rgn_top_2_3-func,setup_slack_ns,0.159681
+rgn_top_2_3-func,synth_cells,16785
+rgn_top_2_3-func,timed_endpoints,45930
+rgn_top_2_3-func,wire_length_um,1.90144e+06
