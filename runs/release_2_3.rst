@@ -264,10 +264,12 @@ at the slow corner both ways and compare the two models pin by pin:
      - none
 
 The writer marks outputs only, so the input pins' checks carry no mark in
-any release. The read-data outputs of releases 2.2 and 2.3 come out of
-logic that synthesis mapped anew with the fabric side's new handshake,
-through no gate whose timing depends on the choice, so the absence of the
-attribute is right for their netlists; the views' arcs are those of the
+any release. The register port's read multiplexer is release 2.0's; release
+2.2 changed the fabric side's registers behind it (the settings hold and
+the BIST result's acknowledge), synthesis mapped the read path anew, and in
+releases 2.2 and 2.3 no read-data output passes a gate whose timing depends
+on the choice, as their models show, so the absence of the attribute is
+right for their netlists; the views' arcs are those of the
 default in every release. Each view fails against the other release's
 models (``make joint-inputs-fails``). ``make chip-view-compare-2.3`` takes
 the declaration out of a model's header where the model's own pins agree
