@@ -77,7 +77,7 @@ include tools/tools.mk
 # checks of the finished layout, one file each
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 signoff-2.1 signoff-2.2 all synth floorplan place eco groute cts route final views spef signoff ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.3 all synth floorplan place eco groute cts route final views spef signoff ci sim ci-flow ci-floorplan early-inputs outline clean FORCE
 all: place
 FORCE:
 
@@ -281,6 +281,8 @@ $(foreach l,$(LEVELS),$(eval $(call level,$(l),$(R22),2.2,_2_2)))
 $(eval $(call release_views,$(R22),2.2,_2_2))
 $(foreach l,$(LEVELS),$(eval $(call level,$(l),$(R23),2.3,_2_3)))
 $(eval $(call release_views,$(R23),2.3,_2_3))
+$(foreach l,$(LEVELS),$(eval $(call level,$(l),$(R24),2.4,_2_4)))
+$(eval $(call release_views,$(R24),2.4,_2_4))
 
 else
 $(foreach l,$(LEVELS),$(eval final-$(l): ;))
@@ -325,10 +327,21 @@ signoff-1.3: release-1.3 release-1.2
 	for level in $(LEVELS); do $(MAKE) --no-print-directory equivalence-rtl LEVEL=$$level || status=1; done; \
 	exit $$status
 
-# release 2.3: the sign-off command on both levels, the project's checks of its layouts as for
-# release 2.2, and the checks of the RTL that releases 2.2 and 2.3 add; it builds release 2.0,
+# release 2.4: the sign-off command on both levels, the project's checks of its layouts as for
+# release 2.3, and the checks of the RTL that releases 2.2 and 2.3 add; it builds release 2.0,
 # whose routed layouts the frozen tables read
-signoff: release-2.3 release-2.0
+signoff: release-2.4 release-2.0
+	@status=0; \
+	for level in $(LEVELS); do signoff run signoff/$${level}_2_4.toml -j $(THREADS) --record || status=1; done; \
+	$(MAKE) --no-print-directory -k $(R24_GIVEN) $(RELEASE_CHECKS) $(NETLIST_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(R24_GIVEN) capture-timing macro-lead reset-arrival || status=1; \
+	$(MAKE) --no-print-directory -k release-2.4-floorplan release-2.4-utilization spare-share-2.4 || status=1; \
+	$(MAKE) --no-print-directory -k $(RELEASE_2_4_CHECKS) || status=1; \
+	exit $$status
+
+# release 2.3 (make signoff-2.3): as make signoff, on release 2.3's layouts, with release 2.0's
+# aim of the partitions' clock pins
+signoff-2.3: release-2.3 release-2.0
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$${level}_2_3.toml -j $(THREADS) --record || status=1; done; \
 	$(MAKE) --no-print-directory -k $(R23_GIVEN) $(RELEASE_CHECKS) $(NETLIST_CHECKS) || status=1; \
@@ -396,8 +409,8 @@ ci:
 sim:
 	$(call four_state_bench,design.json,$(BUILD)/sim)
 
-# the flow of release 2.3 through routing, GDS and views at both levels
-ci-flow: release-2.3
+# the flow of release 2.4 through routing, GDS and views at both levels
+ci-flow: release-2.4
 
 # the placed levels of the build tree, with the settings of RELEASE where given
 ci-floorplan:

@@ -107,32 +107,34 @@ chip-view-joint-fails:
 
 # the top's view marks with behind_joint_inputs exactly the outputs whose timing depends on how
 # the timing-model writer times the inputs of a gate that carry one signal: two models of the
-# routed top, one with each choice, against the release's view (make joint-inputs-2.3)
+# routed top, one with each choice, against the release's view (make joint-inputs-2.4)
 JOINT_INPUTS_OUT = $(BUILD)/joint_inputs
 joint_inputs_check = python3 scripts/joint_inputs.py --one-by-one $(JOINT_INPUTS_OUT)/$(1)/rgn_top_joint_0.lib \
   --together $(JOINT_INPUTS_OUT)/$(1)/rgn_top_joint_1.lib --view $(2)/rgn_top/views/rgn_top_slow_1p08V_125C.lib
 
-.PHONY: joint-inputs-models-2.0 joint-inputs-models-2.2 joint-inputs-models-2.3 joint-inputs-2.0 joint-inputs-2.2 joint-inputs-2.3 \
-  joint-inputs-fails
-joint-inputs-models-2.0 joint-inputs-models-2.2 joint-inputs-models-2.3: joint-inputs-models-%:
+.PHONY: joint-inputs-models-2.0 joint-inputs-models-2.2 joint-inputs-models-2.3 joint-inputs-models-2.4 joint-inputs-2.0 \
+  joint-inputs-2.2 joint-inputs-2.3 joint-inputs-2.4 joint-inputs-fails joint-inputs-fails-2.3 joint-inputs-fails-2.4
+joint-inputs-models-2.0 joint-inputs-models-2.2 joint-inputs-models-2.3 joint-inputs-models-2.4: joint-inputs-models-%:
 	@mkdir -p $(JOINT_INPUTS_OUT)/$*
 	@$(call joint_inputs_models,$(BUILD)/release_$(subst .,_,$*),$(JOINT_INPUTS_OUT)/$*)
 
-joint-inputs-2.0 joint-inputs-2.2 joint-inputs-2.3: joint-inputs-%: joint-inputs-models-%
+joint-inputs-2.0 joint-inputs-2.2 joint-inputs-2.3 joint-inputs-2.4: joint-inputs-%: joint-inputs-models-%
 	$(call joint_inputs_check,$*,$(BUILD)/release_$(subst .,_,$*))
 
-# release 2.0's view, which marks seven read-data outputs, fails against release 2.3's models,
-# and release 2.3's, which marks none, against release 2.0's
-joint-inputs-fails: joint-inputs-models-2.0 joint-inputs-models-2.3
+# release 2.0's view, which marks seven read-data outputs, fails against a later release's models,
+# and the later release's, which marks none, against release 2.0's; make joint-inputs-fails takes
+# release 2.4
+joint-inputs-fails: joint-inputs-fails-2.4
+joint-inputs-fails-2.3 joint-inputs-fails-2.4: joint-inputs-fails-%: joint-inputs-models-2.0 joint-inputs-models-%
 	@status=0; \
-	if $(call joint_inputs_check,2.3,$(R20)) > $(JOINT_INPUTS_OUT)/fails_2_0_view.log 2>&1; then \
-	  echo "FAIL release 2.0's view passed against release 2.3's models"; status=1; \
-	elif grep -q "marked but independent of the choice: ahb_hrdata\[13\]" $(JOINT_INPUTS_OUT)/fails_2_0_view.log; then \
-	  echo "ok   release 2.0's view fails against release 2.3's models: $$(grep -m1 '^FAIL' $(JOINT_INPUTS_OUT)/fails_2_0_view.log)"; \
-	else echo "FAIL release 2.0's view fails against release 2.3's models, but not on its marks"; status=1; fi; \
-	if $(call joint_inputs_check,2.0,$(R23)) > $(JOINT_INPUTS_OUT)/fails_2_3_view.log 2>&1; then \
-	  echo "FAIL release 2.3's view passed against release 2.0's models"; status=1; \
-	elif grep -q "dependent on the choice but not marked: ahb_hrdata\[13\]" $(JOINT_INPUTS_OUT)/fails_2_3_view.log; then \
-	  echo "ok   release 2.3's view fails against release 2.0's models: $$(grep -m1 '^FAIL' $(JOINT_INPUTS_OUT)/fails_2_3_view.log)"; \
-	else echo "FAIL release 2.3's view fails against release 2.0's models, but not on the missing marks"; status=1; fi; \
+	if $(call joint_inputs_check,$*,$(R20)) > $(JOINT_INPUTS_OUT)/fails_2_0_view_$*.log 2>&1; then \
+	  echo "FAIL release 2.0's view passed against release $*'s models"; status=1; \
+	elif grep -q "marked but independent of the choice: ahb_hrdata\[13\]" $(JOINT_INPUTS_OUT)/fails_2_0_view_$*.log; then \
+	  echo "ok   release 2.0's view fails against release $*'s models: $$(grep -m1 '^FAIL' $(JOINT_INPUTS_OUT)/fails_2_0_view_$*.log)"; \
+	else echo "FAIL release 2.0's view fails against release $*'s models, but not on its marks"; status=1; fi; \
+	if $(call joint_inputs_check,2.0,$(BUILD)/release_$(subst .,_,$*)) > $(JOINT_INPUTS_OUT)/fails_$*_view.log 2>&1; then \
+	  echo "FAIL release $*'s view passed against release 2.0's models"; status=1; \
+	elif grep -q "dependent on the choice but not marked: ahb_hrdata\[13\]" $(JOINT_INPUTS_OUT)/fails_$*_view.log; then \
+	  echo "ok   release $*'s view fails against release 2.0's models: $$(grep -m1 '^FAIL' $(JOINT_INPUTS_OUT)/fails_$*_view.log)"; \
+	else echo "FAIL release $*'s view fails against release 2.0's models, but not on the missing marks"; status=1; fi; \
 	exit $$status

@@ -41,7 +41,7 @@ ci-floorplan-fails:
 	$(call floorplan_case,rgn_top,partition_turned,partitions: u_path1) \
 	$(call floorplan_case,rgn_top,keepout_moved,keep-out) \
 	$(if $(filter-out 1.3,$(RELEASE)),$(call floorplan_case,rgn_path,utilization_over,utilization .* over the 50% target,50)) \
-	$(if $(filter 2.0 2.1 2.2 2.3,$(RELEASE)),\
+	$(if $(filter 2.0 2.1 2.2 2.3 2.4,$(RELEASE)),\
 	  $(call floorplan_case,rgn_path,macro_moved,u_chip_odd off the north edge) \
 	  $(call floorplan_case,rgn_top,keepout_cells,keep-out: no hard placement blockage)) \
 	exit $$status

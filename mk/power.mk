@@ -3,7 +3,7 @@ LAYOUT_STAGE ?= final
 
 # the outline gives each level 62% of its own area, and release 2.0's compact outline 72%; 3 points
 # covers the estimate of tree and hold-repair growth and the snapping of the partitions to the macro column
-UTILIZATION_TARGET ?= $(if $(filter 2.0 2.1 2.2 2.3,$(RELEASE)),72,62)
+UTILIZATION_TARGET ?= $(if $(filter 2.0 2.1 2.2 2.3 2.4,$(RELEASE)),72,62)
 UTILIZATION_TOLERANCE ?= 3
 
 # power and static IR drop of both levels in each variant and its testbench run

@@ -51,8 +51,8 @@ release-1.3-pins: release-1.2
 	$(foreach l,$(LEVELS),python3 scripts/pin_table.py $(R12)/$(l)/final/$(l).def flow/$(l)/release_1_3_pins.csv &&) true
 
 # the views of release 1.3 for the chip, in build/release_1_3/handoff; make handoff gives release
-# 2.3's, handoff-1.2 release 1.2's
-handoff: handoff-2.3
+# 2.4's, handoff-1.2 release 1.2's
+handoff: handoff-2.4
 handoff-1.3: release-1.3
 	$(MAKE) --no-print-directory $(R13_GIVEN) handoff
 

@@ -35,7 +35,7 @@ LEFS_2_3 := $(CELL_LEF) $(SRAM_LEFS) $(R23)/rgn_path/views/rgn_path.lef
 # them, the partition's macros held off during reset, and the port-level tests of the repairs of
 # releases 2.2 and 2.3, which pass on main's RTL and fail on release 2.1's and 2.2's
 RELEASE_2_3_CHECKS := release-2.2-sources macro-hold macro-hold-fails edge-cases edge-cases-fails joint-inputs-2.3 \
-  joint-inputs-fails
+  joint-inputs-fails-2.3
 
 .PHONY: release-2.3 release-2.3-checks release-2.3-floorplan release-2.3-utilization spare-share-2.3 \
   release-2.3-scan release-2.3-views release-2.3-gate handoff-2.3 chip-view-compare-2.3 chip-view-compare-2.3-fails

@@ -79,7 +79,7 @@ RESET_INPUTS := mk/reset_arrival.mk scripts/reset_arrival.tcl scripts/flat_desig
 reset-arrival:
 	@$(call reset_check,$(RESET_ARRIVAL),layouts $(BUILD))
 
-# the same on the top's clock tree or routed stage of the build tree, as the flows of releases 2.1 to 2.3 run it
+# the same on the top's clock tree or routed stage of the build tree, as the flows of releases 2.1 to 2.4 run it
 reset-arrival-cts:
 	@$(call reset_cts_check,$(BUILD),$(RELEASE))
 
@@ -129,6 +129,20 @@ $(R23)/rgn_top/route/reset_arrival.txt: $(R23)/rgn_top/post/rgn_top.odb $(R23)/r
 
 $(R23)/rgn_top/route/inputs.sha: | $(R23)/rgn_top/cts/reset_arrival.txt
 $(R23)/rgn_top/recover/inputs.sha $(R23)/rgn_top/final/inputs.sha: | $(R23)/rgn_top/route/reset_arrival.txt
+
+# release 2.4's flow, as release 2.1's
+$(R24)/rgn_top/cts/reset_arrival.txt: $(R24)/rgn_top/cts/rgn_top.def $(R24)/rgn_path/final/rgn_path.def \
+  scripts/estimate_spef.tcl $(RESET_INPUTS)
+	@$(call reset_cts_check,$(R24),2.4)
+	@cp $(R24)/rgn_top/cts/reset_arrival/reset_arrival.txt $@
+
+$(R24)/rgn_top/route/reset_arrival.txt: $(R24)/rgn_top/post/rgn_top.odb $(R24)/rgn_path/final/rgn_path.def \
+  scripts/write_netlist.tcl $(RESET_INPUTS)
+	@$(call reset_route_check,$(R24))
+	@cp $(R24)/rgn_top/route/reset_arrival/reset_arrival.txt $@
+
+$(R24)/rgn_top/route/inputs.sha: | $(R24)/rgn_top/cts/reset_arrival.txt
+$(R24)/rgn_top/recover/inputs.sha $(R24)/rgn_top/final/inputs.sha: | $(R24)/rgn_top/route/reset_arrival.txt
 endif
 
 # release 1.3's and release 2.0's layouts, each from its own build tree

@@ -326,7 +326,7 @@ if {$release ne ""} {
   source flow/$level/release_$tag.tcl
   if {[file exists flow/release_$tag/outline.tcl]} {
     set outline flow/release_$tag/outline.tcl
-  } elseif {$release in {2.1 2.2 2.3}} {
+  } elseif {$release in {2.1 2.2 2.3 2.4}} {
     set outline flow/release_2_0/outline.tcl
   }
 }
@@ -335,7 +335,7 @@ source scripts/keepout.tcl
 
 # release 2.0's compact outline: the partition's macros in rows along its edges, and the top's
 # keep-out on the global-route cells
-set compact [expr {$release in {2.0 2.1 2.2 2.3}}]
+set compact [expr {$release in {2.0 2.1 2.2 2.3 2.4}}]
 if {![info exists ::env(UTILIZATION_TARGET)]} {
   fail "$level: no utilization target"
   exit 1

@@ -24,7 +24,7 @@ if {$release ne ""} {
 }
 source $outline
 source scripts/keepout.tcl
-set compact [expr {$release in {2.0 2.1 2.2 2.3}}]
+set compact [expr {$release in {2.0 2.1 2.2 2.3 2.4}}]
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
