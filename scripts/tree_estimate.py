@@ -90,10 +90,21 @@ def main():
     parser.add_argument("--instances", nargs=2, required=True, metavar=("FUNC", "BIST"),
                         help="instances.tsv of the released layout's power runs in func and bist")
     parser.add_argument("--run", action="append", required=True, metavar="NAME=FOLDER")
+    parser.add_argument("--idle-gates", help="write the base's clock gates whose groups run at most --idle-share of the full rate in every mode")
+    parser.add_argument("--idle-share", type=float, default=0.05)
     args = parser.parse_args()
     try:
         base_groups, base_members, _ = network(args.base)
         weights = [shares(base_groups, base_members, path) for path in args.instances]
+        if args.idle_gates:
+            gates = {}
+            for sink in table(Path(args.base) / "sinks.tsv"):
+                if sink["gate"] != "-":
+                    gates[sink["gate"]] = min(gates.get(sink["gate"], sink["sink"]), sink["sink"])
+            idle = sorted(gate for gate, group in gates.items()
+                          if all(weight.get(group, 1.0) <= args.idle_share for weight in weights))
+            Path(args.idle_gates).write_text("".join(gate + "\n" for gate in idle))
+            print(f"{len(idle)} of {len(gates)} clock gates at most {args.idle_share} of the full rate: {args.idle_gates}")
         rows = []
         for run in args.run:
             if "=" not in run:
