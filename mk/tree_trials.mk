@@ -1,7 +1,7 @@
 # trials on release 2.4's top, outside the build of the release and outside CI: the top laid out
 # again from its tree stage on release 2.4's placed top, with a step file of eco/release_2_4/trials/
 # sourced right before the tree is built, then its power in both modes against release 2.4's
-# partition runs. make tree-trial TRIAL=leaf_slew (or leaf_slew_lead, idle_gates_at_mux) needs
+# partition runs. make tree-trial-2.4 TRIAL=leaf_slew (or leaf_slew_lead, idle_gates_at_mux) needs
 # release 2.4's layouts and its partition's power runs (make signoff, or make release-2.4-checks
 # CHECKS=power-runs); a trial stops where the flow's own stages stop.
 TRIAL ?= leaf_slew
@@ -10,10 +10,10 @@ TRIAL_BUILD = $(TREE_TRIALS)/$(TRIAL)
 TRIAL_ENV = BUILD=$(TRIAL_BUILD) RELEASE=2.4 LEVEL=rgn_top
 TRIAL_TOP = $(TRIAL_BUILD)/rgn_top
 
-.PHONY: tree-trial tree-trial-layout tree-trial-power
-tree-trial: tree-trial-power
+.PHONY: tree-trial-2.4 tree-trial-2.4-layout tree-trial-2.4-power
+tree-trial-2.4: tree-trial-2.4-power
 
-tree-trial-layout:
+tree-trial-2.4-layout:
 	@test -f eco/release_2_4/trials/$(TRIAL).tcl || { echo "FAIL no trial eco/release_2_4/trials/$(TRIAL).tcl"; exit 1; }
 	rm -rf $(TRIAL_BUILD) && mkdir -p $(TRIAL_TOP)/eco $(TRIAL_TOP)/cts $(TRIAL_TOP)/route $(TRIAL_TOP)/post \
 	  $(TRIAL_TOP)/recover $(TRIAL_TOP)/final $(TRIAL_TOP)/synth
@@ -37,7 +37,7 @@ tree-trial-layout:
 	@echo "trial $(TRIAL): $$(paste -s -d ' ' $(TRIAL_TOP)/final/figures.txt)"
 
 # the top's configuration with the trial's layout in place of the release's
-tree-trial-power: tree-trial-layout
+tree-trial-2.4-power: tree-trial-2.4-layout
 	sed -e 's|build/release_2_4/rgn_top/|$(TRIAL_TOP)/|' -e 's|^name = "rgn_top_2_4-|name = "rgn_top_trial-|' \
 	  signoff/rgn_top_2_4.toml > $(TRIAL_BUILD)/rgn_top_trial.toml
 	@status=0; for pair in $(POWER_VARIANTS); do variant=$${pair%%:*}; run=$${pair#*:}; \
