@@ -92,10 +92,17 @@ def main():
     parser.add_argument("--run", action="append", required=True, metavar="NAME=FOLDER")
     parser.add_argument("--idle-gates", help="write the base's clock gates whose groups run at most --idle-share of the full rate in every mode")
     parser.add_argument("--idle-share", type=float, default=0.05)
+    parser.add_argument("--split", action="store_true",
+                        help="print the base's measured power of its trunk, its gates and the branches behind them")
     args = parser.parse_args()
     try:
         base_groups, base_members, _ = network(args.base)
         weights = [shares(base_groups, base_members, path) for path in args.instances]
+        if args.split:
+            for part in ("trunk", "gates", "behind the gates"):
+                names = [part] if part != "behind the gates" else [g for g in base_groups if g not in ("trunk", "gates")]
+                values = [sum(base_groups[g] * weight[g] for g in names) for weight in weights]
+                print(f"base {part:18s} func {values[0]:.3f} mW, bist {values[1]:.3f} mW")
         if args.idle_gates:
             gates = {}
             for sink in table(Path(args.base) / "sinks.tsv"):
