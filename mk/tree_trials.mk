@@ -1,6 +1,7 @@
 # trials on release 2.4's top, outside the build of the release and outside CI: the top laid out
 # again from its tree stage on release 2.4's placed top, with a step file of eco/release_2_4/trials/
-# sourced right before the tree is built, then its power in both modes against release 2.4's
+# or, where it passes the layout tool's own options, tools/trials/, sourced right before the tree
+# is built, then its power in both modes against release 2.4's
 # partition runs. make tree-trial-2.4 TRIAL=leaf_slew (or leaf_slew_lead, idle_gates_at_mux) needs
 # release 2.4's layouts and its partition's power runs (make signoff, or make release-2.4-checks
 # CHECKS=power-runs); a trial stops where the flow's own stages stop.
@@ -9,18 +10,19 @@ TREE_TRIALS := $(BUILD)/tree_trials
 TRIAL_BUILD = $(TREE_TRIALS)/$(TRIAL)
 TRIAL_ENV = BUILD=$(TRIAL_BUILD) RELEASE=2.4 LEVEL=rgn_top
 TRIAL_TOP = $(TRIAL_BUILD)/rgn_top
+TRIAL_STEP = $(firstword $(wildcard eco/release_2_4/trials/$(TRIAL).tcl tools/trials/$(TRIAL).tcl))
 
 .PHONY: tree-trial-2.4 tree-trial-2.4-layout tree-trial-2.4-power
 tree-trial-2.4: tree-trial-2.4-power
 
 tree-trial-2.4-layout:
-	@test -f eco/release_2_4/trials/$(TRIAL).tcl || { echo "FAIL no trial eco/release_2_4/trials/$(TRIAL).tcl"; exit 1; }
+	@test -n "$(TRIAL_STEP)" || { echo "FAIL no trial $(TRIAL) in eco/release_2_4/trials/ or tools/trials/"; exit 1; }
 	rm -rf $(TRIAL_BUILD) && mkdir -p $(TRIAL_TOP)/eco $(TRIAL_TOP)/cts $(TRIAL_TOP)/route $(TRIAL_TOP)/post \
 	  $(TRIAL_TOP)/recover $(TRIAL_TOP)/final $(TRIAL_TOP)/synth
 	cp -a $(R24)/rgn_path $(TRIAL_BUILD)/
 	cp $(R24)/rgn_top/eco/rgn_top.odb $(TRIAL_TOP)/eco/
 	cp $(R24)/rgn_top/synth/rgn_top.v $(TRIAL_TOP)/synth/
-	$(TRIAL_ENV) TREE_SDC=$(TREE_SDC_rgn_top) TRACE_STEP=eco/release_2_4/trials/$(TRIAL).tcl \
+	$(TRIAL_ENV) TREE_SDC=$(TREE_SDC_rgn_top) TRACE_STEP=$(TRIAL_STEP) \
 	  $(call layout,scripts/tree_trace.tcl) > $(TRIAL_TOP)/cts/tree.log 2>&1
 	$(TRIAL_ENV) SDC=$(SDC_rgn_top) CORNERS="$(TREE_CORNERS)" $(call layout,flow/common/cts.tcl) > $(TRIAL_TOP)/cts/cts.log 2>&1
 	$(TRIAL_ENV) SDC=$(SDC_rgn_top) CORNERS="$(TREE_CORNERS)" $(call layout,flow/common/route.tcl) > $(TRIAL_TOP)/route/route.log 2>&1
