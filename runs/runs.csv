@@ -85,3 +85,9 @@ p39,rgn_path,final,0.161,0.000,0.065,0,0,440442,release_2_3.rst
 t51,rgn_top,final,0.159,0.000,0.101,3,0,539926,release_2_3.rst
 p40,rgn_path,final,0.146,0.000,0.076,1,,444795,release_2_3.rst
 p41,rgn_path,final,0.042,0.000,0.054,0,,442416,release_2_3.rst
+t52,rgn_top,final,0.202,0.000,0.101,3,0,539960,release_2_4.rst
+t53,rgn_top,final,0.246,0.000,0.100,5,0,540631,release_2_4.rst
+t54,rgn_top,route,,,,8,,,release_2_4.rst
+t55,rgn_top,final,0.171,0.000,0.098,7,0,540363,release_2_4.rst
+p42,rgn_path,final,0.161,0.000,0.065,0,0,440442,release_2_4.rst
+t56,rgn_top,final,0.202,0.000,0.101,3,0,539960,release_2_4.rst

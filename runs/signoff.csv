@@ -159,6 +159,26 @@ rgn_path_2_3-func,setup_slack_ns,0.161831
 rgn_path_2_3-func,synth_cells,22493
 rgn_path_2_3-func,timed_endpoints,22018
 rgn_path_2_3-func,wire_length_um,1.64167e+06
+rgn_path_2_4-func,bench_bist_cycles,5513
+rgn_path_2_4-func,bench_bist_phase_1,2
+rgn_path_2_4-func,bench_bist_phase_2,3
+rgn_path_2_4-func,bench_bist_phase_3,4
+rgn_path_2_4-func,bench_bist_phase_4,0
+rgn_path_2_4-func,bench_bist_phase_5,1
+rgn_path_2_4-func,bench_cycles,27281
+rgn_path_2_4-func,bench_sample_cycles,20
+rgn_path_2_4-func,cell_area_um2,440442
+rgn_path_2_4-func,core_area_um2,1.05265e+06
+rgn_path_2_4-func,die_area_um2,1.27327e+06
+rgn_path_2_4-func,excepted_endpoints,0
+rgn_path_2_4-func,exceptions,8
+rgn_path_2_4-func,hold_slack_ns,0.064946
+rgn_path_2_4-func,period_ns,6.51
+rgn_path_2_4-func,power_mw,47.3466
+rgn_path_2_4-func,setup_slack_ns,0.161831
+rgn_path_2_4-func,synth_cells,22493
+rgn_path_2_4-func,timed_endpoints,22018
+rgn_path_2_4-func,wire_length_um,1.64167e+06
 rgn_top-func,bench_bist_cycles,5513
 rgn_top-func,bench_bist_phase_1,2
 rgn_top-func,bench_bist_phase_2,3
@@ -335,3 +355,25 @@ rgn_top_2_3-func,setup_slack_ns,0.159681
 rgn_top_2_3-func,synth_cells,16785
 rgn_top_2_3-func,timed_endpoints,45930
 rgn_top_2_3-func,wire_length_um,1.90144e+06
+rgn_top_2_4-func,bench_bist_cycles,5513
+rgn_top_2_4-func,bench_bist_phase_1,2
+rgn_top_2_4-func,bench_bist_phase_2,3
+rgn_top_2_4-func,bench_bist_phase_3,4
+rgn_top_2_4-func,bench_bist_phase_4,0
+rgn_top_2_4-func,bench_bist_phase_5,1
+rgn_top_2_4-func,bench_cycles,27281
+rgn_top_2_4-func,bench_sample_cycles,20
+rgn_top_2_4-func,cell_area_um2,539960
+rgn_top_2_4-func,core_area_um2,6.21727e+06
+rgn_top_2_4-func,die_area_um2,6.25584e+06
+rgn_top_2_4-func,die_aspect,1.40616
+rgn_top_2_4-func,excepted_endpoints,5048
+rgn_top_2_4-func,exceptions,16
+rgn_top_2_4-func,hold_slack_ns,0.080093
+rgn_top_2_4-func,max_delays_ns,31
+rgn_top_2_4-func,period_ns,6.51
+rgn_top_2_4-func,power_mw,222.183
+rgn_top_2_4-func,setup_slack_ns,0.201653
+rgn_top_2_4-func,synth_cells,16785
+rgn_top_2_4-func,timed_endpoints,45930
+rgn_top_2_4-func,wire_length_um,1.89354e+06
