@@ -1659,6 +1659,40 @@ chip 222.43 and 138.67 mW at the typical corner, 0.14 mW above the target on
 the workload and 0.42 mW above release 2.1 in BIST (run record "Release
 2.3", Power).
 
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3's RTL with the top's clock tree built anew: the
+tree aims each partition's registers 0.24 ns after the top's own, where
+release 2.3 aimed them 0.12 ns after, so that the top's registers no longer
+wait for the partitions in the part of the tree that runs at the full clock
+rate. The partition's layout is release 2.3's byte for byte; the top keeps
+release 2.3's floorplan and placement and is laid out again from its clock
+tree on. ``make release-2.4`` builds the layouts in ``build/release_2_4``,
+and ``make handoff`` gathers their views in ``build/release_2_4/handoff``.
+IDENT still reads 0x5247_0102; the chip tells the releases apart by each
+level's GDS SHA-256 in the run record "Release 2.4".
+
+What the chip's flow sees: the top's LEF, outline, pins and pin order stay
+release 2.0's, and its Liberty arcs move (``make chip-view-compare-2.4``);
+the partition's views are release 2.3's. The top's clock insertion delay is
+shorter. In flat timing of release 2.4's routed layouts, ``core_clk`` at the
+slow corner reaches the top's registers at 1.762 to 1.984 ns (mean 1.897 ns,
+against 2.077 ns in release 2.3), the partitions' registers at 1.907 to
+2.069 ns (means 1.959 to 1.965 ns) and the top's macros at 1.538 to 1.563
+ns; at the fast corner the top's registers at 0.734 to 0.890 ns (mean 0.820
+ns) and the partitions' at 0.830 to 0.971 ns (means 0.886 to 0.900 ns). All
+registers of both levels lie within 0.307 ns at slow and 0.237 ns at fast.
+``test_clk`` in shift reaches them at 2.023 to 2.330 ns at slow. The
+``fabric_clk`` tree is release 2.3's. The insertion-delay table under Clocks
+above gives release 1.0's figures.
+
+Power: each partition draws 47.35 mW on the workload and 24.69 mW in BIST,
+as in release 2.3, and the chip 222.18 and 138.38 mW at the typical corner
+(release 2.3: 222.43 and 138.67 mW; release 2.1: 221.72 and 138.25 mW). The
+workload's figure meets the target of 222.29 mW; the BIST figure is 0.13 mW
+above release 2.1's (Open items).
+
 Open items
 ----------
 
@@ -1666,11 +1700,16 @@ The following items stay open at hand-off. Unless named otherwise, their
 figures come from ``make signoff`` on the layouts of commit c633271, and
 releases 1.1 to 1.3 leave them as they were.
 
-* Release 2.3 draws 222.43 mW on the workload, 0.14 mW above its target of
-  222.29 mW (1% above release 2.0), and 138.67 mW in BIST, 0.42 mW above
-  release 2.1's 138.25 mW. Most of the rest is the top's clock tree, three
-  levels deeper than release 2.1's; its cause was not traced (run record
-  "Release 2.3", Power).
+* Release 2.4 draws 138.38 mW in BIST at the typical corner, 0.13 mW above
+  release 2.1's 138.25 mW, which its BIST figure should not exceed; on the
+  workload it draws 222.18 mW, within its target of 222.29 mW. The top
+  alone draws 0.03 mW less in BIST than release 2.1's top; each partition
+  draws 0.042 mW more, in the logic that release 2.2 added or changed (the
+  switch-on flags' logic among it). The top's deeper clock tree of release
+  2.3, which drew most of the excess, is mended at its cause. Two further
+  attempts on the top's tree were laid out as trials: one reached 138.18 mW
+  in BIST but broke the flow's routing check and the macro clock lead band,
+  the other drew 138.55 mW (run record "Release 2.4", Power).
 * Release 1.3 draws 223.94 mW in ``func`` on the workload run, 8.8% below
   release 1.2, against a target of 208.8 mW (15%). The macros' accesses and
   the shaping filter's rotating delay lines, which cause most of the rest,
